@@ -1,0 +1,20 @@
+// Reset synchronizer
+
+module rfe_reset_sync (
+  input  logic clk,
+  input  logic rst_in_n,
+  output logic rst_out_n
+);
+
+  // Assertion and release both pass through three plain flops. An asynchronous
+  // clear would reach the synchronously reset registers at an arbitrary time
+  // within the cycle and could leave them partly reset.
+  logic [2:0] stages;
+
+  always_ff @(posedge clk) begin
+    stages <= {stages[1:0], rst_in_n};
+  end
+
+  assign rst_out_n = stages[2];
+
+endmodule
