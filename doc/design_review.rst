@@ -1,0 +1,210 @@
+Ustka-RFE design review
+=======================
+
+The plan was reviewed against the requirements before design work began, by
+reviewers who had no part in it. They worked concrete cases through it step by
+step (area and pins against the floorplan, timing budgets across boundaries and
+corners, the clock and power plans, and the design's own hazards), recomputed its
+budgets, and reported only faults that they could show. A second review of the
+revised plan found DR-15 to DR-19. Every fix below is in *Ustka-RFE
+specification*, and each finding is covered by a named testbench run
+(``+test=NAME``), a testbench assertion or a sign-off check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-01
+     - Two unfragmented packets with the same key (IPv6 without a fragment
+       header, or IPv4 with DF and identification 0) arrive back to back. The
+       second hits the first one's tag before completion invalidates it, is
+       taken as an overlapping fragment, and is never sent.
+     - serious
+     - A packet that is not a fragment takes a context without a tag and is
+       complete at its own update. A fragment whose context completed while it
+       was in flight is dropped as a duplicate.
+     - ``+test=order``: same-key unfragmented IPv4 and IPv6 back to back, and a
+       duplicate one beat after the completing fragment. Every packet leaves
+       once and the counters are checked.
+   * - DR-02
+     - Every fragment ends in a partial row, so 1,500-byte IPv4 fragments need
+       47 row reads for 47 output beats and 200-byte fragments need 52. Any read
+       that waits behind a write costs an egress cycle, and
+       ``egress_cycles_1500`` exceeds 47.
+     - serious
+     - Two read outputs, and the gather reads the next page's first row while
+       it finishes the current one. Chained pages never share a bank. A bank is
+       never read and written in one cycle, because the page writer leaves a
+       bank before the gather enters it.
+     - ``+test=workload``: ``egress_cycles_1500`` at most 47.
+       ``+test=backpressure``: interleaved 200-byte fragments with the egress
+       rate asserted.
+   * - DR-03
+     - The last fragment of datagram X is followed by fragment B, whose first
+       page lands in the bank of X's first page. B's eight writes win, X's first
+       read waits, and the first output beat comes at cycle 19 or 20.
+     - serious
+     - The allocator leaves the banks that the gather will read within eight
+       cycles, and avoids the bank of the offset-0 first page of every context
+       with a fragment in flight.
+     - ``+test=workload``: ``latency_cycles`` at most 17, with traffic
+       continuing behind the completing fragment.
+   * - DR-04
+     - 85 datagrams hold their first 1,500-byte fragments (510 pages). The 86th
+       fragment finds no page, ``rx_axis_tready`` falls, and the fragments that
+       would free pages wait behind it until a timeout.
+     - serious
+     - The ingress never waits for a page, record slot or context. A fragment
+       that cannot be covered at its key event is dropped with its datagram and
+       counted.
+     - ``+test=exhaust``: ``rx_axis_tready`` never falls for lack of a
+       resource, and every resource comes back.
+   * - DR-05
+     - A timeout frees context 5 and its pages while the 47-beat last fragment
+       of the same datagram is in flight. A new key takes context 5, the old
+       fragment's update lands in it, and pages get two owners and are freed
+       twice.
+     - serious
+     - The timeout scan skips a context with a fragment between its key event
+       and its update, and a timeout drop passes through the update stage.
+     - ``+test=timeout``, with the assertions that no page is freed twice and
+       that no bank holds more than 32 free pages.
+   * - DR-06
+     - Back-to-back two-beat unfragmented packets ask the single-port header
+       store for three accesses in two cycles. The state, link and record
+       memories have no spare cycle either (release reads of the head page,
+       read-modify-write of the tail link, and a link macro selected by page ID
+       bit 8).
+     - serious
+     - The header store and the state are read for a fragment only on a tag
+       hit. Each link entry is written once. Bank bit 0 selects the link macro,
+       and the allocator alternates parity. Pages are released by a walk of the
+       chain after the gather (DR-16).
+     - ``+test=workload``, sustained part: back-to-back two-beat packets and
+       fragments with no ``rx_axis_tready`` bubble asserted.
+   * - DR-07
+     - A 1,500-byte IPv6 packet that arrived unfragmented must be cut for an MTU
+       of 1,280, and no identification exists for its fragment header.
+     - serious
+     - A 32-bit identification counter for IPv6 datagrams that arrived
+       unfragmented. IPv4 keeps its identification, and IPv4 with DF set that
+       exceeds the MTU is dropped and counted.
+     - ``+test=mtu``, checked against the reference model.
+   * - DR-08
+     - ``MTU`` written to 24 with a 20-byte header gives no payload to a
+       fragment. The gather sends header-only fragments forever and the context
+       is never freed.
+     - serious
+     - Both MTU registers reset to 1,500. A datagram for which the MTU less its
+       header leaves fewer than 8 bytes is dropped and counted.
+     - ``+test=mtu``: the smallest MTUs written during traffic.
+   * - DR-09
+     - A core reset alone in the middle of a 47-beat output fragment leaves the
+       scheduler with a frame whose header does not match its length, and the
+       classifier resumes a cut frame at the ingress.
+     - serious
+     - No change to the logic. The classifier and scheduler sides of both
+       streams belong to the core clock domain and are reset with it, so a cut
+       frame is discarded on both sides. The specification and the integration
+       notes state it, and the testbench resets its stream models with the core.
+     - ``+test=core_reset`` and ``+test=ctrl_reset``: each reset alone in
+       mid-traffic, and an access in the first cycle after it ends.
+   * - DR-10
+     - Overlapping fragments, or a datagram of nine or more fragments, can need a
+       fifth coverage run before the ninth fragment. Without it the datagram
+       times out instead of being sent or dropped.
+     - minor
+     - A fragment that would need a fifth run drops its datagram and is
+       counted.
+     - ``+test=overlap``
+   * - DR-11
+     - A timeout and a checksum failure in the same cycle add 1 to the drop
+       counter instead of 2.
+     - minor
+     - ``DROPS`` adds the number of drop events in the cycle.
+     - ``+test=drops``. Every run also checks all counters against the
+       reference model at its end.
+   * - DR-12
+     - The even and odd egress buffer macros do meet. With an even occupancy
+       every write and read target one macro.
+     - minor
+     - A read takes the macro first, and a meeting write waits in a one-row
+       holding register.
+     - ``+test=backpressure``: ``tx_axis_tready`` toggling.
+   * - DR-13
+     - The record macro and 16 macro columns leave about 112 um for nine
+       channels in a 400 um core, about 12.4 um each. That is below the 14 um at
+       which the stock command places taps.
+     - minor
+     - Taps are placed by script at each row end, or the outline is widened
+       when it is fixed at RTL freeze.
+     - The tap rule of ``signoff run --early`` on the placed layout in CI.
+   * - DR-14
+     - Overlapping copies in which the newer one sums to zero pass the UDP
+       checksum while the bytes sent differ from the bytes summed.
+     - minor
+     - The newest-wins rule and this consequence are specified, and the
+       reference model follows it. DR-19 now verifies such a datagram over the
+       bytes sent.
+     - ``+test=overlap``: a zero-sum overlapped copy.
+   * - DR-15
+     - The gather sends a 16,000-byte datagram for about 500 cycles while 250
+       two-beat unfragmented packets complete behind it. A one-fragment
+       datagram's header travelled only in its job, and nothing held more than
+       one waiting job, so the ingress would have to stop.
+     - serious
+     - Completed datagrams wait as context indexes in a 256-deep completion
+       queue, one entry at most for each context. Job fields and the header are
+       read from the context state and the header store under the index, and
+       every packet writes its header there.
+     - ``+test=backpressure`` and ``+test=order``, with ``rx_axis_tready``
+       asserted never to fall for a waiting job.
+   * - DR-16
+     - A 1,480-byte fragment (six pages) is followed by a copy that covers every
+       byte of it. The gather never reads the older pages, and pages were freed
+       as the gather read their links, so those six pages never return. After
+       85 such datagrams the buffer is empty.
+     - serious
+     - Pages are freed only by the release engine, which walks the whole
+       arrival chain from the head page after the gather has read the last row,
+       or on a drop. Overwritten pages are freed once, with the rest.
+     - ``+test=overlap``: ``FREE_PAGES`` back at 512 at the end, and no page
+       freed twice.
+   * - DR-17
+     - A 1,500-byte fragment reserves six pages at its key event. The gather
+       then approaches the bank of its open page, the page is ended early, and
+       the fragment needs a seventh page that was never reserved. With the free
+       lists empty, its remaining beats have nowhere to go.
+     - serious
+     - An allocation failure at any page change fails the fragment. Its
+       remaining beats are discarded, its datagram is dropped and counted as
+       out of pages at its update, and its own pages are released with the
+       chain.
+     - ``+test=exhaust``
+   * - DR-18
+     - ``rst_n`` falls shortly before a ``clk`` edge. With asynchronous
+       assertion the synchronizer output reaches the synchronously reset
+       registers untimed, so at that edge some of them take the reset and others
+       do not. For a cycle a unit is half reset, and a page writer that missed
+       the reset can write a row while the free lists are cleared.
+     - serious
+     - Both synchronizers are three plain flip-flops, and assertion and release
+       are both synchronous. The reset needs a running clock and a pulse of at
+       least four cycles.
+     - ``+test=core_reset``, ``+test=ctrl_reset`` and the four-state reset
+       check.
+   * - DR-19
+     - The first fragment of a two-fragment datagram arrives twice with the same
+       bytes. The running sum counts its 1,480 bytes twice, the UDP checksum
+       fails, and a correct datagram is dropped.
+     - serious
+     - An overlapped datagram with a nonzero UDP checksum skips the check at
+       completion. The gather sums the rebuilt bytes and the pseudo-header
+       first, and sends the datagram only if that sum verifies.
+     - ``+test=overlap``: exact duplicates and overlapped copies with nonzero
+       checksums, good and bad.

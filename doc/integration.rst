@@ -1,0 +1,184 @@
+Ustka-RFE integration notes
+===========================
+
+Four copies of ``ustka_rfe`` sit on the chip, one for each 200G port group,
+between the classifier and the egress scheduler. Each copy is one hardened
+block of about 400 x 306 um with its ingress stream on the west edge, its
+egress stream on the east edge, and its AXI4-Lite, clock, reset and scan pins on
+the north edge. These notes give what the chip must provide at those pins.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Clock
+     - Period
+     - Source
+   * - ``clk``
+     - 740.7 ps
+     - Core clock of the port group, 1.35 GHz
+   * - ``ctrl_clk``
+     - 1,481.4 ps
+     - ``clk`` divided by two outside the block, rising edges aligned
+   * - shift
+     - 10 ns
+     - Both clock ports at 100 MHz in the shift mode
+
+The two clocks are related, and the paths between them are timed as synchronous
+paths. You must therefore deliver ``ctrl_clk`` from the divider with its rising
+edges aligned to those of ``clk`` at the block's pins. Inside the block both
+trees are balanced to one insertion delay, which the Liberty view states. Any
+phase error between the two pins is taken from the slack of the crossing paths,
+so treat it as skew in the chip's clock budget.
+
+The AXI4-Lite port is timed against ``ctrl_clk``. The master must launch and
+capture on ``ctrl_clk``, or on the phase of ``clk`` that it marks.
+
+Resets
+------
+
+``rst_n`` and ``ctrl_rst_n`` are asynchronous inputs. Each passes a synchronizer
+of three flip-flops inside the block, which asserts and releases the reset
+synchronously. Keep each clock running while its reset is asserted, and hold the
+reset low for at least four cycles of its clock.
+
+The classifier and scheduler sides of both streams belong to the core clock
+domain and must be reset with ``rst_n``. A frame cut by a core reset is then
+discarded on both sides. The classifier does not resume a cut frame, and the
+scheduler drops a partial output frame. The AXI4-Lite master belongs to the
+control domain and is reset with ``ctrl_rst_n``. An access outstanding when
+``ctrl_rst_n`` is asserted gets no response, so a master outside that domain
+must abandon it itself. What each reset does inside the block is given in
+*Ustka-RFE specification*, section *Clocks, resets and modes*, and the outcome at
+the ports in *Ustka-RFE interface*, section *Where requests meet*.
+
+Scan
+----
+
+The block has 16 scan chains, from ``scan_in[15:0]`` to ``scan_out[15:0]``, with
+``scan_en`` as the shift enable. In the ``func`` mode hold ``scan_en`` at 0. In
+the ``shift`` mode hold it at 1 and run both clock ports at 100 MHz. No chain
+mixes the two clocks, so each chain shifts on one clock port. ``scan_en`` also
+drives the test enable of every clock gate. The chains are stitched by location
+after placement, so their lengths are given with the netlist.
+
+Pins and ports
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 45 20 20
+
+   * - Edge
+     - Ports
+     - Signals
+     - Placement
+   * - West
+     - ``rx_axis_*``
+     - 307
+     - Upper 138 um
+   * - East
+     - ``tx_axis_*``
+     - 307
+     - Upper 138 um
+   * - North
+     - ``s_axil_*``, ``clk``, ``rst_n``, ``ctrl_clk``, ``ctrl_rst_n``,
+       ``scan_*``
+     - 143
+     - AXI4-Lite at the centre
+   * - South
+     - none
+     - 0
+     - Page buffer macros
+
+Signal pins and routing stay on M1 to M7, so you can route over the block on M8
+and above, away from its supply mesh.
+
+Every port has a register at the boundary. The budgets below give the delay
+outside the block, counted from the mean clock arrival at the port registers.
+The block uses the rest of the period, less 22 ps of setup uncertainty. Input
+delays have a minimum of 0. The block is timed with every input driven by
+``BUFx2_ASAP7_75t_R`` and every output loaded with 5 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 15 25 38
+
+   * - Interface
+     - Clock
+     - Outside the block
+     - Inside the block
+   * - Ingress stream
+     - ``clk``
+     - 300 ps each way
+     - 740.7 - 300 - 22 = 418.7 ps
+   * - Egress stream
+     - ``clk``
+     - 370 ps each way
+     - 740.7 - 370 - 22 = 348.7 ps
+   * - AXI4-Lite
+     - ``ctrl_clk``
+     - 670 ps each way
+     - 1,481.4 - 670 - 22 = 789.4 ps
+   * - Scan
+     - shift
+     - 30% of the period, 3 ns
+     - 10 - 3 - 0.022 = 6.98 ns
+   * - Resets
+     - none
+     - asynchronous
+     - synchronized inside
+
+The egress budget is the larger one because the scheduler is across the die.
+
+``rx_axis_tuser`` bits 15 to 9 are ignored by the base revision. The ECO
+revision reads one of them as the second-MTU select, at the position that the
+classifier's sideband map fixes.
+
+Power
+-----
+
+The block's supply pins, ``VDD`` and ``VSS``, are on its M8 and M9 mesh. Connect
+the chip grid to that mesh over the whole block.
+
+The block holds static IR drop to 3% a rail (19 mV at 0.63 V), measured from its
+own supply pins to its cells and macros. This is the block's share only. Drops
+add across levels, so the chip grid down to the block's pins needs its own share
+of the chip's drop limit. The block's figure is taken at the workload's power,
+with 3 mW for each 256x128 or 2048x39 macro and 1.5 mW for each other macro
+(123 mW of macro power, 99 mW of it in the southern page band). It is an
+estimate, because the SRAMs have typical views only.
+
+Hand-off views
+--------------
+
+The Makefile builds these views of each revision (base and ECO) from a clean
+checkout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - View
+     - Contents
+   * - GDS
+     - The routed block, macros included
+   * - LEF
+     - Outline, pins with their layers, obstructions on M1 to M7, supply pins on
+       M8 and M9
+   * - Liberty
+     - Port timing at the slow corner (SS, 0.63 V, 100 C) and the fast corner
+       (FF), with the clock insertion delays
+   * - Netlist
+     - Verilog of the routed block, with scan chains and macros as instances
+   * - SPEF
+     - Parasitics extracted from the routed block
+   * - SDC
+     - The block's constraints in the ``func`` and ``shift`` modes
+
+Timing through the SRAMs rests on their typical views with a 10% derate, so
+figures of the Liberty view on those paths are estimates. The README states
+whether each revision has passed sign-off.

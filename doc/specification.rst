@@ -1,0 +1,802 @@
+Ustka-RFE specification
+=======================
+
+Ustka-RFE rebuilds GTP-U datagrams whose outer IPv4 or IPv6 header was
+fragmented, checks them, and sends them on cut to the egress MTU with new outer
+headers. One copy serves one 200G port group. It sits between the classifier on
+its west side and the egress scheduler on its east side. The block is one flat
+level, ``ustka_rfe``, in ASAP7 at 1.35 GHz, with about 82,000 placed cells and 43
+SRAM macros.
+
+The ports, stream formats and registers are specified in *Ustka-RFE interface*.
+The connections that the chip must provide are given in *Ustka-RFE integration
+notes*.
+
+Normal operation
+----------------
+
+A fragment enters on ``rx_axis_*`` at one 256-bit beat a cycle. The ingress
+parser checks the outer header, strips it and realigns the payload so that
+payload byte 0 starts a fresh page. It sums the payload and hashes the key on the
+way. The context manager finds the datagram's context by its key and updates the
+context once for each fragment, while the payload is written into pages of the
+page buffer. When the last missing bytes have arrived and the checks pass, the
+context index joins the completion queue. The gather then reads the datagram's
+pages in offset order, and the re-fragmenter sends the datagram on ``tx_axis_*``
+as new fragments of at most the MTU, each with a new outer header.
+
+A packet that is not a fragment takes the same path as a datagram of one
+fragment. It takes a free context without a tag and is complete at its own
+update.
+
+Units and data flow
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 48 20
+
+   * - Unit
+     - Module
+     - Function
+     - Memories
+   * - Ingress parser
+     - ``rfe_ingress``
+     - Skid buffer, outer header parse and checks, key hash, payload
+       realignment, running ones-complement sum
+     - none
+   * - Context manager
+     - ``rfe_context``
+     - Tag match over 256 contexts, context read-modify-write loop, record
+       compare, completion and drop decisions, completion queue, timeouts
+     - context state (2), outer headers (4)
+   * - Fragment-order list and page allocator
+     - ``rfe_alloc``
+     - Page writer, per-bank free lists, fragment records, page links and fill
+       counts, release engine
+     - fragment records (1), page links (2)
+   * - Banked page buffer
+     - ``rfe_pagebuf``
+     - 16 banks, write fan-out, two 16-way read selects, bank conflict rule
+     - page data (32)
+   * - Gather and re-fragmenter
+     - ``rfe_gather``
+     - Record ordering, page reads, overlap verify, egress buffer, new outer
+       headers with IPv4 header checksum, output framing
+     - egress buffer (2)
+   * - Register block
+     - ``rfe_regs``
+     - AXI4-Lite slave on ``ctrl_clk``, configuration registers and counters on
+       ``clk``
+     - none
+
+SRAMs, clock gates and reset synchronizers are used only through their wrappers
+(``rfe_sram_256x128``, ``rfe_sram_2048x39``, ``rfe_sram_256x32``,
+``rfe_sram_64x256``, ``rfe_clock_gate`` and ``rfe_reset_sync``). The top,
+``ustka_rfe``, only connects the units.
+
+The ingress parser sends three streams for each frame, all in frame order. The
+key event goes to the context manager on the beat where the outer header is
+complete. The payload beats go to the allocator's page writer, which turns them
+into page rows for the page buffer. The end event, with the payload sum and the
+UDP and GTP-U fields, goes to the context manager after the frame's last beat.
+The context manager returns its verdict (accept or drop, and the context index)
+to the ingress exactly four cycles after each key event, and payload is written
+only for an accepted fragment. The context manager writes records and links
+through the allocator, hands completed datagrams to the gather as jobs, and
+hands dropped datagrams to the release engine. The gather reads records and
+links from the allocator and rows from the page buffer, and returns each finished
+datagram's head page to the release engine and its context index to the context
+manager.
+
+Reassembly model
+----------------
+
+Pages
+~~~~~
+
+A page is 256 bytes, eight rows of 32 bytes in one bank. A bank holds 32 pages
+in its two macros, so the 16 banks hold 512 pages (128 KiB). A page ID is
+{bank[3:0], slot[4:0]}, and a row address within the bank is {slot, row}.
+
+Each fragment's payload starts on a new page, so fragments never share a page.
+The pages of one datagram form one chain in arrival order. When a fragment
+arrives, the link of the datagram's current tail page is set to the fragment's
+first page. Two pages that follow each other in a chain are never in the same
+bank.
+
+Each page has one link entry (next page, fill count in bytes, last flag) in the
+page link memory, and each entry is written exactly once. The page writer writes
+the links inside a fragment as it changes page. The fill of a fragment's last
+page is held in the context state until the datagram's next fragment, or its
+completion, gives the page its successor or its last flag. The link entry is 19
+bits in a 32-bit word, with the upper 13 bits written 0. The link macro is
+selected by bit 0 of the page's bank, and the entry's address is
+{bank[3:1], slot[4:0]}.
+
+Records
+~~~~~~~
+
+Each context owns eight record slots at address {context, slot} in the record
+memory, filled in arrival order. A record is 39 bits:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - Field
+     - Bits
+     - Content
+   * - Offset
+     - 13
+     - Fragment offset in 8-byte units
+   * - Length
+     - 14
+     - Payload bytes
+   * - First page
+     - 10
+     - Page ID of the fragment's first page (bit 9 is 0 at 16 banks)
+   * - Reserved
+     - 2
+     - Written 0
+
+Context state
+~~~~~~~~~~~~~
+
+Each of the 256 contexts has a 256-bit state word, held in two 256x128 macros
+side by side (bits 127:0 and 255:128).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 10 65
+
+   * - Field
+     - Bits
+     - Content
+   * - Coverage runs
+     - 104
+     - Four disjoint ranges received, each a 13-bit start and a 13-bit end in
+       8-byte units. A run with end 0 is empty.
+   * - Total length
+     - 14
+     - IP payload bytes of the datagram, 0 until the last fragment is seen
+   * - Bytes received
+     - 17
+     - Payload bytes stored, overlapped bytes counted again
+   * - Running sum
+     - 16
+     - Ones-complement sum of the stored payload, with the address sum added
+       once
+   * - Head page
+     - 9
+     - First page of the first fragment to arrive
+   * - Tail page
+     - 9
+     - Last page of the latest fragment
+   * - Tail fill
+     - 9
+     - Bytes in the tail page, 1 to 256
+   * - Record count
+     - 4
+     - Records written, 0 to 8
+   * - Offset-0 record
+     - 13
+     - Seen flag, record slot (3 bits) and first page (9 bits) of the offset-0
+       fragment
+   * - UDP length
+     - 16
+     - From the offset-0 fragment
+   * - UDP checksum zero
+     - 1
+     - The offset-0 fragment carries a UDP checksum of 0
+   * - Inner length result
+     - 1
+     - Result of the GTP-U and inner IP length check of the offset-0 fragment
+   * - Flow metadata
+     - 8
+     - ``rx_axis_tuser[7:0]`` of the first fragment to arrive
+   * - Header length
+     - 6
+     - Bytes of the stored outer header
+   * - Packet flags
+     - 4
+     - IPv6, arrived fragmented, DF, overlap seen
+   * - Spare
+     - 1
+     - Written 0 in the base revision. The second ECO uses it as the second MTU
+       select.
+   * - Reserved
+     - 24
+     - Written 0
+   * - Total
+     - 256
+     -
+
+Four runs are enough. A datagram that can still complete within eight records
+never holds more than four disjoint runs, because each gap between runs needs a
+fragment of its own (four runs and three gaps make seven records).
+
+The outer header memory holds 512 bits a context in four macros (bytes 0 to 15,
+16 to 31, 32 to 47 and 48 to 63). Every packet writes its outer header there when
+its context is allocated, so it holds the first-arriving fragment's header. That
+header is both the full key for comparison and the template for the new headers.
+
+Tag match
+~~~~~~~~~
+
+A 20-bit hash of the key is compared in one cycle against 256 tags held in
+flip-flops, with their valid bits, ages and record counts. A hit gives the
+context index. A miss allocates the lowest free context and writes its tag at
+once, so the next key event sees it. On a hit the full key is compared with the
+stored outer header, which is read only on a hit. A tag hit with a different key
+drops the fragment alone (collision), so no two live contexts share a tag. A
+fragment whose context completed while the fragment was in flight is dropped
+alone as a duplicate.
+
+Context loop
+~~~~~~~~~~~~
+
+Each fragment reads its context state at its key event, and only on a tag hit,
+because a new context starts from a cleared state. It writes the state once, at
+its update, after its end event and its pages event. A job taken from the
+completion queue reads the state of its context as well. Reads take the single
+SRAM port first, and a write that meets a read waits in a write queue of two
+entries.
+
+The update stage forwards from every write in flight or queued with the same
+context index. A fragment whose key event comes on the beat after the previous
+fragment of its datagram ends therefore sees that fragment's new tail page, tail
+fill, record count, runs and byte count.
+
+A datagram of n fragments makes n state writes and n state reads (n - 1 hit
+reads and one job read), so two-beat frames never need more than one access a
+cycle and never stall the ingress. The outer header memory sees one write and n
+reads for the same datagram. Back-to-back one-beat frames may cost a cycle each.
+A job is forwarded straight from the update stage, without a state read, when
+the completion queue is empty and the gather is idle.
+
+Resources
+~~~~~~~~~
+
+The ingress never waits for a page, a record slot or a context. At the key event
+the fragment's page count is taken from its IP length (the payload bytes divided
+by 256, rounded up). A fragment that finds fewer available pages than that (free
+pages less those reserved by fragments in flight), whose context already holds
+eight records, or that finds no free context, is dropped and its beats are
+discarded. A datagram of more than 16,383 payload bytes is dropped as too long.
+In every case but the missing context the fragment's datagram is dropped with
+it.
+
+Allocation failure
+~~~~~~~~~~~~~~~~~~
+
+A fragment can still fail after its page check, because the page writer may end
+a page early (see *Throughput*) and so need more pages than were reserved, or
+find no bank that the allocation rule allows. A failure at any page change fails
+the fragment. Its remaining beats are discarded, its datagram is dropped and
+counted as out of pages at the fragment's update, and the fragment's own pages
+are released with the datagram's chain.
+
+Record compare
+~~~~~~~~~~~~~~
+
+At its update the fragment's range in 8-byte units, with the end of a last
+fragment rounded up, is compared with the four runs. The range extends a run at
+either end, joins two runs, starts a new run, or overlaps bytes already held. A
+fragment that would need a fifth run drops its datagram.
+
+In the base revision an overlapping fragment is accepted. The record that
+arrived later supplies every byte that it covers (the newest record wins), the
+runs take the union, and the context's overlap flag is set. The overlap result is
+the named signal ``record_overlap`` at the update stage. Because the running sum
+counts the overlapped bytes twice, it cannot verify such a datagram. An
+overlapped datagram whose UDP checksum is nonzero therefore skips the checksum
+check at completion, and the gather verifies it over the rebuilt bytes before it
+is sent. An overlapped datagram with a zero UDP checksum that is accepted is sent
+with the newest bytes unchecked.
+
+Completion and checks
+~~~~~~~~~~~~~~~~~~~~~
+
+A datagram is complete when one run covers [0, total length) and its last
+fragment has been seen. Its checks are then made in this order:
+
+1. UDP checksum. A zero checksum passes over IPv4, and over IPv6 only while
+   ``ACCEPT_ZERO_V6_CSUM`` is set. Otherwise the ones-complement fold of the
+   running sum, the address sum (source and destination addresses as 16-bit
+   words), 17 and the UDP length must be 0xFFFF. An overlapped datagram with a
+   nonzero checksum leaves this check to the gather.
+2. Length. The UDP length must equal the total length, and the offset-0
+   fragment's inner length result must be true. The GTP-U length must equal the
+   UDP length less 16. Unless the GTP-U E flag is set, the inner IP total length
+   (inner IPv4 total length, or inner IPv6 payload length plus 40) must equal the
+   GTP-U length, less 4 when any of the E, S and PN flags is set. The inner IP
+   header starts at payload byte 16, or at byte 20 when any of those flags is
+   set. An offset-0 fragment too short to hold a field needed here fails this
+   check.
+
+A datagram that fails a check is dropped and counted once, under the first check
+that fails. For an overlapped datagram with a nonzero checksum the length check
+therefore comes first. On a pass the tag is invalidated at once, and the context
+index joins the 256-deep completion queue. The index stays busy until the
+gather reports that it has finished the datagram. Jobs are taken in completion
+order. Since every busy context holds at most one queue entry, the queue cannot
+overflow.
+
+Release and timeouts
+~~~~~~~~~~~~~~~~~~~~
+
+Pages are freed only by the release engine, which walks a datagram's whole
+arrival chain from its head page and returns each page to its bank's free list.
+The release engine takes a datagram's head page in two cases: after the gather
+has read the datagram's last row, and when the datagram is dropped. Pages that
+newer records overwrote are therefore freed as well, and every page is freed
+exactly once, after its last use. A drop first terminates the chain (and links a
+dropping fragment's own pages to it), then releases it. A fragment dropped alone
+releases only its own pages.
+
+Ages are kept in flip-flops beside the tags and advance on a tick every
+``TIMEOUT_TICK`` cycles, so the timeout scan needs no SRAM cycle. A context's age
+is cleared when the context is allocated, saturates at 15, and advances only
+while the datagram is incomplete. A context whose age has reached ``AGE_LIMIT``
+is dropped, unless it has a fragment between its key event and its update. The
+scan visits every context at least once in 256 cycles. A timeout drop passes
+through the update stage like a fragment, so forwarding orders it with the
+fragment updates and no page is released twice.
+
+Fragments that arrive after their datagram was dropped miss the tag, start a new
+context, and are dropped again when that context times out.
+
+Re-fragmentation
+----------------
+
+A job carries the context index, the head page, the offset-0 record's slot and
+first page, the record count, the total length, the header length, the packet
+flags, the spare bit and the flow metadata. The outer header follows it from the
+header store.
+
+The gather starts the first row read from the offset-0 record's first page at
+once. It then reads the context's records, sorts them by offset in an
+eight-entry table while the first fragment streams, and plans the segments so
+that the newest record wins wherever records overlap. It follows each record's
+pages through their links. The read crossbar has two 256-bit outputs, so the
+gather reads two rows a cycle from different banks. It reads the first row of the
+next page while it finishes the current one, which hides the partial last row of
+every fragment. Rows are packed into full beats in the egress buffer, a 128-beat
+FIFO whose even and odd beats are kept in two macros. An empty buffer is
+bypassed for the first beats.
+
+A job whose overlap flag is set and whose UDP checksum is nonzero is read twice.
+The first pass sums the rebuilt bytes and the pseudo-header. If that sum fails,
+the datagram is dropped and counted as a checksum error. Otherwise the second
+pass sends it.
+
+The re-fragmenter builds every output fragment from the stored outer header, and
+follows these rules:
+
+* The payload of each fragment is the MTU less the output header, rounded down to
+  a multiple of 8 bytes. The last fragment carries the rest.
+* A datagram whose output header and payload fit the MTU is sent whole, without
+  a fragment header and with MF and the offset at 0.
+* IPv4 keeps the stored header with its options and identification, and gets a
+  new total length, MF, offset and header checksum.
+* IPv6 sent whole gets a 40-byte header with next header 17. IPv6 that is cut
+  gets a 40-byte header with next header 44 and a fragment header, 48 bytes in
+  all. The identification is the stored one for a datagram that arrived
+  fragmented, and otherwise comes from a 32-bit counter that starts at 0 after
+  reset and advances once for each datagram that uses it.
+* An IPv4 datagram with DF set that exceeds the MTU is dropped as a DF drop.
+* A datagram that must be cut, but for which the MTU less its header leaves
+  fewer than 8 bytes, is dropped as an MTU drop. A datagram that meets both
+  rules counts as a DF drop.
+
+The gather reads the MTU register when it takes a job. A dropped datagram is
+released and finished exactly like a sent one.
+
+Budgets
+-------
+
+Throughput
+~~~~~~~~~~
+
+The ingress accepts one beat a cycle for frames of two beats or more, back to
+back, and the egress sends one beat a cycle while it has a datagram ready. A
+1,500-byte fragment is 47 beats (1,500 / 32 = 46.9), so at 740.7 ps a cycle the
+block carries 1,500 x 8 bits in 34.8 ns, or 345 Gb/s each way. That is 1.7 times
+the port group's 200 Gb/s.
+
+A bank does one read or one write a cycle. A new page must be in another bank
+than the page before it in the datagram's chain. Among the banks allowed, the
+allocator avoids where it can the banks that the gather will read within the next
+eight cycles, and those that hold the first page of an offset-0 fragment of a
+context with a fragment in flight. It then prefers the other bank parity, so that
+consecutive link writes go to different link macros, and takes the bank with the
+most free pages. When the gather is about to
+enter the bank of the ingress's open page, the page writer ends that page at the
+next row and continues in another bank. With two read outputs the gather reads
+more rows a cycle than the egress sends beats, so the egress buffer fills
+ahead of the egress.
+
+Latency
+~~~~~~~
+
+The latency is counted from the edge that accepts the last beat of the
+completing fragment at ``rx_axis_*`` to the edge that transfers the first output
+beat at ``tx_axis_*``, with the egress idle and ``tx_axis_tready`` high. It must
+be at most 17 cycles. A datagram that needs the overlap verify pass is read twice
+and is not held to this bound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Cycles
+     - Step
+   * - 1
+     - Input register
+   * - 2 to 3
+     - Realignment and sum of the last beat, page write sent
+   * - 4 to 5
+     - Context update with forwarding, completion and checksum verdict
+   * - 6
+     - Job forwarded to the gather, outer header read
+   * - 7 to 8
+     - Bank address register in the bank channel, SRAM read
+   * - 9 to 11
+     - Read select in two registered levels, trunk stage toward the east
+   * - 12 to 13
+     - Egress buffer bypass, header merge and payload shift
+   * - 14
+     - Output register
+   * - 15 to 17
+     - Reserve for wire stages that placement shows to be needed
+
+Any stage beyond these needs a written reason.
+
+Bench figures
+~~~~~~~~~~~~~
+
+The workload run of the testbench prints these lines, and the sign-off limits
+bound them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 50 15
+
+   * - Figure line
+     - Meaning
+     - Limit
+   * - ``FIGURE ingress_cycles_1500 N``
+     - Largest number of cycles from accepting the first beat of a 1,500-byte
+       fragment to accepting the first beat of the next, with fragments offered
+       back to back
+     - 47
+   * - ``FIGURE egress_cycles_1500 N``
+     - The same at the egress, for 1,500-byte output fragments of a backlogged
+       egress
+     - 47
+   * - ``FIGURE latency_cycles N``
+     - Largest latency over the measured datagrams
+     - 17
+
+Timing
+~~~~~~
+
+The clock period is 740.7 ps, with 22 ps of setup uncertainty. An SRAM read
+takes 218 ps from the clock in the macros' typical view. With a 10% derate for
+the missing slow view that is 240 ps, which leaves about 479 ps for one mux
+level, the wire and the capturing register (an estimate). SRAM outputs are
+therefore registered with at most one mux level in front, and SRAM inputs come
+straight from a register in the bank channel. SRAM setup and hold are 50 ps.
+
+The known long paths are the context loop (tag compare, forwarding mux, run
+compare, update), the free-page pick, the two 16-way read selects and the sum
+tree. They are split in the RTL until placed timing at the slow corner, with scan
+flops, clock gates, 5% OCV and 22 ps of uncertainty, is within 5% of 740.7 ps.
+
+Memories
+--------
+
+Every macro is single-port with no write mask. The areas come from the macros'
+LEF sizes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 19 7 39 20
+
+   * - Use
+     - Macro
+     - Count
+     - Organisation
+     - Area (um2)
+   * - Page data
+     - ``fakeram_256x128``
+     - 32
+     - Two side by side a bank (row bytes 0 to 15 and 16 to 31), 256 rows of 32
+       bytes, 32 pages a bank
+     - 32 x 1,404.5 = 44,943
+   * - Context state
+     - ``fakeram_256x128``
+     - 2
+     - Side by side, 256 bits a context
+     - 2 x 1,404.5 = 2,809
+   * - Outer headers
+     - ``fakeram_256x128``
+     - 4
+     - Side by side, 512 bits a context
+     - 4 x 1,404.5 = 5,618
+   * - Fragment records
+     - ``fakeram7_2048x39``
+     - 1
+     - {context, slot}, eight a context
+     - 3,387
+   * - Page links and fill counts
+     - ``fakeram7_256x32``
+     - 2
+     - One entry a page, bank bit 0 selects the macro
+     - 2 x 351.1 = 702
+   * - Egress buffer
+     - ``fakeram7_64x256``
+     - 2
+     - Even and odd beats of one 128-beat FIFO
+     - 2 x 1,556.1 = 3,112
+   * - Total
+     -
+     - 43
+     -
+     - 60,572
+
+The macro sizes are 16.72 x 84.0 um (``fakeram_256x128``), 20.33 x 166.6 um
+(``fakeram7_2048x39``), 8.36 x 42.0 um (``fakeram7_256x32``) and 33.25 x 46.8 um
+(``fakeram7_64x256``).
+
+The bank count ``NUM_BANKS`` (16) sets the page macros and the per-bank logic.
+The two link macros hold 512 entries, so they serve 10 to 16 banks, and 17 or 18
+banks would need a third link macro. ``fakeram7_64x256`` ships no simulation
+model, so the project provides one.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Clock
+     - Period
+     - Drives
+   * - ``clk``
+     - 740.7 ps
+     - Everything but the AXI4-Lite front end
+   * - ``ctrl_clk``
+     - 1,481.4 ps
+     - The AXI4-Lite front end. It is ``clk`` divided by two outside the block,
+       with rising edges aligned.
+   * - shift
+     - 10 ns
+     - Both clock ports in the shift mode
+
+``ctrl_clk`` is defined on its port with twice the core period and edges aligned
+to ``clk``, so paths between the two are timed as synchronous, and both trees are
+balanced to one insertion delay. The configuration registers and counters are
+on ``clk``. The front end passes each access to them by a four-phase request and
+acknowledge, which needs no synchronizer because the clocks are related. The
+front end starts a new request only after the previous acknowledge has fallen,
+so the exchange stays safe when either side resets in the middle of it.
+
+``rst_n`` (core) and ``ctrl_rst_n`` (control) each pass a synchronizer of three
+plain flip-flops on their own clock, so both assertion and release are
+synchronous. All other registers reset synchronously, because no ASAP7 scan
+flop has an asynchronous reset. A reset therefore needs its clock running, and
+you must hold it low for at least four cycles of that clock. The synchronized
+reset is asserted after the third edge that samples the pin low, and released
+after the third edge that samples it high.
+
+A core reset alone clears every context, tag, age, free list (all 512 pages
+free), queue, counter, register and the identification counter. The SRAM
+contents are not cleared, and none is read before it is written again. While the
+core is in reset, ``rx_axis_tready`` and ``tx_axis_tvalid`` are low and the
+AXI4-Lite port accepts no address. The classifier and scheduler sides of both
+streams belong to the core clock domain and are reset with it, so a frame cut by
+the reset is discarded on both sides.
+
+A control reset alone returns the AXI4-Lite front end to idle. The core runs on
+with its registers and counters intact, and the streams are not disturbed.
+
+No port accepts a transfer while the logic behind it is in reset. The outcome of
+an access cut by either reset is given in *Ustka-RFE interface*, section *Where
+requests meet*.
+
+The two modes are ``func``, with ``scan_en`` held at 0, and ``shift``, with
+``scan_en`` held at 1 and both clock ports at 100 MHz. Scan flops replace the
+plain ones after synthesis and are stitched by location after placement into 16
+chains, ``scan_in[15:0]`` to ``scan_out[15:0]``. No chain mixes
+the two clocks, and none ends on a synchronizer's first stage. Clock gates take
+their test enable from ``scan_en``.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The macros cover 60,572 um2. The cells are estimated at about 10,500 um2 (82,000
+placed cells at about 0.128 um2 each). At 58% utilization the core needs
+(60,572 + 10,500) / 0.58 = 122,500 um2, and at 1.3:1 that gives 307 x 399 um. The
+core is therefore planned at about 400 x 306 um (122,400 um2, 58.1%). The die is
+fixed from the measured cell area at RTL freeze.
+
+Bands
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - Band
+     - Height
+     - Contents
+   * - North band
+     - 84 um
+     - Control plane from west to east: ingress parser beside the west pins, the
+       six context and header macros in three facing pairs with the context
+       loop between them, the allocator and link macros at the centre, the
+       register block under the AXI4-Lite pins, and the gather, re-fragmenter
+       and egress buffer macros beside the east pins
+   * - Trunk zone
+     - 54 um
+     - Write data east from the ingress and read data east to the gather. Every
+       bank channel opens into it.
+   * - Page band
+     - 168 um
+     - Fragment record macro at the west end, then eight units of two banks
+
+The page band is two 84.0 um macros high, and the 166.6 um record macro fits in
+it. The north band is one 84.0 um macro high. The trunk zone takes the rest,
+306 - 168 - 84 = 54 um. It carries about 870 east-west wires (256 write bits,
+two 256-bit read outputs, and about 100 address and control bits). Its M4 (48 nm
+pitch) and M6 (64 nm pitch) offer 1,125 and 843 horizontal tracks, so the trunk
+needs less than half of them. The north band's macros take about 184 um of its
+400 um width, and the rest is logic.
+
+Page band
+~~~~~~~~~
+
+Each unit has two macro columns, one bank in each, with the bank's two macros
+stacked. The left column is mirrored (MY) and the right one is not (R0), so both
+face the unit's common vertical channel. The channel holds each bank's write and
+read registers and its clock gates. Units abut back to back. The record macro
+stands at the west end in MY, facing east, with a channel of its own. Macros are
+placed by script, in R0 or MY only, because their pins are on one vertical edge
+on M4.
+
+The 16 macro columns take 16 x 16.72 = 267.5 um and the record macro 20.3 um,
+which leaves about 112 um of the 400 um core for nine channels, about 12.4 um
+each. A channel holds about 1,050 flip-flops (two banks' write data, address and
+control, and the first read-select level of both read outputs). At about
+0.29 um2 each that is 300 um2 of the channel's 12.4 x 168 = 2,090 um2. Channels
+narrower than 14 um get no tap cells from the stock command, so taps are placed
+by script at each row end. If that fails, the outline is widened when it is
+fixed at RTL freeze.
+
+Pins and layers
+~~~~~~~~~~~~~~~
+
+The ingress pins (307 signals) are spread along the upper 138 um of the west
+edge, above the page band, one every 0.45 um or about nine M4 tracks. The egress
+pins take the same place on the east edge. The AXI4-Lite, clock, reset and scan
+pins (143 signals) are on the north edge, with the AXI4-Lite pins at the centre.
+The macros block M1 to M4 only, so trunks may cross them on M5 to M7. Signals
+stay on M1 to M7.
+
+Power
+-----
+
+The supply is built from M1 and M2 rails, M5 and M6 straps over logic and macros
+(the macros' supply pins are M4 stripes), and an M8 and M9 mesh that carries the
+block's supply pins, ``VDD`` and ``VSS``.
+
+Static IR drop is held to 3% a rail, 19 mV at 0.63 V, at the workload's power.
+The analysis takes 3 mW for each 256x128 or 2048x39 macro and 1.5 mW for each
+other macro, which is 38 x 3 + 3 + 4 x 1.5 = 123 mW of macro power. The 32 page
+macros put 96 mW into the page band, 99 mW with the record macro, or about
+157 mA in 400 x 168 um. This sets the strap pitch there. The macro figures are
+fixed allowances, because the SRAMs have typical views only, so the drop result
+is an estimate.
+
+Sign-off and names
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Name
+   * - Level
+     - ``ustka_rfe``, one flat level
+   * - Sign-off configuration
+     - ``signoff/ustka_rfe.toml``, including the locked
+       ``signoff/ustka_rfe.limits.toml``
+   * - Revisions
+     - ``name = "ustka_rfe-$variant"`` with variants ``base`` and ``eco``. The
+       ECO variant keeps the same limits and adds its own ``[frozen]`` table and
+       targets.
+   * - Modes
+     - ``func`` and ``shift``
+   * - SDC clocks
+     - ``clk`` and ``ctrl_clk``
+   * - Port prefixes
+     - ``rx_axis_``, ``tx_axis_``, ``s_axil_`` and ``scan_``
+   * - Page macros
+     - ``u_pagebuf/g_bank[b].u_ram_low`` and ``u_ram_high`` (b = 0 to 15)
+   * - Context and header macros
+     - ``u_context/u_state_ram_0`` and ``_1``, ``u_context/u_header_ram_0`` to
+       ``_3``
+   * - Record and link macros
+     - ``u_alloc/u_record_ram``, ``u_alloc/u_link_ram_0`` and ``_1``
+   * - Egress buffer macros
+     - ``u_gather/u_egress_ram_0`` (even beats) and ``u_egress_ram_1`` (odd
+       beats)
+
+The sign-off command is ``signoff``. The project's own checks for what it does
+not measure are listed in *Ustka-RFE verification plan*, section *Project
+checks*.
+
+ECO readiness
+-------------
+
+Both ECOs are designed in from the first floorplan. Each may add or resize up to
+300 cells and move up to 1,000. The clock tree is frozen, so new flops join the
+nearest existing clock leaf and are stitched into the nearest scan chain by the
+ECO script. Placement leaves density headroom around the context loop, the
+register block and the MTU logic of the re-fragmenter.
+
+Overlap rejection
+~~~~~~~~~~~~~~~~~
+
+A fragment that overlaps bytes already held drops its datagram instead of
+overwriting, and the drop is counted in ``DROPS``. The change lands on the
+record compare in the context loop. ``record_overlap`` is a named signal at the
+update stage, and the drop counter takes its increment as the sum of the drop
+reasons, so the ECO adds one term there. No overlapped datagram then reaches
+the gather's verify pass.
+
+Second egress MTU
+~~~~~~~~~~~~~~~~~
+
+An 11-bit register, ``MTU_ALT`` at 0x01C, is selected per datagram by one
+``rx_axis_tuser`` bit among bits 15 to 9. The bit of the first fragment to arrive
+is kept in the spare context bit, travels in the job, and selects ``MTU_ALT``
+instead of ``MTU`` when the gather takes the job. In the base revision 0x01C is
+reserved and reads 0, and the spare bit is a real bit of the context word and of
+the job, written 0. ``MTU_ALT`` resets to 1,500 like ``MTU``. The ECO adds the
+register, the boundary register and pipeline stages of the chosen tuser bit, and
+the select in the re-fragmenter.
+
+Size
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Unit
+     - Synthesized cells, first estimate
+   * - Ingress parser
+     - 9,000
+   * - Context manager, with 256 tags
+     - 20,000
+   * - Allocator, records, links
+     - 6,000
+   * - Page buffer banks and crossbars, two read outputs
+     - 21,000
+   * - Gather and re-fragmenter
+     - 12,000
+   * - Register block
+     - 5,000
+   * - Total
+     - 73,000, near 82,000 placed with clock, hold and repair buffers
+
+The first synthesis is counted against this table. ``NUM_BANKS`` is then set
+within 10 to 16 to come nearest 82,000 placed cells.

@@ -1,0 +1,188 @@
+Ustka-RFE verification plan
+===========================
+
+Ustka-RFE is verified by one self-checking top-level testbench against a
+reference model, both written from *Ustka-RFE specification* and *Ustka-RFE
+interface* independently of the RTL. The block is signed off with
+the installed command ``signoff``, configured in ``signoff/ustka_rfe.toml``, and
+with the project's own checks for what that command does not measure.
+
+Reference model
+---------------
+
+``model/`` holds the reference model, a packet-level model in Python. It takes
+the frames in arrival order with the cycles of their first and last beats, and
+follows the newest-wins rule, the drop rules and the re-fragmentation rules of
+the specification. It finishes the gather of a completed datagram at once, so
+its resources come back as soon as the datagram completes. The case generator
+beside it writes each run's stimulus and expected results into ``tests/cases/``
+(the frames expected at the egress in order, the register reads and the final
+counter values), and the testbench reads them.
+
+Some outcomes depend on the pipeline depth inside the block, such as a same-key
+fragment close behind the completion or drop of its datagram. The cases keep
+such fragments out of that window, or accept each result that *Ustka-RFE
+interface* allows for them, and the counters must then account for every frame
+and every datagram.
+
+Testbench runs
+--------------
+
+Each run is selected by its plusargs, and ends with the line ``BENCH PASS`` or
+``BENCH FAIL``. The runs are built with Verilator and, taken together, stay
+under 40 seconds, because the gate-level and mutant checks repeat them many
+times. Every run checks every output frame and, at its end, every counter
+against the reference model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 56 20
+
+   * - Plusargs
+     - Stimulus and checks
+     - Findings
+   * - ``+test=workload``
+     - Sustained back-to-back 1,500-byte IPv4 fragments in order, and
+       back-to-back two-beat packets and fragments. Prints the three figures,
+       asserts that ``rx_axis_tready`` has no bubble, and gives the activity for
+       the power analysis.
+     - DR-02, DR-03, DR-06
+   * - ``+test=order``
+     - Reverse and interleaved order, IPv4 with options, IPv6, unfragmented
+       packets, same-key unfragmented IPv4 and IPv6 packets back to back, and a
+       duplicate one beat after the completing fragment
+     - DR-01, DR-15
+   * - ``+test=overlap``
+     - Overlaps with the newest record winning, exact duplicates, a zero-sum
+       overlapped copy, a fifth run, more than eight fragments, and overlapped
+       datagrams with good and bad nonzero checksums
+     - DR-10, DR-14, DR-16, DR-19
+   * - ``+test=drops``
+     - Every drop reason (header errors, too long, collision, checksum, length,
+       DF and MTU), and drops that meet in one cycle
+     - DR-11
+   * - ``+test=exhaust``
+     - Page, record and context exhaustion, including an allocation failure
+       after the page check. ``rx_axis_tready`` never falls for lack of them,
+       and every resource comes back.
+     - DR-04, DR-17
+   * - ``+test=timeout``
+     - Timeouts, one of them expiring during a long last fragment
+     - DR-05
+   * - ``+test=backpressure``
+     - ``tx_axis_tready`` toggling, a long datagram with completed packets
+       queued behind it, and interleaved 200-byte fragments with the egress rate
+       asserted
+     - DR-02, DR-12, DR-15
+   * - ``+test=mtu``
+     - MTU changes during traffic, the smallest MTUs, an unfragmented IPv6
+       datagram cut with the identification counter, and IPv4 with DF
+     - DR-07, DR-08
+   * - ``+test=registers``
+     - Every register and its reset value, a write and a read in one cycle, and
+       a counter increment against its read
+     -
+   * - ``+test=core_reset``
+     - Core reset alone in mid-traffic and mid-access, and an access and a frame
+       in the first cycle after it ends
+     - DR-09, DR-18
+   * - ``+test=ctrl_reset``
+     - Control reset alone in mid-traffic and mid-access, and an access in the
+       first cycle after it ends
+     - DR-09, DR-18
+   * - ``+test=random +seed=1``
+     - A random mix of all the traffic above
+     -
+
+These assertions hold in every run: no page is freed twice, no bank holds more
+than 32 free pages, both streams keep the AXI4-Stream rules, and the AXI4-Lite
+port keeps the AXI4-Lite rules. The testbench resets its stream models with the
+core.
+
+Figures
+-------
+
+The workload run prints ``FIGURE ingress_cycles_1500``, ``FIGURE
+egress_cycles_1500`` and ``FIGURE latency_cycles``. The sign-off reads them as
+``bench_ingress_cycles_1500``, ``bench_egress_cycles_1500`` and
+``bench_latency_cycles``, and bounds them by the limits of *Ustka-RFE
+specification*, section *Bench figures* (47, 47 and 17 cycles).
+
+Coverage and mutants
+--------------------
+
+All runs together must reach 90% of the RTL's lines and of its branches. Of
+mutants drawn by the sign-off, the runs must catch 26 of 30 over all modules and
+14 of 20 in control logic. A surviving mutant is answered with a better test.
+Mutants are checked from the first landing whose testbench
+passes, and coverage from RTL freeze.
+
+Project checks
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 50 25
+
+   * - Check
+     - Target
+     - Runs on
+   * - Scan flush
+     - A pattern shifted in on each of the 16 chains in the ``shift`` mode comes
+       out of ``scan_out`` after exactly the chain's length
+     - Stitched netlist
+   * - Four-state reset
+     - After each reset, no control output (``rx_axis_tready``,
+       ``tx_axis_tvalid``, the AXI4-Lite ready, valid and response outputs) is
+       unknown, in a short four-state simulation
+     - RTL and netlists
+   * - Utilization
+     - 58% of the outline, at about 1.3:1
+     - Placed layout
+   * - Skew and insertion delay
+     - Both clock trees balanced to one insertion delay
+     - Layout after clock tree
+   * - SLVT share
+     - At most 35% of cells
+     - Every netlist
+   * - Floorplan targets
+     - Utilization, keep-outs, pin sides, macro orientation (R0 or MY), 16 scan
+       chains, and signal routing on M1 to M7
+     - Placed layout, in CI
+   * - ECO size
+     - At most 300 cells added or resized and 1,000 moved by each ECO
+     - ECO database
+
+Timing flat across a hierarchy does not apply, because the block is one flat
+level.
+
+Sign-off and CI
+---------------
+
+``signoff run signoff/ustka_rfe.toml`` is the sign-off of the base revision, and
+``-D variant=eco`` selects the ECO revision. ``make signoff`` rebuilds the block
+from a clean checkout to GDS, ECO included, and runs the command and the
+project's checks. The block is signed off when one such run gives ``SIGNOFF
+PASS`` for both revisions and the project's checks pass. Until then every miss
+stands in ``signoff/pending`` with its figure.
+
+On every landing CI runs ``signoff run --only lock,design,bench`` (with mutants
+and coverage from the points given above), the flow through detailed routing,
+the equivalence check of its last netlist against the RTL, ``signoff run
+--early`` on the placed layout, and the floorplan targets check.
+
+Not built yet
+-------------
+
+The protocol model is not written, so ``make model`` has nothing to run yet.
+The context loop is where fragments, timeouts, completions and releases meet on
+one context and its pages, and it is to be model-checked in two small models at
+the smallest size at which requests collide. One model covers the messages
+between the units, where a message that a state does not expect is an error. The
+other covers the context loop cycle by cycle, with its write queue, forwarding,
+timeout scan and completion queue. Both check ownership of contexts and pages,
+data, order and deadlock. Until they run, their findings are missing from the
+specification.
+
+Scan stitching is done by location after placement, so the scan flush can only
+run after placement.
