@@ -1,0 +1,754 @@
+#!/usr/bin/env python3
+# Bench case generator
+
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from blob import Blob
+from casefile import (Case, READ_RISING, READ_AT_MOST, READ_EITHER, TREADY_HIGH, TREADY_TOGGLE,
+                      TREADY_RANDOM, TREADY_LOW, TREADY_MOSTLY)
+from packets import gtpu_datagram, ipv4_header, ipv6_header, split
+from rfe_model import REGISTERS, RESET_VALUES, WRITE_MASKS, COUNTERS, key_hash
+
+CASES_FOLDER = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
+
+
+def v4_address(host):
+    return bytes([10, 0, (host >> 8) & 0xFF, host & 0xFF])
+
+
+def v6_address(host):
+    return bytes([0x20, 0x01, 0x0D, 0xB8, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, (host >> 8) & 0xFF, host & 0xFF])
+
+
+V4_DESTINATION = bytes([192, 168, 7, 1])
+V6_DESTINATION = bytes([0x20, 0x01, 0x0D, 0xB8, 0, 0x99] + [0] * 9 + [1])
+
+
+class Flow:
+    """One GTP-U datagram and the outer frames that carry it."""
+
+    def __init__(self, version, total, seed, identification, host=1, options=b"", dont_fragment=False,
+                 destination=None, **fields):
+        self.version = version
+        self.identification = identification
+        self.options = options
+        self.dont_fragment = dont_fragment
+        if version == 4:
+            self.source = v4_address(host)
+            self.destination = V4_DESTINATION if destination is None else destination
+        else:
+            self.source = v6_address(host)
+            self.destination = V6_DESTINATION if destination is None else destination
+        self.datagram = gtpu_datagram(total, seed, self.source, self.destination, **fields)
+        self.total = total
+
+    def piece(self, offset, length, more, payload=None):
+        body = self.datagram.slice(offset, offset + length) if payload is None else payload
+        if self.version == 4:
+            header = ipv4_header(self.source, self.destination, self.identification, len(body), more, offset,
+                                 self.dont_fragment, self.options)
+        else:
+            header = ipv6_header(self.source, self.destination, len(body), (offset, more, self.identification))
+        return Blob.literal(header) + body
+
+    def fragments(self, size):
+        return [self.piece(offset, length, more) for offset, length, more in split(self.total, size)]
+
+    def pieces(self, pieces):
+        return [self.piece(offset, length, more) for offset, length, more in pieces]
+
+    def whole(self):
+        if self.version == 4:
+            header = ipv4_header(self.source, self.destination, self.identification, self.total,
+                                 dont_fragment=self.dont_fragment, options=self.options)
+        else:
+            header = ipv6_header(self.source, self.destination, self.total)
+        return Blob.literal(header) + self.datagram
+
+
+def v4(total, seed, identification, **options):
+    return Flow(4, total, seed, identification, **options)
+
+
+def v6(total, seed, identification, **options):
+    return Flow(6, total, seed, identification, **options)
+
+
+def interleave(lists):
+    result = []
+    for index in range(max(len(frames) for frames in lists)):
+        for frames in lists:
+            if index < len(frames):
+                result.append(frames[index])
+    return result
+
+
+# Workload
+
+def workload():
+    case = Case("workload", "sustained 1,500-byte IPv4 fragments, bench figures, back-to-back two-beat traffic")
+    case.rx_strict(True)
+    case.tready(TREADY_HIGH)
+
+    # Measure latency with traffic behind every completing fragment
+    flows = [v4(2960, 100 + index, 0x1000 + index, host=index + 1) for index in range(9)]
+    frames = [flow.fragments(1480) for flow in flows]
+    case.frame(frames[0][0])
+    for index in range(8):
+        case.frame(frames[index][1])
+        case.frame(frames[index + 1][0])
+        case.idle(120)
+    case.frame(frames[8][1])
+    case.wait_tx()
+
+    # Build a backlog, then keep both streams busy
+    case.tready(TREADY_LOW)
+    for index in range(24):
+        flow = v4(5920, 200 + index, 0x2000 + index, host=20 + index % 7)
+        for fragment in flow.fragments(1480):
+            case.frame(fragment)
+        if index == 2:
+            case.tready(TREADY_HIGH)
+    case.wait_tx()
+
+    # Back-to-back two-beat packets and fragments
+    for index in range(48):
+        if index % 3 == 2:
+            flow = v4(80, 300 + index, 0x3000 + index, host=40 + index)
+            for fragment in flow.fragments(40):
+                case.frame(fragment, tuser=index & 0xFF)
+        else:
+            flow = v4(44, 300 + index, 0x3000 + index, host=40 + index)
+            case.frame(flow.whole(), tuser=index & 0xFF)
+    case.finish()
+    return case
+
+
+# Order
+
+def order():
+    case = Case("order", "reverse and interleaved order, IPv4 options, IPv6, unfragmented and same-key packets")
+
+    # In order, reverse and scrambled
+    flow = v4(3000, 11, 0x0101)
+    case.frames(flow.fragments(1000))
+    flow = v4(3001, 12, 0x0102)
+    case.frames(list(reversed(flow.fragments(1000))))
+    flow = v4(2401, 13, 0x0103, inner_version=6)
+    pieces = flow.fragments(480)
+    case.frames([pieces[2], pieces[0], pieces[5], pieces[4], pieces[1], pieces[3]])
+
+    # Three datagrams interleaved, tuser of the first fragment to arrive
+    flows = [v4(1200 + 8 * index, 20 + index, 0x0200 + index, host=2 + index) for index in range(3)]
+    lists = [flow.fragments(400) for flow in flows]
+    lists[1].reverse()
+    for position, fragment in enumerate(interleave(lists)):
+        case.frame(fragment, tuser=0x10 + position)
+
+    # IPv4 options move the key beat
+    for index, option_length in enumerate((4, 20, 40)):
+        flow = v4(900 + index, 30 + index, 0x0300 + index, options=bytes([1]) * option_length)
+        case.frames(list(reversed(flow.fragments(304))))
+    flow = v4(700, 34, 0x0304, options=bytes([1]) * 40)
+    case.frame(flow.whole())
+
+    # IPv6, GTP-U optional fields, inner IPv6
+    flow = v6(2500, 40, 0x00ABCDEF, extension=0x2)
+    case.frames(flow.fragments(1000))
+    flow = v6(1800, 41, 0x12345678, inner_version=6, extension=0x4)
+    case.frames(list(reversed(flow.fragments(600))))
+    flow = v6(333, 42, 7)
+    case.frame(flow.whole(), tuser=0x55)
+    flow = v6(200, 43, 0x99)
+    case.frame(flow.piece(0, 200, False))
+    flow = v4(1001, 44, 0x0400)
+    case.frame(flow.whole(), tuser=0x66)
+    case.wait_tx()
+
+    # Same-key unfragmented packets back to back
+    for index in range(3):
+        flow = v4(100 + 40 * index, 50 + index, 0, dont_fragment=True)
+        case.frame(flow.whole(), tuser=index)
+    for index in range(3):
+        flow = v6(120 + 40 * index, 53 + index, 0)
+        case.frame(flow.whole(), tuser=0x20 + index)
+    case.wait_tx()
+
+    # Duplicate fragment right behind the completing one
+    flow = v4(1600, 60, 0x0500)
+    fragments = flow.fragments(800)
+    case.frames(fragments)
+    case.frame(fragments[0])
+    case.idle(200)
+    flow = v6(1600, 61, 0x0501)
+    fragments = flow.fragments(800)
+    case.frames(fragments)
+    case.frame(fragments[1])
+    case.finish()
+    return case
+
+
+# Overlap
+
+def modified(payload, position, delta):
+    """Two 16-bit words changed by +delta and -delta, so the ones-complement sum stays."""
+    data = bytearray(payload.to_bytes())
+    first = (data[position] << 8) | data[position + 1]
+    second = (data[position + 2] << 8) | data[position + 3]
+    first = (first + delta) % 0xFFFF
+    second = (second - delta) % 0xFFFF
+    data[position:position + 2] = first.to_bytes(2, "big")
+    data[position + 2:position + 4] = second.to_bytes(2, "big")
+    return Blob.literal(bytes(data))
+
+
+def overlap():
+    case = Case("overlap", "overlaps with newest-wins, duplicates, zero-sum copies, fifth run, nine fragments")
+
+    # Exact duplicate before completion
+    flow = v4(2400, 70, 0x0601)
+    fragments = flow.fragments(800)
+    case.frames([fragments[0], fragments[1], fragments[1], fragments[2]])
+
+    # Partial overlap with the same bytes
+    flow = v4(2000, 71, 0x0602)
+    case.frames(flow.pieces([(0, 1000, True), (800, 800, True), (1600, 400, False), (400, 800, True)]))
+
+    # Newer copy with other bytes of the same sum is sent with its bytes
+    flow = v4(1600, 72, 0x0603)
+    newer = modified(flow.datagram.slice(800, 1600), 100, 0x1234)
+    case.frame(flow.piece(0, 800, True))
+    case.frame(flow.piece(800, 800, False))
+    case.wait_tx()
+    flow = v4(1600, 73, 0x0604)
+    newer = modified(flow.datagram.slice(800, 1600), 100, 0x1234)
+    case.frame(flow.piece(800, 800, False))
+    case.frame(flow.piece(0, 800, True))
+    case.frame(flow.piece(800, 800, False, payload=newer))
+    case.wait_tx()
+
+    # The reverse order: the older copy carries the changed bytes
+    flow = v4(1600, 74, 0x0605)
+    changed = modified(flow.datagram.slice(0, 800), 200, 0x0F0F)
+    case.frame(flow.piece(0, 800, True, payload=changed))
+    case.frame(flow.piece(0, 800, True))
+    case.frame(flow.piece(800, 800, False))
+
+    # Zero-sum newer copy with other bytes fails the rebuilt checksum
+    flow = v4(1600, 75, 0x0606)
+    zeroed = flow.datagram.slice(800, 1600).replace(64, bytes(64))
+    case.frame(flow.piece(800, 800, False))
+    case.frame(flow.piece(0, 800, True))
+    case.frame(flow.piece(800, 800, False, payload=zeroed))
+    case.wait_tx()
+
+    # Zero UDP checksum over IPv4 skips the check, newest bytes are sent
+    flow = v4(1600, 76, 0x0607, zero_checksum=True)
+    other = flow.datagram.slice(800, 1600).replace(8, bytes(range(1, 41)))
+    case.frame(flow.piece(800, 800, False, payload=other))
+    case.frame(flow.piece(800, 800, False))
+    case.frame(flow.piece(0, 800, True))
+    case.frame(flow.piece(400, 800, True))
+
+    # Fifth coverage run drops the datagram
+    flow = v4(400, 77, 0x0608)
+    case.frames(flow.pieces([(0, 16, True), (32, 16, True), (64, 16, True), (96, 16, True), (128, 16, True)]))
+
+    # Eight fragments complete, a ninth is refused
+    flow = v4(512, 78, 0x0609)
+    case.frames(flow.fragments(64))
+    flow = v4(576, 79, 0x060A)
+    pieces = flow.fragments(64)
+    case.frames(pieces[1:])
+    case.frame(pieces[0])
+
+    # Overlaps of more than one older record, IPv6
+    flow = v6(3000, 80, 0x0A0B0C0D)
+    case.frames(flow.pieces([(0, 1000, True), (1000, 1000, True), (2000, 1000, False), (504, 1600, True)]))
+    case.finish()
+    return case
+
+
+# Drops
+
+def colliding_identification(flow_a_identification, source, destination):
+    """An identification and source whose IPv4 key has the same hash as the given one."""
+    key_a = (int.from_bytes(source, "big") << 56) | (int.from_bytes(destination, "big") << 24) \
+        | (flow_a_identification << 8) | 17
+    return key_a ^ (1 << 8) ^ (1 << 48)
+
+
+def drops():
+    case = Case("drops", "every drop reason of the parser, context manager and gather, with counters")
+
+    # Header errors
+    flow = v4(200, 90, 0x0701)
+    whole = bytearray(flow.whole().to_bytes())
+    bad_version = bytearray(whole)
+    bad_version[0] = 0x55
+    case.frame(bytes(bad_version))
+    bad_protocol = bytearray(whole)
+    bad_protocol[9] = 6
+    case.frame(bytes(bad_protocol))
+    bad_ihl = bytearray(whole)
+    bad_ihl[0] = 0x44
+    case.frame(bytes(bad_ihl))
+    case.frame(bytes(whole), tuser=0x100)
+    case.frame(bytes(whole[:12]))
+    empty = ipv4_header(v4_address(1), V4_DESTINATION, 0x0702, 0)
+    case.frame(empty + bytes(8), idle=2)
+    flow = v6(200, 91, 0)
+    bad_next = bytearray(flow.whole().to_bytes())
+    bad_next[6] = 6
+    case.frame(bytes(bad_next))
+    flow = v6(200, 92, 0x0703)
+    bad_fragment = bytearray(flow.piece(0, 200, False).to_bytes())
+    bad_fragment[40] = 6
+    case.frame(bytes(bad_fragment))
+    flow = v4(300, 93, 0x0704)
+    case.frame(flow.piece(0, 100, True))
+
+    # Frame length against the IP length, on a later fragment
+    flow = v4(1200, 94, 0x0705)
+    fragments = flow.fragments(400)
+    case.frame(fragments[0])
+    case.frame(fragments[1] + bytes(8))
+    case.frame(fragments[2].slice(0, 300))
+    case.frames(fragments[1:])
+    case.wait_tx()
+
+    # Too long, with the datagram it hits
+    flow = v4(800, 95, 0x0706)
+    case.frame(flow.piece(0, 400, True))
+    case.frame(flow.piece(16000, 400, False, payload=Blob.pattern(7, 0, 400)))
+    flow = v4(16400, 96, 0x0707)
+    case.frame(flow.whole())
+    case.wait_tx()
+
+    # Key collision: same hash, different key
+    flow_a = v4(1600, 97, 0x0123, host=5)
+    key_b = colliding_identification(0x0123, v4_address(5), V4_DESTINATION)
+    identification_b = (key_b >> 8) & 0xFFFF
+    destination_b = ((key_b >> 24) & 0xFFFFFFFF).to_bytes(4, "big")
+    flow_b = v4(1600, 98, identification_b, host=5, destination=destination_b)
+    key_a = key_b ^ (1 << 8) ^ (1 << 48)
+    assert key_a != key_b and key_hash(key_a, 88) == key_hash(key_b, 88)
+    fragments_a = flow_a.fragments(800)
+    case.frame(fragments_a[0])
+    case.frame(flow_b.fragments(800)[1])
+    case.frame(fragments_a[1])
+    case.wait_tx()
+
+    # Checksums
+    flow = v4(1000, 99, 0x0708)
+    damaged = flow.datagram.replace(700, bytes([flow.datagram.to_bytes()[700] ^ 0x40]))
+    case.frames([flow.piece(0, 600, True), flow.piece(600, 400, False, payload=damaged.slice(600, 1000))])
+    flow = v6(600, 100, 0x0709, zero_checksum=True)
+    case.frames(flow.fragments(304))
+    flow = v4(600, 101, 0x070A, zero_checksum=True)
+    case.frames(flow.fragments(304))
+    case.wait_tx()
+    case.write("CONTROL", 1)
+    case.axi_wait()
+    flow = v6(600, 102, 0x070B, zero_checksum=True)
+    case.frames(flow.fragments(304))
+    case.wait_tx()
+    case.write("CONTROL", 0)
+    case.axi_wait()
+
+    # Lengths
+    case.frame(v4(500, 103, 0x070C, udp_length=504).whole())
+    case.frames(v4(900, 104, 0x070D, gtp_length=880).fragments(304))
+    case.frame(v4(500, 105, 0x070E, inner_length=400).whole())
+    case.frame(v6(500, 106, 0, inner_version=6, inner_length=460).whole())
+    case.frame(v4(500, 107, 0x070F, extension=0x4, inner_length=400).whole())
+    case.wait_tx()
+
+    # DF and MTU at the gather
+    case.frame(v4(1600, 108, 0x0710, dont_fragment=True).whole())
+    case.frame(v4(1400, 109, 0x0711, dont_fragment=True).whole())
+    case.wait_tx()
+    case.write("MTU", 27)
+    case.axi_wait()
+    case.frame(v4(100, 110, 0x0712).whole())
+    case.frame(v4(60, 111, 0x0713).whole())
+    case.wait_tx()
+    case.write("MTU", 1500)
+    case.axi_wait()
+    case.frame(v4(300, 112, 0x0714).whole())
+    case.finish()
+    return case
+
+
+# Exhaustion
+
+def exhaust():
+    case = Case("exhaust", "page, record and context exhaustion without ingress stalls, all resources return")
+    case.rx_strict(True)
+
+    # Pages: 85 held fragments of six pages, then a refused one
+    flows = [v4(1680, 400 + index, 0x4000 + index, host=index + 1) for index in range(86)]
+    for flow in flows:
+        case.frame(flow.piece(0, 1480, True))
+    case.idle(100)
+    case.read("FREE_PAGES", 2)
+    case.read("CONTEXTS_IN_USE", 85)
+    case.axi_wait()
+
+    # Complete them in growing batches as pages come back
+    position = 0
+    for batch in (1, 4, 16, 64):
+        for flow in flows[position:position + batch]:
+            case.frame(flow.piece(1480, 200, False))
+        position += batch
+        case.wait_tx()
+    case.read("FREE_PAGES", 512)
+    case.read("CONTEXTS_IN_USE", 0)
+
+    # Records: eight fragments held, the ninth refused with its datagram
+    flow = v4(600, 500, 0x4100)
+    pieces = flow.fragments(64)
+    case.frames(pieces[1:9])
+    case.frame(pieces[0])
+    case.wait_tx()
+
+    # Contexts: 256 held datagrams, then refused fragments and packets
+    flows = [v4(80, 600 + index, 0x5000 + index, host=index + 1) for index in range(257)]
+    for index, flow in enumerate(flows):
+        if index % 4:
+            flow.datagram = flow.datagram.replace(6, bytes([0xBA, 0xD0]))
+    for flow in flows[:256]:
+        case.frame(flow.piece(0, 40, True))
+    case.idle(100)
+    case.read("CONTEXTS_IN_USE", 256)
+    case.read("FREE_PAGES", 256)
+    case.axi_wait()
+    case.frame(flows[256].piece(0, 40, True))
+    case.frame(v4(80, 900, 0x5200).whole())
+    case.frame(v6(80, 901, 0).whole())
+
+    # Complete them in two halves, so that no fragment meets the last pages
+    for half in range(2):
+        for flow in flows[128 * half:128 * half + 128]:
+            case.frame(flow.piece(40, 40, False))
+        case.wait_tx()
+    case.read("FREE_PAGES", 512)
+    case.read("CONTEXTS_IN_USE", 0)
+    case.finish()
+    return case
+
+
+# Timeout
+
+def timeout():
+    case = Case("timeout", "timeouts, one expiring during a long last fragment, no page freed twice")
+    case.write("TIMEOUT_TICK", 200)
+    case.write("AGE_LIMIT", 2)
+    case.axi_wait()
+
+    # Held datagrams time out and give back their pages
+    for index in range(3):
+        case.frame(v4(3000, 700 + index, 0x6000 + index).piece(0, 1480, True))
+    for index in range(2):
+        case.frame(v6(3000, 710 + index, 0x6010 + index).piece(1000, 1000, True))
+    case.expire(1600)
+    case.read("FREE_PAGES", 512)
+    case.read("CONTEXTS_IN_USE", 0)
+    case.read("DROP_TIMEOUT")
+
+    # Datagrams that complete within a tick are sent
+    for index in range(4):
+        case.frames(v4(1200, 720 + index, 0x6020 + index).fragments(600))
+    case.wait_tx()
+
+    # Age limit reached around a long last fragment, new keys right behind
+    for index in range(10):
+        flow = v4(1520, 730 + index, 0x6030 + index)
+        case.frame(flow.piece(0, 40, True))
+        case.idle(190 + 25 * index)
+        case.frame(flow.piece(40, 1480, False))
+        case.mark_optional(1)
+        case.frame(v4(44, 750 + index, 0x6050 + index).whole())
+        case.read("FREE_PAGES", 512, mode=READ_AT_MOST)
+        case.idle(500)
+    case.expire(1600)
+    case.read("FREE_PAGES", 512)
+    case.read("CONTEXTS_IN_USE", 0)
+    case.finish(uncertain=("TX_FRAMES", "TX_DATAGRAMS", "DROPS", "DROP_TIMEOUT", "DROP_DUPLICATE"))
+    return case
+
+
+# Backpressure
+
+def backpressure():
+    case = Case("backpressure", "tx_axis_tready toggling and random, interleaved 200-byte fragments at egress rate")
+
+    # Toggling and random tready
+    for mode in (TREADY_TOGGLE, TREADY_RANDOM):
+        case.tready(mode)
+        for index in range(6):
+            flow = v4(700 + 300 * index, 800 + 10 * mode + index, 0x7000 + 16 * mode + index)
+            case.frames(flow.fragments(1000 if index % 2 else 480))
+            flow = v6(500 + 100 * index, 820 + 10 * mode + index, 0x7100 + 16 * mode + index)
+            case.frame(flow.whole())
+        case.wait_tx()
+
+    # Interleaved 200-byte fragments, backlog first, then the rate is asserted
+    case.tready(TREADY_LOW)
+    flows = [v4(1408, 850 + index, 0x7200 + index, options=bytes([1]) * 4) for index in range(16)]
+    for group in range(4):
+        lists = [flow.fragments(176) for flow in flows[4 * group:4 * group + 4]]
+        for fragment in interleave(lists):
+            case.frame(fragment)
+        if group == 1:
+            case.tready(TREADY_HIGH)
+            case.egress_rate(True)
+    case.wait_tx()
+    case.egress_rate(False)
+    case.tready(TREADY_MOSTLY)
+    for index in range(4):
+        case.frames(v4(3000, 880 + index, 0x7300 + index).fragments(1000))
+    case.finish()
+    return case
+
+
+# MTU
+
+def mtu():
+    case = Case("mtu", "MTU changes during traffic, smallest MTUs, IPv6 identification counter, IPv4 DF")
+    case.frames(v4(3000, 900, 0x8000).fragments(1480))
+
+    # New MTU written while fragments arrive
+    case.wait_tx()
+    held = [v4(2000, 901 + index, 0x8010 + index) for index in range(3)]
+    case.frame(held[0].piece(0, 1000, True))
+    case.write("MTU", 576)
+    case.frame(held[1].piece(1000, 1000, False))
+    case.frame(held[2].piece(0, 1000, True))
+    case.axi_wait()
+    case.frame(held[0].piece(1000, 1000, False))
+    case.frame(held[1].piece(0, 1000, True))
+    case.frame(held[2].piece(1000, 1000, False))
+    case.frame(v4(1000, 905, 0x8020, options=bytes([1]) * 12).whole())
+    case.wait_tx()
+
+    # IPv6 cut at 1,280: counter for unfragmented arrivals, own identification otherwise
+    case.write("MTU", 1280)
+    case.axi_wait()
+    for index in range(3):
+        case.frame(v6(1460, 910 + index, 0).whole())
+    case.frames(v6(2000, 915, 0xCAFE0001).fragments(1000))
+    case.frame(v6(1000, 916, 0).whole())
+
+    # IPv4 DF over and under the MTU
+    case.frame(v4(1460, 917, 0x8030, dont_fragment=True).whole())
+    case.frame(v4(1200, 918, 0x8031, dont_fragment=True).whole())
+    case.frames(v4(2000, 919, 0x8032).fragments(1000))
+    case.wait_tx()
+
+    # Smallest MTUs
+    for mtu_value, flows in ((28, [v4(100, 920, 0x8040)]),
+                             (27, [v4(100, 921, 0x8041), v4(50, 922, 0x8042)]),
+                             (0, [v4(100, 923, 0x8043)]),
+                             (56, [v6(64, 924, 0)]),
+                             (55, [v6(64, 925, 0)]),
+                             (68, [v4(80, 926, 0x8044, options=bytes([1]) * 40)]),
+                             (67, [v4(80, 927, 0x8045, options=bytes([1]) * 40)]),
+                             (100, [v4(80, 928, 0x8046)])):
+        case.write("MTU", mtu_value)
+        case.axi_wait()
+        for flow in flows:
+            case.frame(flow.whole())
+        case.wait_tx()
+    case.write("MTU", 1500)
+    case.axi_wait()
+    case.frames(v4(1600, 929, 0x8050).fragments(800))
+    case.finish()
+    return case
+
+
+# Registers
+
+def registers():
+    case = Case("registers", "register reset values, fields, strobes, read-only and unmapped addresses, counters")
+    for name, value in RESET_VALUES.items():
+        case.read(name, value)
+    for name in COUNTERS:
+        case.read(name, 0)
+    for address in (0x020, 0x0FC, 0x144, 0x800, 0xFFC):
+        case.read(address, 0)
+
+    # Read-write fields and byte strobes
+    for name, mask in WRITE_MASKS.items():
+        case.write(name, 0xFFFFFFFF)
+        case.read(name)
+        case.write(name, 0xA5A5A5A5)
+        case.read(name)
+        case.write(name, 0x00000000, strobe=0x1)
+        case.read(name)
+        case.write(name, 0x5A5A5A5A, strobe=0x6)
+        case.read(name)
+    for name in ("ID", "FREE_PAGES", "CONTEXTS_IN_USE", "MTU_ALT", "RX_FRAMES", "DROPS"):
+        case.write(name, 0x12345678)
+        case.read(name)
+    case.write(0x020, 0xFFFFFFFF)
+    case.read(0x020, 0)
+
+    # Write and read of one register in the same cycle
+    case.write_read("MTU", 1234)
+    case.write_read("AGE_LIMIT", 5)
+    case.write_read("TIMEOUT_TICK", 0x123456)
+    for name, value in RESET_VALUES.items():
+        if name in WRITE_MASKS:
+            case.write(name, value)
+    case.axi_wait()
+
+    # Counters read while they count
+    for index in range(12):
+        case.read("RX_FRAMES", mode=READ_RISING)
+        case.read("TX_FRAMES", mode=READ_RISING)
+        flow = v4(400 + 8 * index, 1000 + index, 0x9000 + index)
+        case.frame(flow.whole())
+        case.frames(v4(1000, 1020 + index, 0x9100 + index).fragments(504))
+    case.wait_tx()
+    case.finish()
+    return case
+
+
+# Resets
+
+def traffic(case, base, count, tuser=0):
+    for index in range(count):
+        flow = v4(1200 + 40 * index, base + index, base + index, host=base % 200 + index)
+        case.frames(flow.fragments(600), tuser=tuser + index)
+        flow = v6(900, base + 50 + index, base + index, host=base % 200 + index)
+        case.frame(flow.whole(), tuser=tuser + index)
+
+
+def core_reset():
+    case = Case("core_reset", "core reset alone in mid-traffic and during an access, access right after it")
+    case.write("MTU", 1000)
+    case.axi_wait()
+    traffic(case, 1100, 4)
+
+    # Reset in the middle of an input frame with the egress busy
+    big = v4(5920, 1110, 0x1110)
+    case.frames(big.fragments(1480))
+    case.frame(v4(3000, 1111, 0x1111).piece(0, 1480, True), cut_after=20, reset_cycles=24)
+    case.read("MTU", 1500)
+    case.read("FREE_PAGES", 512)
+    case.axi_wait()
+    traffic(case, 1200, 4, tuser=0x40)
+    case.wait_tx()
+
+    # Reset that meets a read, traffic still arriving
+    traffic(case, 1300, 2, tuser=0x80)
+    case.core_reset(cycles=20, cut_read="MTU", delay=1)
+    traffic(case, 1400, 5, tuser=0xC0)
+    case.finish()
+    return case
+
+
+def ctrl_reset():
+    case = Case("ctrl_reset", "control reset alone in mid-traffic and during accesses, access right after it")
+    case.write("MTU", 1400)
+    case.axi_wait()
+    traffic(case, 1500, 3)
+
+    # Control reset while frames flow
+    case.ctrl_reset(cycles=6)
+    traffic(case, 1510, 3, tuser=0x10)
+    case.read("MTU", 1400)
+
+    # Control reset that meets a write, then one that meets a read
+    case.ctrl_reset(cycles=5, cut_write=("TIMEOUT_TICK", 1000000), delay=1)
+    traffic(case, 1520, 3, tuser=0x20)
+    case.read("TIMEOUT_TICK", 1350000, mode=READ_EITHER, alternative=1000000)
+    case.write("TIMEOUT_TICK", 1350000)
+    case.ctrl_reset(cycles=7, cut_read="MTU", delay=2)
+    traffic(case, 1530, 3, tuser=0x30)
+    case.ctrl_reset(cycles=4, cut_write=("AGE_LIMIT", 9), delay=0)
+    traffic(case, 1540, 2, tuser=0x40)
+    case.read("AGE_LIMIT", 8, mode=READ_EITHER, alternative=9)
+    case.write("AGE_LIMIT", 8)
+    case.read("MTU", 1400)
+    case.finish()
+    return case
+
+
+# Random mix
+
+def random_mix(seed=1):
+    generator = random.Random(seed)
+    case = Case("random", "random mix of fragmented, unfragmented, damaged and overlapping traffic (seed %d)" % seed)
+    identification = 0xA000
+    for group in range(8):
+        case.tready(generator.choice([TREADY_HIGH, TREADY_TOGGLE, TREADY_RANDOM, TREADY_MOSTLY]))
+        if group % 3 == 2:
+            case.write("MTU", generator.choice([576, 1280, 1500, 2000]))
+            case.axi_wait()
+        lists = []
+        for _ in range(generator.randint(2, 5)):
+            identification += 1
+            version = generator.choice([4, 4, 6])
+            total = generator.randint(40, 3000)
+            options = bytes([1]) * (4 * generator.randint(0, 10)) if version == 4 and generator.random() < 0.3 else b""
+            flow = Flow(version, total, 2000 + identification, identification, host=identification & 0xFFF,
+                        options=options, extension=generator.choice([0, 0, 2, 4]),
+                        inner_version=generator.choice([4, 6]) if total >= 60 else 4)
+            kind = generator.random()
+            if kind < 0.25:
+                frames = [flow.whole()]
+            else:
+                size = 8 * generator.randint(8, 190)
+                frames = flow.fragments(size)
+                if len(frames) > 8:
+                    frames = flow.fragments(8 * (-(-total // 64)))
+                generator.shuffle(frames)
+                if kind > 0.85 and 1 < len(frames) < 8:
+                    copy = generator.choice(frames)
+                    frames.insert(generator.randint(0, len(frames) - 1), copy)
+            if generator.random() < 0.1:
+                damaged = bytearray(frames[-1].to_bytes())
+                damaged[-1] ^= 0x01
+                frames[-1] = Blob.literal(bytes(damaged))
+            lists.append(frames)
+        if generator.random() < 0.3:
+            bad = bytearray(v4(100, 1999, 0x0BAD).whole().to_bytes())
+            bad[9] = 1
+            lists.append([Blob.literal(bytes(bad))])
+        for frame in interleave(lists):
+            case.frame(frame, tuser=generator.randint(0, 255), idle=generator.choice([0, 0, 0, 1, 5, 20]))
+        case.wait_tx(idle=32)
+    case.finish()
+    return case
+
+
+CASES = [workload, order, overlap, drops, exhaust, timeout, backpressure, mtu, registers, core_reset, ctrl_reset,
+         random_mix]
+
+
+def build_all():
+    return [make() for make in CASES]
+
+
+def main():
+    os.makedirs(CASES_FOLDER, exist_ok=True)
+    total = 0
+    for case in build_all():
+        paths = case.write_files(CASES_FOLDER)
+        size = sum(os.path.getsize(path) for path in paths)
+        total += size
+        counters = case.engine.counter_values()
+        outputs = sum(len(segment) for segment in case.segments)
+        print("%-13s %6d bytes  %4d frames in  %4d datagrams out  %4d drops"
+              % (case.name, size, case.frame_count, outputs, counters["DROPS"]))
+    print("total %d bytes in %s" % (total, CASES_FOLDER))
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,219 @@
+# Reference model checks
+
+import os
+import sys
+import unittest
+
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+import gen_cases
+from blob import Blob, pattern_byte
+from casefile import HEADER_LINE
+from gen_cases import v4, v6, V4_DESTINATION, v4_address
+from packets import ones_sum, ipv4_header_checksum, fold
+from rfe_model import Engine, COUNTERS, DROP_REASONS, key_hash, parse
+
+
+def feed(engine, frames, start=0, gap=100, tuser=0):
+    cycle = start
+    for index, frame in enumerate(frames):
+        beats = max(1, -(-len(frame) // 32))
+        engine.receive(frame, tuser, cycle, cycle + beats - 1, engine.frame_number + 1 if index or start else 0)
+        cycle += beats + gap
+    return cycle
+
+
+def output_bytes(engine):
+    return [[frame.to_bytes() for frame in output.frames] for output in engine.outputs]
+
+
+def check_sums(test, engine):
+    test.assertEqual(engine.counters["DROPS"], sum(engine.counters[name] for name in DROP_REASONS))
+
+
+class BlobTest(unittest.TestCase):
+    def test_pattern_vector(self):
+        # The testbench computes the same bytes; these values pin the function
+        self.assertEqual([pattern_byte(1, k) for k in range(6)], [0x07, 0xF0, 0x97, 0x30, 0x8E, 0x9B])
+
+    def test_slice_and_join(self):
+        blob = Blob.literal(b"abcd") + Blob.pattern(5, 10, 20) + Blob.literal(b"xyz")
+        data = blob.to_bytes()
+        self.assertEqual(len(blob), 27)
+        for start, end in ((0, 27), (2, 9), (4, 24), (10, 27), (5, 6)):
+            self.assertEqual(blob.slice(start, end).to_bytes(), data[start:end])
+        self.assertEqual(blob.replace(3, b"QQ").to_bytes(), data[:3] + b"QQ" + data[5:])
+
+
+class PacketTest(unittest.TestCase):
+    def test_ipv4_header_checksum(self):
+        flow = v4(100, 1, 0x1234)
+        header = flow.whole().to_bytes()[:20]
+        self.assertEqual(ones_sum(header), 0xFFFF)
+        self.assertEqual(ipv4_header_checksum(header), (header[10] << 8) | header[11])
+
+    def test_udp_checksum_verifies(self):
+        for flow in (v4(1000, 2, 7), v6(999, 3, 8), v4(300, 4, 9, inner_version=6, extension=2)):
+            data = flow.datagram.to_bytes()
+            pseudo = ones_sum(bytes(flow.source) + bytes(flow.destination)) + 17 + len(data)
+            self.assertEqual(fold(ones_sum(data) + pseudo), 0xFFFF)
+
+    def test_key_hash_slices(self):
+        key = (1 << 87) | (1 << 20) | 5
+        self.assertEqual(key_hash(key, 88), (1 << 7) ^ 1 ^ 5)
+
+    def test_parse_fields(self):
+        flow = v4(3000, 5, 0x4321, options=bytes([1]) * 8)
+        frame = flow.piece(1480, 1480, True)
+        parsed = parse(frame, 0)
+        self.assertFalse(parsed.header_error)
+        self.assertTrue(parsed.is_fragment)
+        self.assertEqual((parsed.header_bytes, parsed.offset, parsed.ip_payload), (28, 185, 1480))
+        self.assertTrue(parse(frame, 0x100).header_error)
+
+
+class EngineTest(unittest.TestCase):
+    def test_reassembly_in_any_order(self):
+        for order in ([0, 1, 2, 3], [3, 2, 1, 0], [2, 0, 3, 1]):
+            engine = Engine()
+            flow = v4(3000, 10, 0x100)
+            pieces = flow.fragments(800)
+            feed(engine, [pieces[i] for i in order])
+            self.assertEqual(len(engine.outputs), 1)
+            frames = output_bytes(engine)[0]
+            self.assertEqual(len(frames), 3)
+            payload = b"".join(frame[20:] for frame in frames)
+            self.assertEqual(payload, flow.datagram.to_bytes())
+            for frame in frames:
+                self.assertEqual(ones_sum(frame[:20]), 0xFFFF)
+            self.assertEqual(engine.free_pages, 512)
+            self.assertEqual(len(engine.contexts), 0)
+
+    def test_unfragmented_passes_unchanged(self):
+        engine = Engine()
+        frame = v4(500, 11, 0x200, dont_fragment=True).whole()
+        feed(engine, [frame])
+        self.assertEqual(output_bytes(engine), [[frame.to_bytes()]])
+
+    def test_refragment_offsets_and_flags(self):
+        engine = Engine()
+        engine.write_register(0x010, 576)
+        flow = v4(2000, 12, 0x300, options=bytes([1]) * 12)
+        feed(engine, flow.fragments(1000))
+        frames = output_bytes(engine)[0]
+        self.assertEqual([len(frame) for frame in frames], [576, 576, 576, 32 + 2000 - 3 * 544])
+        for index, frame in enumerate(frames):
+            flags = (frame[6] << 8) | frame[7]
+            self.assertEqual(flags & 0x1FFF, index * 544 // 8)
+            self.assertEqual(bool(flags & 0x2000), index < 3)
+
+    def test_ipv6_identification_counter(self):
+        engine = Engine()
+        engine.write_register(0x010, 1280)
+        feed(engine, [v6(1460, 13, 0).whole(), v6(1460, 14, 0).whole()])
+        feed(engine, v6(2000, 15, 0xABCDEF01).fragments(1000), start=10000)
+        identifications = [int.from_bytes(output.frames[0].to_bytes()[44:48], "big") for output in engine.outputs]
+        self.assertEqual(identifications, [0, 1, 0xABCDEF01])
+        self.assertEqual(engine.outputs[0].frames[0].to_bytes()[6], 44)
+
+    def test_df_and_mtu_drops(self):
+        engine = Engine()
+        feed(engine, [v4(1600, 16, 0x400, dont_fragment=True).whole()])
+        engine.write_register(0x010, 27)
+        feed(engine, [v4(100, 17, 0x401).whole()], start=10000)
+        engine.write_register(0x010, 28)
+        feed(engine, [v4(100, 18, 0x402).whole()], start=20000)
+        self.assertEqual((engine.counters["DROP_DF"], engine.counters["DROP_MTU"]), (1, 1))
+        self.assertEqual(len(engine.outputs[0].frames), 13)
+        check_sums(self, engine)
+
+    def test_newest_record_wins(self):
+        engine = Engine()
+        flow = v4(1600, 19, 0x500, zero_checksum=True)
+        other = Blob.literal(bytes(range(256)) * 3 + bytes(32))
+        feed(engine, [flow.piece(800, 800, False, payload=other), flow.piece(800, 800, False),
+                      flow.piece(0, 800, True)])
+        payload = b"".join(frame[20:] for frame in output_bytes(engine)[0])
+        self.assertEqual(payload, flow.datagram.to_bytes())
+        engine = Engine()
+        feed(engine, [flow.piece(800, 800, False), flow.piece(0, 800, True),
+                      flow.piece(800, 800, False, payload=other)])
+        self.assertEqual(engine.counters["DROP_DUPLICATE"], 0)
+
+    def test_overlap_checksum_over_rebuilt_bytes(self):
+        engine = Engine()
+        flow = v4(1600, 20, 0x600)
+        zeroed = flow.datagram.slice(800, 1600).replace(64, bytes(64))
+        feed(engine, [flow.piece(800, 800, False), flow.piece(0, 800, True)])
+        feed(engine, [v4(1600, 21, 0x601).piece(800, 800, False)], start=5000)
+        flow = v4(1600, 22, 0x602)
+        feed(engine, [flow.piece(800, 800, False), flow.piece(800, 800, False, payload=zeroed),
+                      flow.piece(0, 800, True)], start=10000)
+        self.assertEqual(engine.counters["DROP_CHECKSUM"], 1)
+
+    def test_fifth_run_and_ninth_record(self):
+        engine = Engine()
+        flow = v4(400, 23, 0x700)
+        feed(engine, flow.pieces([(0, 16, True), (32, 16, True), (64, 16, True), (96, 16, True),
+                                  (128, 16, True)]))
+        flow = v4(640, 24, 0x701)
+        pieces = flow.fragments(64)
+        feed(engine, pieces[1:9] + [pieces[0]], start=10000)
+        self.assertEqual(engine.counters["DROP_NO_RECORD"], 2)
+        self.assertEqual(len(engine.contexts), 0)
+        self.assertEqual(engine.free_pages, 512)
+
+    def test_duplicate_in_flight_and_window(self):
+        engine = Engine()
+        flow = v4(1600, 25, 0x800)
+        pieces = flow.fragments(800)
+        last = feed(engine, pieces, gap=0)
+        engine.receive(pieces[0], 0, last, last + 26, 2)
+        self.assertEqual(engine.counters["DROP_DUPLICATE"], 1)
+        with self.assertRaises(ValueError):
+            engine.receive(pieces[0], 0, last + 30, last + 56, 3)
+
+    def test_collision(self):
+        engine = Engine()
+        flow_a = v4(1600, 26, 0x0123, host=5)
+        key_b = gen_cases.colliding_identification(0x0123, v4_address(5), V4_DESTINATION)
+        flow_b = v4(1600, 27, (key_b >> 8) & 0xFFFF, host=5,
+                    destination=((key_b >> 24) & 0xFFFFFFFF).to_bytes(4, "big"))
+        feed(engine, [flow_a.fragments(800)[0], flow_b.fragments(800)[1], flow_a.fragments(800)[1]])
+        self.assertEqual(engine.counters["DROP_COLLISION"], 1)
+        self.assertEqual(len(engine.outputs), 1)
+
+    def test_resources(self):
+        engine = Engine()
+        flows = [v4(1680, 100 + index, index, host=index + 1) for index in range(86)]
+        feed(engine, [flow.piece(0, 1480, True) for flow in flows])
+        self.assertEqual((engine.free_pages, len(engine.contexts)), (2, 85))
+        self.assertEqual(engine.counters["DROP_NO_PAGE"], 1)
+        engine.expire_all(10 ** 6)
+        self.assertEqual((engine.free_pages, len(engine.contexts)), (512, 0))
+        self.assertEqual(engine.counters["DROP_TIMEOUT"], 85)
+        check_sums(self, engine)
+
+
+class CaseTest(unittest.TestCase):
+    def test_cases_regenerate_identically(self):
+        for case in gen_cases.build_all():
+            for suffix, lines in ((".stim.hex", case.stimulus), (".exp.hex", case.expected_lines())):
+                path = os.path.join(ROOT, "tests", "cases", case.name + suffix)
+                with open(path) as handle:
+                    stored = handle.read().splitlines()
+                self.assertEqual(stored[0], HEADER_LINE)
+                self.assertEqual(stored[2:], lines, "%s is stale: run python3 model/gen_cases.py" % path)
+
+    def test_every_case_balances(self):
+        for case in gen_cases.build_all():
+            values = case.engine.counter_values()
+            self.assertEqual(values["DROPS"], sum(values[name] for name in DROP_REASONS), case.name)
+            self.assertEqual(values["FREE_PAGES"], 512, case.name)
+            self.assertEqual(values["CONTEXTS_IN_USE"], 0, case.name)
+            self.assertEqual(set(COUNTERS) - set(values), set())
+
+
+if __name__ == "__main__":
+    unittest.main()
