@@ -1,0 +1,63 @@
+# Ustka-RFE flow settings
+
+# Design and platform
+set design_name ustka_rfe
+set platform_dir [file join $::env(FLOW_HOME) platforms asap7]
+set build_dir $::env(BUILD_DIR)
+
+# Libraries
+set cell_vts {L R SL}
+set macro_masters {fakeram_256x128 fakeram7_2048x39 fakeram7_256x32 fakeram7_64x256}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7*}
+set sdc_file [file join $flow_root constraints ustka_rfe_func.sdc]
+
+# Outline
+set core_utilization 58.0
+set core_aspect 1.3
+set core_margin 2.16
+set site_name asap7sc7p5t
+set site_width 0.054
+set outline_step 2.16
+set macro_track_pitch 0.048
+
+# Page buffer band
+set band_channel_min 10.0
+
+# North band
+set context_pair_channel 12.0
+set context_pair_gap 10.0
+set context_west_margin 24.0
+set link_pair_channel 10.0
+set link_west_gap 14.0
+set egress_east_column 20.0
+
+# Keep-outs and taps
+set macro_halo 1.08
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Pins
+set pin_hor_layer M4
+set pin_ver_layer M5
+set axil_pin_span 80.0
+
+# Power grid
+set rail_width 0.018
+set rail_pitch 0.54
+set strap_m5_width 0.12
+set strap_m5_pitch 5.4
+set strap_m6_width 0.288
+set strap_m6_pitch 5.4
+set mesh_width 1.6
+set mesh_spacing 1.0
+set mesh_pitch 21.6
+set m5_m8_cut_pitch 0.078
+set m8_m9_cut_pitch 0.114
+
+# Routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Placement
+set place_density 0.60
+set scan_keep_plain {u_core_reset u_ctrl_reset}
