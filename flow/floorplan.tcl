@@ -87,8 +87,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 proc place_block {inst x y orientation} {
   global core_margin macro_track_pitch
   if {$inst eq ""} {
-    puts "floorplan: a macro is missing from the netlist, its place at ($x, $y) stays empty"
-    return
+    error "floorplan: a macro of the plan is missing from the netlist (place $x, $y)"
   }
   set x [expr {round(($core_margin + $x) * 1000) / 1000.0}]
   set y [expr {floor(($core_margin + $y) / $macro_track_pitch + 1e-6) * $macro_track_pitch}]
@@ -116,11 +115,13 @@ set band_top [expr {2 * $page_height}]
 # Place the context and header pairs along the north edge, west of centre
 set north_y [expr {$core_height - $page_height}]
 set x $context_west_margin
-foreach pair {{header_ram_0 header_ram_1} {state_ram_0 state_ram_1} {header_ram_2 header_ram_3}} {
-  lassign $pair west_name east_name
-  place_block [find_macro "^u_context\\.u_${west_name}\\."] $x $north_y MY
+set header_pattern {^u_context\.g_header\[%d\]\.u_header_ram\.}
+set state_pattern {^u_context\.u_update\.u_state_ram_%d\.}
+foreach pair [list [list $header_pattern 0 1] [list $state_pattern 0 1] [list $header_pattern 2 3]] {
+  lassign $pair pattern west_index east_index
+  place_block [find_macro [format $pattern $west_index]] $x $north_y MY
   set east_x [expr {$x + $page_width + $context_pair_channel}]
-  place_block [find_macro "^u_context\\.u_${east_name}\\."] $east_x $north_y R0
+  place_block [find_macro [format $pattern $east_index]] $east_x $north_y R0
   set x [expr {$east_x + $page_width + $context_pair_gap}]
 }
 set context_east [expr {$x - $context_pair_gap}]

@@ -1,0 +1,472 @@
+// Context manager
+
+module rfe_context
+  import rfe_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              scan_en,
+
+  input  logic              key_valid,
+  output logic              key_ready,
+  input  frag_key_t         key,
+  input  logic [HDR_W-1:0]  key_header,
+  output logic              verdict_valid,
+  output verdict_t          verdict,
+  input  logic              end_valid,
+  input  frag_end_t         frag_end,
+
+  input  logic [9:0]        pages_available,
+  output logic              reserve_valid,
+  output logic [6:0]        reserve_pages,
+  input  logic              pages_valid,
+  input  frag_pages_t       frag_pages,
+  output logic              link_write_valid,
+  output logic [PAGE_W-1:0] link_write_page,
+  output link_entry_t       link_write_entry,
+  output logic              record_write_valid,
+  output logic [10:0]       record_write_address,
+  output record_t           record_write_data,
+  output logic              drop_release_valid,
+  input  logic              drop_release_ready,
+  output logic [PAGE_W-1:0] drop_release_head,
+
+  output logic              job_valid,
+  input  logic              job_ready,
+  output job_t              job,
+  output logic              header_valid,
+  output logic [HDR_W-1:0]  header,
+  input  logic              finish_valid,
+  input  logic [CTX_W-1:0]  finish_context,
+
+  input  logic [23:0]       timeout_tick,
+  input  logic [3:0]        age_limit,
+  input  logic              accept_zero_v6_checksum,
+  output logic [8:0]        contexts_in_use,
+  output rfe_events_t       key_events,
+  output rfe_events_t       update_events
+);
+
+  localparam int KEY_FIELD_W = 292;
+
+  // Key handshake
+  logic              key_fire;
+  logic              s1_valid;
+  frag_key_t         s1_key;
+  logic [HDR_W-1:0]  s1_header;
+  logic              s1_same_hash;
+
+  assign key_fire = key_valid && key_ready;
+
+  // Verdict stage registers, one cycle behind
+  logic              s2_valid;
+  logic              s2_accept;
+  logic [CTX_W-1:0]  s2_context;
+  logic              s2_new_tag;
+  logic              s2_drop;
+  logic              s2_is_v6;
+  logic              s3_valid;
+  logic              s3_accept;
+  logic [CTX_W-1:0]  s3_context;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s1_valid     <= 1'b0;
+      s1_same_hash <= 1'b0;
+    end else begin
+      s1_valid     <= key_fire;
+      s1_same_hash <= s1_valid && (key.hash == s1_key.hash);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s1_key    <= key;
+    s1_header <= key_header;
+  end
+
+  // Tag table
+  logic              match_any;
+  logic [CTX_W-1:0]  match_index;
+  logic              match_live;
+  logic              match_full;
+  logic              pick_valid;
+  logic [CTX_W-1:0]  pick_index;
+  logic              expired_valid;
+  logic [CTX_W-1:0]  expired_index;
+  logic              close_valid;
+  logic [CTX_W-1:0]  close_context;
+  logic              free_valid;
+  logic [CTX_W-1:0]  free_context;
+  logic              unreserve_valid;
+  logic [CTX_W-1:0]  unreserve_context;
+
+  logic              take;
+  logic              reserve;
+  logic              drop_datagram;
+  logic [CTX_W-1:0]  hit_context;
+
+  rfe_context_tags u_tags (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .lookup_hash     (key.hash),
+    .match_any       (match_any),
+    .match_index     (match_index),
+    .match_live      (match_live),
+    .match_full      (match_full),
+    .pick_valid      (pick_valid),
+    .pick_index      (pick_index),
+    .allocate        (take),
+    .allocate_tagged (s1_key.is_fragment),
+    .allocate_hash   (s1_key.hash),
+    .reserve         (reserve),
+    .verdict_clear   (drop_datagram),
+    .hit_index       (hit_context),
+    .close_valid     (close_valid),
+    .close_index     (close_context),
+    .free_valid      (free_valid),
+    .free_index      (free_context),
+    .unreserve_valid (unreserve_valid),
+    .unreserve_index (unreserve_context),
+    .finish_valid    (finish_valid),
+    .finish_index    (finish_context),
+    .timeout_tick    (timeout_tick),
+    .age_limit       (age_limit),
+    .expired_valid   (expired_valid),
+    .expired_index   (expired_index),
+    .contexts_in_use (contexts_in_use)
+  );
+
+  // Resolve the hit, taking a tag written by the key just ahead
+  logic              bypass;
+  logic              hit_direct;
+  logic              hit;
+  logic              too_long;
+  logic signed [11:0] pages_left;
+  logic              pages_ok;
+
+  assign bypass      = s1_same_hash && s2_valid && s2_new_tag;
+  assign hit_direct  = match_any && match_live;
+  assign hit         = s1_key.is_fragment && (bypass || hit_direct);
+  assign hit_context = bypass ? s2_context : match_index;
+  assign too_long    = ({s1_key.frag_offset, 3'b000} + {2'b00, s1_key.payload_bytes}) > 16'(MAX_DGRAM_BYTES);
+
+  // Count the pages reserved one cycle ago, which the allocator has not yet subtracted
+  assign pages_left = $signed({2'b00, pages_available})
+                    - $signed({5'b00000, (reserve_valid ? reserve_pages : 7'd0)});
+  assign pages_ok   = (pages_left >= $signed({5'b00000, s1_key.pages_needed}));
+
+  // Decide the verdict
+  logic              accept;
+  logic              reject_header;
+  logic              reject_too_long;
+  logic              reject_no_context;
+  logic              reject_no_record;
+  logic              reject_no_page;
+  logic [CTX_W-1:0]  verdict_context;
+
+  always_comb begin
+    accept            = 1'b0;
+    take              = 1'b0;
+    drop_datagram     = 1'b0;
+    reject_header     = 1'b0;
+    reject_too_long   = 1'b0;
+    reject_no_context = 1'b0;
+    reject_no_record  = 1'b0;
+    reject_no_page    = 1'b0;
+    if (!s1_valid) begin
+      accept = 1'b0;
+    end else if (s1_key.header_error) begin
+      reject_header = 1'b1;
+    end else if (hit) begin
+      if (too_long) begin
+        reject_too_long = 1'b1;
+        drop_datagram   = 1'b1;
+      end else if (!bypass && match_full) begin
+        reject_no_record = 1'b1;
+        drop_datagram    = 1'b1;
+      end else if (!pages_ok) begin
+        reject_no_page = 1'b1;
+        drop_datagram  = 1'b1;
+      end else begin
+        accept = 1'b1;
+      end
+    end else begin
+      if (too_long)
+        reject_too_long = 1'b1;
+      else if (!pick_valid)
+        reject_no_context = 1'b1;
+      else if (!pages_ok)
+        reject_no_page = 1'b1;
+      else begin
+        accept = 1'b1;
+        take   = 1'b1;
+      end
+    end
+  end
+
+  assign reserve         = accept && hit;
+  assign verdict_context = hit ? hit_context : pick_index;
+
+  // A hit on a context that closes in this cycle makes the fragment a duplicate
+  logic              push_stale;
+
+  assign push_stale = hit_direct && !bypass && close_valid && (close_context == match_index);
+
+  // Update stage
+  logic [2:0]        push_slot;
+  logic [3:0]        queue_free;
+  logic              compare_valid;
+  logic [2:0]        compare_slot;
+  logic              compare_mismatch;
+  logic              header_request;
+  logic [CTX_W-1:0]  header_request_context;
+
+  rfe_context_update u_update (
+    .clk                        (clk),
+    .rst_n                      (rst_n),
+    .scan_en                    (scan_en),
+    .push_valid                 (s1_valid),
+    .push_context               (verdict_context),
+    .push_accept                (accept),
+    .push_allocated             (take),
+    .push_drop                  (drop_datagram),
+    .push_compare               (reserve),
+    .push_stale                 (push_stale),
+    .push_is_v6                 (s1_key.is_v6),
+    .push_is_fragment           (s1_key.is_fragment),
+    .push_offset                (s1_key.frag_offset[10:0]),
+    .push_more                  (s1_key.more_fragments),
+    .push_payload_bytes         (s1_key.payload_bytes),
+    .push_address_sum           (s1_key.address_sum),
+    .push_tuser_meta            (s1_key.tuser_meta),
+    .push_dont_fragment         (s1_key.dont_fragment),
+    .push_header_bytes          (s1_key.header_bytes),
+    .push_slot                  (push_slot),
+    .queue_free                 (queue_free),
+    .compare_valid              (compare_valid),
+    .compare_slot               (compare_slot),
+    .compare_mismatch           (compare_mismatch),
+    .end_valid                  (end_valid),
+    .frag_end                   (frag_end),
+    .pages_valid                (pages_valid),
+    .frag_pages                 (frag_pages),
+    .expired_valid              (expired_valid),
+    .expired_index              (expired_index),
+    .key_hit_valid              (s1_valid && hit_direct),
+    .key_hit_context            (match_index),
+    .verdict_clear_last         (s2_valid && s2_drop),
+    .verdict_clear_last_context (s2_context),
+    .close_valid                (close_valid),
+    .close_context              (close_context),
+    .free_valid                 (free_valid),
+    .free_context               (free_context),
+    .unreserve_valid            (unreserve_valid),
+    .unreserve_context          (unreserve_context),
+    .link_write_valid           (link_write_valid),
+    .link_write_page            (link_write_page),
+    .link_write_entry           (link_write_entry),
+    .record_write_valid         (record_write_valid),
+    .record_write_address       (record_write_address),
+    .record_write_data          (record_write_data),
+    .drop_release_valid         (drop_release_valid),
+    .drop_release_ready         (drop_release_ready),
+    .drop_release_head          (drop_release_head),
+    .job_valid                  (job_valid),
+    .job_ready                  (job_ready),
+    .job                        (job),
+    .header_request             (header_request),
+    .header_request_context     (header_request_context),
+    .accept_zero_v6_checksum    (accept_zero_v6_checksum),
+    .update_events              (update_events)
+  );
+
+  // Hold the key back while the queue could not take every key in flight
+  logic signed [5:0] queue_room;
+
+  assign queue_room = $signed({2'b00, queue_free}) - $signed({5'b00000, s1_valid})
+                    - $signed({5'b00000, key_fire});
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      key_ready <= 1'b0;
+    else
+      key_ready <= (queue_room >= 6'sd3);
+  end
+
+  // Reserve the fragment's pages
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reserve_valid <= 1'b0;
+    else
+      reserve_valid <= accept;
+  end
+
+  always_ff @(posedge clk) begin
+    reserve_pages <= s1_key.pages_needed;
+  end
+
+  // Carry the verdict to its fixed delay
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s2_valid      <= 1'b0;
+      s3_valid      <= 1'b0;
+      verdict_valid <= 1'b0;
+      key_events    <= '0;
+    end else begin
+      s2_valid                   <= s1_valid;
+      s3_valid                   <= s2_valid;
+      verdict_valid              <= s3_valid;
+      key_events                 <= '0;
+      key_events.drop_header     <= reject_header;
+      key_events.drop_too_long   <= reject_too_long;
+      key_events.drop_no_context <= reject_no_context;
+      key_events.drop_no_record  <= reject_no_record;
+      key_events.drop_no_page    <= reject_no_page;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s2_accept             <= accept;
+    s2_context            <= verdict_context;
+    s2_new_tag            <= take && s1_key.is_fragment;
+    s2_drop               <= drop_datagram;
+    s2_is_v6              <= s1_key.is_v6;
+    s3_accept             <= s2_accept;
+    s3_context            <= s2_context;
+    verdict.accept        <= s3_accept;
+    verdict.context_index <= s3_context;
+  end
+
+  // Header store port: key accesses first, then job headers in job order
+  logic [1:0]        header_pending;
+  logic [CTX_W-1:0]  header_pending_context [2];
+  logic              header_grant;
+  logic              header_port_enable;
+  logic              header_port_write;
+  logic [CTX_W-1:0]  header_port_address;
+  logic [HDR_W-1:0]  header_port_data;
+  logic [HDR_W-1:0]  header_port_read;
+
+  assign header_grant = header_pending[0] && !accept;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      header_pending <= '0;
+    end else begin
+      if (header_grant)
+        header_pending <= {1'b0, header_pending[1]};
+      if (header_request) begin
+        if (header_grant ? !header_pending[1] : !header_pending[0])
+          header_pending[0] <= 1'b1;
+        else
+          header_pending[1] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (header_grant)
+      header_pending_context[0] <= header_pending_context[1];
+    if (header_request) begin
+      if (header_grant ? !header_pending[1] : !header_pending[0])
+        header_pending_context[0] <= header_request_context;
+      else
+        header_pending_context[1] <= header_request_context;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      header_port_enable <= 1'b0;
+      header_port_write  <= 1'b0;
+    end else begin
+      header_port_enable <= accept || header_grant;
+      header_port_write  <= take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    header_port_address <= accept ? verdict_context : header_pending_context[0];
+    header_port_data    <= s1_header;
+  end
+
+  for (genvar m = 0; m < 4; m++) begin : g_header
+    rfe_sram_256x128 u_header_ram (
+      .clk        (clk),
+      .enable     (header_port_enable),
+      .write      (header_port_write),
+      .address    (header_port_address),
+      .write_data (header_port_data[m*128 +: 128]),
+      .read_data  (header_port_read[m*128 +: 128])
+    );
+  end
+
+  // Follow each header read to its data
+  logic              header_1_valid;
+  logic              header_1_job;
+  logic [2:0]        header_1_slot;
+  logic              header_2_valid;
+  logic              header_2_job;
+  logic [2:0]        header_2_slot;
+  logic              compare_ready;
+  logic [KEY_FIELD_W-1:0] key_field_3;
+  logic              key_is_v6_3;
+  logic [KEY_FIELD_W-1:0] key_field_4;
+  logic              key_is_v6_4;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      header_1_valid <= 1'b0;
+      header_2_valid <= 1'b0;
+      header_valid   <= 1'b0;
+      compare_ready  <= 1'b0;
+    end else begin
+      header_1_valid <= reserve || header_grant;
+      header_2_valid <= header_1_valid;
+      header_valid   <= header_2_valid && header_2_job;
+      compare_ready  <= header_2_valid && !header_2_job;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    header_1_job  <= !reserve;
+    header_1_slot <= push_slot;
+    header_2_job  <= header_1_job;
+    header_2_slot <= header_1_slot;
+    compare_slot  <= header_2_slot;
+    if (header_2_valid)
+      header <= header_port_read;
+  end
+
+  // Take the full key of a header: version, then the addresses and identification
+  logic [KEY_FIELD_W-1:0] key_field_new;
+  logic [KEY_FIELD_W-1:0] key_field_stored;
+
+  always_comb begin
+    if (s2_is_v6)
+      key_field_new = {header_port_data[7:4], header_port_data[8*40-1:8*8], header_port_data[8*48-1:8*44]};
+    else
+      key_field_new = {header_port_data[7:4], 200'b0, header_port_data[8*20-1:8*12],
+                       header_port_data[8*6-1:8*4], header_port_data[8*10-1:8*9]};
+  end
+
+  always_comb begin
+    if (key_is_v6_4)
+      key_field_stored = {header[7:4], header[8*40-1:8*8], header[8*48-1:8*44]};
+    else
+      key_field_stored = {header[7:4], 200'b0, header[8*20-1:8*12], header[8*6-1:8*4], header[8*10-1:8*9]};
+  end
+
+  // Compare the full key of a hit with the stored header
+  always_ff @(posedge clk) begin
+    key_field_3 <= key_field_new;
+    key_is_v6_3 <= s2_is_v6;
+    key_field_4 <= key_field_3;
+    key_is_v6_4 <= key_is_v6_3;
+  end
+
+  assign compare_valid    = compare_ready;
+  assign compare_mismatch = (key_field_stored != key_field_4);
+
+endmodule

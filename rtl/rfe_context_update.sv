@@ -1,0 +1,1054 @@
+// Context update stage
+
+module rfe_context_update
+  import rfe_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              scan_en,
+
+  input  logic              push_valid,
+  input  logic [CTX_W-1:0]  push_context,
+  input  logic              push_accept,
+  input  logic              push_allocated,
+  input  logic              push_drop,
+  input  logic              push_compare,
+  input  logic              push_stale,
+  input  logic              push_is_v6,
+  input  logic              push_is_fragment,
+  input  logic [10:0]       push_offset,
+  input  logic              push_more,
+  input  logic [13:0]       push_payload_bytes,
+  input  logic [15:0]       push_address_sum,
+  input  logic [7:0]        push_tuser_meta,
+  input  logic              push_dont_fragment,
+  input  logic [5:0]        push_header_bytes,
+  output logic [2:0]        push_slot,
+  output logic [3:0]        queue_free,
+
+  input  logic              compare_valid,
+  input  logic [2:0]        compare_slot,
+  input  logic              compare_mismatch,
+
+  input  logic              end_valid,
+  input  frag_end_t         frag_end,
+  input  logic              pages_valid,
+  input  frag_pages_t       frag_pages,
+
+  input  logic              expired_valid,
+  input  logic [CTX_W-1:0]  expired_index,
+  input  logic              key_hit_valid,
+  input  logic [CTX_W-1:0]  key_hit_context,
+  input  logic              verdict_clear_last,
+  input  logic [CTX_W-1:0]  verdict_clear_last_context,
+
+  output logic              close_valid,
+  output logic [CTX_W-1:0]  close_context,
+  output logic              free_valid,
+  output logic [CTX_W-1:0]  free_context,
+  output logic              unreserve_valid,
+  output logic [CTX_W-1:0]  unreserve_context,
+
+  output logic              link_write_valid,
+  output logic [PAGE_W-1:0] link_write_page,
+  output link_entry_t       link_write_entry,
+  output logic              record_write_valid,
+  output logic [10:0]       record_write_address,
+  output record_t           record_write_data,
+  output logic              drop_release_valid,
+  input  logic              drop_release_ready,
+  output logic [PAGE_W-1:0] drop_release_head,
+
+  output logic              job_valid,
+  input  logic              job_ready,
+  output job_t              job,
+  output logic              header_request,
+  output logic [CTX_W-1:0]  header_request_context,
+
+  input  logic              accept_zero_v6_checksum,
+  output rfe_events_t       update_events
+);
+
+  localparam int DEPTH      = 8;
+  localparam int LINK_DEPTH = 4;
+
+  typedef struct packed {
+    logic        valid;
+    logic [11:0] first;
+    logic [11:0] last;
+  } run_t;
+
+  // Context word, written whole; the bits above it are written 0
+  typedef struct packed {
+    logic        spare;
+    logic [7:0]  tuser_meta;
+    logic [5:0]  header_bytes;
+    logic        is_v6;
+    logic        is_fragment;
+    logic        dont_fragment;
+    logic        overlap;
+    logic [15:0] udp_length;
+    logic        udp_checksum_zero;
+    logic        inner_length_ok;
+    logic [2:0]  zero_slot;
+    logic [8:0]  zero_page;
+    logic [3:0]  record_count;
+    logic [8:0]  head_page;
+    logic [8:0]  tail_page;
+    logic [8:0]  tail_fill;
+    logic [15:0] sum;
+    logic        total_known;
+    logic [13:0] total_length;
+    run_t [3:0]  runs;
+  } state_t;
+
+  localparam int STATE_W = $bits(state_t);
+
+  typedef enum logic [1:0] {
+    JOB_IDLE,
+    JOB_READ,
+    JOB_WAIT,
+    JOB_HOLD
+  } job_phase_t;
+
+  // Add in ones' complement
+  function automatic logic [15:0] add_ones(input logic [15:0] a, input logic [15:0] b);
+    logic [16:0] total;
+    total = {1'b0, a} + {1'b0, b};
+    return total[15:0] + {15'b0, total[16]};
+  endfunction
+
+  // Queue of key events and timeouts, in order
+  logic [3:0]        write_pointer;
+  logic [3:0]        read_pointer;
+  logic [3:0]        stage_pointer;
+  logic [3:0]        update_pointer;
+
+  logic [CTX_W-1:0]  entry_context [DEPTH];
+  logic [DEPTH-1:0]  entry_timeout;
+  logic [DEPTH-1:0]  entry_accept;
+  logic [DEPTH-1:0]  entry_allocated;
+  logic [DEPTH-1:0]  entry_drop;
+  logic [DEPTH-1:0]  entry_compare;
+  logic [DEPTH-1:0]  entry_checked;
+  logic [DEPTH-1:0]  entry_mismatch;
+  logic [DEPTH-1:0]  entry_stale;
+  logic [DEPTH-1:0]  entry_is_v6;
+  logic [DEPTH-1:0]  entry_is_fragment;
+  logic [10:0]       entry_offset [DEPTH];
+  logic [DEPTH-1:0]  entry_more;
+  logic [13:0]       entry_payload [DEPTH];
+  logic [15:0]       entry_address_sum [DEPTH];
+  logic [7:0]        entry_tuser [DEPTH];
+  logic [DEPTH-1:0]  entry_dont_fragment;
+  logic [5:0]        entry_header_bytes [DEPTH];
+
+  logic [3:0]        occupancy;
+  logic              inject;
+  logic              push_any;
+  logic [2:0]        write_index;
+
+  assign occupancy   = write_pointer - update_pointer;
+  assign queue_free  = 4'(DEPTH) - occupancy;
+  assign write_index = write_pointer[2:0];
+  assign push_slot   = write_index;
+  assign push_any    = push_valid || inject;
+
+  // Closing of a context by the last stage, declared ahead of the snoop
+  logic              close_stage;
+  logic [CTX_W-1:0]  close_stage_context;
+
+  // Write each entry, and mark fragments of a closed context stale
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (push_any && (write_index == 3'(i))) begin
+        entry_context[i]       <= push_valid ? push_context : expired_index;
+        entry_timeout[i]       <= !push_valid;
+        entry_accept[i]        <= push_valid && push_accept;
+        entry_allocated[i]     <= push_valid && push_allocated;
+        entry_drop[i]          <= push_valid && push_drop;
+        entry_compare[i]       <= push_valid && push_compare;
+        entry_checked[i]       <= 1'b0;
+        entry_mismatch[i]      <= 1'b0;
+        entry_stale[i]         <= push_valid && push_stale;
+        entry_is_v6[i]         <= push_is_v6;
+        entry_is_fragment[i]   <= push_is_fragment;
+        entry_offset[i]        <= push_offset;
+        entry_more[i]          <= push_more;
+        entry_payload[i]       <= push_payload_bytes;
+        entry_address_sum[i]   <= push_address_sum;
+        entry_tuser[i]         <= push_tuser_meta;
+        entry_dont_fragment[i] <= push_dont_fragment;
+        entry_header_bytes[i]  <= push_header_bytes;
+      end else begin
+        if (close_stage && (entry_accept[i] || entry_drop[i]) && (entry_context[i] == close_stage_context))
+          entry_stale[i] <= 1'b1;
+        if (compare_valid && (compare_slot == 3'(i))) begin
+          entry_checked[i]  <= 1'b1;
+          entry_mismatch[i] <= compare_mismatch;
+        end
+      end
+    end
+  end
+
+  // State port: enable and address registers in front of both macros, data from the write queue's head
+  logic               port_enable;
+  logic               port_write;
+  logic [CTX_W-1:0]   port_address;
+  logic [255:0]       port_data;
+  logic [255:0]       port_read;
+
+  rfe_sram_256x128 u_state_ram_0 (
+    .clk        (clk),
+    .enable     (port_enable),
+    .write      (port_write),
+    .address    (port_address),
+    .write_data (port_data[127:0]),
+    .read_data  (port_read[127:0])
+  );
+
+  rfe_sram_256x128 u_state_ram_1 (
+    .clk        (clk),
+    .enable     (port_enable),
+    .write      (port_write),
+    .address    (port_address),
+    .write_data (port_data[255:128]),
+    .read_data  (port_read[255:128])
+  );
+
+  // The bits above the context word are never read back
+  state_t read_state;
+
+  assign read_state = state_t'(port_read[STATE_W-1:0]);
+
+  logic [255:STATE_W] unused_read;
+
+  assign unused_read = port_read[255:STATE_W];
+
+  // Write queue of two entries, behind the reads
+  logic [1:0]         write_count;
+  logic [CTX_W-1:0]   write_context [2];
+  state_t             write_state [2];
+
+  // Update result of the middle stage, declared ahead of the read logic
+  logic               update_fire;
+  logic               update_store;
+  logic [CTX_W-1:0]   update_context;
+  state_t             update_state;
+
+  logic               store_now;
+
+  assign store_now = update_fire && update_store;
+
+  // Find a write still on its way to the macro for one context
+  function automatic logic write_pending(input logic [CTX_W-1:0] context_index,
+                                         input logic [1:0] count,
+                                         input logic [CTX_W-1:0] queued_0,
+                                         input logic [CTX_W-1:0] queued_1,
+                                         input logic storing,
+                                         input logic [CTX_W-1:0] stored);
+    return ((count != 2'd0) && (queued_0 == context_index))
+        || ((count == 2'd2) && (queued_1 == context_index))
+        || (storing && (stored == context_index));
+  endfunction
+
+  // Issue reads ahead of the first stage, into two slots
+  logic [2:0]         read_index;
+  logic               read_entry;
+  logic               read_room;
+  logic               read_needed;
+  logic               update_read;
+  logic               read_advance;
+
+  assign read_index  = read_pointer[2:0];
+  assign read_entry  = (read_pointer != write_pointer);
+  assign read_room   = (4'(read_pointer - stage_pointer) < 4'd2);
+  assign read_needed = entry_timeout[read_index] || entry_drop[read_index]
+                    || (entry_accept[read_index] && !entry_allocated[read_index]);
+  assign update_read = read_entry && read_room && read_needed
+                    && !write_pending(entry_context[read_index], write_count, write_context[0],
+                                      write_context[1], store_now, update_context);
+  assign read_advance = read_entry && read_room && (!read_needed || update_read);
+
+  // Job reads take the port after the update reads
+  job_phase_t         job_phase;
+  logic [CTX_W-1:0]   job_context;
+  logic               job_read;
+
+  assign job_read = (job_phase == JOB_READ) && !update_read
+                 && !write_pending(job_context, write_count, write_context[0],
+                                   write_context[1], store_now, update_context);
+
+  // The queue's head stays in place through its write cycle and leaves after it
+  logic               port_drain;
+  logic               drain_next;
+
+  assign port_drain = !update_read && !job_read && (write_count != 2'(port_write));
+  assign drain_next = port_write;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_enable <= 1'b0;
+      port_write  <= 1'b0;
+    end else begin
+      port_enable <= update_read || job_read || port_drain;
+      port_write  <= port_drain;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (update_read)
+      port_address <= entry_context[read_index];
+    else if (job_read)
+      port_address <= job_context;
+    else if (drain_next)
+      port_address <= write_context[1];
+    else
+      port_address <= write_context[0];
+  end
+
+  assign port_data = {{(256-STATE_W){1'b0}}, write_state[0]};
+
+  // Follow each read to its data
+  logic               read_1_valid;
+  logic               read_1_job;
+  logic               read_1_slot;
+  logic               read_2_valid;
+  logic               read_2_job;
+  logic               read_2_slot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_1_valid <= 1'b0;
+      read_2_valid <= 1'b0;
+    end else begin
+      read_1_valid <= update_read || job_read;
+      read_2_valid <= read_1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_1_job  <= !update_read;
+    read_1_slot <= read_index[0];
+    read_2_job  <= read_1_job;
+    read_2_slot <= read_1_slot;
+  end
+
+  // Keep the write queue
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_count <= '0;
+    end else begin
+      write_count <= write_count + 2'(store_now) - 2'(drain_next);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (drain_next) begin
+      write_context[0] <= write_context[1];
+      write_state[0]   <= write_state[1];
+    end
+    if (store_now) begin
+      if (write_count - 2'(drain_next) == 2'd0) begin
+        write_context[0] <= update_context;
+        write_state[0]   <= update_state;
+      end else begin
+        write_context[1] <= update_context;
+        write_state[1]   <= update_state;
+      end
+    end
+  end
+
+  // Slots hold the read context words, and take every later write of their context
+  logic [1:0]         slot_used;
+  logic [1:0]         slot_ready;
+  logic [1:0]         slot_forwarded;
+  logic [CTX_W-1:0]   slot_context [2];
+  state_t             slot_state [2];
+  logic               stage_move;
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 2; s++) begin
+      if (!rst_n) begin
+        slot_used[s]      <= 1'b0;
+        slot_ready[s]     <= 1'b0;
+        slot_forwarded[s] <= 1'b0;
+      end else if (read_advance && (read_index[0] == 1'(s))) begin
+        slot_used[s]      <= 1'b1;
+        slot_ready[s]     <= !read_needed;
+        slot_forwarded[s] <= 1'b0;
+      end else begin
+        if (stage_move && (stage_pointer[0] == 1'(s)))
+          slot_used[s] <= 1'b0;
+        if (stage_move && (stage_pointer[0] == 1'(s)))
+          slot_ready[s] <= 1'b0;
+        else if (read_2_valid && !read_2_job && (read_2_slot == 1'(s)))
+          slot_ready[s] <= 1'b1;
+        if (store_now && slot_used[s] && (slot_context[s] == update_context))
+          slot_forwarded[s] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 2; s++) begin
+      if (read_advance && (read_index[0] == 1'(s)))
+        slot_context[s] <= entry_context[read_index];
+      if (store_now && slot_used[s] && (slot_context[s] == update_context))
+        slot_state[s] <= update_state;
+      else if (read_2_valid && !read_2_job && (read_2_slot == 1'(s)) && !slot_forwarded[s])
+        slot_state[s] <= read_state;
+    end
+  end
+
+  // First stage: compare the fragment with the coverage runs
+  logic [2:0]         stage_index;
+  logic               stage_valid;
+  logic               stage_has_context;
+  logic               stage_block;
+  state_t             stage_state;
+  logic [11:0]        fragment_first;
+  logic [11:0]        fragment_units;
+  logic [11:0]        fragment_last;
+  logic [3:0]         touch;
+  logic [3:0]         overlap;
+  logic [3:0]         extend_low;
+  logic [3:0]         extend_high;
+  logic [3:0]         keep;
+  logic [11:0]        merged_first;
+  logic [11:0]        merged_last;
+  logic [1:0]         merged_place;
+  run_t [3:0]         stage_runs;
+  logic               stage_overlap;
+  logic               stage_fifth;
+  logic               stage_total_known;
+  logic [13:0]        stage_total_length;
+  logic [11:0]        stage_total_units;
+  logic               stage_complete;
+
+  // Middle stage registers
+  logic               update_valid;
+  logic [2:0]         update_index;
+  logic               update_has_context;
+  state_t             update_old;
+  run_t [3:0]         update_runs;
+  logic               record_overlap;
+  logic               update_fifth;
+  logic               update_complete;
+  logic               update_total_known;
+  logic [13:0]        update_total_length;
+
+  assign stage_index       = stage_pointer[2:0];
+  assign stage_valid       = (stage_pointer != read_pointer) && slot_ready[stage_index[0]];
+  assign stage_has_context = entry_accept[stage_index] || entry_drop[stage_index] || entry_timeout[stage_index];
+  assign stage_state       = entry_allocated[stage_index] ? '0 : slot_state[stage_index[0]];
+
+  assign fragment_first = {1'b0, entry_offset[stage_index]};
+  assign fragment_units = 12'(({1'b0, entry_payload[stage_index]} + 15'd7) >> 3);
+  assign fragment_last  = fragment_first + fragment_units;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      touch[i]       = stage_state.runs[i].valid
+                    && (fragment_first <= stage_state.runs[i].last)
+                    && (stage_state.runs[i].first <= fragment_last);
+      overlap[i]     = stage_state.runs[i].valid
+                    && (fragment_first < stage_state.runs[i].last)
+                    && (stage_state.runs[i].first < fragment_last);
+      extend_low[i]  = touch[i] && (stage_state.runs[i].first < fragment_first);
+      extend_high[i] = touch[i] && (stage_state.runs[i].last > fragment_last);
+      keep[i]        = stage_state.runs[i].valid && !touch[i];
+    end
+  end
+
+  // Runs never touch each other, so at most one run reaches past either end
+  always_comb begin
+    merged_first = fragment_first;
+    merged_last  = fragment_last;
+    for (int i = 0; i < 4; i++) begin
+      if (extend_low[i])
+        merged_first = stage_state.runs[i].first;
+      if (extend_high[i])
+        merged_last = stage_state.runs[i].last;
+    end
+  end
+
+  always_comb begin
+    merged_place = 2'd0;
+    for (int i = 3; i >= 0; i--) begin
+      if (!keep[i])
+        merged_place = 2'(i);
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      if (merged_place == 2'(i))
+        stage_runs[i] = '{valid: 1'b1, first: merged_first, last: merged_last};
+      else if (keep[i])
+        stage_runs[i] = stage_state.runs[i];
+      else
+        stage_runs[i] = '0;
+    end
+  end
+
+  assign stage_overlap = |overlap;
+  assign stage_fifth   = &keep;
+
+  // Take the total length from the last fragment
+  always_comb begin
+    if (!entry_more[stage_index]) begin
+      stage_total_known  = 1'b1;
+      stage_total_length = {entry_offset[stage_index], 3'b000} + entry_payload[stage_index];
+      stage_total_units  = fragment_last;
+    end else begin
+      stage_total_known  = stage_state.total_known;
+      stage_total_length = stage_state.total_length;
+      stage_total_units  = 12'(({1'b0, stage_state.total_length} + 15'd7) >> 3);
+    end
+  end
+
+  assign stage_complete = stage_total_known && !(|keep) && (merged_first == '0)
+                       && (merged_last == stage_total_units);
+
+  // Wait for the middle stage to write back the same context
+  assign stage_block = update_valid && update_has_context && stage_has_context
+                    && (update_context == entry_context[stage_index]);
+  assign stage_move  = stage_valid && !stage_block && (!update_valid || update_fire);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      update_valid <= 1'b0;
+    else if (stage_move)
+      update_valid <= 1'b1;
+    else if (update_fire)
+      update_valid <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_move) begin
+      update_index        <= stage_index;
+      update_context      <= entry_context[stage_index];
+      update_has_context  <= stage_has_context;
+      update_old          <= stage_state;
+      update_runs         <= stage_runs;
+      record_overlap      <= stage_overlap;
+      update_fifth        <= stage_fifth;
+      update_complete     <= stage_complete;
+      update_total_known  <= stage_total_known;
+      update_total_length <= stage_total_length;
+    end
+  end
+
+  // Fragment ends and pages, in order, with a bypass when nothing waits
+  logic [3:0]         end_count;
+  logic [2:0]         end_read;
+  logic [2:0]         end_write;
+  frag_end_t          end_entries [DEPTH];
+  logic               end_available;
+  frag_end_t          end_data;
+  logic               end_take;
+
+  assign end_available = (end_count != '0) || end_valid;
+  assign end_data      = (end_count != '0) ? end_entries[end_read] : frag_end;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      end_count <= '0;
+      end_read  <= '0;
+      end_write <= '0;
+    end else begin
+      if (end_valid && !(end_take && (end_count == '0)))
+        end_write <= end_write + 3'd1;
+      if (end_take && (end_count != '0))
+        end_read <= end_read + 3'd1;
+      end_count <= end_count + 4'(end_valid) - 4'(end_take);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (end_valid && !(end_take && (end_count == '0)))
+      end_entries[end_write] <= frag_end;
+  end
+
+  logic [3:0]         pages_count;
+  logic [2:0]         pages_read;
+  logic [2:0]         pages_write;
+  frag_pages_t        pages_entries [DEPTH];
+  logic               pages_available;
+  frag_pages_t        pages_data;
+  logic               pages_take;
+
+  assign pages_available = (pages_count != '0) || pages_valid;
+  assign pages_data      = (pages_count != '0) ? pages_entries[pages_read] : frag_pages;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pages_count <= '0;
+      pages_read  <= '0;
+      pages_write <= '0;
+    end else begin
+      if (pages_valid && !(pages_take && (pages_count == '0)))
+        pages_write <= pages_write + 3'd1;
+      if (pages_take && (pages_count != '0))
+        pages_read <= pages_read + 3'd1;
+      pages_count <= pages_count + 4'(pages_valid) - 4'(pages_take);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pages_valid && !(pages_take && (pages_count == '0)))
+      pages_entries[pages_write] <= frag_pages;
+  end
+
+  // Middle stage: apply the fragment, or drop it or its datagram
+  logic               update_timeout;
+  logic               update_accept;
+  logic               update_first;
+  logic               reason_timeout;
+  logic               reason_verdict;
+  logic               reason_no_page;
+  logic               reason_no_record;
+  logic               drop_datagram;
+  logic               drop_duplicate;
+  logic               drop_collision;
+  logic               drop_bad_length;
+  logic               fragment_live;
+  logic               fragment_ok;
+  logic               fragment_joins;
+  logic               fragment_release;
+  logic               update_close;
+  logic               update_unreserve;
+  logic               chain_exists;
+  logic               link_tail;
+  logic               link_last;
+  link_entry_t        tail_entry;
+  link_entry_t        last_entry;
+  logic               update_release;
+  logic [PAGE_W-1:0]  update_release_head;
+  logic               end_ready;
+  logic               pages_ready;
+  logic               check_ready;
+  logic               close_block;
+  logic               link_room;
+  logic               write_room;
+  logic               last_free;
+  logic               last_fire;
+
+  assign update_timeout = entry_timeout[update_index];
+  assign update_accept  = entry_accept[update_index];
+  assign chain_exists   = (update_old.record_count != '0);
+  assign update_first   = !chain_exists;
+
+  assign reason_timeout   = update_timeout;
+  assign reason_verdict   = entry_drop[update_index] && !entry_stale[update_index];
+  assign drop_duplicate   = update_accept && entry_stale[update_index];
+  assign drop_collision   = update_accept && !entry_stale[update_index] && entry_compare[update_index]
+                         && entry_mismatch[update_index];
+  assign fragment_live    = update_accept && !drop_duplicate && !drop_collision;
+  assign reason_no_page   = fragment_live && pages_data.failed;
+  assign drop_bad_length  = fragment_live && !pages_data.failed && end_data.length_error;
+  assign fragment_ok      = fragment_live && !pages_data.failed && !end_data.length_error;
+  assign reason_no_record = fragment_ok && update_fifth;
+
+  // One OR of the reasons that drop the whole datagram
+  assign drop_datagram = reason_timeout | reason_verdict | reason_no_page | reason_no_record;
+
+  assign update_store     = fragment_ok && !drop_datagram;
+  assign fragment_joins   = (reason_no_page || reason_no_record) && pages_data.has_pages;
+  assign fragment_release = (drop_duplicate || drop_collision || drop_bad_length) && pages_data.has_pages;
+  assign update_close     = drop_datagram || (drop_bad_length && update_first);
+  assign update_unreserve = drop_collision || drop_bad_length;
+
+  // Link the old tail to the fragment, or end the chain there
+  assign link_tail = chain_exists && (update_store || drop_datagram);
+  assign link_last = pages_data.has_pages
+                  && ((update_store && update_complete) || fragment_joins || fragment_release);
+
+  assign tail_entry.next_page = (update_store || fragment_joins) ? pages_data.first_page : '0;
+  assign tail_entry.fill      = update_old.tail_fill;
+  assign tail_entry.last      = !(update_store || fragment_joins);
+
+  assign last_entry.next_page = '0;
+  assign last_entry.fill      = pages_data.last_fill;
+  assign last_entry.last      = 1'b1;
+
+  assign update_release      = (drop_datagram && (chain_exists || fragment_joins)) || fragment_release;
+  assign update_release_head = (drop_datagram && chain_exists) ? update_old.head_page : pages_data.first_page;
+
+  // Build the new context word
+  always_comb begin
+    update_state = update_old;
+    update_state.runs         = update_runs;
+    update_state.total_known  = update_total_known;
+    update_state.total_length = update_total_length;
+    update_state.overlap      = update_old.overlap || record_overlap;
+    update_state.tail_page    = pages_data.last_page;
+    update_state.tail_fill    = pages_data.last_fill;
+    update_state.record_count = update_old.record_count + 4'd1;
+    if (update_first) begin
+      update_state.sum           = add_ones(end_data.payload_sum, entry_address_sum[update_index]);
+      update_state.head_page     = pages_data.first_page;
+      update_state.tuser_meta    = entry_tuser[update_index];
+      update_state.header_bytes  = entry_header_bytes[update_index];
+      update_state.is_v6         = entry_is_v6[update_index];
+      update_state.is_fragment   = entry_is_fragment[update_index];
+      update_state.dont_fragment = entry_dont_fragment[update_index];
+      update_state.spare         = 1'b0;
+    end else begin
+      update_state.sum = add_ones(update_old.sum, end_data.payload_sum);
+    end
+    if (entry_offset[update_index] == '0) begin
+      update_state.zero_slot         = update_old.record_count[2:0];
+      update_state.zero_page         = pages_data.first_page;
+      update_state.udp_length        = end_data.udp_length;
+      update_state.udp_checksum_zero = end_data.udp_checksum_zero;
+      update_state.inner_length_ok   = end_data.inner_length_ok;
+    end
+  end
+
+  // Hold the stage until its events and room are there
+  logic [2:0]         link_count;
+  logic               last_valid;
+  logic               last_closing;
+  logic [CTX_W-1:0]   last_context;
+
+  assign end_ready   = update_timeout || end_available;
+  assign pages_ready = !update_accept || pages_available;
+  assign check_ready = !(update_accept && entry_compare[update_index]) || entry_checked[update_index];
+  assign close_block = last_valid && last_closing && update_has_context && (last_context == update_context);
+  assign link_room   = (link_count <= 3'(LINK_DEPTH - 2));
+  assign write_room  = (write_count != 2'd2) || drain_next;
+  assign last_free   = !last_valid || last_fire;
+  assign update_fire = update_valid && end_ready && pages_ready && check_ready && !close_block
+                    && link_room && (write_room || !update_store) && last_free;
+
+  assign end_take   = update_fire && !update_timeout;
+  assign pages_take = update_fire && update_accept;
+
+  // Retire the oldest entry
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer  <= '0;
+      read_pointer   <= '0;
+      stage_pointer  <= '0;
+      update_pointer <= '0;
+    end else begin
+      if (push_any)
+        write_pointer <= write_pointer + 4'd1;
+      if (read_advance)
+        read_pointer <= read_pointer + 4'd1;
+      if (stage_move)
+        stage_pointer <= stage_pointer + 4'd1;
+      if (update_fire)
+        update_pointer <= update_pointer + 4'd1;
+    end
+  end
+
+  // Queue the link writes, two at most from each update
+  logic [PAGE_W-1:0]  link_page [LINK_DEPTH];
+  link_entry_t        link_data [LINK_DEPTH];
+  logic               push_tail;
+  logic               push_last;
+  logic [2:0]         link_base;
+
+  assign push_tail = update_fire && link_tail;
+  assign push_last = update_fire && link_last;
+  assign link_base = link_count - 3'(link_count != '0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      link_count <= '0;
+    else
+      link_count <= link_base + 3'(push_tail) + 3'(push_last);
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < LINK_DEPTH; i++) begin
+      if (3'(i) < link_base) begin
+        link_page[i] <= link_page[i + 1 < LINK_DEPTH ? i + 1 : i];
+        link_data[i] <= link_data[i + 1 < LINK_DEPTH ? i + 1 : i];
+      end else if ((3'(i) == link_base) && push_tail) begin
+        link_page[i] <= update_old.tail_page;
+        link_data[i] <= tail_entry;
+      end else if ((3'(i) == link_base) && push_last) begin
+        link_page[i] <= pages_data.last_page;
+        link_data[i] <= last_entry;
+      end else if ((3'(i) == link_base + 3'd1) && push_tail && push_last) begin
+        link_page[i] <= pages_data.last_page;
+        link_data[i] <= last_entry;
+      end
+    end
+  end
+
+  assign link_write_valid = (link_count != '0);
+  assign link_write_page  = link_page[0];
+  assign link_write_entry = link_data[0];
+
+  // Write the fragment's record
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      record_write_valid <= 1'b0;
+    else
+      record_write_valid <= store_now;
+  end
+
+  always_ff @(posedge clk) begin
+    if (store_now) begin
+      record_write_address         <= {update_context, update_old.record_count[2:0]};
+      record_write_data.reserved   <= '0;
+      record_write_data.first_page <= {1'b0, pages_data.first_page};
+      record_write_data.length     <= entry_payload[update_index];
+      record_write_data.offset     <= {2'b00, entry_offset[update_index]};
+    end
+  end
+
+  // Last stage registers
+  logic               last_close;
+  logic               last_check;
+  logic               last_release;
+  logic [PAGE_W-1:0]  last_release_head;
+  logic               last_unreserve;
+  rfe_events_t        last_events;
+  job_t               last_job;
+  logic [15:0]        last_sum;
+  logic [15:0]        last_udp_length;
+  logic               last_udp_checksum_zero;
+  logic               last_inner_length_ok;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      last_valid <= 1'b0;
+    else if (update_fire)
+      last_valid <= 1'b1;
+    else if (last_fire)
+      last_valid <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (update_fire) begin
+      last_context           <= update_context;
+      last_closing           <= update_close || (update_store && update_complete);
+      last_close             <= update_close;
+      last_check             <= update_store && update_complete;
+      last_release           <= update_release;
+      last_release_head      <= update_release_head;
+      last_unreserve         <= update_unreserve;
+      last_events                 <= '0;
+      last_events.drop_timeout    <= reason_timeout;
+      last_events.drop_duplicate  <= drop_duplicate;
+      last_events.drop_collision  <= drop_collision;
+      last_events.drop_no_page    <= reason_no_page;
+      last_events.drop_header     <= drop_bad_length;
+      last_events.drop_no_record  <= reason_no_record;
+      last_job.context_index <= update_context;
+      last_job.head_page     <= update_state.head_page;
+      last_job.first_page    <= update_state.zero_page;
+      last_job.first_slot    <= update_state.zero_slot;
+      last_job.record_count  <= update_state.record_count;
+      last_job.total_length  <= update_state.total_length;
+      last_job.header_bytes  <= update_state.header_bytes;
+      last_job.is_v6         <= update_state.is_v6;
+      last_job.is_fragment   <= update_state.is_fragment;
+      last_job.dont_fragment <= update_state.dont_fragment;
+      last_job.overlap       <= update_state.overlap;
+      last_job.spare         <= update_state.spare;
+      last_job.tuser_meta    <= update_state.tuser_meta;
+      last_sum               <= update_state.sum;
+      last_udp_length        <= update_state.udp_length;
+      last_udp_checksum_zero <= update_state.udp_checksum_zero;
+      last_inner_length_ok   <= update_state.inner_length_ok;
+    end
+  end
+
+  // Last stage: check the completed datagram
+  logic [17:0]        check_total;
+  logic [16:0]        check_fold;
+  logic [15:0]        check_sum;
+  logic               checksum_ok;
+  logic               length_ok;
+  logic               check_pass;
+  logic               check_fail;
+  logic               release_needed;
+  logic [PAGE_W-1:0]  release_head;
+  logic               release_room;
+
+  assign check_total = {2'b00, last_sum} + {2'b00, last_udp_length} + 18'd17;
+  assign check_fold  = {1'b0, check_total[15:0]} + {15'b0, check_total[17:16]};
+  assign check_sum   = check_fold[15:0] + {15'b0, check_fold[16]};
+
+  // A zero checksum over IPv6 passes only when the register allows it
+  always_comb begin
+    if (last_udp_checksum_zero)
+      checksum_ok = !last_job.is_v6 || accept_zero_v6_checksum;
+    else
+      checksum_ok = last_job.overlap || (check_sum == 16'hFFFF);
+  end
+
+  assign length_ok  = (last_udp_length == {2'b00, last_job.total_length}) && last_inner_length_ok;
+  assign check_fail = last_check && !(checksum_ok && length_ok);
+
+  // Release only after the chain's last link write has gone out
+  assign release_needed = last_release || check_fail;
+  assign release_head   = check_fail ? last_job.head_page : last_release_head;
+  assign release_room   = (!drop_release_valid || drop_release_ready) && (link_count <= 3'd1);
+  assign last_fire      = last_valid && (!release_needed || release_room);
+  assign check_pass     = last_fire && last_check && checksum_ok && length_ok;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      drop_release_valid <= 1'b0;
+    else if (last_fire && release_needed)
+      drop_release_valid <= 1'b1;
+    else if (drop_release_ready)
+      drop_release_valid <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (last_fire && release_needed)
+      drop_release_head <= release_head;
+  end
+
+  // Tag clear, context free and record slot return
+  logic               last_clears;
+
+  assign last_clears         = last_fire && (last_close || last_check);
+  assign close_stage         = last_clears || inject;
+  assign close_stage_context = inject ? expired_index : last_context;
+  assign close_valid         = close_stage;
+  assign close_context       = close_stage_context;
+  assign free_valid          = last_fire && (last_close || check_fail);
+  assign free_context        = last_context;
+  assign unreserve_valid     = last_fire && last_unreserve;
+  assign unreserve_context   = last_context;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      update_events <= '0;
+    end else begin
+      update_events <= '0;
+      if (last_fire) begin
+        update_events <= last_events;
+        update_events.drop_checksum <= last_check && !checksum_ok;
+        update_events.drop_length   <= last_check && checksum_ok && !length_ok;
+      end
+    end
+  end
+
+  // Completion queue
+  logic               queue_push;
+  logic               queue_pop;
+  logic               queue_empty;
+  logic [CTX_W-1:0]   queue_head;
+  logic               job_forward;
+
+  assign job_forward = check_pass && (job_phase == JOB_IDLE) && queue_empty;
+  assign queue_push  = check_pass && !job_forward;
+  assign queue_pop   = ((job_phase == JOB_IDLE) || job_taken) && !queue_empty;
+
+  rfe_context_completion u_completion (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .push         (queue_push),
+    .push_context (last_context),
+    .pop          (queue_pop),
+    .empty        (queue_empty),
+    .head_context (queue_head)
+  );
+
+  // Deliver jobs; each handshake asks for the job's header
+  logic               job_taken;
+
+  assign job_taken = (job_phase == JOB_HOLD) && job_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      job_phase <= JOB_IDLE;
+    end else begin
+      case (job_phase)
+        JOB_IDLE: begin
+          if (job_forward)
+            job_phase <= JOB_HOLD;
+          else if (queue_pop)
+            job_phase <= JOB_READ;
+        end
+        JOB_READ: begin
+          if (job_read)
+            job_phase <= JOB_WAIT;
+        end
+        JOB_WAIT: begin
+          if (read_2_valid && read_2_job)
+            job_phase <= JOB_HOLD;
+        end
+        default: begin
+          if (job_taken)
+            job_phase <= queue_pop ? JOB_READ : JOB_IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (job_forward) begin
+      job <= last_job;
+    end else if ((job_phase == JOB_WAIT) && read_2_valid && read_2_job) begin
+      job.context_index <= job_context;
+      job.head_page     <= read_state.head_page;
+      job.first_page    <= read_state.zero_page;
+      job.first_slot    <= read_state.zero_slot;
+      job.record_count  <= read_state.record_count;
+      job.total_length  <= read_state.total_length;
+      job.header_bytes  <= read_state.header_bytes;
+      job.is_v6         <= read_state.is_v6;
+      job.is_fragment   <= read_state.is_fragment;
+      job.dont_fragment <= read_state.dont_fragment;
+      job.overlap       <= read_state.overlap;
+      job.spare         <= read_state.spare;
+      job.tuser_meta    <= read_state.tuser_meta;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_pop)
+      job_context <= queue_head;
+  end
+
+  assign job_valid              = (job_phase == JOB_HOLD);
+  assign header_request         = job_taken;
+  assign header_request_context = job.context_index;
+
+  // Offer an expired context to the update stage when no fragment of it is in flight
+  logic               expired_in_flight;
+  logic               expired_stale;
+  logic               last_close_valid;
+  logic [CTX_W-1:0]   last_close_context;
+
+  always_comb begin
+    expired_in_flight = (key_hit_valid && (key_hit_context == expired_index))
+                     || (last_valid && (last_context == expired_index));
+    for (int i = 0; i < DEPTH; i++) begin
+      if ((4'(3'(i) - update_pointer[2:0]) < occupancy) && (entry_context[i] == expired_index)
+          && ((entry_accept[i] && !entry_stale[i]) || entry_drop[i] || entry_timeout[i]))
+        expired_in_flight = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_close_valid <= 1'b0;
+    end else begin
+      last_close_valid <= close_stage;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    last_close_context <= close_stage_context;
+  end
+
+  assign expired_stale = (last_close_valid && (last_close_context == expired_index))
+                      || (verdict_clear_last && (verdict_clear_last_context == expired_index));
+  assign inject = expired_valid && !push_valid && (queue_free >= 4'd4) && !last_clears
+               && !expired_in_flight && !expired_stale;
+
+endmodule
