@@ -1,0 +1,514 @@
+// Ingress header stages
+
+module rfe_ingress_header
+  import rfe_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              scan_en,
+
+  input  logic [BEAT_W-1:0] rx_axis_tdata,
+  input  logic [31:0]       rx_axis_tkeep,
+  input  logic [8:0]        rx_axis_tuser,
+  input  logic              rx_axis_tlast,
+  input  logic              rx_axis_tvalid,
+  output logic              rx_axis_tready,
+
+  output logic              key_valid,
+  input  logic              key_ready,
+  output frag_key_t         key,
+  output logic [HDR_W-1:0]  key_header,
+
+  output logic              beat_fire,
+  output logic [BEAT_W-1:0] beat_data,
+  output logic [BEAT_W-1:0] beat_previous,
+  output logic [4:0]        beat_last_index,
+  output logic              beat_first,
+  output logic              beat_last,
+  output logic              beat_key,
+  output logic [3:0]        frame_header_words,
+  output logic [16:0]       frame_payload_bytes,
+  output logic [16:0]       frame_total_minus_1
+);
+
+  localparam logic [7:0] PROTOCOL_UDP      = 8'd17;
+  localparam logic [7:0] NEXT_HEADER_FRAG  = 8'd44;
+
+  // Byte of a beat
+  function automatic logic [7:0] byte_at(input logic [BEAT_W-1:0] data, input int index);
+    return data[8*index +: 8];
+  endfunction
+
+  // 16-bit word of a beat in network order
+  function automatic logic [15:0] word_at(input logic [BEAT_W-1:0] data, input int index);
+    return {data[8*index +: 8], data[8*index+8 +: 8]};
+  endfunction
+
+  // XOR of the 20-bit slices of a key from bit 0 upward
+  function automatic logic [HASH_W-1:0] fold_key(input logic [299:0] value);
+    logic [HASH_W-1:0] result;
+    result = '0;
+    for (int i = 0; i < 15; i++)
+      result = result ^ value[HASH_W*i +: HASH_W];
+    return result;
+  endfunction
+
+  // Index of the highest kept byte
+  function automatic logic [4:0] last_index(input logic [31:0] keep);
+    logic [4:0] result;
+    result = '0;
+    for (int i = 1; i < 32; i++) begin
+      if (keep[i])
+        result = 5'(i);
+    end
+    return result;
+  endfunction
+
+  // Header stall
+  // The whole header pipeline holds while the key waits; the payload stages
+  // behind the key register keep flowing.
+  logic key_valid_q;
+  logic stall;
+  logic advance;
+
+  assign stall   = key_valid_q && !key_ready;
+  assign advance = !stall;
+
+  // Skid buffer and input register
+  logic              skid_valid_q;
+  logic [BEAT_W-1:0] skid_data_q;
+  logic [31:0]       skid_keep_q;
+  logic [8:0]        skid_user_q;
+  logic              skid_last_q;
+  logic              ready_q;
+  logic              rx_fire;
+
+  logic              a_valid_q;
+  logic [BEAT_W-1:0] a_data_q;
+  logic [31:0]       a_keep_q;
+  logic [8:0]        a_user_q;
+  logic              a_last_q;
+  logic              a_first_q;
+  logic              a_second_q;
+  logic [1:0]        position_q;
+  logic              a_load;
+  logic              a_enter;
+  logic              enter_last;
+  logic              skid_load;
+  logic              skid_valid_next;
+
+  assign rx_fire         = rx_axis_tvalid && ready_q;
+  assign a_load          = !a_valid_q || advance;
+  assign a_enter         = a_load && (skid_valid_q || rx_fire);
+  assign skid_load       = rx_fire && !a_load;
+  assign skid_valid_next = skid_valid_q ? !a_load : skid_load;
+  assign enter_last      = skid_valid_q ? skid_last_q : rx_axis_tlast;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_q      <= 1'b0;
+      skid_valid_q <= 1'b0;
+      a_valid_q    <= 1'b0;
+      position_q   <= 2'd0;
+    end else begin
+      ready_q      <= !skid_valid_next;
+      skid_valid_q <= skid_valid_next;
+      if (a_load)
+        a_valid_q <= skid_valid_q || rx_fire;
+      if (a_enter) begin
+        if (enter_last)
+          position_q <= 2'd0;
+        else if (position_q != 2'd2)
+          position_q <= position_q + 2'd1;
+      end
+    end
+  end
+
+  assign rx_axis_tready = ready_q;
+
+  logic skid_clk;
+  logic a_clk;
+
+  rfe_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (skid_load),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  rfe_clock_gate u_a_gate (
+    .clk         (clk),
+    .enable      (a_enter),
+    .test_enable (scan_en),
+    .gated_clk   (a_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data_q <= rx_axis_tdata;
+    skid_keep_q <= rx_axis_tkeep;
+    skid_user_q <= rx_axis_tuser;
+    skid_last_q <= rx_axis_tlast;
+  end
+
+  always_ff @(posedge a_clk) begin
+    a_data_q   <= skid_valid_q ? skid_data_q : rx_axis_tdata;
+    a_keep_q   <= skid_valid_q ? skid_keep_q : rx_axis_tkeep;
+    a_user_q   <= skid_valid_q ? skid_user_q : rx_axis_tuser;
+    a_last_q   <= enter_last;
+    a_first_q  <= position_q == 2'd0;
+    a_second_q <= position_q == 2'd1;
+  end
+
+  // First beat fields
+  logic [4:0]  a_last_index;
+  logic [3:0]  a_version;
+  logic        a_is_v4;
+  logic        a_is_v6;
+  logic [5:0]  a_v4_header_bytes;
+  logic        a_next_fragment;
+  logic [5:0]  a_header_bytes;
+  logic [15:0] a_v4_total;
+  logic [15:0] a_v6_payload_length;
+  logic [17:0] a_v4_payload;
+  logic [17:0] a_v6_payload;
+  logic [17:0] a_payload;
+  logic [16:0] a_total_minus_1;
+  logic        a_v4_more;
+  logic [12:0] a_v4_offset;
+  logic        a_first_error;
+  logic        a_first_short;
+  logic [299:0] a_v4_key;
+  logic [299:0] a_v6_key_first;
+  logic [17:0] a_v4_sum;
+  logic [19:0] a_v6_sum_first;
+
+  assign a_last_index        = last_index(a_keep_q);
+  assign a_version           = a_data_q[7:4];
+  assign a_is_v4             = a_version == 4'd4;
+  assign a_is_v6             = a_version == 4'd6;
+  assign a_v4_header_bytes   = {a_data_q[3:0], 2'b00};
+  assign a_next_fragment     = byte_at(a_data_q, 6) == NEXT_HEADER_FRAG;
+  assign a_header_bytes      = a_is_v6 ? (a_next_fragment ? 6'd48 : 6'd40) : a_v4_header_bytes;
+  assign a_v4_total          = word_at(a_data_q, 2);
+  assign a_v6_payload_length = word_at(a_data_q, 4);
+  assign a_v4_payload        = {2'b00, a_v4_total} - {12'd0, a_v4_header_bytes};
+  assign a_v6_payload        = {2'b00, a_v6_payload_length} - (a_next_fragment ? 18'd8 : 18'd0);
+  assign a_payload           = a_is_v6 ? a_v6_payload : a_v4_payload;
+  assign a_total_minus_1     = a_is_v6 ? ({1'b0, a_v6_payload_length} + 17'd39) : ({1'b0, a_v4_total} - 17'd1);
+  assign a_v4_more           = a_data_q[8*6+5];
+  assign a_v4_offset         = {a_data_q[8*6 +: 5], byte_at(a_data_q, 7)};
+
+  // Check what the first beat alone decides
+  always_comb begin
+    a_first_error = a_user_q[8];
+    if (!a_is_v4 && !a_is_v6)
+      a_first_error = 1'b1;
+    if (a_is_v4 && (a_data_q[3:0] < 4'd5 || byte_at(a_data_q, 9) != PROTOCOL_UDP))
+      a_first_error = 1'b1;
+    if (a_is_v4 && a_v4_more && a_payload[2:0] != 3'd0)
+      a_first_error = 1'b1;
+    if (a_is_v6 && !a_next_fragment && byte_at(a_data_q, 6) != PROTOCOL_UDP)
+      a_first_error = 1'b1;
+    if (a_payload[17] || a_payload == 18'd0 || a_payload > 18'(MAX_DGRAM_BYTES))
+      a_first_error = 1'b1;
+  end
+
+  assign a_first_short = a_last_q && ({1'b0, a_last_index} + 6'd1 < a_header_bytes);
+
+  // Key parts in the first beat
+  assign a_v4_key = {212'd0,
+                     a_data_q[8*12 +: 8], a_data_q[8*13 +: 8], a_data_q[8*14 +: 8], a_data_q[8*15 +: 8],
+                     a_data_q[8*16 +: 8], a_data_q[8*17 +: 8], a_data_q[8*18 +: 8], a_data_q[8*19 +: 8],
+                     a_data_q[8*4 +: 8], a_data_q[8*5 +: 8],
+                     a_data_q[8*9 +: 8]};
+
+  always_comb begin
+    a_v6_key_first = '0;
+    for (int i = 0; i < 24; i++)
+      a_v6_key_first[287 - 8*i -: 8] = byte_at(a_data_q, 8 + i);
+  end
+
+  assign a_v4_sum = 18'(word_at(a_data_q, 12)) + 18'(word_at(a_data_q, 14))
+                  + 18'(word_at(a_data_q, 16)) + 18'(word_at(a_data_q, 18));
+
+  always_comb begin
+    a_v6_sum_first = '0;
+    for (int i = 0; i < 12; i++)
+      a_v6_sum_first = a_v6_sum_first + 20'(word_at(a_data_q, 8 + 2*i));
+  end
+
+  // Parse register
+  logic              b_valid_q;
+  logic [BEAT_W-1:0] b_data_q;
+  logic [4:0]        b_last_index_q;
+  logic              b_first_q;
+  logic              b_second_q;
+  logic              b_last_q;
+  logic              b_load;
+  logic              b_first_load;
+  logic              b_second_load;
+  logic              b_load_k;
+
+  assign b_load        = advance && a_valid_q;
+  assign b_first_load  = b_load && a_first_q;
+  assign b_second_load = b_load && a_second_q;
+  assign b_load_k      = advance && b_valid_q;
+
+  logic        first_v6_q;
+  logic        first_next_fragment_q;
+  logic [5:0]  first_header_bytes_q;
+  logic [16:0] first_payload_q;
+  logic [16:0] first_total_minus_1_q;
+  logic        first_error_q;
+  logic        first_short_q;
+  logic        first_dont_fragment_q;
+  logic        first_more_q;
+  logic [12:0] first_offset_q;
+  logic [HASH_W-1:0] first_hash_q;
+  logic [19:0] first_sum_q;
+  logic [7:0]  first_meta_q;
+
+  logic        second_error_q;
+  logic        second_short_q;
+  logic        second_more_q;
+  logic [12:0] second_offset_q;
+  logic [HASH_W-1:0] second_hash_q;
+  logic [20:0] second_sum_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      b_valid_q <= 1'b0;
+    else if (advance)
+      b_valid_q <= a_valid_q;
+  end
+
+  logic b_clk;
+  logic first_clk;
+  logic second_clk;
+
+  rfe_clock_gate u_b_gate (
+    .clk         (clk),
+    .enable      (b_load),
+    .test_enable (scan_en),
+    .gated_clk   (b_clk)
+  );
+
+  rfe_clock_gate u_first_gate (
+    .clk         (clk),
+    .enable      (b_first_load),
+    .test_enable (scan_en),
+    .gated_clk   (first_clk)
+  );
+
+  rfe_clock_gate u_second_gate (
+    .clk         (clk),
+    .enable      (b_second_load),
+    .test_enable (scan_en),
+    .gated_clk   (second_clk)
+  );
+
+  // Second beat fields against the first beat now in the parse register
+  logic [299:0] a_v6_key_second;
+  logic [7:0]   a_fragment_next_header;
+  logic [12:0]  a_v6_offset;
+  logic         a_v6_more;
+  logic [5:0]   a_second_header_bytes;
+
+  assign a_fragment_next_header = byte_at(a_data_q, 8);
+  assign a_v6_offset            = {byte_at(a_data_q, 10), a_data_q[8*11+3 +: 5]};
+  assign a_v6_more              = a_data_q[8*11];
+  assign a_second_header_bytes  = {1'b0, first_header_bytes_q[4:0]};
+
+  always_comb begin
+    a_v6_key_second = '0;
+    for (int i = 0; i < 8; i++)
+      a_v6_key_second[287 - 8*(24 + i) -: 8] = byte_at(a_data_q, i);
+    if (first_next_fragment_q) begin
+      for (int i = 0; i < 4; i++)
+        a_v6_key_second[31 - 8*i -: 8] = byte_at(a_data_q, 12 + i);
+    end
+  end
+
+  always_ff @(posedge b_clk) begin
+    b_data_q       <= a_data_q;
+    b_last_index_q <= a_last_index;
+    b_first_q      <= a_first_q;
+    b_second_q     <= a_second_q;
+    b_last_q       <= a_last_q;
+  end
+
+  always_ff @(posedge first_clk) begin
+    first_v6_q            <= a_is_v6;
+    first_next_fragment_q <= a_is_v6 && a_next_fragment;
+    first_header_bytes_q  <= a_header_bytes;
+    first_payload_q       <= a_payload[16:0];
+    first_total_minus_1_q <= a_total_minus_1;
+    first_error_q         <= a_first_error;
+    first_short_q         <= a_first_short;
+    first_dont_fragment_q <= a_is_v4 && a_data_q[8*6+6];
+    first_more_q          <= a_v4_more;
+    first_offset_q        <= a_v4_offset;
+    first_hash_q          <= fold_key(a_is_v6 ? a_v6_key_first : a_v4_key);
+    first_sum_q           <= a_is_v6 ? a_v6_sum_first : {2'b00, a_v4_sum};
+    first_meta_q          <= a_user_q[7:0];
+  end
+
+  always_ff @(posedge second_clk) begin
+    second_error_q  <= first_next_fragment_q
+                       && (a_fragment_next_header != PROTOCOL_UDP || (a_v6_more && first_payload_q[2:0] != 3'd0));
+    second_short_q  <= a_last_q && ({1'b0, a_last_index} + 6'd1 < a_second_header_bytes);
+    second_more_q   <= first_next_fragment_q && a_v6_more;
+    second_offset_q <= first_next_fragment_q ? a_v6_offset : 13'd0;
+    second_hash_q   <= first_hash_q ^ fold_key(a_v6_key_second);
+    second_sum_q    <= 21'(first_sum_q) + 21'(word_at(a_data_q, 0)) + 21'(word_at(a_data_q, 2))
+                     + 21'(word_at(a_data_q, 4)) + 21'(word_at(a_data_q, 6));
+  end
+
+  // Key beat
+  // The key leaves with the beat that completes the header: the first beat
+  // for headers of up to 32 bytes, else the second, or the last beat of a
+  // frame that ends early.
+  logic        first_long;
+  logic        b_key;
+  logic        key_load;
+  logic [20:0] key_sum_wide;
+  logic [16:0] key_sum_fold;
+  logic [15:0] key_address_sum;
+  logic [6:0]  key_pages;
+  frag_key_t   key_next;
+
+  assign first_long = first_header_bytes_q > 6'd32;
+  assign b_key      = b_first_q ? (!first_long || b_last_q) : (b_second_q && first_long);
+  assign key_load   = b_load_k && b_key;
+
+  assign key_sum_wide    = first_v6_q ? second_sum_q : {1'b0, first_sum_q};
+  assign key_sum_fold    = {1'b0, key_sum_wide[15:0]} + {12'd0, key_sum_wide[20:16]};
+  assign key_address_sum = key_sum_fold[15:0] + {15'd0, key_sum_fold[16]};
+  assign key_pages       = {1'b0, first_payload_q[13:8]} + {6'd0, first_payload_q[7:0] != 8'd0};
+
+  always_comb begin
+    key_next.is_v6          = first_v6_q;
+    key_next.is_fragment    = first_v6_q ? first_next_fragment_q : (first_more_q || first_offset_q != 13'd0);
+    key_next.hash           = first_v6_q ? second_hash_q : first_hash_q;
+    key_next.frag_offset    = first_v6_q ? second_offset_q : first_offset_q;
+    key_next.more_fragments = first_v6_q ? second_more_q : first_more_q;
+    key_next.payload_bytes  = first_payload_q[13:0];
+    key_next.address_sum    = key_address_sum;
+    key_next.tuser_meta     = first_meta_q;
+    key_next.dont_fragment  = first_dont_fragment_q;
+    key_next.header_bytes   = first_header_bytes_q;
+    key_next.header_error   = first_error_q || first_short_q || (b_second_q && (second_error_q || second_short_q));
+    key_next.pages_needed   = key_pages;
+  end
+
+  // Key register
+  frag_key_t key_q;
+  logic      key_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      key_valid_q <= 1'b0;
+    else if (advance)
+      key_valid_q <= b_valid_q && b_key;
+  end
+
+  rfe_clock_gate u_key_gate (
+    .clk         (clk),
+    .enable      (key_load),
+    .test_enable (scan_en),
+    .gated_clk   (key_clk)
+  );
+
+  always_ff @(posedge key_clk) begin
+    key_q <= key_next;
+  end
+
+  assign key_valid = key_valid_q;
+  assign key       = key_q;
+
+  // Beat register beside the key
+  logic              k_valid_q;
+  logic [BEAT_W-1:0] k_data_q;
+  logic [4:0]        k_last_index_q;
+  logic              k_first_q;
+  logic              k_last_q;
+  logic [3:0]        k_header_words_q;
+  logic [16:0]       k_payload_q;
+  logic [16:0]       k_total_minus_1_q;
+  logic [31:0]       k_mask_q;
+  logic              k_clk;
+  logic [31:0]       b_mask;
+  logic [5:0]        b_header_bytes;
+
+  // Mark the header bytes of the beat
+  assign b_header_bytes = b_first_q ? first_header_bytes_q : {1'b0, first_header_bytes_q[4:0]};
+
+  always_comb begin
+    for (int i = 0; i < 32; i++)
+      b_mask[i] = (6'(i) < b_header_bytes) && (5'(i) <= b_last_index_q);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      k_valid_q <= 1'b0;
+    else if (advance)
+      k_valid_q <= b_valid_q;
+  end
+
+  rfe_clock_gate u_k_gate (
+    .clk         (clk),
+    .enable      (b_load_k),
+    .test_enable (scan_en),
+    .gated_clk   (k_clk)
+  );
+
+  always_ff @(posedge k_clk) begin
+    k_data_q          <= b_data_q;
+    k_last_index_q    <= b_last_index_q;
+    k_first_q         <= b_first_q;
+    k_last_q          <= b_last_q;
+    k_header_words_q  <= first_header_bytes_q[5:2];
+    k_payload_q       <= first_payload_q;
+    k_total_minus_1_q <= first_total_minus_1_q;
+    k_mask_q          <= b_mask;
+  end
+
+  // Previous beat
+  logic [BEAT_W-1:0] previous_q;
+  logic              previous_clk;
+
+  rfe_clock_gate u_previous_gate (
+    .clk         (clk),
+    .enable      (beat_fire),
+    .test_enable (scan_en),
+    .gated_clk   (previous_clk)
+  );
+
+  always_ff @(posedge previous_clk) begin
+    previous_q <= k_data_q;
+  end
+
+  // Key header from the beat registers
+  // A second-beat key finds the first beat in the previous-beat register, so
+  // the header needs no copy of its own; it is one AND-OR level from flops.
+  logic [BEAT_W-1:0] k_header_bytes;
+
+  always_comb begin
+    for (int i = 0; i < 32; i++)
+      k_header_bytes[8*i +: 8] = k_data_q[8*i +: 8] & {8{k_mask_q[i]}};
+  end
+
+  assign key_header = k_first_q ? {{BEAT_W{1'b0}}, k_header_bytes} : {k_header_bytes, previous_q};
+
+  assign beat_fire           = k_valid_q && advance;
+  assign beat_data           = k_data_q;
+  assign beat_previous       = previous_q;
+  assign beat_last_index     = k_last_index_q;
+  assign beat_first          = k_first_q;
+  assign beat_last           = k_last_q;
+  assign beat_key            = key_valid_q;
+  assign frame_header_words  = k_header_words_q;
+  assign frame_payload_bytes = k_payload_q;
+  assign frame_total_minus_1 = k_total_minus_1_q;
+
+endmodule
