@@ -1,0 +1,4 @@
+# DEF copy of a layout database
+
+read_db $::env(ODB_FILE)
+write_def $::env(DEF_FILE)
