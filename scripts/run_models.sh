@@ -22,7 +22,7 @@ for model in model/murphi/reassembly.m model/murphi/context_loop.m; do
     continue
   fi
   if grep -q "No error found" "$out/$name.log"; then
-    grep -A1 "State Space Explored" "$out/$name.log" | tail -1 | sed "s/^\s*/model $name: /"
+    grep "states," "$out/$name.log" | sed "s/^\s*/model $name: /"
     echo "model $name: PASS"
   else
     echo "model $name: FAIL, see $out/$name.log"

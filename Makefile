@@ -1,0 +1,163 @@
+# Ustka-RFE build
+
+include tools/tools.mk
+
+DESIGN   := ustka_rfe
+BUILD    := build/$(DESIGN)
+STAMPS   := $(BUILD)/stamps
+LOGS     := $(BUILD)/logs
+REPORTS  := $(BUILD)/reports
+CONFIG   := signoff/$(DESIGN).toml
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+
+RTL_FILES    := $(shell python3 scripts/design_files.py)
+FUNC_SDC     := constraints/$(DESIGN)_func.sdc
+SDC_FILES    := $(wildcard constraints/*.sdc)
+CELL_MODELS  := $(wildcard sim/cells/*.v)
+MACRO_MODELS := $(wildcard sim/macros/*.v)
+
+# Kit files that synthesis and layout read
+KIT_FILES := $(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_*VT_SS_*) \
+             $(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_*VT_FF_*) \
+             $(foreach memory,fakeram_256x128 fakeram7_2048x39 fakeram7_256x32 fakeram7_64x256, \
+               $(PLATFORM)/lib/NLDM/$(memory).lib $(PLATFORM)/lef/$(memory).lef) \
+             $(wildcard $(PLATFORM)/lef/asap7*.lef)
+
+# Layout stages and the flow files that every stage reads
+STAGES      := floorplan place cts route final
+STAGE_FILES := $(foreach stage,$(STAGES),flow/$(stage).tcl)
+FLOW_COMMON := $(filter-out $(STAGE_FILES),$(wildcard flow/*))
+
+.DELETE_ON_ERROR:
+.PHONY: all synth cells floorplan place cts route final gds bench lint equivalence early floorplan-check signoff ci model clean FORCE
+
+all: gds
+
+# Synthesis
+
+$(STAMPS)/synth.sum: FORCE
+	@scripts/stamp.sh $@ "$(SYNTH_VERSION) $(SYNTH_RUN) $(SYNTH_SCRIPT)" $(RTL_FILES) $(SYNTH_SCRIPT) $(FUNC_SDC) $(KIT_FILES)
+
+$(BUILD)/1_synth.v: $(STAMPS)/synth.sum
+	@mkdir -p $(LOGS) $(REPORTS)
+	@python3 scripts/rtl_order.py --check
+	@echo "synth: $(DESIGN), log in $(LOGS)/1_synth.log"
+	$(SYNTH_RUN) $(SYNTH_SCRIPT) $(BUILD) $(RTL_FILES) > $(LOGS)/1_synth.log 2>&1 || { tail -30 $(LOGS)/1_synth.log; exit 1; }
+	python3 scripts/netlist_cells.py $@ > $(REPORTS)/1_synth_cells.txt || true
+	@cat $(REPORTS)/1_synth_cells.txt
+
+synth: $(BUILD)/1_synth.v
+
+# Cells by unit and threshold; fails when SLVT passes 35% of the cells
+cells: $(BUILD)/1_synth.v
+	python3 scripts/netlist_cells.py $(BUILD)/1_synth.v
+
+# Layout stages; each reads the previous database and writes the next
+
+define stage_rules
+$(STAMPS)/$(2).sum: $(3) FORCE
+	@scripts/stamp.sh $$@ "$$(PNR_VERSION) $$(PNR_RUN)" $(3) flow/$(2).tcl $(FLOW_COMMON) $(SDC_FILES) $(KIT_FILES)
+
+$(BUILD)/$(1)_$(2).odb: $(STAMPS)/$(2).sum
+	@mkdir -p $(LOGS)
+	@echo "$(2): $(DESIGN), log in $(LOGS)/$(1)_$(2).log"
+	BUILD_DIR=$(BUILD) $$(PNR_RUN) flow/$(2).tcl > $(LOGS)/$(1)_$(2).log 2>&1 || { tail -30 $(LOGS)/$(1)_$(2).log; exit 1; }
+
+$(BUILD)/$(1)_$(2).def: $(BUILD)/$(1)_$(2).odb
+	@if [ ! -f $$@ ] || [ $$@ -ot $$< ]; then \
+	  ODB_FILE=$$< DEF_FILE=$$@ $$(PNR_RUN) $$(PNR_DEF) > $(LOGS)/$(1)_$(2)_def.log 2>&1 || { tail -30 $(LOGS)/$(1)_$(2)_def.log; exit 1; }; \
+	fi
+
+$(2): $(BUILD)/$(1)_$(2).odb $(BUILD)/$(1)_$(2).def
+endef
+
+$(eval $(call stage_rules,2,floorplan,$(BUILD)/1_synth.v))
+$(eval $(call stage_rules,3,place,$(BUILD)/2_floorplan.odb))
+$(eval $(call stage_rules,4,cts,$(BUILD)/3_place.odb))
+$(eval $(call stage_rules,5,route,$(BUILD)/4_cts.odb))
+$(eval $(call stage_rules,6,final,$(BUILD)/5_route.odb))
+
+# GDS, merged from the final DEF and the kit's cell layouts; the fakeram macros have no layout
+GDS_FILES := $(foreach flavour,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+
+$(BUILD)/klayout.lyt: $(PLATFORM)/KLayout/asap7.lyt
+	@mkdir -p $(BUILD)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ --reference-dir $(BUILD) \
+	  --lef-files $(wildcard $(PLATFORM)/lef/asap7_tech_*.lef) $(wildcard $(PLATFORM)/lef/asap7sc7p5t_28_*_1x_*.lef) \
+	  $(foreach memory,fakeram_256x128 fakeram7_2048x39 fakeram7_256x32 fakeram7_64x256,$(PLATFORM)/lef/$(memory).lef)
+
+$(STAMPS)/gds.sum: $(BUILD)/6_final.def $(BUILD)/klayout.lyt FORCE
+	@scripts/stamp.sh $@ "klayout $(GDS_FILES)" $(BUILD)/6_final.def $(BUILD)/klayout.lyt $(GDS_FILES)
+
+$(BUILD)/6_final.gds: $(STAMPS)/gds.sum
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD)/6_final.def \
+	  -rd in_files="$(GDS_FILES)" -rd seal_file= -rd layer_map= -rd tech_file=$(BUILD)/klayout.lyt \
+	  -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/6_final_gds.log 2>&1 || { tail -30 $(LOGS)/6_final_gds.log; exit 1; }
+
+gds: $(BUILD)/6_final.gds
+
+# Testbench, in Verilator
+
+bench:
+	python3 scripts/run_bench.py --build $(BUILD)/bench --models $(CELL_MODELS) $(MACRO_MODELS)
+
+# Lint of the RTL, in Verilator and in synthesis's own reader
+
+lint:
+	@python3 scripts/rtl_order.py --check
+	@echo "lint: Verilator"
+	verilator --lint-only --top-module $(DESIGN) scripts/lint_waivers.vlt $(CELL_MODELS) $(MACRO_MODELS) $(RTL_FILES)
+	@echo "lint: synthesis reader, chip rules"
+	$(LINT_RUN) $(RTL_FILES)
+
+# Equivalence of a netlist with the RTL; it runs in the real build folder, with its inputs one folder below
+
+EQ_NETLIST ?= $(BUILD)/1_synth.v
+EQ_DIR      = $(realpath $(BUILD))/equivalence
+EQUIV_LIBS  = $(shell cat $(BUILD)/1_synth.libs)
+
+equivalence: $(EQ_NETLIST)
+	@test -n "$(realpath $(BUILD))" || { echo "equivalence: $(BUILD) is missing"; exit 1; }
+	rm -rf $(EQ_DIR)
+	mkdir -p $(EQ_DIR)/in
+	cp $(EQ_NETLIST) $(EQ_DIR)/in/netlist.v
+	cp -r $(BUILD)/synth_stages $(EQ_DIR)/in/stages
+	$(EQUIV_REF) -o $(EQ_DIR)/in/reference.v --findings $(EQ_DIR)/in/reference.findings $(RTL_FILES) > $(EQ_DIR)/reference.log 2>&1 \
+	  || { tail -30 $(EQ_DIR)/reference.log; exit 1; }
+	cd $(EQ_DIR) && $(EQUIV_JOB) --job job.yaml --reference in/reference.v --netlist in/netlist.v \
+	  --findings in/reference.findings --libraries $(abspath $(BUILD)/1_synth.libs) --hints in/stages \
+	  --clock clk --clock ctrl_clk --constant scan_en=0
+	cd $(EQ_DIR) && $(EQUIV_RUN) job.yaml > run.log 2>&1; status=$$?; tail -3 run.log; \
+	  if [ $$status -eq 0 ]; then echo "equivalence: PASS"; else echo "equivalence: FAIL (exit $$status), see $(EQ_DIR)/run.log"; exit 1; fi
+
+# Sign-off: the early check on the placed DEF, else on the synthesized netlist, and the whole run
+
+EARLY_INPUT ?= $(firstword $(wildcard $(BUILD)/3_place.def) $(BUILD)/1_synth.v)
+
+early: $(EARLY_INPUT)
+	signoff run $(CONFIG) --early $(EARLY_INPUT)
+
+signoff: gds
+	signoff run $(CONFIG)
+
+# Continuous integration
+
+floorplan-check: $(BUILD)/3_place.def
+	python3 scripts/check_floorplan.py $(BUILD)/3_place.def
+
+ci: lint cells
+	signoff run $(CONFIG) --only lock,design,bench
+	$(MAKE) route
+	$(MAKE) early EARLY_INPUT=$(BUILD)/3_place.def
+	$(MAKE) floorplan-check
+	$(MAKE) equivalence
+
+# Protocol models
+
+model:
+	scripts/run_models.sh $(BUILD)/model
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:
