@@ -1,0 +1,632 @@
+// Gather and re-fragmenter
+
+module rfe_gather
+  import rfe_pkg::*;
+(
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       scan_en,
+
+  input  logic                       job_valid,
+  output logic                       job_ready,
+  input  job_t                       job,
+  input  logic                       header_valid,
+  input  logic [HDR_W-1:0]           header,
+  output logic                       finish_valid,
+  output logic [CTX_W-1:0]           finish_context,
+
+  output logic [NUM_BANKS-1:0]       gather_banks,
+  output logic                       record_read_valid,
+  input  logic                       record_read_ready,
+  output logic [10:0]                record_read_address,
+  input  logic                       record_read_data_valid,
+  input  record_t                    record_read_data,
+  output logic                       link_read_valid,
+  input  logic                       link_read_ready,
+  output logic [PAGE_W-1:0]          link_read_page,
+  input  logic                       link_read_data_valid,
+  input  link_entry_t                link_read_data,
+
+  output logic [1:0]                 page_read_valid,
+  input  logic [1:0]                 page_read_ready,
+  output logic [1:0][BANK_W-1:0]     page_read_bank,
+  output logic [1:0][ROW_ADDR_W-1:0] page_read_row,
+  output logic [1:0][3:0]            page_read_tag,
+  input  logic [1:0]                 page_data_valid,
+  input  logic [1:0][BEAT_W-1:0]     page_data,
+  input  logic [1:0][3:0]            page_data_tag,
+
+  output logic                       release_valid,
+  input  logic                       release_ready,
+  output logic [PAGE_W-1:0]          release_head,
+
+  output logic [BEAT_W-1:0]          tx_axis_tdata,
+  output logic [31:0]                tx_axis_tkeep,
+  output logic [15:0]                tx_axis_tuser,
+  output logic                       tx_axis_tlast,
+  output logic                       tx_axis_tvalid,
+  input  logic                       tx_axis_tready,
+
+  input  logic [10:0]                mtu,
+  output rfe_events_t                events
+);
+
+
+  // Walker and planner hooks
+  logic              first_fill_valid;
+  logic [8:0]        first_fill;
+  logic              first_record_valid;
+  logic [13:0]       first_record_length;
+
+  // Planner
+  logic              planner_start;
+  logic              planner_idle;
+  logic              verify_wait;
+  logic              verify_pass;
+  logic              verify_fail;
+  logic              segment_valid;
+  logic              segment_ready;
+  logic [PAGE_W-1:0] segment_page;
+  logic [13:0]       segment_skip;
+  logic [13:0]       segment_length;
+  logic              segment_last;
+  logic              segment_verify;
+
+  // Walker
+  logic                   prefetch;
+  logic                   walker_idle;
+  logic [1:0]             desc_count;
+  logic [1:0][PAGE_W-1:0] desc_page;
+  logic [1:0][4:0]        desc_start;
+  logic [1:0][8:0]        desc_end;
+  logic [1:0]             desc_last;
+  logic [1:0]             desc_verify;
+  logic [1:0]             desc_first;
+  logic [1:0]             desc_pop;
+
+  // Issuer
+  logic                   spec_start;
+  logic [3:0]             spec_rows;
+  logic                   issuer_idle;
+  logic [NUM_BANKS-1:0]   read_banks;
+  logic [1:0][1:0]        row_lo;
+  logic [1:0][2:0]        row_lanes;
+  logic [1:0]             row_last;
+  logic [1:0]             row_verify;
+  logic [1:0]             row_spec;
+  logic [1:0][2:0]        row_spec_index;
+  logic [1:0]             row_discard;
+  logic [1:0]             beats_freed;
+
+  // Packer
+  logic                   beat_valid;
+  logic [BEAT_W-1:0]      beat_data;
+  logic                   beat_verify;
+  logic                   beat_last;
+  logic [1:0]             row_done;
+  logic [1:0]             row_done_verify;
+
+  // Speculative first page
+  logic                   spec_fill_have;
+  logic                   spec_length_have;
+  logic [8:0]             spec_fill;
+  logic [13:0]            spec_length;
+  logic [13:0]            spec_total;
+  logic [13:0]            spec_limit;
+  logic [5:0]             spec_lanes;
+  logic                   spec_last;
+  logic                   spec_known;
+
+  // Egress
+  logic [1:0]             pop;
+  logic [2:0]             window_count;
+  logic [BEAT_W-1:0]      window_0;
+  logic [BEAT_W-1:0]      window_1;
+  logic                   sent_frame;
+  logic                   sent_datagram;
+
+  // Datagram slots
+  logic [1:0]             slot_valid;
+  logic [1:0]             slot_send;
+  logic [1:0]             slot_drop;
+  logic [1:0][13:0]       slot_total;
+  logic [1:0]             slot_whole;
+  logic [1:0][10:0]       slot_payload;
+  logic [1:0][5:0]        slot_header_whole;
+  logic [1:0][5:0]        slot_header_cut;
+  logic [1:0]             slot_v6;
+  logic [1:0]             slot_use_counter;
+  logic [1:0][7:0]        slot_tuser;
+  logic [1:0]             slot_header_ready;
+  logic [1:0][479:0]      slot_header;
+  logic [1:0][15:0]       slot_checksum_base;
+  logic [1:0][15:0]       slot_address_sum;
+  logic [1:0]             slot_release;
+  logic                   slot_next;
+  logic [2:0]             expect_count;
+
+  // Jobs in the read side, in order
+  logic [1:0][CTX_W-1:0]  reading_context;
+  logic [1:0][PAGE_W-1:0] reading_head;
+  logic [1:0]             reading_slot;
+  logic [1:0]             reading_count;
+
+  // Release queue
+  logic [3:0][CTX_W-1:0]  release_context;
+  logic [3:0][PAGE_W-1:0] release_page;
+  logic [1:0]             release_write;
+  logic [1:0]             release_read;
+  logic [2:0]             release_count;
+  logic [2:0]             outstanding;
+
+  // Verify
+  logic                   verify_start;
+  logic                   verify_slot;
+  logic                   verdict_valid;
+  logic                   verdict_pass;
+
+  // Outer header sizes and cut decision
+  logic [5:0]  header_whole;
+  logic [5:0]  header_cut;
+  logic [14:0] whole_bytes;
+  logic        whole;
+  logic [10:0] payload_room;
+  logic [10:0] fragment_payload;
+  logic        drop_df;
+  logic        drop_mtu;
+  logic        drop;
+  logic        take_job;
+  logic        read_side_idle;
+
+  assign header_whole     = job.is_v6 ? 6'd40 : job.header_bytes;
+  assign header_cut       = job.is_v6 ? 6'd48 : job.header_bytes;
+  assign whole_bytes      = {1'b0, job.total_length} + {9'd0, header_whole};
+  assign whole            = (whole_bytes <= {4'd0, mtu});
+  assign payload_room     = mtu - {5'd0, header_cut};
+  assign fragment_payload = {payload_room[10:3], 3'b000};
+  assign drop_df          = !job.is_v6 && job.dont_fragment && !whole;
+  assign drop_mtu         = !whole && !drop_df && (mtu < {5'd0, header_cut} + 11'd8);
+  assign drop             = drop_df || drop_mtu;
+
+  // Take a job when a slot and release entry are free
+  assign job_ready = planner_idle && !slot_valid[slot_next] && (outstanding < 3'd4) &&
+                     (expect_count < 3'd3) && (reading_count != 2'd2) && !verify_wait;
+  assign take_job  = job_valid && job_ready;
+
+  assign read_side_idle = (reading_count == 2'd0) && walker_idle && issuer_idle;
+  assign planner_start  = take_job && !drop;
+  assign spec_start     = planner_start && !job.overlap && read_side_idle;
+  assign prefetch       = spec_start;
+  assign spec_rows      = (job.total_length > 14'd224) ? 4'd8 : 4'((job.total_length + 14'd31) >> 5);
+  assign verify_start   = planner_start && job.overlap;
+
+  rfe_gather_planner u_planner (
+    .clk                    (clk),
+    .rst_n                  (rst_n),
+    .start                  (planner_start),
+    .start_context          (job.context_index),
+    .start_count            (job.record_count),
+    .start_first_slot       (job.first_slot),
+    .start_total            (job.total_length),
+    .start_overlap          (job.overlap),
+    .idle                   (planner_idle),
+    .verify_wait            (verify_wait),
+    .verify_pass            (verify_pass),
+    .verify_fail            (verify_fail),
+    .record_read_valid      (record_read_valid),
+    .record_read_ready      (record_read_ready),
+    .record_read_address    (record_read_address),
+    .record_read_data_valid (record_read_data_valid),
+    .record_read_data       (record_read_data),
+    .first_record_valid     (first_record_valid),
+    .first_record_length    (first_record_length),
+    .segment_valid          (segment_valid),
+    .segment_ready          (segment_ready),
+    .segment_page           (segment_page),
+    .segment_skip           (segment_skip),
+    .segment_length         (segment_length),
+    .segment_last           (segment_last),
+    .segment_verify         (segment_verify)
+  );
+
+  rfe_gather_walker u_walker (
+    .clk                  (clk),
+    .rst_n                (rst_n),
+    .segment_valid        (segment_valid),
+    .segment_ready        (segment_ready),
+    .segment_page         (segment_page),
+    .segment_skip         (segment_skip),
+    .segment_length       (segment_length),
+    .segment_last         (segment_last),
+    .segment_verify       (segment_verify),
+    .prefetch             (prefetch),
+    .prefetch_page        (job.first_page),
+    .first_fill_valid     (first_fill_valid),
+    .first_fill           (first_fill),
+    .link_read_valid      (link_read_valid),
+    .link_read_ready      (link_read_ready),
+    .link_read_page       (link_read_page),
+    .link_read_data_valid (link_read_data_valid),
+    .link_read_data       (link_read_data),
+    .desc_count           (desc_count),
+    .desc_page            (desc_page),
+    .desc_start           (desc_start),
+    .desc_end             (desc_end),
+    .desc_last            (desc_last),
+    .desc_verify          (desc_verify),
+    .desc_first           (desc_first),
+    .desc_pop             (desc_pop),
+    .idle                 (walker_idle)
+  );
+
+  rfe_gather_issuer u_issuer (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .desc_count      (desc_count),
+    .desc_page       (desc_page),
+    .desc_start      (desc_start),
+    .desc_end        (desc_end),
+    .desc_last       (desc_last),
+    .desc_verify     (desc_verify),
+    .desc_first      (desc_first),
+    .desc_pop        (desc_pop),
+    .spec_start      (spec_start),
+    .spec_page       (job.first_page),
+    .spec_rows       (spec_rows),
+    .spec_go         (spec_go),
+    .page_read_valid (page_read_valid),
+    .page_read_ready (page_read_ready),
+    .page_read_bank  (page_read_bank),
+    .page_read_row   (page_read_row),
+    .page_read_tag   (page_read_tag),
+    .page_data_valid (page_data_valid),
+    .page_data_tag   (page_data_tag),
+    .row_lo          (row_lo),
+    .row_lanes       (row_lanes),
+    .row_last        (row_last),
+    .row_verify      (row_verify),
+    .row_spec        (row_spec),
+    .row_spec_index  (row_spec_index),
+    .row_discard     (row_discard),
+    .beats_freed     (beats_freed),
+    .idle            (issuer_idle),
+    .read_banks      (read_banks)
+  );
+
+  // Speculative rows wait until the first record and link reads are taken, so that their
+  // answers arrive before the rows do
+  logic spec_record_sent;
+  logic spec_link_sent;
+  logic spec_go;
+
+  assign spec_go = (spec_record_sent || (record_read_valid && record_read_ready)) &&
+                   (spec_link_sent || (link_read_valid && link_read_ready));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || spec_start) begin
+      spec_record_sent <= 1'b0;
+      spec_link_sent   <= 1'b0;
+    end else begin
+      if (record_read_valid && record_read_ready) begin
+        spec_record_sent <= 1'b1;
+      end
+      if (link_read_valid && link_read_ready) begin
+        spec_link_sent <= 1'b1;
+      end
+    end
+  end
+
+  // Resolve the speculative first page from the first link and record
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      spec_fill_have   <= 1'b0;
+      spec_length_have <= 1'b0;
+    end else if (spec_start) begin
+      spec_fill_have   <= 1'b0;
+      spec_length_have <= 1'b0;
+      spec_total       <= job.total_length;
+    end else begin
+      if (first_fill_valid) begin
+        spec_fill_have <= 1'b1;
+        spec_fill      <= first_fill;
+      end
+      if (first_record_valid) begin
+        spec_length_have <= 1'b1;
+        spec_length      <= first_record_length;
+      end
+    end
+  end
+
+  assign spec_limit = ({5'd0, spec_fill} < spec_length) ? {5'd0, spec_fill} : spec_length;
+
+  // Register the limit, the packer's lane count starts from it
+  always_ff @(posedge clk) begin
+    if (!rst_n || spec_start) begin
+      spec_known <= 1'b0;
+    end else begin
+      spec_known <= spec_fill_have && spec_length_have;
+    end
+    spec_lanes <= (spec_limit > 14'd256) ? 6'd32 : 6'((spec_limit + 14'd7) >> 3);
+    spec_last  <= (spec_limit == spec_total);
+  end
+
+  rfe_gather_packer u_packer (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .page_data_valid (page_data_valid),
+    .page_data       (page_data),
+    .row_lo          (row_lo),
+    .row_lanes       (row_lanes),
+    .row_last        (row_last),
+    .row_verify      (row_verify),
+    .row_spec        (row_spec),
+    .row_spec_index  (row_spec_index),
+    .row_discard     (row_discard),
+    .spec_lanes      (spec_lanes),
+    .spec_last       (spec_last),
+    .spec_known      (spec_known),
+    .beat_valid      (beat_valid),
+    .beat_data       (beat_data),
+    .beat_verify     (beat_verify),
+    .beat_last       (beat_last),
+    .row_done        (row_done),
+    .row_done_verify (row_done_verify)
+  );
+
+  rfe_gather_egress_buffer u_egress (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .beat_valid   (beat_valid && !beat_verify),
+    .beat_data    (beat_data),
+    .pop          (pop),
+    .window_count (window_count),
+    .window_0     (window_0),
+    .window_1     (window_1)
+  );
+
+  assign beats_freed = pop + {1'b0, beat_valid && beat_verify};
+
+  rfe_gather_verify u_verify (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .start         (verify_start),
+    .total_length  (job.total_length),
+    .beat_valid    (beat_valid && beat_verify),
+    .beat_data     (beat_data),
+    .beat_last     (beat_last),
+    .address_ready (slot_header_ready[verify_slot]),
+    .address_sum   (slot_address_sum[verify_slot]),
+    .verdict_valid (verdict_valid),
+    .verdict_pass  (verdict_pass)
+  );
+
+  assign verify_pass = verdict_valid && verdict_pass;
+  assign verify_fail = verdict_valid && !verdict_pass;
+
+  rfe_gather_header u_header (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .expect_valid       (take_job),
+    .expect_skip        (drop),
+    .expect_slot        (slot_next),
+    .expect_bytes       (job.header_bytes),
+    .expect_v6          (job.is_v6),
+    .expect_count       (expect_count),
+    .header_valid       (header_valid),
+    .header             (header),
+    .slot_clear         (slot_release),
+    .slot_ready         (slot_header_ready),
+    .slot_header        (slot_header),
+    .slot_checksum_base (slot_checksum_base),
+    .slot_address_sum   (slot_address_sum)
+  );
+
+  // Slots in job order
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_valid <= '0;
+      slot_send  <= '0;
+      slot_drop  <= '0;
+      slot_next  <= 1'b0;
+    end else begin
+      for (int s = 0; s < 2; s++) begin
+        if (slot_release[s]) begin
+          slot_valid[s] <= 1'b0;
+          slot_send[s]  <= 1'b0;
+          slot_drop[s]  <= 1'b0;
+        end
+      end
+      if (planner_start) begin
+        slot_valid[slot_next] <= 1'b1;
+        slot_send[slot_next]  <= !job.overlap;
+        slot_drop[slot_next]  <= 1'b0;
+        slot_next             <= !slot_next;
+      end
+      if (verify_pass) begin
+        slot_send[verify_slot] <= 1'b1;
+      end
+      if (verify_fail) begin
+        slot_drop[verify_slot] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (planner_start) begin
+      slot_total[slot_next]        <= job.total_length;
+      slot_whole[slot_next]        <= whole;
+      slot_payload[slot_next]      <= fragment_payload;
+      slot_header_whole[slot_next] <= header_whole;
+      slot_header_cut[slot_next]   <= header_cut;
+      slot_v6[slot_next]           <= job.is_v6;
+      slot_use_counter[slot_next]  <= job.is_v6 && !job.is_fragment && !whole;
+      slot_tuser[slot_next]        <= job.tuser_meta;
+    end
+    if (verify_start) begin
+      verify_slot <= slot_next;
+    end
+  end
+
+  // Jobs being read, released when their last row is back
+  logic [1:0] done_send;
+  logic [1:0] release_push;
+  logic [2:0] push_count;
+
+  assign done_send     = row_done & ~row_done_verify;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reading_count <= '0;
+    end else begin
+      reading_count <= reading_count + {1'b0, planner_start} - reading_pops;
+    end
+  end
+
+  // Two entries, oldest in entry 0
+  logic [1:0] reading_pops;
+  assign reading_pops = {1'b0, done_send[0]} + {1'b0, done_send[1]} + {1'b0, verify_fail};
+
+  logic reading_front;
+  assign reading_front = (reading_pops == 2'd2) || (reading_count == reading_pops);
+
+  always_ff @(posedge clk) begin
+    if (reading_pops == 2'd1 && reading_count == 2'd2) begin
+      reading_context[0] <= reading_context[1];
+      reading_head[0]    <= reading_head[1];
+      reading_slot[0]    <= reading_slot[1];
+    end
+    if (planner_start) begin
+      if (reading_front) begin
+        reading_context[0] <= job.context_index;
+        reading_head[0]    <= job.head_page;
+        reading_slot[0]    <= slot_next;
+      end else begin
+        reading_context[1] <= job.context_index;
+        reading_head[1]    <= job.head_page;
+        reading_slot[1]    <= slot_next;
+      end
+    end
+  end
+
+  // Release queue takes up to three entries a cycle
+  logic [3:0][CTX_W-1:0]  push_context;
+  logic [3:0][PAGE_W-1:0] push_page;
+
+  always_comb begin
+    push_count   = '0;
+    push_context = '0;
+    push_page    = '0;
+    if (done_send[0] || verify_fail) begin
+      push_context[push_count] = reading_context[0];
+      push_page[push_count]    = reading_head[0];
+      push_count               = push_count + 3'd1;
+    end
+    if (done_send[1]) begin
+      push_context[push_count] = done_send[0] ? reading_context[1] : reading_context[0];
+      push_page[push_count]    = done_send[0] ? reading_head[1] : reading_head[0];
+      push_count               = push_count + 3'd1;
+    end
+    if (take_job && drop) begin
+      push_context[push_count] = job.context_index;
+      push_page[push_count]    = job.head_page;
+      push_count               = push_count + 3'd1;
+    end
+  end
+
+  assign release_push = {done_send[1], done_send[0] || verify_fail};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      release_write  <= '0;
+      release_read   <= '0;
+      release_count  <= '0;
+      outstanding    <= '0;
+      finish_valid   <= 1'b0;
+    end else begin
+      finish_valid  <= release_valid && release_ready;
+      release_write <= release_write + push_count[1:0];
+      if (release_valid && release_ready) begin
+        release_read <= release_read + 2'd1;
+      end
+      release_count <= release_count + push_count - {2'd0, release_valid && release_ready};
+      outstanding   <= outstanding + {2'd0, take_job} - {2'd0, release_valid && release_ready};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 3; e++) begin
+      if (3'(e) < push_count) begin
+        release_context[release_write + 2'(e)] <= push_context[e];
+        release_page[release_write + 2'(e)]    <= push_page[e];
+      end
+    end
+    if (release_valid && release_ready) begin
+      finish_context <= release_context[release_read];
+    end
+  end
+
+  assign release_valid = (release_count != 3'd0);
+  assign release_head  = release_page[release_read];
+
+  rfe_gather_framer u_framer (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .slot_valid         (slot_valid),
+    .slot_send          (slot_send),
+    .slot_drop          (slot_drop),
+    .slot_header_ready  (slot_header_ready),
+    .slot_total         (slot_total),
+    .slot_whole         (slot_whole),
+    .slot_payload       (slot_payload),
+    .slot_header_whole  (slot_header_whole),
+    .slot_header_cut    (slot_header_cut),
+    .slot_v6            (slot_v6),
+    .slot_use_counter   (slot_use_counter),
+    .slot_tuser         (slot_tuser),
+    .slot_header        (slot_header),
+    .slot_checksum_base (slot_checksum_base),
+    .slot_release       (slot_release),
+    .window_count       (window_count),
+    .window_0           (window_0),
+    .window_1           (window_1),
+    .pop                (pop),
+    .tx_axis_tdata      (tx_axis_tdata),
+    .tx_axis_tkeep      (tx_axis_tkeep),
+    .tx_axis_tuser      (tx_axis_tuser),
+    .tx_axis_tlast      (tx_axis_tlast),
+    .tx_axis_tvalid     (tx_axis_tvalid),
+    .tx_axis_tready     (tx_axis_tready),
+    .sent_frame         (sent_frame),
+    .sent_datagram      (sent_datagram)
+  );
+
+  // Banks read in the next cycles, for the allocator
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      gather_banks <= '0;
+    end else begin
+      gather_banks <= read_banks;
+      if (link_read_valid) begin
+        gather_banks[link_read_page[PAGE_W-1:SLOT_W]] <= 1'b1;
+      end
+    end
+  end
+
+  // Events
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      events <= '0;
+    end else begin
+      events               <= '0;
+      events.tx_frame      <= sent_frame;
+      events.tx_datagram   <= sent_datagram;
+      events.drop_df       <= take_job && drop_df;
+      events.drop_mtu      <= take_job && drop_mtu;
+      events.drop_checksum <= verify_fail;
+    end
+  end
+
+  logic unused;
+  assign unused = ^{scan_en, release_push, job.spare, reading_slot, payload_room[2:0]};
+
+endmodule

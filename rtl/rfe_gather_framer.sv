@@ -1,0 +1,399 @@
+// Gather output framer
+
+module rfe_gather_framer
+  import rfe_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+
+  input  logic [1:0]             slot_valid,
+  input  logic [1:0]             slot_send,
+  input  logic [1:0]             slot_drop,
+  input  logic [1:0]             slot_header_ready,
+  input  logic [1:0][13:0]       slot_total,
+  input  logic [1:0]             slot_whole,
+  input  logic [1:0][10:0]       slot_payload,
+  input  logic [1:0][5:0]        slot_header_whole,
+  input  logic [1:0][5:0]        slot_header_cut,
+  input  logic [1:0]             slot_v6,
+  input  logic [1:0]             slot_use_counter,
+  input  logic [1:0][7:0]        slot_tuser,
+  input  logic [1:0][479:0]      slot_header,
+  input  logic [1:0][15:0]       slot_checksum_base,
+  output logic [1:0]             slot_release,
+
+  input  logic [2:0]             window_count,
+  input  logic [BEAT_W-1:0]      window_0,
+  input  logic [BEAT_W-1:0]      window_1,
+  output logic [1:0]             pop,
+
+  output logic [BEAT_W-1:0]      tx_axis_tdata,
+  output logic [31:0]            tx_axis_tkeep,
+  output logic [15:0]            tx_axis_tuser,
+  output logic                   tx_axis_tlast,
+  output logic                   tx_axis_tvalid,
+  input  logic                   tx_axis_tready,
+  output logic                   sent_frame,
+  output logic                   sent_datagram
+);
+
+  // Datagram being prepared
+  logic        prep_slot;
+  logic        prep_active;
+  logic [1:0]  started;
+  logic [13:0] next_start;
+  logic [31:0] prep_identification;
+  logic [31:0] id_counter;
+
+  // Fragment preparation, four steps
+  logic [3:0]  prep_step;
+  logic [13:0] prep_length;
+  logic        prep_last;
+  logic [5:0]  prep_header;
+  logic [15:0] prep_total;
+  logic        prep_more;
+  logic [12:0] prep_offset;
+  logic [17:0] prep_sum;
+
+  // Prepared fragment
+  logic        ready_valid;
+  logic        ready_slot;
+  logic [13:0] ready_length;
+  logic        ready_last;
+  logic        ready_cut;
+  logic [5:0]  ready_header;
+  logic [15:0] ready_total;
+  logic [15:0] ready_fragment;
+  logic [15:0] ready_checksum;
+  logic [31:0] ready_identification;
+
+  // Fragment being sent
+  logic        current;
+  logic        current_slot;
+  logic [13:0] remaining;
+  logic        current_last;
+  logic [3:0]  header_lanes;
+  logic [1:0]  beat_index;
+  logic [15:0] field_length;
+  logic [15:0] field_fragment;
+  logic [15:0] field_checksum;
+  logic        field_cut;
+  logic [31:0] identification;
+  logic [2:0]  pointer;
+
+  // Output register and skid
+  logic              skid_valid;
+  logic [BEAT_W-1:0] skid_data;
+  logic [31:0]       skid_keep;
+  logic [7:0]        skid_user;
+  logic              skid_last;
+  logic              skid_final;
+  logic              tx_final;
+
+  function automatic logic [15:0] fold(input logic [17:0] sum);
+    logic [16:0] once;
+    once = {1'b0, sum[15:0]} + {15'd0, sum[17:16]};
+    return once[15:0] + {15'd0, once[16]};
+  endfunction
+
+  // Slot under preparation
+  logic        prep_v6;
+  logic        prep_whole;
+  logic [13:0] prep_slot_total;
+  logic [10:0] prep_payload;
+  logic [1:0]  prep_flags;
+  logic        begin_datagram;
+  logic        skip_datagram;
+
+  assign prep_v6         = slot_v6[prep_slot];
+  assign prep_whole      = slot_whole[prep_slot];
+  assign prep_slot_total = slot_total[prep_slot];
+  assign prep_payload    = slot_payload[prep_slot];
+  assign prep_flags      = slot_header[prep_slot][55:54];
+  assign begin_datagram  = !prep_active && slot_valid[prep_slot] && !started[prep_slot] && slot_send[prep_slot];
+  assign skip_datagram   = !prep_active && slot_valid[prep_slot] && !started[prep_slot] && slot_drop[prep_slot];
+
+  // Payload of the next fragment
+  logic [13:0] left;
+  logic        fits;
+
+  assign left = prep_slot_total - next_start;
+  assign fits = ({3'd0, prep_payload} >= left);
+
+  // Start a prepared fragment
+  logic take;
+  logic produce;
+  logic beat_end;
+
+  assign take = ready_valid && (!current || (produce && beat_end));
+
+  // Prepare each fragment of the datagrams in order
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      prep_slot   <= 1'b0;
+      prep_active <= 1'b0;
+      started     <= '0;
+      prep_step   <= '0;
+      ready_valid <= 1'b0;
+      id_counter  <= '0;
+    end else begin
+      started <= started & ~slot_release;
+
+      if (begin_datagram) begin
+        prep_active <= 1'b1;
+        next_start  <= '0;
+        prep_step   <= 4'b0001;
+        started[prep_slot] <= 1'b1;
+        if (slot_use_counter[prep_slot]) begin
+          prep_identification <= id_counter;
+          id_counter          <= id_counter + 32'd1;
+        end
+      end
+
+      if (skip_datagram) begin
+        prep_slot <= !prep_slot;
+      end
+
+      if (prep_step[0]) begin
+        prep_length <= prep_whole ? prep_slot_total : (fits ? left : {3'd0, prep_payload});
+        prep_last   <= prep_whole || fits;
+        prep_header <= prep_whole ? slot_header_whole[prep_slot] : slot_header_cut[prep_slot];
+        prep_step   <= 4'b0010;
+      end
+
+      if (prep_step[1]) begin
+        prep_total  <= {10'd0, prep_header} + {2'd0, prep_length};
+        prep_more   <= !prep_last;
+        prep_offset <= {2'b00, next_start[13:3]};
+        prep_step   <= 4'b0100;
+      end
+
+      if (prep_step[2] && slot_header_ready[prep_slot]) begin
+        if (!slot_use_counter[prep_slot]) begin
+          prep_identification <= {slot_header[prep_slot][44*8 +: 8], slot_header[prep_slot][45*8 +: 8],
+                                  slot_header[prep_slot][46*8 +: 8], slot_header[prep_slot][47*8 +: 8]};
+        end
+        prep_sum  <= {2'b00, slot_checksum_base[prep_slot]} + {2'b00, prep_total} +
+                     {2'b00, prep_flags, prep_more, prep_offset};
+        prep_step <= 4'b1000;
+      end
+
+      if (prep_step[3] && (!ready_valid || take)) begin
+        ready_valid          <= 1'b1;
+        ready_slot           <= prep_slot;
+        ready_length         <= prep_length;
+        ready_last           <= prep_last;
+        ready_cut            <= !prep_whole;
+        ready_header         <= prep_header;
+        ready_checksum       <= ~fold(prep_sum);
+        ready_identification <= prep_identification;
+        if (prep_v6) begin
+          ready_fragment <= {prep_offset, 2'b00, prep_more};
+          ready_total    <= prep_whole ? {2'd0, prep_length} : {2'd0, prep_length} + 16'd8;
+        end else begin
+          ready_fragment <= {prep_flags, prep_more, prep_offset};
+          ready_total    <= prep_total;
+        end
+        next_start <= next_start + prep_length;
+        if (prep_last) begin
+          prep_step   <= 4'b0000;
+          prep_active <= 1'b0;
+          prep_slot   <= !prep_slot;
+        end else begin
+          prep_step <= 4'b0001;
+        end
+      end else if (take) begin
+        ready_valid <= 1'b0;
+      end
+    end
+  end
+
+  // Beat layout
+  logic [3:0] header_in_beat;
+  logic [5:0] payload_room;
+  logic [5:0] payload_bytes;
+  logic [3:0] payload_lanes;
+  logic       header_done;
+  logic       left_shift;
+  logic [3:0] pointer_sum;
+  logic       need_second;
+  logic       data_ok;
+
+  always_comb begin
+    if (beat_index == 2'd0) begin
+      header_in_beat = (header_lanes > 4'd8) ? 4'd8 : header_lanes;
+    end else if (beat_index == 2'd1) begin
+      header_in_beat = (header_lanes > 4'd8) ? header_lanes - 4'd8 : 4'd0;
+    end else begin
+      header_in_beat = 4'd0;
+    end
+  end
+
+  assign header_done   = (beat_index != 2'd0) || (header_lanes <= 4'd8);
+  assign payload_room  = 6'd32 - {header_in_beat, 2'b00};
+  assign payload_bytes = ({8'd0, payload_room} >= remaining) ? remaining[5:0] : payload_room;
+  assign payload_lanes = 4'((payload_bytes + 6'd3) >> 2);
+  assign beat_end      = header_done && ({8'd0, payload_room} >= remaining);
+  assign left_shift    = ({1'b0, pointer} < header_in_beat);
+  assign pointer_sum   = {1'b0, pointer} + payload_lanes;
+  assign need_second   = !left_shift && (pointer_sum > 4'd8);
+  assign data_ok       = (payload_lanes == 4'd0) ||
+                         ((window_count != 3'd0) && (!need_second || (window_count >= 3'd2)));
+  assign produce       = current && !skid_valid && data_ok;
+
+  // Window pops
+  logic       pop_full;
+  logic       pop_tail;
+  logic [2:0] pointer_next;
+
+  assign pop_full     = produce && (pointer_sum >= 4'd8);
+  assign pointer_next = pointer_sum[2:0];
+  assign pop_tail     = produce && beat_end && current_last && (pointer_next != 3'd0);
+  assign pop          = {1'b0, pop_full} + {1'b0, pop_tail};
+
+  // Send the fragment beat by beat
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      current      <= 1'b0;
+      pointer      <= '0;
+      slot_release <= '0;
+    end else begin
+      slot_release <= '0;
+      if (produce && beat_end && current_last) begin
+        slot_release[current_slot] <= 1'b1;
+      end
+      if (skip_datagram) begin
+        slot_release[prep_slot] <= 1'b1;
+      end
+      if (produce) begin
+        remaining  <= remaining - {8'd0, payload_bytes};
+        beat_index <= (beat_index == 2'd3) ? 2'd3 : beat_index + 2'd1;
+        pointer    <= (beat_end && current_last) ? 3'd0 : pointer_next;
+        if (beat_end) begin
+          current <= 1'b0;
+        end
+      end
+      if (take) begin
+        current        <= 1'b1;
+        current_slot   <= ready_slot;
+        remaining      <= ready_length;
+        current_last   <= ready_last;
+        header_lanes   <= ready_header[5:2];
+        beat_index     <= '0;
+        field_length   <= ready_total;
+        field_fragment <= ready_fragment;
+        field_checksum <= ready_checksum;
+        field_cut      <= ready_cut;
+        identification <= ready_identification;
+      end
+    end
+  end
+
+  // Header with this fragment's fields
+  logic [479:0]     stored_header;
+  logic [63:0][7:0] header_bytes;
+
+  assign stored_header = slot_header[current_slot];
+
+  always_comb begin
+    for (int i = 0; i < 64; i++) begin
+      header_bytes[i] = (i < 60) ? stored_header[8*i +: 8] : 8'h00;
+    end
+    if (slot_v6[current_slot]) begin
+      header_bytes[4]  = field_length[15:8];
+      header_bytes[5]  = field_length[7:0];
+      header_bytes[6]  = field_cut ? 8'd44 : 8'd17;
+      header_bytes[40] = 8'd17;
+      header_bytes[41] = 8'd0;
+      header_bytes[42] = field_fragment[15:8];
+      header_bytes[43] = field_fragment[7:0];
+      header_bytes[44] = identification[31:24];
+      header_bytes[45] = identification[23:16];
+      header_bytes[46] = identification[15:8];
+      header_bytes[47] = identification[7:0];
+    end else begin
+      header_bytes[2]  = field_length[15:8];
+      header_bytes[3]  = field_length[7:0];
+      header_bytes[6]  = field_fragment[15:8];
+      header_bytes[7]  = field_fragment[7:0];
+      header_bytes[10] = field_checksum[15:8];
+      header_bytes[11] = field_checksum[7:0];
+    end
+  end
+
+  // Shift the payload behind the header
+  logic [2:0]        shift;
+  logic [15:0][31:0] window_lanes;
+  logic [7:0][31:0]  beat_lanes;
+  logic [BEAT_W-1:0] beat_data;
+  logic [5:0]        beat_bytes;
+  logic [31:0]       beat_keep;
+
+  assign shift        = 3'(pointer - header_in_beat[2:0]);
+  assign window_lanes = {left_shift ? window_0 : window_1, window_0};
+
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      if (4'(j) < header_in_beat) begin
+        beat_lanes[j] = (beat_index == 2'd1) ? {header_bytes[4*j+35], header_bytes[4*j+34],
+                                                 header_bytes[4*j+33], header_bytes[4*j+32]}
+                                              : {header_bytes[4*j+3], header_bytes[4*j+2],
+                                                 header_bytes[4*j+1], header_bytes[4*j]};
+      end else begin
+        beat_lanes[j] = window_lanes[j + 32'(shift)];
+      end
+    end
+  end
+
+  assign beat_data  = beat_lanes;
+  assign beat_bytes = {header_in_beat, 2'b00} + payload_bytes;
+  assign beat_keep  = (beat_bytes == 6'd32) ? 32'hFFFF_FFFF : ((32'd1 << beat_bytes[4:0]) - 32'd1);
+
+  // Output register with a skid entry
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tx_axis_tvalid <= 1'b0;
+      skid_valid     <= 1'b0;
+    end else if (!tx_axis_tvalid || tx_axis_tready) begin
+      if (skid_valid) begin
+        tx_axis_tvalid <= 1'b1;
+        skid_valid     <= 1'b0;
+      end else begin
+        tx_axis_tvalid <= produce;
+      end
+    end else if (produce) begin
+      skid_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!tx_axis_tvalid || tx_axis_tready) begin
+      if (skid_valid) begin
+        tx_axis_tdata <= skid_data;
+        tx_axis_tkeep <= skid_keep;
+        tx_axis_tuser <= {8'h00, skid_user};
+        tx_axis_tlast <= skid_last;
+        tx_final      <= skid_final;
+      end else begin
+        tx_axis_tdata <= beat_data;
+        tx_axis_tkeep <= beat_keep;
+        tx_axis_tuser <= {8'h00, slot_tuser[current_slot]};
+        tx_axis_tlast <= beat_end;
+        tx_final      <= beat_end && current_last;
+      end
+    end else if (produce) begin
+      skid_data  <= beat_data;
+      skid_keep  <= beat_keep;
+      skid_user  <= slot_tuser[current_slot];
+      skid_last  <= beat_end;
+      skid_final <= beat_end && current_last;
+    end
+  end
+
+  assign sent_frame    = tx_axis_tvalid && tx_axis_tready && tx_axis_tlast;
+  assign sent_datagram = tx_axis_tvalid && tx_axis_tready && tx_final;
+
+  logic unused;
+  assign unused = ^ready_header[1:0];
+
+endmodule

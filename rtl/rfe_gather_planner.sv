@@ -1,0 +1,283 @@
+// Gather record table and segment planner
+
+module rfe_gather_planner
+  import rfe_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst_n,
+
+  input  logic              start,
+  input  logic [CTX_W-1:0]  start_context,
+  input  logic [3:0]        start_count,
+  input  logic [2:0]        start_first_slot,
+  input  logic [13:0]       start_total,
+  input  logic              start_overlap,
+  output logic              idle,
+
+  output logic              verify_wait,
+  input  logic              verify_pass,
+  input  logic              verify_fail,
+
+  output logic              record_read_valid,
+  input  logic              record_read_ready,
+  output logic [10:0]       record_read_address,
+  input  logic              record_read_data_valid,
+  input  record_t           record_read_data,
+  output logic              first_record_valid,
+  output logic [13:0]       first_record_length,
+
+  output logic              segment_valid,
+  input  logic              segment_ready,
+  output logic [PAGE_W-1:0] segment_page,
+  output logic [13:0]       segment_skip,
+  output logic [13:0]       segment_length,
+  output logic              segment_last,
+  output logic              segment_verify
+);
+
+  localparam logic [1:0] STEP_COVER = 2'd0;
+  localparam logic [1:0] STEP_WIN   = 2'd1;
+  localparam logic [1:0] STEP_SCAN  = 2'd2;
+  localparam logic [1:0] STEP_EMIT  = 2'd3;
+
+  // Job registers
+  logic              busy;
+  logic [CTX_W-1:0]  context_q;
+  logic [3:0]        count_q;
+  logic [2:0]        first_slot_q;
+  logic [13:0]       total_q;
+  logic              overlap_q;
+  logic              send_pass;
+  logic              sweep_done;
+  logic [13:0]       position;
+
+  // Record table, indexed by slot
+  logic [7:0]              loaded;
+  logic [7:0][12:0]        record_start;
+  logic [7:0][15:0]        record_end;
+  logic [7:0][PAGE_W-1:0]  record_page;
+
+  // Record read order
+  logic [3:0] issued;
+  logic [3:0] returned;
+  logic [2:0] return_slot;
+
+  // Overlap sweep state
+  logic [1:0]  step;
+  logic [7:0]  covers;
+  logic [2:0]  winner;
+  logic [15:0] cut;
+  logic [2:0]  scan_index;
+
+  function automatic logic [2:0] read_slot(input logic [3:0] index, input logic [2:0] first);
+    logic [2:0] previous;
+    previous = index[2:0] - 3'd1;
+    if (index == 4'd0)
+      return first;
+    else if (previous < first)
+      return previous;
+    else
+      return index[2:0];
+  endfunction
+
+  assign idle        = !busy && !segment_valid;
+  assign verify_wait = busy && sweep_done && overlap_q && !send_pass;
+
+  // Issue record reads, offset-0 slot first
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      record_read_valid <= 1'b0;
+      issued            <= '0;
+    end else if (start) begin
+      record_read_valid   <= 1'b1;
+      record_read_address <= {start_context, start_first_slot};
+      issued              <= 4'd1;
+    end else if (record_read_valid && record_read_ready) begin
+      if (issued < count_q) begin
+        record_read_address <= {context_q, read_slot(issued, first_slot_q)};
+        issued              <= issued + 4'd1;
+      end else begin
+        record_read_valid <= 1'b0;
+      end
+    end
+  end
+
+  // Load returned records
+  assign return_slot = read_slot(returned, first_slot_q);
+
+  assign first_record_valid  = record_read_data_valid && (returned == 4'd0);
+  assign first_record_length = record_read_data.length;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      loaded   <= '0;
+      returned <= '0;
+    end else begin
+      if (start) begin
+        loaded   <= '0;
+        returned <= '0;
+      end else if (record_read_data_valid) begin
+        loaded[return_slot] <= 1'b1;
+        returned            <= returned + 4'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (record_read_data_valid) begin
+      record_start[return_slot] <= record_read_data.offset;
+      record_end[return_slot]   <= {record_read_data.offset, 3'b000} + {2'b00, record_read_data.length};
+      record_page[return_slot]  <= record_read_data.first_page[PAGE_W-1:0];
+    end
+  end
+
+  // Find the record that starts at the position (no overlap)
+  logic [7:0]  match;
+  logic [2:0]  match_slot;
+  logic        match_any;
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      match[i] = loaded[i] && (record_start[i] == {2'b00, position[13:3]});
+    end
+    match_any  = |match;
+    match_slot = '0;
+    for (int i = 0; i < 8; i++) begin
+      if (match[i]) begin
+        match_slot = 3'(i);
+      end
+    end
+  end
+
+  // Clamp a record end to the datagram
+  logic [15:0] match_end;
+  logic [15:0] match_end_clamped;
+
+  assign match_end         = record_end[match_slot];
+  assign match_end_clamped = (match_end > {2'b00, total_q}) ? {2'b00, total_q} : match_end;
+
+  // Overlap sweep helpers
+  logic        all_loaded;
+  logic [7:0]  covers_next;
+  logic [2:0]  winner_next;
+  logic [15:0] scan_start;
+  logic        scan_cuts;
+  logic [15:0] winner_end;
+
+  assign all_loaded = (returned == count_q);
+  assign scan_start = {record_start[scan_index], 3'b000};
+  assign scan_cuts  = loaded[scan_index] && (scan_index > winner) &&
+                      (scan_start > {2'b00, position}) && (scan_start < cut);
+  assign winner_end = (record_end[winner_next] > {2'b00, total_q}) ? {2'b00, total_q} : record_end[winner_next];
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      covers_next[i] = loaded[i] && ({record_start[i], 3'b000} <= {2'b00, position}) &&
+                       (record_end[i] > {2'b00, position});
+    end
+    winner_next = '0;
+    for (int i = 0; i < 8; i++) begin
+      if (covers[i]) begin
+        winner_next = 3'(i);
+      end
+    end
+  end
+
+  logic segment_free;
+  assign segment_free = !segment_valid || segment_ready;
+
+  // Sweep the datagram
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy          <= 1'b0;
+      segment_valid <= 1'b0;
+      sweep_done    <= 1'b0;
+      send_pass     <= 1'b0;
+      step          <= STEP_COVER;
+    end else begin
+      if (segment_valid && segment_ready) begin
+        segment_valid <= 1'b0;
+      end
+
+      if (start) begin
+        busy         <= 1'b1;
+        context_q    <= start_context;
+        count_q      <= start_count;
+        first_slot_q <= start_first_slot;
+        total_q      <= start_total;
+        overlap_q    <= start_overlap;
+        send_pass    <= !start_overlap;
+        sweep_done   <= 1'b0;
+        position     <= '0;
+        step         <= STEP_COVER;
+      end else if (busy && sweep_done) begin
+        // Replay after a passed verify, or give up the job
+        if (verify_pass) begin
+          send_pass  <= 1'b1;
+          sweep_done <= 1'b0;
+          position   <= '0;
+          step       <= STEP_COVER;
+        end else if (verify_fail || !overlap_q || send_pass) begin
+          busy <= 1'b0;
+        end
+      end else if (busy && !overlap_q) begin
+        // One segment a cycle when records do not overlap
+        if (match_any && segment_free) begin
+          segment_valid  <= 1'b1;
+          segment_page   <= record_page[match_slot];
+          segment_skip   <= '0;
+          segment_length <= match_end_clamped[13:0] - position;
+          segment_last   <= (match_end_clamped[13:0] == total_q);
+          segment_verify <= 1'b0;
+          position       <= match_end_clamped[13:0];
+          if (match_end_clamped[13:0] == total_q) begin
+            sweep_done <= 1'b1;
+            busy       <= 1'b0;
+          end
+        end
+      end else if (busy && all_loaded) begin
+        // Newest record wins where records overlap
+        case (step)
+          STEP_COVER: begin
+            covers <= covers_next;
+            step   <= STEP_WIN;
+          end
+          STEP_WIN: begin
+            winner     <= winner_next;
+            cut        <= winner_end;
+            scan_index <= '0;
+            step       <= STEP_SCAN;
+          end
+          STEP_SCAN: begin
+            if (scan_cuts) begin
+              cut <= scan_start;
+            end
+            scan_index <= scan_index + 3'd1;
+            if (scan_index == 3'd7) begin
+              step <= STEP_EMIT;
+            end
+          end
+          default: begin
+            if (segment_free) begin
+              segment_valid  <= 1'b1;
+              segment_page   <= record_page[winner];
+              segment_skip   <= 14'({2'b00, position} - {record_start[winner], 3'b000});
+              segment_length <= cut[13:0] - position;
+              segment_last   <= (cut[13:0] == total_q);
+              segment_verify <= !send_pass;
+              position       <= cut[13:0];
+              step           <= STEP_COVER;
+              if (cut[13:0] == total_q) begin
+                sweep_done <= 1'b1;
+              end
+            end
+          end
+        endcase
+      end
+    end
+  end
+
+  logic unused;
+  assign unused = ^{record_read_data.reserved, record_read_data.first_page[9], match_end_clamped[15:14]};
+
+endmodule
