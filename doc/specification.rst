@@ -243,10 +243,15 @@ completion queue reads the state of its context as well. Reads take the single
 SRAM port first, and a write that meets a read waits in a write queue of two
 entries.
 
-The update stage forwards from every write in flight or queued with the same
-context index. A fragment whose key event comes on the beat after the previous
-fragment of its datagram ends therefore sees that fragment's new tail page, tail
-fill, record count, runs and byte count.
+Forwarding works in two places. The state read takes the newest write of the
+same context that is still queued, and every update also writes its result into
+each fragment of the same context that has read its state and waits for its own
+update. A fragment whose key event comes on the beat after the previous fragment
+of its datagram ends therefore sees that fragment's new tail page, tail fill,
+record count, runs and byte count. Forwarding only at the update is not enough:
+the context-loop model shows stale reads for one-beat fragments of one context
+two cycles apart, and for a read that meets a queued write which drains before
+the update.
 
 A datagram of n fragments makes n state writes and n state reads (n - 1 hit
 reads and one job read), so two-beat frames never need more than one access a
@@ -346,6 +351,13 @@ fragment updates and no page is released twice.
 
 Fragments that arrive after their datagram was dropped miss the tag, start a new
 context, and are dropped again when that context times out.
+
+A context index is reused only when nothing refers to it. After the gather has
+sent a datagram, its context stays busy until no fragment of it is between key
+event and update, and such a fragment's update is a duplicate. A datagram that is
+dropped at a verdict has its tag invalidated at once, so a later fragment of it
+starts a new context, and its context stays busy until the drop has passed the
+update stage. The reassembly model found both cases.
 
 Re-fragmentation
 ----------------

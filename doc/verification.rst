@@ -171,18 +171,50 @@ and coverage from the points given above), the flow through detailed routing,
 the equivalence check of its last netlist against the RTL, ``signoff run
 --early`` on the placed layout, and the floorplan targets check.
 
-Not built yet
--------------
+Protocol models
+---------------
 
-The protocol model is not written, so ``make model`` has nothing to run yet.
-The context loop is where fragments, timeouts, completions and releases meet on
-one context and its pages, and it is to be model-checked in two small models at
-the smallest size at which requests collide. One model covers the messages
-between the units, where a message that a state does not expect is an error. The
-other covers the context loop cycle by cycle, with its write queue, forwarding,
-timeout scan and completion queue. Both check ownership of contexts and pages,
-data, order and deadlock. Until they run, their findings are missing from the
-specification.
+Two Murphi models in ``model/murphi/`` check the reassembly protocol at the
+smallest size at which requests collide. ``make model`` compiles each with
+Rumur (``--deadlock-detection stuck``, C at ``-O2 -mcx16``) and runs it. Both
+finish in well under a second. The models run outside CI.
+
+``reassembly.m`` holds two contexts, three pages and two datagrams of two
+fragments, each of which can arrive twice. Its rules are the key event (tag
+match, context and page, verdict), the update stage in arrival order with up to
+two fragments between key event and update, completion, the gather as one step
+that sends and releases, the timeout scan and a quiescent end state. An update
+that reaches a free context or another datagram's context is an error. It checks
+that every page has one owner, that a chain holds only its own datagram's pages,
+that no two live tags name one datagram, that a quiescent engine holds no page,
+and that no state is stuck.
+
+``context_loop.m`` runs the context read-modify-write loop cycle by cycle for two
+contexts: the read at the key beat that takes the single port first, a write
+queue of two entries that drains only in free cycles, an update two cycles after
+a fragment's last beat, fragments of one to three beats, and the cycle that a
+one-beat fragment costs. The context state is abstracted to a count of updates,
+which each update must read as it stands.
+
+The models found three faults in the plan, and the specification states each
+fix:
+
+* A duplicate fragment still between its key beat and its update when its
+  datagram is sent reached a freed context. A sent context therefore stays busy
+  until no fragment of it is in flight, and such a fragment is a duplicate.
+* A datagram dropped at the verdict while a later fragment of it was arriving
+  let that fragment hit the dropping context. The tag is therefore invalidated
+  at once, and the context stays busy until the drop has passed the update
+  stage.
+* Forwarding only at the update read stale state in two sequences: one-beat
+  fragments of one context two cycles apart, and a read that met a queued write
+  which then drained before the update. The read therefore takes the newest
+  queued write of its context, and every update also writes its result into the
+  fragments of that context that are waiting for theirs.
+
+The models leave out the record compare and coverage runs (one fragment fills
+one page and one coverage bit), the release engine's timing, page banks,
+checksums and counters, and more than two fragments in flight.
 
 Scan stitching is done by location after placement, so the scan flush can only
 run after placement.
