@@ -4,6 +4,8 @@ set flow_dir [file dirname [file normalize [info script]]]
 set flow_root [file dirname $flow_dir]
 source [file join $flow_dir settings.tcl]
 set picture_stage [expr {[info exists ::env(PICTURE_STAGE)] ? $::env(PICTURE_STAGE) : "3_place"}]
+set picture_width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1600}]
+set picture_file [expr {[info exists ::env(PICTURE_FILE)] ? $::env(PICTURE_FILE) : [file join $build_dir $picture_stage.png]}]
 
 # Read the technology, the cells and the stage's DEF
 set lef_dir [file join $platform_dir lef]
@@ -17,9 +19,9 @@ foreach macro $macro_masters {
 read_def [file join $build_dir $picture_stage.def]
 
 # Save the picture without the supply wires, which hide the cells
-save_image -width 1600 \
+save_image -width $picture_width \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Instances/StdCells/* true} \
   -display_option {{Misc/Detailed view} true} \
-  [file join $build_dir $picture_stage.png]
+  $picture_file

@@ -1,0 +1,32 @@
+Ustka-RFE runs
+==============
+
+Each row is one run of the flow that decided something. WNS, TNS and hold are
+at the slow corner (hold at the fast corner) in the functional mode, from the
+stage named. Overflow is the trial global route's count of gcell edges short of
+tracks. Area is the synthesized cell area plus the macros, in um2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 10 10 12 8 10 8 10 30
+
+   * - Run
+     - Commit
+     - Cells
+     - Stage
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Record
+   * - 01
+     - 13a3cab
+     - 122,155
+     - placed
+     - −437.0
+     - −1,106.7
+     - not run
+     - 128
+     - not run
+     - `run01_first_placement.rst`
