@@ -50,6 +50,7 @@ module rfe_ingress
   logic [3:0]        frame_header_words;
   logic [16:0]       frame_payload_bytes;
   logic [16:0]       frame_total_minus_1;
+  logic              key_offset_zero;
 
   rfe_ingress_header u_header (
     .clk                 (clk),
@@ -65,6 +66,7 @@ module rfe_ingress
     .key_ready           (key_ready),
     .key                 (key),
     .key_header          (key_header),
+    .key_offset_zero     (key_offset_zero),
     .beat_fire           (beat_fire),
     .beat_data           (beat_data),
     .beat_previous       (beat_previous),
@@ -91,7 +93,7 @@ module rfe_ingress
     .frame_header_words  (frame_header_words),
     .frame_payload_bytes (frame_payload_bytes),
     .frame_total_minus_1 (frame_total_minus_1),
-    .key_offset_zero     (key.frag_offset == 13'd0),
+    .key_offset_zero     (key_offset_zero),
     .key_is_fragment     (key.is_fragment),
     .verdict_valid       (verdict_valid),
     .verdict_accept      (verdict.accept),

@@ -18,6 +18,7 @@ module rfe_ingress_header
   input  logic              key_ready,
   output frag_key_t         key,
   output logic [HDR_W-1:0]  key_header,
+  output logic              key_offset_zero,
 
   output logic              beat_fire,
   output logic [BEAT_W-1:0] beat_data,
@@ -64,9 +65,33 @@ module rfe_ingress_header
     return result;
   endfunction
 
+  // Carry-save step of a ones-complement sum, the top carry wrapping to bit 0
+  function automatic logic [1:0][15:0] compress_3(input logic [15:0] x, input logic [15:0] y, input logic [15:0] z);
+    logic [15:0] carry;
+    carry = (x & y) | (x & z) | (y & z);
+    return {{carry[14:0], carry[15]}, x ^ y ^ z};
+  endfunction
+
+  // Four words to two
+  function automatic logic [1:0][15:0] compress_4(input logic [15:0] w0, input logic [15:0] w1,
+                                                  input logic [15:0] w2, input logic [15:0] w3);
+    logic [1:0][15:0] first;
+    first = compress_3(w0, w1, w2);
+    return compress_3(first[0], first[1], w3);
+  endfunction
+
+  // End-around-carry add, choosing the incremented sum on a carry out
+  function automatic logic [15:0] fold_sum(input logic [15:0] x, input logic [15:0] y);
+    logic [16:0] plain;
+    logic [15:0] incremented;
+    plain       = {1'b0, x} + {1'b0, y};
+    incremented = x + y + 16'd1;
+    return plain[16] ? incremented : plain[15:0];
+  endfunction
+
   // Header stall
-  // The whole header pipeline holds while the key waits; the payload stages
-  // behind the key register keep flowing.
+  // The input, parse and key registers hold while the key waits; the
+  // payload stages behind the parse register keep flowing.
   logic key_valid_q;
   logic stall;
   logic advance;
@@ -160,27 +185,32 @@ module rfe_ingress_header
   end
 
   // First beat fields
-  logic [4:0]  a_last_index;
-  logic [3:0]  a_version;
-  logic        a_is_v4;
-  logic        a_is_v6;
-  logic [5:0]  a_v4_header_bytes;
-  logic        a_next_fragment;
-  logic [5:0]  a_header_bytes;
-  logic [15:0] a_v4_total;
-  logic [15:0] a_v6_payload_length;
-  logic [17:0] a_v4_payload;
-  logic [17:0] a_v6_payload;
-  logic [17:0] a_payload;
-  logic [16:0] a_total_minus_1;
-  logic        a_v4_more;
-  logic [12:0] a_v4_offset;
-  logic        a_first_error;
-  logic        a_first_short;
+  logic [4:0]   a_last_index;
+  logic [3:0]   a_version;
+  logic         a_is_v4;
+  logic         a_is_v6;
+  logic [5:0]   a_v4_header_bytes;
+  logic         a_next_fragment;
+  logic [5:0]   a_header_bytes;
+  logic         a_long;
+  logic [15:0]  a_v4_total;
+  logic [15:0]  a_v6_payload_length;
+  logic [17:0]  a_v4_payload;
+  logic [17:0]  a_v6_payload;
+  logic [17:0]  a_payload;
+  logic [16:0]  a_total_minus_1;
+  logic [16:0]  a_pages_sum;
+  logic [6:0]   a_pages;
+  logic         a_v4_more;
+  logic [12:0]  a_v4_offset;
+  logic         a_v4_fragment;
+  logic         a_first_error;
+  logic         a_first_short;
   logic [299:0] a_v4_key;
   logic [299:0] a_v6_key_first;
-  logic [17:0] a_v4_sum;
-  logic [19:0] a_v6_sum_first;
+  logic [HASH_W-1:0] a_first_hash;
+  logic [1:0][15:0]  a_v4_sum;
+  logic [1:0][15:0]  a_v6_sum_first;
 
   assign a_last_index        = last_index(a_keep_q);
   assign a_version           = a_data_q[7:4];
@@ -189,6 +219,7 @@ module rfe_ingress_header
   assign a_v4_header_bytes   = {a_data_q[3:0], 2'b00};
   assign a_next_fragment     = byte_at(a_data_q, 6) == NEXT_HEADER_FRAG;
   assign a_header_bytes      = a_is_v6 ? (a_next_fragment ? 6'd48 : 6'd40) : a_v4_header_bytes;
+  assign a_long              = a_header_bytes > 6'd32;
   assign a_v4_total          = word_at(a_data_q, 2);
   assign a_v6_payload_length = word_at(a_data_q, 4);
   assign a_v4_payload        = {2'b00, a_v4_total} - {12'd0, a_v4_header_bytes};
@@ -197,6 +228,12 @@ module rfe_ingress_header
   assign a_total_minus_1     = a_is_v6 ? ({1'b0, a_v6_payload_length} + 17'd39) : ({1'b0, a_v4_total} - 17'd1);
   assign a_v4_more           = a_data_q[8*6+5];
   assign a_v4_offset         = {a_data_q[8*6 +: 5], byte_at(a_data_q, 7)};
+  assign a_v4_fragment       = a_v4_more || a_v4_offset != 13'd0;
+
+  // Count pages as (payload + 255) / 256 with a single add
+  assign a_pages_sum = a_is_v6 ? ({1'b0, a_v6_payload_length} + (a_next_fragment ? 17'd247 : 17'd255))
+                               : ({1'b0, a_v4_total} + {9'd0, ~{2'b00, a_v4_header_bytes}});
+  assign a_pages     = 7'(a_pages_sum >> 8);
 
   // Check what the first beat alone decides
   always_comb begin
@@ -209,7 +246,7 @@ module rfe_ingress_header
       a_first_error = 1'b1;
     if (a_is_v6 && !a_next_fragment && byte_at(a_data_q, 6) != PROTOCOL_UDP)
       a_first_error = 1'b1;
-    if (a_payload[17] || a_payload == 18'd0 || a_payload > 18'(MAX_DGRAM_BYTES))
+    if (a_payload[17] || a_payload == 18'd0)
       a_first_error = 1'b1;
   end
 
@@ -228,52 +265,60 @@ module rfe_ingress_header
       a_v6_key_first[287 - 8*i -: 8] = byte_at(a_data_q, 8 + i);
   end
 
-  assign a_v4_sum = 18'(word_at(a_data_q, 12)) + 18'(word_at(a_data_q, 14))
-                  + 18'(word_at(a_data_q, 16)) + 18'(word_at(a_data_q, 18));
+  assign a_first_hash = fold_key(a_is_v6 ? a_v6_key_first : a_v4_key);
+
+  // Address sums in carry-save form
+  always_comb begin
+    logic [15:0] words [4];
+    for (int i = 0; i < 4; i++)
+      words[i] = word_at(a_data_q, 12 + 2*i);
+    a_v4_sum = compress_4(words[0], words[1], words[2], words[3]);
+  end
 
   always_comb begin
-    a_v6_sum_first = '0;
+    logic [15:0] words [12];
+    logic [1:0][15:0] low;
+    logic [1:0][15:0] middle;
+    logic [1:0][15:0] high;
+    logic [1:0][15:0] joined;
     for (int i = 0; i < 12; i++)
-      a_v6_sum_first = a_v6_sum_first + 20'(word_at(a_data_q, 8 + 2*i));
+      words[i] = word_at(a_data_q, 8 + 2*i);
+    low            = compress_4(words[0], words[1], words[2], words[3]);
+    middle         = compress_4(words[4], words[5], words[6], words[7]);
+    high           = compress_4(words[8], words[9], words[10], words[11]);
+    joined         = compress_4(low[0], low[1], middle[0], middle[1]);
+    a_v6_sum_first = compress_4(joined[0], joined[1], high[0], high[1]);
   end
 
   // Parse register
   logic              b_valid_q;
   logic [BEAT_W-1:0] b_data_q;
+  logic [31:0]       b_mask_q;
   logic [4:0]        b_last_index_q;
   logic              b_first_q;
-  logic              b_second_q;
   logic              b_last_q;
   logic              b_load;
   logic              b_first_load;
-  logic              b_second_load;
-  logic              b_load_k;
+  logic [31:0]       a_mask;
+  logic [5:0]        a_beat_header_bytes;
 
-  assign b_load        = advance && a_valid_q;
-  assign b_first_load  = b_load && a_first_q;
-  assign b_second_load = b_load && a_second_q;
-  assign b_load_k      = advance && b_valid_q;
+  assign b_load       = advance && a_valid_q;
+  assign b_first_load = b_load && a_first_q;
 
   logic        first_v6_q;
   logic        first_next_fragment_q;
   logic [5:0]  first_header_bytes_q;
   logic [16:0] first_payload_q;
+  logic [6:0]  first_pages_q;
   logic [16:0] first_total_minus_1_q;
   logic        first_error_q;
-  logic        first_short_q;
   logic        first_dont_fragment_q;
   logic        first_more_q;
+  logic        first_fragment_q;
   logic [12:0] first_offset_q;
   logic [HASH_W-1:0] first_hash_q;
-  logic [19:0] first_sum_q;
+  logic [1:0][15:0]  first_sum_q;
   logic [7:0]  first_meta_q;
-
-  logic        second_error_q;
-  logic        second_short_q;
-  logic        second_more_q;
-  logic [12:0] second_offset_q;
-  logic [HASH_W-1:0] second_hash_q;
-  logic [20:0] second_sum_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -284,7 +329,6 @@ module rfe_ingress_header
 
   logic b_clk;
   logic first_clk;
-  logic second_clk;
 
   rfe_clock_gate u_b_gate (
     .clk         (clk),
@@ -300,40 +344,20 @@ module rfe_ingress_header
     .gated_clk   (first_clk)
   );
 
-  rfe_clock_gate u_second_gate (
-    .clk         (clk),
-    .enable      (b_second_load),
-    .test_enable (scan_en),
-    .gated_clk   (second_clk)
-  );
-
-  // Second beat fields against the first beat now in the parse register
-  logic [299:0] a_v6_key_second;
-  logic [7:0]   a_fragment_next_header;
-  logic [12:0]  a_v6_offset;
-  logic         a_v6_more;
-  logic [5:0]   a_second_header_bytes;
-
-  assign a_fragment_next_header = byte_at(a_data_q, 8);
-  assign a_v6_offset            = {byte_at(a_data_q, 10), a_data_q[8*11+3 +: 5]};
-  assign a_v6_more              = a_data_q[8*11];
-  assign a_second_header_bytes  = {1'b0, first_header_bytes_q[4:0]};
+  // Mark the header bytes of the beat
+  // Keep is contiguous from bit 0, so it stands for the last index here.
+  assign a_beat_header_bytes = a_first_q ? a_header_bytes : {1'b0, first_header_bytes_q[4:0]};
 
   always_comb begin
-    a_v6_key_second = '0;
-    for (int i = 0; i < 8; i++)
-      a_v6_key_second[287 - 8*(24 + i) -: 8] = byte_at(a_data_q, i);
-    if (first_next_fragment_q) begin
-      for (int i = 0; i < 4; i++)
-        a_v6_key_second[31 - 8*i -: 8] = byte_at(a_data_q, 12 + i);
-    end
+    for (int i = 0; i < 32; i++)
+      a_mask[i] = (6'(i) < a_beat_header_bytes) && a_keep_q[i];
   end
 
   always_ff @(posedge b_clk) begin
     b_data_q       <= a_data_q;
+    b_mask_q       <= a_mask;
     b_last_index_q <= a_last_index;
     b_first_q      <= a_first_q;
-    b_second_q     <= a_second_q;
     b_last_q       <= a_last_q;
   end
 
@@ -342,74 +366,114 @@ module rfe_ingress_header
     first_next_fragment_q <= a_is_v6 && a_next_fragment;
     first_header_bytes_q  <= a_header_bytes;
     first_payload_q       <= a_payload[16:0];
+    first_pages_q         <= a_pages;
     first_total_minus_1_q <= a_total_minus_1;
     first_error_q         <= a_first_error;
-    first_short_q         <= a_first_short;
     first_dont_fragment_q <= a_is_v4 && a_data_q[8*6+6];
     first_more_q          <= a_v4_more;
+    first_fragment_q      <= a_v4_fragment;
     first_offset_q        <= a_v4_offset;
-    first_hash_q          <= fold_key(a_is_v6 ? a_v6_key_first : a_v4_key);
-    first_sum_q           <= a_is_v6 ? a_v6_sum_first : {2'b00, a_v4_sum};
+    first_hash_q          <= a_first_hash;
+    first_sum_q           <= a_is_v6 ? a_v6_sum_first : a_v4_sum;
     first_meta_q          <= a_user_q[7:0];
   end
 
-  always_ff @(posedge second_clk) begin
-    second_error_q  <= first_next_fragment_q
-                       && (a_fragment_next_header != PROTOCOL_UDP || (a_v6_more && first_payload_q[2:0] != 3'd0));
-    second_short_q  <= a_last_q && ({1'b0, a_last_index} + 6'd1 < a_second_header_bytes);
-    second_more_q   <= first_next_fragment_q && a_v6_more;
-    second_offset_q <= first_next_fragment_q ? a_v6_offset : 13'd0;
-    second_hash_q   <= first_hash_q ^ fold_key(a_v6_key_second);
-    second_sum_q    <= 21'(first_sum_q) + 21'(word_at(a_data_q, 0)) + 21'(word_at(a_data_q, 2))
-                     + 21'(word_at(a_data_q, 4)) + 21'(word_at(a_data_q, 6));
+  // Second beat fields against the first beat in the parse registers
+  logic [299:0] a_v6_key_second;
+  logic [7:0]   a_fragment_next_header;
+  logic [12:0]  a_v6_offset;
+  logic         a_v6_more;
+  logic         a_second_error;
+  logic         a_second_short;
+  logic [1:0][15:0] a_second_sum;
+
+  assign a_fragment_next_header = byte_at(a_data_q, 8);
+  assign a_v6_offset            = {byte_at(a_data_q, 10), a_data_q[8*11+3 +: 5]};
+  assign a_v6_more              = a_data_q[8*11];
+  assign a_second_error         = first_next_fragment_q
+                                  && (a_fragment_next_header != PROTOCOL_UDP || (a_v6_more && first_payload_q[2:0] != 3'd0));
+  assign a_second_short         = a_last_q && ({1'b0, a_last_index} + 6'd1 < {1'b0, first_header_bytes_q[4:0]});
+
+  always_comb begin
+    a_v6_key_second = '0;
+    for (int i = 0; i < 8; i++)
+      a_v6_key_second[287 - 8*i - 192 -: 8] = byte_at(a_data_q, i);
+    if (first_next_fragment_q) begin
+      for (int i = 0; i < 4; i++)
+        a_v6_key_second[31 - 8*i -: 8] = byte_at(a_data_q, 12 + i);
+    end
+  end
+
+  always_comb begin
+    logic [1:0][15:0] tail;
+    tail = compress_4(word_at(a_data_q, 0), word_at(a_data_q, 2), word_at(a_data_q, 4), word_at(a_data_q, 6));
+    if (!first_v6_q)
+      tail = '0;
+    a_second_sum = compress_4(first_sum_q[0], first_sum_q[1], tail[0], tail[1]);
   end
 
   // Key beat
   // The key leaves with the beat that completes the header: the first beat
   // for headers of up to 32 bytes, else the second, or the last beat of a
   // frame that ends early.
-  logic        first_long;
-  logic        b_key;
+  logic        a_key;
   logic        key_load;
-  logic [20:0] key_sum_wide;
-  logic [16:0] key_sum_fold;
-  logic [15:0] key_address_sum;
-  logic [6:0]  key_pages;
+  logic        key_first;
   frag_key_t   key_next;
+  logic [16:0] key_payload;
+  logic [12:0] key_offset;
+  logic        key_oversize;
 
-  assign first_long = first_header_bytes_q > 6'd32;
-  assign b_key      = b_first_q ? (!first_long || b_last_q) : (b_second_q && first_long);
-  assign key_load   = b_load_k && b_key;
+  assign a_key     = a_first_q ? (!a_long || a_last_q) : (a_second_q && first_header_bytes_q > 6'd32);
+  assign key_load  = b_load && a_key;
+  assign key_first = a_first_q;
 
-  assign key_sum_wide    = first_v6_q ? second_sum_q : {1'b0, first_sum_q};
-  assign key_sum_fold    = {1'b0, key_sum_wide[15:0]} + {12'd0, key_sum_wide[20:16]};
-  assign key_address_sum = key_sum_fold[15:0] + {15'd0, key_sum_fold[16]};
-  assign key_pages       = {1'b0, first_payload_q[13:8]} + {6'd0, first_payload_q[7:0] != 8'd0};
+  // Clamp an oversize fragment
+  // A payload above 16,383 bytes does not fit the key, and an offset from
+  // 2,048 up may wrap the 16-bit end sum of the too-long check; both are
+  // sent as offset 2,047 with 16,383 bytes, which that check always drops.
+  assign key_payload  = key_first ? a_payload[16:0] : first_payload_q;
+  assign key_offset   = key_first ? a_v4_offset : (first_v6_q ? (first_next_fragment_q ? a_v6_offset : 13'd0) : first_offset_q);
+  assign key_oversize = key_payload[16:14] != 3'd0 || key_offset[12:11] != 2'd0;
 
   always_comb begin
-    key_next.is_v6          = first_v6_q;
-    key_next.is_fragment    = first_v6_q ? first_next_fragment_q : (first_more_q || first_offset_q != 13'd0);
-    key_next.hash           = first_v6_q ? second_hash_q : first_hash_q;
-    key_next.frag_offset    = first_v6_q ? second_offset_q : first_offset_q;
-    key_next.more_fragments = first_v6_q ? second_more_q : first_more_q;
-    key_next.payload_bytes  = first_payload_q[13:0];
-    key_next.address_sum    = key_address_sum;
-    key_next.tuser_meta     = first_meta_q;
-    key_next.dont_fragment  = first_dont_fragment_q;
-    key_next.header_bytes   = first_header_bytes_q;
-    key_next.header_error   = first_error_q || first_short_q || (b_second_q && (second_error_q || second_short_q));
-    key_next.pages_needed   = key_pages;
+    key_next.payload_bytes = key_oversize ? 14'h3FFF : key_payload[13:0];
+    key_next.frag_offset   = key_oversize ? 13'h07FF : key_offset;
+    if (key_first) begin
+      key_next.is_v6          = a_is_v6;
+      key_next.is_fragment    = a_is_v6 ? a_next_fragment : a_v4_fragment;
+      key_next.hash           = a_first_hash;
+      key_next.more_fragments = a_v4_more;
+      key_next.address_sum    = fold_sum(a_v4_sum[0], a_v4_sum[1]);
+      key_next.tuser_meta     = a_user_q[7:0];
+      key_next.dont_fragment  = a_is_v4 && a_data_q[8*6+6];
+      key_next.header_bytes   = a_header_bytes;
+      key_next.header_error   = a_first_error || a_first_short;
+      key_next.pages_needed   = a_pages;
+    end else begin
+      key_next.is_v6          = first_v6_q;
+      key_next.is_fragment    = first_v6_q ? first_next_fragment_q : first_fragment_q;
+      key_next.hash           = first_hash_q ^ (first_v6_q ? fold_key(a_v6_key_second) : '0);
+      key_next.more_fragments = first_v6_q ? (first_next_fragment_q && a_v6_more) : first_more_q;
+      key_next.address_sum    = fold_sum(a_second_sum[0], a_second_sum[1]);
+      key_next.tuser_meta     = first_meta_q;
+      key_next.dont_fragment  = first_dont_fragment_q;
+      key_next.header_bytes   = first_header_bytes_q;
+      key_next.header_error   = first_error_q || a_second_error || a_second_short;
+      key_next.pages_needed   = first_pages_q;
+    end
   end
 
   // Key register
   frag_key_t key_q;
+  logic      key_offset_zero_q;
   logic      key_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       key_valid_q <= 1'b0;
     else if (advance)
-      key_valid_q <= b_valid_q && b_key;
+      key_valid_q <= a_valid_q && a_key;
   end
 
   rfe_clock_gate u_key_gate (
@@ -420,58 +484,13 @@ module rfe_ingress_header
   );
 
   always_ff @(posedge key_clk) begin
-    key_q <= key_next;
+    key_q             <= key_next;
+    key_offset_zero_q <= key_offset == 13'd0;
   end
 
-  assign key_valid = key_valid_q;
-  assign key       = key_q;
-
-  // Beat register beside the key
-  logic              k_valid_q;
-  logic [BEAT_W-1:0] k_data_q;
-  logic [4:0]        k_last_index_q;
-  logic              k_first_q;
-  logic              k_last_q;
-  logic [3:0]        k_header_words_q;
-  logic [16:0]       k_payload_q;
-  logic [16:0]       k_total_minus_1_q;
-  logic [31:0]       k_mask_q;
-  logic              k_clk;
-  logic [31:0]       b_mask;
-  logic [5:0]        b_header_bytes;
-
-  // Mark the header bytes of the beat
-  assign b_header_bytes = b_first_q ? first_header_bytes_q : {1'b0, first_header_bytes_q[4:0]};
-
-  always_comb begin
-    for (int i = 0; i < 32; i++)
-      b_mask[i] = (6'(i) < b_header_bytes) && (5'(i) <= b_last_index_q);
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      k_valid_q <= 1'b0;
-    else if (advance)
-      k_valid_q <= b_valid_q;
-  end
-
-  rfe_clock_gate u_k_gate (
-    .clk         (clk),
-    .enable      (b_load_k),
-    .test_enable (scan_en),
-    .gated_clk   (k_clk)
-  );
-
-  always_ff @(posedge k_clk) begin
-    k_data_q          <= b_data_q;
-    k_last_index_q    <= b_last_index_q;
-    k_first_q         <= b_first_q;
-    k_last_q          <= b_last_q;
-    k_header_words_q  <= first_header_bytes_q[5:2];
-    k_payload_q       <= first_payload_q;
-    k_total_minus_1_q <= first_total_minus_1_q;
-    k_mask_q          <= b_mask;
-  end
+  assign key_valid       = key_valid_q;
+  assign key             = key_q;
+  assign key_offset_zero = key_offset_zero_q;
 
   // Previous beat
   logic [BEAT_W-1:0] previous_q;
@@ -485,30 +504,30 @@ module rfe_ingress_header
   );
 
   always_ff @(posedge previous_clk) begin
-    previous_q <= k_data_q;
+    previous_q <= b_data_q;
   end
 
   // Key header from the beat registers
   // A second-beat key finds the first beat in the previous-beat register, so
   // the header needs no copy of its own; it is one AND-OR level from flops.
-  logic [BEAT_W-1:0] k_header_bytes;
+  logic [BEAT_W-1:0] b_header_bytes;
 
   always_comb begin
     for (int i = 0; i < 32; i++)
-      k_header_bytes[8*i +: 8] = k_data_q[8*i +: 8] & {8{k_mask_q[i]}};
+      b_header_bytes[8*i +: 8] = b_data_q[8*i +: 8] & {8{b_mask_q[i]}};
   end
 
-  assign key_header = k_first_q ? {{BEAT_W{1'b0}}, k_header_bytes} : {k_header_bytes, previous_q};
+  assign key_header = b_first_q ? {{BEAT_W{1'b0}}, b_header_bytes} : {b_header_bytes, previous_q};
 
-  assign beat_fire           = k_valid_q && advance;
-  assign beat_data           = k_data_q;
+  assign beat_fire           = b_valid_q && advance;
+  assign beat_data           = b_data_q;
   assign beat_previous       = previous_q;
-  assign beat_last_index     = k_last_index_q;
-  assign beat_first          = k_first_q;
-  assign beat_last           = k_last_q;
+  assign beat_last_index     = b_last_index_q;
+  assign beat_first          = b_first_q;
+  assign beat_last           = b_last_q;
   assign beat_key            = key_valid_q;
-  assign frame_header_words  = k_header_words_q;
-  assign frame_payload_bytes = k_payload_q;
-  assign frame_total_minus_1 = k_total_minus_1_q;
+  assign frame_header_words  = first_header_bytes_q[5:2];
+  assign frame_payload_bytes = first_payload_q;
+  assign frame_total_minus_1 = first_total_minus_1_q;
 
 endmodule

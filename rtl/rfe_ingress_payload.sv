@@ -38,13 +38,39 @@ module rfe_ingress_payload
     return {data[8*index +: 8], data[8*index+8 +: 8]};
   endfunction
 
-  // Sum of eight words
-  function automatic logic [18:0] group_sum(input logic [127:0] data);
-    logic [18:0] result;
-    result = '0;
-    for (int i = 0; i < 8; i++)
-      result = result + 19'({data[16*i +: 8], data[16*i+8 +: 8]});
-    return result;
+  // Carry-save step of a ones-complement sum, the top carry wrapping to bit 0
+  function automatic logic [1:0][15:0] compress_3(input logic [15:0] x, input logic [15:0] y, input logic [15:0] z);
+    logic [15:0] carry;
+    carry = (x & y) | (x & z) | (y & z);
+    return {{carry[14:0], carry[15]}, x ^ y ^ z};
+  endfunction
+
+  // Four words to two
+  function automatic logic [1:0][15:0] compress_4(input logic [15:0] w0, input logic [15:0] w1,
+                                                  input logic [15:0] w2, input logic [15:0] w3);
+    logic [1:0][15:0] first;
+    first = compress_3(w0, w1, w2);
+    return compress_3(first[0], first[1], w3);
+  endfunction
+
+  // Sixteen words of a beat to two
+  function automatic logic [1:0][15:0] compress_beat(input logic [BEAT_W-1:0] data);
+    logic [3:0][1:0][15:0] quarter;
+    logic [1:0][1:0][15:0] half;
+    for (int q = 0; q < 4; q++)
+      quarter[q] = compress_4(word_at(data, 8*q), word_at(data, 8*q + 2), word_at(data, 8*q + 4), word_at(data, 8*q + 6));
+    for (int h = 0; h < 2; h++)
+      half[h] = compress_4(quarter[2*h][0], quarter[2*h][1], quarter[2*h+1][0], quarter[2*h+1][1]);
+    return compress_4(half[0][0], half[0][1], half[1][0], half[1][1]);
+  endfunction
+
+  // End-around-carry add, choosing the incremented sum on a carry out
+  function automatic logic [15:0] fold_sum(input logic [15:0] x, input logic [15:0] y);
+    logic [16:0] plain;
+    logic [15:0] incremented;
+    plain       = {1'b0, x} + {1'b0, y};
+    incremented = x + y + 16'd1;
+    return plain[16] ? incremented : plain[15:0];
   endfunction
 
   // Frame state of the realigner
@@ -256,7 +282,7 @@ module rfe_ingress_payload
       m_data_q[8*i +: 8] <= (6'(i) < r_bytes_q) ? r_data_q[8*i +: 8] : 8'h00;
   end
 
-  // Sum groups and first-beat fields
+  // Partial sum and first-beat fields
   logic              n_valid_q;
   logic              n_first_q;
   logic              n_last_q;
@@ -265,7 +291,7 @@ module rfe_ingress_payload
   logic              n_end_q;
   logic              n_length_error_q;
   logic [BEAT_W-1:0] n_data_q;
-  logic [1:0][18:0]  n_group_q;
+  logic [1:0][15:0]  n_sum_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -284,8 +310,7 @@ module rfe_ingress_payload
     n_offset_zero_q  <= m_offset_zero_q;
     n_length_error_q <= m_length_error_q;
     n_data_q         <= m_data_q;
-    for (int g = 0; g < 2; g++)
-      n_group_q[g] <= group_sum(m_data_q[128*g +: 128]);
+    n_sum_q          <= compress_beat(m_data_q);
   end
 
   // Extract the UDP and GTP-U fields
@@ -337,15 +362,24 @@ module rfe_ingress_payload
                              && (n_gtp_length_q == n_udp_minus_16_q[15:0])
                              && (n_extension_q || (n_inner_ready_q && n_inner_length_q == n_inner_expected_q));
 
+  logic [15:0] n_udp_length;
+  logic        n_checksum_zero;
+  logic        n_inner_ok;
+  logic        n_first_beat;
   logic [15:0] udp_length_q;
   logic        checksum_zero_q;
   logic        inner_length_ok_q;
 
+  assign n_udp_length    = n_offset_zero_q ? n_udp_length_q : 16'd0;
+  assign n_checksum_zero = n_offset_zero_q && n_checksum_zero_q;
+  assign n_inner_ok      = n_offset_zero_q && n_inner_length_ok;
+  assign n_first_beat    = n_valid_q && n_first_q;
+
   always_ff @(posedge clk) begin
-    if (n_valid_q && n_first_q) begin
-      udp_length_q      <= n_offset_zero_q ? n_udp_length_q : 16'd0;
-      checksum_zero_q   <= n_offset_zero_q && n_checksum_zero_q;
-      inner_length_ok_q <= n_offset_zero_q && n_inner_length_ok;
+    if (n_first_beat) begin
+      udp_length_q      <= n_udp_length;
+      checksum_zero_q   <= n_checksum_zero;
+      inner_length_ok_q <= n_inner_ok;
     end
   end
 
@@ -404,51 +438,39 @@ module rfe_ingress_payload
   assign pay_data  = pay_data_q;
 
   // Running sum
-  // The sum is kept as a plain 32-bit total and folded to 16 bits at the
-  // end; 65,535 payload bytes cannot overflow it.
-  logic [31:0] sum_q;
+  // The sum stays a folded ones-complement word, so the beat that ends the
+  // frame also completes the end event.
+  logic [15:0]      sum_q;
+  logic [15:0]      sum_base;
+  logic [1:0][15:0] sum_terms;
+  logic [15:0]      sum_next;
+
+  assign sum_base  = n_first_q ? 16'd0 : sum_q;
+  assign sum_terms = compress_3(sum_base, n_sum_q[0], n_sum_q[1]);
+  assign sum_next  = fold_sum(sum_terms[0], sum_terms[1]);
 
   always_ff @(posedge clk) begin
     if (n_valid_q)
-      sum_q <= (n_first_q ? 32'd0 : sum_q) + 32'(n_group_q[0]) + 32'(n_group_q[1]);
+      sum_q <= sum_next;
   end
 
   // End event
-  logic        e0_valid_q;
-  logic        e0_length_error_q;
-  logic        e1_valid_q;
-  logic [16:0] e1_fold_q;
-  logic        e1_length_error_q;
-  logic [15:0] e1_udp_length_q;
-  logic        e1_checksum_zero_q;
-  logic        e1_inner_length_ok_q;
-  logic        end_valid_q;
-  frag_end_t   end_q;
+  logic      end_valid_q;
+  frag_end_t end_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      e0_valid_q  <= 1'b0;
-      e1_valid_q  <= 1'b0;
+    if (!rst_n)
       end_valid_q <= 1'b0;
-    end else begin
-      e0_valid_q  <= n_end_q;
-      e1_valid_q  <= e0_valid_q;
-      end_valid_q <= e1_valid_q;
-    end
+    else
+      end_valid_q <= n_end_q;
   end
 
   always_ff @(posedge clk) begin
-    e0_length_error_q          <= n_length_error_q;
-    e1_fold_q                  <= {1'b0, sum_q[31:16]} + {1'b0, sum_q[15:0]};
-    e1_length_error_q          <= e0_length_error_q;
-    e1_udp_length_q            <= udp_length_q;
-    e1_checksum_zero_q         <= checksum_zero_q;
-    e1_inner_length_ok_q       <= inner_length_ok_q;
-    end_q.payload_sum          <= e1_fold_q[15:0] + {15'd0, e1_fold_q[16]};
-    end_q.length_error         <= e1_length_error_q;
-    end_q.udp_length           <= e1_udp_length_q;
-    end_q.udp_checksum_zero    <= e1_checksum_zero_q;
-    end_q.inner_length_ok      <= e1_inner_length_ok_q;
+    end_q.payload_sum       <= n_valid_q ? sum_next : sum_q;
+    end_q.length_error      <= n_length_error_q;
+    end_q.udp_length        <= n_first_beat ? n_udp_length : udp_length_q;
+    end_q.udp_checksum_zero <= n_first_beat ? n_checksum_zero : checksum_zero_q;
+    end_q.inner_length_ok   <= n_first_beat ? n_inner_ok : inner_length_ok_q;
   end
 
   assign end_valid = end_valid_q;
