@@ -88,7 +88,6 @@ module rfe_context
   logic              match_any;
   logic [CTX_W-1:0]  match_index;
   logic              match_live;
-  logic              match_full;
   logic              pick_valid;
   logic [CTX_W-1:0]  pick_index;
   logic              expired_valid;
@@ -97,11 +96,9 @@ module rfe_context
   logic [CTX_W-1:0]  close_context;
   logic              free_valid;
   logic [CTX_W-1:0]  free_context;
-  logic              unreserve_valid;
-  logic [CTX_W-1:0]  unreserve_context;
 
   logic              take;
-  logic              reserve;
+  logic              key_compare;
   logic              drop_datagram;
   logic [CTX_W-1:0]  hit_context;
 
@@ -113,21 +110,17 @@ module rfe_context
     .match_any       (match_any),
     .match_index     (match_index),
     .match_live      (match_live),
-    .match_full      (match_full),
     .pick_valid      (pick_valid),
     .pick_index      (pick_index),
     .allocate        (take),
     .allocate_tagged (s1_key.is_fragment),
     .allocate_hash   (s1_key.hash),
-    .reserve         (reserve),
     .verdict_clear   (drop_datagram),
     .hit_index       (hit_context),
     .close_valid     (close_valid),
     .close_index     (close_context),
     .free_valid      (free_valid),
     .free_index      (free_context),
-    .unreserve_valid (unreserve_valid),
-    .unreserve_index (unreserve_context),
     .finish_valid    (finish_valid),
     .finish_index    (finish_context),
     .timeout_tick    (timeout_tick),
@@ -161,7 +154,6 @@ module rfe_context
   logic              reject_header;
   logic              reject_too_long;
   logic              reject_no_context;
-  logic              reject_no_record;
   logic              reject_no_page;
   logic [CTX_W-1:0]  verdict_context;
 
@@ -172,7 +164,6 @@ module rfe_context
     reject_header     = 1'b0;
     reject_too_long   = 1'b0;
     reject_no_context = 1'b0;
-    reject_no_record  = 1'b0;
     reject_no_page    = 1'b0;
     if (!s1_valid) begin
       accept = 1'b0;
@@ -182,9 +173,6 @@ module rfe_context
       if (too_long) begin
         reject_too_long = 1'b1;
         drop_datagram   = 1'b1;
-      end else if (!bypass && match_full) begin
-        reject_no_record = 1'b1;
-        drop_datagram    = 1'b1;
       end else if (!pages_ok) begin
         reject_no_page = 1'b1;
         drop_datagram  = 1'b1;
@@ -205,7 +193,7 @@ module rfe_context
     end
   end
 
-  assign reserve         = accept && hit;
+  assign key_compare     = accept && hit;
   assign verdict_context = hit ? hit_context : pick_index;
 
   // A hit on a context that closes in this cycle makes the fragment a duplicate
@@ -231,7 +219,7 @@ module rfe_context
     .push_accept                (accept),
     .push_allocated             (take),
     .push_drop                  (drop_datagram),
-    .push_compare               (reserve),
+    .push_compare               (key_compare),
     .push_stale                 (push_stale),
     .push_is_v6                 (s1_key.is_v6),
     .push_is_fragment           (s1_key.is_fragment),
@@ -261,8 +249,6 @@ module rfe_context
     .close_context              (close_context),
     .free_valid                 (free_valid),
     .free_context               (free_context),
-    .unreserve_valid            (unreserve_valid),
-    .unreserve_context          (unreserve_context),
     .link_write_valid           (link_write_valid),
     .link_write_page            (link_write_page),
     .link_write_entry           (link_write_entry),
@@ -281,7 +267,8 @@ module rfe_context
     .update_events              (update_events)
   );
 
-  // Hold the key back while the queue could not take every key in flight
+  // Hold the key back while the queue could not take every key in flight; one more entry is kept
+  // for a timeout, which the update stage inserts only in a cycle without a verdict
   logic signed [5:0] queue_room;
 
   assign queue_room = $signed({2'b00, queue_free}) - $signed({5'b00000, s1_valid})
@@ -291,7 +278,7 @@ module rfe_context
     if (!rst_n)
       key_ready <= 1'b0;
     else
-      key_ready <= (queue_room >= 6'sd3);
+      key_ready <= (queue_room >= 6'sd2);
   end
 
   // Reserve the fragment's pages
@@ -321,7 +308,6 @@ module rfe_context
       key_events.drop_header     <= reject_header;
       key_events.drop_too_long   <= reject_too_long;
       key_events.drop_no_context <= reject_no_context;
-      key_events.drop_no_record  <= reject_no_record;
       key_events.drop_no_page    <= reject_no_page;
     end
   end
@@ -422,7 +408,7 @@ module rfe_context
       header_valid   <= 1'b0;
       compare_ready  <= 1'b0;
     end else begin
-      header_1_valid <= reserve || header_grant;
+      header_1_valid <= key_compare || header_grant;
       header_2_valid <= header_1_valid;
       header_valid   <= header_2_valid && header_2_job;
       compare_ready  <= header_2_valid && !header_2_job;
@@ -430,7 +416,7 @@ module rfe_context
   end
 
   always_ff @(posedge clk) begin
-    header_1_job  <= !reserve;
+    header_1_job  <= !key_compare;
     header_1_slot <= push_slot;
     header_2_job  <= header_1_job;
     header_2_slot <= header_1_slot;

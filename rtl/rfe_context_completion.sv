@@ -30,13 +30,14 @@ module rfe_context_completion
       .gated_clk   (entry_clock)
     );
 
-    logic [CTX_W-1:0] entry_bits;
+    // Store the index inverted, so that the flops' inverted output gives the true value
+    logic [CTX_W-1:0] entry_inverted;
 
     always_ff @(posedge entry_clock) begin
-      entry_bits <= push_context;
+      entry_inverted <= ~push_context;
     end
 
-    assign entries[i] = entry_bits;
+    assign entries[i] = ~entry_inverted;
   end
 
   // Move the pointers

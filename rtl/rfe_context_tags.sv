@@ -11,7 +11,6 @@ module rfe_context_tags
   output logic              match_any,
   output logic [CTX_W-1:0]  match_index,
   output logic              match_live,
-  output logic              match_full,
 
   output logic              pick_valid,
   output logic [CTX_W-1:0]  pick_index,
@@ -19,7 +18,6 @@ module rfe_context_tags
   input  logic              allocate,
   input  logic              allocate_tagged,
   input  logic [HASH_W-1:0] allocate_hash,
-  input  logic              reserve,
   input  logic              verdict_clear,
   input  logic [CTX_W-1:0]  hit_index,
 
@@ -27,8 +25,6 @@ module rfe_context_tags
   input  logic [CTX_W-1:0]  close_index,
   input  logic              free_valid,
   input  logic [CTX_W-1:0]  free_index,
-  input  logic              unreserve_valid,
-  input  logic [CTX_W-1:0]  unreserve_index,
   input  logic              finish_valid,
   input  logic [CTX_W-1:0]  finish_index,
 
@@ -40,11 +36,8 @@ module rfe_context_tags
 );
 
   logic [HASH_W-1:0]       tag [NUM_CONTEXTS];
-  logic [3:0]              age [NUM_CONTEXTS];
-  logic [3:0]              count [NUM_CONTEXTS];
   logic [NUM_CONTEXTS-1:0] tag_valid;
   logic [NUM_CONTEXTS-1:0] busy;
-  logic [NUM_CONTEXTS-1:0] count_full;
   logic [NUM_CONTEXTS-1:0] match;
   logic [NUM_CONTEXTS-1:0] expired;
   logic [NUM_CONTEXTS-1:0] candidate;
@@ -103,13 +96,7 @@ module rfe_context_tags
   end
 
   // Read the state of the registered match
-  always_comb begin
-    for (int i = 0; i < NUM_CONTEXTS; i++)
-      count_full[i] = count[i][3];
-  end
-
   assign match_live = tag_valid[match_index];
-  assign match_full = count_full[match_index];
 
   // Decode each index once for all entries
   function automatic logic [NUM_CONTEXTS-1:0] decode(input logic [CTX_W-1:0] index);
@@ -126,14 +113,12 @@ module rfe_context_tags
   logic [NUM_CONTEXTS-1:0] hit_onehot;
   logic [NUM_CONTEXTS-1:0] close_onehot;
   logic [NUM_CONTEXTS-1:0] free_onehot;
-  logic [NUM_CONTEXTS-1:0] unreserve_onehot;
   logic [NUM_CONTEXTS-1:0] finish_onehot;
 
   assign pick_onehot      = pick_valid ? decode(pick_index) : '0;
   assign hit_onehot       = decode(hit_index);
   assign close_onehot     = close_valid ? decode(close_index) : '0;
   assign free_onehot      = free_valid ? decode(free_index) : '0;
-  assign unreserve_onehot = unreserve_valid ? decode(unreserve_index) : '0;
   assign finish_onehot    = finish_valid ? decode(finish_index) : '0;
 
   // Pick a free context other than the current pick
@@ -174,15 +159,11 @@ module rfe_context_tags
   // Update each context
   for (genvar i = 0; i < NUM_CONTEXTS; i++) begin : g_entry
     logic take;
-    logic reserve_here;
-    logic unreserve_here;
     logic clear_here;
     logic free_here;
     logic tag_clock;
 
     assign take           = allocate && pick_onehot[i];
-    assign reserve_here   = reserve && hit_onehot[i];
-    assign unreserve_here = unreserve_onehot[i];
     assign clear_here     = (verdict_clear && hit_onehot[i]) || close_onehot[i];
     assign free_here      = free_onehot[i] || finish_onehot[i];
 
@@ -194,13 +175,14 @@ module rfe_context_tags
       .gated_clk   (tag_clock)
     );
 
-    logic [HASH_W-1:0] tag_bits;
+    // Store the tag inverted, so that the flops' inverted output gives the true value
+    logic [HASH_W-1:0] tag_inverted;
 
     always_ff @(posedge tag_clock) begin
-      tag_bits <= allocate_hash;
+      tag_inverted <= ~allocate_hash;
     end
 
-    assign tag[i] = tag_bits;
+    assign tag[i] = ~tag_inverted;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -217,44 +199,22 @@ module rfe_context_tags
       end
     end
 
-    // Age and reserved record count start again with each new owner, under gated clocks
-    logic age_clock;
-    logic count_clock;
+    // Age starts again with each new owner; it is stored inverted and counts down
+    logic       age_clock;
+    logic [3:0] age_inverted;
 
     rfe_clock_gate u_age_gate (
       .clk         (clk),
-      .enable      (take || (tick && tag_valid[i] && (age[i] != 4'd15))),
+      .enable      (take || (tick && tag_valid[i] && (age_inverted != 4'd0))),
       .test_enable (scan_en),
       .gated_clk   (age_clock)
     );
 
-    rfe_clock_gate u_count_gate (
-      .clk         (clk),
-      .enable      (take || (reserve_here != unreserve_here)),
-      .test_enable (scan_en),
-      .gated_clk   (count_clock)
-    );
-
-    logic [3:0] age_bits;
-    logic [3:0] count_bits;
-
     always_ff @(posedge age_clock) begin
-      age_bits <= take ? 4'd0 : age_bits + 4'd1;
+      age_inverted <= take ? 4'd15 : age_inverted - 4'd1;
     end
 
-    always_ff @(posedge count_clock) begin
-      if (take)
-        count_bits <= 4'd1;
-      else if (reserve_here)
-        count_bits <= count_bits + 4'd1;
-      else
-        count_bits <= count_bits - 4'd1;
-    end
-
-    assign age[i]   = age_bits;
-    assign count[i] = count_bits;
-
-    assign expired[i] = tag_valid[i] && (age_limit != '0) && (age[i] >= age_limit);
+    assign expired[i] = tag_valid[i] && (age_limit != '0) && (age_inverted <= ~age_limit);
   end
 
   // Offer the lowest expired context to the timeout scan

@@ -46,8 +46,6 @@ module rfe_context_update
   output logic [CTX_W-1:0]  close_context,
   output logic              free_valid,
   output logic [CTX_W-1:0]  free_context,
-  output logic              unreserve_valid,
-  output logic [CTX_W-1:0]  unreserve_context,
 
   output logic              link_write_valid,
   output logic [PAGE_W-1:0] link_write_page,
@@ -138,6 +136,7 @@ module rfe_context_update
   logic [10:0]       entry_offset [DEPTH];
   logic [DEPTH-1:0]  entry_more;
   logic [13:0]       entry_payload [DEPTH];
+  logic [11:0]       entry_last [DEPTH];
   logic [15:0]       entry_address_sum [DEPTH];
   logic [7:0]        entry_tuser [DEPTH];
   logic [DEPTH-1:0]  entry_dont_fragment;
@@ -158,6 +157,11 @@ module rfe_context_update
   logic              close_stage;
   logic [CTX_W-1:0]  close_stage_context;
 
+  // Find the fragment's end in 8-byte units ahead of the run compare, which is the long path
+  logic [11:0]       push_last_unit;
+
+  assign push_last_unit = {1'b0, push_offset} + 12'(({1'b0, push_payload_bytes} + 15'd7) >> 3);
+
   // Write each entry, and mark fragments of a closed context stale
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
@@ -176,6 +180,7 @@ module rfe_context_update
         entry_offset[i]        <= push_offset;
         entry_more[i]          <= push_more;
         entry_payload[i]       <= push_payload_bytes;
+        entry_last[i]          <= push_last_unit;
         entry_address_sum[i]   <= push_address_sum;
         entry_tuser[i]         <= push_tuser_meta;
         entry_dont_fragment[i] <= push_dont_fragment;
@@ -236,9 +241,23 @@ module rfe_context_update
   logic [CTX_W-1:0]   update_context;
   state_t             update_state;
 
+  logic               update_write;
+  logic               forward_now;
   logic               store_now;
 
-  assign store_now = update_fire && update_store;
+  assign forward_now = update_fire && update_store;
+  assign store_now   = update_fire && update_write;
+
+  // A completed datagram's job fields are written only when its job has to wait in the completion queue
+  logic               write_push;
+  logic [CTX_W-1:0]   write_push_context;
+  state_t             write_push_state;
+  state_t             job_state;
+  logic               queue_push;
+
+  assign write_push         = store_now || queue_push;
+  assign write_push_context = queue_push ? last_context : update_context;
+  assign write_push_state   = queue_push ? job_state : update_state;
 
   // Find a write still on its way to the macro for one context
   function automatic logic write_pending(input logic [CTX_W-1:0] context_index,
@@ -339,7 +358,7 @@ module rfe_context_update
     if (!rst_n) begin
       write_count <= '0;
     end else begin
-      write_count <= write_count + 2'(store_now) - 2'(drain_next);
+      write_count <= write_count + 2'(write_push) - 2'(drain_next);
     end
   end
 
@@ -348,13 +367,13 @@ module rfe_context_update
       write_context[0] <= write_context[1];
       write_state[0]   <= write_state[1];
     end
-    if (store_now) begin
+    if (write_push) begin
       if (write_count - 2'(drain_next) == 2'd0) begin
-        write_context[0] <= update_context;
-        write_state[0]   <= update_state;
+        write_context[0] <= write_push_context;
+        write_state[0]   <= write_push_state;
       end else begin
-        write_context[1] <= update_context;
-        write_state[1]   <= update_state;
+        write_context[1] <= write_push_context;
+        write_state[1]   <= write_push_state;
       end
     end
   end
@@ -384,7 +403,7 @@ module rfe_context_update
           slot_ready[s] <= 1'b0;
         else if (read_2_valid && !read_2_job && (read_2_slot == 1'(s)))
           slot_ready[s] <= 1'b1;
-        if (store_now && slot_used[s] && (slot_context[s] == update_context))
+        if (forward_now && slot_used[s] && (slot_context[s] == update_context))
           slot_forwarded[s] <= 1'b1;
       end
     end
@@ -394,7 +413,7 @@ module rfe_context_update
     for (int s = 0; s < 2; s++) begin
       if (read_advance && (read_index[0] == 1'(s)))
         slot_context[s] <= entry_context[read_index];
-      if (store_now && slot_used[s] && (slot_context[s] == update_context))
+      if (forward_now && slot_used[s] && (slot_context[s] == update_context))
         slot_state[s] <= update_state;
       else if (read_2_valid && !read_2_job && (read_2_slot == 1'(s)) && !slot_forwarded[s])
         slot_state[s] <= read_state;
@@ -408,7 +427,6 @@ module rfe_context_update
   logic               stage_block;
   state_t             stage_state;
   logic [11:0]        fragment_first;
-  logic [11:0]        fragment_units;
   logic [11:0]        fragment_last;
   logic [3:0]         touch;
   logic [3:0]         overlap;
@@ -444,8 +462,7 @@ module rfe_context_update
   assign stage_state       = entry_allocated[stage_index] ? '0 : slot_state[stage_index[0]];
 
   assign fragment_first = {1'b0, entry_offset[stage_index]};
-  assign fragment_units = 12'(({1'b0, entry_payload[stage_index]} + 15'd7) >> 3);
-  assign fragment_last  = fragment_first + fragment_units;
+  assign fragment_last  = entry_last[stage_index];
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
@@ -618,7 +635,6 @@ module rfe_context_update
   logic               fragment_joins;
   logic               fragment_release;
   logic               update_close;
-  logic               update_unreserve;
   logic               chain_exists;
   logic               link_tail;
   logic               link_last;
@@ -649,16 +665,19 @@ module rfe_context_update
   assign reason_no_page   = fragment_live && pages_data.failed;
   assign drop_bad_length  = fragment_live && !pages_data.failed && end_data.length_error;
   assign fragment_ok      = fragment_live && !pages_data.failed && !end_data.length_error;
-  assign reason_no_record = fragment_ok && update_fifth;
+  assign reason_no_record = fragment_ok && (update_fifth || update_old.record_count[3]);
 
   // One OR of the reasons that drop the whole datagram
   assign drop_datagram = reason_timeout | reason_verdict | reason_no_page | reason_no_record;
 
   assign update_store     = fragment_ok && !drop_datagram;
+
+  // A completed datagram's state is never written here, because its job either is held directly or
+  // writes its own fields from the last stage
+  assign update_write     = update_store && !update_complete;
   assign fragment_joins   = (reason_no_page || reason_no_record) && pages_data.has_pages;
   assign fragment_release = (drop_duplicate || drop_collision || drop_bad_length) && pages_data.has_pages;
   assign update_close     = drop_datagram || (drop_bad_length && update_first);
-  assign update_unreserve = drop_collision || drop_bad_length;
 
   // Link the old tail to the fragment, or end the chain there
   assign link_tail = chain_exists && (update_store || drop_datagram);
@@ -721,7 +740,8 @@ module rfe_context_update
   assign write_room  = (write_count != 2'd2) || drain_next;
   assign last_free   = !last_valid || last_fire;
   assign update_fire = update_valid && end_ready && pages_ready && check_ready && !close_block
-                    && link_room && (write_room || !update_store) && last_free;
+                    && link_room && (write_room || !update_write) && last_free
+                    && !(update_write && last_queued_pending);
 
   assign end_take   = update_fire && !update_timeout;
   assign pages_take = update_fire && update_accept;
@@ -790,11 +810,11 @@ module rfe_context_update
     if (!rst_n)
       record_write_valid <= 1'b0;
     else
-      record_write_valid <= store_now;
+      record_write_valid <= forward_now;
   end
 
   always_ff @(posedge clk) begin
-    if (store_now) begin
+    if (forward_now) begin
       record_write_address         <= {update_context, update_old.record_count[2:0]};
       record_write_data.reserved   <= '0;
       record_write_data.first_page <= {1'b0, pages_data.first_page};
@@ -808,7 +828,6 @@ module rfe_context_update
   logic               last_check;
   logic               last_release;
   logic [PAGE_W-1:0]  last_release_head;
-  logic               last_unreserve;
   rfe_events_t        last_events;
   job_t               last_job;
   logic [15:0]        last_sum;
@@ -833,7 +852,6 @@ module rfe_context_update
       last_check             <= update_store && update_complete;
       last_release           <= update_release;
       last_release_head      <= update_release_head;
-      last_unreserve         <= update_unreserve;
       last_events                 <= '0;
       last_events.drop_timeout    <= reason_timeout;
       last_events.drop_duplicate  <= drop_duplicate;
@@ -859,6 +877,22 @@ module rfe_context_update
       last_udp_checksum_zero <= update_state.udp_checksum_zero;
       last_inner_length_ok   <= update_state.inner_length_ok;
     end
+  end
+
+  always_comb begin
+    job_state               = '0;
+    job_state.head_page     = last_job.head_page;
+    job_state.zero_page     = last_job.first_page;
+    job_state.zero_slot     = last_job.first_slot;
+    job_state.record_count  = last_job.record_count;
+    job_state.total_length  = last_job.total_length;
+    job_state.header_bytes  = last_job.header_bytes;
+    job_state.is_v6         = last_job.is_v6;
+    job_state.is_fragment   = last_job.is_fragment;
+    job_state.dont_fragment = last_job.dont_fragment;
+    job_state.overlap       = last_job.overlap;
+    job_state.spare         = last_job.spare;
+    job_state.tuser_meta    = last_job.tuser_meta;
   end
 
   // Last stage: check the completed datagram
@@ -888,26 +922,71 @@ module rfe_context_update
   assign length_ok  = (last_udp_length == {2'b00, last_job.total_length}) && last_inner_length_ok;
   assign check_fail = last_check && !(checksum_ok && length_ok);
 
-  // Release only after the chain's last link write has gone out
+  // Hold each release until the chain's last link write has gone out; the link queue sends one entry
+  // a cycle, so the wait is the number of entries ahead of it
+  localparam int RELEASE_DEPTH = 16;
+
+  logic               release_busy;
+  logic [2:0]         release_wait;
+  logic [PAGE_W-1:0]  release_pending_head;
+  logic               release_push;
+  logic               release_pop;
+  logic [4:0]         release_count;
+  logic [3:0]         release_read;
+  logic [3:0]         release_write;
+  logic [PAGE_W-1:0]  release_heads [RELEASE_DEPTH];
+
   assign release_needed = last_release || check_fail;
   assign release_head   = check_fail ? last_job.head_page : last_release_head;
-  assign release_room   = (!drop_release_valid || drop_release_ready) && (link_count <= 3'd1);
-  assign last_fire      = last_valid && (!release_needed || release_room);
+  assign release_push   = release_busy && (release_wait == '0) && (release_count != 5'(RELEASE_DEPTH));
+  assign release_room   = !release_busy || release_push;
+  assign last_fire      = last_valid && (!release_needed || release_room) && (!last_queued_pending || write_room);
   assign check_pass     = last_fire && last_check && checksum_ok && length_ok;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      drop_release_valid <= 1'b0;
-    else if (last_fire && release_needed)
-      drop_release_valid <= 1'b1;
-    else if (drop_release_ready)
-      drop_release_valid <= 1'b0;
+    if (!rst_n) begin
+      release_busy <= 1'b0;
+      release_wait <= '0;
+    end else if (last_fire && release_needed) begin
+      release_busy <= 1'b1;
+      release_wait <= link_count - 3'(link_count != '0);
+    end else begin
+      if (release_push)
+        release_busy <= 1'b0;
+      if (release_wait != '0)
+        release_wait <= release_wait - 3'd1;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (last_fire && release_needed)
-      drop_release_head <= release_head;
+      release_pending_head <= release_head;
   end
+
+  // Queue the releases, which the allocator may take more slowly than drops come
+  assign release_pop = drop_release_valid && drop_release_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      release_count <= '0;
+      release_read  <= '0;
+      release_write <= '0;
+    end else begin
+      if (release_push)
+        release_write <= release_write + 4'd1;
+      if (release_pop)
+        release_read <= release_read + 4'd1;
+      release_count <= release_count + 5'(release_push) - 5'(release_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (release_push)
+      release_heads[release_write] <= release_pending_head;
+  end
+
+  assign drop_release_valid = (release_count != '0);
+  assign drop_release_head  = release_heads[release_read];
 
   // Tag clear, context free and record slot return
   logic               last_clears;
@@ -919,8 +998,6 @@ module rfe_context_update
   assign close_context       = close_stage_context;
   assign free_valid          = last_fire && (last_close || check_fail);
   assign free_context        = last_context;
-  assign unreserve_valid     = last_fire && last_unreserve;
-  assign unreserve_context   = last_context;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -935,16 +1012,44 @@ module rfe_context_update
     end
   end
 
-  // Completion queue
-  logic               queue_push;
+  // Direct jobs: a completed datagram's job is held here, without a state write or read, while the
+  // completion queue is empty; every held job is then older than every queued one
+  localparam int DIRECT_DEPTH = 2;
+
+  logic [1:0]         direct_count;
+  job_t               direct_job [DIRECT_DEPTH];
+  logic               last_direct;
+  logic               direct_room;
+  logic               last_direct_pending;
+  logic               last_queued_pending;
+
+  assign last_direct_pending = last_valid && last_check && last_direct;
+  assign last_queued_pending = last_valid && last_check && !last_direct;
+  assign direct_room = queue_empty && !last_queued_pending
+                    && ((direct_count + 2'(last_direct_pending)) < 2'(DIRECT_DEPTH));
+
+  always_ff @(posedge clk) begin
+    if (update_fire)
+      last_direct <= direct_room;
+  end
+
+  // Completion queue for the rest
   logic               queue_pop;
   logic               queue_empty;
   logic [CTX_W-1:0]   queue_head;
+  logic               job_free;
+  logic               job_taken;
+  logic               direct_pop;
+  logic               direct_push;
   logic               job_forward;
 
-  assign job_forward = check_pass && (job_phase == JOB_IDLE) && queue_empty;
-  assign queue_push  = check_pass && !job_forward;
-  assign queue_pop   = ((job_phase == JOB_IDLE) || job_taken) && !queue_empty;
+  assign job_taken   = (job_phase == JOB_HOLD) && job_ready;
+  assign job_free    = (job_phase == JOB_IDLE) || job_taken;
+  assign direct_pop  = job_free && (direct_count != 2'd0);
+  assign job_forward = job_free && (direct_count == 2'd0) && check_pass && (last_direct || queue_empty);
+  assign direct_push = check_pass && last_direct && !job_forward;
+  assign queue_push  = check_pass && !last_direct && !job_forward;
+  assign queue_pop   = job_free && (direct_count == 2'd0) && !job_forward && !queue_empty;
 
   rfe_context_completion u_completion (
     .clk          (clk),
@@ -957,22 +1062,30 @@ module rfe_context_update
     .head_context (queue_head)
   );
 
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      direct_count <= '0;
+    else
+      direct_count <= direct_count + 2'(direct_push) - 2'(direct_pop);
+  end
+
+  always_ff @(posedge clk) begin
+    if (direct_pop)
+      direct_job[0] <= direct_job[1];
+    if (direct_push) begin
+      if (direct_count - 2'(direct_pop) == 2'd0)
+        direct_job[0] <= last_job;
+      else
+        direct_job[1] <= last_job;
+    end
+  end
+
   // Deliver jobs; each handshake asks for the job's header
-  logic               job_taken;
-
-  assign job_taken = (job_phase == JOB_HOLD) && job_ready;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       job_phase <= JOB_IDLE;
     end else begin
       case (job_phase)
-        JOB_IDLE: begin
-          if (job_forward)
-            job_phase <= JOB_HOLD;
-          else if (queue_pop)
-            job_phase <= JOB_READ;
-        end
         JOB_READ: begin
           if (job_read)
             job_phase <= JOB_WAIT;
@@ -982,15 +1095,21 @@ module rfe_context_update
             job_phase <= JOB_HOLD;
         end
         default: begin
-          if (job_taken)
-            job_phase <= queue_pop ? JOB_READ : JOB_IDLE;
+          if (direct_pop || job_forward)
+            job_phase <= JOB_HOLD;
+          else if (queue_pop)
+            job_phase <= JOB_READ;
+          else if (job_free)
+            job_phase <= JOB_IDLE;
         end
       endcase
     end
   end
 
   always_ff @(posedge clk) begin
-    if (job_forward) begin
+    if (direct_pop) begin
+      job <= direct_job[0];
+    end else if (job_forward) begin
       job <= last_job;
     end else if ((job_phase == JOB_WAIT) && read_2_valid && read_2_job) begin
       job.context_index <= job_context;
