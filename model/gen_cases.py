@@ -408,6 +408,7 @@ def exhaust():
         case.wait_tx()
     case.read("FREE_PAGES", 512)
     case.read("CONTEXTS_IN_USE", 0)
+    case.axi_wait()
 
     # Records: eight fragments held, the ninth refused with its datagram
     flow = v4(600, 500, 0x4100)
@@ -459,6 +460,7 @@ def timeout():
     case.read("FREE_PAGES", 512)
     case.read("CONTEXTS_IN_USE", 0)
     case.read("DROP_TIMEOUT")
+    case.axi_wait()
 
     # Datagrams that complete within a tick are sent
     for index in range(4):
