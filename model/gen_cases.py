@@ -11,7 +11,7 @@ from blob import Blob
 from casefile import (Case, READ_RISING, READ_AT_MOST, READ_EITHER, TREADY_HIGH, TREADY_TOGGLE,
                       TREADY_RANDOM, TREADY_LOW, TREADY_MOSTLY)
 from packets import gtpu_datagram, ipv4_header, ipv6_header, split
-from rfe_model import REGISTERS, RESET_VALUES, WRITE_MASKS, COUNTERS, key_hash
+from rfe_model import REGISTERS, RESET_VALUES, WRITE_MASKS, COUNTERS, NUM_CONTEXTS, NUM_PAGES, PAGE_BYTES, key_hash
 
 CASES_FOLDER = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
 
@@ -390,23 +390,28 @@ def exhaust():
     case = Case("exhaust", "page, record and context exhaustion without ingress stalls, all resources return")
     case.rx_strict(True)
 
-    # Pages: 85 held fragments of six pages, then a refused one
-    flows = [v4(1680, 400 + index, 0x4000 + index, host=index + 1) for index in range(86)]
+    # Pages: held fragments of six pages until fewer than six are left, then a refused one
+    fragment_pages = -(-1480 // PAGE_BYTES)
+    held = NUM_PAGES // fragment_pages
+    flows = [v4(1680, 400 + index, 0x4000 + index, host=index + 1) for index in range(held + 1)]
     for flow in flows:
         case.frame(flow.piece(0, 1480, True))
     case.idle(100)
-    case.read("FREE_PAGES", 2)
-    case.read("CONTEXTS_IN_USE", 85)
+    case.read("FREE_PAGES", NUM_PAGES - held * fragment_pages)
+    case.read("CONTEXTS_IN_USE", held)
     case.axi_wait()
 
-    # Complete them in growing batches as pages come back
+    # Complete them in growing batches, each at most half the pages free before it
     position = 0
-    for batch in (1, 4, 16, 64):
+    free = NUM_PAGES - held * fragment_pages
+    while position < held:
+        batch = min(max(free // 2, 1), held - position)
         for flow in flows[position:position + batch]:
             case.frame(flow.piece(1480, 200, False))
         position += batch
+        free += batch * fragment_pages
         case.wait_tx()
-    case.read("FREE_PAGES", 512)
+    case.read("FREE_PAGES", NUM_PAGES)
     case.read("CONTEXTS_IN_USE", 0)
     case.axi_wait()
 
@@ -417,27 +422,37 @@ def exhaust():
     case.frame(pieces[0])
     case.wait_tx()
 
-    # Contexts: 256 held datagrams, then refused fragments and packets
-    flows = [v4(80, 600 + index, 0x5000 + index, host=index + 1) for index in range(257)]
+    # Contexts: every context held by a one-page datagram, then refused fragments and packets
+    flows = [v4(80, 600 + index, 0x5000 + index, host=index + 1) for index in range(NUM_CONTEXTS + 1)]
     for index, flow in enumerate(flows):
         if index % 4:
             flow.datagram = flow.datagram.replace(6, bytes([0xBA, 0xD0]))
-    for flow in flows[:256]:
+    for flow in flows[:NUM_CONTEXTS]:
         case.frame(flow.piece(0, 40, True))
     case.idle(100)
-    case.read("CONTEXTS_IN_USE", 256)
-    case.read("FREE_PAGES", 256)
+    case.read("CONTEXTS_IN_USE", NUM_CONTEXTS)
+    case.read("FREE_PAGES", NUM_PAGES - NUM_CONTEXTS)
     case.axi_wait()
-    case.frame(flows[256].piece(0, 40, True))
+    case.frame(flows[NUM_CONTEXTS].piece(0, 40, True))
     case.frame(v4(80, 900, 0x5200).whole())
     case.frame(v6(80, 901, 0).whole())
 
-    # Complete them in two halves, so that no fragment meets the last pages
-    for half in range(2):
-        for flow in flows[128 * half:128 * half + 128]:
+    # Complete them in batches that fit in the pages free before them, the last 128 back to back
+    last_batch = NUM_CONTEXTS // 2
+    position = 0
+    free = NUM_PAGES - NUM_CONTEXTS
+    while position < NUM_CONTEXTS:
+        if position < NUM_CONTEXTS - last_batch:
+            batch = min(free // 2, NUM_CONTEXTS - last_batch - position)
+        else:
+            batch = last_batch
+        assert 0 < batch <= free
+        for flow in flows[position:position + batch]:
             case.frame(flow.piece(40, 40, False))
+        position += batch
+        free += batch
         case.wait_tx()
-    case.read("FREE_PAGES", 512)
+    case.read("FREE_PAGES", NUM_PAGES)
     case.read("CONTEXTS_IN_USE", 0)
     case.finish()
     return case
@@ -457,7 +472,7 @@ def timeout():
     for index in range(2):
         case.frame(v6(3000, 710 + index, 0x6010 + index).piece(1000, 1000, True))
     case.expire(1600)
-    case.read("FREE_PAGES", 512)
+    case.read("FREE_PAGES", NUM_PAGES)
     case.read("CONTEXTS_IN_USE", 0)
     case.read("DROP_TIMEOUT")
     case.axi_wait()
@@ -475,10 +490,10 @@ def timeout():
         case.frame(flow.piece(40, 1480, False))
         case.mark_optional(1)
         case.frame(v4(44, 750 + index, 0x6050 + index).whole())
-        case.read("FREE_PAGES", 512, mode=READ_AT_MOST)
+        case.read("FREE_PAGES", NUM_PAGES, mode=READ_AT_MOST)
         case.idle(500)
     case.expire(1600)
-    case.read("FREE_PAGES", 512)
+    case.read("FREE_PAGES", NUM_PAGES)
     case.read("CONTEXTS_IN_USE", 0)
     case.finish(uncertain=("TX_FRAMES", "TX_DATAGRAMS", "DROPS", "DROP_TIMEOUT", "DROP_DUPLICATE"))
     return case
@@ -642,7 +657,7 @@ def core_reset():
     case.frames(big.fragments(1480))
     case.frame(v4(3000, 1111, 0x1111).piece(0, 1480, True), cut_after=20, reset_cycles=24)
     case.read("MTU", 1500)
-    case.read("FREE_PAGES", 512)
+    case.read("FREE_PAGES", NUM_PAGES)
     case.axi_wait()
     traffic(case, 1200, 4, tuser=0x40)
     case.wait_tx()

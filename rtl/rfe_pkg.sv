@@ -2,9 +2,13 @@
 
 package rfe_pkg;
 
-  // Sizes
+  // The bank field stays four bits wide for 10 to 16 banks, so page IDs and the link address
+  // {bank[3:1], slot} keep their layout. The count must be even, because the allocator
+  // alternates bank parity and bank bit 0 selects the link macro.
   localparam int NUM_BANKS      = 16;
   localparam int BANK_W         = 4;
+
+  // Sizes
   localparam int SLOTS_PER_BANK = 32;
   localparam int SLOT_W         = 5;
   localparam int ROWS_PER_PAGE  = 8;

@@ -1,6 +1,7 @@
 # Reference model checks
 
 import os
+import re
 import sys
 import unittest
 
@@ -12,7 +13,7 @@ from blob import Blob, pattern_byte
 from casefile import HEADER_LINE
 from gen_cases import v4, v6, V4_DESTINATION, v4_address
 from packets import ones_sum, ipv4_header_checksum, fold
-from rfe_model import Engine, COUNTERS, DROP_REASONS, key_hash, parse
+from rfe_model import Engine, COUNTERS, DROP_REASONS, NUM_BANKS, NUM_PAGES, SLOTS_PER_BANK, key_hash, parse
 
 
 def feed(engine, frames, start=0, gap=100, tuser=0):
@@ -87,7 +88,7 @@ class EngineTest(unittest.TestCase):
             self.assertEqual(payload, flow.datagram.to_bytes())
             for frame in frames:
                 self.assertEqual(ones_sum(frame[:20]), 0xFFFF)
-            self.assertEqual(engine.free_pages, 512)
+            self.assertEqual(engine.free_pages, NUM_PAGES)
             self.assertEqual(len(engine.contexts), 0)
 
     def test_unfragmented_passes_unchanged(self):
@@ -162,7 +163,7 @@ class EngineTest(unittest.TestCase):
         feed(engine, pieces[1:9] + [pieces[0]], start=10000)
         self.assertEqual(engine.counters["DROP_NO_RECORD"], 2)
         self.assertEqual(len(engine.contexts), 0)
-        self.assertEqual(engine.free_pages, 512)
+        self.assertEqual(engine.free_pages, NUM_PAGES)
 
     def test_duplicate_in_flight_and_window(self):
         engine = Engine()
@@ -186,14 +187,22 @@ class EngineTest(unittest.TestCase):
 
     def test_resources(self):
         engine = Engine()
-        flows = [v4(1680, 100 + index, index, host=index + 1) for index in range(86)]
+        held = NUM_PAGES // 6
+        flows = [v4(1680, 100 + index, index, host=index + 1) for index in range(held + 1)]
         feed(engine, [flow.piece(0, 1480, True) for flow in flows])
-        self.assertEqual((engine.free_pages, len(engine.contexts)), (2, 85))
+        self.assertEqual((engine.free_pages, len(engine.contexts)), (NUM_PAGES % 6, held))
         self.assertEqual(engine.counters["DROP_NO_PAGE"], 1)
         engine.expire_all(10 ** 6)
-        self.assertEqual((engine.free_pages, len(engine.contexts)), (512, 0))
-        self.assertEqual(engine.counters["DROP_TIMEOUT"], 85)
+        self.assertEqual((engine.free_pages, len(engine.contexts)), (NUM_PAGES, 0))
+        self.assertEqual(engine.counters["DROP_TIMEOUT"], held)
         check_sums(self, engine)
+
+    def test_page_count_matches_rtl(self):
+        with open(os.path.join(ROOT, "rtl", "rfe_pkg.sv")) as handle:
+            package = handle.read()
+        sizes = dict(re.findall(r"localparam int (\w+)\s*=\s*(\d+);", package))
+        self.assertEqual((int(sizes["NUM_BANKS"]), int(sizes["SLOTS_PER_BANK"])), (NUM_BANKS, SLOTS_PER_BANK))
+        self.assertEqual(NUM_BANKS % 2, 0)
 
 
 class CaseTest(unittest.TestCase):
@@ -210,7 +219,7 @@ class CaseTest(unittest.TestCase):
         for case in gen_cases.build_all():
             values = case.engine.counter_values()
             self.assertEqual(values["DROPS"], sum(values[name] for name in DROP_REASONS), case.name)
-            self.assertEqual(values["FREE_PAGES"], 512, case.name)
+            self.assertEqual(values["FREE_PAGES"], NUM_PAGES, case.name)
             self.assertEqual(values["CONTEXTS_IN_USE"], 0, case.name)
             self.assertEqual(set(COUNTERS) - set(values), set())
 
