@@ -107,6 +107,7 @@ module rfe_gather
   logic [1:0]             row_done_verify;
 
   // Speculative first page
+  logic                   spec_go;
   logic                   spec_fill_have;
   logic                   spec_length_have;
   logic [8:0]             spec_fill;
@@ -139,8 +140,8 @@ module rfe_gather
   logic [1:0][7:0]        slot_tuser;
   logic [1:0]             slot_header_ready;
   logic [1:0][479:0]      slot_header;
-  logic [1:0][15:0]       slot_checksum_base;
-  logic [1:0][15:0]       slot_address_sum;
+  logic [1:0][43:0]       slot_checksum_base;
+  logic [1:0][19:0]       slot_address_sum;
   logic [1:0]             slot_release;
   logic                   slot_next;
   logic [2:0]             expect_count;
@@ -297,7 +298,6 @@ module rfe_gather
   // answers arrive before the rows do
   logic spec_record_sent;
   logic spec_link_sent;
-  logic spec_go;
 
   assign spec_go = (spec_record_sent || (record_read_valid && record_read_ready)) &&
                    (spec_link_sent || (link_read_valid && link_read_ready));
@@ -376,6 +376,7 @@ module rfe_gather
   rfe_gather_egress_buffer u_egress (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .beat_valid   (beat_valid && !beat_verify),
     .beat_data    (beat_data),
     .pop          (pop),
@@ -409,7 +410,6 @@ module rfe_gather
     .expect_valid       (take_job),
     .expect_skip        (drop),
     .expect_slot        (slot_next),
-    .expect_bytes       (job.header_bytes),
     .expect_v6          (job.is_v6),
     .expect_count       (expect_count),
     .header_valid       (header_valid),
@@ -469,6 +469,7 @@ module rfe_gather
 
   // Jobs being read, released when their last row is back
   logic [1:0] done_send;
+  logic [1:0] reading_pops;
   logic [1:0] release_push;
   logic [2:0] push_count;
 
@@ -483,7 +484,6 @@ module rfe_gather
   end
 
   // Two entries, oldest in entry 0
-  logic [1:0] reading_pops;
   assign reading_pops = {1'b0, done_send[0]} + {1'b0, done_send[1]} + {1'b0, verify_fail};
 
   logic reading_front;
@@ -627,6 +627,6 @@ module rfe_gather
   end
 
   logic unused;
-  assign unused = ^{scan_en, release_push, job.spare, reading_slot, payload_room[2:0]};
+  assign unused = ^{release_push, job.spare, reading_slot, payload_room[2:0]};
 
 endmodule

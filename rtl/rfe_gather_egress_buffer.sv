@@ -5,6 +5,7 @@ module rfe_gather_egress_buffer
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   input  logic              beat_valid,
   input  logic [BEAT_W-1:0] beat_data,
@@ -15,7 +16,7 @@ module rfe_gather_egress_buffer
   output logic [BEAT_W-1:0] window_1
 );
 
-  localparam int WINDOW_DEPTH = 5;
+  localparam int WINDOW_DEPTH = 6;
 
   // Beat slots of the 128-beat queue
   logic [6:0] write_slot;
@@ -41,11 +42,23 @@ module rfe_gather_egress_buffer
   logic              read_macro_1;
   logic              read_macro_2;
 
-  // Window of beats for the framer
+  // Window of beats for the framer, a ring read from its oldest entry
   logic [WINDOW_DEPTH-1:0][BEAT_W-1:0] window;
+  logic [2:0]                          window_read;
+  logic [WINDOW_DEPTH-1:0]             select_0;
+  logic [WINDOW_DEPTH-1:0]             select_1;
 
-  assign window_0 = window[0];
-  assign window_1 = window[1];
+  // Select the two oldest entries by one-hot pointers
+  assign select_1 = {select_0[WINDOW_DEPTH-2:0], select_0[WINDOW_DEPTH-1]};
+
+  always_comb begin
+    window_0 = '0;
+    window_1 = '0;
+    for (int k = 0; k < WINDOW_DEPTH; k++) begin
+      window_0 = window_0 | (select_0[k] ? window[k] : '0);
+      window_1 = window_1 | (select_1[k] ? window[k] : '0);
+    end
+  end
 
   rfe_sram_64x256 u_egress_ram_0 (
     .clk        (clk),
@@ -72,7 +85,9 @@ module rfe_gather_egress_buffer
 
   assign window_after_pop = window_count - {1'b0, pop};
   assign in_flight        = {2'b00, read_stage_1} + {2'b00, read_stage_2};
-  assign window_claimed   = {1'b0, window_after_pop} + {1'b0, in_flight};
+  // Count the window before this cycle's pop, which keeps the framer off the read decision; the
+  // sixth entry makes up for the beat that a pop would have freed
+  assign window_claimed   = {1'b0, window_count} + {1'b0, in_flight};
 
   // Reads take their macro first
   logic read_go;
@@ -155,31 +170,57 @@ module rfe_gather_egress_buffer
 
   // Window fill from the macros or the bypass
   logic              load;
-  logic [2:0]        load_position;
   logic [BEAT_W-1:0] load_data;
 
   assign load          = read_stage_2 || bypass;
-  assign load_position = window_after_pop;
   assign load_data     = read_stage_2 ? ram_read_data[read_macro_2] : beat_data;
+
+  logic [3:0] read_moved;
+
+  logic [2:0] read_after;
+
+  assign read_moved = {1'b0, window_read} + {2'b00, pop};
+  assign read_after = (read_moved >= 4'(WINDOW_DEPTH)) ? 3'(read_moved - 4'(WINDOW_DEPTH)) : read_moved[2:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       window_count <= '0;
+      window_read  <= '0;
+      select_0     <= WINDOW_DEPTH'(1);
     end else begin
       window_count <= window_after_pop + {2'b00, load};
+      window_read  <= read_after;
+      if (pop == 2'd1) begin
+        select_0 <= {select_0[WINDOW_DEPTH-2:0], select_0[WINDOW_DEPTH-1]};
+      end else if (pop == 2'd2) begin
+        select_0 <= {select_0[WINDOW_DEPTH-3:0], select_0[WINDOW_DEPTH-1:WINDOW_DEPTH-2]};
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < WINDOW_DEPTH; k++) begin
-      if (load && (load_position == 3'(k))) begin
-        window[k] <= load_data;
-      end else if (pop == 2'd1 && k + 1 < WINDOW_DEPTH) begin
-        window[k] <= window[k + 1];
-      end else if (pop == 2'd2 && k + 2 < WINDOW_DEPTH) begin
-        window[k] <= window[k + 2];
-      end
+  // Write each entry through its own clock gate, at the ring position after the last beat
+  logic [3:0] write_sum;
+  logic [2:0] window_write;
+
+  assign write_sum    = {1'b0, window_read} + {1'b0, window_count};
+  assign window_write = (write_sum >= 4'(WINDOW_DEPTH)) ? 3'(write_sum - 4'(WINDOW_DEPTH)) : write_sum[2:0];
+
+  for (genvar k = 0; k < WINDOW_DEPTH; k++) begin : g_window
+    logic              entry_clk;
+    logic [BEAT_W-1:0] entry;
+
+    rfe_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (load && (window_write == 3'(k))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= load_data;
     end
+
+    assign window[k] = entry;
   end
 
   // The read rule leaves at most one write waiting

@@ -19,7 +19,7 @@ module rfe_gather_framer
   input  logic [1:0]             slot_use_counter,
   input  logic [1:0][7:0]        slot_tuser,
   input  logic [1:0][479:0]      slot_header,
-  input  logic [1:0][15:0]       slot_checksum_base,
+  input  logic [1:0][43:0]       slot_checksum_base,
   output logic [1:0]             slot_release,
 
   input  logic [2:0]             window_count,
@@ -45,15 +45,14 @@ module rfe_gather_framer
   logic [31:0] prep_identification;
   logic [31:0] id_counter;
 
-  // Fragment preparation, four steps
-  logic [3:0]  prep_step;
+  // Fragment preparation, three steps
+  logic [2:0]  prep_step;
   logic [13:0] prep_length;
   logic        prep_last;
   logic [5:0]  prep_header;
   logic [15:0] prep_total;
   logic        prep_more;
   logic [12:0] prep_offset;
-  logic [17:0] prep_sum;
 
   // Prepared fragment
   logic        ready_valid;
@@ -65,6 +64,7 @@ module rfe_gather_framer
   logic [15:0] ready_total;
   logic [15:0] ready_fragment;
   logic [15:0] ready_checksum;
+  logic        ready_checksum_ok;
   logic [31:0] ready_identification;
 
   // Fragment being sent
@@ -78,6 +78,7 @@ module rfe_gather_framer
   logic [15:0] field_fragment;
   logic [15:0] field_checksum;
   logic        field_cut;
+  logic        checksum_ok;
   logic [31:0] identification;
   logic [2:0]  pointer;
 
@@ -90,9 +91,9 @@ module rfe_gather_framer
   logic              skid_final;
   logic              tx_final;
 
-  function automatic logic [15:0] fold(input logic [17:0] sum);
+  function automatic logic [15:0] fold(input logic [22:0] sum);
     logic [16:0] once;
-    once = {1'b0, sum[15:0]} + {15'd0, sum[17:16]};
+    once = {1'b0, sum[15:0]} + {10'd0, sum[22:16]};
     return once[15:0] + {15'd0, once[16]};
   endfunction
 
@@ -101,7 +102,6 @@ module rfe_gather_framer
   logic        prep_whole;
   logic [13:0] prep_slot_total;
   logic [10:0] prep_payload;
-  logic [1:0]  prep_flags;
   logic        begin_datagram;
   logic        skip_datagram;
 
@@ -109,7 +109,6 @@ module rfe_gather_framer
   assign prep_whole      = slot_whole[prep_slot];
   assign prep_slot_total = slot_total[prep_slot];
   assign prep_payload    = slot_payload[prep_slot];
-  assign prep_flags      = slot_header[prep_slot][55:54];
   assign begin_datagram  = !prep_active && slot_valid[prep_slot] && !started[prep_slot] && slot_send[prep_slot];
   assign skip_datagram   = !prep_active && slot_valid[prep_slot] && !started[prep_slot] && slot_drop[prep_slot];
 
@@ -120,12 +119,24 @@ module rfe_gather_framer
   assign left = prep_slot_total - next_start;
   assign fits = ({3'd0, prep_payload} >= left);
 
+  // Checksum unit, on the newest prepared fragment
+  logic        sum_busy;
+  logic        sum_added;
+  logic        sum_taken;
+  logic        sum_slot;
+  logic [16:0] sum_fields;
+  logic [22:0] sum_value;
+
   // Start a prepared fragment
   logic take;
   logic produce;
   logic beat_end;
 
   assign take = ready_valid && (!current || (produce && beat_end));
+
+  // A prepared fragment waits until the checksum unit has finished the one before it
+  logic prepare;
+  assign prepare = prep_step[2] && (!ready_valid || take) && !sum_busy;
 
   // Prepare each fragment of the datagrams in order
   always_ff @(posedge clk) begin
@@ -142,7 +153,7 @@ module rfe_gather_framer
       if (begin_datagram) begin
         prep_active <= 1'b1;
         next_start  <= '0;
-        prep_step   <= 4'b0001;
+        prep_step   <= 3'b001;
         started[prep_slot] <= 1'b1;
         if (slot_use_counter[prep_slot]) begin
           prep_identification <= id_counter;
@@ -158,49 +169,38 @@ module rfe_gather_framer
         prep_length <= prep_whole ? prep_slot_total : (fits ? left : {3'd0, prep_payload});
         prep_last   <= prep_whole || fits;
         prep_header <= prep_whole ? slot_header_whole[prep_slot] : slot_header_cut[prep_slot];
-        prep_step   <= 4'b0010;
+        prep_step   <= 3'b010;
       end
 
       if (prep_step[1]) begin
         prep_total  <= {10'd0, prep_header} + {2'd0, prep_length};
         prep_more   <= !prep_last;
         prep_offset <= {2'b00, next_start[13:3]};
-        prep_step   <= 4'b0100;
+        prep_step   <= 3'b100;
       end
 
-      if (prep_step[2] && slot_header_ready[prep_slot]) begin
-        if (!slot_use_counter[prep_slot]) begin
-          prep_identification <= {slot_header[prep_slot][44*8 +: 8], slot_header[prep_slot][45*8 +: 8],
-                                  slot_header[prep_slot][46*8 +: 8], slot_header[prep_slot][47*8 +: 8]};
-        end
-        prep_sum  <= {2'b00, slot_checksum_base[prep_slot]} + {2'b00, prep_total} +
-                     {2'b00, prep_flags, prep_more, prep_offset};
-        prep_step <= 4'b1000;
-      end
-
-      if (prep_step[3] && (!ready_valid || take)) begin
+      if (prepare) begin
         ready_valid          <= 1'b1;
         ready_slot           <= prep_slot;
         ready_length         <= prep_length;
         ready_last           <= prep_last;
         ready_cut            <= !prep_whole;
         ready_header         <= prep_header;
-        ready_checksum       <= ~fold(prep_sum);
         ready_identification <= prep_identification;
         if (prep_v6) begin
           ready_fragment <= {prep_offset, 2'b00, prep_more};
           ready_total    <= prep_whole ? {2'd0, prep_length} : {2'd0, prep_length} + 16'd8;
         end else begin
-          ready_fragment <= {prep_flags, prep_more, prep_offset};
+          ready_fragment <= {2'b00, prep_more, prep_offset};
           ready_total    <= prep_total;
         end
         next_start <= next_start + prep_length;
         if (prep_last) begin
-          prep_step   <= 4'b0000;
+          prep_step   <= 3'b000;
           prep_active <= 1'b0;
           prep_slot   <= !prep_slot;
         end else begin
-          prep_step <= 4'b0001;
+          prep_step <= 3'b001;
         end
       end else if (take) begin
         ready_valid <= 1'b0;
@@ -218,19 +218,27 @@ module rfe_gather_framer
   logic [3:0] pointer_sum;
   logic       need_second;
   logic       data_ok;
+  logic       header_ok;
 
-  always_comb begin
-    if (beat_index == 2'd0) begin
-      header_in_beat = (header_lanes > 4'd8) ? 4'd8 : header_lanes;
-    end else if (beat_index == 2'd1) begin
-      header_in_beat = (header_lanes > 4'd8) ? header_lanes - 4'd8 : 4'd0;
-    end else begin
-      header_in_beat = 4'd0;
+  // Header lanes of the next beat, kept in registers ahead of the beat
+  logic [3:0] first_header;
+  logic [3:0] second_header;
+
+  assign first_header  = (ready_header[5:2] > 4'd8) ? 4'd8 : ready_header[5:2];
+  assign second_header = (header_lanes > 4'd8) ? header_lanes - 4'd8 : 4'd0;
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      header_in_beat <= first_header;
+      payload_room   <= 6'd32 - {first_header, 2'b00};
+      header_done    <= (ready_header[5:2] <= 4'd8);
+    end else if (produce) begin
+      header_in_beat <= (beat_index == 2'd0) ? second_header : 4'd0;
+      payload_room   <= (beat_index == 2'd0) ? 6'd32 - {second_header, 2'b00} : 6'd32;
+      header_done    <= 1'b1;
     end
   end
 
-  assign header_done   = (beat_index != 2'd0) || (header_lanes <= 4'd8);
-  assign payload_room  = 6'd32 - {header_in_beat, 2'b00};
   assign payload_bytes = ({8'd0, payload_room} >= remaining) ? remaining[5:0] : payload_room;
   assign payload_lanes = 4'((payload_bytes + 6'd3) >> 2);
   assign beat_end      = header_done && ({8'd0, payload_room} >= remaining);
@@ -239,7 +247,8 @@ module rfe_gather_framer
   assign need_second   = !left_shift && (pointer_sum > 4'd8);
   assign data_ok       = (payload_lanes == 4'd0) ||
                          ((window_count != 3'd0) && (!need_second || (window_count >= 3'd2)));
-  assign produce       = current && !skid_valid && data_ok;
+  assign header_ok     = slot_header_ready[current_slot] && checksum_ok;
+  assign produce       = current && !skid_valid && data_ok && header_ok;
 
   // Window pops
   logic       pop_full;
@@ -282,9 +291,58 @@ module rfe_gather_framer
         beat_index     <= '0;
         field_length   <= ready_total;
         field_fragment <= ready_fragment;
-        field_checksum <= ready_checksum;
         field_cut      <= ready_cut;
         identification <= ready_identification;
+      end
+    end
+  end
+
+  // Sum the stored header with the new length and fragment fields, then fold
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sum_busy          <= 1'b0;
+      ready_checksum_ok <= 1'b0;
+      checksum_ok       <= 1'b0;
+    end else begin
+      if (take) begin
+        checksum_ok <= ready_checksum_ok;
+        sum_taken   <= 1'b1;
+      end
+      if (prepare) begin
+        sum_busy          <= !prep_v6;
+        sum_added         <= 1'b0;
+        sum_taken         <= 1'b0;
+        ready_checksum_ok <= prep_v6;
+      end
+      if (sum_busy && !sum_added && slot_header_ready[sum_slot]) begin
+        sum_added <= 1'b1;
+      end
+      if (sum_busy && sum_added) begin
+        sum_busy <= 1'b0;
+        if (sum_taken || take) begin
+          checksum_ok <= 1'b1;
+        end else begin
+          ready_checksum_ok <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (prepare) begin
+      sum_slot     <= prep_slot;
+      sum_fields   <= {1'b0, prep_total} + {3'd0, prep_more, prep_offset};
+    end
+    sum_value <= {1'b0, slot_checksum_base[sum_slot][21:0]} + {1'b0, slot_checksum_base[sum_slot][43:22]} +
+                 {6'd0, sum_fields};
+    if (take) begin
+      field_checksum <= ready_checksum;
+    end
+    if (sum_busy && sum_added) begin
+      if (sum_taken || take) begin
+        field_checksum <= ~fold(sum_value);
+      end else begin
+        ready_checksum <= ~fold(sum_value);
       end
     end
   end
@@ -307,14 +365,16 @@ module rfe_gather_framer
       header_bytes[41] = 8'd0;
       header_bytes[42] = field_fragment[15:8];
       header_bytes[43] = field_fragment[7:0];
-      header_bytes[44] = identification[31:24];
-      header_bytes[45] = identification[23:16];
-      header_bytes[46] = identification[15:8];
-      header_bytes[47] = identification[7:0];
+      if (slot_use_counter[current_slot]) begin
+        header_bytes[44] = identification[31:24];
+        header_bytes[45] = identification[23:16];
+        header_bytes[46] = identification[15:8];
+        header_bytes[47] = identification[7:0];
+      end
     end else begin
       header_bytes[2]  = field_length[15:8];
       header_bytes[3]  = field_length[7:0];
-      header_bytes[6]  = field_fragment[15:8];
+      header_bytes[6]  = {stored_header[55:54], field_fragment[13:8]};
       header_bytes[7]  = field_fragment[7:0];
       header_bytes[10] = field_checksum[15:8];
       header_bytes[11] = field_checksum[7:0];
@@ -349,7 +409,12 @@ module rfe_gather_framer
   assign beat_bytes = {header_in_beat, 2'b00} + payload_bytes;
   assign beat_keep  = (beat_bytes == 6'd32) ? 32'hFFFF_FFFF : ((32'd1 << beat_bytes[4:0]) - 32'd1);
 
-  // Output register with a skid entry
+  // Output register with a skid entry. The data register holds the complement, so that the
+  // flops' inverted outputs drive the port without an inverter on each bit
+  logic [BEAT_W-1:0] tx_data_inverted;
+
+  assign tx_axis_tdata = ~tx_data_inverted;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tx_axis_tvalid <= 1'b0;
@@ -369,13 +434,13 @@ module rfe_gather_framer
   always_ff @(posedge clk) begin
     if (!tx_axis_tvalid || tx_axis_tready) begin
       if (skid_valid) begin
-        tx_axis_tdata <= skid_data;
+        tx_data_inverted <= ~skid_data;
         tx_axis_tkeep <= skid_keep;
         tx_axis_tuser <= {8'h00, skid_user};
         tx_axis_tlast <= skid_last;
         tx_final      <= skid_final;
       end else begin
-        tx_axis_tdata <= beat_data;
+        tx_data_inverted <= ~beat_data;
         tx_axis_tkeep <= beat_keep;
         tx_axis_tuser <= {8'h00, slot_tuser[current_slot]};
         tx_axis_tlast <= beat_end;

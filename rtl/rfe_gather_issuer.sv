@@ -156,7 +156,7 @@ module rfe_gather_issuer
   logic [2:0] lanes_a_padded;
   logic       ends_a;
 
-  assign row_a          = cursor_fresh ? first_row_0 : cursor_row;
+  assign row_a          = spec_active ? spec_issued[2:0] : (cursor_fresh ? first_row_0 : cursor_row);
   assign lo_a           = (row_a == first_row_0) ? desc_start[0][1:0] : 2'd0;
   assign hi_a           = (row_a == last_row_0) ? end_lanes_0 : 3'd4;
   assign lanes_a        = hi_a - {1'b0, lo_a};
@@ -192,20 +192,20 @@ module rfe_gather_issuer
   assign room = (fifo_count[0] <= 4'd5) && (fifo_count[1] <= 4'd5);
 
   // Speculation ends when the walker delivers the first page
-  logic spec_stop;
-  logic spec_resolve;
-  logic spec_offer;
-  logic normal_offer;
+  logic       spec_stop;
+  logic       spec_resolve;
+  logic [5:0] first_lanes;
+  logic       spec_covers;
+  logic       spec_offer;
+  logic       normal_offer;
 
   assign spec_stop    = spec_active && (desc_count != 2'd0) && desc_first[0];
   assign spec_resolve = spec_stop;
   assign spec_offer   = advance && spec_active && spec_go && !spec_stop && (spec_issued < spec_rows_q) && room;
-  assign normal_offer = advance && !spec_active && (desc_count != 2'd0) && room &&
-                        (reserved < 8'(RESERVE_LIMIT));
+  assign normal_offer = advance && (!spec_active || (spec_stop && !spec_covers)) && (desc_count != 2'd0) &&
+                        room && (reserved < 8'(RESERVE_LIMIT));
 
   // Resolve the speculative rows against the first page
-  logic [5:0] first_lanes;
-  logic       spec_covers;
   logic [3:0] spec_beats;
   logic [2:0] spec_lane_count;
 
@@ -354,9 +354,22 @@ module rfe_gather_issuer
                              lanes: offer_meta[1].lanes, lo: offer_meta[1].lo};
 
   for (genvar p = 0; p < 2; p++) begin : g_port
-    row_meta_t head;
+    row_meta_t  head;
+    logic [3:0] count_after_pop;
+    logic [2:0] read_after_pop;
 
-    assign head              = fifo[p][fifo_read[p]];
+    // Keep the oldest entry in a register, so that the packer sees no queue select
+    assign count_after_pop = fifo_count[p] - {3'd0, page_data_valid[p]};
+    assign read_after_pop  = fifo_read[p] + {2'd0, page_data_valid[p]};
+
+    always_ff @(posedge clk) begin
+      if (count_after_pop == 4'd0) begin
+        head <= push_meta[p];
+      end else begin
+        head <= fifo[p][read_after_pop];
+      end
+    end
+
     assign row_lo[p]         = head.lo;
     assign row_lanes[p]      = head.lanes;
     assign row_last[p]       = head.last;

@@ -108,7 +108,7 @@ module rfe_gather_packer
 
   always_comb begin
     for (int position = 0; position < 8; position++) begin
-      if (4'(position) < base_0) begin
+      if (position < 4 && (4'(position) < base_0)) begin
         merged[position] = held[position % 4];
       end else if (4'(position) < base_1) begin
         merged[position] = rotated_0[position % 4];

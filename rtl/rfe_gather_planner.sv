@@ -54,7 +54,8 @@ module rfe_gather_planner
   // Record table, indexed by slot
   logic [7:0]              loaded;
   logic [7:0][12:0]        record_start;
-  logic [7:0][15:0]        record_end;
+  logic [7:0][13:0]        record_end;
+  logic [7:0]              record_final;
   logic [7:0][PAGE_W-1:0]  record_page;
 
   // Record read order
@@ -66,7 +67,7 @@ module rfe_gather_planner
   logic [1:0]  step;
   logic [7:0]  covers;
   logic [2:0]  winner;
-  logic [15:0] cut;
+  logic [13:0] cut;
   logic [2:0]  scan_index;
 
   function automatic logic [2:0] read_slot(input logic [3:0] index, input logic [2:0] first);
@@ -123,38 +124,44 @@ module rfe_gather_planner
     end
   end
 
+  // Keep each record's end clamped to the datagram, and whether it reaches the end
+  logic [15:0] load_end;
+
+  logic [13:0] load_clamped;
+  logic        load_final;
+
+  assign load_end     = {record_read_data.offset, 3'b000} + {2'b00, record_read_data.length};
+  assign load_final   = (load_end >= {2'b00, total_q});
+  assign load_clamped = (load_end > {2'b00, total_q}) ? total_q : load_end[13:0];
+
   always_ff @(posedge clk) begin
     if (record_read_data_valid) begin
       record_start[return_slot] <= record_read_data.offset;
-      record_end[return_slot]   <= {record_read_data.offset, 3'b000} + {2'b00, record_read_data.length};
+      record_end[return_slot]   <= load_clamped;
+      record_final[return_slot] <= load_final;
       record_page[return_slot]  <= record_read_data.first_page[PAGE_W-1:0];
     end
   end
 
-  // Find the record that starts at the position (no overlap)
-  logic [7:0]  match;
-  logic [2:0]  match_slot;
-  logic        match_any;
+  // Find the record that starts at the position; without overlap at most one does
+  logic [7:0]        match;
+  logic              match_any;
+  logic [13:0]       match_end;
+  logic              match_final;
+  logic [PAGE_W-1:0] match_page;
 
   always_comb begin
+    match_end   = '0;
+    match_final = 1'b0;
+    match_page  = '0;
     for (int i = 0; i < 8; i++) begin
-      match[i] = loaded[i] && (record_start[i] == {2'b00, position[13:3]});
+      match[i]    = loaded[i] && (record_start[i] == {2'b00, position[13:3]});
+      match_end   = match_end | (match[i] ? record_end[i] : 14'd0);
+      match_final = match_final | (match[i] && record_final[i]);
+      match_page  = match_page | (match[i] ? record_page[i] : '0);
     end
-    match_any  = |match;
-    match_slot = '0;
-    for (int i = 0; i < 8; i++) begin
-      if (match[i]) begin
-        match_slot = 3'(i);
-      end
-    end
+    match_any = |match;
   end
-
-  // Clamp a record end to the datagram
-  logic [15:0] match_end;
-  logic [15:0] match_end_clamped;
-
-  assign match_end         = record_end[match_slot];
-  assign match_end_clamped = (match_end > {2'b00, total_q}) ? {2'b00, total_q} : match_end;
 
   // Overlap sweep helpers
   logic        all_loaded;
@@ -162,18 +169,18 @@ module rfe_gather_planner
   logic [2:0]  winner_next;
   logic [15:0] scan_start;
   logic        scan_cuts;
-  logic [15:0] winner_end;
+  logic [13:0] winner_end;
 
   assign all_loaded = (returned == count_q);
   assign scan_start = {record_start[scan_index], 3'b000};
   assign scan_cuts  = loaded[scan_index] && (scan_index > winner) &&
-                      (scan_start > {2'b00, position}) && (scan_start < cut);
-  assign winner_end = (record_end[winner_next] > {2'b00, total_q}) ? {2'b00, total_q} : record_end[winner_next];
+                      (scan_start > {2'b00, position}) && (scan_start < {2'b00, cut});
+  assign winner_end = record_end[winner_next];
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
       covers_next[i] = loaded[i] && ({record_start[i], 3'b000} <= {2'b00, position}) &&
-                       (record_end[i] > {2'b00, position});
+                       (record_end[i] > position);
     end
     winner_next = '0;
     for (int i = 0; i < 8; i++) begin
@@ -186,10 +193,23 @@ module rfe_gather_planner
   logic segment_free;
   assign segment_free = !segment_valid || segment_ready;
 
+  // Matched record, registered
+  logic              matched;
+  logic [13:0]       matched_end;
+  logic              matched_final;
+  logic [PAGE_W-1:0] matched_page;
+
+  always_ff @(posedge clk) begin
+    matched_end   <= match_end;
+    matched_final <= match_final;
+    matched_page  <= match_page;
+  end
+
   // Sweep the datagram
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy          <= 1'b0;
+      matched       <= 1'b0;
       segment_valid <= 1'b0;
       sweep_done    <= 1'b0;
       send_pass     <= 1'b0;
@@ -200,6 +220,7 @@ module rfe_gather_planner
       end
 
       if (start) begin
+        matched      <= 1'b0;
         busy         <= 1'b1;
         context_q    <= start_context;
         count_q      <= start_count;
@@ -221,16 +242,34 @@ module rfe_gather_planner
           busy <= 1'b0;
         end
       end else if (busy && !overlap_q) begin
-        // One segment a cycle when records do not overlap
-        if (match_any && segment_free) begin
+        // Without overlap, send the offset-0 record as it arrives; find each later record in one
+        // cycle and send its segment in the next
+        if (first_record_valid && (position == 14'd0)) begin
+          if (segment_free) begin
+            segment_valid  <= 1'b1;
+            segment_page   <= record_read_data.first_page[PAGE_W-1:0];
+            segment_skip   <= '0;
+            segment_length <= load_clamped;
+            segment_last   <= load_final;
+            segment_verify <= 1'b0;
+            position       <= load_clamped;
+            if (load_final) begin
+              sweep_done <= 1'b1;
+              busy       <= 1'b0;
+            end
+          end
+        end else if (!matched) begin
+          matched <= match_any;
+        end else if (segment_free) begin
+          matched        <= 1'b0;
           segment_valid  <= 1'b1;
-          segment_page   <= record_page[match_slot];
+          segment_page   <= matched_page;
           segment_skip   <= '0;
-          segment_length <= match_end_clamped[13:0] - position;
-          segment_last   <= (match_end_clamped[13:0] == total_q);
+          segment_length <= matched_end - position;
+          segment_last   <= matched_final;
           segment_verify <= 1'b0;
-          position       <= match_end_clamped[13:0];
-          if (match_end_clamped[13:0] == total_q) begin
+          position       <= matched_end;
+          if (matched_final) begin
             sweep_done <= 1'b1;
             busy       <= 1'b0;
           end
@@ -250,7 +289,7 @@ module rfe_gather_planner
           end
           STEP_SCAN: begin
             if (scan_cuts) begin
-              cut <= scan_start;
+              cut <= scan_start[13:0];
             end
             scan_index <= scan_index + 3'd1;
             if (scan_index == 3'd7) begin
@@ -262,12 +301,12 @@ module rfe_gather_planner
               segment_valid  <= 1'b1;
               segment_page   <= record_page[winner];
               segment_skip   <= 14'({2'b00, position} - {record_start[winner], 3'b000});
-              segment_length <= cut[13:0] - position;
-              segment_last   <= (cut[13:0] == total_q);
+              segment_length <= cut - position;
+              segment_last   <= (cut == total_q);
               segment_verify <= !send_pass;
-              position       <= cut[13:0];
+              position       <= cut;
               step           <= STEP_COVER;
-              if (cut[13:0] == total_q) begin
+              if (cut == total_q) begin
                 sweep_done <= 1'b1;
               end
             end
@@ -278,6 +317,6 @@ module rfe_gather_planner
   end
 
   logic unused;
-  assign unused = ^{record_read_data.reserved, record_read_data.first_page[9], match_end_clamped[15:14]};
+  assign unused = ^{record_read_data.reserved, record_read_data.first_page[9], scan_start[15:14]};
 
 endmodule

@@ -36,151 +36,195 @@ module rfe_gather_walker
   output logic                    idle
 );
 
-  // Segment in progress
+  // Segment in progress; reach is the segment's end counted from the current page's start
   logic              active;
   logic [13:0]       skip;
-  logic [13:0]       length;
+  logic [14:0]       reach;
   logic              last;
   logic              verify;
   logic              prefetched;
 
-  // Current page and its link
-  logic [PAGE_W-1:0] page;
+  // Link of the current page; the allocator holds its read data until the next read returns
   logic              link_wait;
   logic              link_have;
+  logic              live_valid;
+
+  assign live_valid = link_have || (link_wait && link_read_data_valid);
+
+  // First page's link, kept while the second page's link is read ahead of the first segment
+  logic              saved_valid;
+  logic [PAGE_W-1:0] saved_page;
+  logic [PAGE_W-1:0] saved_next;
+  logic [8:0]        saved_fill;
+  logic              read_ahead;
+  logic              drop_ahead;
+
+  assign read_ahead = prefetched && !active && !saved_valid && link_wait && link_read_data_valid;
+
+  // Link in use
+  logic              link_valid;
+  logic [PAGE_W-1:0] page;
   logic [PAGE_W-1:0] link_next;
   logic [8:0]        link_fill;
 
+  assign link_valid = saved_valid || live_valid;
+  assign page       = saved_valid ? saved_page : link_read_page;
+  assign link_next  = saved_valid ? saved_next : link_read_data.next_page;
+  assign link_fill  = saved_valid ? saved_fill : link_read_data.fill;
+
+  // Descriptor queue, three entries; the issuer sees the oldest two
+  typedef struct packed {
+    logic [PAGE_W-1:0] page;
+    logic [4:0]        start;
+    logic [8:0]        finish;
+    logic              last;
+    logic              verify;
+    logic              first;
+  } desc_t;
+
+  desc_t [2:0] queue;
+  desc_t       arriving;
+  logic [1:0]  queue_count;
+  logic [1:0]  popped;
+
+
   // Page within the segment
   logic        skip_page;
-  logic [14:0] take_end;
   logic        ends_here;
   logic [8:0]  page_end;
-  logic [13:0] taken;
   logic [1:0]  count_after_pop;
   logic        space;
   logic        emit;
+  logic        advance;
+  logic        finish;
+  logic        accept;
+  logic        quiet;
 
   assign skip_page       = ({5'd0, link_fill} <= skip);
-  assign take_end        = {1'b0, skip} + {1'b0, length};
-  assign ends_here       = (take_end <= {6'd0, link_fill});
-  assign page_end        = ends_here ? take_end[8:0] : link_fill;
-  assign taken           = {5'd0, page_end} - skip;
-  assign count_after_pop = desc_count - {1'b0, desc_pop[0]} - {1'b0, desc_pop[1]};
-  assign space           = (count_after_pop != 2'd2);
-  assign emit            = active && link_have && !skip_page && space;
-  assign segment_ready   = !active && !prefetch;
-  assign idle            = !active && !link_wait && !link_have && !link_read_valid && (desc_count == 2'd0);
+  assign ends_here       = (reach <= {6'd0, link_fill});
+  assign page_end        = ends_here ? reach[8:0] : link_fill;
+  assign count_after_pop = queue_count - {1'b0, desc_pop[0]} - {1'b0, desc_pop[1]};
+  assign space           = (queue_count != 2'd3);
+  assign emit            = active && link_valid && !skip_page && space;
+  assign advance         = active && link_valid && (skip_page || (emit && !ends_here));
+  assign finish          = emit && ends_here;
+  assign quiet           = !link_read_valid && !link_wait && !drop_ahead;
 
-  assign first_fill_valid = prefetched && link_wait && link_read_data_valid;
+  // Take the next segment in the cycle that the current one ends
+  assign segment_ready   = (!active || finish) && !prefetch && (prefetched ? !active : (quiet || finish));
+  assign accept          = segment_valid && segment_ready;
+  assign idle            = !active && !link_wait && !link_have && !link_read_valid && !saved_valid &&
+                           !drop_ahead && (queue_count == 2'd0);
+
+  assign first_fill_valid = prefetched && !saved_valid && link_wait && link_read_data_valid;
   assign first_fill       = link_read_data.fill;
 
   // Walk the chain
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      active           <= 1'b0;
-      prefetched       <= 1'b0;
-      link_read_valid  <= 1'b0;
-      link_wait        <= 1'b0;
-      link_have        <= 1'b0;
+      active          <= 1'b0;
+      prefetched      <= 1'b0;
+      link_read_valid <= 1'b0;
+      link_wait       <= 1'b0;
+      link_have       <= 1'b0;
+      saved_valid     <= 1'b0;
+      drop_ahead      <= 1'b0;
     end else begin
-
       if (link_read_valid && link_read_ready) begin
         link_read_valid <= 1'b0;
         link_wait       <= 1'b1;
       end
-
       if (link_wait && link_read_data_valid) begin
-        link_wait <= 1'b0;
-        link_have <= 1'b1;
-        link_next <= link_read_data.next_page;
-        link_fill <= link_read_data.fill;
+        link_wait  <= 1'b0;
+        link_have  <= !drop_ahead;
+        drop_ahead <= 1'b0;
       end
 
-      if (prefetch) begin
-        page            <= prefetch_page;
-        prefetched      <= 1'b1;
-        link_read_valid <= 1'b1;
-        link_read_page  <= prefetch_page;
-      end else if (!active && segment_valid) begin
-        active <= 1'b1;
-        skip   <= segment_skip;
-        length <= segment_length;
-        last   <= segment_last;
-        verify <= segment_verify;
-        if (!prefetched) begin
-          page            <= segment_page;
-          link_read_valid <= 1'b1;
-          link_read_page  <= segment_page;
+      if (emit) begin
+        prefetched <= 1'b0;
+      end
+      if (finish) begin
+        active <= 1'b0;
+        if (saved_valid) begin
+          saved_valid <= 1'b0;
+          drop_ahead  <= link_read_valid || (link_wait && !link_read_data_valid);
         end
-      end else if (active && link_have && skip_page) begin
-        skip            <= skip - {5'd0, link_fill};
-        page            <= link_next;
+        link_have <= 1'b0;
+      end
+
+      if (read_ahead) begin
+        saved_valid     <= 1'b1;
+        saved_page      <= link_read_page;
+        saved_next      <= link_read_data.next_page;
+        saved_fill      <= link_read_data.fill;
         link_have       <= 1'b0;
         link_read_valid <= 1'b1;
-        link_read_page  <= link_next;
-      end else if (emit) begin
-        prefetched <= 1'b0;
-        link_have  <= 1'b0;
-        skip       <= '0;
-        length     <= length - taken;
-        if (ends_here) begin
-          active <= 1'b0;
+        link_read_page  <= link_read_data.next_page;
+      end
+
+      if (advance) begin
+        skip  <= skip_page ? skip - {5'd0, link_fill} : '0;
+        reach <= reach - {6'd0, link_fill};
+        if (saved_valid) begin
+          saved_valid <= 1'b0;
         end else begin
-          page            <= link_next;
+          link_have       <= 1'b0;
           link_read_valid <= 1'b1;
           link_read_page  <= link_next;
         end
+      end else if (prefetch) begin
+        prefetched      <= 1'b1;
+        link_read_valid <= 1'b1;
+        link_read_page  <= prefetch_page;
+      end else if (accept) begin
+        active <= 1'b1;
+        skip   <= segment_skip;
+        reach  <= {1'b0, segment_skip} + {1'b0, segment_length};
+        last   <= segment_last;
+        verify <= segment_verify;
+        if (!prefetched || active) begin
+          link_have       <= 1'b0;
+          link_read_valid <= 1'b1;
+          link_read_page  <= segment_page;
+        end
       end
     end
   end
 
-  // Descriptor queue, two entries
+  // Queue the descriptors
+  assign popped   = {1'b0, desc_pop[0]} + {1'b0, desc_pop[1]};
+  assign arriving = '{page: page, start: skip[7:3], finish: page_end, last: last && ends_here, verify: verify,
+                      first: prefetched};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      desc_count <= '0;
+      queue_count <= '0;
     end else begin
-      desc_count <= count_after_pop + {1'b0, emit};
+      queue_count <= count_after_pop + {1'b0, emit};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (desc_pop[1] || (desc_pop[0] && (desc_count == 2'd1))) begin
-      // Queue drains fully; a new entry lands in front
-      desc_page[0]   <= page;
-      desc_start[0]  <= skip[7:3];
-      desc_end[0]    <= page_end;
-      desc_last[0]   <= last && ends_here;
-      desc_verify[0] <= verify;
-      desc_first[0]  <= prefetched;
-    end else if (desc_pop[0]) begin
-      desc_page[0]   <= desc_page[1];
-      desc_start[0]  <= desc_start[1];
-      desc_end[0]    <= desc_end[1];
-      desc_last[0]   <= desc_last[1];
-      desc_verify[0] <= desc_verify[1];
-      desc_first[0]  <= desc_first[1];
-      desc_page[1]   <= page;
-      desc_start[1]  <= skip[7:3];
-      desc_end[1]    <= page_end;
-      desc_last[1]   <= last && ends_here;
-      desc_verify[1] <= verify;
-      desc_first[1]  <= prefetched;
-    end else if (desc_count == 2'd0) begin
-      desc_page[0]   <= page;
-      desc_start[0]  <= skip[7:3];
-      desc_end[0]    <= page_end;
-      desc_last[0]   <= last && ends_here;
-      desc_verify[0] <= verify;
-      desc_first[0]  <= prefetched;
-    end else if (desc_count == 2'd1) begin
-      desc_page[1]   <= page;
-      desc_start[1]  <= skip[7:3];
-      desc_end[1]    <= page_end;
-      desc_last[1]   <= last && ends_here;
-      desc_verify[1] <= verify;
-      desc_first[1]  <= prefetched;
+    for (int i = 0; i < 3; i++) begin
+      if (emit && (count_after_pop == 2'(i))) begin
+        queue[i] <= arriving;
+      end else if (popped == 2'd1 && i < 2) begin
+        queue[i] <= queue[i + 1];
+      end else if (popped == 2'd2 && i < 1) begin
+        queue[i] <= queue[i + 2];
+      end
     end
+  end
+
+  assign desc_count = (queue_count == 2'd3) ? 2'd2 : queue_count;
+
+  for (genvar i = 0; i < 2; i++) begin : g_desc
+    assign desc_page[i]   = queue[i].page;
+    assign desc_start[i]  = queue[i].start;
+    assign desc_end[i]    = queue[i].finish;
+    assign desc_last[i]   = queue[i].last;
+    assign desc_verify[i] = queue[i].verify;
+    assign desc_first[i]  = queue[i].first;
   end
 
   logic unused;
