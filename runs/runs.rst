@@ -30,3 +30,23 @@ tracks. Area is the synthesized cell area plus the macros, in um2.
      - 128
      - not run
      - `run01_first_placement.rst`
+   * - 02
+     - a38cbdf
+     - about 114,500
+     - unit synthesis, bench
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - `run02_bank_count.rst`
+   * - 03
+     - 16c0ece
+     - 115,204
+     - placed, repaired
+     - −212.8
+     - −198.0
+     - 11.6 (SS), −10.0 (FF)
+     - see record
+     - not run
+     - `run03_placement_repair.rst`
