@@ -97,6 +97,7 @@ module rfe_gather
   logic [1:0][2:0]        row_spec_index;
   logic [1:0]             row_discard;
   logic [1:0]             beats_freed;
+  logic [1:0]             row_arrive;
 
   // Packer
   logic                   beat_valid;
@@ -140,8 +141,8 @@ module rfe_gather
   logic [1:0][7:0]        slot_tuser;
   logic [1:0]             slot_header_ready;
   logic [1:0][479:0]      slot_header;
-  logic [1:0][43:0]       slot_checksum_base;
-  logic [1:0][19:0]       slot_address_sum;
+  logic [1:0][1:0][15:0]  slot_checksum_base;
+  logic [1:0][15:0]       slot_address_sum;
   logic [1:0]             slot_release;
   logic                   slot_next;
   logic [2:0]             expect_count;
@@ -179,14 +180,21 @@ module rfe_gather
   logic        take_job;
   logic        read_side_idle;
 
+  // Keep a copy of the MTU beside the cut logic; a write reaches it one cycle later
+  logic [10:0] mtu_q;
+
+  always_ff @(posedge clk) begin
+    mtu_q <= mtu;
+  end
+
   assign header_whole     = job.is_v6 ? 6'd40 : job.header_bytes;
   assign header_cut       = job.is_v6 ? 6'd48 : job.header_bytes;
   assign whole_bytes      = {1'b0, job.total_length} + {9'd0, header_whole};
-  assign whole            = (whole_bytes <= {4'd0, mtu});
-  assign payload_room     = mtu - {5'd0, header_cut};
+  assign whole            = (whole_bytes <= {4'd0, mtu_q});
+  assign payload_room     = mtu_q - {5'd0, header_cut};
   assign fragment_payload = {payload_room[10:3], 3'b000};
   assign drop_df          = !job.is_v6 && job.dont_fragment && !whole;
-  assign drop_mtu         = !whole && !drop_df && (mtu < {5'd0, header_cut} + 11'd8);
+  assign drop_mtu         = !whole && !drop_df && (mtu_q < {5'd0, header_cut} + 11'd8);
   assign drop             = drop_df || drop_mtu;
 
   // Take a job when a slot and release entry are free
@@ -282,6 +290,7 @@ module rfe_gather
     .page_read_tag   (page_read_tag),
     .page_data_valid (page_data_valid),
     .page_data_tag   (page_data_tag),
+    .row_valid       (row_arrive),
     .row_lo          (row_lo),
     .row_lanes       (row_lanes),
     .row_last        (row_last),
@@ -353,7 +362,7 @@ module rfe_gather
   rfe_gather_packer u_packer (
     .clk             (clk),
     .rst_n           (rst_n),
-    .page_data_valid (page_data_valid),
+    .row_arrive      (row_arrive),
     .page_data       (page_data),
     .row_lo          (row_lo),
     .row_lanes       (row_lanes),

@@ -19,7 +19,7 @@ module rfe_gather_framer
   input  logic [1:0]             slot_use_counter,
   input  logic [1:0][7:0]        slot_tuser,
   input  logic [1:0][479:0]      slot_header,
-  input  logic [1:0][43:0]       slot_checksum_base,
+  input  logic [1:0][1:0][15:0]  slot_checksum_base,
   output logic [1:0]             slot_release,
 
   input  logic [2:0]             window_count,
@@ -42,6 +42,7 @@ module rfe_gather_framer
   logic        prep_active;
   logic [1:0]  started;
   logic [13:0] next_start;
+  logic [13:0] next_after;
   logic [31:0] prep_identification;
   logic [31:0] id_counter;
 
@@ -91,10 +92,23 @@ module rfe_gather_framer
   logic              skid_final;
   logic              tx_final;
 
-  function automatic logic [15:0] fold(input logic [22:0] sum);
-    logic [16:0] once;
-    once = {1'b0, sum[15:0]} + {10'd0, sum[22:16]};
-    return once[15:0] + {15'd0, once[16]};
+  function automatic logic [15:0] ones_add(input logic [15:0] a, input logic [15:0] b);
+    logic [16:0] plain;
+    logic [15:0] plus_one;
+    plain    = {1'b0, a} + {1'b0, b};
+    plus_one = a + b + 16'd1;
+    return plain[16] ? plus_one : plain[15:0];
+  endfunction
+
+  // Add three words, then wrap the carry bits back into bit 0
+  function automatic logic [15:0] add_three(input logic [15:0] a, input logic [15:0] b, input logic [15:0] c);
+    logic [17:0] plain;
+    logic [16:0] wrapped;
+    logic [15:0] plus_one;
+    plain    = {2'd0, a} + {2'd0, b} + {2'd0, c};
+    wrapped  = {1'b0, plain[15:0]} + {15'd0, plain[17:16]};
+    plus_one = plain[15:0] + {14'd0, plain[17:16]} + 16'd1;
+    return wrapped[16] ? plus_one : wrapped[15:0];
   endfunction
 
   // Slot under preparation
@@ -121,11 +135,11 @@ module rfe_gather_framer
 
   // Checksum unit, on the newest prepared fragment
   logic        sum_busy;
-  logic        sum_added;
   logic        sum_taken;
   logic        sum_slot;
-  logic [16:0] sum_fields;
-  logic [22:0] sum_value;
+  logic [15:0] sum_fields;
+  logic        sum_done;
+  logic [15:0] sum_result;
 
   // Start a prepared fragment
   logic take;
@@ -176,6 +190,7 @@ module rfe_gather_framer
         prep_total  <= {10'd0, prep_header} + {2'd0, prep_length};
         prep_more   <= !prep_last;
         prep_offset <= {2'b00, next_start[13:3]};
+        next_after  <= next_start + prep_length;
         prep_step   <= 3'b100;
       end
 
@@ -194,7 +209,7 @@ module rfe_gather_framer
           ready_fragment <= {2'b00, prep_more, prep_offset};
           ready_total    <= prep_total;
         end
-        next_start <= next_start + prep_length;
+        next_start <= next_after;
         if (prep_last) begin
           prep_step   <= 3'b000;
           prep_active <= 1'b0;
@@ -297,7 +312,10 @@ module rfe_gather_framer
     end
   end
 
-  // Sum the stored header with the new length and fragment fields, then fold
+  // Add the new length and fragment fields to the stored header's sum
+  assign sum_done   = sum_busy && slot_header_ready[sum_slot];
+  assign sum_result = ~add_three(slot_checksum_base[sum_slot][0], slot_checksum_base[sum_slot][1], sum_fields);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sum_busy          <= 1'b0;
@@ -310,14 +328,10 @@ module rfe_gather_framer
       end
       if (prepare) begin
         sum_busy          <= !prep_v6;
-        sum_added         <= 1'b0;
         sum_taken         <= 1'b0;
         ready_checksum_ok <= prep_v6;
       end
-      if (sum_busy && !sum_added && slot_header_ready[sum_slot]) begin
-        sum_added <= 1'b1;
-      end
-      if (sum_busy && sum_added) begin
+      if (sum_done) begin
         sum_busy <= 1'b0;
         if (sum_taken || take) begin
           checksum_ok <= 1'b1;
@@ -330,19 +344,17 @@ module rfe_gather_framer
 
   always_ff @(posedge clk) begin
     if (prepare) begin
-      sum_slot     <= prep_slot;
-      sum_fields   <= {1'b0, prep_total} + {3'd0, prep_more, prep_offset};
+      sum_slot   <= prep_slot;
+      sum_fields <= ones_add(prep_total, {2'b00, prep_more, prep_offset});
     end
-    sum_value <= {1'b0, slot_checksum_base[sum_slot][21:0]} + {1'b0, slot_checksum_base[sum_slot][43:22]} +
-                 {6'd0, sum_fields};
     if (take) begin
       field_checksum <= ready_checksum;
     end
-    if (sum_busy && sum_added) begin
+    if (sum_done) begin
       if (sum_taken || take) begin
-        field_checksum <= ~fold(sum_value);
+        field_checksum <= sum_result;
       end else begin
-        ready_checksum <= ~fold(sum_value);
+        ready_checksum <= sum_result;
       end
     end
   end

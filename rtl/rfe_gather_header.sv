@@ -18,9 +18,27 @@ module rfe_gather_header
   input  logic [1:0]             slot_clear,
   output logic [1:0]             slot_ready,
   output logic [1:0][479:0]      slot_header,
-  output logic [1:0][43:0]       slot_checksum_base,
-  output logic [1:0][19:0]       slot_address_sum
+  output logic [1:0][1:0][15:0]  slot_checksum_base,
+  output logic [1:0][15:0]       slot_address_sum
 );
+
+  // Land the header before any logic, it comes from the far side of the die
+  logic         arrive_valid;
+  logic [479:0] arrive_header;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arrive_valid <= 1'b0;
+    end else begin
+      arrive_valid <= header_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (header_valid) begin
+      arrive_header <= header[479:0];
+    end
+  end
 
   // Jobs whose header is still to come, in job order
   logic [3:0]      queue_skip;
@@ -38,10 +56,10 @@ module rfe_gather_header
       if (expect_valid) begin
         queue_write <= queue_write + 2'd1;
       end
-      if (header_valid) begin
+      if (arrive_valid) begin
         queue_read <= queue_read + 2'd1;
       end
-      expect_count <= expect_count + {2'd0, expect_valid} - {2'd0, header_valid};
+      expect_count <= expect_count + {2'd0, expect_valid} - {2'd0, arrive_valid};
     end
   end
 
@@ -53,22 +71,33 @@ module rfe_gather_header
     end
   end
 
+  // Add four words, then wrap the carry bits back into bit 0. The wrap is chosen from two
+  // sums formed side by side, because a second add in series would not fit the cycle
+  function automatic logic [15:0] add_four(input logic [15:0] a, input logic [15:0] b, input logic [15:0] c,
+                                           input logic [15:0] d);
+    logic [17:0] plain;
+    logic [16:0] wrapped;
+    logic [15:0] plus_one;
+    plain    = {2'd0, a} + {2'd0, b} + {2'd0, c} + {2'd0, d};
+    wrapped  = {1'b0, plain[15:0]} + {15'd0, plain[17:16]};
+    plus_one = plain[15:0] + {14'd0, plain[17:16]} + 16'd1;
+    return wrapped[16] ? plus_one : wrapped[15:0];
+  endfunction
+
   // Header words, big-endian
   logic [29:0][15:0] words;
 
   always_comb begin
     for (int i = 0; i < 30; i++) begin
-      words[i] = {header[16*i +: 8], header[16*i+8 +: 8]};
+      words[i] = {arrive_header[16*i +: 8], arrive_header[16*i+8 +: 8]};
     end
   end
 
   // Leave out length, flags and checksum; the stored header is zero beyond its length
-  logic [29:0][15:0] checksum_words;
-  logic [15:0][15:0] address_words;
-  logic [9:0][17:0]  group_sum;
-  logic [7:0][16:0]  address_group;
+  logic [31:0][15:0] checksum_words;
 
   always_comb begin
+    checksum_words = '0;
     for (int i = 0; i < 30; i++) begin
       if (i == 1 || i == 5) begin
         checksum_words[i] = 16'h0000;
@@ -78,45 +107,52 @@ module rfe_gather_header
         checksum_words[i] = words[i];
       end
     end
-    for (int i = 0; i < 16; i++) begin
-      address_words[i] = (queue_v6[queue_read] || (i >= 2 && i < 6)) ? words[4 + i] : 16'h0000;
-    end
-    for (int g = 0; g < 10; g++) begin
-      group_sum[g] = {2'd0, checksum_words[3*g]} + {2'd0, checksum_words[3*g+1]} + {2'd0, checksum_words[3*g+2]};
-    end
-    for (int g = 0; g < 8; g++) begin
-      address_group[g] = {1'b0, address_words[2*g]} + {1'b0, address_words[2*g+1]};
-    end
   end
 
-  // Group sums, then the slot's sums unfolded
+  // Sum groups of four words. The first address group holds the IPv4 source and destination
+  logic [7:0][15:0] checksum_group;
+  logic [3:0][15:0] address_group;
+
+  always_comb begin
+    for (int g = 0; g < 8; g++) begin
+      checksum_group[g] = add_four(checksum_words[4*g], checksum_words[4*g+1], checksum_words[4*g+2],
+                                   checksum_words[4*g+3]);
+    end
+    address_group[0] = add_four(words[6], words[7], words[8], words[9]);
+    address_group[1] = add_four(words[4], words[5], words[10], words[11]);
+    address_group[2] = add_four(words[12], words[13], words[14], words[15]);
+    address_group[3] = add_four(words[16], words[17], words[18], words[19]);
+  end
+
+  // Group sums, then the slot's sums
   logic             stage_1;
   logic             slot_1;
-  logic [9:0][17:0] group_1;
-  logic [7:0][16:0] address_1;
-  logic [43:0]      checksum_total;
-  logic [19:0]      address_total;
-
-  // Leave the two halves of the checksum sum apart; the framer adds them with the new fields
-  assign checksum_total = {{1'b0, {3'd0, group_1[5]} + {3'd0, group_1[6]} + {3'd0, group_1[7]} + {3'd0, group_1[8]} +
-                                  {3'd0, group_1[9]}},
-                           {1'b0, {3'd0, group_1[0]} + {3'd0, group_1[1]} + {3'd0, group_1[2]} + {3'd0, group_1[3]} +
-                                  {3'd0, group_1[4]}}};
-  assign address_total  = {3'd0, address_1[0]} + {3'd0, address_1[1]} + {3'd0, address_1[2]} + {3'd0, address_1[3]} +
-                          {3'd0, address_1[4]} + {3'd0, address_1[5]} + {3'd0, address_1[6]} + {3'd0, address_1[7]};
+  logic             v6_1;
+  logic [7:0][15:0] checksum_1;
+  logic [3:0][15:0] address_1;
+  logic [3:0][15:0] address_terms;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage_1 <= 1'b0;
     end else begin
-      stage_1 <= header_valid && !queue_skip[queue_read];
+      stage_1 <= arrive_valid && !queue_skip[queue_read];
     end
   end
 
   always_ff @(posedge clk) begin
-    slot_1    <= queue_slot[queue_read];
-    group_1   <= group_sum;
-    address_1 <= address_group;
+    slot_1     <= queue_slot[queue_read];
+    v6_1       <= queue_v6[queue_read];
+    checksum_1 <= checksum_group;
+    address_1  <= address_group;
+  end
+
+  // Add only the IPv4 addresses for an IPv4 header
+  always_comb begin
+    address_terms[0] = address_1[0];
+    for (int g = 1; g < 4; g++) begin
+      address_terms[g] = v6_1 ? address_1[g] : 16'h0000;
+    end
   end
 
   // Slot contents
@@ -136,12 +172,13 @@ module rfe_gather_header
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < 2; s++) begin
-      if (header_valid && !queue_skip[queue_read] && (queue_slot[queue_read] == 1'(s))) begin
-        slot_header[s] <= header[479:0];
+      if (arrive_valid && !queue_skip[queue_read] && (queue_slot[queue_read] == 1'(s))) begin
+        slot_header[s] <= arrive_header;
       end
       if (stage_1 && (slot_1 == 1'(s))) begin
-        slot_checksum_base[s] <= checksum_total;
-        slot_address_sum[s]   <= address_total;
+        slot_checksum_base[s][0] <= add_four(checksum_1[0], checksum_1[1], checksum_1[2], checksum_1[3]);
+        slot_checksum_base[s][1] <= add_four(checksum_1[4], checksum_1[5], checksum_1[6], checksum_1[7]);
+        slot_address_sum[s]      <= add_four(address_terms[0], address_terms[1], address_terms[2], address_terms[3]);
       end
     end
   end

@@ -27,6 +27,7 @@ module rfe_gather_issuer
   output logic [1:0][3:0]            page_read_tag,
   input  logic [1:0]                 page_data_valid,
   input  logic [1:0][3:0]            page_data_tag,
+  output logic [1:0]                 row_valid,
 
   output logic [1:0][1:0]            row_lo,
   output logic [1:0][2:0]            row_lanes,
@@ -43,6 +44,7 @@ module rfe_gather_issuer
 
   localparam int FIFO_DEPTH    = 8;
   localparam int RESERVE_LIMIT = 112;
+  localparam int READ_LATENCY  = 5;
 
   // Row metadata, kept in issue order per port
   typedef struct packed {
@@ -325,25 +327,46 @@ module rfe_gather_issuer
     end
   end
 
-  // Packer model and beat credit
+  // Packer model and beat credit. The credit takes a beat and a freed beat one cycle late, which
+  // keeps the read ready and the framer's pops off its adder; the limit leaves room for both
+  logic       beat_reserved;
+  logic [1:0] freed;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      lane_count <= '0;
-      reserved   <= '0;
+      lane_count    <= '0;
+      reserved      <= '0;
+      beat_reserved <= 1'b0;
+      freed         <= '0;
     end else begin
+      beat_reserved <= beat_actual;
+      freed         <= beats_freed;
       if (spec_resolve) begin
         lane_count <= spec_lane_count;
       end else begin
         lane_count <= lane_count_next;
       end
-      reserved <= reserved + {7'd0, beat_actual} + (spec_resolve ? {4'd0, spec_beats} : 8'd0) -
-                  {6'd0, beats_freed};
+      reserved <= reserved + {7'd0, beat_reserved} + (spec_resolve ? {4'd0, spec_beats} : 8'd0) -
+                  {6'd0, freed};
     end
   end
 
   // Metadata queues, one per port
   row_meta_t [1:0] push_meta;
   logic [1:0]      push;
+
+  // Follow each accepted read to its data, so that no logic waits on the page buffer's valid
+  logic [READ_LATENCY-1:0][1:0] arrival;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arrival <= '0;
+    end else begin
+      arrival <= {arrival[READ_LATENCY-2:0], push};
+    end
+  end
+
+  assign row_valid = arrival[READ_LATENCY-1];
 
   assign push            = {accept_b, accept_a};
   assign push_meta[0]    = '{tag: tag_count[0], discard: 1'b0, spec_index: offer_meta[0].spec_index,
@@ -359,8 +382,8 @@ module rfe_gather_issuer
     logic [2:0] read_after_pop;
 
     // Keep the oldest entry in a register, so that the packer sees no queue select
-    assign count_after_pop = fifo_count[p] - {3'd0, page_data_valid[p]};
-    assign read_after_pop  = fifo_read[p] + {2'd0, page_data_valid[p]};
+    assign count_after_pop = fifo_count[p] - {3'd0, row_valid[p]};
+    assign read_after_pop  = fifo_read[p] + {2'd0, row_valid[p]};
 
     always_ff @(posedge clk) begin
       if (count_after_pop == 4'd0) begin
@@ -387,10 +410,10 @@ module rfe_gather_issuer
         if (push[p]) begin
           fifo_write[p] <= fifo_write[p] + 3'd1;
         end
-        if (page_data_valid[p]) begin
+        if (row_valid[p]) begin
           fifo_read[p] <= fifo_read[p] + 3'd1;
         end
-        fifo_count[p] <= fifo_count[p] + {3'd0, push[p]} - {3'd0, page_data_valid[p]};
+        fifo_count[p] <= fifo_count[p] + {3'd0, push[p]} - {3'd0, row_valid[p]};
       end
     end
 
@@ -402,7 +425,11 @@ module rfe_gather_issuer
 
     // Data must come back in request order
     always_ff @(posedge clk) begin
-      if (rst_n && page_data_valid[p]) begin
+      if (rst_n) begin
+        assert (page_data_valid[p] == row_valid[p])
+          else $error("gather read port %0d data off its fixed latency", p);
+      end
+      if (rst_n && row_valid[p]) begin
         assert (fifo_count[p] != 4'd0 && page_data_tag[p] == head.tag)
           else $error("gather read port %0d returned out of order", p);
       end

@@ -6,7 +6,7 @@ module rfe_gather_packer
   input  logic                   clk,
   input  logic                   rst_n,
 
-  input  logic [1:0]             page_data_valid,
+  input  logic [1:0]             row_arrive,
   input  logic [1:0][BEAT_W-1:0] page_data,
   input  logic [1:0][1:0]        row_lo,
   input  logic [1:0][2:0]        row_lanes,
@@ -27,6 +27,15 @@ module rfe_gather_packer
   output logic [1:0]             row_done,
   output logic [1:0]             row_done_verify
 );
+
+  // Land the rows, the page buffer's read ports are at the far side of the die. The lanes and
+  // positions are worked out in the same cycle from the row metadata, and the rows are merged in
+  // the next
+  logic [1:0][BEAT_W-1:0] rows;
+
+  always_ff @(posedge clk) begin
+    rows <= page_data;
+  end
 
   // Partial beat
   logic [3:0][63:0] held;
@@ -56,7 +65,7 @@ module rfe_gather_packer
     logic [6:0] spec_left;
 
     assign spec_left = {1'b0, spec_lanes} - {2'b00, row_spec_index[p], 2'b00};
-    assign row_valid[p] = page_data_valid[p] && !row_discard[p];
+    assign row_valid[p] = row_arrive[p] && !row_discard[p];
     assign lo[p]        = row_spec[p] ? 2'd0 : row_lo[p];
 
     always_comb begin
@@ -87,19 +96,51 @@ module rfe_gather_packer
   assign lanes_padded[1] = lanes[1];
   assign total           = base_1 + {1'b0, lanes_padded[1]};
 
-  // Rotate each row so that its first lane lands on its position
+  // Rotation and position of each lane, registered beside the rows
   logic [1:0]       rotate_0;
   logic [1:0]       rotate_1;
+  logic [3:0]       use_held;
+  logic [7:0]       use_row_0;
+  logic             emit;
+  logic             emit_q;
+  logic             beat_verify_q;
+  logic             beat_last_q;
+
+  assign emit = (total >= 4'd4);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      emit_q   <= 1'b0;
+      row_done <= '0;
+    end else begin
+      emit_q   <= emit;
+      row_done <= {row_valid[1] && last[1], row_valid[0] && last[0]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rotate_0 <= lo[0] - base_0[1:0];
+    rotate_1 <= lo[1] - base_1[1:0];
+    for (int position = 0; position < 8; position++) begin
+      if (position < 4) begin
+        use_held[position] <= (4'(position) < base_0);
+      end
+      use_row_0[position] <= (4'(position) < base_1);
+    end
+    beat_verify_q   <= (held_lanes != 3'd0) ? held_verify : row_verify[0];
+    beat_last_q     <= (held_lanes == 3'd4) ? held_final :
+                       ((last[0] && (base_1 == 4'd4)) || (last[1] && (total == 4'd4)));
+    row_done_verify <= row_verify;
+  end
+
+  // Rotate each row so that its first lane lands on its position
   logic [3:0][63:0] rotated_0;
   logic [3:0][63:0] rotated_1;
 
-  assign rotate_0 = lo[0] - base_0[1:0];
-  assign rotate_1 = lo[1] - base_1[1:0];
-
   always_comb begin
     for (int q = 0; q < 4; q++) begin
-      rotated_0[q] = page_data[0][64*((q + 32'(rotate_0)) % 4) +: 64];
-      rotated_1[q] = page_data[1][64*((q + 32'(rotate_1)) % 4) +: 64];
+      rotated_0[q] = rows[0][64*((q + 32'(rotate_0)) % 4) +: 64];
+      rotated_1[q] = rows[1][64*((q + 32'(rotate_1)) % 4) +: 64];
     end
   end
 
@@ -108,9 +149,9 @@ module rfe_gather_packer
 
   always_comb begin
     for (int position = 0; position < 8; position++) begin
-      if (position < 4 && (4'(position) < base_0)) begin
+      if (position < 4 && use_held[position % 4]) begin
         merged[position] = held[position % 4];
-      end else if (4'(position) < base_1) begin
+      end else if (use_row_0[position]) begin
         merged[position] = rotated_0[position % 4];
       end else begin
         merged[position] = rotated_1[position % 4];
@@ -118,17 +159,10 @@ module rfe_gather_packer
     end
   end
 
-  logic emit;
-  assign emit = (total >= 4'd4);
-
-  assign beat_valid  = emit;
+  assign beat_valid  = emit_q;
   assign beat_data   = {merged[3], merged[2], merged[1], merged[0]};
-  assign beat_verify = (held_lanes != 3'd0) ? held_verify : row_verify[0];
-  assign beat_last   = (held_lanes == 3'd4) ? held_final :
-                       ((last[0] && (base_1 == 4'd4)) || (last[1] && (total == 4'd4)));
-
-  assign row_done        = {row_valid[1] && last[1], row_valid[0] && last[0]};
-  assign row_done_verify = row_verify;
+  assign beat_verify = beat_verify_q;
+  assign beat_last   = beat_last_q;
 
   // Keep the lanes that did not fill a beat
   always_ff @(posedge clk) begin
@@ -143,7 +177,7 @@ module rfe_gather_packer
 
   always_ff @(posedge clk) begin
     for (int q = 0; q < 4; q++) begin
-      held[q] <= emit ? merged[q + 4] : merged[q];
+      held[q] <= emit_q ? merged[q + 4] : merged[q];
     end
     if (row_valid[1] && (lanes[1] != 3'd0)) begin
       held_verify <= row_verify[1];

@@ -14,12 +14,11 @@ module rfe_gather_verify
   input  logic              beat_last,
 
   input  logic              address_ready,
-  input  logic [19:0]       address_sum,
+  input  logic [15:0]       address_sum,
   output logic              verdict_valid,
   output logic              verdict_pass
 );
 
-  logic [13:0] total_q;
   logic        first_beat;
 
   // Register the beat, the packer output is a long path
@@ -60,34 +59,55 @@ module rfe_gather_verify
     end
   end
 
+  // Add four words, then wrap the carry bits back into bit 0. The wrap is chosen from two
+  // sums formed side by side, because a second add in series would not fit the cycle
+  function automatic logic [15:0] add_four(input logic [15:0] a, input logic [15:0] b, input logic [15:0] c,
+                                           input logic [15:0] d);
+    logic [17:0] plain;
+    logic [16:0] wrapped;
+    logic [15:0] plus_one;
+    plain    = {2'd0, a} + {2'd0, b} + {2'd0, c} + {2'd0, d};
+    wrapped  = {1'b0, plain[15:0]} + {15'd0, plain[17:16]};
+    plus_one = plain[15:0] + {14'd0, plain[17:16]} + 16'd1;
+    return wrapped[16] ? plus_one : wrapped[15:0];
+  endfunction
+
+  function automatic logic [15:0] ones_add(input logic [15:0] a, input logic [15:0] b);
+    logic [16:0] plain;
+    logic [15:0] plus_one;
+    plain    = {1'b0, a} + {1'b0, b};
+    plus_one = a + b + 16'd1;
+    return plain[16] ? plus_one : plain[15:0];
+  endfunction
+
   // Sum the beat in four groups of four words
-  logic [3:0][17:0] group;
+  logic [15:0][15:0] words;
+  logic [3:0][15:0]  group;
 
   always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      words[i] = {masked[2*i], masked[2*i+1]};
+    end
     for (int g = 0; g < 4; g++) begin
-      group[g] = '0;
-      for (int i = 0; i < 4; i++) begin
-        group[g] = group[g] + {2'b00, masked[8*g + 2*i], masked[8*g + 2*i + 1]};
-      end
+      group[g] = add_four(words[4*g], words[4*g+1], words[4*g+2], words[4*g+3]);
     end
   end
 
   logic             stage_1;
   logic             last_1;
-  logic [3:0][17:0] group_1;
+  logic [3:0][15:0] group_1;
   logic             stage_2;
   logic             last_2;
   logic             last_3;
-  logic [19:0]      beat_sum;
-  logic [20:0]      accumulator;
+  logic [15:0]      beat_sum;
+  logic [15:0]      accumulator;
   logic             zero_checksum;
   logic             finish;
   logic             settle;
   logic             judge;
-  logic [21:0]      final_sum;
-  logic [20:0]      pseudo_sum;
-  logic [16:0]      fold_once;
-  logic [15:0]      folded;
+  logic [15:0]      total_plus;
+  logic [15:0]      pseudo_sum;
+  logic [15:0]      final_sum;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -103,28 +123,14 @@ module rfe_gather_verify
     end else begin
       verdict_valid <= 1'b0;
       stage_1       <= input_valid;
-      last_1        <= input_valid && input_last;
       stage_2       <= stage_1;
       last_2        <= stage_1 && last_1;
       last_3        <= last_2;
 
       if (start) begin
-        first_beat  <= 1'b1;
-        accumulator <= '0;
-        total_q     <= total_length;
-        bytes_left  <= {1'b0, total_length};
-        byte_keep   <= keep_mask({1'b0, total_length});
+        first_beat <= 1'b1;
       end else if (input_valid) begin
         first_beat <= 1'b0;
-        bytes_left <= bytes_left_next;
-        byte_keep  <= keep_mask(bytes_left_next);
-        if (first_beat) begin
-          zero_checksum <= (masked[6] == 8'h00) && (masked[7] == 8'h00);
-        end
-      end
-
-      if (stage_2) begin
-        accumulator <= {5'd0, accumulator[15:0]} + {16'd0, accumulator[20:16]} + {1'b0, beat_sum};
       end
 
       // Add the pseudo-header once the whole datagram is summed
@@ -140,19 +146,37 @@ module rfe_gather_verify
       end
       if (judge) begin
         verdict_valid <= 1'b1;
-        verdict_pass  <= zero_checksum || (folded == 16'hFFFF);
       end
     end
   end
 
+  // Datapath registers, kept off the reset
   always_ff @(posedge clk) begin
-    group_1   <= group;
-    beat_sum  <= {2'b00, group_1[0]} + {2'b00, group_1[1]} + {2'b00, group_1[2]} + {2'b00, group_1[3]};
-    pseudo_sum <= {1'b0, address_sum} + 21'd17 + {7'd0, total_q};
-    final_sum  <= {1'b0, accumulator} + {1'b0, pseudo_sum};
+    last_1 <= input_valid && input_last;
+    if (start) begin
+      accumulator <= '0;
+      total_plus  <= {2'b00, total_length} + 16'd17;
+      bytes_left  <= {1'b0, total_length};
+      byte_keep   <= keep_mask({1'b0, total_length});
+    end else begin
+      if (input_valid) begin
+        bytes_left <= bytes_left_next;
+        byte_keep  <= keep_mask(bytes_left_next);
+        if (first_beat) begin
+          zero_checksum <= (masked[6] == 8'h00) && (masked[7] == 8'h00);
+        end
+      end
+      if (stage_2) begin
+        accumulator <= ones_add(accumulator, beat_sum);
+      end
+    end
+    if (judge) begin
+      verdict_pass <= zero_checksum || (final_sum == 16'hFFFF);
+    end
+    group_1    <= group;
+    beat_sum   <= add_four(group_1[0], group_1[1], group_1[2], group_1[3]);
+    pseudo_sum <= ones_add(address_sum, total_plus);
+    final_sum  <= ones_add(accumulator, pseudo_sum);
   end
-
-  assign fold_once = {1'b0, final_sum[15:0]} + {11'd0, final_sum[21:16]};
-  assign folded    = fold_once[15:0] + {15'd0, fold_once[16]};
 
 endmodule
