@@ -134,8 +134,8 @@ place_block [find_macro {^u_alloc\.u_link_ram_1\.}] [expr {$x + $link_width + $l
 
 # Place the egress buffer at the east end, facing the egress pins
 set x [expr {$core_width - $egress_east_column - $egress_width}]
-place_block [find_macro {^u_gather\.u_egress_ram_1\.}] $x [expr {$core_height - $egress_height}] MY
-place_block [find_macro {^u_gather\.u_egress_ram_0\.}] $x [expr {$core_height - 2 * $egress_height}] MY
+place_block [find_macro {^u_gather\.u_egress\.u_egress_ram_1\.}] $x [expr {$core_height - $egress_height}] MY
+place_block [find_macro {^u_gather\.u_egress\.u_egress_ram_0\.}] $x [expr {$core_height - 2 * $egress_height}] MY
 
 # Cut the rows around the macros, which keeps the halo free of cells, and place taps
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \

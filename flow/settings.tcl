@@ -60,4 +60,30 @@ set clock_layers M4-M7
 
 # Placement
 set place_density 0.60
+set place_setup_margin 0.0
+set unit_report_paths 2000
+
+# Scan chains
 set scan_keep_plain {u_core_reset u_ctrl_reset}
+set scan_chain_count 16
+set scan_main_clock clk
+set scan_band_height 2.16
+set scan_out_buffer BUFx2_ASAP7_75t_R
+
+# Clock tree
+set cts_wire_layer M5
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_root_buffer BUFx24_ASAP7_75t_L
+set cts_delay_buffer BUFx4_ASAP7_75t_L
+set cts_balance_tolerance 10.0
+set cts_balance_limit 24
+set cts_macro_lead 100.0
+set cts_setup_margin 0.0
+set cts_hold_margin 5.0
+
+# Routing repairs and fill
+set route_setup_margin 0.0
+set route_hold_margin 5.0
+set antenna_margin 10
+# Fillers of every threshold, because a gap takes the implant of the cells beside it
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
