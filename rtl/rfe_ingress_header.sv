@@ -80,13 +80,98 @@ module rfe_ingress_header
     return compress_3(first[0], first[1], w3);
   endfunction
 
-  // End-around-carry add, choosing the incremented sum on a carry out
+  // Six words to two in three levels
+  function automatic logic [1:0][15:0] compress_6(input logic [15:0] w0, input logic [15:0] w1,
+                                                  input logic [15:0] w2, input logic [15:0] w3,
+                                                  input logic [15:0] w4, input logic [15:0] w5);
+    logic [1:0][15:0] left;
+    logic [1:0][15:0] right;
+    logic [1:0][15:0] joined;
+    left   = compress_3(w0, w1, w2);
+    right  = compress_3(w3, w4, w5);
+    joined = compress_3(left[0], left[1], right[0]);
+    return compress_3(joined[0], joined[1], right[1]);
+  endfunction
+
+  // Adders with a written-out prefix carry network
+  // Synthesis rebuilds a plain + as slowly as the clock it aims at allows, which has left ripple
+  // chains behind here; a carry network written as gates keeps its depth of log2 of the width.
+
+  // Sum of two 18-bit words and a carry in
+  function automatic logic [17:0] add_prefix(input logic [17:0] x, input logic [17:0] y, input logic carry_in);
+    logic [17:0] carry_make;
+    logic [17:0] carry_pass;
+    logic [17:0] group_make;
+    logic [17:0] group_pass;
+    carry_make    = x & y;
+    carry_pass    = x ^ y;
+    group_make    = carry_make;
+    group_pass    = carry_pass;
+    group_make[0] = carry_make[0] | (carry_pass[0] & carry_in);
+    for (int distance = 1; distance < 18; distance = 2 * distance) begin
+      for (int i = 17; i >= distance; i--) begin
+        group_make[i] = group_make[i] | (group_pass[i] & group_make[i - distance]);
+        group_pass[i] = group_pass[i] & group_pass[i - distance];
+      end
+    end
+    return carry_pass ^ {group_make[16:0], carry_in};
+  endfunction
+
+  // Ones-complement sum of two words, the carry out fed back into every position
   function automatic logic [15:0] fold_sum(input logic [15:0] x, input logic [15:0] y);
-    logic [16:0] plain;
-    logic [15:0] incremented;
-    plain       = {1'b0, x} + {1'b0, y};
-    incremented = x + y + 16'd1;
-    return plain[16] ? incremented : plain[15:0];
+    logic [15:0] carry_make;
+    logic [15:0] carry_pass;
+    logic [15:0] group_make;
+    logic [15:0] group_pass;
+    logic        carry_out;
+    carry_make = x & y;
+    carry_pass = x ^ y;
+    group_make = carry_make;
+    group_pass = carry_pass;
+    for (int distance = 1; distance < 16; distance = 2 * distance) begin
+      for (int i = 15; i >= distance; i--) begin
+        group_make[i] = group_make[i] | (group_pass[i] & group_make[i - distance]);
+        group_pass[i] = group_pass[i] & group_pass[i - distance];
+      end
+    end
+    carry_out = group_make[15];
+    return carry_pass ^ {group_make[14:0] | (group_pass[14:0] & {15{carry_out}}), carry_out};
+  endfunction
+
+  // Key fields of the first beat, IPv4
+  function automatic logic [299:0] v4_key_of(input logic [BEAT_W-1:0] data);
+    return {212'd0,
+            data[8*12 +: 8], data[8*13 +: 8], data[8*14 +: 8], data[8*15 +: 8],
+            data[8*16 +: 8], data[8*17 +: 8], data[8*18 +: 8], data[8*19 +: 8],
+            data[8*4 +: 8], data[8*5 +: 8],
+            data[8*9 +: 8]};
+  endfunction
+
+  // Key fields of the first beat, IPv6
+  function automatic logic [299:0] v6_key_first_of(input logic [BEAT_W-1:0] data);
+    logic [299:0] key_part;
+    key_part = '0;
+    for (int i = 0; i < 24; i++)
+      key_part[287 - 8*i -: 8] = byte_at(data, 8 + i);
+    return key_part;
+  endfunction
+
+  // Key fields of the second beat, IPv6 destination tail
+  function automatic logic [299:0] v6_key_second_of(input logic [BEAT_W-1:0] data);
+    logic [299:0] key_part;
+    key_part = '0;
+    for (int i = 0; i < 8; i++)
+      key_part[287 - 8*i - 192 -: 8] = byte_at(data, i);
+    return key_part;
+  endfunction
+
+  // Key fields of the second beat, fragment header identification
+  function automatic logic [299:0] v6_key_identification_of(input logic [BEAT_W-1:0] data);
+    logic [299:0] key_part;
+    key_part = '0;
+    for (int i = 0; i < 4; i++)
+      key_part[31 - 8*i -: 8] = byte_at(data, 12 + i);
+    return key_part;
   endfunction
 
   // Header stall
@@ -195,22 +280,25 @@ module rfe_ingress_header
   logic         a_long;
   logic [15:0]  a_v4_total;
   logic [15:0]  a_v6_payload_length;
-  logic [17:0]  a_v4_payload;
-  logic [17:0]  a_v6_payload;
+  logic [15:0]  a_length_field;
+  logic [17:0]  a_payload_less;
   logic [17:0]  a_payload;
+  logic [17:0]  a_total_more;
   logic [16:0]  a_total_minus_1;
-  logic [16:0]  a_pages_sum;
+  logic [17:0]  a_pages_more;
+  logic [17:0]  a_pages_sum;
   logic [6:0]   a_pages;
   logic         a_v4_more;
   logic [12:0]  a_v4_offset;
   logic         a_v4_fragment;
   logic         a_first_error;
   logic         a_first_short;
-  logic [299:0] a_v4_key;
-  logic [299:0] a_v6_key_first;
   logic [HASH_W-1:0] a_first_hash;
   logic [1:0][15:0]  a_v4_sum;
+  logic [3:0][15:0]  a_v6_rest;
   logic [1:0][15:0]  a_v6_sum_first;
+  logic         a_keep_header_end;
+  logic [4:0]   a_header_end_index;
 
   assign a_last_index        = last_index(a_keep_q);
   assign a_version           = a_data_q[7:4];
@@ -222,18 +310,19 @@ module rfe_ingress_header
   assign a_long              = a_header_bytes > 6'd32;
   assign a_v4_total          = word_at(a_data_q, 2);
   assign a_v6_payload_length = word_at(a_data_q, 4);
-  assign a_v4_payload        = {2'b00, a_v4_total} - {12'd0, a_v4_header_bytes};
-  assign a_v6_payload        = {2'b00, a_v6_payload_length} - (a_next_fragment ? 18'd8 : 18'd0);
-  assign a_payload           = a_is_v6 ? a_v6_payload : a_v4_payload;
-  assign a_total_minus_1     = a_is_v6 ? ({1'b0, a_v6_payload_length} + 17'd39) : ({1'b0, a_v4_total} - 17'd1);
+  assign a_length_field      = a_is_v6 ? a_v6_payload_length : a_v4_total;
+  assign a_payload_less      = a_is_v6 ? (a_next_fragment ? 18'd8 : 18'd0) : {12'd0, a_v4_header_bytes};
+  assign a_payload           = add_prefix({2'b00, a_length_field}, ~a_payload_less, 1'b1);
+  assign a_total_more        = add_prefix({2'b00, a_length_field}, a_is_v6 ? 18'd39 : 18'h3FFFF, 1'b0);
+  assign a_total_minus_1     = a_total_more[16:0];
   assign a_v4_more           = a_data_q[8*6+5];
   assign a_v4_offset         = {a_data_q[8*6 +: 5], byte_at(a_data_q, 7)};
   assign a_v4_fragment       = a_v4_more || a_v4_offset != 13'd0;
 
   // Count pages as (payload + 255) / 256 with a single add
-  assign a_pages_sum = a_is_v6 ? ({1'b0, a_v6_payload_length} + (a_next_fragment ? 17'd247 : 17'd255))
-                               : ({1'b0, a_v4_total} + {9'd0, ~{2'b00, a_v4_header_bytes}});
-  assign a_pages     = 7'(a_pages_sum >> 8);
+  assign a_pages_more = a_is_v6 ? (a_next_fragment ? 18'd247 : 18'd255) : {10'd0, ~{2'b00, a_v4_header_bytes}};
+  assign a_pages_sum  = add_prefix({2'b00, a_length_field}, a_pages_more, 1'b0);
+  assign a_pages      = a_pages_sum[14:8];
 
   // Check what the first beat alone decides
   always_comb begin
@@ -250,45 +339,32 @@ module rfe_ingress_header
       a_first_error = 1'b1;
   end
 
-  assign a_first_short = a_last_q && ({1'b0, a_last_index} + 6'd1 < a_header_bytes);
-
-  // Key parts in the first beat
-  assign a_v4_key = {212'd0,
-                     a_data_q[8*12 +: 8], a_data_q[8*13 +: 8], a_data_q[8*14 +: 8], a_data_q[8*15 +: 8],
-                     a_data_q[8*16 +: 8], a_data_q[8*17 +: 8], a_data_q[8*18 +: 8], a_data_q[8*19 +: 8],
-                     a_data_q[8*4 +: 8], a_data_q[8*5 +: 8],
-                     a_data_q[8*9 +: 8]};
-
+  // Find a short first beat from the keep bit of the last header byte
+  // Keep is contiguous, so the beat is short exactly when that bit is clear. A header of
+  // under 20 bytes is an error anyway, and one over 32 bytes never fits the first beat.
   always_comb begin
-    a_v6_key_first = '0;
-    for (int i = 0; i < 24; i++)
-      a_v6_key_first[287 - 8*i -: 8] = byte_at(a_data_q, 8 + i);
+    case (a_data_q[3:0])
+      4'd5:    a_keep_header_end = a_keep_q[19];
+      4'd6:    a_keep_header_end = a_keep_q[23];
+      4'd7:    a_keep_header_end = a_keep_q[27];
+      default: a_keep_header_end = a_keep_q[31];
+    endcase
   end
 
-  assign a_first_hash = fold_key(a_is_v6 ? a_v6_key_first : a_v4_key);
+  assign a_first_short      = a_last_q && (a_long || !a_keep_header_end);
+  assign a_header_end_index = a_header_bytes[4:0] - 5'd1;
+
+  assign a_first_hash = a_is_v6 ? fold_key(v6_key_first_of(a_data_q)) : fold_key(v4_key_of(a_data_q));
 
   // Address sums in carry-save form
-  always_comb begin
-    logic [15:0] words [4];
-    for (int i = 0; i < 4; i++)
-      words[i] = word_at(a_data_q, 12 + 2*i);
-    a_v4_sum = compress_4(words[0], words[1], words[2], words[3]);
-  end
-
-  always_comb begin
-    logic [15:0] words [12];
-    logic [1:0][15:0] low;
-    logic [1:0][15:0] middle;
-    logic [1:0][15:0] high;
-    logic [1:0][15:0] joined;
-    for (int i = 0; i < 12; i++)
-      words[i] = word_at(a_data_q, 8 + 2*i);
-    low            = compress_4(words[0], words[1], words[2], words[3]);
-    middle         = compress_4(words[4], words[5], words[6], words[7]);
-    high           = compress_4(words[8], words[9], words[10], words[11]);
-    joined         = compress_4(low[0], low[1], middle[0], middle[1]);
-    a_v6_sum_first = compress_4(joined[0], joined[1], high[0], high[1]);
-  end
+  assign a_v4_sum       = compress_4(word_at(a_data_q, 12), word_at(a_data_q, 14),
+                                     word_at(a_data_q, 16), word_at(a_data_q, 18));
+  assign a_v6_rest[1:0] = compress_4(word_at(a_data_q, 8), word_at(a_data_q, 10),
+                                     word_at(a_data_q, 20), word_at(a_data_q, 22));
+  assign a_v6_rest[3:2] = compress_4(word_at(a_data_q, 24), word_at(a_data_q, 26),
+                                     word_at(a_data_q, 28), word_at(a_data_q, 30));
+  assign a_v6_sum_first = compress_6(a_v4_sum[0], a_v4_sum[1], a_v6_rest[0], a_v6_rest[1],
+                                     a_v6_rest[2], a_v6_rest[3]);
 
   // Parse register
   logic              b_valid_q;
@@ -318,6 +394,7 @@ module rfe_ingress_header
   logic [12:0] first_offset_q;
   logic [HASH_W-1:0] first_hash_q;
   logic [1:0][15:0]  first_sum_q;
+  logic [4:0]  first_header_end_q;
   logic [7:0]  first_meta_q;
 
   always_ff @(posedge clk) begin
@@ -375,11 +452,12 @@ module rfe_ingress_header
     first_offset_q        <= a_v4_offset;
     first_hash_q          <= a_first_hash;
     first_sum_q           <= a_is_v6 ? a_v6_sum_first : a_v4_sum;
+    first_header_end_q    <= a_header_end_index;
     first_meta_q          <= a_user_q[7:0];
   end
 
   // Second beat fields against the first beat in the parse registers
-  logic [299:0] a_v6_key_second;
+  logic [HASH_W-1:0] a_second_hash;
   logic [7:0]   a_fragment_next_header;
   logic [12:0]  a_v6_offset;
   logic         a_v6_more;
@@ -392,24 +470,16 @@ module rfe_ingress_header
   assign a_v6_more              = a_data_q[8*11];
   assign a_second_error         = first_next_fragment_q
                                   && (a_fragment_next_header != PROTOCOL_UDP || (a_v6_more && first_payload_q[2:0] != 3'd0));
-  assign a_second_short         = a_last_q && ({1'b0, a_last_index} + 6'd1 < {1'b0, first_header_bytes_q[4:0]});
+  assign a_second_short         = a_last_q && !a_keep_q[first_header_end_q];
+
+  assign a_second_hash = fold_key(v6_key_second_of(a_data_q))
+                         ^ (first_next_fragment_q ? fold_key(v6_key_identification_of(a_data_q)) : '0);
 
   always_comb begin
-    a_v6_key_second = '0;
-    for (int i = 0; i < 8; i++)
-      a_v6_key_second[287 - 8*i - 192 -: 8] = byte_at(a_data_q, i);
-    if (first_next_fragment_q) begin
-      for (int i = 0; i < 4; i++)
-        a_v6_key_second[31 - 8*i -: 8] = byte_at(a_data_q, 12 + i);
-    end
-  end
-
-  always_comb begin
-    logic [1:0][15:0] tail;
-    tail = compress_4(word_at(a_data_q, 0), word_at(a_data_q, 2), word_at(a_data_q, 4), word_at(a_data_q, 6));
-    if (!first_v6_q)
-      tail = '0;
-    a_second_sum = compress_4(first_sum_q[0], first_sum_q[1], tail[0], tail[1]);
+    logic [3:0][15:0] tail;
+    for (int i = 0; i < 4; i++)
+      tail[i] = first_v6_q ? word_at(a_data_q, 2*i) : 16'd0;
+    a_second_sum = compress_6(first_sum_q[0], first_sum_q[1], tail[0], tail[1], tail[2], tail[3]);
   end
 
   // Key beat
@@ -453,7 +523,7 @@ module rfe_ingress_header
     end else begin
       key_next.is_v6          = first_v6_q;
       key_next.is_fragment    = first_v6_q ? first_next_fragment_q : first_fragment_q;
-      key_next.hash           = first_hash_q ^ (first_v6_q ? fold_key(a_v6_key_second) : '0);
+      key_next.hash           = first_hash_q ^ (first_v6_q ? a_second_hash : '0);
       key_next.more_fragments = first_v6_q ? (first_next_fragment_q && a_v6_more) : first_more_q;
       key_next.address_sum    = fold_sum(a_second_sum[0], a_second_sum[1]);
       key_next.tuser_meta     = first_meta_q;

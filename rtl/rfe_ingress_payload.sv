@@ -45,32 +45,59 @@ module rfe_ingress_payload
     return {{carry[14:0], carry[15]}, x ^ y ^ z};
   endfunction
 
-  // Four words to two
-  function automatic logic [1:0][15:0] compress_4(input logic [15:0] w0, input logic [15:0] w1,
-                                                  input logic [15:0] w2, input logic [15:0] w3);
-    logic [1:0][15:0] first;
-    first = compress_3(w0, w1, w2);
-    return compress_3(first[0], first[1], w3);
+  // Sixteen words of a beat to six in three levels
+  function automatic logic [5:0][15:0] compress_beat(input logic [BEAT_W-1:0] data);
+    logic [10:0][15:0] first;
+    logic [7:0][15:0]  second;
+    logic [5:0][15:0]  third;
+    for (int i = 0; i < 5; i++)
+      first[2*i +: 2] = compress_3(word_at(data, 6*i), word_at(data, 6*i + 2), word_at(data, 6*i + 4));
+    first[10] = word_at(data, 30);
+    for (int i = 0; i < 3; i++)
+      second[2*i +: 2] = compress_3(first[3*i], first[3*i + 1], first[3*i + 2]);
+    second[7:6] = first[10:9];
+    for (int i = 0; i < 2; i++)
+      third[2*i +: 2] = compress_3(second[3*i], second[3*i + 1], second[3*i + 2]);
+    third[5:4] = second[7:6];
+    return third;
   endfunction
 
-  // Sixteen words of a beat to two
-  function automatic logic [1:0][15:0] compress_beat(input logic [BEAT_W-1:0] data);
-    logic [3:0][1:0][15:0] quarter;
-    logic [1:0][1:0][15:0] half;
-    for (int q = 0; q < 4; q++)
-      quarter[q] = compress_4(word_at(data, 8*q), word_at(data, 8*q + 2), word_at(data, 8*q + 4), word_at(data, 8*q + 6));
-    for (int h = 0; h < 2; h++)
-      half[h] = compress_4(quarter[2*h][0], quarter[2*h][1], quarter[2*h+1][0], quarter[2*h+1][1]);
-    return compress_4(half[0][0], half[0][1], half[1][0], half[1][1]);
+  // Six words and a two-word base to two in four levels, the base entering at the second
+  function automatic logic [1:0][15:0] compress_running(input logic [5:0][15:0] part, input logic [1:0][15:0] base);
+    logic [1:0][15:0] left;
+    logic [1:0][15:0] right;
+    logic [1:0][15:0] left_base;
+    logic [1:0][15:0] right_base;
+    logic [1:0][15:0] joined;
+    left       = compress_3(part[0], part[1], part[2]);
+    right      = compress_3(part[3], part[4], part[5]);
+    left_base  = compress_3(left[0], left[1], base[0]);
+    right_base = compress_3(right[0], right[1], base[1]);
+    joined     = compress_3(left_base[0], left_base[1], right_base[0]);
+    return compress_3(joined[0], joined[1], right_base[1]);
   endfunction
 
-  // End-around-carry add, choosing the incremented sum on a carry out
+  // Ones-complement sum of two words, the carry out fed back into every position
+  // The prefix carry network is written as gates, because synthesis rebuilds a plain + as a
+  // ripple chain whenever the clock it aims at seems to allow one.
   function automatic logic [15:0] fold_sum(input logic [15:0] x, input logic [15:0] y);
-    logic [16:0] plain;
-    logic [15:0] incremented;
-    plain       = {1'b0, x} + {1'b0, y};
-    incremented = x + y + 16'd1;
-    return plain[16] ? incremented : plain[15:0];
+    logic [15:0] carry_make;
+    logic [15:0] carry_pass;
+    logic [15:0] group_make;
+    logic [15:0] group_pass;
+    logic        carry_out;
+    carry_make = x & y;
+    carry_pass = x ^ y;
+    group_make = carry_make;
+    group_pass = carry_pass;
+    for (int distance = 1; distance < 16; distance = 2 * distance) begin
+      for (int i = 15; i >= distance; i--) begin
+        group_make[i] = group_make[i] | (group_pass[i] & group_make[i - distance]);
+        group_pass[i] = group_pass[i] & group_pass[i - distance];
+      end
+    end
+    carry_out = group_make[15];
+    return carry_pass ^ {group_make[14:0] | (group_pass[14:0] & {15{carry_out}}), carry_out};
   endfunction
 
   // Frame state of the realigner
@@ -107,8 +134,10 @@ module rfe_ingress_payload
   // Output of a normal beat
   // Payload beat k is built from input beats skip + k and skip + k + 1, so it
   // leaves with the later one; a tail left in the last input beat goes out
-  // in the following cycle as a flush.
+  // in the following cycle as a flush. A normal beat is never the first, so
+  // its length comes from the frame state registers alone.
   logic [5:0]  shift_bytes;
+  logic [5:0]  normal_shift;
   logic [5:0]  beat_bytes;
   logic        normal;
   logic        tail_short;
@@ -124,10 +153,11 @@ module rfe_ingress_payload
   assign shift_bytes      = {1'b0, shift, 2'b00};
   assign beat_bytes       = {1'b0, beat_last_index} + 6'd1;
   assign normal           = beat_fire && !beat_first && !done && (!skip || index >= 12'd2);
-  assign tail_short       = beat_last && (beat_bytes <= shift_bytes);
-  assign final_by_length  = remaining <= 17'd32;
-  assign normal_available = tail_short ? (6'd32 - shift_bytes + beat_bytes) : 6'd32;
-  assign normal_bytes     = (final_by_length && remaining[5:0] < normal_available) ? remaining[5:0] : normal_available;
+  assign normal_shift     = {1'b0, shift_q, 2'b00};
+  assign tail_short       = beat_last && (beat_bytes <= normal_shift);
+  assign final_by_length  = remaining_q <= 17'd32;
+  assign normal_available = tail_short ? (6'd32 - normal_shift + beat_bytes) : 6'd32;
+  assign normal_bytes     = (final_by_length && remaining_q[5:0] < normal_available) ? remaining_q[5:0] : normal_available;
   assign normal_last      = final_by_length || tail_short;
   assign remaining_after  = normal ? remaining - 17'd32 : remaining;
   assign done_after       = done || (normal && normal_last);
@@ -261,6 +291,13 @@ module rfe_ingress_payload
   logic              m_end_q;
   logic              m_length_error_q;
   logic [BEAT_W-1:0] m_data_q;
+  logic [5:0][15:0]  m_part_q;
+  logic [BEAT_W-1:0] r_masked;
+
+  always_comb begin
+    for (int i = 0; i < 32; i++)
+      r_masked[8*i +: 8] = (6'(i) < r_bytes_q) ? r_data_q[8*i +: 8] : 8'h00;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -278,11 +315,13 @@ module rfe_ingress_payload
     m_bytes_q        <= r_bytes_q;
     m_offset_zero_q  <= r_offset_zero_q;
     m_length_error_q <= r_length_error_q;
-    for (int i = 0; i < 32; i++)
-      m_data_q[8*i +: 8] <= (6'(i) < r_bytes_q) ? r_data_q[8*i +: 8] : 8'h00;
+    m_data_q         <= r_masked;
+    m_part_q         <= compress_beat(r_masked);
   end
 
-  // Partial sum and first-beat fields
+  // Running sum and first-beat fields
+  // The running sum stays in carry-save form and is folded once for the end event. That
+  // gives the same word as folding every beat, because either is zero only for all-zero bytes.
   logic              n_valid_q;
   logic              n_first_q;
   logic              n_last_q;
@@ -292,6 +331,7 @@ module rfe_ingress_payload
   logic              n_length_error_q;
   logic [BEAT_W-1:0] n_data_q;
   logic [1:0][15:0]  n_sum_q;
+  logic [1:0][15:0]  sum_base;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -310,7 +350,13 @@ module rfe_ingress_payload
     n_offset_zero_q  <= m_offset_zero_q;
     n_length_error_q <= m_length_error_q;
     n_data_q         <= m_data_q;
-    n_sum_q          <= compress_beat(m_data_q);
+  end
+
+  assign sum_base = m_first_q ? '0 : n_sum_q;
+
+  always_ff @(posedge clk) begin
+    if (m_valid_q)
+      n_sum_q <= compress_running(m_part_q, sum_base);
   end
 
   // Extract the UDP and GTP-U fields
@@ -437,23 +483,6 @@ module rfe_ingress_payload
   assign pay_bytes = pay_bytes_q;
   assign pay_data  = pay_data_q;
 
-  // Running sum
-  // The sum stays a folded ones-complement word, so the beat that ends the
-  // frame also completes the end event.
-  logic [15:0]      sum_q;
-  logic [15:0]      sum_base;
-  logic [1:0][15:0] sum_terms;
-  logic [15:0]      sum_next;
-
-  assign sum_base  = n_first_q ? 16'd0 : sum_q;
-  assign sum_terms = compress_3(sum_base, n_sum_q[0], n_sum_q[1]);
-  assign sum_next  = fold_sum(sum_terms[0], sum_terms[1]);
-
-  always_ff @(posedge clk) begin
-    if (n_valid_q)
-      sum_q <= sum_next;
-  end
-
   // End event
   logic      end_valid_q;
   frag_end_t end_q;
@@ -466,7 +495,7 @@ module rfe_ingress_payload
   end
 
   always_ff @(posedge clk) begin
-    end_q.payload_sum       <= n_valid_q ? sum_next : sum_q;
+    end_q.payload_sum       <= fold_sum(n_sum_q[0], n_sum_q[1]);
     end_q.length_error      <= n_length_error_q;
     end_q.udp_length        <= n_first_beat ? n_udp_length : udp_length_q;
     end_q.udp_checksum_zero <= n_first_beat ? n_checksum_zero : checksum_zero_q;

@@ -25,18 +25,37 @@ module rfe_pagebuf
   // A read accepted in cycle t returns its data and tag in cycle t + 5, after the bank channel
   // register, the SRAM, the bank output register, the group select and the port select.
 
+  // A write accepted in cycle t passes the trunk register of its bank group and takes the bank
+  // channel in cycle t + 1, so a read of that bank is refused in t + 1 and not in t. A read of the
+  // row written in the same cycle would return the old data. The page writer never does that,
+  // because a row is read only after its fragment's pages event, and the check below holds it.
+
   localparam int NUM_GROUPS = (NUM_BANKS + 3) / 4;
 
   // The wide registers hold the complement of their data. Every library flop has only an
   // inverted output, so this saves an inverter a bit in front of the macro pins and the ports.
+
+  // Central copy of the write stage for the conflict rule
+  logic              stage_write_valid_q;
+  logic [BANK_W-1:0] stage_write_bank_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      stage_write_valid_q <= 1'b0;
+    else
+      stage_write_valid_q <= write_valid;
+  end
+
+  always_ff @(posedge clk)
+    stage_write_bank_q <= write_bank;
 
   // Apply the conflict rule
   logic write_meets_read_0;
   logic write_meets_read_1;
   logic port_0_meets_port_1;
 
-  assign write_meets_read_0  = write_valid && (write_bank == read_bank[0]);
-  assign write_meets_read_1  = write_valid && (write_bank == read_bank[1]);
+  assign write_meets_read_0  = stage_write_valid_q && (stage_write_bank_q == read_bank[0]);
+  assign write_meets_read_1  = stage_write_valid_q && (stage_write_bank_q == read_bank[1]);
   assign port_0_meets_port_1 = read_valid[0] && (read_bank[0] == read_bank[1]);
 
   assign read_ready[0] = rst_n && !write_meets_read_0;
@@ -45,6 +64,12 @@ module rfe_pagebuf
   logic [1:0] read_take;
 
   assign read_take = read_valid & read_ready;
+
+  // Check that no read meets the write of its own row
+  for (genvar p = 0; p < 2; p++) begin : g_order_check
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     !(read_take[p] && write_valid && write_bank == read_bank[p] && write_row == read_row[p]));
+  end
 
   // Port pipelines
   logic [1:0]             stage_1_valid_q;
@@ -55,11 +80,9 @@ module rfe_pagebuf
   logic [1:0][BANK_W-1:0] stage_2_bank_q;
   logic [1:0]             stage_3_valid_q;
   logic [1:0][3:0]        stage_3_tag_q;
-  logic [1:0][NUM_GROUPS-1:0]      stage_3_group_q;
   logic [1:0][NUM_GROUPS-1:0][3:0] stage_3_select_q;
   logic [1:0]             stage_4_valid_q;
   logic [1:0][3:0]        stage_4_tag_q;
-  logic [1:0][NUM_GROUPS-1:0]      stage_4_select_q;
   logic [1:0]             stage_5_valid_q;
   logic [1:0][3:0]        stage_5_tag_q;
 
@@ -89,20 +112,55 @@ module rfe_pagebuf
     stage_5_tag_q  <= stage_4_tag_q;
   end
 
-  // Decode group and bank selects one stage early
+  // Decode the bank selects one stage early
   always_ff @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
       for (int g = 0; g < NUM_GROUPS; g++) begin
-        stage_3_group_q[p][g] <= stage_2_valid_q[p] && (stage_2_bank_q[p][BANK_W-1:2] == g[BANK_W-3:0]);
         for (int k = 0; k < 4; k++)
           stage_3_select_q[p][g][k] <= stage_2_bank_q[p] == BANK_W'(4 * g + k);
       end
-      stage_4_select_q[p] <= stage_3_group_q[p];
     end
   end
 
   assign read_data_valid = stage_5_valid_q;
   assign read_data_tag   = stage_5_tag_q;
+
+  // Write trunk
+  // Each group of four banks takes its own copy of the write request, placed beside its
+  // channels, so that no bank channel register is fed across the band.
+  logic [NUM_GROUPS-1:0]                   trunk_valid_q;
+  logic [NUM_GROUPS-1:0][1:0]              trunk_bank_q;
+  logic [NUM_GROUPS-1:0][ROW_ADDR_W-1:0]   trunk_row_q;
+  logic [NUM_GROUPS-1:0][BEAT_W-1:0]       trunk_data_n_q;
+
+  for (genvar g = 0; g < NUM_GROUPS; g++) begin : g_trunk
+    logic group_write;
+    logic trunk_clk;
+
+    assign group_write = write_valid && (write_bank[BANK_W-1:2] == g[BANK_W-3:0]);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        trunk_valid_q[g] <= 1'b0;
+      else
+        trunk_valid_q[g] <= group_write;
+    end
+
+    always_ff @(posedge clk) begin
+      trunk_bank_q[g] <= write_bank[1:0];
+      trunk_row_q[g]  <= write_row;
+    end
+
+    rfe_clock_gate u_trunk_gate (
+      .clk         (clk),
+      .enable      (group_write),
+      .test_enable (scan_en),
+      .gated_clk   (trunk_clk)
+    );
+
+    always_ff @(posedge trunk_clk)
+      trunk_data_n_q[g] <= ~write_data;
+  end
 
   // Bank channels
   logic [4*NUM_GROUPS-1:0][BEAT_W-1:0] bank_data;
@@ -112,6 +170,8 @@ module rfe_pagebuf
   end
 
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank
+    localparam int GROUP = b / 4;
+
     logic                  write_hit;
     logic                  read_0_hit;
     logic                  read_1_hit;
@@ -125,9 +185,12 @@ module rfe_pagebuf
     logic [BEAT_W-1:0]     sram_data;
     logic [BEAT_W-1:0]     data_q;
 
-    assign write_hit  = write_valid && (write_bank == BANK_W'(b));
-    assign read_0_hit = read_take[0] && (read_bank[0] == BANK_W'(b));
-    assign read_1_hit = read_take[1] && (read_bank[1] == BANK_W'(b));
+    // Take the requests without read_ready
+    // A refused read meets the trunk write of this bank or port 0, which take the channel
+    // anyway, so the channel needs only the request and no long ready path.
+    assign write_hit  = trunk_valid_q[GROUP] && (trunk_bank_q[GROUP] == 2'(b % 4));
+    assign read_0_hit = read_valid[0] && (read_bank[0] == BANK_W'(b));
+    assign read_1_hit = read_valid[1] && (read_bank[1] == BANK_W'(b));
 
     // Channel registers
     always_ff @(posedge clk) begin
@@ -144,7 +207,7 @@ module rfe_pagebuf
 
     always_ff @(posedge clk) begin
       if (write_hit)
-        address_n_q <= ~write_row;
+        address_n_q <= ~trunk_row_q[GROUP];
       else if (read_0_hit)
         address_n_q <= ~read_row[0];
       else
@@ -160,7 +223,7 @@ module rfe_pagebuf
     );
 
     always_ff @(posedge write_clk)
-      write_data_n_q <= ~write_data;
+      write_data_n_q <= trunk_data_n_q[GROUP];
 
     rfe_sram_256x128 u_ram_low (
       .clk        (clk),
@@ -195,6 +258,8 @@ module rfe_pagebuf
   end
 
   // Read selects
+  // Every group register of a port loads on each of its reads, so the groups that the read
+  // leaves alone load zero and the port select is a plain OR without select lines across the band.
   for (genvar p = 0; p < 2; p++) begin : g_port
     logic [NUM_GROUPS-1:0][BEAT_W-1:0] group_data_n;
     logic                              port_clk;
@@ -215,7 +280,7 @@ module rfe_pagebuf
 
       rfe_clock_gate u_group_gate (
         .clk         (clk),
-        .enable      (stage_3_group_q[p][g]),
+        .enable      (stage_3_valid_q[p]),
         .test_enable (scan_en),
         .gated_clk   (group_clk)
       );
@@ -226,11 +291,11 @@ module rfe_pagebuf
       assign group_data_n[g] = group_data_n_q;
     end
 
-    // Select among the groups
+    // Join the groups
     always_comb begin
       port_data = '0;
       for (int g = 0; g < NUM_GROUPS; g++)
-        port_data = port_data | ({BEAT_W{stage_4_select_q[p][g]}} & ~group_data_n[g]);
+        port_data = port_data | ~group_data_n[g];
     end
 
     rfe_clock_gate u_port_gate (
