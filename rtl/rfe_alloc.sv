@@ -32,6 +32,7 @@ module rfe_alloc
   input  logic                  drop_release_valid,
   output logic                  drop_release_ready,
   input  logic [PAGE_W-1:0]     drop_release_head,
+  input  logic [PAGE_W-1:0]     drop_release_tail,
 
   input  logic [NUM_BANKS-1:0]  gather_banks,
   input  logic                  record_read_valid,
@@ -56,11 +57,13 @@ module rfe_alloc
   // still fits after one.
   localparam int EARLY_SPARE = 67;
   localparam int RESERVE_DEPTH = 8;
+  localparam int WALK_DEPTH = 5;
+  localparam int WALK_TAG_W = $clog2(WALK_DEPTH);
 
-  // Pages returned by the release engine
-  logic                      free_valid;
-  logic [NUM_BANKS-1:0]      free_bank;
-  logic [SLOTS_PER_BANK-1:0] free_slot;
+  // Pages returned by the release engine, one of each bank parity a cycle
+  logic [1:0]                      free_valid;
+  logic [NUM_BANKS-1:0]            free_bank;
+  logic [1:0][SLOTS_PER_BANK-1:0]  free_slot;
 
   // Gather banks
   logic [NUM_BANKS-1:0] gather_busy_q;
@@ -373,12 +376,12 @@ module rfe_alloc
         for (int s = 0; s < SLOTS_PER_BANK; s++) begin
           if (take_bank[b] && take_slot[s])
             taken_q[b][s] <= 1'b1;
-          else if (free_bank[b] && free_slot[s])
+          else if (free_bank[b] && free_slot[b % 2][s])
             taken_q[b][s] <= 1'b0;
         end
         free_count_q[b] <= free_count_q[b] + 6'(free_bank[b]) - 6'(take_bank[b]);
       end
-      free_total_q <= free_total_q + 10'(free_valid) - 10'(take);
+      free_total_q <= free_total_q + 10'(free_valid[0]) + 10'(free_valid[1]) - 10'(take);
     end
   end
 
@@ -416,15 +419,19 @@ module rfe_alloc
   logic [1:0][7:0]  link_address;
   logic [1:0][31:0] link_write_data;
   logic [1:0][31:0] link_read_word;
-  logic              release_link_valid;
-  logic              release_link_ready;
-  logic [PAGE_W-1:0] release_link_page;
-  logic              release_data_valid;
-  logic [PAGE_W-1:0] release_data_page;
-  logic [PAGE_W-1:0] release_data_next;
-  logic              release_data_last;
+  logic [1:0]                  release_link_valid;
+  logic [1:0]                  release_link_ready;
+  logic [1:0][PAGE_W-1:0]      release_link_page;
+  logic [1:0]                  release_link_skip;
+  logic [1:0][WALK_TAG_W-1:0]  release_link_tag;
+  logic [1:0]                  release_data_valid;
+  logic [1:0][WALK_TAG_W-1:0]  release_data_tag;
+  logic [1:0][PAGE_W-1:0]      release_data_next;
+  logic [1:0]                  release_data_last;
 
-  rfe_alloc_link u_link (
+  rfe_alloc_link #(
+    .TAG_W (WALK_TAG_W)
+  ) u_link (
     .clk                (clk),
     .rst_n              (rst_n),
     .scan_en            (scan_en),
@@ -443,8 +450,10 @@ module rfe_alloc
     .release_valid      (release_link_valid),
     .release_ready      (release_link_ready),
     .release_page       (release_link_page),
+    .release_skip       (release_link_skip),
+    .release_tag        (release_link_tag),
     .release_data_valid (release_data_valid),
-    .release_data_page  (release_data_page),
+    .release_data_tag   (release_data_tag),
     .release_data_next  (release_data_next),
     .release_data_last  (release_data_last),
     .ram_enable         (link_enable),
@@ -473,21 +482,26 @@ module rfe_alloc
   );
 
   // Release engine
-  rfe_alloc_release u_release (
+  rfe_alloc_release #(
+    .WALK_DEPTH (WALK_DEPTH),
+    .TAG_W      (WALK_TAG_W)
+  ) u_release (
     .clk             (clk),
     .rst_n           (rst_n),
-    .scan_en         (scan_en),
     .drop_valid      (drop_release_valid),
     .drop_ready      (drop_release_ready),
     .drop_head       (drop_release_head),
+    .drop_tail       (drop_release_tail),
     .gather_valid    (gather_release_valid),
     .gather_ready    (gather_release_ready),
     .gather_head     (gather_release_head),
     .link_valid      (release_link_valid),
     .link_ready      (release_link_ready),
     .link_page       (release_link_page),
+    .link_skip       (release_link_skip),
+    .link_tag        (release_link_tag),
     .link_data_valid (release_data_valid),
-    .link_data_page  (release_data_page),
+    .link_data_tag   (release_data_tag),
     .link_data_next  (release_data_next),
     .link_data_last  (release_data_last),
     .free_valid      (free_valid),

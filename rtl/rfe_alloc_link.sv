@@ -2,7 +2,9 @@
 
 module rfe_alloc_link
   import rfe_pkg::*;
-(
+#(
+  parameter int TAG_W = 3
+) (
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  scan_en,
@@ -22,13 +24,15 @@ module rfe_alloc_link
   output logic                  gather_data_valid,
   output link_entry_t           gather_data,
 
-  input  logic                  release_valid,
-  output logic                  release_ready,
-  input  logic [PAGE_W-1:0]     release_page,
-  output logic                  release_data_valid,
-  output logic [PAGE_W-1:0]     release_data_page,
-  output logic [PAGE_W-1:0]     release_data_next,
-  output logic                  release_data_last,
+  input  logic [1:0]             release_valid,
+  output logic [1:0]             release_ready,
+  input  logic [1:0][PAGE_W-1:0] release_page,
+  input  logic [1:0]             release_skip,
+  input  logic [1:0][TAG_W-1:0]  release_tag,
+  output logic [1:0]             release_data_valid,
+  output logic [1:0][TAG_W-1:0]  release_data_tag,
+  output logic [1:0][PAGE_W-1:0] release_data_next,
+  output logic [1:0]             release_data_last,
 
   output logic [1:0]            ram_enable,
   output logic [1:0]            ram_write,
@@ -104,40 +108,48 @@ module rfe_alloc_link
   assert property (@(posedge clk) disable iff (!rst_n)
     !(context_valid && (queue_count_q == (QUEUE_PTR_W + 1)'(QUEUE_DEPTH)) && !queue_pop));
 
-  // Hold back a read while a write to its page is still queued
-  logic gather_hazard;
-  logic release_hazard;
+  // Hold back a read, or a free without one, while a write to its page is still queued
+  logic       gather_hazard;
+  logic [1:0] release_hazard;
 
   always_comb begin
-    gather_hazard  = context_valid && (context_page == gather_page);
-    release_hazard = context_valid && (context_page == release_page);
-    for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      gather_hazard  = gather_hazard | (queue_valid_q[i] && (queue_page[i] == gather_page));
-      release_hazard = release_hazard | (queue_valid_q[i] && (queue_page[i] == release_page));
+    gather_hazard = context_valid && (context_page == gather_page);
+    for (int i = 0; i < QUEUE_DEPTH; i++)
+      gather_hazard = gather_hazard | (queue_valid_q[i] && (queue_page[i] == gather_page));
+    for (int m = 0; m < 2; m++) begin
+      release_hazard[m] = context_valid && (context_page == release_page[m]);
+      for (int i = 0; i < QUEUE_DEPTH; i++)
+        release_hazard[m] = release_hazard[m] | (queue_valid_q[i] && (queue_page[i] == release_page[m]));
     end
   end
 
-  // Arbitrate each macro: page writer, queued write, gather read, release read
+  // Arbitrate each macro: page writer, queued write, gather read, release read. A release free
+  // without a read needs no macro cycle, only a cycle in which no read data returns.
   logic [1:0] writer_hit;
   logic [1:0] queue_hit;
   logic [1:0] read_open;
   logic [1:0] gather_hit;
   logic [1:0] release_hit;
+  logic [1:0] release_take;
+  logic [1:0] release_skip_take;
+  logic [1:0] release_sram_q;
 
   always_comb begin
     for (int m = 0; m < 2; m++) begin
-      writer_hit[m]  = writer_valid && (writer_page[SLOT_W] == m[0]);
-      queue_hit[m]   = !queue_empty && (head_page[SLOT_W] == m[0]) && !writer_hit[m];
-      read_open[m] = !writer_hit[m] && !queue_hit[m];
-      gather_hit[m]  = gather_valid && !gather_hazard && (gather_page[SLOT_W] == m[0]) && read_open[m];
-      release_hit[m] = release_valid && !release_hazard && (release_page[SLOT_W] == m[0]) && read_open[m]
-                       && !gather_hit[m];
+      writer_hit[m]        = writer_valid && (writer_page[SLOT_W] == m[0]);
+      queue_hit[m]         = !queue_empty && (head_page[SLOT_W] == m[0]) && !writer_hit[m];
+      read_open[m]         = !writer_hit[m] && !queue_hit[m];
+      gather_hit[m]        = gather_valid && !gather_hazard && (gather_page[SLOT_W] == m[0]) && read_open[m];
+      release_ready[m]     = rst_n && !release_hazard[m]
+                             && (release_skip[m] ? !release_sram_q[m] : (read_open[m] && !gather_hit[m]));
+      release_take[m]      = release_valid[m] && release_ready[m];
+      release_hit[m]       = release_take[m] && !release_skip[m];
+      release_skip_take[m] = release_take[m] && release_skip[m];
     end
   end
 
-  assign queue_pop     = |queue_hit;
-  assign gather_ready  = rst_n && !gather_hazard && read_open[gather_page[SLOT_W]];
-  assign release_ready = rst_n && !release_hazard && read_open[release_page[SLOT_W]] && !gather_hit[release_page[SLOT_W]];
+  assign queue_pop    = |queue_hit;
+  assign gather_ready = rst_n && !gather_hazard && read_open[gather_page[SLOT_W]];
 
   // Macro port registers
   logic [1:0]             enable_q;
@@ -164,7 +176,7 @@ module rfe_alloc_link
       else if (gather_hit[m])
         address_q[m] <= {gather_page[PAGE_W-1:SLOT_W+1], gather_page[SLOT_W-1:0]};
       else
-        address_q[m] <= {release_page[PAGE_W-1:SLOT_W+1], release_page[SLOT_W-1:0]};
+        address_q[m] <= {release_page[m][PAGE_W-1:SLOT_W+1], release_page[m][SLOT_W-1:0]};
       write_data_q[m] <= writer_hit[m] ? writer_entry : head_entry;
     end
   end
@@ -181,38 +193,33 @@ module rfe_alloc_link
   logic              gather_macro_q;
   logic              gather_sram_q;
   logic              gather_sram_macro_q;
-  logic              release_issue_q;
-  logic              release_macro_q;
-  logic [PAGE_W-1:0] release_issue_page_q;
-  logic              release_sram_q;
-  logic              release_sram_macro_q;
-  logic [PAGE_W-1:0] release_sram_page_q;
+  logic [1:0]             release_issue_q;
+  logic [1:0][TAG_W-1:0]  release_issue_tag_q;
+  logic [1:0][TAG_W-1:0]  release_sram_tag_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       gather_issue_q     <= 1'b0;
       gather_sram_q      <= 1'b0;
       gather_data_valid  <= 1'b0;
-      release_issue_q    <= 1'b0;
-      release_sram_q     <= 1'b0;
-      release_data_valid <= 1'b0;
+      release_issue_q    <= '0;
+      release_sram_q     <= '0;
+      release_data_valid <= '0;
     end else begin
       gather_issue_q     <= |gather_hit;
       gather_sram_q      <= gather_issue_q;
       gather_data_valid  <= gather_sram_q;
-      release_issue_q    <= |release_hit;
+      release_issue_q    <= release_hit;
       release_sram_q     <= release_issue_q;
-      release_data_valid <= release_sram_q;
+      release_data_valid <= release_sram_q | release_skip_take;
     end
   end
 
   always_ff @(posedge clk) begin
     gather_macro_q       <= gather_page[SLOT_W];
     gather_sram_macro_q  <= gather_macro_q;
-    release_macro_q      <= release_page[SLOT_W];
-    release_issue_page_q <= release_page;
-    release_sram_macro_q <= release_macro_q;
-    release_sram_page_q  <= release_issue_page_q;
+    release_issue_tag_q  <= release_tag;
+    release_sram_tag_q   <= release_issue_tag_q;
   end
 
   // Register the macro outputs
@@ -228,10 +235,13 @@ module rfe_alloc_link
   always_ff @(posedge gather_data_clk)
     gather_data <= ram_read_data[gather_sram_macro_q][LINK_W-1:0];
 
+  // Return a free without a read at once, in a cycle without read data, and end its walk
   always_ff @(posedge clk) begin
-    release_data_next <= ram_read_data[release_sram_macro_q][LINK_W-1:LINK_W-PAGE_W];
-    release_data_last <= ram_read_data[release_sram_macro_q][0];
-    release_data_page <= release_sram_page_q;
+    for (int m = 0; m < 2; m++) begin
+      release_data_next[m] <= ram_read_data[m][LINK_W-1:LINK_W-PAGE_W];
+      release_data_last[m] <= release_skip_take[m] || ram_read_data[m][0];
+      release_data_tag[m]  <= release_skip_take[m] ? release_tag[m] : release_sram_tag_q[m];
+    end
   end
 
 endmodule

@@ -10,7 +10,7 @@ module rfe_alloc_pick
   input  logic [NUM_BANKS-1:0][SLOTS_PER_BANK-1:0]  free_mask,
   input  logic [NUM_BANKS-1:0]                      gather_busy,
   input  logic [NUM_BANKS-1:0]                      free_bank,
-  input  logic [SLOTS_PER_BANK-1:0]                 free_slot,
+  input  logic [1:0][SLOTS_PER_BANK-1:0]            free_slot,
 
   output logic [1:0][1:0]                           candidate_valid,
   output logic [1:0][1:0][BANK_W-1:0]               candidate_bank,
@@ -21,8 +21,8 @@ module rfe_alloc_pick
   // Each parity keeps its two best banks with a free page, ranked by gather-free, then free
   // count. The caller drops the first when it is the open page's bank, so the second is needed.
   // The ranking is registered a cycle earlier to split the path. Validity and the free slot come
-  // from the current lists, and the page being released this cycle counts as free already,
-  // because the candidates are used in the next cycle, when it is.
+  // from the current lists, and the pages being released this cycle count as free already,
+  // because the candidates are used in the next cycle, when they are.
 
   localparam int HALF = NUM_BANKS / 2;
   localparam int KEY_W = 7;
@@ -34,7 +34,7 @@ module rfe_alloc_pick
 
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
-      next_mask[b]  = free_mask[b] | ({SLOTS_PER_BANK{free_bank[b]}} & free_slot);
+      next_mask[b]  = free_mask[b] | ({SLOTS_PER_BANK{free_bank[b]}} & free_slot[b % 2]);
       next_valid[b] = (free_count[b] != 6'd0) || free_bank[b];
       first_free[b] = '0;
       for (int s = SLOTS_PER_BANK - 1; s >= 0; s--) begin

@@ -2,137 +2,196 @@
 
 module rfe_alloc_release
   import rfe_pkg::*;
-(
-  input  logic              clk,
-  input  logic              rst_n,
-  input  logic              scan_en,
+#(
+  parameter int WALK_DEPTH = 5,
+  parameter int TAG_W = 3
+) (
+  input  logic                           clk,
+  input  logic                           rst_n,
 
-  input  logic              drop_valid,
-  output logic              drop_ready,
-  input  logic [PAGE_W-1:0] drop_head,
-  input  logic              gather_valid,
-  output logic              gather_ready,
-  input  logic [PAGE_W-1:0] gather_head,
+  input  logic                           drop_valid,
+  output logic                           drop_ready,
+  input  logic [PAGE_W-1:0]              drop_head,
+  input  logic [PAGE_W-1:0]              drop_tail,
+  input  logic                           gather_valid,
+  output logic                           gather_ready,
+  input  logic [PAGE_W-1:0]              gather_head,
 
-  output logic              link_valid,
-  input  logic              link_ready,
-  output logic [PAGE_W-1:0] link_page,
-  input  logic              link_data_valid,
-  input  logic [PAGE_W-1:0] link_data_page,
-  input  logic [PAGE_W-1:0] link_data_next,
-  input  logic              link_data_last,
+  output logic [1:0]                     link_valid,
+  input  logic [1:0]                     link_ready,
+  output logic [1:0][PAGE_W-1:0]         link_page,
+  output logic [1:0]                     link_skip,
+  output logic [1:0][TAG_W-1:0]          link_tag,
+  input  logic [1:0]                     link_data_valid,
+  input  logic [1:0][TAG_W-1:0]          link_data_tag,
+  input  logic [1:0][PAGE_W-1:0]         link_data_next,
+  input  logic [1:0]                     link_data_last,
 
-  output logic                      free_valid,
-  output logic [NUM_BANKS-1:0]      free_bank,
-  output logic [SLOTS_PER_BANK-1:0] free_slot
+  output logic [1:0]                     free_valid,
+  output logic [NUM_BANKS-1:0]           free_bank,
+  output logic [1:0][SLOTS_PER_BANK-1:0] free_slot
 );
 
-  // Several chains are walked at once, because each link read takes three cycles to return.
-  // Chains in progress are held to WALK_DEPTH, and each has at most one read in flight or one
-  // successor waiting, so the successor queue never overflows.
+  // Each chain in progress holds one walk entry with at most one link request outstanding. The
+  // two link macros are requested separately, so a busy macro never holds back the other one, and
+  // up to two pages a cycle are freed (one of each bank parity). A drop names its chain's tail,
+  // whose page is freed without a link read.
 
-  localparam int HEAD_DEPTH = 4;
-  localparam int WALK_DEPTH = 4;
-  localparam int WALK_W = $clog2(WALK_DEPTH) + 1;
+  // Walk entries
+  logic [WALK_DEPTH-1:0]             busy_q;
+  logic [WALK_DEPTH-1:0]             wait_q;
+  logic [WALK_DEPTH-1:0]             tail_known_q;
+  logic [WALK_DEPTH-1:0][PAGE_W-1:0] page_q;
+  logic [WALK_DEPTH-1:0][PAGE_W-1:0] tail_q;
+  logic [WALK_DEPTH-1:0]             at_tail;
 
-  // Take one head a cycle, alternating when both sources ask
-  logic                              prefer_drop_q;
-  logic                              head_full;
-  logic                              head_push;
-  logic [PAGE_W-1:0]                 head_push_page;
-  logic                              head_pop;
-  logic [PAGE_W-1:0]                 head_page;
-  logic                              head_empty;
+  // Mark entries that reached their tail
+  always_comb begin
+    for (int e = 0; e < WALK_DEPTH; e++)
+      at_tail[e] = tail_known_q[e] && (page_q[e] == tail_q[e]);
+  end
 
-  assign drop_ready   = rst_n && !head_full && (prefer_drop_q || !gather_valid);
-  assign gather_ready = rst_n && !head_full && (!prefer_drop_q || !drop_valid);
+  // Take one head a cycle into the lowest idle entry, alternating when both sources ask
+  logic                  prefer_drop_q;
+  logic                  entry_idle;
+  logic [TAG_W-1:0]      load_entry;
+  logic                  load_drop;
+  logic                  load_gather;
+  logic                  load;
 
-  assign head_push      = (drop_valid && drop_ready) || (gather_valid && gather_ready);
-  assign head_push_page = (drop_valid && drop_ready) ? drop_head : gather_head;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      prefer_drop_q <= 1'b0;
-    end else begin
-      if (drop_valid && gather_valid)
-        prefer_drop_q <= !prefer_drop_q;
+  always_comb begin
+    entry_idle = 1'b0;
+    load_entry = '0;
+    for (int e = WALK_DEPTH - 1; e >= 0; e--) begin
+      if (!busy_q[e]) begin
+        entry_idle = 1'b1;
+        load_entry = TAG_W'(e);
+      end
     end
   end
 
-  rfe_alloc_fifo #(
-    .WIDTH (PAGE_W),
-    .DEPTH (HEAD_DEPTH)
-  ) u_heads (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .scan_en     (scan_en),
-    .push        (head_push),
-    .push_data   (head_push_page),
-    .pop         (head_pop),
-    .head        (head_page),
-    .empty       (head_empty),
-    .full        (head_full)
-  );
-
-  // Successors waiting for their link read
-  logic                              next_push;
-  logic                              next_pop;
-  logic [PAGE_W-1:0]                 next_page;
-  logic                              next_empty;
-  logic                              next_full;
-
-  assign next_push = link_data_valid && !link_data_last;
-
-  rfe_alloc_fifo #(
-    .WIDTH (PAGE_W),
-    .DEPTH (WALK_DEPTH)
-  ) u_next (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .scan_en     (scan_en),
-    .push        (next_push),
-    .push_data   (link_data_next),
-    .pop         (next_pop),
-    .head        (next_page),
-    .empty       (next_empty),
-    .full        (next_full)
-  );
-
-  // Check the walk limit
-  assert property (@(posedge clk) disable iff (!rst_n) !(next_push && next_full && !next_pop));
-
-  // Issue link reads, successors first
-  logic [WALK_W-1:0] walk_count_q;
-  logic              start_walk;
-
-  assign start_walk = next_empty && !head_empty && (walk_count_q < WALK_W'(WALK_DEPTH));
-  assign link_valid = !next_empty || start_walk;
-  assign link_page  = next_empty ? head_page : next_page;
-  assign next_pop   = !next_empty && link_ready;
-  assign head_pop   = start_walk && link_ready;
+  assign drop_ready   = rst_n && entry_idle && (prefer_drop_q || !gather_valid);
+  assign gather_ready = rst_n && entry_idle && (!prefer_drop_q || !drop_valid);
+  assign load_drop    = drop_valid && drop_ready;
+  assign load_gather  = gather_valid && gather_ready;
+  assign load         = load_drop || load_gather;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
-      walk_count_q <= '0;
-    else
-      walk_count_q <= walk_count_q + WALK_W'(head_pop) - WALK_W'(link_data_valid && link_data_last);
+      prefer_drop_q <= 1'b0;
+    else if (drop_valid && gather_valid)
+      prefer_drop_q <= !prefer_drop_q;
   end
 
-  // Free each page once its link is read
+  // Request the next entry of each macro in turn among the waiting entries
+  logic [1:0][TAG_W-1:0]      turn_q;
+  logic [1:0]                 pick_valid;
+  logic [1:0][TAG_W-1:0]      pick_tag;
+  logic [1:0]                 pick_take;
+  logic [1:0][WALK_DEPTH-1:0] candidates;
+  logic [1:0][WALK_DEPTH-1:0] later;
+  logic [1:0]                 later_valid;
+  logic [1:0][TAG_W-1:0]      later_tag;
+  logic [1:0][TAG_W-1:0]      first_tag;
+
+  always_comb begin
+    for (int m = 0; m < 2; m++) begin
+      for (int e = 0; e < WALK_DEPTH; e++) begin
+        candidates[m][e] = busy_q[e] && !wait_q[e] && (page_q[e][SLOT_W] == m[0]);
+        later[m][e]      = candidates[m][e] && (TAG_W'(e) >= turn_q[m]);
+      end
+
+      later_valid[m] = 1'b0;
+      later_tag[m]   = '0;
+      first_tag[m]   = '0;
+      for (int e = WALK_DEPTH - 1; e >= 0; e--) begin
+        if (later[m][e]) begin
+          later_valid[m] = 1'b1;
+          later_tag[m]   = TAG_W'(e);
+        end
+        if (candidates[m][e])
+          first_tag[m] = TAG_W'(e);
+      end
+
+      pick_valid[m] = |candidates[m];
+      pick_tag[m]   = later_valid[m] ? later_tag[m] : first_tag[m];
+      link_page[m]  = page_q[pick_tag[m]];
+      link_skip[m]  = at_tail[pick_tag[m]];
+      pick_take[m]  = pick_valid[m] && link_ready[m];
+    end
+  end
+
+  assign link_valid = pick_valid;
+  assign link_tag   = pick_tag;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      free_valid <= 1'b0;
-      free_bank  <= '0;
+      turn_q <= '0;
     end else begin
-      free_valid <= link_data_valid;
-      for (int b = 0; b < NUM_BANKS; b++)
-        free_bank[b] <= link_data_valid && (link_data_page[PAGE_W-1:SLOT_W] == BANK_W'(b));
+      for (int m = 0; m < 2; m++) begin
+        if (pick_take[m])
+          turn_q[m] <= pick_tag[m] + 1'b1;
+      end
+    end
+  end
+
+  // Check that the two macros never answer for one entry
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(link_data_valid[0] && link_data_valid[1] && (link_data_tag[0] == link_data_tag[1])));
+
+  // Load heads, hold picked entries, and follow each returned link
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy_q <= '0;
+      wait_q <= '0;
+    end else begin
+      for (int e = 0; e < WALK_DEPTH; e++) begin
+        if (load && (load_entry == TAG_W'(e)))
+          busy_q[e] <= 1'b1;
+        for (int m = 0; m < 2; m++) begin
+          if (pick_take[m] && (pick_tag[m] == TAG_W'(e)))
+            wait_q[e] <= 1'b1;
+          if (link_data_valid[m] && (link_data_tag[m] == TAG_W'(e))) begin
+            wait_q[e] <= 1'b0;
+            if (link_data_last[m])
+              busy_q[e] <= 1'b0;
+          end
+        end
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int s = 0; s < SLOTS_PER_BANK; s++)
-      free_slot[s] <= link_data_page[SLOT_W-1:0] == SLOT_W'(s);
+    for (int e = 0; e < WALK_DEPTH; e++) begin
+      if (load && (load_entry == TAG_W'(e))) begin
+        page_q[e]       <= load_drop ? drop_head : gather_head;
+        tail_q[e]       <= drop_tail;
+        tail_known_q[e] <= load_drop;
+      end
+      for (int m = 0; m < 2; m++) begin
+        if (link_data_valid[m] && (link_data_tag[m] == TAG_W'(e)))
+          page_q[e] <= link_data_next[m];
+      end
+    end
+  end
+
+  // Free each page as its link returns, from the entry that still holds it
+  logic [1:0][PAGE_W-1:0] free_page;
+
+  always_comb begin
+    free_bank = '0;
+    for (int m = 0; m < 2; m++) begin
+      free_page[m]  = '0;
+      for (int e = 0; e < WALK_DEPTH; e++) begin
+        if (link_data_tag[m] == TAG_W'(e))
+          free_page[m] = page_q[e];
+      end
+      free_valid[m] = link_data_valid[m];
+      free_slot[m]  = '0;
+      free_slot[m][free_page[m][SLOT_W-1:0]] = 1'b1;
+    end
+    for (int b = 0; b < NUM_BANKS; b++)
+      free_bank[b] = free_valid[b % 2] && (free_page[b % 2][PAGE_W-1:SLOT_W] == BANK_W'(b));
   end
 
 endmodule

@@ -30,6 +30,7 @@ module rfe_context
   output logic              drop_release_valid,
   input  logic              drop_release_ready,
   output logic [PAGE_W-1:0] drop_release_head,
+  output logic [PAGE_W-1:0] drop_release_tail,
 
   output logic              job_valid,
   input  logic              job_ready,
@@ -47,14 +48,18 @@ module rfe_context
   output rfe_events_t       update_events
 );
 
-  localparam int KEY_FIELD_W = 292;
+  localparam int KEY_FIELD_W = 308;
 
   // Key handshake
   logic              key_fire;
+  logic              k1_valid;
+  frag_key_t         k1_key;
+  logic [HDR_W-1:0]  k1_header;
   logic              s1_valid;
   frag_key_t         s1_key;
   logic [HDR_W-1:0]  s1_header;
   logic              s1_same_hash;
+  logic [11:0]       s1_end_unit;
 
   assign key_fire = key_valid && key_ready;
 
@@ -65,23 +70,47 @@ module rfe_context
   logic              s2_new_tag;
   logic              s2_drop;
   logic              s2_is_v6;
-  logic              s3_valid;
-  logic              s3_accept;
-  logic [CTX_W-1:0]  s3_context;
+  logic              verdict_drop;
 
+  // Take the key into registers on arrival; the tag compare runs in the next cycle and the verdict
+  // stage in the one after
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      k1_valid     <= 1'b0;
       s1_valid     <= 1'b0;
       s1_same_hash <= 1'b0;
     end else begin
-      s1_valid     <= key_fire;
-      s1_same_hash <= s1_valid && (key.hash == s1_key.hash);
+      k1_valid     <= key_fire;
+      s1_valid     <= k1_valid;
+      s1_same_hash <= s1_valid && (k1_key.hash == s1_key.hash);
     end
   end
 
   always_ff @(posedge clk) begin
-    s1_key    <= key;
-    s1_header <= key_header;
+    k1_key    <= key;
+    k1_header <= key_header;
+    s1_key    <= k1_key;
+    s1_header <= k1_header;
+  end
+
+  // Find the fragment's end in 8-byte units ahead of the run compare, which is the long path
+  always_ff @(posedge clk) begin
+    s1_end_unit <= {1'b0, k1_key.frag_offset[10:0]} + 12'(({1'b0, k1_key.payload_bytes} + 15'd7) >> 3);
+  end
+
+  // Take the gather's finish into a register near the pins
+  logic              finish_valid_1;
+  logic [CTX_W-1:0]  finish_context_1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      finish_valid_1 <= 1'b0;
+    else
+      finish_valid_1 <= finish_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    finish_context_1 <= finish_context;
   end
 
   // Tag table
@@ -109,7 +138,6 @@ module rfe_context
     .lookup_hash     (key.hash),
     .match_any       (match_any),
     .match_index     (match_index),
-    .match_live      (match_live),
     .pick_valid      (pick_valid),
     .pick_index      (pick_index),
     .allocate        (take),
@@ -121,8 +149,8 @@ module rfe_context
     .close_index     (close_context),
     .free_valid      (free_valid),
     .free_index      (free_context),
-    .finish_valid    (finish_valid),
-    .finish_index    (finish_context),
+    .finish_valid    (finish_valid_1),
+    .finish_index    (finish_context_1),
     .timeout_tick    (timeout_tick),
     .age_limit       (age_limit),
     .expired_valid   (expired_valid),
@@ -138,6 +166,23 @@ module rfe_context
   logic signed [11:0] pages_left;
   logic              pages_ok;
 
+  // Drop a match whose tag was cleared while it was compared
+  logic              close_last;
+  logic [CTX_W-1:0]  close_last_context;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      close_last <= 1'b0;
+    else
+      close_last <= close_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    close_last_context <= close_context;
+  end
+
+  assign match_live  = !(s2_valid && s2_drop && (s2_context == match_index))
+                    && !(close_last && (close_last_context == match_index));
   assign bypass      = s1_same_hash && s2_valid && s2_new_tag;
   assign hit_direct  = match_any && match_live;
   assign hit         = s1_key.is_fragment && (bypass || hit_direct);
@@ -226,6 +271,7 @@ module rfe_context
     .push_offset                (s1_key.frag_offset[10:0]),
     .push_more                  (s1_key.more_fragments),
     .push_payload_bytes         (s1_key.payload_bytes),
+    .push_end_unit              (s1_end_unit),
     .push_address_sum           (s1_key.address_sum),
     .push_tuser_meta            (s1_key.tuser_meta),
     .push_dont_fragment         (s1_key.dont_fragment),
@@ -245,6 +291,8 @@ module rfe_context
     .key_hit_context            (match_index),
     .verdict_clear_last         (s2_valid && s2_drop),
     .verdict_clear_last_context (s2_context),
+    .verdict_clear_prev         (verdict_valid && verdict_drop),
+    .verdict_clear_prev_context (verdict.context_index),
     .close_valid                (close_valid),
     .close_context              (close_context),
     .free_valid                 (free_valid),
@@ -258,6 +306,7 @@ module rfe_context
     .drop_release_valid         (drop_release_valid),
     .drop_release_ready         (drop_release_ready),
     .drop_release_head          (drop_release_head),
+    .drop_release_tail          (drop_release_tail),
     .job_valid                  (job_valid),
     .job_ready                  (job_ready),
     .job                        (job),
@@ -272,7 +321,7 @@ module rfe_context
   logic signed [5:0] queue_room;
 
   assign queue_room = $signed({2'b00, queue_free}) - $signed({5'b00000, s1_valid})
-                    - $signed({5'b00000, key_fire});
+                    - $signed({5'b00000, k1_valid}) - $signed({5'b00000, key_fire});
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -297,13 +346,11 @@ module rfe_context
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s2_valid      <= 1'b0;
-      s3_valid      <= 1'b0;
       verdict_valid <= 1'b0;
       key_events    <= '0;
     end else begin
       s2_valid                   <= s1_valid;
-      s3_valid                   <= s2_valid;
-      verdict_valid              <= s3_valid;
+      verdict_valid              <= s2_valid;
       key_events                 <= '0;
       key_events.drop_header     <= reject_header;
       key_events.drop_too_long   <= reject_too_long;
@@ -318,23 +365,27 @@ module rfe_context
     s2_new_tag            <= take && s1_key.is_fragment;
     s2_drop               <= drop_datagram;
     s2_is_v6              <= s1_key.is_v6;
-    s3_accept             <= s2_accept;
-    s3_context            <= s2_context;
-    verdict.accept        <= s3_accept;
-    verdict.context_index <= s3_context;
+    verdict_drop          <= s2_drop;
+    verdict.accept        <= s2_accept;
+    verdict.context_index <= s2_context;
   end
 
-  // Header store port: key accesses first, then job headers in job order
+  // Header store port: key accesses first, then job headers in job order; a job's request goes to
+  // the port at once when none waits
   logic [1:0]        header_pending;
   logic [CTX_W-1:0]  header_pending_context [2];
   logic              header_grant;
+  logic              header_direct;
+  logic              header_queue;
   logic              header_port_enable;
   logic              header_port_write;
   logic [CTX_W-1:0]  header_port_address;
   logic [HDR_W-1:0]  header_port_data;
   logic [HDR_W-1:0]  header_port_read;
 
-  assign header_grant = header_pending[0] && !accept;
+  assign header_grant  = header_pending[0] && !accept;
+  assign header_direct = header_request && !header_pending[0] && !accept;
+  assign header_queue  = header_request && !header_direct;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -342,7 +393,7 @@ module rfe_context
     end else begin
       if (header_grant)
         header_pending <= {1'b0, header_pending[1]};
-      if (header_request) begin
+      if (header_queue) begin
         if (header_grant ? !header_pending[1] : !header_pending[0])
           header_pending[0] <= 1'b1;
         else
@@ -354,7 +405,7 @@ module rfe_context
   always_ff @(posedge clk) begin
     if (header_grant)
       header_pending_context[0] <= header_pending_context[1];
-    if (header_request) begin
+    if (header_queue) begin
       if (header_grant ? !header_pending[1] : !header_pending[0])
         header_pending_context[0] <= header_request_context;
       else
@@ -367,13 +418,18 @@ module rfe_context
       header_port_enable <= 1'b0;
       header_port_write  <= 1'b0;
     end else begin
-      header_port_enable <= accept || header_grant;
+      header_port_enable <= accept || header_grant || header_direct;
       header_port_write  <= take;
     end
   end
 
   always_ff @(posedge clk) begin
-    header_port_address <= accept ? verdict_context : header_pending_context[0];
+    if (accept)
+      header_port_address <= verdict_context;
+    else if (header_pending[0])
+      header_port_address <= header_pending_context[0];
+    else
+      header_port_address <= header_request_context;
     header_port_data    <= s1_header;
   end
 
@@ -396,6 +452,7 @@ module rfe_context
   logic              header_2_job;
   logic [2:0]        header_2_slot;
   logic              compare_ready;
+  logic [2:0]        compare_ready_slot;
   logic [KEY_FIELD_W-1:0] key_field_3;
   logic              key_is_v6_3;
   logic [KEY_FIELD_W-1:0] key_field_4;
@@ -408,7 +465,7 @@ module rfe_context
       header_valid   <= 1'b0;
       compare_ready  <= 1'b0;
     end else begin
-      header_1_valid <= key_compare || header_grant;
+      header_1_valid <= key_compare || header_grant || header_direct;
       header_2_valid <= header_1_valid;
       header_valid   <= header_2_valid && header_2_job;
       compare_ready  <= header_2_valid && !header_2_job;
@@ -416,43 +473,53 @@ module rfe_context
   end
 
   always_ff @(posedge clk) begin
-    header_1_job  <= !key_compare;
-    header_1_slot <= push_slot;
-    header_2_job  <= header_1_job;
-    header_2_slot <= header_1_slot;
-    compare_slot  <= header_2_slot;
+    header_1_job       <= !key_compare;
+    header_1_slot      <= push_slot;
+    header_2_job       <= header_1_job;
+    header_2_slot      <= header_1_slot;
+    compare_ready_slot <= header_2_slot;
     if (header_2_valid)
       header <= header_port_read;
   end
 
-  // Take the full key of a header: version, then the addresses and identification
-  logic [KEY_FIELD_W-1:0] key_field_new;
-  logic [KEY_FIELD_W-1:0] key_field_stored;
+  // Take the key bytes of a header for both versions: version, identification and protocol of
+  // IPv4, the addresses of both, the identification of IPv6
+  function automatic logic [KEY_FIELD_W-1:0] key_bytes(input logic [HDR_W-1:0] bytes);
+    return {bytes[7:4], bytes[8*6-1:8*4], bytes[8*40-1:8*8], bytes[8*48-1:8*44]};
+  endfunction
 
-  always_comb begin
-    if (s2_is_v6)
-      key_field_new = {header_port_data[7:4], header_port_data[8*40-1:8*8], header_port_data[8*48-1:8*44]};
-    else
-      key_field_new = {header_port_data[7:4], 200'b0, header_port_data[8*20-1:8*12],
-                       header_port_data[8*6-1:8*4], header_port_data[8*10-1:8*9]};
-  end
+  // Compare the full key of a hit with the stored header, choosing the version's bytes after the
+  // compare so that no select sits in front of it
+  logic [KEY_FIELD_W-1:0] key_difference;
+  logic                   mismatch_v4;
+  logic                   mismatch_v6;
 
-  always_comb begin
-    if (key_is_v6_4)
-      key_field_stored = {header[7:4], header[8*40-1:8*8], header[8*48-1:8*44]};
-    else
-      key_field_stored = {header[7:4], 200'b0, header[8*20-1:8*12], header[8*6-1:8*4], header[8*10-1:8*9]};
-  end
-
-  // Compare the full key of a hit with the stored header
   always_ff @(posedge clk) begin
-    key_field_3 <= key_field_new;
+    key_field_3 <= key_bytes(header_port_data);
     key_is_v6_3 <= s2_is_v6;
     key_field_4 <= key_field_3;
     key_is_v6_4 <= key_is_v6_3;
   end
 
-  assign compare_valid    = compare_ready;
-  assign compare_mismatch = (key_field_stored != key_field_4);
+  assign key_difference = key_bytes(header) ^ key_field_4;
+
+  // Pick the fields out of the difference: version at 307:304, IPv4 identification at 303:288,
+  // IPv4 addresses at 127:64 and protocol at 47:40, IPv6 addresses at 287:32 and identification at 31:0
+  assign mismatch_v4 = (|key_difference[307:304]) || (|key_difference[303:288])
+                    || (|key_difference[127:64]) || (|key_difference[47:40]);
+  assign mismatch_v6 = (|key_difference[307:304]) || (|key_difference[287:0]);
+
+  // Register the result before it goes to the waiting fragment
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      compare_valid <= 1'b0;
+    else
+      compare_valid <= compare_ready;
+  end
+
+  always_ff @(posedge clk) begin
+    compare_slot     <= compare_ready_slot;
+    compare_mismatch <= key_is_v6_4 ? mismatch_v6 : mismatch_v4;
+  end
 
 endmodule

@@ -11,6 +11,7 @@ module rfe_context_completion
   input  logic [CTX_W-1:0] push_context,
   input  logic             pop,
   output logic             empty,
+  output logic             head_ready,
   output logic [CTX_W-1:0] head_context
 );
 
@@ -18,6 +19,20 @@ module rfe_context_completion
   logic [CTX_W-1:0] write_pointer;
   logic [CTX_W-1:0] read_pointer;
   logic [CTX_W:0]   fill;
+  logic             push_1;
+  logic [CTX_W-1:0] push_context_1;
+
+  // Take each push into a register first; the queue counts as not empty from the push on
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      push_1 <= 1'b0;
+    else
+      push_1 <= push;
+  end
+
+  always_ff @(posedge clk) begin
+    push_context_1 <= push_context;
+  end
 
   // Store each index under a gated clock, one gate an entry
   for (genvar i = 0; i < NUM_CONTEXTS; i++) begin : g_entry
@@ -25,7 +40,7 @@ module rfe_context_completion
 
     rfe_clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (push && (write_pointer == CTX_W'(i))),
+      .enable      (push_1 && (write_pointer == CTX_W'(i))),
       .test_enable (scan_en),
       .gated_clk   (entry_clock)
     );
@@ -34,7 +49,7 @@ module rfe_context_completion
     logic [CTX_W-1:0] entry_inverted;
 
     always_ff @(posedge entry_clock) begin
-      entry_inverted <= ~push_context;
+      entry_inverted <= ~push_context_1;
     end
 
     assign entries[i] = ~entry_inverted;
@@ -47,15 +62,34 @@ module rfe_context_completion
       read_pointer  <= '0;
       fill          <= '0;
     end else begin
-      if (push)
+      if (push_1)
         write_pointer <= write_pointer + 1'b1;
       if (pop)
         read_pointer <= read_pointer + 1'b1;
-      fill <= fill + (CTX_W+1)'(push) - (CTX_W+1)'(pop);
+      fill <= fill + (CTX_W+1)'(push_1) - (CTX_W+1)'(pop);
     end
   end
 
-  assign empty        = (fill == '0);
-  assign head_context = entries[read_pointer];
+  assign empty = (fill == '0) && !push_1;
+
+  // Read the head through two registered levels of sixteen; it is ready two cycles after a pop or a
+  // push into an empty queue
+  logic [1:0]       head_wait;
+  logic [CTX_W-1:0] group_head [16];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      head_wait <= '0;
+    else
+      head_wait <= {head_wait[0], pop || (push_1 && (fill == '0))};
+  end
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < 16; g++)
+      group_head[g] <= entries[{4'(g), read_pointer[3:0]}];
+    head_context <= group_head[read_pointer[7:4]];
+  end
+
+  assign head_ready = (head_wait == '0) && (fill != '0);
 
 endmodule

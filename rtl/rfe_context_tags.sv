@@ -10,7 +10,6 @@ module rfe_context_tags
   input  logic [HASH_W-1:0] lookup_hash,
   output logic              match_any,
   output logic [CTX_W-1:0]  match_index,
-  output logic              match_live,
 
   output logic              pick_valid,
   output logic [CTX_W-1:0]  pick_index,
@@ -45,33 +44,55 @@ module rfe_context_tags
   logic                    tick;
   logic [23:0]             tick_count;
 
-  // Find the lowest set bit of 256 in two levels of sixteen
-  function automatic logic [CTX_W:0] lowest(input logic [NUM_CONTEXTS-1:0] bits);
-    logic [15:0]     group_any;
-    logic [3:0]      group_low [16];
-    logic [3:0]      group;
-    logic [CTX_W:0]  result;
-    for (int g = 0; g < 16; g++) begin
-      group_any[g] = |bits[g*16 +: 16];
-      group_low[g] = '0;
-      for (int b = 15; b >= 0; b--) begin
-        if (bits[g*16 + b])
-          group_low[g] = 4'(b);
-      end
+  // Find the lowest set bit of sixteen
+  function automatic logic [3:0] lowest_bit(input logic [15:0] bits);
+    logic [3:0] result;
+    result = '0;
+    for (int b = 15; b >= 0; b--) begin
+      if (bits[b])
+        result = 4'(b);
     end
-    group = '0;
-    for (int g = 15; g >= 0; g--) begin
-      if (group_any[g])
-        group = 4'(g);
-    end
-    result = {|group_any, group, group_low[group]};
     return result;
   endfunction
 
-  // Compare the key's hash with every live tag
+  // Mark the lowest set bit of sixteen
+  function automatic logic [15:0] first_bit(input logic [15:0] bits);
+    logic [15:0] result;
+    logic        below;
+    below = 1'b0;
+    for (int b = 0; b < 16; b++) begin
+      result[b] = bits[b] && !below;
+      below     = below || bits[b];
+    end
+    return result;
+  endfunction
+
+  // Take the configuration into local registers, which the age logic fans out to every entry
+  logic [23:0] tick_period;
+  logic [23:0] tick_last;
+  logic [3:0]  age_threshold;
+  logic        ageing_on;
+
+  always_ff @(posedge clk) begin
+    tick_period   <= timeout_tick;
+    tick_last     <= tick_period - 24'd1;
+    age_threshold <= ~age_limit;
+    ageing_on     <= (age_limit != '0);
+  end
+
+  // Take the key's hash on arrival into one copy for each group of sixteen tags, which keeps the
+  // fan-out of each copy local
+  logic [HASH_W-1:0] lookup_copy [16];
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < 16; g++)
+      lookup_copy[g] <= lookup_hash;
+  end
+
+  // Compare the hash with every live tag
   always_comb begin
     for (int i = 0; i < NUM_CONTEXTS; i++)
-      match[i] = tag_valid[i] && (tag[i] == lookup_hash);
+      match[i] = tag_valid[i] && (tag[i] == lookup_copy[i / 16]);
   end
 
   // Encode the single match
@@ -95,9 +116,6 @@ module rfe_context_tags
     end
   end
 
-  // Read the state of the registered match
-  assign match_live = tag_valid[match_index];
-
   // Decode each index once for all entries
   function automatic logic [NUM_CONTEXTS-1:0] decode(input logic [CTX_W-1:0] index);
     logic [15:0]             high;
@@ -115,27 +133,43 @@ module rfe_context_tags
   logic [NUM_CONTEXTS-1:0] free_onehot;
   logic [NUM_CONTEXTS-1:0] finish_onehot;
 
-  assign pick_onehot      = pick_valid ? decode(pick_index) : '0;
-  assign hit_onehot       = decode(hit_index);
-  assign close_onehot     = close_valid ? decode(close_index) : '0;
-  assign free_onehot      = free_valid ? decode(free_index) : '0;
-  assign finish_onehot    = finish_valid ? decode(finish_index) : '0;
+  assign hit_onehot    = decode(hit_index);
+  assign close_onehot  = close_valid ? decode(close_index) : '0;
+  assign free_onehot   = free_valid ? decode(free_index) : '0;
+  assign finish_onehot = finish_valid ? decode(finish_index) : '0;
 
-  // Pick a free context other than the current pick
+  // Pick a free context other than the current pick, which is also kept one-hot
+  logic [15:0]             pick_group_any;
+  logic [15:0]             pick_group_first;
+  logic [3:0]              pick_group;
+  logic [3:0]              pick_low [16];
+  logic [15:0]             pick_first [16];
+  logic [NUM_CONTEXTS-1:0] next_pick_onehot;
+
   assign candidate = ~busy & ~pick_onehot;
 
-  logic [CTX_W:0] next_pick;
-
-  assign next_pick = lowest(candidate);
+  always_comb begin
+    for (int g = 0; g < 16; g++) begin
+      pick_group_any[g] = |candidate[g*16 +: 16];
+      pick_low[g]       = lowest_bit(candidate[g*16 +: 16]);
+      pick_first[g]     = first_bit(candidate[g*16 +: 16]);
+    end
+    pick_group       = lowest_bit(pick_group_any);
+    pick_group_first = first_bit(pick_group_any);
+    for (int i = 0; i < NUM_CONTEXTS; i++)
+      next_pick_onehot[i] = pick_group_first[i / 16] && pick_first[i / 16][i % 16];
+  end
 
   // Keep a lone free context as the pick until it is taken
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pick_valid <= 1'b0;
-      pick_index <= '0;
-    end else if (next_pick[CTX_W] || allocate) begin
-      pick_valid <= next_pick[CTX_W];
-      pick_index <= next_pick[CTX_W-1:0];
+      pick_valid  <= 1'b0;
+      pick_index  <= '0;
+      pick_onehot <= '0;
+    end else if ((|pick_group_any) || allocate) begin
+      pick_valid  <= |pick_group_any;
+      pick_index  <= {pick_group, pick_low[pick_group]};
+      pick_onehot <= next_pick_onehot;
     end
   end
 
@@ -144,10 +178,10 @@ module rfe_context_tags
     if (!rst_n) begin
       tick       <= 1'b0;
       tick_count <= '0;
-    end else if (timeout_tick == '0) begin
+    end else if (tick_period == '0) begin
       tick       <= 1'b0;
       tick_count <= '0;
-    end else if (tick_count + 24'd1 >= timeout_tick) begin
+    end else if (tick_count >= tick_last) begin
       tick       <= 1'b1;
       tick_count <= '0;
     end else begin
@@ -163,9 +197,9 @@ module rfe_context_tags
     logic free_here;
     logic tag_clock;
 
-    assign take           = allocate && pick_onehot[i];
-    assign clear_here     = (verdict_clear && hit_onehot[i]) || close_onehot[i];
-    assign free_here      = free_onehot[i] || finish_onehot[i];
+    assign take       = allocate && pick_onehot[i];
+    assign clear_here = (verdict_clear && hit_onehot[i]) || close_onehot[i];
+    assign free_here  = free_onehot[i] || finish_onehot[i];
 
     // Gate the tag's clock, which ticks only when the context is taken
     rfe_clock_gate u_tag_gate (
@@ -214,36 +248,65 @@ module rfe_context_tags
       age_inverted <= take ? 4'd15 : age_inverted - 4'd1;
     end
 
-    assign expired[i] = tag_valid[i] && (age_limit != '0) && (age_inverted <= ~age_limit);
+    assign expired[i] = tag_valid[i] && ageing_on && (age_inverted <= age_threshold);
   end
 
-  // Offer the lowest expired context to the timeout scan
-  logic [CTX_W:0] next_expired;
+  // Register the expired bits by group of sixteen, then offer the lowest to the timeout scan; the
+  // index is two cycles old, which the update stage allows for
+  logic [15:0] expired_any;
+  logic [3:0]  expired_low [16];
+  logic [3:0]  expired_group;
 
-  assign next_expired = lowest(expired);
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < 16; g++) begin
+      if (!rst_n)
+        expired_any[g] <= 1'b0;
+      else
+        expired_any[g] <= |expired[g*16 +: 16];
+      expired_low[g] <= lowest_bit(expired[g*16 +: 16]);
+    end
+  end
+
+  assign expired_group = lowest_bit(expired_any);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       expired_valid <= 1'b0;
       expired_index <= '0;
     end else begin
-      expired_valid <= next_expired[CTX_W];
-      expired_index <= next_expired[CTX_W-1:0];
+      expired_valid <= |expired_any;
+      expired_index <= {expired_group, expired_low[expired_group]};
     end
   end
 
-  // Count busy contexts
-  logic freed;
-  logic finished;
-
-  assign freed    = free_valid && busy[free_index];
-  assign finished = finish_valid && busy[finish_index] && !(free_valid && (free_index == finish_index));
+  // Count busy contexts; takes and releases are found by group of sixteen and counted two cycles late
+  logic [15:0] freed_group;
+  logic [15:0] finished_group;
+  logic        allocated_1;
+  logic        allocated_2;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    for (int g = 0; g < 16; g++) begin
+      if (!rst_n) begin
+        freed_group[g]    <= 1'b0;
+        finished_group[g] <= 1'b0;
+      end else begin
+        freed_group[g]    <= |(busy[g*16 +: 16] & free_onehot[g*16 +: 16]);
+        finished_group[g] <= |(busy[g*16 +: 16] & finish_onehot[g*16 +: 16] & ~free_onehot[g*16 +: 16]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      allocated_1     <= 1'b0;
+      allocated_2     <= 1'b0;
       contexts_in_use <= '0;
-    else
-      contexts_in_use <= contexts_in_use + 9'(allocate) - 9'(freed) - 9'(finished);
+    end else begin
+      allocated_1     <= allocate;
+      allocated_2     <= allocated_1;
+      contexts_in_use <= contexts_in_use + 9'(allocated_2) - 9'(|freed_group) - 9'(|finished_group);
+    end
   end
 
 endmodule

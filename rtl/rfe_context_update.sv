@@ -19,6 +19,7 @@ module rfe_context_update
   input  logic [10:0]       push_offset,
   input  logic              push_more,
   input  logic [13:0]       push_payload_bytes,
+  input  logic [11:0]       push_end_unit,
   input  logic [15:0]       push_address_sum,
   input  logic [7:0]        push_tuser_meta,
   input  logic              push_dont_fragment,
@@ -41,6 +42,8 @@ module rfe_context_update
   input  logic [CTX_W-1:0]  key_hit_context,
   input  logic              verdict_clear_last,
   input  logic [CTX_W-1:0]  verdict_clear_last_context,
+  input  logic              verdict_clear_prev,
+  input  logic [CTX_W-1:0]  verdict_clear_prev_context,
 
   output logic              close_valid,
   output logic [CTX_W-1:0]  close_context,
@@ -56,6 +59,7 @@ module rfe_context_update
   output logic              drop_release_valid,
   input  logic              drop_release_ready,
   output logic [PAGE_W-1:0] drop_release_head,
+  output logic [PAGE_W-1:0] drop_release_tail,
 
   output logic              job_valid,
   input  logic              job_ready,
@@ -157,11 +161,6 @@ module rfe_context_update
   logic              close_stage;
   logic [CTX_W-1:0]  close_stage_context;
 
-  // Find the fragment's end in 8-byte units ahead of the run compare, which is the long path
-  logic [11:0]       push_last_unit;
-
-  assign push_last_unit = {1'b0, push_offset} + 12'(({1'b0, push_payload_bytes} + 15'd7) >> 3);
-
   // Write each entry, and mark fragments of a closed context stale
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
@@ -180,7 +179,7 @@ module rfe_context_update
         entry_offset[i]        <= push_offset;
         entry_more[i]          <= push_more;
         entry_payload[i]       <= push_payload_bytes;
-        entry_last[i]          <= push_last_unit;
+        entry_last[i]          <= push_end_unit;
         entry_address_sum[i]   <= push_address_sum;
         entry_tuser[i]         <= push_tuser_meta;
         entry_dont_fragment[i] <= push_dont_fragment;
@@ -236,6 +235,7 @@ module rfe_context_update
   state_t             write_state [2];
 
   // Update result of the middle stage, declared ahead of the read logic
+  logic               update_valid;
   logic               update_fire;
   logic               update_store;
   logic [CTX_W-1:0]   update_context;
@@ -294,9 +294,10 @@ module rfe_context_update
   logic [CTX_W-1:0]   job_context;
   logic               job_read;
 
+  // A job read waits while the middle stage holds its context, whether or not that stage writes now
   assign job_read = (job_phase == JOB_READ) && !update_read
                  && !write_pending(job_context, write_count, write_context[0],
-                                   write_context[1], store_now, update_context);
+                                   write_context[1], update_valid, update_context);
 
   // The queue's head stays in place through its write cycle and leaves after it
   logic               port_drain;
@@ -378,12 +379,18 @@ module rfe_context_update
     end
   end
 
-  // Slots hold the read context words, and take every later write of their context
+  // Slots hold the read context words, and take every later write of their context; a newly
+  // allocated context starts from zero and takes no write
   logic [1:0]         slot_used;
   logic [1:0]         slot_ready;
   logic [1:0]         slot_forwarded;
+  logic [1:0]         slot_allocated;
   logic [CTX_W-1:0]   slot_context [2];
   state_t             slot_state [2];
+  logic [11:0]        slot_first [2];
+  logic [11:0]        slot_last [2];
+  logic [1:0]         slot_more;
+  logic [13:0]        slot_payload [2];
   logic               stage_move;
 
   always_ff @(posedge clk) begin
@@ -392,10 +399,12 @@ module rfe_context_update
         slot_used[s]      <= 1'b0;
         slot_ready[s]     <= 1'b0;
         slot_forwarded[s] <= 1'b0;
+        slot_allocated[s] <= 1'b0;
       end else if (read_advance && (read_index[0] == 1'(s))) begin
         slot_used[s]      <= 1'b1;
         slot_ready[s]     <= !read_needed;
         slot_forwarded[s] <= 1'b0;
+        slot_allocated[s] <= entry_allocated[read_index];
       end else begin
         if (stage_move && (stage_pointer[0] == 1'(s)))
           slot_used[s] <= 1'b0;
@@ -411,9 +420,16 @@ module rfe_context_update
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < 2; s++) begin
-      if (read_advance && (read_index[0] == 1'(s)))
+      if (read_advance && (read_index[0] == 1'(s))) begin
         slot_context[s] <= entry_context[read_index];
-      if (forward_now && slot_used[s] && (slot_context[s] == update_context))
+        slot_first[s]   <= {1'b0, entry_offset[read_index]};
+        slot_last[s]    <= entry_last[read_index];
+        slot_more[s]    <= entry_more[read_index];
+        slot_payload[s] <= entry_payload[read_index];
+      end
+      if (read_advance && (read_index[0] == 1'(s)) && entry_allocated[read_index])
+        slot_state[s] <= '0;
+      else if (forward_now && slot_used[s] && !slot_allocated[s] && (slot_context[s] == update_context))
         slot_state[s] <= update_state;
       else if (read_2_valid && !read_2_job && (read_2_slot == 1'(s)) && !slot_forwarded[s])
         slot_state[s] <= read_state;
@@ -445,7 +461,6 @@ module rfe_context_update
   logic               stage_complete;
 
   // Middle stage registers
-  logic               update_valid;
   logic [2:0]         update_index;
   logic               update_has_context;
   state_t             update_old;
@@ -455,26 +470,52 @@ module rfe_context_update
   logic               update_complete;
   logic               update_total_known;
   logic [13:0]        update_total_length;
+  logic               update_timeout;
+  logic               update_accept;
+  logic               update_drop;
+  logic               update_compare;
+  logic [10:0]        update_offset;
+  logic [13:0]        update_payload;
+  logic [15:0]        update_address_sum;
+  logic [7:0]         update_tuser;
+  logic [5:0]         update_header_bytes;
+  logic               update_is_v6;
+  logic               update_is_fragment;
+  logic               update_dont_fragment;
 
   assign stage_index       = stage_pointer[2:0];
   assign stage_valid       = (stage_pointer != read_pointer) && slot_ready[stage_index[0]];
   assign stage_has_context = entry_accept[stage_index] || entry_drop[stage_index] || entry_timeout[stage_index];
-  assign stage_state       = entry_allocated[stage_index] ? '0 : slot_state[stage_index[0]];
+  assign stage_state       = slot_state[stage_index[0]];
 
-  assign fragment_first = {1'b0, entry_offset[stage_index]};
-  assign fragment_last  = entry_last[stage_index];
+  // Select the compare's inputs with a copy of the stage pointer's low bit, which keeps the select's
+  // fan-out apart from that of the state carried on
+  logic               compare_slot_select;
+  state_t             compare_state;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      compare_slot_select <= 1'b0;
+    else if (stage_move)
+      compare_slot_select <= !compare_slot_select;
+  end
+
+  assign compare_state = slot_state[compare_slot_select];
+
+  assign fragment_first = slot_first[compare_slot_select];
+  assign fragment_last  = slot_last[compare_slot_select];
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      touch[i]       = stage_state.runs[i].valid
-                    && (fragment_first <= stage_state.runs[i].last)
-                    && (stage_state.runs[i].first <= fragment_last);
-      overlap[i]     = stage_state.runs[i].valid
-                    && (fragment_first < stage_state.runs[i].last)
-                    && (stage_state.runs[i].first < fragment_last);
-      extend_low[i]  = touch[i] && (stage_state.runs[i].first < fragment_first);
-      extend_high[i] = touch[i] && (stage_state.runs[i].last > fragment_last);
-      keep[i]        = stage_state.runs[i].valid && !touch[i];
+      touch[i]       = compare_state.runs[i].valid
+                    && (fragment_first <= compare_state.runs[i].last)
+                    && (compare_state.runs[i].first <= fragment_last);
+      overlap[i]     = compare_state.runs[i].valid
+                    && (fragment_first < compare_state.runs[i].last)
+                    && (compare_state.runs[i].first < fragment_last);
+      extend_low[i]  = touch[i] && (compare_state.runs[i].first < fragment_first);
+      extend_high[i] = touch[i] && (compare_state.runs[i].last > fragment_last);
+      keep[i]        = compare_state.runs[i].valid && !touch[i];
     end
   end
 
@@ -484,9 +525,9 @@ module rfe_context_update
     merged_last  = fragment_last;
     for (int i = 0; i < 4; i++) begin
       if (extend_low[i])
-        merged_first = stage_state.runs[i].first;
+        merged_first = compare_state.runs[i].first;
       if (extend_high[i])
-        merged_last = stage_state.runs[i].last;
+        merged_last = compare_state.runs[i].last;
     end
   end
 
@@ -503,7 +544,7 @@ module rfe_context_update
       if (merged_place == 2'(i))
         stage_runs[i] = '{valid: 1'b1, first: merged_first, last: merged_last};
       else if (keep[i])
-        stage_runs[i] = stage_state.runs[i];
+        stage_runs[i] = compare_state.runs[i];
       else
         stage_runs[i] = '0;
     end
@@ -514,19 +555,33 @@ module rfe_context_update
 
   // Take the total length from the last fragment
   always_comb begin
-    if (!entry_more[stage_index]) begin
+    if (!slot_more[compare_slot_select]) begin
       stage_total_known  = 1'b1;
-      stage_total_length = {entry_offset[stage_index], 3'b000} + entry_payload[stage_index];
+      stage_total_length = {fragment_first[10:0], 3'b000} + slot_payload[compare_slot_select];
       stage_total_units  = fragment_last;
     end else begin
-      stage_total_known  = stage_state.total_known;
-      stage_total_length = stage_state.total_length;
-      stage_total_units  = 12'(({1'b0, stage_state.total_length} + 15'd7) >> 3);
+      stage_total_known  = compare_state.total_known;
+      stage_total_length = compare_state.total_length;
+      stage_total_units  = 12'(({1'b0, compare_state.total_length} + 15'd7) >> 3);
     end
   end
 
-  assign stage_complete = stage_total_known && !(|keep) && (merged_first == '0)
-                       && (merged_last == stage_total_units);
+  // Test the merged run's ends against each candidate in parallel with the run compare
+  logic [3:0]         run_starts;
+  logic [3:0]         run_ends;
+  logic               merged_starts;
+  logic               merged_ends;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      run_starts[i] = (compare_state.runs[i].first == '0);
+      run_ends[i]   = (compare_state.runs[i].last == stage_total_units);
+    end
+  end
+
+  assign merged_starts  = (fragment_first == '0) || (|(extend_low & run_starts));
+  assign merged_ends    = (|extend_high) ? (|(extend_high & run_ends)) : (fragment_last == stage_total_units);
+  assign stage_complete = stage_total_known && !(|keep) && merged_starts && merged_ends;
 
   // Wait for the middle stage to write back the same context
   assign stage_block = update_valid && update_has_context && stage_has_context
@@ -557,37 +612,57 @@ module rfe_context_update
     end
   end
 
-  // Fragment ends and pages, in order, with a bypass when nothing waits
+  // Carry the entry's fixed fields with it, so that the middle stage selects no entry for them
+  always_ff @(posedge clk) begin
+    if (stage_move) begin
+      update_timeout       <= entry_timeout[stage_index];
+      update_accept        <= entry_accept[stage_index];
+      update_drop          <= entry_drop[stage_index];
+      update_compare       <= entry_compare[stage_index];
+      update_offset        <= entry_offset[stage_index];
+      update_payload       <= entry_payload[stage_index];
+      update_address_sum   <= entry_address_sum[stage_index];
+      update_tuser         <= entry_tuser[stage_index];
+      update_header_bytes  <= entry_header_bytes[stage_index];
+      update_is_v6         <= entry_is_v6[stage_index];
+      update_is_fragment   <= entry_is_fragment[stage_index];
+      update_dont_fragment <= entry_dont_fragment[stage_index];
+    end
+  end
+
+  // Fragment ends, in order; they are queued on arrival because the pages event of an accepted
+  // fragment comes later
   logic [3:0]         end_count;
-  logic [2:0]         end_read;
-  logic [2:0]         end_write;
   frag_end_t          end_entries [DEPTH];
   logic               end_available;
   frag_end_t          end_data;
   logic               end_take;
 
-  assign end_available = (end_count != '0) || end_valid;
-  assign end_data      = (end_count != '0) ? end_entries[end_read] : frag_end;
+  assign end_available = (end_count != '0);
+  assign end_data      = end_entries[0];
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       end_count <= '0;
-      end_read  <= '0;
-      end_write <= '0;
-    end else begin
-      if (end_valid && !(end_take && (end_count == '0)))
-        end_write <= end_write + 3'd1;
-      if (end_take && (end_count != '0))
-        end_read <= end_read + 3'd1;
+    else
       end_count <= end_count + 4'(end_valid) - 4'(end_take);
+  end
+
+  // Shift the queue towards its head on each take, so that the head is a plain register
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (end_take) begin
+        if (end_valid && (4'(i) == end_count - 4'd1))
+          end_entries[i] <= frag_end;
+        else if (i + 1 < DEPTH)
+          end_entries[i] <= end_entries[i + 1 < DEPTH ? i + 1 : i];
+      end else if (end_valid && (4'(i) == end_count)) begin
+        end_entries[i] <= frag_end;
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (end_valid && !(end_take && (end_count == '0)))
-      end_entries[end_write] <= frag_end;
-  end
-
+  // Fragment pages, in order, with a bypass when nothing waits
   logic [3:0]         pages_count;
   logic [2:0]         pages_read;
   logic [2:0]         pages_write;
@@ -619,8 +694,6 @@ module rfe_context_update
   end
 
   // Middle stage: apply the fragment, or drop it or its datagram
-  logic               update_timeout;
-  logic               update_accept;
   logic               update_first;
   logic               reason_timeout;
   logic               reason_verdict;
@@ -642,6 +715,7 @@ module rfe_context_update
   link_entry_t        last_entry;
   logic               update_release;
   logic [PAGE_W-1:0]  update_release_head;
+  logic [PAGE_W-1:0]  update_release_tail;
   logic               end_ready;
   logic               pages_ready;
   logic               check_ready;
@@ -651,15 +725,13 @@ module rfe_context_update
   logic               last_free;
   logic               last_fire;
 
-  assign update_timeout = entry_timeout[update_index];
-  assign update_accept  = entry_accept[update_index];
   assign chain_exists   = (update_old.record_count != '0);
   assign update_first   = !chain_exists;
 
   assign reason_timeout   = update_timeout;
-  assign reason_verdict   = entry_drop[update_index] && !entry_stale[update_index];
+  assign reason_verdict   = update_drop && !entry_stale[update_index];
   assign drop_duplicate   = update_accept && entry_stale[update_index];
-  assign drop_collision   = update_accept && !entry_stale[update_index] && entry_compare[update_index]
+  assign drop_collision   = update_accept && !entry_stale[update_index] && update_compare
                          && entry_mismatch[update_index];
   assign fragment_live    = update_accept && !drop_duplicate && !drop_collision;
   assign reason_no_page   = fragment_live && pages_data.failed;
@@ -695,6 +767,10 @@ module rfe_context_update
   assign update_release      = (drop_datagram && (chain_exists || fragment_joins)) || fragment_release;
   assign update_release_head = (drop_datagram && chain_exists) ? update_old.head_page : pages_data.first_page;
 
+  // Name the chain's tail with each release, and the completed chain's tail for a failed check
+  assign update_release_tail = (drop_datagram && chain_exists && !fragment_joins) ? update_old.tail_page
+                                                                                 : pages_data.last_page;
+
   // Build the new context word
   always_comb begin
     update_state = update_old;
@@ -706,18 +782,18 @@ module rfe_context_update
     update_state.tail_fill    = pages_data.last_fill;
     update_state.record_count = update_old.record_count + 4'd1;
     if (update_first) begin
-      update_state.sum           = add_ones(end_data.payload_sum, entry_address_sum[update_index]);
+      update_state.sum           = add_ones(end_data.payload_sum, update_address_sum);
       update_state.head_page     = pages_data.first_page;
-      update_state.tuser_meta    = entry_tuser[update_index];
-      update_state.header_bytes  = entry_header_bytes[update_index];
-      update_state.is_v6         = entry_is_v6[update_index];
-      update_state.is_fragment   = entry_is_fragment[update_index];
-      update_state.dont_fragment = entry_dont_fragment[update_index];
+      update_state.tuser_meta    = update_tuser;
+      update_state.header_bytes  = update_header_bytes;
+      update_state.is_v6         = update_is_v6;
+      update_state.is_fragment   = update_is_fragment;
+      update_state.dont_fragment = update_dont_fragment;
       update_state.spare         = 1'b0;
     end else begin
       update_state.sum = add_ones(update_old.sum, end_data.payload_sum);
     end
-    if (entry_offset[update_index] == '0) begin
+    if (update_offset == '0) begin
       update_state.zero_slot         = update_old.record_count[2:0];
       update_state.zero_page         = pages_data.first_page;
       update_state.udp_length        = end_data.udp_length;
@@ -734,7 +810,7 @@ module rfe_context_update
 
   assign end_ready   = update_timeout || end_available;
   assign pages_ready = !update_accept || pages_available;
-  assign check_ready = !(update_accept && entry_compare[update_index]) || entry_checked[update_index];
+  assign check_ready = !(update_accept && update_compare) || entry_checked[update_index];
   assign close_block = last_valid && last_closing && update_has_context && (last_context == update_context);
   assign link_room   = (link_count <= 3'(LINK_DEPTH - 2));
   assign write_room  = (write_count != 2'd2) || drain_next;
@@ -818,8 +894,8 @@ module rfe_context_update
       record_write_address         <= {update_context, update_old.record_count[2:0]};
       record_write_data.reserved   <= '0;
       record_write_data.first_page <= {1'b0, pages_data.first_page};
-      record_write_data.length     <= entry_payload[update_index];
-      record_write_data.offset     <= {2'b00, entry_offset[update_index]};
+      record_write_data.length     <= update_payload;
+      record_write_data.offset     <= {2'b00, update_offset};
     end
   end
 
@@ -828,12 +904,13 @@ module rfe_context_update
   logic               last_check;
   logic               last_release;
   logic [PAGE_W-1:0]  last_release_head;
+  logic [PAGE_W-1:0]  last_release_tail;
   rfe_events_t        last_events;
   job_t               last_job;
   logic [15:0]        last_sum;
-  logic [15:0]        last_udp_length;
+  logic [16:0]        last_udp_plus;
+  logic               last_length_ok;
   logic               last_udp_checksum_zero;
-  logic               last_inner_length_ok;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -852,6 +929,7 @@ module rfe_context_update
       last_check             <= update_store && update_complete;
       last_release           <= update_release;
       last_release_head      <= update_release_head;
+      last_release_tail      <= update_release_tail;
       last_events                 <= '0;
       last_events.drop_timeout    <= reason_timeout;
       last_events.drop_duplicate  <= drop_duplicate;
@@ -873,9 +951,10 @@ module rfe_context_update
       last_job.spare         <= update_state.spare;
       last_job.tuser_meta    <= update_state.tuser_meta;
       last_sum               <= update_state.sum;
-      last_udp_length        <= update_state.udp_length;
+      last_udp_plus          <= {1'b0, update_state.udp_length} + 17'd17;
+      last_length_ok         <= (update_state.udp_length == {2'b00, update_state.total_length})
+                             && update_state.inner_length_ok;
       last_udp_checksum_zero <= update_state.udp_checksum_zero;
-      last_inner_length_ok   <= update_state.inner_length_ok;
     end
   end
 
@@ -896,9 +975,8 @@ module rfe_context_update
   end
 
   // Last stage: check the completed datagram
-  logic [17:0]        check_total;
-  logic [16:0]        check_fold;
-  logic [15:0]        check_sum;
+  logic               check_low;
+  logic               check_high;
   logic               checksum_ok;
   logic               length_ok;
   logic               check_pass;
@@ -907,19 +985,31 @@ module rfe_context_update
   logic [PAGE_W-1:0]  release_head;
   logic               release_room;
 
-  assign check_total = {2'b00, last_sum} + {2'b00, last_udp_length} + 18'd17;
-  assign check_fold  = {1'b0, check_total[15:0]} + {15'b0, check_total[17:16]};
-  assign check_sum   = check_fold[15:0] + {15'b0, check_fold[16]};
+  // Test a + b == total without a carry chain: the carry into each bit follows from the bits, and
+  // must equal the carry out of the bit below
+  function automatic logic sum_equals(input logic [17:0] a, input logic [17:0] b, input logic [17:0] total);
+    logic [17:0] carry;
+    logic        equal;
+    carry = a ^ b ^ total;
+    equal = !carry[0];
+    for (int i = 0; i < 17; i++)
+      equal = equal && (carry[i + 1] == ((a[i] && b[i]) || (a[i] && carry[i]) || (b[i] && carry[i])));
+    return equal;
+  endfunction
+
+  // The folded sum is 16'hFFFF exactly when the plain sum, never 0 here, is a multiple of 65535
+  assign check_low  = sum_equals({2'b00, last_sum}, {1'b0, last_udp_plus}, 18'd65535);
+  assign check_high = sum_equals({2'b00, last_sum}, {1'b0, last_udp_plus}, 18'd131070);
 
   // A zero checksum over IPv6 passes only when the register allows it
   always_comb begin
     if (last_udp_checksum_zero)
       checksum_ok = !last_job.is_v6 || accept_zero_v6_checksum;
     else
-      checksum_ok = last_job.overlap || (check_sum == 16'hFFFF);
+      checksum_ok = last_job.overlap || check_low || check_high;
   end
 
-  assign length_ok  = (last_udp_length == {2'b00, last_job.total_length}) && last_inner_length_ok;
+  assign length_ok  = last_length_ok;
   assign check_fail = last_check && !(checksum_ok && length_ok);
 
   // Hold each release until the chain's last link write has gone out; the link queue sends one entry
@@ -929,18 +1019,23 @@ module rfe_context_update
   logic               release_busy;
   logic [2:0]         release_wait;
   logic [PAGE_W-1:0]  release_pending_head;
+  logic [PAGE_W-1:0]  release_pending_tail;
   logic               release_push;
   logic               release_pop;
   logic [4:0]         release_count;
   logic [3:0]         release_read;
   logic [3:0]         release_write;
   logic [PAGE_W-1:0]  release_heads [RELEASE_DEPTH];
+  logic [PAGE_W-1:0]  release_tails [RELEASE_DEPTH];
 
+  // The last stage waits for release room whenever a check could fail, which keeps the check's
+  // result off the path that closes the context
   assign release_needed = last_release || check_fail;
   assign release_head   = check_fail ? last_job.head_page : last_release_head;
   assign release_push   = release_busy && (release_wait == '0) && (release_count != 5'(RELEASE_DEPTH));
   assign release_room   = !release_busy || release_push;
-  assign last_fire      = last_valid && (!release_needed || release_room) && (!last_queued_pending || write_room);
+  assign last_fire      = last_valid && (!(last_release || last_check) || release_room)
+                       && (!last_queued_pending || write_room);
   assign check_pass     = last_fire && last_check && checksum_ok && length_ok;
 
   always_ff @(posedge clk) begin
@@ -959,8 +1054,10 @@ module rfe_context_update
   end
 
   always_ff @(posedge clk) begin
-    if (last_fire && release_needed)
+    if (last_fire && release_needed) begin
       release_pending_head <= release_head;
+      release_pending_tail <= last_release_tail;
+    end
   end
 
   // Queue the releases, which the allocator may take more slowly than drops come
@@ -981,12 +1078,15 @@ module rfe_context_update
   end
 
   always_ff @(posedge clk) begin
-    if (release_push)
+    if (release_push) begin
       release_heads[release_write] <= release_pending_head;
+      release_tails[release_write] <= release_pending_tail;
+    end
   end
 
   assign drop_release_valid = (release_count != '0);
   assign drop_release_head  = release_heads[release_read];
+  assign drop_release_tail  = release_tails[release_read];
 
   // Tag clear, context free and record slot return
   logic               last_clears;
@@ -1036,6 +1136,7 @@ module rfe_context_update
   // Completion queue for the rest
   logic               queue_pop;
   logic               queue_empty;
+  logic               queue_head_ready;
   logic [CTX_W-1:0]   queue_head;
   logic               job_free;
   logic               job_taken;
@@ -1049,7 +1150,7 @@ module rfe_context_update
   assign job_forward = job_free && (direct_count == 2'd0) && check_pass && (last_direct || queue_empty);
   assign direct_push = check_pass && last_direct && !job_forward;
   assign queue_push  = check_pass && !last_direct && !job_forward;
-  assign queue_pop   = job_free && (direct_count == 2'd0) && !job_forward && !queue_empty;
+  assign queue_pop   = job_free && (direct_count == 2'd0) && !job_forward && !queue_empty && queue_head_ready;
 
   rfe_context_completion u_completion (
     .clk          (clk),
@@ -1059,6 +1160,7 @@ module rfe_context_update
     .push_context (last_context),
     .pop          (queue_pop),
     .empty        (queue_empty),
+    .head_ready   (queue_head_ready),
     .head_context (queue_head)
   );
 
@@ -1142,6 +1244,8 @@ module rfe_context_update
   logic               expired_stale;
   logic               last_close_valid;
   logic [CTX_W-1:0]   last_close_context;
+  logic               prev_close_valid;
+  logic [CTX_W-1:0]   prev_close_context;
 
   always_comb begin
     expired_in_flight = (key_hit_valid && (key_hit_context == expired_index))
@@ -1153,20 +1257,26 @@ module rfe_context_update
     end
   end
 
+  // Keep two cycles of tag clears, because the expired index is two cycles old
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       last_close_valid <= 1'b0;
+      prev_close_valid <= 1'b0;
     end else begin
       last_close_valid <= close_stage;
+      prev_close_valid <= last_close_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     last_close_context <= close_stage_context;
+    prev_close_context <= last_close_context;
   end
 
   assign expired_stale = (last_close_valid && (last_close_context == expired_index))
-                      || (verdict_clear_last && (verdict_clear_last_context == expired_index));
+                      || (prev_close_valid && (prev_close_context == expired_index))
+                      || (verdict_clear_last && (verdict_clear_last_context == expired_index))
+                      || (verdict_clear_prev && (verdict_clear_prev_context == expired_index));
   assign inject = expired_valid && !push_valid && (queue_free >= 4'd4) && !last_clears
                && !expired_in_flight && !expired_stale;
 

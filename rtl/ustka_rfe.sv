@@ -94,6 +94,7 @@ module ustka_rfe
   logic              drop_release_valid;
   logic              drop_release_ready;
   logic [PAGE_W-1:0] drop_release_head;
+  logic [PAGE_W-1:0] drop_release_tail;
 
   // Context manager and gather
   logic              job_valid;
@@ -198,6 +199,7 @@ module ustka_rfe
     .drop_release_valid      (drop_release_valid),
     .drop_release_ready      (drop_release_ready),
     .drop_release_head       (drop_release_head),
+    .drop_release_tail       (drop_release_tail),
     .job_valid               (job_valid),
     .job_ready               (job_ready),
     .job                     (job),
@@ -240,6 +242,7 @@ module ustka_rfe
     .drop_release_valid     (drop_release_valid),
     .drop_release_ready     (drop_release_ready),
     .drop_release_head      (drop_release_head),
+    .drop_release_tail      (drop_release_tail),
     .gather_banks           (gather_banks),
     .record_read_valid      (record_read_valid),
     .record_read_ready      (record_read_ready),
