@@ -68,6 +68,7 @@ puts "Clock gates kept: [llength $clock_gates]"
 
 # Read the functional constraints
 read_sdc -read_dir /opt/signoff constraints/ustka_rfe_func.sdc
+read_sdc constraints/ustka_rfe_synth.sdc
 
 # Build the netlist
 synthesize -stages $out_dir/synth_stages
