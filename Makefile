@@ -12,6 +12,7 @@ PLATFORM := $(FLOW_HOME)/platforms/asap7
 
 RTL_FILES    := $(shell python3 scripts/design_files.py)
 FUNC_SDC     := constraints/$(DESIGN)_func.sdc
+SYNTH_SDC    := constraints/$(DESIGN)_synth.sdc
 SDC_FILES    := $(wildcard constraints/*.sdc)
 CELL_MODELS  := $(wildcard sim/cells/*.v)
 MACRO_MODELS := $(wildcard sim/macros/*.v)
@@ -29,14 +30,14 @@ STAGE_FILES := $(foreach stage,$(STAGES),flow/$(stage).tcl)
 FLOW_COMMON := $(filter-out $(STAGE_FILES),$(wildcard flow/*))
 
 .DELETE_ON_ERROR:
-.PHONY: all synth cells floorplan place cts route final gds bench lint equivalence early floorplan-check signoff ci model clean FORCE
+.PHONY: all synth cells floorplan place cts route final gds bench lint reset-check equivalence early floorplan-check signoff ci model clean FORCE
 
 all: gds
 
 # Synthesis
 
 $(STAMPS)/synth.sum: FORCE
-	@scripts/stamp.sh $@ "$(SYNTH_VERSION) $(SYNTH_RUN) $(SYNTH_SCRIPT)" $(RTL_FILES) $(SYNTH_SCRIPT) $(FUNC_SDC) $(KIT_FILES)
+	@scripts/stamp.sh $@ "$(SYNTH_VERSION) $(SYNTH_RUN) $(SYNTH_SCRIPT)" $(RTL_FILES) $(SYNTH_SCRIPT) $(FUNC_SDC) $(SYNTH_SDC) $(KIT_FILES)
 
 $(BUILD)/1_synth.v: $(STAMPS)/synth.sum
 	@mkdir -p $(LOGS) $(REPORTS)
@@ -101,6 +102,14 @@ gds: $(BUILD)/6_final.gds
 bench:
 	python3 scripts/run_bench.py --build $(BUILD)/bench --models $(CELL_MODELS) $(MACRO_MODELS)
 
+# Four-state check that no valid or ready output is unknown after reset
+
+reset-check:
+	@mkdir -p $(BUILD)/reset_check
+	$(SIM_RUN) $(CELL_MODELS) $(MACRO_MODELS) $(RTL_FILES) tests/reset/reset_x_tb.sv --top reset_x_tb > $(BUILD)/reset_check/run.log 2>&1; \
+	  status=$$?; grep "^reset check" $(BUILD)/reset_check/run.log; \
+	  if [ $$status -ne 0 ] || ! grep -q "^reset check: PASS" $(BUILD)/reset_check/run.log; then echo "reset check: FAIL, see $(BUILD)/reset_check/run.log"; exit 1; fi
+
 # Lint of the RTL, in Verilator and in synthesis's own reader
 
 lint:
@@ -145,12 +154,8 @@ signoff: gds
 floorplan-check: $(BUILD)/3_place.def
 	python3 scripts/check_floorplan.py $(BUILD)/3_place.def
 
-ci: lint cells
-	signoff run $(CONFIG) --only lock,design,bench
-	$(MAKE) route
-	$(MAKE) early EARLY_INPUT=$(BUILD)/3_place.def
-	$(MAKE) floorplan-check
-	$(MAKE) equivalence
+ci:
+	scripts/ci.sh
 
 # Protocol models
 

@@ -154,7 +154,7 @@ detailed_placement
 
 # Time with the built tree: the constraints give port budgets against the mean register arrival
 set ::clock_tree_built 1
-read_sdc $sdc_file
+read_flow_constraints
 estimate_parasitics -placement
 report_corner_timing "cts before repair"
 

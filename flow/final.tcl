@@ -7,7 +7,7 @@ set block [ord::get_db_block]
 
 # Time with the built tree
 set ::clock_tree_built 1
-read_sdc $sdc_file
+read_flow_constraints
 
 # Join the supply pins of every cell, the tree's and the repairs' too
 global_connect

@@ -7,7 +7,7 @@ set block [ord::get_db_block]
 
 # Time with the built tree
 set ::clock_tree_built 1
-read_sdc $sdc_file
+read_flow_constraints
 set_wire_rc -clock -layer $cts_wire_layer
 
 # Route globally. Overflow that is left is accepted here and reported, because

@@ -43,6 +43,14 @@ if {[file extension $stage_input] eq ".v"} {
 # Apply constraints and wire values. scan_en stays free of case analysis in the
 # layout, so that repair builds its buffer tree and shift paths get hold repair.
 set ::scan_en_free 1
-read_sdc $sdc_file
+# Time scan_en for hold alone in the layout. The functional mode holds it at 0 and
+# the shift mode gives its tree 7 ns, so setup repair on it at the core period only
+# spends buffers.
+proc read_flow_constraints {} {
+  global sdc_file
+  read_sdc $sdc_file
+  set_false_path -setup -from [get_ports scan_en]
+}
+read_flow_constraints
 source [file join $platform_dir setRC.tcl]
 set_dont_use $dont_use_cells
