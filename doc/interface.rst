@@ -491,7 +491,14 @@ Where requests meet
    * - Both gather reads on one bank
      - Read output 0 goes first, and the other is retried in the next cycle.
    * - Gather read of a row written in the cycle before
-     - The read returns the new data.
+     - The read returns the new data. A write reaches its bank channel one cycle
+       after the page buffer's port, through a trunk register for each group of
+       four banks, so a read of the bank is refused in the cycle after the write.
+       A read of a row in the same cycle as that row's write would return the
+       old data. It cannot occur, because the gather reads a datagram only after
+       its job, which follows the pages event of its last fragment, and a page is
+       written again only after the release engine has freed it. An assertion in
+       the page buffer checks it in every simulation.
    * - Egress buffer write and read on the same macro (even or odd)
      - The read takes the macro, and the write waits in a one-row holding
        register until its macro is free. No beat is lost or reordered, and the

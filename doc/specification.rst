@@ -338,7 +338,14 @@ has read the datagram's last row, and when the datagram is dropped. Pages that
 newer records overwrote are therefore freed as well, and every page is freed
 exactly once, after its last use. A drop first terminates the chain (and links a
 dropping fragment's own pages to it), then releases it. A fragment dropped alone
-releases only its own pages.
+releases only its own pages. A drop's release also names the chain's tail page,
+which is freed without reading its link.
+
+The release engine walks up to five chains at once, with one link read in flight
+for each, and sends at most one request to each link macro a cycle, so a busy
+macro does not hold up the other. It frees up to two pages a cycle, one of each
+bank parity. That is the rate that datagrams of two one-page fragments need when
+they complete every two cycles and most of them are dropped.
 
 Ages are kept in flip-flops beside the tags and advance on a tick every
 ``TIMEOUT_TICK`` cycles, so the timeout scan needs no SRAM cycle. A context's age
@@ -674,10 +681,11 @@ needs less than half of them. The north band's macros take about 184 um of its
 Page band
 ~~~~~~~~~
 
-Each unit has two macro columns, one bank in each, with the bank's two macros
-stacked. The left column is mirrored (MY) and the right one is not (R0), so both
-face the unit's common vertical channel. The channel holds each bank's write and
-read registers and its clock gates. Units abut back to back. The record macro
+Each unit has two macro columns and holds two banks, one above the other. A
+bank's low half (row bits 127 to 0) stands in the left column, mirrored (MY), and
+its high half in the right column (R0), so both halves face the unit's common
+vertical channel. The channel holds each bank's write and read registers and its
+clock gates. Units abut back to back. The record macro
 stands at the west end in MY, facing east, with a channel of its own. Macros are
 placed by script, in R0 or MY only, because their pins are on one vertical edge
 on M4.
