@@ -32,15 +32,36 @@ module rfe_alloc_pick
   logic [NUM_BANKS-1:0]                     next_valid;
   logic [NUM_BANKS-1:0][SLOT_W-1:0]         first_free;
 
+  // Find the lowest set bit in four groups of eight side by side, then pick the
+  // group, so that the encoder is two short chains rather than one of 32
+  function automatic logic [SLOT_W-1:0] lowest_slot(input logic [SLOTS_PER_BANK-1:0] mask);
+    logic [3:0]      group_any;
+    logic [3:0][2:0] group_first;
+    logic [1:0]      group;
+    for (int g = 0; g < 4; g++) begin
+      group_any[g]   = |mask[8 * g +: 8];
+      group_first[g] = '0;
+      for (int s = 7; s >= 0; s--) begin
+        if (mask[8 * g + s])
+          group_first[g] = 3'(s);
+      end
+    end
+    if (group_any[0])
+      group = 2'd0;
+    else if (group_any[1])
+      group = 2'd1;
+    else if (group_any[2])
+      group = 2'd2;
+    else
+      group = 2'd3;
+    return {group, group_first[group]};
+  endfunction
+
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
       next_mask[b]  = free_mask[b] | ({SLOTS_PER_BANK{free_bank[b]}} & free_slot[b % 2]);
       next_valid[b] = (free_count[b] != 6'd0) || free_bank[b];
-      first_free[b] = '0;
-      for (int s = SLOTS_PER_BANK - 1; s >= 0; s--) begin
-        if (next_mask[b][s])
-          first_free[b] = SLOT_W'(s);
-      end
+      first_free[b] = lowest_slot(next_mask[b]);
     end
   end
 
