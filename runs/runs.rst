@@ -50,3 +50,13 @@ tracks. Area is the synthesized cell area plus the macros, in um2.
      - see record
      - not run
      - `run03_placement_repair.rst`
+   * - 04
+     - 101ca10
+     - 123,159
+     - clock tree, repaired
+     - +5.3 (placed −44.6)
+     - 0.0 (placed −0.66)
+     - +5.3 (FF)
+     - not run
+     - not run
+     - `run04_registered_boundaries.rst`
