@@ -68,12 +68,18 @@ check_placement
 write_db [file join $build_dir 5_route.odb]
 write_def [file join $build_dir 5_route.def]
 
-# Report timing on extracted wires, read into each corner
-extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
-set spef_file [file join $build_dir 5_route.spef]
-write_spef $spef_file
-foreach corner {ss ff} {
-  read_spef -corner $corner $spef_file
+# Report timing on extracted wires, read into each corner. Extraction refuses a
+# layout that the router left with shorts, so the global routes' estimate then
+# stands in, and the report says so.
+if {[catch {extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]} message]} {
+  puts "route: extraction refused the layout ($message), timing below is from the global routes"
+  estimate_parasitics -global_routing
+} else {
+  set spef_file [file join $build_dir 5_route.spef]
+  write_spef $spef_file
+  foreach corner {ss ff} {
+    read_spef -corner $corner $spef_file
+  }
 }
 report_corner_timing route
 report_unit_slack route ss $unit_report_paths

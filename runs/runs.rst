@@ -60,3 +60,13 @@ tracks. Area is the synthesized cell area plus the macros, in um2.
      - not run
      - not run
      - `run04_registered_boundaries.rst`
+   * - 05
+     - 67621c6
+     - 123,658
+     - clock tree, repaired
+     - −44.3 (placed −35.8)
+     - −4.9 (placed −1.4)
+     - +5.1 (FF)
+     - not run
+     - not run
+     - `run05_placed_within_bound.rst`

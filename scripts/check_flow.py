@@ -50,6 +50,28 @@ def main():
     print(f"flow slack: last stage {reached}, setup WNS {setup} ps at ss, hold WNS {hold} ps at ff")
 
     status = 0
+    log_text = (build / "logs" / f"{reached}.log").read_text()
+
+    # Router violations, once the design is routed
+    if reached in ("5_route", "6_final"):
+        counts = re.findall(r"^route: (\d+) router violations left", log_text, re.MULTILINE)
+        if not counts:
+            route_log = build / "logs" / "5_route.log"
+            counts = re.findall(r"^route: (\d+) router violations left", route_log.read_text(), re.MULTILINE)
+        if not counts:
+            print("flow slack: FAIL, the routing log gives no violation count")
+            return 1
+        violations = int(counts[-1])
+        print(f"flow slack: {violations} router violations")
+        if violations > 0:
+            if listed(items, "routing"):
+                print("flow slack: router violations are listed in signoff/pending")
+            else:
+                print("flow slack: FAIL, router violations that signoff/pending does not list")
+                status = 1
+        if "extraction refused the layout" in log_text:
+            print("flow slack: timing comes from the global routes, because extraction refused the layout")
+
     if setup < 0:
         if listed(items, "slack"):
             print("flow slack: negative setup slack is listed in signoff/pending")
