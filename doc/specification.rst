@@ -797,26 +797,52 @@ the select in the re-fragmenter.
 Size
 ----
 
+The plan estimated each unit's cells before the RTL was written. The table puts
+the first full synthesis (run 01) and the current one (run 05) beside it.
+
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 46 18 18 18
 
    * - Unit
-     - Synthesized cells, first estimate
+     - Plan
+     - Run 01
+     - Run 05
    * - Ingress parser
      - 9,000
+     - 9,724
+     - 10,059
    * - Context manager, with 256 tags
      - 20,000
+     - 53,685
+     - 51,123
    * - Allocator, records, links
      - 6,000
+     - 7,425
+     - 7,996
    * - Page buffer banks and crossbars, two read outputs
      - 21,000
+     - 17,457
+     - 18,998
    * - Gather and re-fragmenter
      - 12,000
+     - 30,151
+     - 31,295
    * - Register block
      - 5,000
+     - 3,650
+     - 3,655
    * - Total
-     - 73,000, near 82,000 placed with clock, hold and repair buffers
+     - 73,000
+     - 122,155
+     - 123,658
 
-The first synthesis is counted against this table. ``NUM_BANKS`` is then set
-within 10 to 16 to come nearest 82,000 placed cells.
+The plan sets ``NUM_BANKS`` within 10 to 16 to come nearest 82,000 placed
+cells. Ten banks would come nearest, but they save only about 7,700 cells and
+take ``egress_cycles_1500`` from 47 to 50 cycles, because the gather then meets
+the ingress's open bank more often and pages end early after a few rows (run 02).
+``NUM_BANKS`` therefore stays at 16, and the excess, which lies in the context
+manager's 256 tags with their ages and the completion queue and in the gather's
+header and output stages, is an open item. After scan, repair and the clock
+tree the design holds about 158,700 cells besides 21,132 tap cells and the 43
+macros (run 05).

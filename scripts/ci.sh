@@ -9,32 +9,56 @@ failures=()
 log_dir=build/ci
 mkdir -p "$log_dir"
 
-# Run one step, keep its log, and go on whatever it gives
-step() {
-  local name=$1
-  shift
-  echo "ci: $name: $*"
-  local start=$SECONDS
-  if "$@" > "$log_dir/$name.log" 2>&1; then
-    echo "ci: $name: PASS ($((SECONDS - start)) s)"
+# Count a finished step from its exit code and keep its log
+record() {
+  local name=$1 status=$2 seconds=$3
+  if [ "$status" -eq 0 ]; then
+    echo "ci: $name: PASS ($seconds s)"
     passed=$((passed + 1))
   else
     tail -25 "$log_dir/$name.log" | sed "s/^/ci: $name: /"
-    echo "ci: $name: FAIL ($((SECONDS - start)) s), log in $log_dir/$name.log"
+    echo "ci: $name: FAIL ($seconds s), log in $log_dir/$name.log"
     failed=$((failed + 1))
     failures+=("$name")
   fi
 }
 
+# Run one step in the foreground
+step() {
+  local name=$1
+  shift
+  echo "ci: $name: $*"
+  local start=$SECONDS
+  "$@" > "$log_dir/$name.log" 2>&1
+  record "$name" $? $((SECONDS - start))
+}
+
 step lint make lint
 step cells make cells
 step reset_check make reset-check
-step signoff_function signoff run signoff/ustka_rfe.toml --only lock,design,bench -j 4 --out build/signoff/ci_function
-step flow make place
-step flow_slack python3 scripts/check_flow.py build/ustka_rfe
+
+# Run the testbench and its mutants beside the flow, which uses other cores
+echo "ci: signoff_function: signoff run --only lock,design,bench,mutants (in the background)"
+function_start=$SECONDS
+signoff run signoff/ustka_rfe.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci_function \
+  > "$log_dir/signoff_function.log" 2>&1 &
+function_pid=$!
+
+step synth make synth
+step equivalence make equivalence
+step place make place
 step early make early EARLY_INPUT=build/ustka_rfe/3_place.def
 step floorplan_check make floorplan-check
-step equivalence make equivalence
+step route make route
+step flow_slack python3 scripts/check_flow.py build/ustka_rfe
+
+# Sign-off passes with SIGNOFF OPEN when every failing item is in signoff/pending
+wait $function_pid
+function_status=$?
+if [ $function_status -eq 0 ] && ! grep -q "^SIGNOFF \(PARTIAL\|OPEN\|PASS\)" "$log_dir/signoff_function.log"; then
+  function_status=1
+fi
+record signoff_function $function_status $((SECONDS - function_start))
 
 if [ $failed -ne 0 ]; then
   echo "ci: failed steps: ${failures[*]}"
