@@ -200,14 +200,15 @@ class Case:
         self.engine.outputs = []
         self.waited_outputs = 0
 
-    def core_reset(self, cycles=12, cut_read=None, delay=1):
-        """Core reset alone; cut_read names a register whose read the reset meets."""
-        mode = 0
+    def core_reset(self, cycles=12, cut_read=None, delay=1, between_edges=False):
+        """Core reset alone; cut_read names a register whose read the reset meets, and between_edges
+        releases it on the clk edge between two ctrl_clk edges."""
+        mode = 2 if between_edges else 0
         data = 0
         if cut_read is not None:
             address = REGISTERS.get(cut_read, cut_read)
             data = (self.engine.read_register(address) & 0xFFFFFFFF) | (address << 32) | ((delay & 0xFF) << 48)
-            mode = 1
+            mode |= 1
         self.stimulus.append(line(OP_CORE_RESET, cycles, mode, data))
         self._core_reset_model()
 

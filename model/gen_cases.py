@@ -10,7 +10,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from blob import Blob
 from casefile import (Case, READ_RISING, READ_AT_MOST, READ_EITHER, TREADY_HIGH, TREADY_TOGGLE,
                       TREADY_RANDOM, TREADY_LOW, TREADY_MOSTLY)
-from packets import gtpu_datagram, ipv4_header, ipv6_header, split
+from packets import address_sum, fold, gtpu_datagram, ipv4_header, ipv6_header, ones_sum, split
 from rfe_model import REGISTERS, RESET_VALUES, WRITE_MASKS, COUNTERS, NUM_CONTEXTS, NUM_PAGES, PAGE_BYTES, key_hash
 
 CASES_FOLDER = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
@@ -32,16 +32,16 @@ class Flow:
     """One GTP-U datagram and the outer frames that carry it."""
 
     def __init__(self, version, total, seed, identification, host=1, options=b"", dont_fragment=False,
-                 destination=None, **fields):
+                 destination=None, source=None, **fields):
         self.version = version
         self.identification = identification
         self.options = options
         self.dont_fragment = dont_fragment
         if version == 4:
-            self.source = v4_address(host)
+            self.source = v4_address(host) if source is None else source
             self.destination = V4_DESTINATION if destination is None else destination
         else:
-            self.source = v6_address(host)
+            self.source = v6_address(host) if source is None else source
             self.destination = V6_DESTINATION if destination is None else destination
         self.datagram = gtpu_datagram(total, seed, self.source, self.destination, **fields)
         self.total = total
@@ -76,6 +76,28 @@ def v4(total, seed, identification, **options):
 
 def v6(total, seed, identification, **options):
     return Flow(6, total, seed, identification, **options)
+
+
+ADDRESS_SAMPLES = 1200
+
+
+def address_word(generator):
+    """A 16-bit address word, mostly with long runs of ones or zeros."""
+    kind = generator.randrange(6)
+    low = generator.randrange(16)
+    high = generator.randrange(low, 17)
+    run = ((1 << high) - 1) ^ ((1 << low) - 1)
+    if kind == 0:
+        return generator.randrange(0x10000)
+    if kind == 1:
+        return run
+    if kind == 2:
+        return 0xFFFF ^ run
+    if kind == 3:
+        return 0xFFFF ^ (1 << low)
+    if kind == 4:
+        return 1 << low
+    return generator.choice([0x0000, 0xFFFF, 0x8000, 0x7FFF, 0x0001, 0xFFFE])
 
 
 def interleave(lists):
@@ -188,6 +210,19 @@ def order():
     fragments = flow.fragments(800)
     case.frames(fragments)
     case.frame(fragments[1])
+    case.wait_tx()
+
+    # Address sums with long carry chains
+    generator = random.Random(5)
+    for index in range(ADDRESS_SAMPLES):
+        version = 4 if index % 2 == 0 else 6
+        words = [address_word(generator) for _ in range(4 if version == 4 else 16)]
+        addresses = b"".join(word.to_bytes(2, "big") for word in words)
+        half = len(addresses) // 2
+        flow = Flow(version, 40, 3000 + index, 0, source=addresses[:half], destination=addresses[half:])
+        case.frame(flow.whole(), tuser=index & 0xFF)
+        if index % 40 == 39:
+            case.wait_tx(idle=0)
     case.finish()
     return case
 
@@ -282,6 +317,84 @@ def colliding_identification(flow_a_identification, source, destination):
     return key_a ^ (1 << 8) ^ (1 << 48)
 
 
+def v4_key(source, destination, identification):
+    return (int.from_bytes(source, "big") << 56) | (int.from_bytes(destination, "big") << 24) \
+        | (identification << 8) | 17
+
+
+def v6_key(source, destination, identification):
+    return (int.from_bytes(source, "big") << 160) | (int.from_bytes(destination, "big") << 32) | identification
+
+
+def key_flow(version, key, seed):
+    """A 48-byte datagram whose key is the given one."""
+    if version == 4:
+        source = ((key >> 56) & 0xFFFFFFFF).to_bytes(4, "big")
+        destination = ((key >> 24) & 0xFFFFFFFF).to_bytes(4, "big")
+        return v4(48, seed, (key >> 8) & 0xFFFF, source=source, destination=destination)
+    source = ((key >> 160) & ((1 << 128) - 1)).to_bytes(16, "big")
+    destination = ((key >> 32) & ((1 << 128) - 1)).to_bytes(16, "big")
+    return v6(48, seed, key & 0xFFFFFFFF, source=source, destination=destination)
+
+
+def key_probes(case):
+    """Datagrams whose keys differ from a held one in one bit, so the hashes differ in one bit."""
+    for version, key, first_bit, key_bits in ((4, v4_key(v4_address(0x0E01), V4_DESTINATION, 0x0B00), 8, 88),
+                                              (6, v6_key(v6_address(0x0E02), V6_DESTINATION, 0x0B000001), 0, 288)):
+        held = key_flow(version, key, 4000 + version)
+        case.frame(held.piece(0, 24, True))
+        for bit in range(first_bit, key_bits):
+            probe = key_flow(version, key ^ (1 << bit), 4100 + 300 * version + bit)
+            case.frames(probe.fragments(24))
+        case.frame(held.piece(24, 24, False))
+        case.idle(100)
+
+    # A key that collides with a held IPv6 key through slices 8 and 9
+    key = v6_key(v6_address(0x0E03), V6_DESTINATION, 0x0B000002)
+    other = key ^ (1 << 173) ^ (1 << 193)
+    assert key_hash(key, 288) == key_hash(other, 288)
+    held = key_flow(6, key, 4010)
+    case.frame(held.piece(0, 24, True))
+    case.frames(key_flow(6, other, 4011).fragments(24))
+    case.frame(held.piece(24, 24, False))
+
+
+def checksum_pair(value, carry_bit, carry, total, generator):
+    """A running sum and 17 plus a UDP length that add to value with the given carry into carry_bit."""
+    candidates = [total + 17] + [generator.randrange(17, 0xFFFF + 18) for _ in range(4000)]
+    for plus in candidates:
+        running = value - plus
+        if not 1 <= running <= 0xFFFF:
+            continue
+        mask = (1 << carry_bit) - 1
+        if ((running & mask) + (plus & mask) > mask) == carry:
+            return running, plus - 17
+    return None
+
+
+def checksum_probes(case):
+    """Whole datagrams whose running sum plus 17 plus the UDP length is 65535 or 131070, or differs from
+    them in one bit position only because a carry went missing or appeared."""
+    total = 64
+    generator = random.Random(7)
+    pairs = []
+    for target in (65535, 131070):
+        pairs.append(checksum_pair(target, 0, False, total, generator))
+        pairs.append(checksum_pair(target, 0, False, 0xFFFF, generator))
+        for bit in range(17):
+            pairs.append(checksum_pair(target - (1 << bit), bit, False, total, generator))
+            pairs.append(checksum_pair(target + (1 << bit), bit, True, total, generator))
+    for number, pair in enumerate(pair for pair in pairs if pair is not None):
+        running, udp_length = pair
+        flow = v4(total, 4800 + number, 0x0C00 + number, host=0x0C00 + number, udp_length=udp_length)
+        data = flow.datagram.to_bytes()
+        base = fold(ones_sum(data[:6] + bytes(2) + data[8:]) + address_sum(flow.source, flow.destination))
+        checksum = (running - base) % 0xFFFF or 0xFFFF
+        assert fold(base + checksum) == running
+        flow.datagram = flow.datagram.replace(6, checksum.to_bytes(2, "big"))
+        case.frame(flow.whole())
+
+
 def drops():
     case = Case("drops", "every drop reason of the parser, context manager and gather, with counters")
 
@@ -321,10 +434,13 @@ def drops():
     case.frames(fragments[1:])
     case.wait_tx()
 
-    # Too long, with the datagram it hits
+    # Too long, with the datagram it hits, beside a held datagram in the context below it
+    neighbour = v4(800, 94, 0x0716)
+    case.frame(neighbour.piece(0, 400, True))
     flow = v4(800, 95, 0x0706)
     case.frame(flow.piece(0, 400, True))
     case.frame(flow.piece(16000, 400, False, payload=Blob.pattern(7, 0, 400)))
+    case.frame(neighbour.piece(400, 400, False))
     flow = v4(16400, 96, 0x0707)
     case.frame(flow.whole())
     case.wait_tx()
@@ -341,6 +457,10 @@ def drops():
     case.frame(fragments_a[0])
     case.frame(flow_b.fragments(800)[1])
     case.frame(fragments_a[1])
+    case.wait_tx()
+    key_probes(case)
+    case.wait_tx()
+    checksum_probes(case)
     case.wait_tx()
 
     # Checksums
@@ -452,6 +572,29 @@ def exhaust():
         position += batch
         free += batch
         case.wait_tx()
+    case.read("FREE_PAGES", NUM_PAGES)
+    case.read("CONTEXTS_IN_USE", 0)
+    case.axi_wait()
+
+    # Every context completes while the egress is held, so the completion queue fills
+    flows = [v4(80, 1600 + index, 0x5400 + index, host=index + 1) for index in range(NUM_CONTEXTS)]
+    for flow in flows:
+        case.frame(flow.piece(0, 40, True))
+    case.idle(100)
+    case.read("CONTEXTS_IN_USE", NUM_CONTEXTS)
+    case.axi_wait()
+
+    # Drop the datagrams of the second and third context of every group of sixteen at their verdict
+    dropped = [group * 16 + position for group in range(NUM_CONTEXTS // 16) for position in (1, 2)]
+    for index in dropped:
+        case.frame(flows[index].piece(16000, 400, False, payload=Blob.pattern(8, index, 400)))
+    case.tready(TREADY_LOW)
+    for index, flow in enumerate(flows):
+        if index not in dropped:
+            case.frame(flow.piece(40, 40, False))
+    case.idle(200)
+    case.tready(TREADY_HIGH)
+    case.wait_tx()
     case.read("FREE_PAGES", NUM_PAGES)
     case.read("CONTEXTS_IN_USE", 0)
     case.finish()
@@ -638,6 +781,13 @@ def registers():
 
 # Resets
 
+def read_reset_values(case):
+    for name, value in RESET_VALUES.items():
+        case.read(name, value)
+    for name in COUNTERS:
+        case.read(name, 0)
+
+
 def traffic(case, base, count, tuser=0):
     for index in range(count):
         flow = v4(1200 + 40 * index, base + index, base + index, host=base % 200 + index)
@@ -660,6 +810,14 @@ def core_reset():
     case.read("FREE_PAGES", NUM_PAGES)
     case.axi_wait()
     traffic(case, 1200, 4, tuser=0x40)
+    case.wait_tx()
+
+    # Reset released on the clk edge between two ctrl_clk edges, every reset value read after it
+    traffic(case, 1250, 2, tuser=0x60)
+    case.core_reset(cycles=17, between_edges=True)
+    read_reset_values(case)
+    case.axi_wait()
+    traffic(case, 1260, 2, tuser=0x70)
     case.wait_tx()
 
     # Reset that meets a read, traffic still arriving

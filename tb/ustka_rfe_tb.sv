@@ -48,11 +48,11 @@ module ustka_rfe_tb;
   localparam logic [11:0] ADDRESS_TX_DATAGRAMS = 12'h10C;
   localparam logic [11:0] ADDRESS_DROPS       = 12'h110;
 
-  localparam int STIMULUS_DEPTH = 8192;
-  localparam int EXPECTED_DEPTH = 8192;
+  localparam int STIMULUS_DEPTH = 32768;
+  localparam int EXPECTED_DEPTH = 32768;
   localparam int MAX_FRAME      = 20480;
-  localparam int MAX_RX_FRAMES  = 4096;
-  localparam int MAX_TX_FRAMES  = 4096;
+  localparam int MAX_RX_FRAMES  = 16384;
+  localparam int MAX_TX_FRAMES  = 16384;
   localparam int MAX_COUNTERS   = 64;
   localparam int STALL_LIMIT    = 10000;
   localparam longint RUN_LIMIT  = 400000;
@@ -913,7 +913,7 @@ module ustka_rfe_tb;
 
   // Core reset alone; the stream models reset with the core
   task automatic core_reset(input int cycles, input bit cut_read, input logic [11:0] address,
-                            input logic [31:0] expect_value, input int delay);
+                            input logic [31:0] expect_value, input int delay, input bit between_edges);
     axi_command_t command;
     if (cut_read) begin
       wait_axi_idle();
@@ -943,7 +943,11 @@ module ustka_rfe_tb;
       core_reset_cycles++;
       last_progress = cycle;
     end
+    // Release on a ctrl_clk edge, or on the clk edge between two of them
     ctrl_step();
+    if (between_edges) begin
+      @(negedge clk);
+    end
     rst_n = 1'b1;
     core_in_reset = 1'b0;
 
@@ -967,6 +971,8 @@ module ustka_rfe_tb;
       while (axi_active) begin
         @(negedge clk);
       end
+      ctrl_step();
+    end else if (between_edges) begin
       ctrl_step();
     end
     first_access();
@@ -998,7 +1004,7 @@ module ustka_rfe_tb;
     for (int beat = 0; beat < beats; beat++) begin
       if (cut_after > 0 && beat == cut_after) begin
         $display("[%0d] frame %0d cut after %0d beats", cycle, number, beat);
-        core_reset(reset_cycles, 1'b0, 12'd0, 32'd0, 0);
+        core_reset(reset_cycles, 1'b0, 12'd0, 32'd0, 0, 1'b0);
         return;
       end
       for (int k = 0; k < 32; k++) begin
@@ -1193,7 +1199,8 @@ module ustka_rfe_tb;
         end
         OP_CORE_RESET: begin
           rx_axis_tvalid = 1'b0;
-          core_reset(int'(word_a(word)), word_b(word)[0], data[43:32], data[31:0], int'(data[55:48]));
+          core_reset(int'(word_a(word)), word_b(word)[0], data[43:32], data[31:0], int'(data[55:48]),
+                     word_b(word)[1]);
         end
         OP_CTRL_RESET: begin
           command = '0;

@@ -205,6 +205,29 @@ class EngineTest(unittest.TestCase):
         self.assertEqual(NUM_BANKS % 2, 0)
 
 
+class ProbeTest(unittest.TestCase):
+    def test_key_probes_differ_in_one_hash_bit(self):
+        key = gen_cases.v6_key(gen_cases.v6_address(0x0E02), gen_cases.V6_DESTINATION, 0x0B000001)
+        for bit in range(288):
+            probe = gen_cases.key_flow(6, key ^ (1 << bit), bit).piece(0, 24, True)
+            parsed = parse(probe, 0)
+            self.assertEqual(parsed.key, (key ^ (1 << bit), 288))
+            self.assertEqual(key_hash(*parsed.key) ^ key_hash(key, 288), 1 << (bit % 20))
+
+    def test_checksum_pairs_land_where_asked(self):
+        generator = gen_cases.random.Random(1)
+        for target in (65535, 131070):
+            for bit in range(17):
+                for sign, carry in ((-1, False), (1, True)):
+                    pair = gen_cases.checksum_pair(target + sign * (1 << bit), bit, carry, 64, generator)
+                    if pair is None:
+                        continue
+                    running, udp_length = pair
+                    self.assertTrue(1 <= running <= 0xFFFF and 0 <= udp_length <= 0xFFFF)
+                    self.assertEqual(running + udp_length + 17, target + sign * (1 << bit))
+                    self.assertNotEqual(fold(running + udp_length + 17), 0xFFFF)
+
+
 class CaseTest(unittest.TestCase):
     def test_cases_regenerate_identically(self):
         for case in gen_cases.build_all():
