@@ -225,7 +225,7 @@ Tag match
 ~~~~~~~~~
 
 A 20-bit hash of the key is compared in one cycle against 256 tags held in
-flip-flops, with their valid bits, ages and record counts. A hit gives the
+flip-flops, with their valid bits and ages. A hit gives the
 context index. A miss allocates the lowest free context and writes its tag at
 once, so the next key event sees it. On a hit the full key is compared with the
 stored outer header, which is read only on a hit. A tag hit with a different key
@@ -266,11 +266,17 @@ Resources
 The ingress never waits for a page, a record slot or a context. At the key event
 the fragment's page count is taken from its IP length (the payload bytes divided
 by 256, rounded up). A fragment that finds fewer available pages than that (free
-pages less those reserved by fragments in flight), whose context already holds
-eight records, or that finds no free context, is dropped and its beats are
-discarded. A datagram of more than 16,383 payload bytes is dropped as too long.
-In every case but the missing context the fragment's datagram is dropped with
-it.
+pages less those reserved by fragments in flight), or that finds no free
+context, is dropped and its beats are discarded. A datagram of more than 16,383
+payload bytes is dropped as too long. In every case but the missing context the
+fragment's datagram is dropped with it.
+
+The record count lives in the context state, not beside the tags, which saves
+1,024 flip-flops. A ninth fragment is therefore accepted at its key event, and
+its update drops the datagram as having no record slot, like a fragment that
+needs a fifth run. A fragment of the same datagram whose key event comes before
+that update has hit the old tag and is dropped as a duplicate; one whose key
+event comes after it starts a new context.
 
 Allocation failure
 ~~~~~~~~~~~~~~~~~~

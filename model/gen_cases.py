@@ -150,6 +150,134 @@ def workload():
     return case
 
 
+def short_pieces(total, generator):
+    """IPv4 pieces of one or two beats: a first piece that holds the inner header, then 8, 16 or 40 bytes."""
+    while True:
+        pieces = [(0, generator.choice([24, 40]), True)]
+        offset = pieces[0][1]
+        while total - offset > 44:
+            length = generator.choice([8, 8, 16, 40])
+            pieces.append((offset, length, True))
+            offset += length
+        pieces.append((offset, total - offset, False))
+        if len(pieces) <= 8:
+            return pieces
+
+
+def sent_while_in_flight(case):
+    """A long duplicate is still in flight when its short datagram has been sent; a new packet follows it."""
+    variants = [(4, 0, False), (4, 1, False), (4, 2, False), (4, 4, False), (4, 8, False), (4, 0, True),
+                (6, 0, False), (6, 0, True)]
+    for index, (version, gap, fragmented) in enumerate(variants):
+        flow = Flow(version, 64, 1700 + index, 0x0520 + index)
+        case.frames(flow.fragments(32), tuser=0x80 + index)
+        body = flow.datagram.slice(0, 32) + Blob.pattern(10, 1448 * index, 1448)
+        case.frame(flow.piece(0, 1480, True, payload=body), tuser=0x90 + index)
+        follower = Flow(version, 200, 1720 + index, 0x0530 + index, host=3)
+        if fragmented:
+            case.frame(follower.piece(0, 104, True), tuser=0xA0 + index, idle=gap)
+            case.idle(200)
+            case.read("CONTEXTS_IN_USE", 1)
+            case.read("DROP_DUPLICATE")
+            case.axi_wait()
+            case.frame(follower.piece(104, 96, False), tuser=0xB0 + index)
+        else:
+            case.frame(follower.whole(), tuser=0xA0 + index, idle=gap)
+        case.wait_tx()
+        case.read("DROP_DUPLICATE")
+        case.read("FREE_PAGES", NUM_PAGES)
+        case.read("CONTEXTS_IN_USE", 0)
+        case.axi_wait()
+
+
+def dropped_at_verdict(case):
+    """A datagram dropped at a verdict while its next fragment arrives; that fragment starts a new context."""
+    for index, version in enumerate((4, 6)):
+        flow = Flow(version, 2400, 1740 + index, 0x0540 + index)
+        pieces = flow.fragments(800)
+        case.frame(pieces[0], tuser=0x41)
+        case.idle(50)
+        case.frame(flow.piece(16000, 400, False, payload=Blob.pattern(11, 400 * index, 400)), tuser=0x42)
+        case.frame(pieces[1], tuser=0x43)
+        case.idle(100)
+        case.read("CONTEXTS_IN_USE", 1)
+        case.read("FREE_PAGES")
+        case.read("DROP_TOO_LONG")
+        case.axi_wait()
+        case.frame(pieces[0], tuser=0x44)
+        case.frame(pieces[2], tuser=0x45)
+        case.wait_tx()
+
+
+def ninth_record_at_update(case):
+    """A ninth record drops its datagram at its update, a fragment right behind it is a duplicate."""
+    flow = v4(1024, 1745, 0x0548)
+    held = [(offset, 64, True) for offset in range(64, 576, 64)]
+    case.frames(flow.pieces(held), tuser=0x46)
+    case.frame(flow.piece(576, 448, False), tuser=0x47)
+    case.frame(flow.piece(0, 576, True), tuser=0x48)
+    case.idle(100)
+    case.read("CONTEXTS_IN_USE", 0)
+    case.read("FREE_PAGES", NUM_PAGES)
+    case.read("DROP_NO_RECORD")
+    case.read("DROP_DUPLICATE")
+    case.axi_wait()
+
+    # Send the datagram again into a new context
+    case.frame(flow.piece(0, 576, True), tuser=0x49)
+    case.frame(flow.piece(576, 448, False), tuser=0x4A)
+    case.wait_tx()
+    case.read("FREE_PAGES", NUM_PAGES)
+    case.read("CONTEXTS_IN_USE", 0)
+    case.axi_wait()
+
+
+def context_loop_sequences(case):
+    """One-beat fragments close together, so each update must see the state of the one before."""
+    for index, (gap, reverse) in enumerate(((1, False), (1, True), (0, False), (2, True), (3, False))):
+        flow = v4(80, 1750 + index, 0x0550 + index)
+        pieces = [(0, 24, True)] + [(offset, 8, offset < 72) for offset in range(24, 80, 8)]
+        frames = flow.pieces(pieces)
+        if reverse:
+            frames.reverse()
+        for position, frame in enumerate(frames):
+            case.frame(frame, tuser=0x60 + index, idle=gap if position else 0)
+        case.wait_tx()
+
+    # Two beats of X, one beat of Y, one beat of X
+    for index in range(2):
+        flow_x = v4(96, 1760 + index, 0x0558 + index)
+        flow_y = v4(48, 1762 + index, 0x055C + index)
+        x_pieces = flow_x.pieces([(0, 40, True), (40, 8, True), (48, 40, True), (88, 8, False)])
+        y_pieces = flow_y.pieces([(0, 24, True), (24, 8, True), (32, 8, True), (40, 8, False)])
+        case.frame(y_pieces[0], tuser=0x70 + index)
+        case.idle(30)
+        case.frames([x_pieces[0], y_pieces[1], x_pieces[1], x_pieces[2], y_pieces[2], x_pieces[3], y_pieces[3]],
+                    tuser=0x72 + index)
+        case.wait_tx()
+
+    # Seeded mix of one- and two-beat fragments of two or three datagrams
+    generator = random.Random(17)
+    identification = 0x0700
+    for group in range(40):
+        lists = []
+        for _ in range(generator.randint(2, 3)):
+            identification += 1
+            flow = v4(generator.randint(48, 160), 1800 + identification, identification, host=9)
+            frames = flow.pieces(short_pieces(flow.total, generator))
+            generator.shuffle(frames)
+            lists.append(frames)
+        while any(lists):
+            frames = generator.choice([frames for frames in lists if frames])
+            case.frame(frames.pop(0), tuser=group, idle=generator.choice([0, 0, 1, 1, 2]))
+        if group % 10 == 9:
+            case.wait_tx(idle=0)
+    case.wait_tx()
+    case.read("FREE_PAGES", NUM_PAGES)
+    case.read("CONTEXTS_IN_USE", 0)
+    case.axi_wait()
+
+
 # Order
 
 def order():
@@ -211,6 +339,9 @@ def order():
     case.frames(fragments)
     case.frame(fragments[1])
     case.wait_tx()
+    sent_while_in_flight(case)
+    dropped_at_verdict(case)
+    context_loop_sequences(case)
 
     # Address sums with long carry chains
     generator = random.Random(5)
@@ -223,6 +354,8 @@ def order():
         case.frame(flow.whole(), tuser=index & 0xFF)
         if index % 40 == 39:
             case.wait_tx(idle=0)
+    case.wait_tx()
+    ninth_record_at_update(case)
     case.finish()
     return case
 
@@ -293,7 +426,7 @@ def overlap():
     flow = v4(400, 77, 0x0608)
     case.frames(flow.pieces([(0, 16, True), (32, 16, True), (64, 16, True), (96, 16, True), (128, 16, True)]))
 
-    # Eight fragments complete, a ninth is refused
+    # Eight fragments complete, a ninth drops its datagram
     flow = v4(512, 78, 0x0609)
     case.frames(flow.fragments(64))
     flow = v4(576, 79, 0x060A)
@@ -535,7 +668,7 @@ def exhaust():
     case.read("CONTEXTS_IN_USE", 0)
     case.axi_wait()
 
-    # Records: eight fragments held, the ninth refused with its datagram
+    # Records: eight fragments held, the ninth drops its datagram
     flow = v4(600, 500, 0x4100)
     pieces = flow.fragments(64)
     case.frames(pieces[1:9])
@@ -624,6 +757,24 @@ def timeout():
     for index in range(4):
         case.frames(v4(1200, 720 + index, 0x6020 + index).fragments(600))
     case.wait_tx()
+
+    # A datagram dropped at its verdict, the fragment right behind starts a context that times out
+    flow = v4(2400, 760, 0x6070)
+    pieces = flow.fragments(800)
+    case.frame(pieces[0])
+    case.idle(50)
+    case.frame(flow.piece(16000, 400, False, payload=Blob.pattern(9, 0, 400)))
+    case.frame(pieces[1])
+    case.idle(20)
+    case.read("CONTEXTS_IN_USE", 1)
+    case.read("FREE_PAGES", NUM_PAGES - 4)
+    case.axi_wait()
+    case.expire(1600)
+    case.read("FREE_PAGES", NUM_PAGES)
+    case.read("CONTEXTS_IN_USE", 0)
+    case.read("DROP_TOO_LONG", 1)
+    case.read("DROP_TIMEOUT")
+    case.axi_wait()
 
     # Age limit reached around a long last fragment, new keys right behind
     for index in range(10):

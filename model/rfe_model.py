@@ -14,11 +14,17 @@ MAX_PAYLOAD = 16383
 BEAT_BYTES = 32
 
 # A fragment whose key beat comes at most this many cycles after the last
-# beat of the fragment that completes or drops its context is still in
-# flight there. The cases keep every same-key fragment out of the window
-# after it, where the outcome would depend on the pipeline depth.
+# beat of the fragment that completes its context, or drops it at the update
+# stage, is still in flight there. The cases keep every same-key fragment out
+# of the window after it, where the outcome would depend on the pipeline depth.
 IN_FLIGHT_CYCLES = 2
 AMBIGUOUS_CYCLES = 64
+
+# A datagram dropped at a verdict loses its tag at the verdict, this many
+# cycles after the dropping fragment's key beat, so a same-key fragment whose
+# key beat comes later misses the tag and starts a new context. The cases keep
+# same-key key beats more than one cycle clear of the verdict.
+VERDICT_DELAY = 4
 
 REGISTERS = {
     "ID": 0x000, "CONTROL": 0x004, "TIMEOUT_TICK": 0x008, "AGE_LIMIT": 0x00C, "MTU": 0x010,
@@ -203,6 +209,7 @@ class Context:
         self.inner_ok = False
         self.has_offset_zero = False
         self.closed_at = None
+        self.verdict_cycle = None
 
 
 class Output:
@@ -276,18 +283,19 @@ class Engine:
                 return context
         return None
 
-    def release(self, context, cycle):
+    def release(self, context, cycle, verdict_cycle=None):
         self.free_pages += context.pages
         context.pages = 0
         if self.tags.get(key_hash(*context.key)) is context and context.tagged:
             del self.tags[key_hash(*context.key)]
         del self.contexts[context.index]
         context.closed_at = cycle
+        context.verdict_cycle = verdict_cycle
         self.closed.append(context)
 
-    def drop_datagram(self, context, reason, cycle):
+    def drop_datagram(self, context, reason, cycle, verdict_cycle=None):
         self.drop(reason)
-        self.release(context, cycle)
+        self.release(context, cycle, verdict_cycle)
 
     def in_flight_context(self, key, key_cycle):
         """The context that completed or dropped while a same-key fragment was in flight."""
@@ -295,6 +303,11 @@ class Engine:
         for context in reversed(self.closed):
             if not context.tagged or key_hash(*context.key) != hashed:
                 continue
+            if context.verdict_cycle is not None:
+                if key_cycle > context.verdict_cycle + 1:
+                    return None
+                raise ValueError("fragment %d arrives %d cycles after its datagram's verdict drop"
+                                 % (self.frame_number, key_cycle - context.verdict_cycle))
             distance = key_cycle - context.closed_at
             if distance <= IN_FLIGHT_CYCLES:
                 return context
@@ -335,10 +348,11 @@ class Engine:
                 return
 
         # Verdict
+        verdict_cycle = key_cycle + VERDICT_DELAY
         if too_long:
             self.drop("TOO_LONG")
             if hit:
-                self.release(context, last_cycle)
+                self.release(context, last_cycle, verdict_cycle)
             return
         if context is None:
             context = self.allocate(parsed.key, parsed.is_fragment, frame.slice(0, parsed.header_bytes),
@@ -346,12 +360,9 @@ class Engine:
             if context is None:
                 self.drop("NO_CONTEXT")
                 return
-        if len(context.records) >= RECORD_SLOTS:
-            self.drop_datagram(context, "NO_RECORD", last_cycle)
-            return
         pages = max(1, -(-length // PAGE_BYTES))
         if pages > self.free_pages:
-            self.drop_datagram(context, "NO_PAGE", last_cycle)
+            self.drop_datagram(context, "NO_PAGE", last_cycle, verdict_cycle)
             return
 
         # Update
@@ -374,7 +385,8 @@ class Engine:
                 merged[-1][1] = max(merged[-1][1], high)
             else:
                 merged.append([low, high])
-        if len(merged) > RUN_SLOTS:
+        # Check record slots and runs
+        if len(context.records) >= RECORD_SLOTS or len(merged) > RUN_SLOTS:
             self.drop_datagram(context, "NO_RECORD", last_cycle)
             return
         context.runs = merged

@@ -165,6 +165,26 @@ class EngineTest(unittest.TestCase):
         self.assertEqual(len(engine.contexts), 0)
         self.assertEqual(engine.free_pages, NUM_PAGES)
 
+    def test_ninth_record_drops_at_update(self):
+        engine = Engine()
+        flow = v4(1024, 29, 0x702)
+        held = flow.pieces([(offset, 64, True) for offset in range(64, 576, 64)])
+        last = feed(engine, held, gap=0)
+        ninth = flow.piece(576, 448, False)
+        first = flow.piece(0, 576, True)
+        engine.receive(ninth, 0, last, last + 14, 8)
+        self.assertEqual((engine.counters["DROP_NO_RECORD"], len(engine.contexts)), (1, 0))
+        engine.receive(first, 0, last + 15, last + 33, 9)
+        self.assertEqual((engine.counters["DROP_NO_RECORD"], engine.counters["DROP_DUPLICATE"]), (1, 1))
+        self.assertEqual((len(engine.contexts), engine.free_pages), (0, NUM_PAGES))
+        with self.assertRaises(ValueError):
+            engine.receive(first, 0, last + 40, last + 58, 10)
+        engine.receive(first, 0, last + 200, last + 218, 11)
+        engine.receive(ninth, 0, last + 219, last + 233, 12)
+        self.assertEqual(len(engine.outputs), 1)
+        self.assertEqual(output_bytes(engine)[0][0][20:], flow.datagram.to_bytes())
+        self.assertEqual((len(engine.contexts), engine.free_pages), (0, NUM_PAGES))
+
     def test_duplicate_in_flight_and_window(self):
         engine = Engine()
         flow = v4(1600, 25, 0x800)
@@ -174,6 +194,25 @@ class EngineTest(unittest.TestCase):
         self.assertEqual(engine.counters["DROP_DUPLICATE"], 1)
         with self.assertRaises(ValueError):
             engine.receive(pieces[0], 0, last + 30, last + 56, 3)
+
+    def test_fragment_behind_verdict_drop_starts_context(self):
+        engine = Engine()
+        flow = v4(2400, 28, 0x900)
+        pieces = flow.fragments(800)
+        too_long = flow.piece(16000, 400, False, payload=Blob.pattern(3, 0, 400))
+        engine.receive(pieces[0], 0, 0, 25, 0)
+        engine.receive(too_long, 0, 100, 113, 1)
+        engine.receive(pieces[1], 0, 114, 139, 2)
+        self.assertEqual((engine.counters["DROP_TOO_LONG"], engine.counters["DROP_DUPLICATE"]), (1, 0))
+        self.assertEqual(len(engine.contexts), 1)
+        engine.receive(pieces[0], 0, 400, 425, 3)
+        engine.receive(pieces[2], 0, 426, 451, 4)
+        self.assertEqual(len(engine.outputs), 1)
+        self.assertEqual(engine.free_pages, NUM_PAGES)
+        engine.receive(pieces[0], 0, 600, 625, 5)
+        engine.receive(too_long, 0, 700, 701, 6)
+        with self.assertRaises(ValueError):
+            engine.receive(pieces[1], 0, 702, 727, 7)
 
     def test_collision(self):
         engine = Engine()
