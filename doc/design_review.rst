@@ -50,10 +50,11 @@ specification*, and each finding is covered by a named testbench run
        read waits, and the first output beat comes at cycle 19 or 20.
      - serious
      - The allocator leaves the banks that the gather will read within eight
-       cycles, and avoids the bank of the offset-0 first page of every context
-       with a fragment in flight.
+       cycles. The second half of the fix, avoiding the bank of the offset-0
+       first page of every context with a fragment in flight, is not built: no
+       port carries those banks to the allocator.
      - ``+test=workload``: ``latency_cycles`` at most 17, with traffic
-       continuing behind the completing fragment.
+       continuing behind the completing fragment. It reads 20, an open item.
    * - DR-04
      - 85 datagrams hold their first 1,500-byte fragments (510 pages). The 86th
        fragment finds no page, ``rx_axis_tready`` falls, and the fragments that
@@ -184,8 +185,12 @@ specification*, and each finding is covered by a named testbench run
      - An allocation failure at any page change fails the fragment. Its
        remaining beats are discarded, its datagram is dropped and counted as
        out of pages at its update, and its own pages are released with the
-       chain.
-     - ``+test=exhaust``
+       chain. The allocator also ends a page early only while enough unreserved
+       pages remain, so the failure needs both the gather's bank and nearly
+       empty free lists.
+     - ``+test=exhaust`` covers the refusal at the key event only. The failure
+       at a later page change cannot be forced from the ports, so no run shows
+       it yet, an open item.
    * - DR-18
      - ``rst_n`` falls shortly before a ``clk`` edge. With asynchronous
        assertion the synchronizer output reaches the synchronously reset
