@@ -70,3 +70,13 @@ tracks. Area is the synthesized cell area plus the macros, in um2.
      - not run
      - not run
      - `run05_placed_within_bound.rst`
+   * - 06
+     - 43675ce
+     - 123,658
+     - detailed route
+     - −569.6 (global routes)
+     - −44.8 (global routes)
+     - −65.7 (FF, global routes)
+     - 166
+     - 10,290
+     - `run06_first_route.rst`
