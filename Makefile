@@ -30,7 +30,7 @@ STAGE_FILES := $(foreach stage,$(STAGES),flow/$(stage).tcl)
 FLOW_COMMON := $(filter-out $(STAGE_FILES),$(wildcard flow/*))
 
 .DELETE_ON_ERROR:
-.PHONY: all synth cells floorplan place cts route final gds bench lint reset-check equivalence early floorplan-check signoff ci model clean FORCE
+.PHONY: all synth cells floorplan place cts route final gds bench lint reset-check equivalence early floorplan-check signoff ci model scan-flush clean FORCE
 
 all: gds
 
@@ -146,8 +146,23 @@ EARLY_INPUT ?= $(firstword $(wildcard $(BUILD)/3_place.def) $(BUILD)/1_synth.v)
 early: $(EARLY_INPUT)
 	signoff run $(CONFIG) --early $(EARLY_INPUT)
 
+# The whole sign-off run, then the project's own checks; every one runs, and any failure fails the target
 signoff: gds
-	signoff run $(CONFIG)
+	@status=0; \
+	signoff run $(CONFIG) || status=1; \
+	for check in cells reset-check floorplan-check scan-flush; do $(MAKE) $$check || status=1; done; \
+	BUILD_DIR=$(BUILD) CLOCK_STAGE=6_final $(PNR_RUN) scripts/clock_report.tcl > $(LOGS)/clock_report.log 2>&1 || status=1; \
+	grep "^clock" $(LOGS)/clock_report.log; \
+	exit $$status
+
+# Scan flush through every chain of the latest placed or routed database. With
+# SCAN_FLUSH_ARGS="--cut-link N" it runs on a copy with one link of chain N cut, and must fail.
+
+SCAN_DATABASE ?= $(firstword $(wildcard $(BUILD)/6_final.odb $(BUILD)/5_route.odb $(BUILD)/4_cts.odb $(BUILD)/3_place.odb) $(BUILD)/4_cts.odb)
+
+scan-flush:
+	python3 scripts/scan_flush.py --database $(SCAN_DATABASE) --layout-tool "$(PNR_RUN)" \
+	  --chains $(BUILD)/scan_chains.txt --build $(BUILD)/scan_flush $(SCAN_FLUSH_ARGS)
 
 # Continuous integration
 

@@ -216,5 +216,11 @@ The models leave out the record compare and coverage runs (one fragment fills
 one page and one coverage bit), the release engine's timing, page banks,
 checksums and counters, and more than two fragments in flight.
 
-Scan stitching is done by location after placement, so the scan flush can only
-run after placement.
+Scan stitching is done by location after global placement, 16 chains (15 on
+``clk``, one on ``ctrl_clk``), with the six reset synchronizer flops left out.
+``make scan-flush`` writes the netlist of the latest database, models every cell
+from the kit's Liberty, and shifts random data through every chain at the shift
+clock with ``scan_en`` held high; each chain must return it after its length,
+inverted when its length is odd (the scan flop has only an inverted output). It
+also traces each chain and holds its order to the flow's chain file. It does not
+check hold on the scan paths, which timing sign-off covers.
