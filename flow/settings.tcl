@@ -47,11 +47,7 @@ set rail_pitch 0.54
 set strap_m5_width 0.12
 set strap_m5_pitch 5.4
 set strap_m6_width 0.288
-
-# M6 is the only horizontal signal layer over the macros, which block M1 to M4,
-# and the router's shorts crowd there over the page band, so its straps are
-# half as dense as those on M5
-set strap_m6_pitch 10.8
+set strap_m6_pitch 5.4
 set mesh_width 1.6
 set mesh_spacing 1.0
 set mesh_pitch 21.6

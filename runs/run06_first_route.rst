@@ -54,6 +54,10 @@ each, and the placer puts them inside and between the bank channels, so the rows
 cross the macros horizontally on M6 and detour. The long detours also explain
 the group registers' setup slack.
 
+The M6 straps went back to the M5 pitch after this run, since halving them
+bought little against the router's count and thins the grid under the IR-drop
+budget.
+
 Next fix
 --------
 
