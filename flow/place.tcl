@@ -5,6 +5,9 @@ source [file join [file dirname [file normalize [info script]]] setup.tcl]
 source [file join $flow_dir reports.tcl]
 set block [ord::get_db_block]
 
+# Keep the read-select and write trunk registers in the trunk zone
+source [file join $flow_dir trunk_regions.tcl]
+
 # Place globally for timing, with the clocks still ideal
 global_placement -timing_driven -density $place_density
 

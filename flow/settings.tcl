@@ -60,6 +60,11 @@ set clock_layers M4-M7
 
 # Placement
 set place_density 0.60
+
+# Fill of the trunk zone's register boxes. The registers take 30% of a box,
+# because the hold and repair buffers on their nets join the group and are
+# legalized inside it, which brings it to about 40% when routed.
+set trunk_fill 0.3
 set place_setup_margin 0.0
 set unit_report_paths 2000
 
