@@ -80,3 +80,13 @@ tracks. Area is the synthesized cell area plus the macros, in um2.
      - 166
      - 10,290
      - `run06_first_route.rst`
+   * - 07
+     - 4cf5e15
+     - 123,658
+     - detailed route
+     - −38.6 (global routes; placed −121.3)
+     - see record
+     - −51.9 (FF, global routes)
+     - 1
+     - 22
+     - `run07_trunk_regions.rst`
