@@ -166,10 +166,14 @@ project's checks. The block is signed off when one such run gives ``SIGNOFF
 PASS`` for both revisions and the project's checks pass. Until then every miss
 stands in ``signoff/pending`` with its figure.
 
-On every landing CI runs ``signoff run --only lock,design,bench`` (with mutants
-and coverage from the points given above), the flow through detailed routing,
-the equivalence check of its last netlist against the RTL, ``signoff run
---early`` on the placed layout, and the floorplan targets check.
+On every landing CI runs ``signoff run --only lock,design,bench,mutants``
+(coverage joins at RTL freeze), the flow through detailed routing, the
+equivalence check of the synthesized netlist against the RTL, ``signoff run
+--early`` on the placed layout, the floorplan targets check, and a check of the
+flow's slack and router violations against ``signoff/pending``. The routed
+netlist is not yet checked for equivalence, because extraction and the final
+stage wait for a clean route. The whole CI run took 20 minutes on run 07's
+tree.
 
 Protocol models
 ---------------
