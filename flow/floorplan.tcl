@@ -105,12 +105,12 @@ for {set unit 0} {$unit < $bank_units} {incr unit} {
   set east_x [expr {$x + $page_width + $band_channel}]
   for {set row 0} {$row < 2} {incr row} {
     set bank [expr {2 * $unit + $row}]
-    place_block [find_macro "^u_pagebuf\\.g_bank\\\[$bank\\\]\\.u_ram_low\\."] $x [expr {$row * $page_height}] MY
-    place_block [find_macro "^u_pagebuf\\.g_bank\\\[$bank\\\]\\.u_ram_high\\."] $east_x [expr {$row * $page_height}] R0
+    place_block [find_macro "^u_pagebuf\\.g_bank\\\[$bank\\\]\\.u_ram_low\\."] $x [expr {$row * ($page_height + $bank_row_gap)}] MY
+    place_block [find_macro "^u_pagebuf\\.g_bank\\\[$bank\\\]\\.u_ram_high\\."] $east_x [expr {$row * ($page_height + $bank_row_gap)}] R0
   }
   set x [expr {$east_x + $page_width}]
 }
-set band_top [expr {2 * $page_height}]
+set band_top [expr {2 * $page_height + $bank_row_gap}]
 
 # Place the context and header pairs along the north edge, west of centre
 set north_y [expr {$core_height - $page_height}]

@@ -33,6 +33,10 @@ set egress_east_column 20.0
 
 # Keep-outs and taps
 set macro_halo 1.08
+
+# Keep the two bank rows of the page band apart, because the router cannot reach
+# the M4 pins at the corners where two stacked macros meet
+set bank_row_gap 2.16
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
