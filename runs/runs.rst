@@ -90,3 +90,13 @@ tracks. Area is the synthesized cell area plus the macros, in um2.
      - 1
      - 22
      - `run07_trunk_regions.rst`
+   * - 08
+     - 199495e
+     - 123,658
+     - final
+     - +14.9 (extracted; placed −116.0)
+     - 0 (placed −10.3)
+     - +0.5 (FF, extracted)
+     - 1
+     - 1
+     - `run08_bank_row_gap.rst`
