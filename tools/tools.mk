@@ -9,6 +9,9 @@ SYNTH_VERSION = $(shell gatesyn --version 2>&1)
 PNR_RUN       = laypnr -no_init -no_splash -exit -threads 4
 PNR_VERSION   = $(shell laypnr --version 2>&1)
 PNR_DEF       = tools/write_def.tcl
+# Hooks that flow stages source for the layout tool's own commands, and how they find them
+PNR_HOOKS     = tools/route_repair.tcl
+PNR_ENV       = ROUTE_REPAIR_HOOK=tools/route_repair.tcl
 
 # Simulation, four-state
 SIM_RUN       = poppy sim
@@ -20,5 +23,6 @@ LINT_RUN      = gatesyn lint --rules chip --top ustka_rfe $(foreach model,$(CELL
 # Equivalence: the reference of the RTL, the job file and the proof
 EQUIV_REF     = gatesyn ref --top ustka_rfe --hierarchical --threads 4 $(foreach library,$(EQUIV_LIBS),--lib $(library))
 EQUIV_JOB     = python3 $(CURDIR)/tools/eqcheck_job.py
+EQUIV_REMOVE_PORT = --remove-port
 EQUIV_RUN     = eqcheck --config
 EQUIV_VERSION = $(shell eqcheck --version 2>&1)
