@@ -4,6 +4,9 @@ include = "signoff/ustka_rfe.limits.toml"
 name = "ustka_rfe-$variant"
 design = "design.json"
 
+# Every tool time-out tripled for about 180,000 placed cells
+patience = 3
+
 # ctrl_clk is divided by two from clk outside the block, with rising edges aligned
 related_clocks = [["clk", "ctrl_clk"]]
 
@@ -72,11 +75,6 @@ reason = "the synchronizer flops stay off the scan chains, so each reset reaches
 what = "unread_input"
 names = ["rx_axis_tuser[9]", "rx_axis_tuser[10]", "rx_axis_tuser[11]", "rx_axis_tuser[12]", "rx_axis_tuser[13]", "rx_axis_tuser[14]", "rx_axis_tuser[15]"]
 reason = "ingress sideband bits 15 to 9 are reserved and ignored in this revision"
-
-[[allow]]
-what = "unread_input"
-names = ["rx_axis_tkeep[0]"]
-reason = "tkeep is contiguous from bit 0, so bit 0 is set on every beat and the byte count is taken from the other bits"
 
 [[allow]]
 what = "unread_input"
