@@ -24,13 +24,14 @@ KIT_FILES := $(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_*VT_SS_*) \
                $(PLATFORM)/lib/NLDM/$(memory).lib $(PLATFORM)/lef/$(memory).lef) \
              $(wildcard $(PLATFORM)/lef/asap7*.lef)
 
-# Layout stages and the flow files that every stage reads
-STAGES      := floorplan place cts route final
+# Layout stages and the flow files that every stage reads; the picture and the
+# hand-off views read the stages' results and feed none
+STAGES      := floorplan place cts route repair final
 STAGE_FILES := $(foreach stage,$(STAGES),flow/$(stage).tcl)
-FLOW_COMMON := $(filter-out $(STAGE_FILES),$(wildcard flow/*))
+FLOW_COMMON := $(filter-out $(STAGE_FILES) flow/picture.tcl flow/views.tcl,$(wildcard flow/*))
 
 .DELETE_ON_ERROR:
-.PHONY: all synth cells floorplan place cts route final gds bench lint reset-check equivalence early floorplan-check signoff ci model scan-flush clean FORCE
+.PHONY: all synth cells floorplan place cts route repair final gds picture bench lint reset-check equivalence early floorplan-check signoff ci model scan-flush clean FORCE
 
 all: gds
 
@@ -57,12 +58,12 @@ cells: $(BUILD)/1_synth.v
 
 define stage_rules
 $(STAMPS)/$(2).sum: $(3) FORCE
-	@scripts/stamp.sh $$@ "$$(PNR_VERSION) $$(PNR_RUN)" $(3) flow/$(2).tcl $(FLOW_COMMON) $(SDC_FILES) $(KIT_FILES)
+	@scripts/stamp.sh $$@ "$$(PNR_VERSION) $$(PNR_RUN) $$(PNR_ENV)" $(3) flow/$(2).tcl $(FLOW_COMMON) $(PNR_HOOKS) $(SDC_FILES) $(KIT_FILES)
 
 $(BUILD)/$(1)_$(2).odb: $(STAMPS)/$(2).sum
 	@mkdir -p $(LOGS)
 	@echo "$(2): $(DESIGN), log in $(LOGS)/$(1)_$(2).log"
-	BUILD_DIR=$(BUILD) $$(PNR_RUN) flow/$(2).tcl > $(LOGS)/$(1)_$(2).log 2>&1 || { tail -30 $(LOGS)/$(1)_$(2).log; exit 1; }
+	BUILD_DIR=$(BUILD) $$(PNR_ENV) $$(PNR_RUN) flow/$(2).tcl > $(LOGS)/$(1)_$(2).log 2>&1 || { tail -30 $(LOGS)/$(1)_$(2).log; exit 1; }
 
 $(BUILD)/$(1)_$(2).def: $(BUILD)/$(1)_$(2).odb
 	@if [ ! -f $$@ ] || [ $$@ -ot $$< ]; then \
@@ -76,7 +77,8 @@ $(eval $(call stage_rules,2,floorplan,$(BUILD)/1_synth.v))
 $(eval $(call stage_rules,3,place,$(BUILD)/2_floorplan.odb))
 $(eval $(call stage_rules,4,cts,$(BUILD)/3_place.odb))
 $(eval $(call stage_rules,5,route,$(BUILD)/4_cts.odb))
-$(eval $(call stage_rules,6,final,$(BUILD)/5_route.odb))
+$(eval $(call stage_rules,5,repair,$(BUILD)/5_route.odb))
+$(eval $(call stage_rules,6,final,$(BUILD)/5_repair.odb))
 
 # GDS, merged from the final DEF and the kit's cell layouts; the fakeram macros have no layout
 GDS_FILES := $(foreach flavour,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
@@ -96,6 +98,14 @@ $(BUILD)/6_final.gds: $(STAMPS)/gds.sum
 	  -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/6_final_gds.log 2>&1 || { tail -30 $(LOGS)/6_final_gds.log; exit 1; }
 
 gds: $(BUILD)/6_final.gds
+
+# Picture of the final layout for the README
+PICTURE_STAGE ?= 6_final
+
+picture: $(BUILD)/$(PICTURE_STAGE).def
+	@mkdir -p doc/img
+	BUILD_DIR=$(BUILD) PICTURE_STAGE=$(PICTURE_STAGE) PICTURE_FILE=doc/img/ustka_rfe_routed.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1 || { tail -30 $(LOGS)/picture.log; exit 1; }
 
 # Testbench, in Verilator
 

@@ -105,12 +105,12 @@ for {set unit 0} {$unit < $bank_units} {incr unit} {
   set east_x [expr {$x + $page_width + $band_channel}]
   for {set row 0} {$row < 2} {incr row} {
     set bank [expr {2 * $unit + $row}]
-    place_block [find_macro "^u_pagebuf\\.g_bank\\\[$bank\\\]\\.u_ram_low\\."] $x [expr {$row * ($page_height + $bank_row_gap)}] MY
-    place_block [find_macro "^u_pagebuf\\.g_bank\\\[$bank\\\]\\.u_ram_high\\."] $east_x [expr {$row * ($page_height + $bank_row_gap)}] R0
+    place_block [find_macro "^u_pagebuf\\.g_bank\\\[$bank\\\]\\.u_ram_low\\."] $x [expr {$row * ($page_height + $stacked_macro_gap)}] MY
+    place_block [find_macro "^u_pagebuf\\.g_bank\\\[$bank\\\]\\.u_ram_high\\."] $east_x [expr {$row * ($page_height + $stacked_macro_gap)}] R0
   }
   set x [expr {$east_x + $page_width}]
 }
-set band_top [expr {2 * $page_height + $bank_row_gap}]
+set band_top [expr {2 * $page_height + $stacked_macro_gap}]
 
 # Place the context and header pairs along the north edge, west of centre
 set north_y [expr {$core_height - $page_height}]
@@ -135,7 +135,7 @@ place_block [find_macro {^u_alloc\.u_link_ram_1\.}] [expr {$x + $link_width + $l
 # Place the egress buffer at the east end, facing the egress pins
 set x [expr {$core_width - $egress_east_column - $egress_width}]
 place_block [find_macro {^u_gather\.u_egress\.u_egress_ram_1\.}] $x [expr {$core_height - $egress_height}] MY
-place_block [find_macro {^u_gather\.u_egress\.u_egress_ram_0\.}] $x [expr {$core_height - 2 * $egress_height}] MY
+place_block [find_macro {^u_gather\.u_egress\.u_egress_ram_0\.}] $x [expr {$core_height - 2 * $egress_height - $stacked_macro_gap}] MY
 
 # Cut the rows around the macros, which keeps the halo free of cells, and place taps
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \

@@ -18,7 +18,7 @@ global_route -allow_congestion -verbose \
 # Repair setup and hold on the global routes
 estimate_parasitics -global_routing
 report_corner_timing "global route before repair"
-repair_design
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement

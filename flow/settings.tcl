@@ -34,9 +34,10 @@ set egress_east_column 20.0
 # Keep-outs and taps
 set macro_halo 1.08
 
-# Keep the two bank rows of the page band apart, because the router cannot reach
-# the M4 pins at the corners where two stacked macros meet
-set bank_row_gap 2.16
+# Keep stacked macros apart (the two bank rows of the page band and the two
+# egress buffer halves), because the router cannot reach the M4 pins at the
+# corners where two stacked macros meet
+set stacked_macro_gap 2.16
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
@@ -90,9 +91,20 @@ set cts_macro_lead 100.0
 set cts_setup_margin 0.0
 set cts_hold_margin 5.0
 
-# Routing repairs and fill
+# Routing repairs and fill. Slew and capacitance keep a margin on the global
+# routes, because the detailed routes come out longer.
 set route_setup_margin 0.0
 set route_hold_margin 5.0
+set route_slew_margin 10
+set route_cap_margin 10
+
+# Repair after routing, on extracted wires. Setup keeps 10 ps, because sign-off
+# read the tx_axis_tready path into the framer's skid register 2 ps worse than
+# the flow's extraction did. Hold keeps 5 ps for the same reason at FF.
+set repair_setup_margin 10.0
+set repair_hold_margin 5.0
+set repair_slew_margin 10
+set repair_cap_margin 10
 set antenna_margin 10
 # Fillers of every threshold, because a gap takes the implant of the cells beside it
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
