@@ -31,7 +31,7 @@ STAGE_FILES := $(foreach stage,$(STAGES),flow/$(stage).tcl)
 FLOW_COMMON := $(filter-out $(STAGE_FILES) flow/picture.tcl flow/views.tcl,$(wildcard flow/*))
 
 .DELETE_ON_ERROR:
-.PHONY: all synth cells floorplan place cts route repair final gds picture bench lint reset-check equivalence early floorplan-check signoff ci model scan-flush clean FORCE
+.PHONY: all synth cells floorplan place cts route repair final gds picture bench lint reset-check equivalence equivalence-routed early floorplan-check signoff ci model scan-flush clean FORCE
 
 all: gds
 
@@ -129,25 +129,40 @@ lint:
 	@echo "lint: synthesis reader, chip rules"
 	$(LINT_RUN) $(RTL_FILES)
 
-# Equivalence of a netlist with the RTL; it runs in the real build folder, with its inputs one folder below
+# Equivalence of a netlist with the RTL, with scan_en held at 0. It runs in the
+# real build folder, with its inputs one folder below. $(1) is the netlist, $(2)
+# the folder's name and $(3) the outputs that the netlist copy and the reference
+# leave out.
 
-EQ_NETLIST ?= $(BUILD)/1_synth.v
-EQ_DIR      = $(realpath $(BUILD))/equivalence
-EQUIV_LIBS  = $(shell cat $(BUILD)/1_synth.libs)
+EQUIV_LIBS = $(shell cat $(BUILD)/1_synth.libs)
 
-equivalence: $(EQ_NETLIST)
-	@test -n "$(realpath $(BUILD))" || { echo "equivalence: $(BUILD) is missing"; exit 1; }
-	rm -rf $(EQ_DIR)
-	mkdir -p $(EQ_DIR)/in
-	cp $(EQ_NETLIST) $(EQ_DIR)/in/netlist.v
-	cp -r $(BUILD)/synth_stages $(EQ_DIR)/in/stages
-	$(EQUIV_REF) -o $(EQ_DIR)/in/reference.v --findings $(EQ_DIR)/in/reference.findings $(RTL_FILES) > $(EQ_DIR)/reference.log 2>&1 \
-	  || { tail -30 $(EQ_DIR)/reference.log; exit 1; }
-	cd $(EQ_DIR) && $(EQUIV_JOB) --job job.yaml --reference in/reference.v --netlist in/netlist.v \
+define prove_equivalence
+	@test -n "$(realpath $(BUILD))" || { echo "$(2): $(BUILD) is missing"; exit 1; }
+	rm -rf $(realpath $(BUILD))/$(2)
+	mkdir -p $(realpath $(BUILD))/$(2)/in
+	python3 scripts/remove_ports.py $(1) $(realpath $(BUILD))/$(2)/in/netlist.v $(foreach port,$(3),--port $(port))
+	cp -r $(BUILD)/synth_stages $(realpath $(BUILD))/$(2)/in/stages
+	$(EQUIV_REF) $(foreach port,$(3),$(EQUIV_REMOVE_PORT) $(port)) -o $(realpath $(BUILD))/$(2)/in/reference.v \
+	  --findings $(realpath $(BUILD))/$(2)/in/reference.findings $(RTL_FILES) > $(realpath $(BUILD))/$(2)/reference.log 2>&1 \
+	  || { tail -30 $(realpath $(BUILD))/$(2)/reference.log; exit 1; }
+	cd $(realpath $(BUILD))/$(2) && $(EQUIV_JOB) --job job.yaml --reference in/reference.v --netlist in/netlist.v \
 	  --findings in/reference.findings --libraries $(abspath $(BUILD)/1_synth.libs) --hints in/stages \
 	  --clock clk --clock ctrl_clk --constant scan_en=0
-	cd $(EQ_DIR) && $(EQUIV_RUN) job.yaml > run.log 2>&1; status=$$?; tail -3 run.log; \
-	  if [ $$status -eq 0 ]; then echo "equivalence: PASS"; else echo "equivalence: FAIL (exit $$status), see $(EQ_DIR)/run.log"; exit 1; fi
+	cd $(realpath $(BUILD))/$(2) && $(EQUIV_RUN) job.yaml > run.log 2>&1; status=$$?; tail -3 run.log; \
+	  if [ $$status -eq 0 ]; then echo "$(2): PASS"; else echo "$(2): FAIL (exit $$status), see $(realpath $(BUILD))/$(2)/run.log"; exit 1; fi
+endef
+
+# The synthesized netlist, whose scan outputs are still tied low
+EQ_NETLIST ?= $(BUILD)/1_synth.v
+
+equivalence: $(EQ_NETLIST)
+	$(call prove_equivalence,$(EQ_NETLIST),equivalence,)
+
+# The routed netlist, with the stitched scan outputs left out of both sides
+ROUTED_NETLIST ?= $(BUILD)/6_final.v
+
+equivalence-routed: $(ROUTED_NETLIST)
+	$(call prove_equivalence,$(ROUTED_NETLIST),equivalence_routed,scan_out)
 
 # Sign-off: the early check on the placed DEF, else on the synthesized netlist, and the whole run
 

@@ -50,6 +50,16 @@ step place make place
 step early make early EARLY_INPUT=build/ustka_rfe/3_place.def
 step floorplan_check make floorplan-check
 step route make route
+step repair make repair
+step final make final
+
+# Prove the routed netlist equal to the RTL once the final stage has written it
+if [ -f build/ustka_rfe/6_final.v ]; then
+  step equivalence_routed make equivalence-routed
+else
+  echo "ci: equivalence_routed: no routed netlist" > "$log_dir/equivalence_routed.log"
+  record equivalence_routed 1 0
+fi
 step flow_slack python3 scripts/check_flow.py build/ustka_rfe
 
 # Sign-off passes with SIGNOFF OPEN when every failing item is in signoff/pending
