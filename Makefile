@@ -31,9 +31,9 @@ STAGE_FILES := $(foreach stage,$(STAGES),flow/$(stage).tcl)
 FLOW_COMMON := $(filter-out $(STAGE_FILES) flow/picture.tcl flow/views.tcl,$(wildcard flow/*))
 
 .DELETE_ON_ERROR:
-.PHONY: all synth cells floorplan place cts route repair final gds picture bench lint reset-check equivalence equivalence-routed early floorplan-check signoff ci model scan-flush clean FORCE
+.PHONY: all synth cells floorplan place cts route repair final gds views picture bench lint reset-check equivalence equivalence-routed early floorplan-check signoff ci model scan-flush clean FORCE
 
-all: gds
+all: views
 
 # Synthesis
 
@@ -98,6 +98,23 @@ $(BUILD)/6_final.gds: $(STAMPS)/gds.sum
 	  -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/6_final_gds.log 2>&1 || { tail -30 $(LOGS)/6_final_gds.log; exit 1; }
 
 gds: $(BUILD)/6_final.gds
+
+# Hand-off views: GDS, abstract LEF, Liberty and SDC for each corner, netlist
+# and SPEF. Each corner is written in a session of its own.
+VIEW_DIR := $(BUILD)/views
+
+views: $(BUILD)/6_final.gds $(BUILD)/6_final.odb
+	@mkdir -p $(VIEW_DIR)
+	@for corner in SS FF; do \
+	  echo "views: $$corner, log in $(LOGS)/views_$$corner.log"; \
+	  BUILD_DIR=$(BUILD) VIEW_CORNER=$$corner $(PNR_RUN) flow/views.tcl > $(LOGS)/views_$$corner.log 2>&1 \
+	    || { tail -30 $(LOGS)/views_$$corner.log; exit 1; }; \
+	done
+	cp $(BUILD)/6_final.gds $(VIEW_DIR)/ustka_rfe.gds
+	cp $(BUILD)/6_final.v $(VIEW_DIR)/ustka_rfe.v
+	cp $(BUILD)/6_final.spef $(VIEW_DIR)/ustka_rfe.spef
+	cp $(FUNC_SDC) constraints/$(DESIGN)_shift.sdc $(VIEW_DIR)/
+	@ls -l $(VIEW_DIR)
 
 # Picture of the final layout for the README
 PICTURE_STAGE ?= 6_final

@@ -155,29 +155,45 @@ estimate, because the SRAMs have typical views only.
 Hand-off views
 --------------
 
-The Makefile builds these views of each revision (base and ECO) from a clean
-checkout.
+``make views`` builds these views of the routed block in
+``build/ustka_rfe/views``. Each corner's Liberty view is written in a session
+with only that corner's libraries loaded, because with both loaded the fast view
+takes the slow clock-to-output and hides hold misses at the chip level. The
+views are written from the ``func`` constraints without their
+``set_driving_cell`` line, so that no input arc includes the block's assumed
+driver. Your own drivers then add their delay once.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 20 30 50
 
    * - View
+     - File
      - Contents
    * - GDS
-     - The routed block, macros included
+     - ``ustka_rfe.gds``
+     - The routed block with its cells and fill. The SRAMs are abstract
+       macros with no layout, so merge their layouts at the chip level.
    * - LEF
-     - Outline, pins with their layers, obstructions on M1 to M7, supply pins on
-       M8 and M9
+     - ``ustka_rfe.lef``
+     - Outline, pins with their layers, and every routing layer that the
+       block uses blocked over the die
    * - Liberty
-     - Port timing at the slow corner (SS, 0.63 V, 100 C) and the fast corner
-       (FF), with the clock insertion delays
+     - ``ustka_rfe_ss.lib``, ``ustka_rfe_ff.lib``
+     - Port timing at the slow (SS) and fast (FF) corners, with the clock
+       insertion delays, from the extracted parasitics
    * - Netlist
-     - Verilog of the routed block, with scan chains and macros as instances
+     - ``ustka_rfe.v``
+     - Verilog of the routed block, with scan chains and macros as instances,
+       without fill and tap cells
    * - SPEF
+     - ``ustka_rfe.spef``
      - Parasitics extracted from the routed block
    * - SDC
-     - The block's constraints in the ``func`` and ``shift`` modes
+     - ``ustka_rfe_func.sdc``, ``ustka_rfe_shift.sdc``, ``ustka_rfe_ss.sdc``,
+       ``ustka_rfe_ff.sdc``
+     - The block's constraints in the ``func`` and ``shift`` modes, and the
+       ``func`` constraints as each corner's session read them
 
 Timing through the SRAMs rests on their typical views with a 10% derate, so
 figures of the Liberty view on those paths are estimates. The README states
