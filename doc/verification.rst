@@ -59,7 +59,9 @@ against the reference model.
      - DR-10, DR-14, DR-16, DR-19
    * - ``+test=drops``
      - Every drop reason (header errors, too long, collision, checksum, length,
-       DF and MTU), and drops that meet in one cycle
+       DF and MTU), drops that meet in one cycle, and 32 back-to-back two-beat
+       packets with a failed checksum under which ``rx_axis_tready`` must not
+       fall
      - DR-11
    * - ``+test=exhaust``
      - Page, record and context exhaustion, including an allocation failure
@@ -117,6 +119,76 @@ mutants drawn by the sign-off, the runs must catch 26 of 30 over all modules and
 Mutants are checked from the first landing whose testbench
 passes, and coverage from RTL freeze.
 
+Mutant results
+~~~~~~~~~~~~~~
+
+The figures below come from ``signoff run signoff/ustka_rfe.toml --only
+lock,design,bench,mutants -j 4`` with the default draw, before and after the
+``drops`` run gained its burst of failed checksums. The command redraws every
+mutant that it sets aside or proves equivalent, so these are not counted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Draw
+     - Bar
+     - Before
+     - After
+   * - All modules
+     - 26 of 30
+     - 29 of 30 (96.7%)
+     - 29 of 30 (96.7%)
+   * - Control logic
+     - 14 of 20
+     - 17 of 20 (85%)
+     - 18 of 20 (90%)
+
+The burst catches the mutant that inverts bit 2 of ``release_wait`` in
+``rfe_context_update``. That mutant holds each page release four cycles
+longer. Every completion and drop waits behind it in the last stage of the
+context update, so the update queue fills and ``rx_axis_tready`` falls under
+two-beat frames.
+
+These survivors remain. The run's report names each of them in a note.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 60
+
+   * - Draw
+     - Mutant
+     - Reason
+   * - All modules
+     - ``prep_length[11]`` stuck at 0 in the IPv6 cut length of
+       ``rfe_gather_framer``
+     - The bit is never 1 on that path. A cut fragment carries at most its
+       payload, which is the 11-bit MTU less the 48-byte header, rounded down
+       to 8 bytes, so at most 1,992 bytes. No input can change an output.
+   * - Control logic
+     - Reset of ``push_1`` lost in ``rfe_context_completion``
+     - ``push_1`` follows the completion push, which needs a valid entry in the
+       last stage of the context update. That stage is cleared in the first
+       reset cycle, so ``push_1`` is 0 from the second reset cycle on. All that
+       it drives is either held in reset in that cycle or written again before
+       it is read. Only a synchronized reset of one cycle would show the
+       mutant, and you must hold each reset for at least four cycles.
+   * - Control logic
+     - ``header_2_job`` stuck at 0 in ``compare_ready`` of ``rfe_context``
+     - Every job header read then also delivers a key compare result, to the
+       update queue slot that the next fragment will take. A fragment's own
+       result arrives four cycles after it enters the queue and replaces the
+       stray one, and its update fires five cycles after it enters at the
+       earliest. The stray result can only decide a fragment when the
+       eight-entry queue is full at the job's header read, and the update stage
+       then stands still for four more cycles with a tag-hit fragment at its
+       head. The queue is full only when a timeout entry is inserted while four
+       entries wait and more keys are in flight. The ``order`` run fills the
+       queue to seven entries during job header reads, and cases tried outside the
+       twelve runs, with timeouts expiring during bursts of one-beat fragments,
+       also stopped at seven. The mutant is not proved unreachable, and no test
+       at the ports has been found for it, so it stays a listed miss.
+
 Project checks
 --------------
 
@@ -167,13 +239,18 @@ PASS`` for both revisions and the project's checks pass. Until then every miss
 stands in ``signoff/pending`` with its figure.
 
 On every landing CI runs ``signoff run --only lock,design,bench,mutants``
-(coverage joins at RTL freeze), the flow through detailed routing, the
-equivalence check of the synthesized netlist against the RTL, ``signoff run
+(coverage joins at RTL freeze), the flow at full size through routing, the
+repair after routing and the final stage, the equivalence check of the
+synthesized netlist and of the routed netlist against the RTL, ``signoff run
 --early`` on the placed layout, the floorplan targets check, and a check of the
-flow's slack and router violations against ``signoff/pending``. The routed
-netlist is not yet checked for equivalence, because extraction and the final
-stage wait for a clean route. The whole CI run took 20 minutes on run 07's
-tree.
+flow's slack and router violations against ``signoff/pending``.
+
+Both equivalence checks hold ``scan_en`` at 0. The routed netlist's stitched
+scan outputs are left out of the netlist and of the RTL's reference, because the
+RTL ties them low. Run 10's routed netlist was proved equal to the RTL in 54 s.
+A copy with one AND gate of the gather changed to an OR gate failed the check
+after 15 minutes with no proof (exit status 2), and the check listed 31 points
+that differ.
 
 Protocol models
 ---------------

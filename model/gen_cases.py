@@ -613,6 +613,18 @@ def drops():
     case.write("CONTROL", 0)
     case.axi_wait()
 
+    # Checksum failures back to back
+    # Each failure releases its page, and the ingress must still take one beat a cycle.
+    case.rx_strict(True)
+    for index in range(32):
+        flow = v4(44, 5000 + index, 0x0D00 + index, host=0x0D00 + index)
+        flow.datagram = flow.datagram.replace(6, bytes([0xBA, 0xD0]))
+        case.frame(flow.whole())
+    case.rx_strict(False)
+    case.idle(100)
+    case.read("FREE_PAGES", NUM_PAGES)
+    case.axi_wait()
+
     # Lengths
     case.frame(v4(500, 103, 0x070C, udp_length=504).whole())
     case.frames(v4(900, 104, 0x070D, gtp_length=880).fragments(304))
