@@ -21,7 +21,7 @@ MARGIN_CYCLES = 256
 LIBRARY_GROUPS = ["AO_{vt}_TT_nldm_211120.lib.gz", "INVBUF_{vt}_TT_nldm_220122.lib.gz",
                   "OA_{vt}_TT_nldm_211120.lib.gz", "SIMPLE_{vt}_TT_nldm_211120.lib.gz",
                   "SEQ_{vt}_TT_nldm_220123.lib"]
-BUFFER_MASTER = re.compile(r"^(BUF|HB\d|INV)")
+BUFFER_MASTER = re.compile(r"^(BUF|HB\d|INV|CKINV)")
 CLOCK_GATE = re.compile(r"^ICGx\w+_ASAP7_75t_(L|R|SL)$")
 INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_]\w*)\s*\((.*?)\);", re.S | re.M)
 PIN = re.compile(r"\.(\w+)\(\s*(\\\S+|[^()\s]*)\s*\)")
