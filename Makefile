@@ -189,12 +189,12 @@ early: $(EARLY_INPUT)
 	signoff run $(CONFIG) --early $(EARLY_INPUT)
 
 # The whole sign-off run, then the project's own checks; every one runs, and any failure fails the target
-signoff: gds
+signoff: views
 	@status=0; \
 	signoff run $(CONFIG) || status=1; \
 	for check in cells reset-check floorplan-check scan-flush; do $(MAKE) $$check || status=1; done; \
 	BUILD_DIR=$(BUILD) CLOCK_STAGE=6_final $(PNR_RUN) scripts/clock_report.tcl > $(LOGS)/clock_report.log 2>&1 || status=1; \
-	grep "^clock" $(LOGS)/clock_report.log; \
+	grep -E "^(clock|clk|ctrl_clk) " $(LOGS)/clock_report.log; \
 	exit $$status
 
 # Scan flush through every chain of the latest placed or routed database. With
