@@ -69,7 +69,9 @@ against the reference model.
        and every resource comes back.
      - DR-04, DR-17
    * - ``+test=timeout``
-     - Timeouts, one of them expiring during a long last fragment
+     - Timeouts, one of them expiring during a long last fragment, and one
+       that fills the update queue behind a backlog of page releases while job
+       headers are read
      - DR-05
    * - ``+test=backpressure``
      - ``tx_axis_tready`` toggling, a long datagram with completed packets
@@ -123,32 +125,55 @@ Mutant results
 ~~~~~~~~~~~~~~
 
 The figures below come from ``signoff run signoff/ustka_rfe.toml --only
-lock,design,bench,mutants -j 4`` with the default draw, before and after the
-``drops`` run gained its burst of failed checksums. The command redraws every
-mutant that it sets aside or proves equivalent, so these are not counted.
+lock,design,bench,mutants -j 4`` with the default draw, at three points: before
+the ``drops`` run gained its burst of failed checksums, after it, and after the
+``timeout`` run gained its full update queue. The command redraws every mutant
+that it sets aside or proves equivalent, so these are not counted.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 25 25 25
+   :widths: 20 20 20 20 20
 
    * - Draw
      - Bar
-     - Before
-     - After
+     - Before the burst
+     - After the burst
+     - After the full queue
    * - All modules
      - 26 of 30
+     - 29 of 30 (96.7%)
      - 29 of 30 (96.7%)
      - 29 of 30 (96.7%)
    * - Control logic
      - 14 of 20
      - 17 of 20 (85%)
      - 18 of 20 (90%)
+     - 19 of 20 (95%)
 
 The burst catches the mutant that inverts bit 2 of ``release_wait`` in
 ``rfe_context_update``. That mutant holds each page release four cycles
 longer. Every completion and drop waits behind it in the last stage of the
 context update, so the update queue fills and ``rx_axis_tready`` falls under
 two-beat frames.
+
+The full queue catches the mutant that holds ``header_2_job`` at 0 in
+``compare_ready`` of ``rfe_context``. With it, every job header read also
+delivers a key compare result, to the update queue entry at the write pointer.
+That entry is free unless all eight entries are taken, and then it is the
+queue's head. The case makes the head a tag-hit fragment that stands still for
+more than 100 cycles. Its 23 too-long drops give the release engine five
+chains of 42 pages and queue 16 more releases behind them, so the last stage
+of the context update waits for release room. A timeout takes the eighth entry
+only when it is inserted in a cycle without a new entry, while four entries
+wait and three keys follow one a cycle. The case therefore sends three keys, a
+gap of one cycle and three more keys, and a datagram taken one tick early
+expires at the gap. Job headers are then read over the full queue. The mutant
+gives the waiting fragment a mismatch, so ``DROP_COLLISION`` reads 1 and the
+fragment's datagram never leaves. The timeout must fall in a window of four
+cycles, so the tick period of the case is tuned to the pipeline, and you must
+tune it again when a pipeline depth in the ingress or the context manager
+changes. The run still passes when the tuning is lost, and only the mutant
+shows it.
 
 These survivors remain. The run's report names each of them in a note.
 
@@ -173,21 +198,6 @@ These survivors remain. The run's report names each of them in a note.
        it drives is either held in reset in that cycle or written again before
        it is read. Only a synchronized reset of one cycle would show the
        mutant, and you must hold each reset for at least four cycles.
-   * - Control logic
-     - ``header_2_job`` stuck at 0 in ``compare_ready`` of ``rfe_context``
-     - Every job header read then also delivers a key compare result, to the
-       update queue slot that the next fragment will take. A fragment's own
-       result arrives four cycles after it enters the queue and replaces the
-       stray one, and its update fires five cycles after it enters at the
-       earliest. The stray result can only decide a fragment when the
-       eight-entry queue is full at the job's header read, and the update stage
-       then stands still for four more cycles with a tag-hit fragment at its
-       head. The queue is full only when a timeout entry is inserted while four
-       entries wait and more keys are in flight. The ``order`` run fills the
-       queue to seven entries during job header reads, and cases tried outside the
-       twelve runs, with timeouts expiring during bursts of one-beat fragments,
-       also stopped at seven. The mutant is not proved unreachable, and no test
-       at the ports has been found for it, so it stays a listed miss.
 
 Project checks
 --------------

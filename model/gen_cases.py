@@ -748,6 +748,67 @@ def exhaust():
 
 # Timeout
 
+# Set the full-queue case's tick so that its early datagram expires right after the first three keys
+# behind the waiting fragment. Only the periods 1,987 to 1,990 fill the queue, so tune it again when a
+# pipeline depth changes.
+FULL_QUEUE_TICK = 1988
+
+
+def update_queue_full(case):
+    """A timeout fills the update queue behind a release backlog, and job headers are read over it."""
+    # Restart the tick counter so that its phase follows the traffic below
+    case.write("TIMEOUT_TICK", 0)
+    case.axi_wait()
+    case.write("TIMEOUT_TICK", FULL_QUEUE_TICK)
+    case.axi_wait()
+
+    # Take one context a tick ahead of the others
+    early = v4(3000, 1100, 0x6100)
+    case.frame(early.piece(0, 64, True))
+    case.idle(FULL_QUEUE_TICK + 50)
+
+    # Hold five chains of 42 pages, 24 datagrams of one page and the first fragment of a short datagram
+    chains = [v4(12000, 1110 + index, 0x6110 + index) for index in range(5)]
+    for flow in chains:
+        case.frames([flow.piece(offset, 1480, True) for offset in range(0, 7 * 1480, 1480)])
+    singles = [v4(3000, 1120 + index, 0x6120 + index) for index in range(24)]
+    for flow in singles:
+        case.frame(flow.piece(0, 64, True))
+    target = v4(48, 1150, 0x6150)
+    case.frame(target.piece(0, 40, True))
+    case.idle(60)
+
+    # Queue six completed packets behind a held egress
+    case.tready(TREADY_LOW)
+    for index in range(6):
+        case.frame(v4(44, 1160 + index, 0x6160 + index).whole())
+    case.idle(60)
+
+    # Drop 23 datagrams as too long with one-beat fragments, which fills the release queue
+    def too_long(flow, index):
+        return flow.piece(16376, 8, False, payload=Blob.pattern(12, 8 * index, 8))
+
+    for index, flow in enumerate(chains + singles[:18]):
+        case.frame(too_long(flow, index))
+
+    # Send the rest of the short datagram, which then waits at the update stage for release room
+    case.frame(target.piece(40, 8, False))
+
+    # Send three keys, a gap and three more, so that the early timeout fills the eighth queue entry
+    for index, flow in enumerate(singles[18:21]):
+        case.frame(too_long(flow, 30 + index), idle=40 if index == 0 else 0)
+    for index, flow in enumerate(singles[21:]):
+        case.frame(too_long(flow, 40 + index), idle=1 if index == 0 else 0)
+
+    # Release the egress, whose job headers are read while the queue is full
+    case.tready(TREADY_HIGH)
+    case.idle(300)
+    case.read("DROP_COLLISION", 0)
+    case.axi_wait()
+    case.wait_tx()
+    case.idle(600)
+
+
 def timeout():
     case = Case("timeout", "timeouts, one expiring during a long last fragment, no page freed twice")
     case.write("TIMEOUT_TICK", 200)
@@ -799,6 +860,13 @@ def timeout():
         case.read("FREE_PAGES", NUM_PAGES, mode=READ_AT_MOST)
         case.idle(500)
     case.expire(1600)
+    case.read("FREE_PAGES", NUM_PAGES)
+    case.read("CONTEXTS_IN_USE", 0)
+    case.axi_wait()
+
+    # Full update queue at a job header read
+    update_queue_full(case)
+    case.expire(2 * FULL_QUEUE_TICK + 100)
     case.read("FREE_PAGES", NUM_PAGES)
     case.read("CONTEXTS_IN_USE", 0)
     case.finish(uncertain=("TX_FRAMES", "TX_DATAGRAMS", "DROPS", "DROP_TIMEOUT", "DROP_DUPLICATE"))
