@@ -651,6 +651,14 @@ placed cells at about 0.128 um2 each). At 58% utilization the core needs
 core is therefore planned at about 400 x 306 um (122,400 um2, 58.1%). The die is
 fixed from the measured cell area at RTL freeze.
 
+At RTL freeze the routed block (run 10) holds 164,116 standard cells of
+27,064 um2, the 43 macros of 60,572 um2 and 21,204 tap cells of 618 um2, which is
+88,254 um2. At 58% that needs a core of 152,160 um2, or 444.8 x 342.1 um at
+1.3:1, and with the 2.16 um margin a die of about 449.1 x 346.4 um. The flow
+sizes the core from the synthesized cell area, before scan, the clock tree and
+the repairs add their cells, so run 10's die is 438.264 x 339.120 um and its
+final utilization 61%.
+
 Bands
 ~~~~~
 
@@ -705,6 +713,56 @@ narrower than 14 um get no tap cells from the stock command, so taps are placed
 by script at each row end. If that fails, the outline is widened when it is
 fixed at RTL freeze.
 
+Clock trees
+~~~~~~~~~~~
+
+Both trees are built from LVT buffers (``BUFx4``, ``BUFx8`` and ``BUFx12f``,
+with a ``BUFx24`` root) and routed on M4 to M7 with the default width and
+spacing. M2 and M3 are left to the cells' pins and the short signal wires that
+crowd the bank channels. The tree builder prices clock wires as M5, whose
+resistance is about a third of the kit's default estimate, so that the tree is
+sized for the layers it is routed on. Double-width or double-spaced clock wires
+would take tracks from the trunk zone, and the leaves meet the slew limit
+without them.
+
+The macros are taken off the clock nets while the register trees are built.
+Each is then clocked by a copy of its nearest leaf buffer, tapped from the
+branch so that it arrives about 100 ps ahead of the registers near it. The lead
+covers most of the macros' 50 ps input hold where registers feed them straight,
+and gives the read paths out of the macros the same time more. The two clocks
+are then balanced to one mean register latency by buffers at the root of the
+earlier one, on the placement's wire estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Run 10, final layout
+     - Clock pins
+     - Latency at SS (ps)
+     - Spread at SS (ps)
+     - Latency at FF (ps)
+   * - ``clk`` registers
+     - 40,756
+     - 345.8 to 426.5, mean 378.2
+     - 80.7
+     - 208.8 to 274.4, mean 233.6
+   * - ``clk`` macros
+     - 43
+     - 260.4 to 346.2, mean 301.7
+     - 85.8
+     - 160.5 to 229.3, mean 190.5
+   * - ``ctrl_clk`` registers
+     - 86
+     - 407.0 to 408.3, mean 407.7
+     - 1.3
+     - 238.6 to 240.0, mean 239.4
+
+The means of the two clocks' registers were 10.5 ps apart on the placement's
+estimate, and are 29.5 ps apart at SS and 5.8 ps at FF on the final layout's
+extraction. Paths between the clocks are timed with the propagated trees, so the
+difference comes out of their slack.
+
 Pins and layers
 ~~~~~~~~~~~~~~~
 
@@ -719,8 +777,11 @@ Power
 -----
 
 The supply is built from M1 and M2 rails, M5 and M6 straps over logic and macros
-(the macros' supply pins are M4 stripes), and an M8 and M9 mesh that carries the
-block's supply pins, ``VDD`` and ``VSS``.
+(the macros' supply pins are M4 stripes), M7 straps under the M9 mesh, and an M8
+and M9 mesh that carries the block's supply pins, ``VDD`` and ``VSS``. The M6 and
+M7 straps carry the current from M5 up to M8, because a via stack from M5 to M8
+leaves M6 pads wider than the M6 width limit and M7 pads that do not enclose
+their cuts.
 
 Static IR drop is held to 3% a rail, 19 mV at 0.63 V, at the workload's power.
 The analysis takes 3 mW for each 256x128 or 2048x39 macro and 1.5 mW for each

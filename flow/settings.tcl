@@ -56,7 +56,11 @@ set strap_m6_pitch 5.4
 set mesh_width 1.6
 set mesh_spacing 1.0
 set mesh_pitch 21.6
-set m5_m8_cut_pitch 0.078
+# M7 straps under the M9 mesh, each centred under its M9 strap
+set strap_m7_width 0.544
+set strap_m7_offset 2.528
+set strap_m7_spacing 2.056
+set strap_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
 
 # Routing
