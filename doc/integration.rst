@@ -3,9 +3,10 @@ Ustka-RFE integration notes
 
 Four copies of ``ustka_rfe`` sit on the chip, one for each 200G port group,
 between the classifier and the egress scheduler. Each copy is one hardened
-block of about 400 x 306 um with its ingress stream on the west edge, its
-egress stream on the east edge, and its AXI4-Lite, clock, reset and scan pins on
-the north edge. These notes give what the chip must provide at those pins.
+block of 438.264 x 339.120 um (run 10) with its ingress stream on the west
+edge, its egress stream on the east edge, and its AXI4-Lite, clock, reset and
+scan pins on the north edge. These notes give what the chip must provide at
+those pins.
 
 Clocks
 ------

@@ -100,3 +100,33 @@ tracks. Area is the synthesized cell area plus the macros, in um2.
      - 1
      - 1
      - `run08_bank_row_gap.rst`
+   * - 09
+     - 698a460, repair setup margin 0
+     - 123,615
+     - final, repaired after routing
+     - +1.9 (extracted; sign-off −0.2)
+     - 0
+     - +5.0 (FF, extracted)
+     - 0
+     - 53 before repair, 0 after
+     - `run09_route_repair.rst`
+   * - 10
+     - 698a460
+     - 123,615
+     - final, whole sign-off
+     - +10.7 (extracted)
+     - 0
+     - +5.0 (FF, extracted)
+     - 0
+     - 53 before repair, 0 after
+     - `run10_repair_margin.rst`
+   * - 11
+     - 5a0c59a
+     - 123,615
+     - final
+     - +11.8 (extracted)
+     - 0
+     - +5.6 (FF, extracted)
+     - 0
+     - 0
+     - `run11_grid_straps.rst`
