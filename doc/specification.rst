@@ -651,12 +651,12 @@ placed cells at about 0.128 um2 each). At 58% utilization the core needs
 core is therefore planned at about 400 x 306 um (122,400 um2, 58.1%). The die is
 fixed from the measured cell area at RTL freeze.
 
-At RTL freeze the routed block (run 10) holds 164,116 standard cells of
-27,064 um2, the 43 macros of 60,572 um2 and 21,204 tap cells of 618 um2, which is
-88,254 um2. At 58% that needs a core of 152,160 um2, or 444.8 x 342.1 um at
-1.3:1, and with the 2.16 um margin a die of about 449.1 x 346.4 um. The flow
+At RTL freeze the routed block (run 11) holds 174,208 standard cells of
+28,013 um2, the 43 macros of 60,572 um2 and 21,204 tap cells of 618 um2, which is
+89,203 um2. At 58% that needs a core of 153,800 um2, or 447.1 x 344.0 um at
+1.3:1, and with the 2.16 um margin a die of about 451.5 x 348.3 um. The flow
 sizes the core from the synthesized cell area, before scan, the clock tree and
-the repairs add their cells, so run 10's die is 438.264 x 339.120 um and its
+the repairs add their cells, so run 11's die is 438.264 x 339.120 um and its
 final utilization 61%.
 
 Bands
@@ -737,30 +737,30 @@ earlier one, on the placement's wire estimate.
    :header-rows: 1
    :widths: 28 18 18 18 18
 
-   * - Run 10, final layout
+   * - Run 11, final layout
      - Clock pins
      - Latency at SS (ps)
      - Spread at SS (ps)
      - Latency at FF (ps)
    * - ``clk`` registers
      - 40,756
-     - 345.8 to 426.5, mean 378.2
-     - 80.7
-     - 208.8 to 274.4, mean 233.6
+     - 334.8 to 424.8, mean 372.3
+     - 90.0
+     - 211.9 to 288.0, mean 239.0
    * - ``clk`` macros
      - 43
-     - 260.4 to 346.2, mean 301.7
-     - 85.8
-     - 160.5 to 229.3, mean 190.5
+     - 267.1 to 364.3, mean 320.3
+     - 97.2
+     - 165.3 to 245.6, mean 209.7
    * - ``ctrl_clk`` registers
      - 86
-     - 407.0 to 408.3, mean 407.7
-     - 1.3
-     - 238.6 to 240.0, mean 239.4
+     - 397.5 to 398.5, mean 398.1
+     - 1.0
+     - 238.0 to 239.2, mean 238.7
 
-The means of the two clocks' registers were 10.5 ps apart on the placement's
-estimate, and are 29.5 ps apart at SS and 5.8 ps at FF on the final layout's
-extraction. Paths between the clocks are timed with the propagated trees, so the
+The means of the two clocks' registers were within 10 ps of each other on the
+placement's estimate, and are 25.8 ps apart at SS and 0.3 ps at FF on run 11's
+final extraction (29.5 ps and 5.8 ps in run 10). Paths between the clocks are timed with the propagated trees, so the
 difference comes out of their slack.
 
 Pins and layers
