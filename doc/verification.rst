@@ -253,7 +253,8 @@ On every landing CI runs ``signoff run --only lock,design,bench,mutants``
 repair after routing and the final stage, the equivalence check of the
 synthesized netlist and of the routed netlist against the RTL, ``signoff run
 --early`` on the placed layout, the floorplan targets check, and a check of the
-flow's slack and router violations against ``signoff/pending``.
+flow's slack and router violations against ``signoff/pending``. The whole CI
+run took 23 minutes at commit 0200044, from a clean checkout.
 
 Both equivalence checks hold ``scan_en`` at 0. The routed netlist's stitched
 scan outputs are left out of the netlist and of the RTL's reference, because the
