@@ -50,3 +50,45 @@ The straps take M7 tracks, so the placement came out different. Its clock tree
 met more hold misses at FF before repair, and the repair added about 8,500 more
 hold buffers than in run 10. The router left no violation after the routing
 stage, and the repair after routing needed one round.
+
+Sign-off checks on run 11
+-------------------------
+
+``signoff run --only drc -j 6`` passed on run 11's layout:
+
+::
+
+   PASS  drc          3 of 3 items passed, 2341 s
+         note: the deck ran on 300 of the die's 1496 windows; --seed draws others
+         note: 176343 markers lie in 15 rules that stock blocks break too, and are not judged
+
+``signoff run --only slack,electrical,clocks,routing,grid,ir,lvs,corners,parasitics,placement,macros,power -j 3``
+passed placement, grid, LVS, macros and power before this record was written.
+Its timing reports give, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup
+     - Hold
+   * - func, SS
+     - +18.5
+     - +18.6
+   * - func, TT
+     - +111.7
+     - +11.8
+   * - func, FF
+     - +137.8
+     - +4.0
+   * - shift, SS
+     - +6,498.6
+     - +18.6
+   * - shift, TT
+     - +6,655.6
+     - +11.8
+
+Its IR drop, the shift mode at FF and the verdicts of the slack, electrical,
+clocks, routing and corners checks were not in when this record was written,
+so the port register skew of run 10 is not known to be mended. No whole
+sign-off has run on run 11.
