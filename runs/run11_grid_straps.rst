@@ -63,7 +63,8 @@ Sign-off checks on run 11
          note: 176343 markers lie in 15 rules that stock blocks break too, and are not judged
 
 ``signoff run --only slack,electrical,clocks,routing,grid,ir,lvs,corners,parasitics,placement,macros,power -j 3``
-passed placement, grid, LVS, macros and power before this record was written.
+passed placement, grid, LVS, macros, power, IR drop, electrical, parasitics,
+slack (36 of 36 items) and corners before this record was written.
 Its timing reports give, in ps:
 
 .. list-table::
@@ -88,7 +89,6 @@ Its timing reports give, in ps:
      - +6,655.6
      - +11.8
 
-Its IR drop, the shift mode at FF and the verdicts of the slack, electrical,
-clocks, routing and corners checks were not in when this record was written,
-so the port register skew of run 10 is not known to be mended. No whole
-sign-off has run on run 11.
+The verdicts of its clocks and routing checks were not in when this record was
+written, so the port register skew of run 10 is not known to be mended. No
+whole sign-off has run on run 11.
