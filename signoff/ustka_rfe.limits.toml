@@ -89,3 +89,8 @@ max = 47
 [[goal]]
 figure = "bench_latency_cycles"
 max = 17
+
+# Outline at RTL freeze: the 58% die of the frozen netlist's cell, tap and macro area
+[[goal]]
+figure = "die_area_um2"
+max = 157300
