@@ -10,8 +10,8 @@ PNR_RUN       = laypnr -no_init -no_splash -exit -threads 4
 PNR_VERSION   = $(shell laypnr --version 2>&1)
 PNR_DEF       = tools/write_def.tcl
 # Hooks that flow stages source for the layout tool's own commands, and how they find them
-PNR_HOOKS     = tools/route_repair.tcl
-PNR_ENV       = ROUTE_REPAIR_HOOK=tools/route_repair.tcl
+PNR_HOOKS     = tools/route_repair.tcl tools/clock_tree.tcl
+PNR_ENV       = ROUTE_REPAIR_HOOK=tools/route_repair.tcl CLOCK_TREE_HOOK=tools/clock_tree.tcl
 
 # Simulation, four-state
 SIM_RUN       = poppy sim
