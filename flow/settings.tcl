@@ -89,9 +89,17 @@ set cts_wire_layer M5
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_root_buffer BUFx24_ASAP7_75t_L
 set cts_delay_buffer BUFx4_ASAP7_75t_L
+set cts_max_skew 30.0
 set cts_balance_tolerance 10.0
 set cts_balance_limit 24
+# The estimate reads the clk tree 23 ps later than extraction at SS and 17 ps at
+# FF, and ctrl_clk 2 ps later (run 11). An aim of 20 ps splits what is left
+# between the corners.
+set cts_clock_offset 20.0
+# Macro lead and its tolerance, derived in the specification
 set cts_macro_lead 100.0
+set cts_macro_tolerance 8.0
+set cts_macro_delay_limit 8
 set cts_setup_margin 0.0
 set cts_hold_margin 5.0
 

@@ -93,6 +93,145 @@ foreach corner {ss ff} {
   }
 }
 
+# Collect the registers on port paths: those that an input reaches through
+# logic, and those that reach an output. Scan ports are left out, because
+# they are timed in the shift mode.
+proc is_register {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master isBlock] || [$master findMTerm CLK] ne "NULL"}]
+}
+
+proc port_registers {patterns} {
+  set block [ord::get_db_block]
+  set registers [dict create]
+  set seen [dict create]
+  set forward {}
+  set backward {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set match 0
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set match 1
+      }
+    }
+    if {!$match} {
+      continue
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+      lappend forward [$bterm getNet]
+    } else {
+      lappend backward [$bterm getNet]
+    }
+  }
+
+  # Walk forward from the inputs to the first registers
+  while {[llength $forward]} {
+    set next {}
+    foreach net $forward {
+      if {[dict exists $seen f$net]} {
+        continue
+      }
+      dict set seen f$net 1
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[is_register $inst]} {
+          dict set registers [$inst getName] 1
+          continue
+        }
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set forward $next
+  }
+
+  # Walk back from the outputs to the last registers
+  while {[llength $backward]} {
+    set next {}
+    foreach net $backward {
+      if {[dict exists $seen b$net]} {
+        continue
+      }
+      dict set seen b$net 1
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set inst [$driver getInst]
+      if {[is_register $inst]} {
+        dict set registers [$inst getName] 1
+        continue
+      }
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend next [$input getNet]
+        }
+      }
+    }
+    set backward $next
+  }
+  return [dict keys $registers]
+}
+
+# Print the clock arrival at each interface's port registers against the mean
+# of the clock's registers. Sign-off allows 5% of the period either way.
+set interfaces {
+  ingress {rx_axis_*}
+  egress {tx_axis_*}
+  registers {s_axil_*}
+}
+puts [format "%-9s %-9s %-7s %7s %9s %9s %9s %9s %9s" port clock corner count "min ps" "mean ps" "max ps" "spread ps" "worst ps"]
+foreach {interface patterns} $interfaces {
+  set groups [dict create]
+  foreach name [port_registers $patterns] {
+    set inst [get_cells $name]
+    if {[get_property $inst ref_name] in $macro_masters || [get_property $inst is_clock_gate]} {
+      continue
+    }
+    set pin [get_pins -quiet $name/CLK]
+    if {$pin eq ""} {
+      continue
+    }
+    set clock [get_property $pin clocks]
+    if {[llength $clock] != 1} {
+      continue
+    }
+    dict lappend groups [get_name $clock] $pin
+  }
+  foreach clock_name [lsort [dict keys $groups]] {
+    set limit [expr {0.05 * [get_property [get_clocks $clock_name] period]}]
+    foreach corner {ss ff} {
+      set latencies {}
+      foreach pin [dict get $groups $clock_name] {
+        set latency [sink_latency $pin $clock_name $corner]
+        if {$latency ne ""} {
+          lappend latencies $latency
+        }
+      }
+      if {![llength $latencies] || ![dict exists $means $clock_name $corner registers]} {
+        error "clock report: no clock arrival for the $interface port registers of $clock_name at $corner"
+      }
+      set mean_all [dict get $means $clock_name $corner registers]
+      set low [tcl::mathfunc::min {*}$latencies]
+      set high [tcl::mathfunc::max {*}$latencies]
+      set worst [expr {max($high - $mean_all, $mean_all - $low)}]
+      puts [format "%-9s %-9s %-7s %7d %9.1f %9.1f %9.1f %9.1f %9.1f" $interface $clock_name $corner [llength $latencies] \
+        $low [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}] $high [expr {$high - $low}] $worst]
+      if {$worst > $limit} {
+        puts [format "clock report: %s port registers of %s at %s lie up to %.1f ps from the mean, more than %.1f ps" \
+          $interface $clock_name $corner $worst $limit]
+      }
+    }
+  }
+}
+
 # Print the skew between registers joined by paths, as the timer sees it
 foreach corner {ss ff} {
   report_clock_skew -setup -corner $corner -digits 1
