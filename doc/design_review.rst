@@ -6,9 +6,11 @@ reviewers who had no part in it. They worked concrete cases through it step by
 step (area and pins against the floorplan, timing budgets across boundaries and
 corners, the clock and power plans, and the design's own hazards), recomputed its
 budgets, and reported only faults that they could show. A second review of the
-revised plan found DR-15 to DR-19. Every fix below is in *Ustka-RFE
-specification*, and each finding is covered by a named testbench run
-(``+test=NAME``), a testbench assertion or a sign-off check.
+revised plan found DR-15 to DR-19. Every fix of DR-01 to DR-19 is in
+*Ustka-RFE specification*, and each of these findings is covered by a named
+testbench run (``+test=NAME``), a testbench assertion or a sign-off check.
+DR-20 to DR-28 come from a review of an overlapped latency chain, a change to
+the specification that was not built, and are covered by its run record.
 
 .. list-table::
    :header-rows: 1
@@ -213,3 +215,63 @@ specification*, and each finding is covered by a named testbench run
        first, and sends the datagram only if that sum verifies.
      - ``+test=overlap``: exact duplicates and overlapped copies with nonzero
        checksums, good and bad.
+   * - DR-20
+     - Frame 114 of the workload run, a 64-byte IPv4 packet of two beats, reaches
+       the page buffer only six to seven cycles after its last beat, so
+       ``latency_cycles`` stays at 19 or more.
+     - serious
+     - Not taken: the change was not built (fourth latency attempt).
+       Reaching 17 needs a path around the page buffer for short datagrams.
+     - *Run 12: overlapped latency chain*
+   * - DR-21
+     - The latency table gives 12 cycles for a completing fragment of three
+       beats, where the change's own counts give 18 to 20.
+     - minor
+     - Not taken: the change was not built (fourth latency attempt).
+     - *Run 12: overlapped latency chain*
+   * - DR-22
+     - A cancel lands at cycle 10, a two-beat packet right behind takes a job
+       at about 11, and the cancel's clear at about 17 falls on its state.
+     - serious
+     - Not taken: the change was not built (fourth latency attempt).
+       The gather would have refused jobs until the clear.
+     - *Run 12: overlapped latency chain*
+   * - DR-23
+     - ``setup_ready`` is two registers late, so a setup can reach a busy
+       gather, its answer is lost and the datagram never leaves.
+     - serious
+     - Not taken: the change was not built (fourth latency attempt).
+       The gather would have cleared its copy of ``setup_ready`` at every
+       handshake.
+     - *Run 12: overlapped latency chain*
+   * - DR-24
+     - A 28-byte last fragment overlaps the 1,480-byte offset-0 fragment with
+       other bytes, and is set up and sent without the verify pass.
+     - serious
+     - Not taken: the change was not built (fourth latency attempt).
+       A setup would have needed a record compare that finds no overlap.
+     - *Run 12: overlapped latency chain*
+   * - DR-25
+     - In reverse order the speculative first-page read ends a page early and
+       takes an unreserved page, so a datagram is dropped as out of pages.
+     - minor
+     - Not taken: the change was not built (fourth latency attempt).
+     - *Run 12: overlapped latency chain*
+   * - DR-26
+     - The first output frame has a hole of about seven idle cycles while only
+       the held fragment's rows may be read before the confirm.
+     - minor
+     - Not taken: the change was not built (fourth latency attempt).
+     - *Run 12: overlapped latency chain*
+   * - DR-27
+     - *Ustka-RFE interface* does not give the gather's read of a row written
+       in the cycle before, nor when the MTU is sampled.
+     - minor
+     - Not taken: the change was not built (fourth latency attempt).
+     - *Run 12: overlapped latency chain*
+   * - DR-28
+     - The identification counter's rule leaves the datagrams of the job path
+       undefined.
+     - minor
+     - Not taken: the change was not built (fourth latency attempt).
+     - *Run 12: overlapped latency chain*

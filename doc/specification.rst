@@ -478,6 +478,14 @@ and is not held to this bound.
 
 Any stage beyond these needs a written reason.
 
+An overlapped chain was studied and reviewed, in which the gather sets up the
+datagram while its completing fragment is still arriving and the context
+manager's verdict confirms or cancels the setup. It would bring the workload's
+1,500-byte datagrams to about 12 cycles, but a two-beat packet still takes at
+least 19, because its rows reach the page buffer six to seven cycles after the
+last beat and then need the whole read path. It was therefore not built, and
+*Run 12: overlapped latency chain* records it.
+
 Bench figures
 ~~~~~~~~~~~~~
 

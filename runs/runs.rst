@@ -130,3 +130,13 @@ tracks. Area is the synthesized cell area plus the macros, in um2.
      - 0
      - 0
      - `run11_grid_straps.rst`
+   * - 12
+     - 9e78739
+     - not run
+     - bench only, change not built
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - `run12_latency_overlap.rst`
