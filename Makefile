@@ -31,7 +31,7 @@ STAGE_FILES := $(foreach stage,$(STAGES),flow/$(stage).tcl)
 FLOW_COMMON := $(filter-out $(STAGE_FILES) flow/picture.tcl flow/views.tcl,$(wildcard flow/*))
 
 .DELETE_ON_ERROR:
-.PHONY: all synth cells floorplan place cts route repair final gds views picture bench lint reset-check equivalence equivalence-routed early floorplan-check signoff ci model scan-flush clean FORCE
+.PHONY: all synth cells floorplan place cts route repair final gds views picture bench lint reset-check equivalence equivalence-routed early floorplan-check signoff ci model scan-flush eco-src eco-lint eco-synth eco-bench clean FORCE
 
 all: views
 
@@ -146,6 +146,52 @@ lint:
 	@echo "lint: synthesis reader, chip rules"
 	$(LINT_RUN) $(RTL_FILES)
 
+# ECO revision: a copy of the committed base files with the patches of eco/
+# applied in name order. The base files never change; ECO_PATCHES and ECO_SRC
+# give one step of it, such as the first patch alone.
+
+ECO_BUILD   := build/eco
+ECO_SRC     ?= $(ECO_BUILD)/src
+ECO_SYNTH   ?= $(ECO_BUILD)/synth
+ECO_BENCH   ?= $(ECO_BUILD)/bench
+ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
+ECO_TREE    := rtl model tests tb sim doc design.json
+ECO_RTL      = $$(python3 scripts/design_files.py --root $(ECO_SRC))
+
+# Make the copy a repository of its own, because git apply run in a folder of
+# another repository skips every path outside that folder without an error
+eco-src:
+	@case "$(ECO_SRC)" in build/?*) ;; *) echo "eco-src: FAIL, ECO_SRC must lie under build/"; exit 1;; esac
+	@test -n "$(ECO_PATCHES)" || { echo "eco-src: FAIL, no patch in eco/"; exit 1; }
+	@git diff --quiet HEAD -- $(ECO_TREE) || echo "eco-src: uncommitted changes to the base files are left out"
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	git archive HEAD $(ECO_TREE) | tar -x -C $(ECO_SRC)
+	git -C $(ECO_SRC) init -q
+	@for patch in $(abspath $(ECO_PATCHES)); do \
+	  echo "eco-src: applying $$patch"; \
+	  git -C $(ECO_SRC) apply $$patch || { echo "eco-src: FAIL, $$patch does not apply"; exit 1; }; \
+	done
+	@echo "eco-src: $(ECO_SRC) holds the base files with $(notdir $(ECO_PATCHES))"
+
+eco-lint: eco-src
+	@cd $(ECO_SRC) && python3 $(CURDIR)/scripts/rtl_order.py --check
+	@echo "eco-lint: Verilator"
+	verilator --lint-only --top-module $(DESIGN) scripts/lint_waivers.vlt $(CELL_MODELS) $(MACRO_MODELS) $(ECO_RTL)
+	@echo "eco-lint: synthesis reader, chip rules"
+	$(LINT_RUN) $(ECO_RTL)
+
+eco-synth: eco-src
+	@mkdir -p $(ECO_SYNTH)
+	@echo "eco-synth: $(DESIGN), log in $(ECO_SYNTH)/1_synth.log"
+	$(SYNTH_RUN) $(SYNTH_SCRIPT) $(ECO_SYNTH) $(ECO_RTL) > $(ECO_SYNTH)/1_synth.log 2>&1 || { tail -30 $(ECO_SYNTH)/1_synth.log; exit 1; }
+	python3 scripts/netlist_cells.py $(ECO_SYNTH)/1_synth.v > $(ECO_SYNTH)/1_synth_cells.txt || true
+	@cat $(ECO_SYNTH)/1_synth_cells.txt
+
+# The bench runs from the copy, which holds its own cases
+eco-bench: eco-src
+	cd $(ECO_SRC) && python3 $(CURDIR)/scripts/run_bench.py --build $(CURDIR)/$(ECO_BENCH) --models $(CELL_MODELS) $(MACRO_MODELS)
+
 # Equivalence of a netlist with the RTL, with scan_en held at 0. It runs in the
 # real build folder, with its inputs one folder below. $(1) is the netlist, $(2)
 # the folder's name and $(3) the outputs that the netlist copy and the reference
@@ -220,6 +266,6 @@ model:
 	scripts/run_models.sh $(BUILD)/model
 
 clean:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) $(ECO_BUILD)
 
 FORCE:
