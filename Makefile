@@ -31,7 +31,7 @@ STAGE_FILES := $(foreach stage,$(STAGES),flow/$(stage).tcl)
 FLOW_COMMON := $(filter-out $(STAGE_FILES) flow/picture.tcl flow/views.tcl,$(wildcard flow/*))
 
 .DELETE_ON_ERROR:
-.PHONY: all synth cells floorplan place cts route repair final gds views picture bench lint reset-check equivalence equivalence-routed early floorplan-check signoff ci model scan-flush eco-src eco-lint eco-synth eco-bench clean FORCE
+.PHONY: all synth cells floorplan place cts route repair final gds views picture bench unit-bench test lint reset-check equivalence equivalence-routed early floorplan-check signoff ci model scan-flush eco-src eco-lint eco-synth eco-bench clean FORCE
 
 all: views
 
@@ -128,6 +128,32 @@ picture: $(BUILD)/$(PICTURE_STAGE).def
 
 bench:
 	python3 scripts/run_bench.py --build $(BUILD)/bench --models $(CELL_MODELS) $(MACRO_MODELS)
+
+# Allocator unit testbench, in Verilator and in the four-state simulator. Each run must end with BENCH PASS.
+UNIT_BENCH := tb/rfe_alloc_tb.sv
+UNIT_BUILD := $(BUILD)/unit_bench
+
+define unit_verdict
+	@grep "^alloc:" $(1) || true
+	@if [ $(2) -ne 0 ] || [ "$$(grep -v '^- ' $(1) | grep . | tail -1)" != "BENCH PASS" ]; then \
+	  echo "unit-bench: $(3) FAIL, see $(1)"; exit 1; fi
+	@echo "unit-bench: $(3) PASS"
+endef
+
+unit-bench:
+	@mkdir -p $(UNIT_BUILD)
+	@echo "unit-bench: building rfe_alloc_tb in Verilator, log in $(UNIT_BUILD)/build.log"
+	verilator --binary --timing -Wno-fatal -j 4 --timescale 1ns/1ps --top-module rfe_alloc_tb -Mdir $(UNIT_BUILD)/model \
+	  -o unit_bench $(CELL_MODELS) $(MACRO_MODELS) $(RTL_FILES) $(UNIT_BENCH) > $(UNIT_BUILD)/build.log 2>&1 \
+	  || { tail -30 $(UNIT_BUILD)/build.log; exit 1; }
+	$(UNIT_BUILD)/model/unit_bench > $(UNIT_BUILD)/verilator.log 2>&1; echo $$? > $(UNIT_BUILD)/verilator.status
+	$(call unit_verdict,$(UNIT_BUILD)/verilator.log,$$(cat $(UNIT_BUILD)/verilator.status),Verilator)
+	$(SIM_RUN) $(CELL_MODELS) $(MACRO_MODELS) $(RTL_FILES) $(UNIT_BENCH) --top rfe_alloc_tb > $(UNIT_BUILD)/four_state.log 2>&1; \
+	  echo $$? > $(UNIT_BUILD)/four_state.status
+	$(call unit_verdict,$(UNIT_BUILD)/four_state.log,$$(cat $(UNIT_BUILD)/four_state.status),four-state)
+
+# Every testbench
+test: bench unit-bench
 
 # Four-state check that no valid or ready output is unknown after reset
 

@@ -64,7 +64,7 @@
   "bench": {
     "top": "ustka_rfe_tb",
     "files": [
-      "tb/*.sv"
+      "tb/ustka_rfe_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -8,9 +8,10 @@ corners, the clock and power plans, and the design's own hazards), recomputed it
 budgets, and reported only faults that they could show. A second review of the
 revised plan found DR-15 to DR-19. Every fix of DR-01 to DR-19 is in
 *Ustka-RFE specification*, and each of these findings is covered by a named
-testbench run (``+test=NAME``), a testbench assertion or a sign-off check.
-DR-20 to DR-28 come from a review of an overlapped latency chain, a change to
-the specification that was not built, and are covered by its run record.
+testbench run (``+test=NAME``), a testbench assertion, the allocator's unit
+testbench or a sign-off check. DR-20 to DR-28 come from a review of an
+overlapped latency chain, a change to the specification that was not built, and
+are covered by its run record.
 
 .. list-table::
    :header-rows: 1
@@ -190,9 +191,15 @@ the specification that was not built, and are covered by its run record.
        chain. The allocator also ends a page early only while enough unreserved
        pages remain, so the failure needs both the gather's bank and nearly
        empty free lists.
-     - ``+test=exhaust`` covers the refusal at the key event only. The failure
-       at a later page change cannot be forced from the ports, so no run shows
-       it yet, an open item.
+     - ``+test=exhaust`` covers the refusal at the key event. The failure at a
+       later page change cannot be forced from the ports of the block, so the
+       allocator's unit testbench (``make unit-bench``) forces it at the
+       allocator's ports. It leaves free pages only in the bank of the open
+       page, and a fragment fails at its first page change, at its second, and
+       on its last beat. The fragment's pages event must report the failure,
+       the dropped chain must return every page, and all 512 pages must then
+       be taken again once each. The gather's bank must end a page early
+       while pages are plentiful, and must not when no page is unreserved.
    * - DR-18
      - ``rst_n`` falls shortly before a ``clk`` edge. With asynchronous
        assertion the synchronizer output reaches the synchronously reset

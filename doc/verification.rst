@@ -64,14 +64,14 @@ against the reference model.
        fall
      - DR-11
    * - ``+test=exhaust``
-     - Page, record and context exhaustion, including an allocation failure
-       after the page check. ``rx_axis_tready`` never falls for lack of them,
-       and every resource comes back.
+     - Page, record and context exhaustion, with the fragment refused at its
+       key event. ``rx_axis_tready`` never falls for lack of them, and every
+       resource comes back.
      - DR-04, DR-17
    * - ``+test=timeout``
-     - Timeouts, one of them expiring during a long last fragment, and one
-       that fills the update queue behind a backlog of page releases while job
-       headers are read
+     - Timeouts, one of them expiring during a long last fragment, and five
+       attempts to fill the update queue with a timeout behind a backlog of
+       page releases while job headers are read
      - DR-05
    * - ``+test=backpressure``
      - ``tx_axis_tready`` toggling, a long datagram with completed packets
@@ -102,6 +102,67 @@ These assertions hold in every run: no page is freed twice, no bank holds more
 than 32 free pages, both streams keep the AXI4-Stream rules, and the AXI4-Lite
 port keeps the AXI4-Lite rules. The testbench resets its stream models with the
 core.
+
+Allocator unit testbench
+------------------------
+
+An allocation failure at a page change in the middle of a fragment cannot be
+forced at the ports of the block (DR-17), because the pages that the
+allocator picks are not visible there. ``tb/rfe_alloc_tb.sv`` therefore drives
+``rfe_alloc`` at its own ports, with the SRAM and cell models of the top-level
+testbench. It plays the ingress's page writer input, the context manager
+(reservations after its page check, link writes, drops) and the gather (banks
+about to be read, record and link reads, releases). ``make unit-bench`` runs
+it in Verilator and in the four-state simulator, and ``make test`` runs it with
+``make bench``. CI runs it beside the sign-off bench step.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Case
+     - Stimulus and checks
+   * - Early end
+     - Every page free. The gather enters the bank of the open page of a
+       1,280-byte fragment, which must end that page early, and the datagram
+       of 1,280 and 270 bytes is then gathered through its records and links
+       and released.
+   * - One free bank
+     - The only free pages are two in one bank, and the second fragment of a
+       datagram, 384 bytes, passes the page check. Its first page change must
+       fail, its last four beats must be discarded, and its datagram is
+       dropped with both its pages.
+   * - Second page change
+     - One free page in bank A and two in bank B, which the gather reads. A
+       640-byte fragment must take A, then B, and fail at its second page
+       change, behind a link that the page writer wrote itself.
+   * - Last beat
+     - Two free pages in bank A and three in bank B. A datagram of 512 and 160
+       bytes takes A, B and A, and its 280-byte third fragment fails at its
+       last beat.
+   * - No spare page
+     - One free page in each of two banks, both reserved by a 384-byte
+       fragment. The gather enters the open bank, and the page must not end
+       early.
+   * - All pages
+     - After every release, all 512 pages must be taken again by one-page
+       fragments, each once, and released.
+
+Between the cases the bench holds every page with one-page datagrams and
+releases chosen ones, so that the free pages lie in the banks that a case
+needs. It checks every row write against the beat before it, and every pages
+event (first and last page, last fill and the failure flag) against the rows
+written. Three datagrams must be reported out of pages. A page that is taken
+while it is still in use fails the bench, and so does a free page count above
+the pages released or, once the releases end, different from it. Its last line
+is ``BENCH PASS`` or ``BENCH FAIL``.
+
+The bench was seen to fail on three broken copies of the allocator: one that
+does not report a failure on a fragment's last beat (the pages event and the
+drop count fail), one whose release walk goes on past a named tail page (the
+free page count exceeds the pages released, and the release engine's own
+assertion fires), and one whose page writer writes a full fill into the link of
+a page ended early (the gathered link fails).
 
 Figures
 -------
@@ -166,14 +227,30 @@ chains of 42 pages and queue 16 more releases behind them, so the last stage
 of the context update waits for release room. A timeout takes the eighth entry
 only when it is inserted in a cycle without a new entry, while four entries
 wait and three keys follow one a cycle. The case therefore sends three keys, a
-gap of one cycle and three more keys, and a datagram taken one tick early
-expires at the gap. Job headers are then read over the full queue. The mutant
-gives the waiting fragment a mismatch, so ``DROP_COLLISION`` reads 1 and the
-fragment's datagram never leaves. The timeout must fall in a window of four
-cycles, so the tick period of the case is tuned to the pipeline, and you must
-tune it again when a pipeline depth in the ingress or the context manager
-changes. The run still passes when the tuning is lost, and only the mutant
-shows it.
+gap of one cycle and three more keys, and a datagram aged by one tick must
+expire with the first three keys or in the gap. Job headers are then read over
+the full queue. The mutant gives the waiting fragment a mismatch, so
+``DROP_COLLISION`` reads 1 and the fragment's datagram never leaves.
+
+That window is four cycles wide, and its place moves with every pipeline depth
+in the ingress and the context manager. The case therefore makes five attempts.
+Each attempt ages its early datagram by one tick of 200 cycles, stops ageing
+(``TIMEOUT_TICK`` 0) while it builds the backlog, and starts ageing again just
+before the too-long drops with a tick period of its own: 75, 79, 83, 87 and 91
+cycles. The early datagram expires at the first tick, while every other
+datagram is a tick younger. With the RTL as it stands the queue fills at the
+periods 83 to 86, so the third attempt catches the mutant. The periods step by
+the width of the window, so one attempt still catches it after the window has
+moved by up to 11 cycles towards shorter periods or 8 towards longer ones.
+Copies of the RTL with the mutant were each caught by one of the attempts: with
+one and four register slices added in front of the ingress (the third and the
+second attempt), with the ageing tick delayed by four and eight cycles (the
+second and the first), and with every tick four and eight cycles earlier (the
+fourth and the fifth). Before the attempts, the case tuned to one period caught
+only the copy with one register slice. The other attempts pass, and so do all
+five on the RTL without the mutant. The five attempts cost the run about 6,100
+cycles, and a fraction of a second. The sign-off mutant run with them gives the
+figures of the last column above, and the ``timeout`` run catches this mutant.
 
 These survivors remain. The run's report names each of them in a note.
 
@@ -248,13 +325,14 @@ project's checks. The block is signed off when one such run gives ``SIGNOFF
 PASS`` for both revisions and the project's checks pass. Until then every miss
 stands in ``signoff/pending`` with its figure.
 
-On every landing CI runs ``signoff run --only lock,design,bench,mutants``
-(coverage joins at RTL freeze), the flow at full size through routing, the
-repair after routing and the final stage, the equivalence check of the
-synthesized netlist and of the routed netlist against the RTL, ``signoff run
---early`` on the placed layout, the floorplan targets check, and a check of the
-flow's slack and router violations against ``signoff/pending``. The whole CI
-run took 23 minutes at commit 0200044, from a clean checkout.
+On every landing CI runs the allocator's unit testbench, ``signoff run --only
+lock,design,bench,mutants`` (coverage joins at RTL freeze), the flow at full
+size through routing, the repair after routing and the final stage, the
+equivalence check of the synthesized netlist and of the routed netlist against
+the RTL, ``signoff run --early`` on the placed layout, the floorplan targets
+check, and a check of the flow's slack and router violations against
+``signoff/pending``. The whole CI run took 23 minutes at commit 0200044, from a
+clean checkout.
 
 Both equivalence checks hold ``scan_en`` at 0. The routed netlist's stitched
 scan outputs are left out of the netlist and of the RTL's reference, because the

@@ -748,41 +748,52 @@ def exhaust():
 
 # Timeout
 
-# Set the full-queue case's tick so that its early datagram expires right after the first three keys
-# behind the waiting fragment. Only the periods 1,987 to 1,990 fill the queue, so tune it again when a
-# pipeline depth changes.
-FULL_QUEUE_TICK = 1988
+# Tick periods of the full-queue attempts, one attempt each. An attempt fills the update queue only
+# when its period falls in a window of four, whose place follows the pipeline depths of the ingress
+# and the context manager (83 to 86 as the RTL stands). The periods step by the window's width, so
+# one of them stays in it while the window moves by up to 11 cycles down or 8 up.
+FULL_QUEUE_TICKS = (75, 79, 83, 87, 91)
+
+# Tick period that ages each attempt's early datagram by one tick before ageing is stopped
+EARLY_TICK = 200
 
 
-def update_queue_full(case):
+def update_queue_full(case, tick, attempt):
     """A timeout fills the update queue behind a release backlog, and job headers are read over it."""
-    # Restart the tick counter so that its phase follows the traffic below
+    base = 0x6100 + 0x100 * attempt
+    seed = 1100 + 100 * attempt
+
+    # Age one datagram by one tick, then stop ageing while the backlog is built
     case.write("TIMEOUT_TICK", 0)
     case.axi_wait()
-    case.write("TIMEOUT_TICK", FULL_QUEUE_TICK)
+    case.write("TIMEOUT_TICK", EARLY_TICK)
+    case.axi_wait()
+    early = v4(3000, seed, base)
+    case.frame(early.piece(0, 64, True))
+    case.idle(EARLY_TICK)
+    case.write("TIMEOUT_TICK", 0)
     case.axi_wait()
 
-    # Take one context a tick ahead of the others
-    early = v4(3000, 1100, 0x6100)
-    case.frame(early.piece(0, 64, True))
-    case.idle(FULL_QUEUE_TICK + 50)
-
     # Hold five chains of 42 pages, 24 datagrams of one page and the first fragment of a short datagram
-    chains = [v4(12000, 1110 + index, 0x6110 + index) for index in range(5)]
+    chains = [v4(12000, seed + 10 + index, base + 0x10 + index) for index in range(5)]
     for flow in chains:
         case.frames([flow.piece(offset, 1480, True) for offset in range(0, 7 * 1480, 1480)])
-    singles = [v4(3000, 1120 + index, 0x6120 + index) for index in range(24)]
+    singles = [v4(3000, seed + 20 + index, base + 0x20 + index) for index in range(24)]
     for flow in singles:
         case.frame(flow.piece(0, 64, True))
-    target = v4(48, 1150, 0x6150)
+    target = v4(48, seed + 50, base + 0x50)
     case.frame(target.piece(0, 40, True))
     case.idle(60)
 
     # Queue six completed packets behind a held egress
     case.tready(TREADY_LOW)
     for index in range(6):
-        case.frame(v4(44, 1160 + index, 0x6160 + index).whole())
+        case.frame(v4(44, seed + 60 + index, base + 0x60 + index).whole())
     case.idle(60)
+
+    # Start ageing again, so that the early datagram expires at the first tick, a tick before any other
+    case.write("TIMEOUT_TICK", tick)
+    case.axi_wait()
 
     # Drop 23 datagrams as too long with one-beat fragments, which fills the release queue
     def too_long(flow, index):
@@ -794,7 +805,8 @@ def update_queue_full(case):
     # Send the rest of the short datagram, which then waits at the update stage for release room
     case.frame(target.piece(40, 8, False))
 
-    # Send three keys, a gap and three more, so that the early timeout fills the eighth queue entry
+    # Send three keys, a gap and three more. The early timeout fills the eighth queue entry when it
+    # comes with the first three keys or in the gap.
     for index, flow in enumerate(singles[18:21]):
         case.frame(too_long(flow, 30 + index), idle=40 if index == 0 else 0)
     for index, flow in enumerate(singles[21:]):
@@ -806,7 +818,10 @@ def update_queue_full(case):
     case.read("DROP_COLLISION", 0)
     case.axi_wait()
     case.wait_tx()
-    case.idle(600)
+    case.expire(2 * tick + 300)
+    case.read("FREE_PAGES", NUM_PAGES)
+    case.read("CONTEXTS_IN_USE", 0)
+    case.axi_wait()
 
 
 def timeout():
@@ -865,10 +880,8 @@ def timeout():
     case.axi_wait()
 
     # Full update queue at a job header read
-    update_queue_full(case)
-    case.expire(2 * FULL_QUEUE_TICK + 100)
-    case.read("FREE_PAGES", NUM_PAGES)
-    case.read("CONTEXTS_IN_USE", 0)
+    for attempt, tick in enumerate(FULL_QUEUE_TICKS):
+        update_queue_full(case, tick, attempt)
     case.finish(uncertain=("TX_FRAMES", "TX_DATAGRAMS", "DROPS", "DROP_TIMEOUT", "DROP_DUPLICATE"))
     return case
 

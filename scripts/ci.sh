@@ -37,6 +37,9 @@ step lint make lint
 step cells make cells
 step reset_check make reset-check
 
+# Run the allocator's unit testbench, which the sign-off command does not run
+step unit_bench make unit-bench
+
 # Run the testbench and its mutants beside the flow, which uses other cores
 echo "ci: signoff_function: signoff run --only lock,design,bench,mutants (in the background)"
 function_start=$SECONDS
