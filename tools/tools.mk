@@ -14,7 +14,7 @@ PNR_HOOKS     = tools/route_repair.tcl tools/clock_tree.tcl
 PNR_ENV       = ROUTE_REPAIR_HOOK=tools/route_repair.tcl CLOCK_TREE_HOOK=tools/clock_tree.tcl
 
 # Simulation, four-state
-SIM_RUN       = poppy sim
+SIM_RUN       = poppy sim --threads 4 --build-threads 4
 SIM_VERSION   = $(shell poppy --version 2>&1)
 
 # Lint of the hand-written RTL
