@@ -31,7 +31,7 @@ STAGE_FILES := $(foreach stage,$(STAGES),flow/$(stage).tcl)
 FLOW_COMMON := $(filter-out $(STAGE_FILES) flow/picture.tcl flow/views.tcl,$(wildcard flow/*))
 
 .DELETE_ON_ERROR:
-.PHONY: all synth cells floorplan place cts route repair final gds views picture bench unit-bench test lint reset-check equivalence equivalence-routed early floorplan-check signoff ci model scan-flush eco-src eco-lint eco-synth eco-bench clean FORCE
+.PHONY: all synth cells floorplan place cts route repair final gds views picture bench unit-bench test lint reset-check equivalence equivalence-routed early floorplan-check signoff ci model scan-flush hold-report eco-src eco-lint eco-synth eco-bench clean FORCE
 
 all: views
 
@@ -277,6 +277,14 @@ SCAN_DATABASE ?= $(firstword $(wildcard $(BUILD)/6_final.odb $(BUILD)/5_route.od
 scan-flush:
 	python3 scripts/scan_flush.py --database $(SCAN_DATABASE) --layout-tool "$(PNR_RUN)" \
 	  --chains $(BUILD)/scan_chains.txt --build $(BUILD)/scan_flush $(SCAN_FLUSH_ARGS)
+
+# Hold buffers by endpoint class, after the tree (HOLD_STAGE=4_cts) or at the end
+HOLD_STAGE ?= 6_final
+
+hold-report: $(BUILD)/$(HOLD_STAGE).odb
+	BUILD_DIR=$(BUILD) HOLD_STAGE=$(HOLD_STAGE) $(PNR_RUN) scripts/hold_report.tcl > $(LOGS)/hold_report_$(HOLD_STAGE).log 2>&1 \
+	  || { tail -30 $(LOGS)/hold_report_$(HOLD_STAGE).log; exit 1; }
+	@sed -n '/^class/,$$p' $(LOGS)/hold_report_$(HOLD_STAGE).log
 
 # Continuous integration
 
