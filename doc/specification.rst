@@ -733,43 +733,114 @@ sized for the layers it is routed on. Double-width or double-spaced clock wires
 would take tracks from the trunk zone, and the leaves meet the slew limit
 without them.
 
-The macros are taken off the clock nets while the register trees are built.
-Each is then clocked by a copy of its nearest leaf buffer, tapped from the
-branch so that it arrives about 100 ps ahead of the registers near it. The lead
-covers most of the macros' 50 ps input hold where registers feed them straight,
-and gives the read paths out of the macros the same time more. The two clocks
-are then balanced to one mean register latency by buffers at the root of the
-earlier one, on the placement's wire estimate.
+The tree builder is held to a skew bound of 30 ps, which covers its own skew and
+a reserve for routing. Without a bound it spends skew on data paths, and the
+repairs after it go on doing so. In run 11 that widened the register spread at
+SS to 90 ps and cost 17,000 hold buffers at the clock tree stage. With the bound
+(run 13) the stage needs 7,195.
+
+The macros are taken off the clock nets while the register trees are built, and
+each is then clocked by a buffer of its own, tapped from the register tree so
+that it arrives a set lead ahead of the registers that feed it. The lead is
+derived as follows.
+
+* Hold at a macro input must cover the macro's 50 ps hold time (the same at every
+  corner, because the views are typical only) and the 8 ps hold uncertainty.
+  The registers in the bank channels feed the data and address pins straight.
+  At FF the scan flop's fastest clock-to-output is 33 to 52 ps, and the 5%
+  derates on the unshared part of the two clock paths (about 200 ps) take about
+  10 ps. That leaves a need of about 25 ps of lead at FF.
+* The write paths into the macros start at a register and end at the macro's
+  clock, so the lead comes out of their setup slack, which is 420 ps at SS
+  without it.
+* The read paths out of the macros gain the lead.
+
+The lead is set to 100 ps at SS, measured from the mean clock arrival of the
+registers that feed the macro. It covers the hold need at FF, where the tree's
+delays are about two thirds of those at SS and the lead shrinks with them, plus
+the spread of the feeding registers (up to about 30 ps) and the error of the
+placement estimate (the extracted macro clocks come 26 ps earlier than estimated,
+with 9 ps of spread, in run 11). The buffer's input is moved up the branch until
+the macro arrives no later than its aim plus 8 ps, and delay buffers then bring it
+to within 8 ps of the aim. In run 13 the leads at the clock tree stage are 68 to
+108 ps, with a mean of 93 ps. The macros whose branch offers no tap early enough
+are the ones below 92 ps.
+
+The two clocks are balanced to one mean register latency by buffers at the root
+of the earlier one. The placement estimate reads the large ``clk`` tree 23 ps
+later than extraction at SS and 17 ps later at FF, and the small ``ctrl_clk``
+tree only 2 ps later (run 11). ``clk`` is therefore aimed 20 ps later than
+``ctrl_clk`` on the estimate, which splits what is left between the corners.
 
 .. list-table::
    :header-rows: 1
    :widths: 28 18 18 18 18
 
-   * - Run 11, final layout
+   * - Run 13, final layout
      - Clock pins
      - Latency at SS (ps)
      - Spread at SS (ps)
      - Latency at FF (ps)
    * - ``clk`` registers
      - 40,756
-     - 334.8 to 424.8, mean 372.3
-     - 90.0
-     - 211.9 to 288.0, mean 239.0
+     - 363.1 to 442.2, mean 391.1
+     - 79.1
+     - 232.9 to 292.6, mean 253.7
    * - ``clk`` macros
      - 43
-     - 267.1 to 364.3, mean 320.3
-     - 97.2
-     - 165.3 to 245.6, mean 209.7
+     - 278.5 to 344.5, mean 312.6
+     - 66.0
+     - 186.7 to 222.6, mean 205.6
    * - ``ctrl_clk`` registers
      - 86
-     - 397.5 to 398.5, mean 398.1
-     - 1.0
-     - 238.0 to 239.2, mean 238.7
+     - 403.7 to 404.9, mean 404.5
+     - 1.3
+     - 240.5 to 241.9, mean 241.5
 
-The means of the two clocks' registers were within 10 ps of each other on the
-placement's estimate, and are 25.8 ps apart at SS and 0.3 ps at FF on run 11's
-final extraction (29.5 ps and 5.8 ps in run 10). Paths between the clocks are timed with the propagated trees, so the
-difference comes out of their slack.
+The means of the two clocks' registers are 13.4 ps apart at SS (``ctrl_clk``
+later) and 12.1 ps at FF (``clk`` later) on run 13's final extraction, where run
+11 had 25.8 ps and 0.3 ps. Paths between the clocks are timed with the propagated
+trees, so the difference comes out of their slack.
+
+The registers on port paths are balanced with the rest of their clock by the
+skew bound alone. In run 13 they lie within 16.8 ps of their clock's mean at SS
+and 14.1 ps at FF, against the 37.0 ps that sign-off allows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 16 16 16 16
+
+   * - Port registers, run 13
+     - Count
+     - Spread at SS (ps)
+     - Furthest from the mean at SS (ps)
+     - Spread at FF (ps)
+     - Furthest from the mean at FF (ps)
+   * - Ingress (``clk``)
+     - 601
+     - 19.3
+     - 14.9
+     - 16.7
+     - 8.6
+   * - Egress (``clk``)
+     - 608
+     - 19.1
+     - 16.8
+     - 13.3
+     - 14.1
+   * - AXI4-Lite (``ctrl_clk``)
+     - 81
+     - 1.3
+     - 0.8
+     - 1.5
+     - 1.1
+
+The register spread at SS widens from about 70 ps on the clock tree stage's
+estimate (1st to 99th percentile, 378 to 447 ps) to 79 ps after routing. The
+latest registers (442 ps) are a read-select group of the page buffer behind its
+clock gate. The tree builder's own report gives 25 ps of skew before the macros
+are hung and the repairs run, so the rest comes after it, and its cause is not
+yet known.
 
 Pins and layers
 ~~~~~~~~~~~~~~~
