@@ -15,12 +15,13 @@ set_wire_rc -clock -layer $cts_wire_layer
 global_route -allow_congestion -verbose \
   -congestion_report_file [file join $build_dir 5_route_congestion.rpt]
 
-# Repair setup and hold on the global routes
+# Repair setup on the global routes. Hold waits for the extracted wires of the
+# repair stage, because the global routes' estimate misreads the clock tree and
+# hold repair here put in 11,385 buffers that extraction did not need (run 13).
 estimate_parasitics -global_routing
 report_corner_timing "global route before repair"
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 
 # Route globally again, in full. An incremental update after these repairs

@@ -106,7 +106,6 @@ set cts_hold_margin 5.0
 # Routing repairs and fill. Slew and capacitance keep a margin on the global
 # routes, because the detailed routes come out longer.
 set route_setup_margin 0.0
-set route_hold_margin 5.0
 set route_slew_margin 10
 set route_cap_margin 10
 
