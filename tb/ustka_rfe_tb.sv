@@ -2,6 +2,12 @@
 
 `timescale 1ns/1ps
 
+// Folder of the case files, from the project root. The ECO revision's bench
+// reads the cases of its patched copy.
+`ifndef CASE_DIR
+`define CASE_DIR "tests/cases/"
+`endif
+
 module ustka_rfe_tb;
 
   // Case file operations
@@ -310,8 +316,8 @@ module ustka_rfe_tb;
     int handle;
     int frame_index;
     logic [319:0] word;
-    stimulus_name = {"tests/cases/", test_name, ".stim.hex"};
-    expected_name = {"tests/cases/", test_name, ".exp.hex"};
+    stimulus_name = {`CASE_DIR, test_name, ".stim.hex"};
+    expected_name = {`CASE_DIR, test_name, ".exp.hex"};
     for (int i = 0; i < STIMULUS_DEPTH; i++) begin
       stimulus_memory[i] = {312'd0, OP_END};
     end
