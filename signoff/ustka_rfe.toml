@@ -1,8 +1,8 @@
 # Ustka-RFE sign-off
 
-include = "signoff/ustka_rfe.limits.toml"
+# The limits, then the files and items of the revision: base, or eco with both ECOs
+include = ["signoff/ustka_rfe.limits.toml", "signoff/ustka_rfe.$variant.toml"]
 name = "ustka_rfe-$variant"
-design = "design.json"
 
 # Every tool time-out tripled for about 180,000 placed cells
 patience = 3
@@ -12,11 +12,6 @@ related_clocks = [["clk", "ctrl_clk"]]
 
 [vars]
 variant = "base"
-
-[files]
-synth = "build/ustka_rfe/1_synth.v"
-def = "build/ustka_rfe/6_final.def"
-gds = "build/ustka_rfe/6_final.gds"
 
 # Modes
 [[mode]]
@@ -71,11 +66,6 @@ modes = ["shift"]
 reason = "the synchronizer flops stay off the scan chains, so each reset reaches its synchronizer in shift mode as it does in functional mode"
 
 # Inputs that the interface leaves unread
-[[allow]]
-what = "unread_input"
-names = ["rx_axis_tuser[9]", "rx_axis_tuser[10]", "rx_axis_tuser[11]", "rx_axis_tuser[12]", "rx_axis_tuser[13]", "rx_axis_tuser[14]", "rx_axis_tuser[15]"]
-reason = "ingress sideband bits 15 to 9 are reserved and ignored in this revision"
-
 [[allow]]
 what = "unread_input"
 names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
