@@ -337,9 +337,13 @@ clean checkout.
 Both equivalence checks hold ``scan_en`` at 0. The routed netlist's stitched
 scan outputs are left out of the netlist and of the RTL's reference, because the
 RTL ties them low. Run 10's routed netlist was proved equal to the RTL in 54 s.
-A copy with one AND gate of the gather changed to an OR gate failed the check
-after 15 minutes with no proof (exit status 2), and the check listed 31 points
-that differ.
+Only exit status 0 passes. A real difference does not always end in a
+counterexample (exit status 1). A copy of run 10's routed netlist with one AND
+gate of the gather changed to an OR gate ended after 15 minutes with no answer
+(exit status 2): the check found 276 registers of the copy without a partner,
+listed 31 points that differ, and could not show the difference at a port.
+``make equivalence-routed`` fails on any status but 0, so that a difference
+that the check cannot prove still stops the flow.
 
 Protocol models
 ---------------
