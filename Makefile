@@ -199,6 +199,7 @@ eco-src:
 	  git -C $(ECO_SRC) apply $$patch || { echo "eco-src: FAIL, $$patch does not apply"; exit 1; }; \
 	done
 	@echo "eco-src: $(ECO_SRC) holds the base files with $(notdir $(ECO_PATCHES))"
+	python3 scripts/eco_design.py --source $(ECO_SRC) --output $(ECO_BUILD)/design.json
 
 eco-lint: eco-src
 	@cd $(ECO_SRC) && python3 $(CURDIR)/scripts/rtl_order.py --check

@@ -2,12 +2,6 @@
 
 `timescale 1ns/1ps
 
-// Folder of the case files, from the project root. The ECO revision's bench
-// reads the cases of its patched copy.
-`ifndef CASE_DIR
-`define CASE_DIR "tests/cases/"
-`endif
-
 module ustka_rfe_tb;
 
   // Case file operations
@@ -146,6 +140,7 @@ module ustka_rfe_tb;
 
   // Bench state
   string  test_name;
+  string  case_dir;
   int     seed;
   int     errors;
   longint cycle;
@@ -316,8 +311,8 @@ module ustka_rfe_tb;
     int handle;
     int frame_index;
     logic [319:0] word;
-    stimulus_name = {`CASE_DIR, test_name, ".stim.hex"};
-    expected_name = {`CASE_DIR, test_name, ".exp.hex"};
+    stimulus_name = {case_dir, test_name, ".stim.hex"};
+    expected_name = {case_dir, test_name, ".exp.hex"};
     for (int i = 0; i < STIMULUS_DEPTH; i++) begin
       stimulus_memory[i] = {312'd0, OP_END};
     end
@@ -1299,6 +1294,10 @@ module ustka_rfe_tb;
     end
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
+    end
+    // Read the cases from the project root unless a folder is given, as the ECO revision's bench does
+    if (!$value$plusargs("case_dir=%s", case_dir)) begin
+      case_dir = "tests/cases/";
     end
     void'($urandom(seed));
     load_case();
