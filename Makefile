@@ -99,21 +99,36 @@ $(BUILD)/6_final.gds: $(STAMPS)/gds.sum
 
 gds: $(BUILD)/6_final.gds
 
-# Hand-off views: GDS, abstract LEF, Liberty and SDC for each corner, netlist
-# and SPEF. Each corner is written in a session of its own.
-VIEW_DIR := $(BUILD)/views
+# Hand-off views of a routed revision: GDS, abstract LEF, Liberty, SDC and SPEF
+# for each corner, netlist, and the SDC of each mode. Every corner and every
+# mode is written in a session of its own. The kit has one set of extraction
+# rules, so each corner's SPEF is a copy of the one extraction. VIEW_BUILD names
+# the revision's build folder, such as build/ustka_rfe_eco2.
+VIEW_BUILD   ?= $(BUILD)
+VIEW_DIR     := $(VIEW_BUILD)/views
+VIEW_LOGS    := $(VIEW_BUILD)/logs
+VIEW_CORNERS := ss tt ff
+VIEW_MODES   := func shift
+VIEW_INPUTS  := $(foreach suffix,odb spef gds v,$(VIEW_BUILD)/6_final.$(suffix))
 
-views: $(BUILD)/6_final.gds $(BUILD)/6_final.odb
-	@mkdir -p $(VIEW_DIR)
-	@for corner in SS FF; do \
-	  echo "views: $$corner, log in $(LOGS)/views_$$corner.log"; \
-	  BUILD_DIR=$(BUILD) VIEW_CORNER=$$corner $(PNR_RUN) flow/views.tcl > $(LOGS)/views_$$corner.log 2>&1 \
-	    || { tail -30 $(LOGS)/views_$$corner.log; exit 1; }; \
+views: $(VIEW_BUILD)/6_final.gds $(VIEW_BUILD)/6_final.odb
+	@case "$(VIEW_BUILD)" in build/?*) ;; *) echo "views: FAIL, VIEW_BUILD must lie under build/"; exit 1;; esac
+	@for input in $(VIEW_INPUTS); do test -f $$input || { echo "views: FAIL, $$input is missing"; exit 1; }; done
+	rm -rf $(VIEW_DIR)
+	@mkdir -p $(VIEW_DIR) $(VIEW_LOGS)
+	@for corner in $(VIEW_CORNERS); do \
+	  echo "views: $$corner corner, log in $(VIEW_LOGS)/views_$$corner.log"; \
+	  BUILD_DIR=$(VIEW_BUILD) VIEW_CORNER=$$corner $(PNR_RUN) flow/views.tcl > $(VIEW_LOGS)/views_$$corner.log 2>&1 \
+	    || { tail -30 $(VIEW_LOGS)/views_$$corner.log; exit 1; }; \
 	done
-	cp $(BUILD)/6_final.gds $(VIEW_DIR)/ustka_rfe.gds
-	cp $(BUILD)/6_final.v $(VIEW_DIR)/ustka_rfe.v
-	cp $(BUILD)/6_final.spef $(VIEW_DIR)/ustka_rfe.spef
-	cp $(FUNC_SDC) constraints/$(DESIGN)_shift.sdc $(VIEW_DIR)/
+	@for mode in $(VIEW_MODES); do \
+	  echo "views: $$mode mode, log in $(VIEW_LOGS)/views_$$mode.log"; \
+	  BUILD_DIR=$(VIEW_BUILD) VIEW_MODE=$$mode $(PNR_RUN) flow/views.tcl > $(VIEW_LOGS)/views_$$mode.log 2>&1 \
+	    || { tail -30 $(VIEW_LOGS)/views_$$mode.log; exit 1; }; \
+	done
+	cp $(VIEW_BUILD)/6_final.gds $(VIEW_DIR)/ustka_rfe.gds
+	cp $(VIEW_BUILD)/6_final.v $(VIEW_DIR)/ustka_rfe.v
+	for corner in $(VIEW_CORNERS); do cp $(VIEW_BUILD)/6_final.spef $(VIEW_DIR)/ustka_rfe_$$corner.spef; done
 	@ls -l $(VIEW_DIR)
 
 # Picture of the final layout for the README

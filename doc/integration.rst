@@ -157,45 +157,96 @@ Hand-off views
 --------------
 
 ``make views`` builds these views of the routed block in
-``build/ustka_rfe/views``. Each corner's Liberty view is written in a session
-with only that corner's libraries loaded, because with both loaded the fast view
-takes the slow clock-to-output and hides hold misses at the chip level. The
-views are written from the ``func`` constraints without their
-``set_driving_cell`` line, so that no input arc includes the block's assumed
-driver. Your own drivers then add their delay once.
+``build/ustka_rfe/views``. For the ECO revision, run
+``make views VIEW_BUILD=build/ustka_rfe_eco2``, which writes them from that
+revision's final database into ``build/ustka_rfe_eco2/views``. The build folder
+must hold the final database with its SPEF, GDS and netlist (``6_final.odb``,
+``6_final.spef``, ``6_final.gds`` and ``6_final.v``), or the target stops. The
+views folder is emptied first, so it never mixes two runs.
+
+Each view that depends on a corner or a mode is written by the layout tool in a
+session of its own. There is one session for each of the SS, TT and FF
+corners, with only that corner's libraries loaded, because with several loaded
+the fast view takes the slow clock-to-output and hides hold misses at the chip
+level. The Liberty views and the corner SDCs are written from the ``func``
+constraints without their ``set_driving_cell`` line, so that no input arc
+includes the block's assumed driver. Your own drivers then add their delay
+once. Each mode SDC has a session of its own at SS.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 30 50
+   :widths: 12 26 20 42
 
    * - View
      - File
+     - Written by
      - Contents
    * - GDS
      - ``ustka_rfe.gds``
+     - Copy of the final GDS
      - The routed block with its cells and fill. The SRAMs are abstract
        macros with no layout, so merge their layouts at the chip level.
    * - LEF
      - ``ustka_rfe.lef``
+     - SS session
      - Outline, pins with their layers, and every routing layer that the
        block uses blocked over the die
    * - Liberty
-     - ``ustka_rfe_ss.lib``, ``ustka_rfe_ff.lib``
-     - Port timing at the slow (SS) and fast (FF) corners, with the clock
-       insertion delays, from the extracted parasitics
+     - ``ustka_rfe_ss.lib``, ``ustka_rfe_tt.lib``, ``ustka_rfe_ff.lib``
+     - Session of the corner
+     - Port timing at the corner, with the clock insertion delays, from the
+       extracted parasitics
+   * - Corner SDC
+     - ``ustka_rfe_ss.sdc``, ``ustka_rfe_tt.sdc``, ``ustka_rfe_ff.sdc``
+     - Session of the corner
+     - The ``func`` constraints without the driver, as that corner resolved
+       them. Use each with the Liberty view of its corner.
+   * - Mode SDC
+     - ``ustka_rfe_func.sdc``, ``ustka_rfe_shift.sdc``
+     - Session of the mode, at SS
+     - The block's own constraints in each mode, with the driver
+   * - SPEF
+     - ``ustka_rfe_ss.spef``, ``ustka_rfe_tt.spef``, ``ustka_rfe_ff.spef``
+     - Copies of the final extraction
+     - Parasitics of the routed block, the same in all three files
    * - Netlist
      - ``ustka_rfe.v``
+     - Copy of the final netlist
      - Verilog of the routed block, with scan chains and macros as instances,
        without fill and tap cells
-   * - SPEF
-     - ``ustka_rfe.spef``
-     - Parasitics extracted from the routed block
-   * - SDC
-     - ``ustka_rfe_func.sdc``, ``ustka_rfe_shift.sdc``, ``ustka_rfe_ss.sdc``,
-       ``ustka_rfe_ff.sdc``
-     - The block's constraints in the ``func`` and ``shift`` modes, and the
-       ``func`` constraints as each corner's session read them
 
-Timing through the SRAMs rests on their typical views with a 10% derate, so
-figures of the Liberty view on those paths are estimates. The README states
+The mode SDCs are read into the layout tool and written back, so they hold
+plain SDC, in ps and fF, with no Tcl and no sourced scripts. Each port budget
+refers to a register with ``-reference_pin``, namely the ``clk`` or
+``ctrl_clk`` register nearest the mean clock arrival at SS. The corner SDCs
+name the register nearest the mean at their own corner. The driving cell is
+given without its library, so a mode SDC reads at any corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Mode SDC
+     - Constraints
+   * - ``func``
+     - ``clk`` at 740.7 ps and ``ctrl_clk`` at 1,481.4 ps, propagated, with
+       the stream and AXI4-Lite budgets of *Pins and ports*, 222.2 ps (30% of
+       the core period) on the scan ports, the bounds on both resets,
+       ``scan_en`` held at 0 by case analysis, the uncertainty and derates,
+       the ``BUFx2_ASAP7_75t_R`` driver on every input and 5 fF on every
+       output
+   * - ``shift``
+     - Both clocks at 10 ns, propagated, with ``scan_en`` held at 1, 3 ns
+       outside the block on every port, the resets bounded to one shift
+       period, and the same uncertainty, derates, driver and loads
+
+The kit has one set of extraction rules and no RC corners, so the block is
+extracted once. The three SPEF files are copies of that one extraction under
+each corner's name, and the Liberty views of all three corners are timed on the
+same wires. None of the views covers variation of the wires.
+
+Timing through the SRAMs rests on their typical views with a 10% derate at
+every corner, TT included, so figures of the Liberty views on those paths are
+estimates. The flow and sign-off time the block at SS and FF, and the TT view is
+written from the same layout without a sign-off of its own. The README states
 whether each revision has passed sign-off.
