@@ -140,3 +140,13 @@ tracks. Area is the synthesized cell area plus the macros, in um2.
      - not run
      - not run
      - `run12_latency_overlap.rst`
+   * - 13
+     - 9e78739
+     - 168,305
+     - final
+     - +11.1
+     - 0.0
+     - +5.0
+     - 0
+     - 0
+     - `run13_clock_skew_bound.rst`
