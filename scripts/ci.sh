@@ -40,6 +40,10 @@ step reset_check make reset-check
 # Run the allocator's unit testbench, which the sign-off command does not run
 step unit_bench make unit-bench
 
+# Apply the ECO patches to a copy, then lint it and run its testbench
+step eco_lint make eco-lint
+step eco_bench make eco-bench
+
 # Run the testbench and its mutants beside the flow, which uses other cores
 echo "ci: signoff_function: signoff run --only lock,design,bench,mutants (in the background)"
 function_start=$SECONDS
