@@ -139,6 +139,25 @@ The egress budget is the larger one because the scheduler is across the die.
 revision reads one of them as the second-MTU select, at the position that the
 classifier's sideband map fixes.
 
+Revisions
+---------
+
+The block is delivered in two revisions with the same outline, pins, supply
+mesh and port budgets, so either one fits the same place on the chip. The base
+revision has no overlap rejection and one egress MTU. The ECO revision, made by
+an ECO on the base revision's routed block, drops a datagram with overlapping
+fragments and adds the second MTU register ``MTU_ALT`` (*Ustka-RFE
+specification*, section *ECO revision*).
+
+``rx_axis_tuser`` bits 15 to 9 are ignored by the base revision. The ECO
+revision reads bit 9 on each frame's first beat as the datagram's MTU select, so
+drive it to 1 for ``MTU_ALT`` and to 0 for ``MTU``. The classifier can drive the
+same sideband to both revisions, and because both registers reset to 1,500 the
+bit has no effect until ``MTU_ALT`` is written. If the classifier's sideband map
+puts the select on another of bits 15 to 10, the ECO revision follows it by a
+metal-only change that moves one net at the ingress from the pin of bit 9 to the
+pin of that bit. No cell or pin moves.
+
 Power
 -----
 
