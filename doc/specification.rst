@@ -987,8 +987,38 @@ The plan sets ``NUM_BANKS`` within 10 to 16 to come nearest 82,000 placed
 cells. Ten banks would come nearest, but they save only about 7,700 cells and
 take ``egress_cycles_1500`` from 47 to 50 cycles, because the gather then meets
 the ingress's open bank more often and pages end early after a few rows (run 02).
-``NUM_BANKS`` therefore stays at 16, and the excess, which lies in the context
-manager's 256 tags with their ages and the completion queue and in the gather's
-header and output stages, is an open item. After scan, repair and the clock
-tree the design holds about 158,700 cells besides 21,132 tap cells and the 43
-macros (run 05).
+``NUM_BANKS`` therefore stays at 16.
+
+The measured size takes the place of the plan's. At 16 banks the frozen RTL
+synthesizes to 123,615 cells, not the 73,000 of the plan, and the excess lies in
+two units. The context manager keeps its 256 tags with their ages and record
+counts, and its completion queue, in flip-flops (16,001 of the design's 40,842),
+and the gather keeps its record table, header stages and output stages in
+7,365 more.
+
+The flow adds cells on top of synthesis. Of the 168,305 standard cells in run
+13's routed netlist, 119,676 keep their synthesized names, and the rest are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Cells added by the flow, run 13
+     - Count
+   * - Hold buffers
+     - 20,238
+   * - Setup repair buffers
+     - 21,421
+   * - Gates rebuilt by setup repair
+     - 3,305
+   * - Slew and load repair buffers
+     - 1,238
+   * - Port buffers
+     - 735
+   * - Clock tree buffers, with the macros' clock and delay buffers and the
+       clock balance buffers
+     - 1,692
+
+Besides these, the layout holds 21,204 tap cells. The flow after run 13 leaves
+hold repair to the extracted wires after routing, which saved about 6,500 hold
+buffers on run 13's clock tree database.
