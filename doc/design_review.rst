@@ -7,7 +7,8 @@ step (area and pins against the floorplan, timing budgets across boundaries and
 corners, the clock and power plans, and the design's own hazards), recomputed its
 budgets, and reported only faults that they could show. A second review of the
 revised plan found DR-15 to DR-19. Every fix of DR-01 to DR-19 is in
-*Ustka-RFE specification*, and each of these findings is covered by a named
+*Ustka-RFE specification*, except the part of DR-03 that was not built, and
+each of these findings is covered by a named
 testbench run (``+test=NAME``), a testbench assertion, the allocator's unit
 testbench or a sign-off check. DR-20 to DR-28 come from a review of an
 overlapped latency chain, a change to the specification that was not built, and
@@ -52,12 +53,25 @@ are covered by its run record.
        page lands in the bank of X's first page. B's eight writes win, X's first
        read waits, and the first output beat comes at cycle 19 or 20.
      - serious
-     - The allocator leaves the banks that the gather will read within eight
-       cycles. The second half of the fix, avoiding the bank of the offset-0
-       first page of every context with a fragment in flight, is not built: no
-       port carries those banks to the allocator.
-     - ``+test=workload``: ``latency_cycles`` at most 17, with traffic
-       continuing behind the completing fragment. It reads 20, an open item.
+     - Partly taken. The allocator leaves the banks that the gather will read
+       within eight cycles. B's first page is taken before X's job reaches the
+       gather, but once the job names that bank, the page writer ends B's page
+       at the next row (while enough unreserved pages remain), and X's first
+       read waits three cycles. Avoiding the bank of the offset-0 first page of
+       every context with a fragment in flight is not built. The bank would
+       come from the context loop's forwarded state for each of the eight
+       update queue entries, and reach the allocator as a registered 16-bit
+       mask (about 56 flip-flops and a new port) that adds a third term to the
+       free-page ranking. The context loop and the free-page pick are both
+       known long paths, and the RTL is frozen. The rule would save three
+       cycles in a case that none of the ten latency samples of the workload
+       run meets, and ``latency_cycles`` reads 20 without contention (DR-20).
+     - ``+test=order``: a datagram of 3,960 bytes in three fragments, followed
+       at once by a 1,480-byte fragment whose first page lands in the bank of
+       the datagram's head page (``INFO contention_latency_cycles 23``), then
+       the same with that page in another bank (``INFO
+       other_bank_latency_cycles 20``). ``+test=workload``:
+       ``latency_cycles`` reads 20 against 17, an open item.
    * - DR-04
      - 85 datagrams hold their first 1,500-byte fragments (510 pages). The 86th
        fragment finds no page, ``rx_axis_tready`` falls, and the fragments that

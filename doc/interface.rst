@@ -487,7 +487,10 @@ Where requests meet
      - The write proceeds, and the ingress never waits. The read is refused in
        that cycle and retried. The allocator keeps this rare by leaving the
        banks that the gather will read within eight cycles. The output data is
-       unchanged, and at most a cycle of egress rate is lost.
+       unchanged, and at most a cycle of egress rate is lost. A datagram's first
+       read can meet the first page of the fragment right behind its completing
+       fragment, and its first output beat then comes later, by three cycles
+       while unreserved pages are plentiful.
    * - Both gather reads on one bank
      - Read output 0 goes first, and the other is retried in the next cycle.
    * - Gather read of a row written in the cycle before

@@ -433,14 +433,21 @@ the port group's 200 Gb/s.
 A bank does one read or one write a cycle. A new page must be in another bank
 than the page before it in the datagram's chain. Among the banks allowed, the
 allocator avoids where it can the banks that the gather will read within the next
-eight cycles, and those that hold the first page of an offset-0 fragment of a
-context with a fragment in flight. It then prefers the other bank parity, so that
-consecutive link writes go to different link macros, and takes the bank with the
-most free pages. When the gather is about to
+eight cycles. It then prefers the other bank parity, so that consecutive link
+writes go to different link macros, and takes the bank with the most free pages,
+the lowest-numbered on a tie. When the gather is about to
 enter the bank of the ingress's open page, the page writer ends that page at the
 next row and continues in another bank. With two read outputs the gather reads
 more rows a cycle than the egress sends beats, so the egress buffer fills
 ahead of the egress.
+
+The allocator does not know the banks that hold the offset-0 first pages of
+datagrams still in reassembly. A fragment right behind a completing one can
+therefore open its first page in the bank that the gather reads first, before
+the job reaches the gather. The writes take the bank, and the first read waits
+until the page writer ends that page early. In the testbench's case this adds
+three cycles to the latency, and more when too few unreserved pages remain for
+an early end.
 
 Latency
 ~~~~~~~

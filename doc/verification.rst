@@ -49,9 +49,11 @@ against the reference model.
      - DR-02, DR-03, DR-06
    * - ``+test=order``
      - Reverse and interleaved order, IPv4 with options, IPv6, unfragmented
-       packets, same-key unfragmented IPv4 and IPv6 packets back to back, and a
-       duplicate one beat after the completing fragment
-     - DR-01, DR-15
+       packets, same-key unfragmented IPv4 and IPv6 packets back to back, a
+       duplicate one beat after the completing fragment, and a fragment right
+       behind a completing one whose first page meets the datagram's first
+       page in its bank. Prints the latency with and without that contention.
+     - DR-01, DR-03, DR-15
    * - ``+test=overlap``
      - Overlaps with the newest record winning, exact duplicates, a zero-sum
        overlapped copy, a fifth run, more than eight fragments, and overlapped
@@ -172,6 +174,10 @@ egress_cycles_1500`` and ``FIGURE latency_cycles``. The sign-off reads them as
 ``bench_ingress_cycles_1500``, ``bench_egress_cycles_1500`` and
 ``bench_latency_cycles``, and bounds them by the limits of *Ustka-RFE
 specification*, section *Bench figures* (47, 47 and 17 cycles).
+
+The order run prints ``INFO contention_latency_cycles`` and ``INFO
+other_bank_latency_cycles`` (DR-03). No limit bounds them, and the sign-off does
+not read them.
 
 Coverage and mutants
 --------------------

@@ -44,6 +44,8 @@ FRAME_MEASURE = 0x1
 DATAGRAM_FIRST = 0x1
 DATAGRAM_LAST = 0x2
 DATAGRAM_OPTIONAL = 0x4
+LATENCY_CONTENTION = 0x8
+LATENCY_OTHER_BANK = 0x10
 
 # Cycles credited to an operation whose length depends on the engine
 UNKNOWN_CYCLES = 5000
@@ -248,7 +250,7 @@ class Case:
                 for position, frame in enumerate(output.frames):
                     flags = 0
                     if position == 0:
-                        flags |= DATAGRAM_FIRST
+                        flags |= DATAGRAM_FIRST | output.latency_flags
                     if position == len(output.frames) - 1:
                         flags |= DATAGRAM_LAST
                     if output.optional:
@@ -262,6 +264,13 @@ class Case:
             lines.append(line(OP_COUNTER, REGISTERS[name], values[name], exact))
         lines.append(line(OP_END))
         return lines
+
+    def mark_latency(self, contention):
+        """The bench prints the latency of the datagram that the last frame completed, named by whether
+        the next fragment's first page meets the datagram's head page in its bank."""
+        output = self.engine.outputs[-1]
+        assert output.completer == self.frame_count - 1
+        output.latency_flags = LATENCY_CONTENTION if contention else LATENCY_OTHER_BANK
 
     def mark_optional(self, count):
         """The last count datagrams may be missing from the output."""

@@ -278,6 +278,34 @@ def context_loop_sequences(case):
     case.axi_wait()
 
 
+def head_bank_contention(case):
+    """A fragment right behind a completing one writes its first page in the bank of the datagram's head page."""
+    # With every page free and the gather idle, the allocator alternates bank parity and takes the
+    # bank of that parity with the most free pages, the lowest on a tie. The datagram's 16 pages then
+    # take one page from each bank of its head page's parity, and the next fragment's first page ties
+    # back into the head page's bank. Two pages held by another datagram move the tie onto the
+    # completing fragment's own page, so that in the second pass the next fragment takes the next bank up.
+    for index, contention in enumerate((True, False)):
+        flow = v4(3960, 1780 + index, 0x0580 + index, host=6)
+        pieces = flow.pieces([(0, 1480, True), (1480, 1480, True), (2960, 1000, False)])
+        holder = v4(400, 1782 + index, 0x0582 + index, host=7)
+        follower = v4(2960, 1784 + index, 0x0584 + index, host=8)
+        case.frames(pieces[:2], tuser=0x50 + index)
+        if not contention:
+            case.frame(holder.piece(0, 304, True), tuser=0x52 + index)
+        case.frame(pieces[2], tuser=0x54 + index)
+        case.mark_latency(contention)
+        case.frame(follower.piece(0, 1480, True), tuser=0x56 + index)
+        case.idle(100)
+        case.frame(follower.piece(1480, 1480, False), tuser=0x58 + index)
+        if not contention:
+            case.frame(holder.piece(304, 96, False), tuser=0x5A + index)
+        case.wait_tx()
+        case.read("FREE_PAGES", NUM_PAGES)
+        case.read("CONTEXTS_IN_USE", 0)
+        case.axi_wait()
+
+
 # Order
 
 def order():
@@ -342,6 +370,7 @@ def order():
     sent_while_in_flight(case)
     dropped_at_verdict(case)
     context_loop_sequences(case)
+    head_bank_contention(case)
 
     # Address sums with long carry chains
     generator = random.Random(5)

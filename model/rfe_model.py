@@ -220,6 +220,7 @@ class Output:
         self.tuser = tuser
         self.completer = completer
         self.optional = False
+        self.latency_flags = 0
 
 
 # The engine sees frames in arrival order with the cycles of their first and

@@ -40,6 +40,8 @@ module ustka_rfe_tb;
   localparam logic [15:0] DATAGRAM_FIRST    = 16'h0001;
   localparam logic [15:0] DATAGRAM_LAST     = 16'h0002;
   localparam logic [15:0] DATAGRAM_OPTIONAL = 16'h0004;
+  localparam logic [15:0] LATENCY_CONTENTION = 16'h0008;
+  localparam logic [15:0] LATENCY_OTHER_BANK = 16'h0010;
   localparam logic [15:0] FRAME_MEASURE     = 16'h0001;
 
   localparam logic [11:0] ADDRESS_ID          = 12'h000;
@@ -205,6 +207,7 @@ module ustka_rfe_tb;
   int     egress_samples;
   int     latency_figure;
   int     latency_samples;
+  int     marked_samples;
   bit     tx_hold_valid;
   logic [255:0] tx_hold_data;
   logic [31:0]  tx_hold_keep;
@@ -486,6 +489,20 @@ module ustka_rfe_tb;
     expected_pointer++;
   endtask
 
+  // Check that every datagram marked for its latency gave a sample
+  task automatic check_latency_marks();
+    int marked;
+    marked = 0;
+    for (int i = 0; i < expected_frames; i++) begin
+      if ((frame_flags[i] & (LATENCY_CONTENTION | LATENCY_OTHER_BANK)) != 0) begin
+        marked++;
+      end
+    end
+    if (marked_samples != marked) begin
+      fail($sformatf("%0d of %0d datagrams marked for their latency were measured", marked_samples, marked));
+    end
+  endtask
+
   // Latency and egress figures of one matched frame
   task automatic frame_accepted(input int length);
     int flags;
@@ -501,6 +518,14 @@ module ustka_rfe_tb;
           latency_samples++;
           if (sample > latency_figure) begin
             latency_figure = sample;
+          end
+          if ((flags & LATENCY_CONTENTION) != 0) begin
+            $display("INFO contention_latency_cycles %0d", sample);
+            marked_samples++;
+          end
+          if ((flags & LATENCY_OTHER_BANK) != 0) begin
+            $display("INFO other_bank_latency_cycles %0d", sample);
+            marked_samples++;
           end
         end
       end
@@ -1243,6 +1268,7 @@ module ustka_rfe_tb;
     egress_samples = 0;
     latency_figure = 0;
     latency_samples = 0;
+    marked_samples = 0;
     tx_frames_seen = 0;
     tx_datagrams_seen = 0;
     expected_pointer = 0;
@@ -1319,6 +1345,7 @@ module ustka_rfe_tb;
 
     run_stimulus();
     final_check();
+    check_latency_marks();
     if (test_name == "workload") begin
       if (ingress_samples == 0 || egress_samples == 0 || latency_samples == 0) begin
         fail($sformatf("workload figures not measured (%0d ingress, %0d egress, %0d latency samples)",
