@@ -184,6 +184,9 @@ puts [format "cts: %d macros hung on the register trees, lead over their registe
   $macro_count [tcl::mathfunc::min {*}$macro_leads] [tcl::mathfunc::max {*}$macro_leads] \
   [expr {[tcl::mathop::+ {*}$macro_leads] / [llength $macro_leads]}]]
 
+# Order each chain by clock arrival, latest first, so that no link needs hold buffers
+source [file join $flow_dir scan_reorder.tcl]
+
 # Find the mean latency of the registers of a clock at the slow corner,
 # leaving out macros and clock gates
 proc mean_register_latency {clock} {

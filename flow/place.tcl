@@ -14,6 +14,9 @@ global_placement -timing_driven -density $place_density
 # Stitch the scan chains by location, ahead of the repairs that buffer them
 source [file join $flow_dir scan_stitch.tcl]
 
+# Build scan_en's buffer tree by location, before the repairs see the net
+source [file join $flow_dir scan_enable_tree.tcl]
+
 # Buffer the ports and repair slew, load and fanout
 estimate_parasitics -placement
 buffer_ports

@@ -84,6 +84,30 @@ set scan_main_clock clk
 set scan_band_height 2.16
 set scan_out_buffer BUFx2_ASAP7_75t_R
 
+# Scan enable tree, leaves first: buffer, most loads and widest span in um of
+# each level. At SS a leaf BUFx12f_R drives 48 SE pins of at most 1.3 fF and
+# 40 um of wire, some 100 fF, in about 130 ps. Higher up the loads are buffer
+# inputs of 2.2 fF on longer wires, whose resistance sets the slew, so the
+# fanout falls as the span grows. No net passes about 200 ps at SS on the
+# placement estimate, which leaves over a third of the 320 ps limit for routing.
+set scan_enable_levels {
+  {BUFx12f_ASAP7_75t_R 48 40}
+  {BUFx16f_ASAP7_75t_R 16 80}
+  {BUFx24_ASAP7_75t_R 4 160}
+}
+set scan_enable_port_loads 1
+
+# Chain order: clock leaves binned by arrival at SS in steps of this many ps.
+# Inside a bin a link can capture up to a step late, which clock to QN (about
+# 30 ps at FF) still covers with the SI hold time (up to 8 ps) and the 8 ps
+# uncertainty.
+set scan_reorder_step 2.5
+
+# Links longer than this get a buffer beside the launching flop, so that the
+# wire does not load a QN that also drives functional logic
+set scan_link_length 20.0
+set scan_link_buffer BUFx4_ASAP7_75t_R
+
 # Clock tree
 set cts_wire_layer M5
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
