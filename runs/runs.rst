@@ -150,3 +150,13 @@ tracks. Area is the synthesized cell area plus the macros, in um2.
      - 0
      - 0
      - `run13_clock_skew_bound.rst`
+   * - 14
+     - 75d6215
+     - 151,070
+     - final
+     - +16.3
+     - 0.0
+     - +5.1
+     - 0
+     - 0
+     - `run14_scan_order.rst`
