@@ -9,8 +9,8 @@ set block [ord::get_db_block]
 # estimate, which is nearly three times M5's resistance
 set_wire_rc -clock -layer $cts_wire_layer
 
-# Take the macros off their clock nets for the tree. The tree builder would
-# give them a tree of their own that arrives well before the registers.
+# Take the macros off their clock nets while the register trees are built. The
+# tree builder would balance them with the registers, and they are to lead.
 set macro_clock_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -29,42 +29,13 @@ puts "cts: [llength $macro_clock_pins] macro clock pins taken off the clock nets
 # Build the trees with buffers alone, so that every leaf keeps the clock's
 # polarity, and bound their skew. Left free, the tree builder and the later
 # repairs spend skew on data paths, which widened the register spread to 90 ps
-# and cost 17,000 hold buffers in run 11. The build command's skew bound is the
+# and cost 17,000 hold buffers in run 11. The build commands' skew bound is the
 # layout tool's own and stands in the hook that CLOCK_TREE_HOOK names.
 if {![info exists ::env(CLOCK_TREE_HOOK)] || ![file exists $::env(CLOCK_TREE_HOOK)]} {
   error "cts: CLOCK_TREE_HOOK names no file"
 }
 source $::env(CLOCK_TREE_HOOK)
-
-# Collect the tree buffers that a clock net reaches through tree buffers
-# alone and that drive registers
-proc leaf_buffers {net} {
-  set leaves {}
-  set nets [list $net]
-  while {[llength $nets]} {
-    set next_nets {}
-    foreach net $nets {
-      set has_register 0
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          continue
-        }
-        set master_name [[[$iterm getInst] getMaster] getName]
-        if {$master_name in $::cts_buffers || $master_name eq $::cts_root_buffer} {
-          lappend next_nets [[[$iterm getInst] findITerm Y] getNet]
-        } elseif {[[[$iterm getInst] getMaster] findMTerm SI] ne "NULL" || [string match DFF* $master_name]} {
-          set has_register 1
-        }
-      }
-      set driver [$net getFirstOutput]
-      if {$has_register && $driver ne "NULL"} {
-        lappend leaves [$driver getInst]
-      }
-    }
-    set nets $next_nets
-  }
-  return $leaves
-}
+build_register_trees
 
 # Find the mean clock arrival of the registers that drive a macro's inputs,
 # through any logic in between
@@ -109,80 +80,71 @@ proc feeding_register_arrival {macro} {
   return [expr {$count ? $total / $count : ""}]
 }
 
-# Hang each macro on the register tree, the lead of the clock plan ahead of
-# the registers that feed it. A copy of the nearest leaf buffer clocks the
-# macro alone, driven from the first net up that leaf's branch that is early
-# enough, and delay buffers then bring the macro's arrival to within the
-# tolerance of its aim. The buffers keep their place through the repairs.
-estimate_parasitics -placement
-set dbu [$block getDefUnits]
-set macro_count 0
-set macro_leads {}
+# Give the macros a tree of their own from the clock port, beside the register
+# tree, so that tapping it adds no load to the register tree's branches
+set clock_port_net [[$block findBTerm clk] getNet]
+set macro_loads {}
 foreach item $macro_clock_pins {
-  lassign $item clock_pin clock_net
-  set macro [$clock_pin getInst]
-  set leaves [leaf_buffers $clock_net]
-  if {![llength $leaves]} {
-    error "cts: no leaf buffer under [$clock_net getName] for [$macro getName]"
-  }
-  set pin_box [$clock_pin getBBox]
-  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set best ""
-  foreach leaf $leaves {
-    lassign [$leaf getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq "" || $distance < [lindex $best 1]} {
-      set best [list $leaf $distance]
-    }
-  }
-  set leaf [lindex $best 0]
-  set register_arrival [feeding_register_arrival $macro]
-  if {$register_arrival eq ""} {
-    set register_arrival [get_property [get_pins [$leaf getName]/A] arrival_max_rise]
-  }
-  set target [expr {$register_arrival - $cts_macro_lead}]
-  $clock_pin connect [[$leaf findITerm A] getNet]
-  set location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]]
-  set clock_buffer [insert_buffer -buffer_cell [[$leaf getMaster] getName] \
-    -load_pins [list [$macro getName]/clk] -location $location \
-    -buffer_name macro_clock_$macro_count -net_name macro_clock_$macro_count]
-  set buffers [list $clock_buffer]
-  set buffer_input [[$block findInst [get_full_name $clock_buffer]] findITerm A]
-
-  # Move the buffer's input up the branch while the macro is later than its aim
-  estimate_parasitics -placement
-  set arrival [get_property [get_pins [$macro getName]/clk] arrival_max_rise]
-  while {$arrival > $target + $cts_macro_tolerance} {
-    set driver [[$buffer_input getNet] getFirstOutput]
-    if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
-      break
-    }
-    set upper_net [[[$driver getInst] findITerm A] getNet]
-    $buffer_input disconnect
-    $buffer_input connect $upper_net
-    estimate_parasitics -placement
-    set arrival [get_property [get_pins [$macro getName]/clk] arrival_max_rise]
-  }
-
-  # Add delay buffers while the macro is earlier than its aim
-  set step 0
-  while {$arrival < $target - $cts_macro_tolerance && $step < $cts_macro_delay_limit} {
-    lappend buffers [insert_buffer -buffer_cell $cts_delay_buffer -load_pins [list [$macro getName]/clk] \
-      -location $location -buffer_name macro_delay_${macro_count}_$step -net_name macro_delay_${macro_count}_$step]
-    incr step
-    estimate_parasitics -placement
-    set arrival [get_property [get_pins [$macro getName]/clk] arrival_max_rise]
-  }
-  foreach buffer $buffers {
-    set_dont_touch $buffer
-  }
-  lappend macro_leads [expr {$register_arrival - $arrival}]
-  incr macro_count
+  set clock_pin [lindex $item 0]
+  $clock_pin connect $clock_port_net
+  lappend macro_loads [[$clock_pin getInst] getName]/clk
 }
-puts [format "cts: %d macros hung on the register trees, lead over their registers %.1f to %.1f ps, mean %.1f ps" \
-  $macro_count [tcl::mathfunc::min {*}$macro_leads] [tcl::mathfunc::max {*}$macro_leads] \
-  [expr {[tcl::mathop::+ {*}$macro_leads] / [llength $macro_leads]}]]
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set dbu [$block getDefUnits]
+set macro_root [insert_buffer -buffer_cell $cts_root_buffer -load_pins $macro_loads \
+  -location [list [expr {double([$port_box xMin]) / $dbu}] [expr {double([$port_box yMin]) / $dbu - 2.0}]] \
+  -buffer_name macro_clock_root -net_name macro_clock_root]
+set macro_root_inst [$block findInst [get_full_name $macro_root]]
+set macro_root_net [[$macro_root_inst findITerm Y] getNet]
+build_net_tree [$macro_root_net getName]
+
+# Measure each macro's lead over the registers that feed it
+proc macro_leads {} {
+  estimate_parasitics -placement
+  set leads {}
+  foreach item $::macro_clock_pins {
+    set macro [[lindex $item 0] getInst]
+    set register_arrival [feeding_register_arrival $macro]
+    if {$register_arrival eq ""} {
+      continue
+    }
+    lappend leads [expr {$register_arrival - [get_property [get_pins [$macro getName]/clk] arrival_max_rise]}]
+  }
+  return $leads
+}
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# Bring the mean lead to within the tolerance of the plan's lead by delay
+# buffers at the root of the macro tree, or at the root of the register tree
+# where the macro tree is too slow
+set register_root ""
+foreach iterm [$clock_port_net getITerms] {
+  if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne [get_full_name $macro_root]} {
+    set register_root [[$iterm getInst] getName]
+  }
+}
+if {$register_root eq ""} {
+  error "cts: no register tree root on [$clock_port_net getName]"
+}
+set leads [macro_leads]
+set macro_delays 0
+set register_delays 0
+while {[mean $leads] > $cts_macro_lead + $cts_macro_tolerance && $macro_delays < $cts_balance_limit} {
+  insert_buffer -buffer_cell $cts_delay_buffer -load_pins [list [get_full_name $macro_root]/A] \
+    -buffer_name macro_clock_delay -net_name macro_clock_delay
+  incr macro_delays
+  set leads [macro_leads]
+}
+while {[mean $leads] < $cts_macro_lead - $cts_macro_tolerance && $register_delays < $cts_balance_limit} {
+  insert_buffer -buffer_cell $cts_delay_buffer -load_pins [list $register_root/A] \
+    -buffer_name clk_register_delay -net_name clk_register_delay
+  incr register_delays
+  set leads [macro_leads]
+}
+puts [format "cts: %d delay buffers at the macro root, %d at the register root, lead over the feeding registers %.1f to %.1f ps, mean %.1f ps" \
+  $macro_delays $register_delays [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] [mean $leads]]
 
 # Order each chain by clock arrival, latest first, so that no link needs hold buffers
 source [file join $flow_dir scan_reorder.tcl]

@@ -5,7 +5,7 @@ set dbu [$block getDefUnits]
 
 # Read the chains in the order that stitching wrote them
 set chain_path [file join $build_dir scan_chains.txt]
-set chain_file [open $chain_path]
+set chain_file [open [file join $build_dir scan_chains_place.txt]]
 set chain_header ""
 set chains {}
 foreach line [split [read $chain_file] \n] {

@@ -218,3 +218,6 @@ foreach chain $chains port $ports {
   }
 }
 close $chain_file
+
+# Keep the stitched order for the clock tree stage, which orders the chains anew
+file copy -force [file join $build_dir scan_chains.txt] [file join $build_dir scan_chains_place.txt]

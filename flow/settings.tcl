@@ -123,7 +123,6 @@ set cts_clock_offset 20.0
 # Macro lead and its tolerance, derived in the specification
 set cts_macro_lead 100.0
 set cts_macro_tolerance 8.0
-set cts_macro_delay_limit 8
 set cts_setup_margin 0.0
 set cts_hold_margin 5.0
 
