@@ -6,7 +6,7 @@ set sources [lrange $argv 1 end]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 set memories {fakeram_256x128 fakeram7_2048x39 fakeram7_256x32 fakeram7_64x256}
-set_thread_count 8
+set_thread_count 4
 
 # Read the cells at the slow corner in three thresholds, memories last because the first file sets the units
 set libraries {}
@@ -70,8 +70,14 @@ puts "Clock gates kept: [llength $clock_gates]"
 read_sdc -read_dir /opt/signoff constraints/ustka_rfe_func.sdc
 read_sdc constraints/ustka_rfe_synth.sdc
 
-# Build the netlist
-synthesize -stages $out_dir/synth_stages
+# Build the netlist. For an ECO, SYNTH_LIKE names the folder of the run to
+# follow, so that unchanged operators and module borders come out as they did there.
+set like_options {}
+if {[info exists ::env(SYNTH_LIKE)] && $::env(SYNTH_LIKE) ne ""} {
+  lappend like_options -like [file join $::env(SYNTH_LIKE) 1_synth.choices] \
+    -borders [file join $::env(SYNTH_LIKE) 1_synth.borders]
+}
+synthesize -stages $out_dir/synth_stages {*}$like_options
 
 # Report
 report_results
@@ -84,3 +90,7 @@ report_tns
 # Write the flat netlist, names beginning with their unit
 write_netlist -flat -paths $out_dir/1_synth.v
 write_register_record -flat $out_dir/1_synth.registers.tsv
+
+# Record the operators, register polarities and border times for a later ECO run
+report_choices > $out_dir/1_synth.choices
+report_borders > $out_dir/1_synth.borders

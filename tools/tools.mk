@@ -11,7 +11,8 @@ PNR_VERSION   = $(shell laypnr --version 2>&1)
 PNR_DEF       = tools/write_def.tcl
 # Hooks that flow stages source for the layout tool's own commands, and how they find them
 PNR_HOOKS     = tools/route_repair.tcl tools/clock_tree.tcl
-PNR_ENV       = ROUTE_REPAIR_HOOK=tools/route_repair.tcl CLOCK_TREE_HOOK=tools/clock_tree.tcl
+ECO_HOOKS     = tools/eco_netlist.tcl
+PNR_ENV       = ROUTE_REPAIR_HOOK=tools/route_repair.tcl CLOCK_TREE_HOOK=tools/clock_tree.tcl ECO_NETLIST_HOOK=tools/eco_netlist.tcl
 
 # Simulation, four-state
 SIM_RUN       = poppy sim --threads 4 --build-threads 4
