@@ -28,10 +28,11 @@ KIT_FILES := $(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_*VT_SS_*) \
 # hand-off views read the stages' results and feed none
 STAGES      := floorplan place cts route repair final
 STAGE_FILES := $(foreach stage,$(STAGES),flow/$(stage).tcl)
-FLOW_COMMON := $(filter-out $(STAGE_FILES) flow/picture.tcl flow/views.tcl,$(wildcard flow/*))
+ECO_FILES   := flow/eco_scan.tcl flow/eco.tcl
+FLOW_COMMON := $(filter-out $(STAGE_FILES) $(ECO_FILES) flow/picture.tcl flow/views.tcl,$(wildcard flow/*))
 
 .DELETE_ON_ERROR:
-.PHONY: all synth cells floorplan place cts route repair final gds views picture bench unit-bench test lint reset-check equivalence equivalence-routed early floorplan-check signoff ci model scan-flush hold-report eco-src eco-lint eco-synth eco-bench clean FORCE
+.PHONY: all synth cells floorplan place cts route repair final gds views picture bench unit-bench test lint reset-check equivalence equivalence-routed early floorplan-check signoff ci model scan-flush hold-report eco-src eco-lint eco-synth eco-bench eco1 eco2 eco1-equivalence eco2-equivalence eco1-scan-flush eco2-scan-flush clean FORCE
 
 all: views
 
@@ -54,11 +55,13 @@ synth: $(BUILD)/1_synth.v
 cells: $(BUILD)/1_synth.v
 	python3 scripts/netlist_cells.py $(BUILD)/1_synth.v
 
-# Layout stages; each reads the previous database and writes the next
+# Layout stages; each reads the previous database and writes the next. Their
+# stamps leave out the ECO hooks, which no stage reads.
+STAGE_ENV = $(filter-out ECO_%,$(PNR_ENV))
 
 define stage_rules
 $(STAMPS)/$(2).sum: $(3) FORCE
-	@scripts/stamp.sh $$@ "$$(PNR_VERSION) $$(PNR_RUN) $$(PNR_ENV)" $(3) flow/$(2).tcl $(FLOW_COMMON) $(PNR_HOOKS) $(SDC_FILES) $(KIT_FILES)
+	@scripts/stamp.sh $$@ "$$(PNR_VERSION) $$(PNR_RUN) $$(STAGE_ENV)" $(3) flow/$(2).tcl $(FLOW_COMMON) $(PNR_HOOKS) $(SDC_FILES) $(KIT_FILES)
 
 $(BUILD)/$(1)_$(2).odb: $(STAMPS)/$(2).sum
 	@mkdir -p $(LOGS)
@@ -83,48 +86,28 @@ $(eval $(call stage_rules,6,final,$(BUILD)/5_repair.odb))
 # GDS, merged from the final DEF and the kit's cell layouts; the fakeram macros have no layout
 GDS_FILES := $(foreach flavour,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 
-$(BUILD)/klayout.lyt: $(PLATFORM)/KLayout/asap7.lyt
-	@mkdir -p $(BUILD)
-	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ --reference-dir $(BUILD) \
+# $(1) is the build folder, $(2) its stamps and $(3) its logs
+define gds_rules
+$(1)/klayout.lyt: $(PLATFORM)/KLayout/asap7.lyt
+	@mkdir -p $(1)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $$< --output $$@ --reference-dir $(1) \
 	  --lef-files $(wildcard $(PLATFORM)/lef/asap7_tech_*.lef) $(wildcard $(PLATFORM)/lef/asap7sc7p5t_28_*_1x_*.lef) \
 	  $(foreach memory,fakeram_256x128 fakeram7_2048x39 fakeram7_256x32 fakeram7_64x256,$(PLATFORM)/lef/$(memory).lef)
 
-$(STAMPS)/gds.sum: $(BUILD)/6_final.def $(BUILD)/klayout.lyt FORCE
-	@scripts/stamp.sh $@ "klayout $(GDS_FILES)" $(BUILD)/6_final.def $(BUILD)/klayout.lyt $(GDS_FILES)
+$(2)/gds.sum: $(1)/6_final.def $(1)/klayout.lyt FORCE
+	@scripts/stamp.sh $$@ "klayout $(GDS_FILES)" $(1)/6_final.def $(1)/klayout.lyt $(GDS_FILES)
 
-$(BUILD)/6_final.gds: $(STAMPS)/gds.sum
-	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD)/6_final.def \
-	  -rd in_files="$(GDS_FILES)" -rd seal_file= -rd layer_map= -rd tech_file=$(BUILD)/klayout.lyt \
-	  -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/6_final_gds.log 2>&1 || { tail -30 $(LOGS)/6_final_gds.log; exit 1; }
+$(1)/6_final.gds: $(2)/gds.sum
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(1)/6_final.def \
+	  -rd in_files="$(GDS_FILES)" -rd seal_file= -rd layer_map= -rd tech_file=$(1)/klayout.lyt \
+	  -rd out_file=$$@ -r $(FLOW_HOME)/util/def2stream.py > $(3)/6_final_gds.log 2>&1 || { tail -30 $(3)/6_final_gds.log; exit 1; }
+endef
+
+$(eval $(call gds_rules,$(BUILD),$(STAMPS),$(LOGS)))
 
 gds: $(BUILD)/6_final.gds
 
-# Hand-off views of a routed revision: GDS, abstract LEF, Liberty, SDC and SPEF
-# for each corner, netlist, and the SDC of each mode. Every corner and every
-# mode is written in a session of its own. The kit has one set of extraction
-# rules, so each corner's SPEF is a copy of the one extraction. VIEW_BUILD names
-# the revision's build folder, such as build/ustka_rfe_eco2.
-VIEW_BUILD   ?= $(BUILD)
-VIEW_DIR     := $(VIEW_BUILD)/views
-VIEW_LOGS    := $(VIEW_BUILD)/logs
-VIEW_CORNERS := ss tt ff
-VIEW_MODES   := func shift
-VIEW_INPUTS  := $(foreach suffix,odb spef gds v,$(VIEW_BUILD)/6_final.$(suffix))
-
-views: $(VIEW_BUILD)/6_final.gds $(VIEW_BUILD)/6_final.odb
-	@case "$(VIEW_BUILD)" in build/?*) ;; *) echo "views: FAIL, VIEW_BUILD must lie under build/"; exit 1;; esac
-	@for input in $(VIEW_INPUTS); do test -f $$input || { echo "views: FAIL, $$input is missing"; exit 1; }; done
-	rm -rf $(VIEW_DIR)
-	@mkdir -p $(VIEW_DIR) $(VIEW_LOGS)
-	@for corner in $(VIEW_CORNERS); do \
-	  echo "views: $$corner corner, log in $(VIEW_LOGS)/views_$$corner.log"; \
-	  BUILD_DIR=$(VIEW_BUILD) VIEW_CORNER=$$corner $(PNR_RUN) flow/views.tcl > $(VIEW_LOGS)/views_$$corner.log 2>&1 \
-	    || { tail -30 $(VIEW_LOGS)/views_$$corner.log; exit 1; }; \
-	done
-	@for mode in $(VIEW_MODES); do \
-	  echo "views: $$mode mode, log in $(VIEW_LOGS)/views_$$mode.log"; \
-	  BUILD_DIR=$(VIEW_BUILD) VIEW_MODE=$$mode $(PNR_RUN) flow/views.tcl > $(VIEW_LOGS)/views_$$mode.log 2>&1 \
-	    || { tail -30 $(VIEW_LOGS)/views_$$mode.log; exit 1; }; \
+	rm -rf $(BUILD) $(ECO_BUILD) $(BUILD)_eco*
 	done
 	cp $(VIEW_BUILD)/6_final.gds $(VIEW_DIR)/ustka_rfe.gds
 	cp $(VIEW_BUILD)/6_final.v $(VIEW_DIR)/ustka_rfe.v
@@ -316,6 +299,6 @@ model:
 	scripts/run_models.sh $(BUILD)/model
 
 clean:
-	rm -rf $(BUILD) $(ECO_BUILD)
+	rm -rf $(BUILD) $(ECO_BUILD) $(BUILD)_eco*
 
 FORCE:
