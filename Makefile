@@ -107,7 +107,116 @@ $(eval $(call gds_rules,$(BUILD),$(STAMPS),$(LOGS)))
 
 gds: $(BUILD)/6_final.gds
 
-	rm -rf $(BUILD) $(ECO_BUILD) $(BUILD)_eco*
+# ECO revisions. Revision N applies the first N patches of eco/ to a copy of
+# the committed base files, synthesizes that copy like the revision before it
+# and brings the netlist into that revision's routed database. The base's RTL,
+# scripts and database stay as they are.
+
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_TREE    := rtl model tests tb sim doc design.json
+ECO_BASE_ID  = $(shell git rev-parse $(foreach path,$(ECO_TREE),HEAD:$(path)))
+
+# $(1) is the revision and $(2) the build folder of the revision it starts from
+define eco_rules
+ECO$(1)_RTL    = $$(shell python3 scripts/design_files.py --root $(BUILD)_eco$(1)/src)
+
+# Copy the committed base files and apply the patches. The copy is a repository
+# of its own, because git apply run in a folder of another repository skips
+# every path outside that folder without an error. The archive keeps the commit's
+# dates, so the copy's design.json is touched to stand for the copy.
+$(BUILD)_eco$(1)/stamps/src.sum: FORCE
+	@scripts/stamp.sh $$@ "$$(ECO_BASE_ID)" $(wordlist 1,$(1),$(ECO_PATCHES))
+
+$(BUILD)_eco$(1)/src/design.json: $(BUILD)_eco$(1)/stamps/src.sum
+	@test $(words $(ECO_PATCHES)) -ge $(1) || { echo "eco$(1): FAIL, eco/ holds fewer than $(1) patches"; exit 1; }
+	@git diff --quiet HEAD -- $(ECO_TREE) || echo "eco$(1): uncommitted changes to the base files are left out"
+	rm -rf $(BUILD)_eco$(1)/src
+	mkdir -p $(BUILD)_eco$(1)/src
+	git archive HEAD $(ECO_TREE) | tar -x -C $(BUILD)_eco$(1)/src
+	git -C $(BUILD)_eco$(1)/src init -q
+	@for patch in $(abspath $(wordlist 1,$(1),$(ECO_PATCHES))); do \
+	  echo "eco$(1): applying $$$$patch"; \
+	  git -C $(BUILD)_eco$(1)/src apply $$$$patch || { echo "eco$(1): FAIL, $$$$patch does not apply"; exit 1; }; \
+	done
+	@touch $$@
+
+# Synthesize the patched copy like the revision before it, so that the logic
+# that the patches leave alone keeps its operators and register polarities
+$(BUILD)_eco$(1)/stamps/synth.sum: $(BUILD)_eco$(1)/src/design.json $(2)/1_synth.v FORCE
+	@scripts/stamp.sh $$@ "$$(SYNTH_VERSION) $$(SYNTH_RUN) $$(SYNTH_SCRIPT)" $$(ECO$(1)_RTL) \
+	  $(2)/1_synth.choices $(2)/1_synth.borders $$(SYNTH_SCRIPT) $$(FUNC_SDC) $$(SYNTH_SDC) $$(KIT_FILES)
+
+$(BUILD)_eco$(1)/1_synth.v: $(BUILD)_eco$(1)/stamps/synth.sum
+	@mkdir -p $(BUILD)_eco$(1)/logs $(BUILD)_eco$(1)/reports
+	@cd $(BUILD)_eco$(1)/src && python3 $$(CURDIR)/scripts/rtl_order.py --check
+	@echo "eco$(1) synth: like $(2), log in $(BUILD)_eco$(1)/logs/1_synth.log"
+	SYNTH_LIKE=$(2) $$(SYNTH_RUN) $$(SYNTH_SCRIPT) $(BUILD)_eco$(1) $$(ECO$(1)_RTL) > $(BUILD)_eco$(1)/logs/1_synth.log 2>&1 \
+	  || { tail -30 $(BUILD)_eco$(1)/logs/1_synth.log; exit 1; }
+	python3 scripts/netlist_cells.py $$@ > $(BUILD)_eco$(1)/reports/1_synth_cells.txt || true
+	@cat $(BUILD)_eco$(1)/reports/1_synth_cells.txt
+
+# Bring the netlist into the routed database: scan flops stitched in the start's
+# order first, then the layout edit, routing, repair and fill
+$(BUILD)_eco$(1)/stamps/eco.sum: $(BUILD)_eco$(1)/1_synth.v $(2)/6_final.odb FORCE
+	@scripts/stamp.sh $$@ "$$(PNR_VERSION) $$(PNR_RUN) $$(PNR_ENV)" $(BUILD)_eco$(1)/1_synth.v \
+	  $(2)/6_final.odb $(2)/6_final.spef $(2)/scan_chains.txt $(ECO_FILES) $(FLOW_COMMON) $(PNR_HOOKS) $(ECO_HOOKS) $(SDC_FILES) $(KIT_FILES)
+
+$(BUILD)_eco$(1)/6_final.odb: $(BUILD)_eco$(1)/stamps/eco.sum
+	@mkdir -p $(BUILD)_eco$(1)/logs
+	@echo "eco$(1): scan netlist, log in $(BUILD)_eco$(1)/logs/6_eco_scan.log"
+	BUILD_DIR=$(BUILD)_eco$(1) ECO_START=$(2) $$(PNR_RUN) flow/eco_scan.tcl > $(BUILD)_eco$(1)/logs/6_eco_scan.log 2>&1 \
+	  || { tail -30 $(BUILD)_eco$(1)/logs/6_eco_scan.log; exit 1; }
+	@grep "^eco scan" $(BUILD)_eco$(1)/logs/6_eco_scan.log
+	@echo "eco$(1): layout from $(2), log in $(BUILD)_eco$(1)/logs/6_eco.log"
+	BUILD_DIR=$(BUILD)_eco$(1) ECO_START=$(2) $$(PNR_ENV) $$(PNR_RUN) flow/eco.tcl > $(BUILD)_eco$(1)/logs/6_eco.log 2>&1 \
+	  || { tail -30 $(BUILD)_eco$(1)/logs/6_eco.log; exit 1; }
+	@grep -E "^eco(:| before| routed| after: (ss|ff))" $(BUILD)_eco$(1)/logs/6_eco.log | grep -v "^eco: sweep"
+
+$(BUILD)_eco$(1)/6_final.def $(BUILD)_eco$(1)/6_final.v $(BUILD)_eco$(1)/6_final.spef $(BUILD)_eco$(1)/scan_chains.txt: $(BUILD)_eco$(1)/6_final.odb
+	@test -f $$@ || { echo "eco$(1): $$@ is missing"; exit 1; }
+
+$$(eval $$(call gds_rules,$(BUILD)_eco$(1),$(BUILD)_eco$(1)/stamps,$(BUILD)_eco$(1)/logs))
+
+eco$(1): $(BUILD)_eco$(1)/6_final.gds $(BUILD)_eco$(1)/6_final.v $(BUILD)_eco$(1)/6_final.spef
+
+# Equivalence of the revision's routed netlist with its patched RTL, and the
+# scan flush through its chains
+eco$(1)-equivalence: $(BUILD)_eco$(1)/6_final.v
+	$$(MAKE) --no-print-directory equivalence-routed BUILD=$(BUILD)_eco$(1) RTL_FILES="$$(ECO$(1)_RTL)"
+
+eco$(1)-scan-flush: $(BUILD)_eco$(1)/6_final.odb $(BUILD)_eco$(1)/scan_chains.txt
+	$$(MAKE) --no-print-directory scan-flush BUILD=$(BUILD)_eco$(1)
+endef
+
+$(eval $(call eco_rules,1,$(BUILD)))
+$(eval $(call eco_rules,2,$(BUILD)_eco1))
+
+# Hand-off views of a routed revision: GDS, abstract LEF, Liberty, SDC and SPEF
+# for each corner, netlist, and the SDC of each mode. Every corner and every
+# mode is written in a session of its own. The kit has one set of extraction
+# rules, so each corner's SPEF is a copy of the one extraction. VIEW_BUILD names
+# the revision's build folder, such as build/ustka_rfe_eco2.
+VIEW_BUILD   ?= $(BUILD)
+VIEW_DIR     := $(VIEW_BUILD)/views
+VIEW_LOGS    := $(VIEW_BUILD)/logs
+VIEW_CORNERS := ss tt ff
+VIEW_MODES   := func shift
+VIEW_INPUTS  := $(foreach suffix,odb spef gds v,$(VIEW_BUILD)/6_final.$(suffix))
+
+views: $(VIEW_BUILD)/6_final.gds $(VIEW_BUILD)/6_final.odb
+	@case "$(VIEW_BUILD)" in build/?*) ;; *) echo "views: FAIL, VIEW_BUILD must lie under build/"; exit 1;; esac
+	@for input in $(VIEW_INPUTS); do test -f $$input || { echo "views: FAIL, $$input is missing"; exit 1; }; done
+	rm -rf $(VIEW_DIR)
+	@mkdir -p $(VIEW_DIR) $(VIEW_LOGS)
+	@for corner in $(VIEW_CORNERS); do \
+	  echo "views: $$corner corner, log in $(VIEW_LOGS)/views_$$corner.log"; \
+	  BUILD_DIR=$(VIEW_BUILD) VIEW_CORNER=$$corner $(PNR_RUN) flow/views.tcl > $(VIEW_LOGS)/views_$$corner.log 2>&1 \
+	    || { tail -30 $(VIEW_LOGS)/views_$$corner.log; exit 1; }; \
+	done
+	@for mode in $(VIEW_MODES); do \
+	  echo "views: $$mode mode, log in $(VIEW_LOGS)/views_$$mode.log"; \
+	  BUILD_DIR=$(VIEW_BUILD) VIEW_MODE=$$mode $(PNR_RUN) flow/views.tcl > $(VIEW_LOGS)/views_$$mode.log 2>&1 \
+	    || { tail -30 $(VIEW_LOGS)/views_$$mode.log; exit 1; }; \
 	done
 	cp $(VIEW_BUILD)/6_final.gds $(VIEW_DIR)/ustka_rfe.gds
 	cp $(VIEW_BUILD)/6_final.v $(VIEW_DIR)/ustka_rfe.v
