@@ -160,3 +160,13 @@ tracks. Area is the synthesized cell area plus the macros, in um2.
      - 0
      - 0
      - `run14_scan_order.rst`
+   * - 15
+     - 9928d76
+     - 153,765
+     - final
+     - +10.9
+     - 0.0
+     - +5.0
+     - 0
+     - 0
+     - `run15_macro_tree.rst`
