@@ -746,32 +746,33 @@ repairs after it go on doing so. In run 11 that widened the register spread at
 SS to 90 ps and cost 17,000 hold buffers at the clock tree stage. With the bound
 (run 13) the stage needs 7,195.
 
-The macros are taken off the clock nets while the register trees are built, and
-each is then clocked by a buffer of its own, tapped from the register tree so
-that it arrives a set lead ahead of the registers that feed it. The lead is
-derived as follows.
+The macros are taken off the clock nets while the register trees are built,
+and then get a tree of their own from the clock port, built with the same skew
+bound and free to end earlier than the register trees. Tapping the register
+tree for each macro, as runs 10 to 14 did, loaded nets high in that tree and
+slowed the registers below them by up to 80 ps. The lead of each macro over the
+registers that feed it is derived as follows.
 
 * Hold at a macro input must cover the macro's 50 ps hold time (the same at every
   corner, because the views are typical only) and the 8 ps hold uncertainty.
-  The registers in the bank channels feed the data and address pins straight.
-  At FF the scan flop's fastest clock-to-output is 33 to 52 ps, and the 5%
-  derates on the unshared part of the two clock paths (about 200 ps) take about
-  10 ps. That leaves a need of about 25 ps of lead at FF.
+  The registers in the bank channels feed the data and address pins straight,
+  and at FF the scan flop's fastest clock-to-output is 33 to 52 ps.
+* The two trees share only the clock port, so the 5% early and late derates
+  apply to both whole latencies. At FF, with about 250 ps to the registers and
+  180 ps to the macros, they take about 22 ps.
+* That leaves a need of about 50 ps of lead at FF. The tree's delays at FF are
+  about two thirds of those at SS, so the need is about 75 ps at SS.
 * The write paths into the macros start at a register and end at the macro's
   clock, so the lead comes out of their setup slack, which is 420 ps at SS
-  without it.
-* The read paths out of the macros gain the lead.
+  without it. The read paths out of the macros gain the lead.
 
-The lead is set to 100 ps at SS, measured from the mean clock arrival of the
-registers that feed the macro. It covers the hold need at FF, where the tree's
-delays are about two thirds of those at SS and the lead shrinks with them, plus
-the spread of the feeding registers (up to about 30 ps) and the error of the
-placement estimate (the extracted macro clocks come 26 ps earlier than estimated,
-with 9 ps of spread, in run 11). The buffer's input is moved up the branch until
-the macro arrives no later than its aim plus 8 ps, and delay buffers then bring it
-to within 8 ps of the aim. In run 13 the leads at the clock tree stage are 68 to
-108 ps, with a mean of 93 ps. The macros whose branch offers no tap early enough
-are the ones below 92 ps.
+The lead is therefore set to 100 ps at SS, measured as the mean over the macros
+of the difference between the mean clock arrival of each macro's feeding
+registers and the macro's own. Delay buffers at the root of the macro tree, or
+at the root of the register tree where the macro tree is too slow, bring the
+mean to within one buffer's delay above 92 ps. In run 15 the macro tree alone
+gave a lead of 84 ps, and one buffer at the register root took it to 105 to
+120 ps, with a mean of 114 ps, on the estimate.
 
 The two clocks are balanced to one mean register latency by buffers at the root
 of the earlier one. The placement estimate reads the large ``clk`` tree 23 ps
@@ -783,41 +784,41 @@ tree only 2 ps later (run 11). ``clk`` is therefore aimed 20 ps later than
    :header-rows: 1
    :widths: 28 18 18 18 18
 
-   * - Run 13, final layout
+   * - Run 15, final layout
      - Clock pins
      - Latency at SS (ps)
      - Spread at SS (ps)
      - Latency at FF (ps)
    * - ``clk`` registers
      - 40,756
-     - 363.1 to 442.2, mean 391.1
-     - 79.1
-     - 232.9 to 292.6, mean 253.7
+     - 371.3 to 418.5, mean 386.6
+     - 47.2
+     - 235.3 to 271.5, mean 246.7
    * - ``clk`` macros
      - 43
-     - 278.5 to 344.5, mean 312.6
-     - 66.0
-     - 186.7 to 222.6, mean 205.6
+     - 271.7 to 300.2, mean 287.3
+     - 28.5
+     - 168.4 to 188.1, mean 179.9
    * - ``ctrl_clk`` registers
      - 86
-     - 403.7 to 404.9, mean 404.5
-     - 1.3
-     - 240.5 to 241.9, mean 241.5
+     - 402.3 to 403.3, mean 402.7
+     - 0.9
+     - 241.8 to 242.9, mean 242.4
 
-The means of the two clocks' registers are 13.4 ps apart at SS (``ctrl_clk``
-later) and 12.1 ps at FF (``clk`` later) on run 13's final extraction, where run
+The means of the two clocks' registers are 16.1 ps apart at SS (``ctrl_clk``
+later) and 4.3 ps at FF (``clk`` later) on run 15's final extraction, where run
 11 had 25.8 ps and 0.3 ps. Paths between the clocks are timed with the propagated
 trees, so the difference comes out of their slack.
 
 The registers on port paths are balanced with the rest of their clock by the
-skew bound alone. In run 13 they lie within 16.8 ps of their clock's mean at SS
-and 14.1 ps at FF, against the 37.0 ps that sign-off allows:
+skew bound alone. In run 15 they lie within 11.4 ps of their clock's mean at SS
+and 5.7 ps at FF, against the 37.0 ps that sign-off allows:
 
 .. list-table::
    :header-rows: 1
    :widths: 22 14 16 16 16 16
 
-   * - Port registers, run 13
+   * - Port registers, run 15
      - Count
      - Spread at SS (ps)
      - Furthest from the mean at SS (ps)
@@ -825,29 +826,26 @@ and 14.1 ps at FF, against the 37.0 ps that sign-off allows:
      - Furthest from the mean at FF (ps)
    * - Ingress (``clk``)
      - 601
-     - 19.3
-     - 14.9
-     - 16.7
-     - 8.6
+     - 6.9
+     - 6.0
+     - 5.3
+     - 3.5
    * - Egress (``clk``)
      - 608
-     - 19.1
-     - 16.8
-     - 13.3
-     - 14.1
+     - 12.1
+     - 11.4
+     - 7.3
+     - 5.7
    * - AXI4-Lite (``ctrl_clk``)
      - 81
-     - 1.3
-     - 0.8
-     - 1.5
+     - 0.9
+     - 0.6
      - 1.1
+     - 0.6
 
-The register spread at SS widens from about 70 ps on the clock tree stage's
-estimate (1st to 99th percentile, 378 to 447 ps) to 79 ps after routing. The
-latest registers (442 ps) are a read-select group of the page buffer behind its
-clock gate. The tree builder's own report gives 25 ps of skew before the macros
-are hung and the repairs run, so the rest comes after it, and its cause is not
-yet known.
+The register spread at SS is 24 ps on the clock tree stage's estimate and 47 ps
+after routing, where the extracted clock wires differ from the estimate by about
+7 ps from one register to another (run 11).
 
 Pins and layers
 ~~~~~~~~~~~~~~~
