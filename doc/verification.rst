@@ -351,6 +351,24 @@ listed 31 points that differ, and could not show the difference at a port.
 ``make equivalence-routed`` fails on any status but 0, so that a difference
 that the check cannot prove still stops the flow.
 
+ECO revision
+------------
+
+The ECO revision is verified on its own copy of the sources, which
+``make eco-src`` builds from the base files and the two patches of ``eco/``.
+The patches carry the reference model's ECO behaviour, the regenerated case
+files and the testbench's additions, so the same twelve runs check the ECO
+revision: ``overlap`` gains the overlap rejection cases and ``mtu`` the second
+MTU's cases, and every run reads ``MTU_ALT`` at its end. ``make eco-bench`` runs
+them, and CI runs it with ``make eco-lint``. Each new case was seen to fail on
+the RTL before its ECO.
+
+Each ECO stage's routed netlist is proved equal to its patched RTL with
+``scan_en`` at 0 (``make eco1-equivalence``, ``make eco2-equivalence``), and the
+scan flush runs on each ECO database with that revision's chain file
+(``make eco1-scan-flush``, ``make eco2-scan-flush``). On run 15 both proofs
+passed, and the flush passed on ECO 1's database.
+
 Protocol models
 ---------------
 

@@ -170,3 +170,23 @@ tracks. Area is the synthesized cell area plus the macros, in um2.
      - 0
      - 0
      - `run15_macro_tree.rst`
+   * - 16
+     - c5d27bf
+     - 153,779
+     - ECO 1 on run 15
+     - +10.9
+     - 0.0
+     - +5.0
+     - none
+     - 0
+     - `run16_eco1_overlap.rst`
+   * - 17
+     - 88b9db3
+     - 153,943
+     - ECO 2 on run 16
+     - +10.9
+     - 0.0
+     - +5.0
+     - none
+     - 0
+     - `run17_eco2_second_mtu.rst`
