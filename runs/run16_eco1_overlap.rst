@@ -6,7 +6,7 @@ pages and counts it in the drop counter (*Ustka-RFE specification*, section *ECO
 revision*). Its patch, ``eco/01_overlap_rejection.patch``, adds one term to the
 update stage's drop decision and one input to the drop counter's sum, with two
 registers. ``make eco1`` applied it to run 15's routed database (commit
-9928d76, patch as of commit c5d27bf and later, 4 threads).
+9928d76, patch as of commit be79940, 4 threads).
 
 The stage synthesizes the patched copy like the base run, so that the logic the
 patch leaves alone keeps its operators and register polarities, and the layout

@@ -171,7 +171,7 @@ tracks. Area is the synthesized cell area plus the macros, in um2.
      - 0
      - `run15_macro_tree.rst`
    * - 16
-     - c5d27bf
+     - be79940
      - 153,779
      - ECO 1 on run 15
      - +10.9
