@@ -103,5 +103,5 @@ The register spread widens from about 70 ps on the clock tree stage's estimate
 Sign-off
 --------
 
-The whole sign-off run on this layout is recorded in
-*Sign-off of run 13* once it ends.
+The whole sign-off run on this layout stopped when the machine ran out of
+memory, after 14 checks had passed. *Sign-off of run 13* gives what it judged.
