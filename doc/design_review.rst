@@ -1,18 +1,17 @@
 Ustka-RFE design review
 =======================
 
-The plan was reviewed against the requirements before design work began, by
-reviewers who had no part in it. They worked concrete cases through it step by
-step (area and pins against the floorplan, timing budgets across boundaries and
-corners, the clock and power plans, and the design's own hazards), recomputed its
-budgets, and reported only faults that they could show. A second review of the
-revised plan found DR-15 to DR-19. Every fix of DR-01 to DR-19 is in
-*Ustka-RFE specification*, except the part of DR-03 that was not built, and
-each of these findings is covered by a named
-testbench run (``+test=NAME``), a testbench assertion, the allocator's unit
-testbench or a sign-off check. DR-20 to DR-28 come from a review of an
-overlapped latency chain, a change to the specification that was not built, and
-are covered by its run record.
+The plan was reviewed against the requirements before design work began,
+independently of its writing. The review worked concrete cases through it step
+by step (area and pins against the floorplan, timing budgets across boundaries
+and corners, the clock and power plans, and the design's own hazards),
+recomputed its budgets, and reported only faults that it could show. A second
+review of the revised plan found DR-15 to DR-19. Every fix of DR-01 to DR-19 is
+in *Ustka-RFE specification*, except the part of DR-03 that was not built, and
+each of these findings is covered by a named testbench run (``+test=NAME``), a
+testbench assertion, the allocator's unit testbench or a sign-off check. DR-20
+to DR-28 come from a review of an overlapped latency chain, a change to the
+specification that was not built, and are covered by its run record.
 
 .. list-table::
    :header-rows: 1

@@ -3,7 +3,7 @@ Ustka-RFE integration notes
 
 Four copies of ``ustka_rfe`` sit on the chip, one for each 200G port group,
 between the classifier and the egress scheduler. Each copy is one hardened
-block of 438.264 x 339.120 um (run 10) with its ingress stream on the west
+block of 438.264 x 339.120 um (run 15) with its ingress stream on the west
 edge, its egress stream on the east edge, and its AXI4-Lite, clock, reset and
 scan pins on the north edge. These notes give what the chip must provide at
 those pins.
@@ -64,7 +64,8 @@ The block has 16 scan chains, from ``scan_in[15:0]`` to ``scan_out[15:0]``, with
 the ``shift`` mode hold it at 1 and run both clock ports at 100 MHz. No chain
 mixes the two clocks, so each chain shifts on one clock port. ``scan_en`` also
 drives the test enable of every clock gate. The chains are stitched by location
-after placement, so their lengths are given with the netlist.
+after placement and ordered by clock arrival at the clock tree stage, so their
+lengths are given with the netlist.
 
 Pins and ports
 --------------
@@ -134,10 +135,6 @@ delays have a minimum of 0. The block is timed with every input driven by
      - synchronized inside
 
 The egress budget is the larger one because the scheduler is across the die.
-
-``rx_axis_tuser`` bits 15 to 9 are ignored by the base revision. The ECO
-revision reads one of them as the second-MTU select, at the position that the
-classifier's sideband map fixes.
 
 Revisions
 ---------
@@ -267,5 +264,5 @@ same wires. None of the views covers variation of the wires.
 Timing through the SRAMs rests on their typical views with a 10% derate at
 every corner, TT included, so figures of the Liberty views on those paths are
 estimates. The flow and sign-off time the block at SS and FF, and the TT view is
-written from the same layout without a sign-off of its own. The README states
-whether each revision has passed sign-off.
+written from the same layout without a sign-off of its own. Whether each
+revision has passed sign-off is stated in *Ustka-RFE*, section *Status*.

@@ -5,8 +5,8 @@ Ustka-RFE rebuilds GTP-U datagrams whose outer IPv4 or IPv6 header was
 fragmented, checks them, and sends them on cut to the egress MTU with new outer
 headers. One copy serves one 200G port group. It sits between the classifier on
 its west side and the egress scheduler on its east side. The block is one flat
-level, ``ustka_rfe``, in ASAP7 at 1.35 GHz, with about 82,000 placed cells and 43
-SRAM macros.
+level, ``ustka_rfe``, in ASAP7 at 1.35 GHz, with about 154,000 standard cells in
+its latest layout (run 15) and 43 SRAM macros.
 
 The ports, stream formats and registers are specified in *Ustka-RFE interface*.
 The connections that the chip must provide are given in *Ustka-RFE integration
@@ -275,7 +275,7 @@ The record count lives in the context state, not beside the tags, which saves
 1,024 flip-flops. A ninth fragment is therefore accepted at its key event, and
 its update drops the datagram as having no record slot, like a fragment that
 needs a fifth run. A fragment of the same datagram whose key event comes before
-that update has hit the old tag and is dropped as a duplicate; one whose key
+that update has hit the old tag and is dropped as a duplicate, and one whose key
 event comes after it starts a new context.
 
 Allocation failure
@@ -485,6 +485,10 @@ and is not held to this bound.
 
 Any stage beyond these needs a written reason.
 
+The workload run measures 20 cycles, so the design misses this bound. The chain
+as measured, cycle by cycle, is given in *Run 12: overlapped latency chain*,
+section *Measured chain*.
+
 An overlapped chain was studied and reviewed, in which the gather sets up the
 datagram while its completing fragment is still arriving and the context
 manager's verdict confirms or cancels the setup. It would bring the workload's
@@ -650,7 +654,9 @@ requests meet*.
 The two modes are ``func``, with ``scan_en`` held at 0, and ``shift``, with
 ``scan_en`` held at 1 and both clock ports at 100 MHz. Scan flops replace the
 plain ones after synthesis and are stitched by location after placement into 16
-chains, ``scan_in[15:0]`` to ``scan_out[15:0]``. No chain mixes
+chains, ``scan_in[15:0]`` to ``scan_out[15:0]``. The clock tree stage then
+orders each chain by clock arrival, latest first, to avoid hold buffers on the
+links (run 14). No chain mixes
 the two clocks, and none ends on a synchronizer's first stage. Clock gates take
 their test enable from ``scan_en``.
 
@@ -666,13 +672,14 @@ placed cells at about 0.128 um2 each). At 58% utilization the core needs
 core is therefore planned at about 400 x 306 um (122,400 um2, 58.1%). The die is
 fixed from the measured cell area at RTL freeze.
 
-At RTL freeze the routed block (run 11) holds 174,208 standard cells of
+With the RTL frozen, the routed block of run 11 holds 174,208 standard cells of
 28,013 um2, the 43 macros of 60,572 um2 and 21,204 tap cells of 618 um2, which is
 89,203 um2. At 58% that needs a core of 153,800 um2, or 447.1 x 344.0 um at
 1.3:1, and with the 2.16 um margin a die of about 451.5 x 348.3 um. The flow
 sizes the core from the synthesized cell area, before scan, the clock tree and
 the repairs add their cells, so run 11's die is 438.264 x 339.120 um and its
-final utilization 61%.
+final utilization 61%. Run 15, the latest layout, keeps that die and holds
+153,765 standard cells in a design area of 87,716 um2, which is 60%.
 
 Bands
 ~~~~~
@@ -744,7 +751,7 @@ The tree builder is held to a skew bound of 30 ps, which covers its own skew and
 a reserve for routing. Without a bound it spends skew on data paths, and the
 repairs after it go on doing so. In run 11 that widened the register spread at
 SS to 90 ps and cost 17,000 hold buffers at the clock tree stage. With the bound
-(run 13) the stage needs 7,195.
+the stage needed 7,195 in run 13.
 
 The macros are taken off the clock nets while the register trees are built,
 and then get a tree of their own from the clock port, built with the same skew
@@ -844,8 +851,9 @@ and 5.7 ps at FF, against the 37.0 ps that sign-off allows:
      - 0.6
 
 The register spread at SS is 24 ps on the clock tree stage's estimate and 47 ps
-after routing, where the extracted clock wires differ from the estimate by about
-7 ps from one register to another (run 11).
+after routing (run 15). The extracted clock wires differ from the estimate by
+about 7 ps from one register to another (run 11), which accounts for only part
+of that widening.
 
 Pins and layers
 ~~~~~~~~~~~~~~~
@@ -949,7 +957,7 @@ Size
 ----
 
 The plan estimated each unit's cells before the RTL was written. The table puts
-the first full synthesis (run 01) and the current one (run 05) beside it.
+the first full synthesis (run 01) and the one at RTL freeze (run 05) beside it.
 
 .. list-table::
    :header-rows: 1
@@ -1026,4 +1034,5 @@ The flow adds cells on top of synthesis. Of the 168,305 standard cells in run
 
 Besides these, the layout holds 21,204 tap cells. The flow after run 13 leaves
 hold repair to the extracted wires after routing, which saved about 6,500 hold
-buffers on run 13's clock tree database.
+buffers on run 13's clock tree database. Runs 14 and 15 then took the hold
+buffers to 4,313 and 7,504, and the standard cells to 151,070 and 153,765.

@@ -370,7 +370,7 @@ Each ECO stage's routed netlist is proved equal to its patched RTL with
 ``scan_en`` at 0 (``make eco1-equivalence``, ``make eco2-equivalence``), and the
 scan flush runs on each ECO database with that revision's chain file
 (``make eco1-scan-flush``, ``make eco2-scan-flush``). On run 15 both proofs
-passed, and the flush passed on ECO 1's database.
+passed, and the flush passed on both ECO databases (16 of 16 chains).
 
 Protocol models
 ---------------
@@ -417,11 +417,12 @@ The models leave out the record compare and coverage runs (one fragment fills
 one page and one coverage bit), the release engine's timing, page banks,
 checksums and counters, and more than two fragments in flight.
 
-Scan stitching is done by location after global placement, 16 chains (15 on
-``clk``, one on ``ctrl_clk``), with the six reset synchronizer flops left out.
+The scan flops are stitched by location after global placement into 16 chains,
+15 on ``clk`` and one on ``ctrl_clk``, with the six reset synchronizer flops
+left out. The clock tree stage then orders each chain by clock arrival.
 ``make scan-flush`` writes the netlist of the latest database, models every cell
 from the kit's Liberty, and shifts random data through every chain at the shift
-clock with ``scan_en`` held high; each chain must return it after its length,
+clock with ``scan_en`` held high. Each chain must return it after its length,
 inverted when its length is odd (the scan flop has only an inverted output). It
 also traces each chain and holds its order to the flow's chain file. It does not
 check hold on the scan paths, which timing sign-off covers.

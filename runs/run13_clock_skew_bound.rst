@@ -92,7 +92,7 @@ Of the 20,238, 11,385 came from the hold repair on the global routes, whose
 estimate misreads the clock tree. A hold path into an SRAM data pin that got
 such a buffer has 52 ps of slack on the final extraction with it, so 24 ps
 without it. The flow after run 13 leaves hold to the repair stage's extracted
-wires: on run 13's clock tree database that gave 13,739 hold buffers in all,
+wires. On run 13's clock tree database that gave 13,739 hold buffers in all,
 and setup at SS of +15.5 ps. Most of the rest sit at scan inputs, where the
 chain's neighbours hang on different clock leaves.
 

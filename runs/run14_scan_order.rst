@@ -8,8 +8,7 @@ different clock leaves. With the clock of the capturing flop up to 69 ps later
 than that of the launching one, a link needed several buffers. The scan_en net
 had been buffered by the repairs into 35 levels and 3,200 buffers.
 
-Run 14 (commit 75d6215) makes three
-changes:
+Run 14 (commit 75d6215) makes three changes:
 
 * the place stage builds scan_en's tree by location before the repairs: leaves
   of ``BUFx12f`` with at most 48 loads within 40 um, then ``BUFx16f`` with 16

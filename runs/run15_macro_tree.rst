@@ -21,11 +21,12 @@ nothing that matters.
 
 Run 15 (commit 9928d76) builds the macros a tree of their own from the clock
 port, with the same skew bound, and does not let it wait for the register trees.
-The mean lead of the macros over the registers that feed them is then set to
-within one delay buffer above the plan's 100 ps, by delay buffers at the root of
-the macro tree or, where the macro tree is too slow, at the root of the register
-tree. On run 15 the macro tree came out with a lead of 84 ps, and one buffer at
-the register root took it to 105 to 120 ps, mean 114 ps.
+The mean lead of the macros over the registers that feed them is then brought to
+the plan's 100 ps, within 8 ps or at most one delay buffer above 92 ps, by delay
+buffers at the root of the macro tree or, where the macro tree is too slow, at
+the root of the register tree. On run 15 the macro tree came out with a lead of
+84 ps, and one buffer at the register root took it to 105 to 120 ps, mean
+114 ps.
 
 .. list-table::
    :header-rows: 1

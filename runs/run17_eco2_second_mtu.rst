@@ -55,5 +55,11 @@ On run 16:
 
 That is 171 added or resized of the 300 allowed, and 2 moved of 1,000. None of
 the 2,592 clock tree cells changed. The routed netlist was proved equal to the
-patched RTL with ``scan_en`` at 0 (``make eco2-equivalence``, exit 0). No
-sign-off run was made on this revision.
+patched RTL with ``scan_en`` at 0 (``make eco2-equivalence``, exit 0), and the
+scan flush passed on all 16 chains (378 s).
+
+Of the sign-off, only the frozen check has run on this revision. It passed in
+391 s with no change to the ports, pins, pin order, outline or clock tree beyond
+the 31 new flops that the configuration's frozen table excepts, and it counted
+182 cells added, 4 removed, 20 resized and 6 moved over both ECOs. No whole
+sign-off has run on this revision.

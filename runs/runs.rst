@@ -4,7 +4,8 @@ Ustka-RFE runs
 Each row is one run of the flow that decided something. WNS, TNS and hold are
 at the slow corner (hold at the fast corner) in the functional mode, from the
 stage named. Overflow is the trial global route's count of gcell edges short of
-tracks. Area is the synthesized cell area plus the macros, in um2.
+tracks. Cells are the synthesized cells up to run 11, and the standard cells of
+the final layout from run 13 on.
 
 .. list-table::
    :header-rows: 1
@@ -144,9 +145,9 @@ tracks. Area is the synthesized cell area plus the macros, in um2.
      - 9e78739
      - 168,305
      - final
-     - +11.1
+     - +11.1 (extracted)
      - 0.0
-     - +5.0
+     - +5.0 (FF, extracted)
      - 0
      - 0
      - `run13_clock_skew_bound.rst`
@@ -154,9 +155,9 @@ tracks. Area is the synthesized cell area plus the macros, in um2.
      - 75d6215
      - 151,070
      - final
-     - +16.3
+     - +16.3 (extracted)
      - 0.0
-     - +5.1
+     - +5.1 (FF, extracted)
      - 0
      - 0
      - `run14_scan_order.rst`
@@ -164,9 +165,9 @@ tracks. Area is the synthesized cell area plus the macros, in um2.
      - 9928d76
      - 153,765
      - final
-     - +10.9
+     - +10.9 (extracted)
      - 0.0
-     - +5.0
+     - +5.0 (FF, extracted)
      - 0
      - 0
      - `run15_macro_tree.rst`
