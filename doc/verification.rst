@@ -332,16 +332,15 @@ PASS`` for both revisions and the project's checks pass. Until then every miss
 stands in ``signoff/pending`` with its figure.
 
 On every landing CI runs the allocator's unit testbench, the ECO revision's lint
-and testbench, ``signoff run --only lock,design,bench,mutants`` (coverage joins
-at RTL freeze), the flow at full size through routing, the repair after routing
-and the final stage, the equivalence check of the synthesized netlist and of the
-routed netlist against the RTL, ``signoff run --early`` on the placed layout,
-the floorplan targets check, and a check of the flow's slack and router
-violations against ``signoff/pending``. From a clean checkout of commit 7de29f7
-with an empty home folder, all 17 steps passed in 15 minutes, and the mutants
-caught were 29 of 30 and 19 of 20 in control logic. CI does not run the ECO
-stages, whose layout and proofs ``make eco1 eco2`` and the targets beside them
-run.
+and testbench, ``signoff run --only lock,design,bench,coverage,mutants``, the
+flow at full size through routing, the repair after routing and the final stage,
+the equivalence check of the synthesized netlist and of the routed netlist
+against the RTL, ``signoff run --early`` on the placed layout, the floorplan
+targets check, and a check of the flow's slack and router violations against
+``signoff/pending``. From a clean checkout of commit 7de29f7 with an empty home
+folder, all 17 steps passed in 15 minutes, and the mutants caught were 29 of 30
+and 19 of 20 in control logic. CI does not run the ECO stages, whose layout and
+proofs ``make eco1 eco2`` and the targets beside them run.
 
 Both equivalence checks hold ``scan_en`` at 0. The routed netlist's stitched
 scan outputs are left out of the netlist and of the RTL's reference, because the

@@ -45,9 +45,9 @@ step eco_lint make eco-lint
 step eco_bench make eco-bench
 
 # Run the testbench and its mutants beside the flow, which uses other cores
-echo "ci: signoff_function: signoff run --only lock,design,bench,mutants (in the background)"
+echo "ci: signoff_function: signoff run --only lock,design,bench,coverage,mutants (in the background)"
 function_start=$SECONDS
-signoff run signoff/ustka_rfe.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci_function \
+signoff run signoff/ustka_rfe.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_function \
   > "$log_dir/signoff_function.log" 2>&1 &
 function_pid=$!
 
