@@ -5,7 +5,7 @@ The whole sign-off runs on run 15's final layout (commit 9928d76), from a
 checkout of commit 5bc8d34 with the pending list of commit faa602c, as
 ``signoff run signoff/ustka_rfe.toml -j 3 --record``. A first start stopped at
 once when the disk filled and its bench build failed. The second start had not
-ended when this record was written, so there is no verdict yet and no figure in
+ended when this record was written, 2 hours 50 minutes after it started, so there is no verdict yet and no figure in
 ``runs/signoff.csv``. Every check that had ended passed, clocks (the port
 register skew that failed run 10) among them:
 
@@ -35,6 +35,7 @@ register skew that failed run 10) among them:
    PASS  clocks       16 of 16 items passed, 8479 s
    PASS  sdc          21 of 21 items passed, 8480 s
    PASS  macros       19 of 19 items passed, 8510 s
+   PASS  lvs          7 of 7 items passed, 8856 s
 
 The slack check's timing reports give, in ps (worst slack of each):
 
@@ -74,3 +75,6 @@ The DRC check was also run on its own with another draw of windows
    PASS  drc          3 of 3 items passed, 2927 s
          note: the deck ran on 300 of the die's 1496 windows; --seed draws others
          note: 172577 markers lie in 15 rules that stock blocks break too, and are not judged
+
+The checks still running were drc (the run's own draw), routing and goals, in
+which ``latency_cycles`` stands open in ``signoff/pending``.
