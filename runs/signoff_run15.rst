@@ -76,5 +76,6 @@ The DRC check was also run on its own with another draw of windows
          note: the deck ran on 300 of the die's 1496 windows; --seed draws others
          note: 172577 markers lie in 15 rules that stock blocks break too, and are not judged
 
-The checks still running were drc (the run's own draw), routing and goals, in
-which ``latency_cycles`` stands open in ``signoff/pending``.
+The checks not yet judged were drc (the run's own draw of windows), routing,
+levels, goals (where ``latency_cycles`` stands open in ``signoff/pending``),
+faults and record.
