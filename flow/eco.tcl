@@ -136,6 +136,52 @@ while {$sweeping} {
 }
 puts "eco: $swept gates swept"
 
+# Buffer each input port that now meets logic, as the placement stage buffers
+# every port: a port that the start left unread (a reserved sideband bit) is
+# read by the revision's new logic straight from its pin. The buffer stands at
+# the pin, and the legalization below moves it into a row.
+set eco_port_buffer BUFx2_ASAP7_75t_R
+set port_buffers 0
+set core [$block getCoreArea]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set logic_loads {}
+  foreach iterm [$net getITerms] {
+    if {![string match "BUF*" [[[$iterm getInst] getMaster] getName]]} {
+      lappend logic_loads $iterm
+    }
+  }
+  if {[llength $logic_loads] == 0} {
+    continue
+  }
+  set port_name [$bterm getName]
+  set safe_name [string map {[ _ ] _} $port_name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $eco_port_buffer] eco_input_$safe_name]
+  set buffered_net [odb::dbNet_create $block eco_input_${safe_name}_net]
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set x [expr {max([$core xMin], min([$core xMax] - 2000, ([$box xMin] + [$box xMax]) / 2))}]
+  set y [expr {max([$core yMin], min([$core yMax] - 2000, ([$box yMin] + [$box yMax]) / 2))}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  touch $net
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $buffered_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered_net
+  touch $buffered_net
+  puts "eco: input port $port_name buffered by [$buffer getName] for [llength $logic_loads] logic loads"
+  incr port_buffers
+}
+puts "eco: $port_buffers input ports buffered"
+
 # Collect the new and changed cells
 set new_cells {}
 set new_names [dict create]
