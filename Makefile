@@ -231,10 +231,12 @@ picture: $(BUILD)/$(PICTURE_STAGE).def
 	BUILD_DIR=$(BUILD) PICTURE_STAGE=$(PICTURE_STAGE) PICTURE_FILE=doc/img/ustka_rfe_routed.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1 || { tail -30 $(LOGS)/picture.log; exit 1; }
 
-# Testbench, in Verilator
+# Testbench, in Verilator, with the checkers that look inside the design. The sign-off
+# command runs the bench without them, on RTL and netlists alike.
+BENCH_CHECKS := tb/ustka_rfe_chain_check.sv
 
 bench:
-	python3 scripts/run_bench.py --build $(BUILD)/bench --models $(CELL_MODELS) $(MACRO_MODELS)
+	python3 scripts/run_bench.py --build $(BUILD)/bench --models $(CELL_MODELS) $(MACRO_MODELS) --checks $(BENCH_CHECKS)
 
 # Allocator unit testbench, in Verilator and in the four-state simulator. Each run must end with BENCH PASS.
 UNIT_BENCH := tb/rfe_alloc_tb.sv

@@ -105,6 +105,72 @@ than 32 free pages, both streams keep the AXI4-Stream rules, and the AXI4-Lite
 port keeps the AXI4-Lite rules. The testbench resets its stream models with the
 core.
 
+Chain bank check
+~~~~~~~~~~~~~~~~
+
+A new page must be in another bank than the page before it in its datagram's
+chain. The banks cannot be seen at the ports, so ``make bench`` binds a checker
+(``tb/ustka_rfe_chain_check.sv``) into the testbench in every run. It follows
+both write ports of the page link memory inside the design: the page writer's
+links inside a fragment, and the context manager's links from a datagram's tail
+page to the first page of its next fragment. A link that is not a last link and
+joins two pages of one bank fails the run. Because the checker reaches inside
+the design, ``design.json`` leaves it out, and the sign-off command's runs on RTL
+and netlists, its mutants and ``make eco-bench`` run without it.
+
+The check fails five runs on the RTL as it stands, every time on a link between
+fragments. The allocator keeps a new page out of the bank of the page that it
+took last, for any datagram, and no unit compares a fragment's first page with
+its own datagram's tail page. When fragments of other datagrams arrive in
+between, the first page can land in the tail's bank, often in the next slot,
+because that bank again has the most free pages of its parity. This is a listed
+miss.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 62
+
+   * - Run
+     - Links in one bank
+     - Example
+   * - ``backpressure``
+     - 3 of 138 between fragments
+     - Context 5 holds a datagram of 176-byte fragments, interleaved with
+       three others. Its fragment at byte 528 takes page 384 (bank 12, slot 0).
+       Three fragments of other datagrams follow, the last in bank 1, and its
+       fragment at byte 704 takes page 385 (bank 12, slot 1).
+   * - ``exhaust``
+     - 39 of 573
+     - Context 11's first fragment of 1,480 bytes ends in page 228 (bank 7,
+       slot 4). Its second fragment arrives after fragments of other datagrams
+       and starts in page 224 (bank 7, slot 0).
+   * - ``order``
+     - 6 of 468
+     - Pages 160 and 161 (bank 5) in either order in four datagrams, 96 to 97
+       (bank 3) and 482 to 481 (bank 15)
+   * - ``random``
+     - 2 of 44
+     - Pages 160 to 161 (bank 5) and 256 to 257 (bank 8)
+   * - ``timeout``
+     - 4 of 164
+     - Page 334 to 322 (bank 10) in context 30, four times
+
+No data is lost, and every byte of every frame still matches the model. The
+gather starts each record at its own first page and follows links only inside
+the record, so it never follows a link between fragments. Only when fragments
+arrived in offset order are the two pages read one after the other. The row
+issuer then cannot pair the last row of the first page with the first row of
+the next, so that row is read one cycle later. Of the 54 links, 10 met at the
+row issuer as neighbours, and in only one (pages 384 and 385 above) would the
+pair otherwise have been taken. That cycle did not reach the egress, because the
+datagram's frame left in 45 cycles for its 45 beats right behind the one before
+it.
+
+The check was seen to fail on a copy of the allocator that keeps the open
+page's bank among the candidates and prefers that bank's parity. Eleven of the
+twelve runs failed, seven of them through the check alone, and eight of its
+reports were links inside a fragment.
+
 Allocator unit testbench
 ------------------------
 

@@ -22,6 +22,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", required=True, help="folder for the model and the logs")
     parser.add_argument("--models", nargs="*", default=[], help="cell and memory models")
+    parser.add_argument("--checks", nargs="*", default=[], help="checkers bound into the testbench")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=300, help="seconds a run")
     parser.add_argument("--only", help="run only the plusargs that contain this text")
@@ -43,7 +44,7 @@ def main():
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-j", str(args.jobs),
                "--timescale", bench.get("timescale") or "1ns/1ps",
                "--top-module", bench["top"], "-Mdir", str(build / "model"), "-o", "bench"]
-    command += includes + defines + args.models + design["files"] + sources
+    command += includes + defines + args.models + design["files"] + sources + args.checks
     print("bench: building " + bench["top"], flush=True)
     with open(build / "build.log", "w") as log:
         if subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode != 0:
