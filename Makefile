@@ -308,6 +308,7 @@ eco-src:
 	  git -C $(ECO_SRC) apply $$patch || { echo "eco-src: FAIL, $$patch does not apply"; exit 1; }; \
 	done
 	@echo "eco-src: $(ECO_SRC) holds the base files with $(notdir $(ECO_PATCHES))"
+	@mkdir -p $(ECO_BUILD)
 	python3 scripts/eco_design.py --source $(ECO_SRC) --output $(ECO_BUILD)/design.json
 
 eco-lint: eco-src
