@@ -62,5 +62,7 @@ that had less than 10 ps in hand. The repair after routing was left free on
 That is 31 cells added or resized of the 300 allowed, and 4 moved of 1,000.
 None of the 2,592 clock tree cells changed. The routed netlist was proved equal
 to the patched RTL with ``scan_en`` at 0 (``make eco1-equivalence``, exit 0),
-and the scan flush passed on all 16 chains (502 s). No sign-off run was made on
-this revision.
+and the scan flush passed on all 16 chains (502 s). The stage was run again at
+commit e8291a5, which buffers input ports that new logic reads, and gave the
+same figures, since ECO 1 reads no new port. The proof and the flush passed
+again. Its database is the start of ECO 2, and no sign-off runs on it alone.

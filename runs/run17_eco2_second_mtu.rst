@@ -28,11 +28,11 @@ On run 16:
      - ECO 2
    * - Setup WNS at SS
      - +10.9 ps
-     - −497.3 ps (12 endpoints)
+     - −496.0 ps (12 endpoints)
      - +10.9 ps
    * - Hold WNS at FF
      - +5.0 ps
-     - −36.6 ps (1 endpoint)
+     - −25.1 ps (1 endpoint)
      - +5.0 ps
    * - Router violations
      -
@@ -48,18 +48,25 @@ On run 16:
      - Resized
      - Moved
    * - ECO 2
-     - 166 (29 scan flops, 42 inverters on their outputs and elsewhere, 95 gates and buffers)
+     - 163 (29 scan flops, 43 inverters, 8 buffers with the port buffer, 83 gates)
      - 2
      - 5
      - 2
 
-That is 171 added or resized of the 300 allowed, and 2 moved of 1,000. None of
+That is 168 added or resized of the 300 allowed, and 2 moved of 1,000. None of
 the 2,592 clock tree cells changed. The routed netlist was proved equal to the
 patched RTL with ``scan_en`` at 0 (``make eco2-equivalence``, exit 0), and the
 scan flush passed on all 16 chains (378 s).
 
-Of the sign-off, only the frozen check has run on this revision. It passed in
-391 s with no change to the ports, pins, pin order, outline or clock tree beyond
-the 31 new flops that the configuration's frozen table excepts, and it counted
-182 cells added, 4 removed, 20 resized and 6 moved over both ECOs. No whole
-sign-off has run on this revision.
+The first form of the stage left ``rx_axis_tuser[9]`` driving the new logic
+straight from its pin, because the base never reads that port and so gave it no
+buffer. Sign-off's electrical check failed it (port_buffers). The stage now
+buffers every input port that meets logic after the netlist update, as the place
+stage does for the base, and legalizes the buffer with the other new cells. The
+figures above are from that stage (commit e8291a5), which added 163 cells
+against 166 before, with ``eco_input_rx_axis_tuser_9_`` among them. The routed
+netlist was again proved equal to the patched RTL (exit 0), and the scan flush
+passed on all 16 chains.
+
+The sign-off groups run on this revision are recorded in
+``runs/signoff_eco.rst``.
