@@ -152,8 +152,8 @@ drive it to 1 for ``MTU_ALT`` and to 0 for ``MTU``. The classifier can drive the
 same sideband to both revisions, and because both registers reset to 1,500 the
 bit has no effect until ``MTU_ALT`` is written. If the classifier's sideband map
 puts the select on another of bits 15 to 10, the ECO revision follows it by a
-metal-only change that moves one net at the ingress from the pin of bit 9 to the
-pin of that bit. No cell or pin moves.
+metal-only change that moves one net, from the pin of bit 9 to its input buffer,
+over to the pin of that bit. No cell or pin moves.
 
 Power
 -----
