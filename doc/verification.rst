@@ -403,10 +403,13 @@ flow at full size through routing, the repair after routing and the final stage,
 the equivalence check of the synthesized netlist and of the routed netlist
 against the RTL, ``signoff run --early`` on the placed layout, the floorplan
 targets check, and a check of the flow's slack and router violations against
-``signoff/pending``. From a clean checkout of commit 7de29f7 with an empty home
-folder, all 17 steps passed in 15 minutes, and the mutants caught were 29 of 30
-and 19 of 20 in control logic. CI does not run the ECO stages, whose layout and
-proofs ``make eco1 eco2`` and the targets beside them run.
+``signoff/pending``. From a clean checkout of commit 6b756c9 with an empty home
+folder, all 17 steps passed in 17 minutes, and the final database that the flow
+built equals run 15's byte for byte. CI does not run the ECO stages, whose
+layout and proofs ``make eco1 eco2`` and the targets beside them run. It does
+not run ``make bench`` either, whose chain bank check fails five runs (see
+*Chain bank check*); the sign-off's bench runs, which CI does run, leave that
+check out.
 
 Both equivalence checks hold ``scan_en`` at 0. The routed netlist's stitched
 scan outputs are left out of the netlist and of the RTL's reference, because the
