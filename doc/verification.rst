@@ -251,7 +251,7 @@ Coverage and mutants
 All runs together must reach 90% of the RTL's lines and of its branches. Of
 mutants drawn by the sign-off, the runs must catch 26 of 30 over all modules and
 14 of 20 in control logic. A surviving mutant is answered with a better test.
-Mutants are checked from the first landing whose testbench
+Mutants are checked from the first commit whose testbench
 passes, and coverage from RTL freeze.
 
 Mutant results
@@ -397,7 +397,7 @@ project's checks. The block is signed off when one such run gives ``SIGNOFF
 PASS`` for both revisions and the project's checks pass. Until then every miss
 stands in ``signoff/pending`` with its figure.
 
-On every landing CI runs the allocator's unit testbench, the ECO revision's lint
+On every push, CI runs the allocator's unit testbench, the ECO revision's lint
 and testbench, ``signoff run --only lock,design,bench,coverage,mutants``, the
 flow at full size through routing, the repair after routing and the final stage,
 the equivalence check of the synthesized netlist and of the routed netlist
