@@ -372,18 +372,20 @@ early: $(EARLY_INPUT)
 	signoff run $(CONFIG) --early $(EARLY_INPUT)
 
 # The whole sign-off run of each revision, one after the other, then the
-# project's own checks of each; every one runs, and any failure fails the target
+# project's own checks of each; every one runs, and any failure fails the target.
+# SIGNOFF_ARGS passes options to both runs, for example "-j 8 --record".
 ECO_LAST := $(BUILD)_eco$(words $(ECO_PATCHES))
+SIGNOFF_ARGS ?=
 
 signoff: views
 	@status=0; \
-	signoff run $(CONFIG) --out build/signoff/base || status=1; \
+	signoff run $(CONFIG) $(SIGNOFF_ARGS) --out build/signoff/base || status=1; \
 	for check in cells reset-check floorplan-check scan-flush hold-report; do $(MAKE) $$check || status=1; done; \
 	BUILD_DIR=$(BUILD) CLOCK_STAGE=6_final $(PNR_RUN) scripts/clock_report.tcl > $(LOGS)/clock_report.log 2>&1 || status=1; \
 	grep -E "^(clock|clk|ctrl_clk|ingress|egress|registers) " $(LOGS)/clock_report.log; \
 	$(MAKE) eco-src $(ECO_LAST)/6_final.gds || status=1; \
 	$(MAKE) views VIEW_BUILD=$(ECO_LAST) || status=1; \
-	signoff run $(CONFIG) -D variant=eco --out build/signoff/eco || status=1; \
+	signoff run $(CONFIG) -D variant=eco $(SIGNOFF_ARGS) --out build/signoff/eco || status=1; \
 	for eco in $(foreach index,$(shell seq $(words $(ECO_PATCHES))),eco$(index)); do \
 	  $(MAKE) $$eco-equivalence $$eco-scan-flush || status=1; \
 	done; \
