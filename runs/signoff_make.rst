@@ -129,3 +129,56 @@ The ECO targets of ``make signoff`` passed on these databases:
      - pass, 16 chains of 40,838 flops (longest 2,718), 447 s
    * - ``make eco2-scan-flush``
      - pass, 16 chains of 40,867 flops (longest 2,728), 436 s
+
+The ECO revision's whole run then took 10,814 s (3 hours) at eight jobs and
+ended with ``SIGNOFF OPEN``. Every check passed but the latency goal, as on the
+base:
+
+::
+
+   PASS  lock 2/2, size 2/2, structure 7/7, bench 16/16, design 14/14, equiv 6/6
+   PASS  coverage 3/3, frozen 6/6, rtl 6/6, gatesim 24/24, mutants 2/2, placement 4/4
+   PASS  grid 7/7, crossings 5/5, power 4/4, ir 2/2, electrical 13/13, parasitics 3/3
+   PASS  slack 36/36, corners 11/11, exceptions 3/3, constrained 19/19, clocks 16/16
+   PASS  sdc 21/21, macros 19/19, lvs 7/7, routing 5/5, drc 3/3
+   OPEN  goals        5 of 6 items passed
+         fail bench_latency_cycles: 20 (at most 17)
+   SIGNOFF OPEN ustka_rfe-eco (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
+
+The run recorded its figures in ``runs/signoff.csv``: 199 cells added or
+resized, setup slack 16.2 ps, hold slack 3.3 ps, 368.4 mW, 2.368 m of wire and
+123,465 synthesized cells. IR drop is 1.66% on VDD and 1.74% on VSS. The
+mutants give 26 of 30 over all modules and 18 of 20 in control logic, with
+the survivors 0, 3, 13 and 24 of the full draw and 101 and 105 of the control
+draw (``runs/signoff_eco.rst``). The DRC draw of 300 windows judged no marker
+(177,190 markers in the 15 rules that stock blocks break too). The worst slack
+of each mode and corner, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup
+     - Hold
+   * - func, SS
+     - +16.2
+     - +18.1
+   * - func, TT
+     - +111.2
+     - +9.9
+   * - func, FF
+     - +117.0
+     - +3.3
+   * - shift, SS
+     - +6,535.5
+     - +18.1
+   * - shift, TT
+     - +6,676.4
+     - +9.9
+   * - shift, FF
+     - +6,743.9
+     - +3.3
+
+Neither revision is signed off, because only ``SIGNOFF PASS`` is. The release
+bars (``--release``) were not run on either, because they fail on any open
+item.
