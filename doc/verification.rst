@@ -80,6 +80,14 @@ against the reference model.
        queued behind it, and interleaved 200-byte fragments with the egress rate
        asserted
      - DR-02, DR-12, DR-15
+   * - ``+test=interleave``
+     - The last fragment of a datagram, a whole packet, then the datagram's
+       offset-0 fragment of 40 to 128 bytes, back to back or up to three cycles
+       apart, over IPv4 and IPv6. The datagram's job is taken while the gather
+       still reads the packet's first page ahead of its record. Then a short
+       whole packet right behind a long one. See *Read-ahead and a second job*
+       below.
+     -
    * - ``+test=mtu``
      - MTU changes during traffic, the smallest MTUs, an unfragmented IPv6
        datagram cut with the identification counter, and IPv4 with DF
@@ -104,6 +112,24 @@ These assertions hold in every run: no page is freed twice, no bank holds more
 than 32 free pages, both streams keep the AXI4-Stream rules, and the AXI4-Lite
 port keeps the AXI4-Lite rules. The testbench resets its stream models with the
 core.
+
+Read-ahead and a second job
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``interleave`` run fails on the RTL as it stands, and ``design.json``
+leaves it out, so the sign-off command does not run it. This is a listed miss.
+When the gather takes a job with its read side idle, it reads the first page
+ahead and sizes those rows from the first link and the first record. It keeps
+taking the first record of every later job as well. A job taken before the rows
+of the read-ahead page have all arrived therefore replaces the length that
+sizes them. In the first variant a 624-byte packet is read ahead, and the
+64-byte offset-0 record of the datagram behind it cuts the packet's sixth row
+(bytes 160 to 191). The packet's later rows move up by 32 bytes, and its last
+32 bytes are taken from padding and the datagram's first row (``output frame 0:
+644 bytes, expected 644; first difference at byte 180``). The datagram's frame
+then waits for bytes that never come, until the watchdog ends the run. A whole
+packet of 40 to 160 bytes that follows a whole packet of 170 to 1,480 bytes
+within three cycles fails in the same way.
 
 Chain bank check
 ~~~~~~~~~~~~~~~~

@@ -949,6 +949,43 @@ def backpressure():
     return case
 
 
+# Interleave
+
+def read_ahead_hazard(case, version, index, first, whole, head, gap):
+    """A whole packet completes between the two fragments of a datagram, whose offset-0 fragment
+    completes it while the gather still reads the packet's first page ahead of its records."""
+    flow = Flow(version, first, 2100 + index, 0x0600 + index, host=10)
+    packet = Flow(version, whole, 2140 + index, 0x0640 + index, host=11)
+    case.frame(flow.piece(head, first - head, False), tuser=0x60 + index)
+    case.frame(packet.whole(), tuser=0x70 + index)
+    case.frame(flow.piece(0, head, True), tuser=0x80 + index, idle=gap)
+    case.wait_tx()
+    case.read("FREE_PAGES", NUM_PAGES)
+    case.read("CONTEXTS_IN_USE", 0)
+    case.axi_wait()
+
+
+def interleaved():
+    case = Case("interleave", "a datagram completed right behind a whole packet whose first page is read ahead")
+    case.tready(TREADY_HIGH)
+
+    # Vary the sizes, the gap before the completing fragment and the version
+    variants = [(4, 1064, 624, 64, 0), (4, 1064, 624, 64, 3), (4, 240, 200, 40, 0), (4, 1608, 1480, 128, 1),
+                (6, 1064, 624, 64, 0)]
+    for index, (version, first, whole, head, gap) in enumerate(variants):
+        read_ahead_hazard(case, version, index, first, whole, head, gap)
+
+    # Send a short whole packet right behind a long one
+    for index, (version, whole, short) in enumerate(((4, 624, 64), (6, 1200, 100))):
+        case.frame(Flow(version, whole, 2180 + index, 0x0680 + index, host=12).whole(), tuser=0xA0 + index)
+        case.frame(Flow(version, short, 2190 + index, 0x0690 + index, host=13).whole(), tuser=0xB0 + index)
+        case.wait_tx()
+    case.read("FREE_PAGES", NUM_PAGES)
+    case.read("CONTEXTS_IN_USE", 0)
+    case.finish()
+    return case
+
+
 # MTU
 
 def mtu():
@@ -1176,8 +1213,8 @@ def random_mix(seed=1):
     return case
 
 
-CASES = [workload, order, overlap, drops, exhaust, timeout, backpressure, mtu, registers, core_reset, ctrl_reset,
-         random_mix]
+CASES = [workload, order, overlap, drops, exhaust, timeout, backpressure, interleaved, mtu, registers, core_reset,
+         ctrl_reset, random_mix]
 
 
 def build_all():
