@@ -466,6 +466,104 @@ scan flush runs on each ECO database with that revision's chain file
 (``make eco1-scan-flush``, ``make eco2-scan-flush``). On run 15 both proofs
 passed, and the flush passed on both ECO databases (16 of 16 chains).
 
+Mutants of the ECO revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``-D variant=eco`` the sign-off draws its mutants from the patched RTL in
+``build/eco/src``. Besides the base's two survivors, the draw leaves mutants 0,
+3 and 24 of all modules and 101 of control logic, which the base's ``overlap``
+run catches. ECO 1 drops every overlapped datagram before it reaches the
+gather, so that run no longer sends one through the verify pass. The figures
+come from ``signoff run signoff/ustka_rfe.toml -D variant=eco --only
+lock,design,bench,mutants -j 4``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Draw
+     - Bar
+     - Before the paired read section
+     - After it
+   * - All modules
+     - 26 of 30
+     - 26 of 30 (86.7%)
+     - 27 of 30 (90%)
+   * - Control logic
+     - 14 of 20
+     - 18 of 20 (90%)
+     - 18 of 20 (90%)
+
+Mutant 24 holds the write enable of bank 1's low page macro at 1
+(``u_pagebuf.g_bank[1].u_ram_low``). Every read of the bank then also writes the
+bank's last write data into the row that it reads. The read itself returns the
+old word, so only a row that is read twice shows the change. Without the verify
+pass, only a refused paired read does that. The row issuer offers a page's last
+row together with the next page's first row, and when the first read is refused
+and the second is taken, the second row is read again. The first read is
+refused when the page writer wrote the same bank in the cycle before.
+
+Patch 01 therefore adds a last section to the ``exhaust`` run
+(``paired_reads_meet_writes`` in ``model/gen_cases.py``). It holds 68 datagrams
+of seven pages, which leaves fewer free pages than an early page end needs, so
+the page writer stays in a bank for its whole page. Each datagram's first
+fragment has 1,288 bytes and ends in a one-row page, and its second fragment is
+one row of 8 to 24 bytes. The banks that the allocator avoids cover only the
+gather's two oldest page descriptors, so the writer can open a page in the bank
+of a third. When that descriptor is the one-row page, its read is refused
+beside the taken read of the second fragment's row. In each of 200 attempts, one
+held datagram is completed by its last fragment, and a new datagram's first two
+fragments follow after a random gap of 0 to 47 cycles. The meeting depends on
+the cycle. It happens in six of the attempts, two of them with the second row
+in bank 1. The run grows from 16,210 to 52,048 cycles. In the sign-off's bench
+it takes 4.8 s instead of 1.5 s, and the twelve runs take 17 s together instead
+of 13 s, within the 40 s stated above. In ``make eco-bench`` they take 12 s. On a copy of the patched RTL with mutant 24 made by hand, the
+run fails, and the sign-off's mutant check catches the mutant in it:
+
+::
+
+   [29010] ERROR: output frame 557: 1356 bytes, expected 1356; first difference at byte 1308 (got 7c, expected de)
+   [38148] ERROR: output frame 638: 1388 bytes, expected 1388; first difference at byte 1308 (got 5e, expected 90)
+   BENCH FAIL 2 errors in run exhaust
+
+Mutants 0, 3 and 101 survive, and no test can catch them in this revision,
+because each sits in logic that only an overlapped datagram reaches. The
+reasons below are an argument from the patched RTL, not a proof. Line numbers
+refer to the files in ``build/eco/src/rtl``.
+
+* In ``rfe_context_update.sv`` an overlap (``record_overlap``) joins the
+  reasons that drop the datagram (lines 749 and 752). The context word is
+  therefore stored or forwarded only when the fragment found no overlap
+  (``update_store``, line 754, used at lines 253 and 254), and the stored flag,
+  ``update_old.overlap || record_overlap`` (line 789), is the old one. A new
+  context starts from a zero word (line 436). A job comes only from an update
+  that stores a completed datagram (``last_check``, line 938, and
+  ``check_pass``, line 1048), either from that update's word (lines 959 and
+  981) or from the context word read back (line 1244). Every stored word and
+  every job therefore has ``overlap`` at 0.
+* In ``rfe_gather.sv`` the verify pass starts only for a job with ``overlap``
+  set (``verify_start``, line 214). The planner keeps the flag as ``overlap_q``
+  (``rfe_gather_planner.sv``, line 229) and, with it at 0, stays in its branch
+  without overlap (lines 244 to 276). That branch sets ``segment_verify`` to 0
+  (lines 254 and 270) and never enters ``STEP_SCAN`` (line 290), the only user
+  of ``scan_cuts`` (lines 176 and 177). Mutant 101 inverts a term of
+  ``scan_cuts``.
+* No row is then marked for the verify pass, so ``u_verify`` gets no beat
+  (``rfe_gather.sv``, line 408). Its ``stage_1``, ``last_2`` and ``last_3`` stay
+  0 (``rfe_gather_verify.sv``, lines 125 to 128), and ``verdict_valid`` never
+  rises (lines 137 to 149). Mutant 3 holds a term of ``last_2``'s next value at
+  0, which it is in every cycle anyway.
+* Mutant 0 changes the IPv4 address sum that ``rfe_gather_header.sv`` forms
+  (line 154). Its only reader is ``u_verify`` (``rfe_gather.sv``, line 412),
+  where it reaches ``verdict_pass`` alone, which counts only while
+  ``verdict_valid`` is high.
+
+A bounded proof of the first point was tried with SymbiYosys on
+``rfe_context_update`` alone, with its state memories and completion queue
+left free and the memories' read word assumed to have ``overlap`` at 0. It
+found no counterexample up to step 10 from reset and had not finished step 11
+after 15 minutes, so it is undecided and proves nothing.
+
 Protocol models
 ---------------
 
