@@ -83,7 +83,8 @@
       "+test=registers",
       "+test=core_reset",
       "+test=ctrl_reset",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=interleave"
     ]
   },
   "spec": "doc/specification.rst",

@@ -381,7 +381,9 @@ flags, the spare bit and the flow metadata. The outer header follows it from the
 header store.
 
 The gather starts the first row read from the offset-0 record's first page at
-once. It then reads the context's records, sorts them by offset in an
+once. The rows of that page are sized by the smaller of the page's fill and the
+offset-0 record's length, each taken once a job, so that the first record of a
+job taken while those rows still arrive does not change them. It then reads the context's records, sorts them by offset in an
 eight-entry table while the first fragment streams, and plans the segments so
 that the newest record wins wherever records overlap. It follows each record's
 pages through their links. The read crossbar has two 256-bit outputs, so the

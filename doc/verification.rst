@@ -116,20 +116,24 @@ core.
 Read-ahead and a second job
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ``interleave`` run fails on the RTL as it stands, and ``design.json``
-leaves it out, so the sign-off command does not run it. This is a listed miss.
-When the gather takes a job with its read side idle, it reads the first page
-ahead and sizes those rows from the first link and the first record. It keeps
-taking the first record of every later job as well. A job taken before the rows
-of the read-ahead page have all arrived therefore replaces the length that
-sizes them. In the first variant a 624-byte packet is read ahead, and the
+The ``interleave`` run failed on the RTL up to commit a0fddb5, when
+``design.json`` left it out. When the gather takes a job with its read side
+idle, it reads the first page ahead and sizes those rows from the first link
+and the first record. Up to that commit it kept taking the first record of
+every later job as well, so a job taken before the rows of the read-ahead page
+had all arrived replaced the length that sized them. In the first variant a 624-byte packet is read ahead, and the
 64-byte offset-0 record of the datagram behind it cuts the packet's sixth row
 (bytes 160 to 191). The packet's later rows move up by 32 bytes, and its last
 32 bytes are taken from padding and the datagram's first row (``output frame 0:
 644 bytes, expected 644; first difference at byte 180``). The datagram's frame
 then waits for bytes that never come, until the watchdog ends the run. A whole
 packet of 40 to 160 bytes that follows a whole packet of 170 to 1,480 bytes
-within three cycles fails in the same way.
+within three cycles failed in the same way.
+
+The gather now takes the first record's length once a job, as the
+specification's section *Re-fragmentation* states, and the run passes with the
+other twelve. ``design.json`` lists it, so ``make bench``, CI and the sign-off's
+bench run it.
 
 Chain bank check
 ~~~~~~~~~~~~~~~~
@@ -454,7 +458,7 @@ ECO revision
 The ECO revision is verified on its own copy of the sources, which
 ``make eco-src`` builds from the base files and the two patches of ``eco/``.
 The patches carry the reference model's ECO behaviour, the regenerated case
-files and the testbench's additions, so the same twelve runs check the ECO
+files and the testbench's additions, so the same thirteen runs check the ECO
 revision: ``overlap`` gains the overlap rejection cases and ``mtu`` the second
 MTU's cases, and every run reads ``MTU_ALT`` at its end. ``make eco-bench`` runs
 them, and CI runs it with ``make eco-lint``. Each new case was seen to fail on

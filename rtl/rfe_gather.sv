@@ -339,7 +339,9 @@ module rfe_gather
         spec_fill_have <= 1'b1;
         spec_fill      <= first_fill;
       end
-      if (first_record_valid) begin
+      // Take the first record's length once a job: a later record belongs
+      // to the job that the planner starts next
+      if (first_record_valid && !spec_length_have) begin
         spec_length_have <= 1'b1;
         spec_length      <= first_record_length;
       end
