@@ -83,8 +83,7 @@
       "+test=registers",
       "+test=core_reset",
       "+test=ctrl_reset",
-      "+test=random +seed=1",
-      "+test=interleave"
+      "+test=random +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

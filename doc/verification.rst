@@ -53,6 +53,12 @@ against the reference model.
        duplicate one beat after the completing fragment, and a fragment right
        behind a completing one whose first page meets the datagram's first
        page in its bank. Prints the latency with and without that contention.
+       Last, the last fragment of a datagram, a whole packet, then the
+       datagram's offset-0 fragment of 40 to 128 bytes, back to back or up to
+       three cycles apart, over IPv4 and IPv6, so that the datagram's job is
+       taken while the gather still reads the packet's first page ahead of its
+       record; then a short whole packet right behind a long one (see
+       *Read-ahead and a second job* below).
      - DR-01, DR-03, DR-15
    * - ``+test=overlap``
      - Overlaps with the newest record winning, exact duplicates, a zero-sum
@@ -80,14 +86,6 @@ against the reference model.
        queued behind it, and interleaved 200-byte fragments with the egress rate
        asserted
      - DR-02, DR-12, DR-15
-   * - ``+test=interleave``
-     - The last fragment of a datagram, a whole packet, then the datagram's
-       offset-0 fragment of 40 to 128 bytes, back to back or up to three cycles
-       apart, over IPv4 and IPv6. The datagram's job is taken while the gather
-       still reads the packet's first page ahead of its record. Then a short
-       whole packet right behind a long one. See *Read-ahead and a second job*
-       below.
-     -
    * - ``+test=mtu``
      - MTU changes during traffic, the smallest MTUs, an unfragmented IPv6
        datagram cut with the identification counter, and IPv4 with DF
@@ -116,12 +114,13 @@ core.
 Read-ahead and a second job
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ``interleave`` run failed on the RTL up to commit a0fddb5, when
-``design.json`` left it out. When the gather takes a job with its read side
-idle, it reads the first page ahead and sizes those rows from the first link
-and the first record. Up to that commit it kept taking the first record of
-every later job as well, so a job taken before the rows of the read-ahead page
-had all arrived replaced the length that sized them. In the first variant a 624-byte packet is read ahead, and the
+The cases at the end of the ``order`` run failed on the RTL up to commit
+a0fddb5, as a run of their own (``interleave``) that ``design.json`` left out.
+When the gather takes a job with its read side idle, it reads the first page
+ahead and sizes those rows from the first link and the first record. Up to
+that commit it kept taking the first record of every later job as well, so a
+job taken before the rows of the read-ahead page had all arrived replaced the
+length that sized them. In the first variant a 624-byte packet is read ahead, and the
 64-byte offset-0 record of the datagram behind it cuts the packet's sixth row
 (bytes 160 to 191). The packet's later rows move up by 32 bytes, and its last
 32 bytes are taken from padding and the datagram's first row (``output frame 0:
@@ -131,9 +130,11 @@ packet of 40 to 160 bytes that follows a whole packet of 170 to 1,480 bytes
 within three cycles failed in the same way.
 
 The gather now takes the first record's length once a job, as the
-specification's section *Re-fragmentation* states, and the run passes with the
-other twelve. ``design.json`` lists it, so ``make bench``, CI and the sign-off's
-bench run it.
+specification's section *Re-fragmentation* states. The sign-off command allows
+twelve bench runs, so the cases moved to the end of the ``order`` run, where
+``make bench``, CI and the sign-off's bench run them. On the RTL of commit
+a0fddb5 that run fails in the first variant with the message above (output
+frame 1379 there) and then the watchdog; with the change it passes.
 
 Chain bank check
 ~~~~~~~~~~~~~~~~
@@ -458,7 +459,7 @@ ECO revision
 The ECO revision is verified on its own copy of the sources, which
 ``make eco-src`` builds from the base files and the two patches of ``eco/``.
 The patches carry the reference model's ECO behaviour, the regenerated case
-files and the testbench's additions, so the same thirteen runs check the ECO
+files and the testbench's additions, so the same twelve runs check the ECO
 revision: ``overlap`` gains the overlap rejection cases and ``mtu`` the second
 MTU's cases, and every run reads ``MTU_ALT`` at its end. ``make eco-bench`` runs
 them, and CI runs it with ``make eco-lint``. Each new case was seen to fail on

@@ -309,7 +309,8 @@ def head_bank_contention(case):
 # Order
 
 def order():
-    case = Case("order", "reverse and interleaved order, IPv4 options, IPv6, unfragmented and same-key packets")
+    case = Case("order", "reverse and interleaved order, IPv4 options, IPv6, unfragmented and same-key packets, "
+                         "and datagrams completed right behind a whole packet whose first page is read ahead")
 
     # In order, reverse and scrambled
     flow = v4(3000, 11, 0x0101)
@@ -385,6 +386,8 @@ def order():
             case.wait_tx(idle=0)
     case.wait_tx()
     ninth_record_at_update(case)
+    case.wait_tx()
+    read_ahead(case)
     case.finish()
     return case
 
@@ -949,7 +952,7 @@ def backpressure():
     return case
 
 
-# Interleave
+# Read-ahead and a second job
 
 def read_ahead_hazard(case, version, index, first, whole, head, gap):
     """A whole packet completes between the two fragments of a datagram, whose offset-0 fragment
@@ -965,8 +968,8 @@ def read_ahead_hazard(case, version, index, first, whole, head, gap):
     case.axi_wait()
 
 
-def interleaved():
-    case = Case("interleave", "a datagram completed right behind a whole packet whose first page is read ahead")
+def read_ahead(case):
+    """Jobs taken while the gather still reads a whole packet's first page ahead, from an idle egress."""
     case.tready(TREADY_HIGH)
 
     # Vary the sizes, the gap before the completing fragment and the version
@@ -982,8 +985,7 @@ def interleaved():
         case.wait_tx()
     case.read("FREE_PAGES", NUM_PAGES)
     case.read("CONTEXTS_IN_USE", 0)
-    case.finish()
-    return case
+    case.axi_wait()
 
 
 # MTU
@@ -1213,8 +1215,8 @@ def random_mix(seed=1):
     return case
 
 
-CASES = [workload, order, overlap, drops, exhaust, timeout, backpressure, interleaved, mtu, registers, core_reset,
-         ctrl_reset, random_mix]
+CASES = [workload, order, overlap, drops, exhaust, timeout, backpressure, mtu, registers, core_reset, ctrl_reset,
+         random_mix]
 
 
 def build_all():
