@@ -137,6 +137,10 @@ set route_cap_margin 10
 # the flow's extraction did. Hold keeps 5 ps for the same reason at FF.
 set repair_setup_margin 10.0
 set repair_hold_margin 5.0
+# Where an ECO leaves more than eco_spread_ends ends under the setup margin, its
+# setup repair is left free only on the cells that eco_shared_paths of them share
+set eco_spread_ends 100
+set eco_shared_paths 2
 set repair_slew_margin 10
 set repair_cap_margin 10
 set antenna_margin 10
