@@ -191,3 +191,23 @@ the final layout from run 13 on.
      - none
      - 0
      - `run17_eco2_second_mtu.rst`
+   * - 18
+     - 683b1bd
+     - 154,893
+     - final
+     - +10.7 (extracted)
+     - 0.0
+     - +5.7 (FF, extracted)
+     - 0
+     - 0
+     - `run18_gather_length.rst`
+   * - 19
+     - 2ac457e
+     - 154,893 with 52 and 162 added
+     - ECO 1 and ECO 2 on run 18
+     - +7.9, +10.6
+     - 0.0
+     - +5.7
+     - none
+     - 0
+     - `run19_eco_on_run18.rst`
