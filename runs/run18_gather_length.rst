@@ -63,9 +63,12 @@ reports on the final database (``make hold-report``, ``scripts/clock_report.tcl`
    * - ``clk`` register spread at SS, FF
      - 47.2 ps, 36.1 ps
      - 53.5 ps, 44.9 ps
-   * - Macro clock pins: spread at SS; mean lead over the registers at SS
-     - 28.5 ps; 114 ps
-     - 26.4 ps; 89.2 ps
+   * - Macro clock pins: spread at SS, final
+     - 28.5 ps
+     - 26.4 ps
+   * - Macros' lead over the registers that feed them, clock tree stage
+     - 105 to 120 ps, mean 114 ps (one delay buffer at the register root)
+     - 87.2 to 104.2 ps, mean 97.3 ps (no delay buffer)
    * - Port registers furthest from the mean, SS and FF
      - 11.4 ps, 5.7 ps
      - 12.4 ps, 8.0 ps
@@ -92,10 +95,11 @@ reports on the final database (``make hold-report``, ``scripts/clock_report.tcl`
    total                        8289       4955
 
 One gate of the RTL moved the layout as a whole: the clock tree, the macro
-lead and the hold buffers came out differently on the same scripts. The
-macros' lead fell from 114 ps to 89.2 ps, below the plan's 92 ps, and the
-hold buffers moved from the macros' outputs (1,140 to 7) to their data inputs
-(43 to 2,590). Setup and hold at the flow's extraction stay met with the same
+lead and the hold buffers came out differently on the same scripts. The macro
+tree came out within 8 ps of the plan's 100 ps lead, so the stage added no
+delay buffer, where run 15 needed one that took the lead to 114 ps. The hold
+buffers moved from the macros' outputs (1,140 to 7) to their data inputs (43
+to 2,590). Setup and hold at the flow's extraction stay met with the same
 margins, and the register spread is 53.5 ps against the aim of about 40 ps.
 These are the flow's figures; the sign-off's are in ``runs/signoff_make.rst``.
 
