@@ -927,13 +927,15 @@ checks*.
 ECO readiness
 -------------
 
+The ECO script locks the clock tree's cells in place while its repair runs.
+Where a change leaves more than 100 ends under the repair's setup margin, the
+repair may change only the cells that two or more of their paths share, so that
+it speeds the shared logic instead of each end's own flop and last gate.
+
 Both ECOs are designed in from the first floorplan. Each may add or resize up to
 300 cells and move up to 1,000. The clock tree is frozen, so new flops join the
 nearest existing clock leaf and are stitched into the nearest scan chain by the
-ECO script, which locks the tree's cells in place while its repair runs. Where
-a change leaves more than 100 ends under the repair's setup margin, the repair
-may change only the cells that two or more of their paths share, so that it
-speeds the shared logic instead of each end's own flop and last gate. Placement leaves density headroom around the context loop, the
+ECO script. Placement leaves density headroom around the context loop, the
 register block and the MTU logic of the re-fragmenter.
 
 Overlap rejection
