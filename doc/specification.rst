@@ -5,8 +5,8 @@ Ustka-RFE rebuilds GTP-U datagrams whose outer IPv4 or IPv6 header was
 fragmented, checks them, and sends them on cut to the egress MTU with new outer
 headers. One copy serves one 200G port group. It sits between the classifier on
 its west side and the egress scheduler on its east side. The block is one flat
-level, ``ustka_rfe``, in ASAP7 at 1.35 GHz, with about 154,000 standard cells in
-its latest layout (run 15) and 43 SRAM macros.
+level, ``ustka_rfe``, in ASAP7 at 1.35 GHz, with about 155,000 standard cells in
+its latest layout (run 18) and 43 SRAM macros.
 
 The ports, stream formats and registers are specified in *Ustka-RFE interface*.
 The connections that the chip must provide are given in *Ustka-RFE integration
@@ -680,8 +680,9 @@ With the RTL frozen, the routed block of run 11 holds 174,208 standard cells of
 1.3:1, and with the 2.16 um margin a die of about 451.5 x 348.3 um. The flow
 sizes the core from the synthesized cell area, before scan, the clock tree and
 the repairs add their cells, so run 11's die is 438.264 x 339.120 um and its
-final utilization 61%. Run 15, the latest layout, keeps that die and holds
-153,765 standard cells in a design area of 87,716 um2, which is 60%.
+final utilization 61%. Run 15 kept that die and held 153,765 standard cells in
+a design area of 87,716 um2, which is 60%. Run 18, the latest layout, keeps it
+too and holds 154,893 standard cells in 87,989 um2, which is 61%.
 
 Bands
 ~~~~~
@@ -781,7 +782,8 @@ registers and the macro's own. Delay buffers at the root of the macro tree, or
 at the root of the register tree where the macro tree is too slow, bring the
 mean to within one buffer's delay above 92 ps. In run 15 the macro tree alone
 gave a lead of 84 ps, and one buffer at the register root took it to 105 to
-120 ps, with a mean of 114 ps, on the estimate.
+120 ps, with a mean of 114 ps, on the estimate. In run 18 the macro tree alone
+gave 87.2 to 104.2 ps, with a mean of 97.3 ps, and no buffer was needed.
 
 The two clocks are balanced to one mean register latency by buffers at the root
 of the earlier one. The placement estimate reads the large ``clk`` tree 23 ps
@@ -793,41 +795,42 @@ tree only 2 ps later (run 11). ``clk`` is therefore aimed 20 ps later than
    :header-rows: 1
    :widths: 28 18 18 18 18
 
-   * - Run 15, final layout
+   * - Run 18, final layout
      - Clock pins
      - Latency at SS (ps)
      - Spread at SS (ps)
      - Latency at FF (ps)
    * - ``clk`` registers
-     - 40,756
-     - 371.3 to 418.5, mean 386.6
-     - 47.2
-     - 235.3 to 271.5, mean 246.7
+     - 40,757
+     - 365.0 to 418.5, mean 380.8
+     - 53.5
+     - 225.5 to 270.4, mean 239.2
    * - ``clk`` macros
      - 43
-     - 271.7 to 300.2, mean 287.3
-     - 28.5
-     - 168.4 to 188.1, mean 179.9
+     - 277.3 to 303.7, mean 291.6
+     - 26.4
+     - 169.2 to 188.2, mean 180.1
    * - ``ctrl_clk`` registers
      - 86
-     - 402.3 to 403.3, mean 402.7
+     - 377.5 to 378.4, mean 378.0
      - 0.9
-     - 241.8 to 242.9, mean 242.4
+     - 226.2 to 226.8, mean 226.5
 
-The means of the two clocks' registers are 16.1 ps apart at SS (``ctrl_clk``
-later) and 4.3 ps at FF (``clk`` later) on run 15's final extraction, where run
-11 had 25.8 ps and 0.3 ps. Paths between the clocks are timed with the propagated
+The means of the two clocks' registers are 2.8 ps apart at SS and 12.7 ps at FF
+(``clk`` later at both) on run 18's final extraction, where run 15 had 16.1 ps
+(``ctrl_clk`` later) and 4.3 ps, and run 11 25.8 ps and 0.3 ps. Paths between the clocks are timed with the propagated
 trees, so the difference comes out of their slack.
 
 The registers on port paths are balanced with the rest of their clock by the
-skew bound alone. In run 15 they lie within 11.4 ps of their clock's mean at SS
-and 5.7 ps at FF, against the 37.0 ps that sign-off allows:
+skew bound alone. In run 18 they lie within 12.4 ps of their clock's mean at SS
+and 8.0 ps at FF, against the 37.0 ps that sign-off allows (run 15: 11.4 ps and
+5.7 ps):
 
 .. list-table::
    :header-rows: 1
    :widths: 22 14 16 16 16 16
 
-   * - Port registers, run 15
+   * - Port registers, run 18
      - Count
      - Spread at SS (ps)
      - Furthest from the mean at SS (ps)
@@ -835,25 +838,25 @@ and 5.7 ps at FF, against the 37.0 ps that sign-off allows:
      - Furthest from the mean at FF (ps)
    * - Ingress (``clk``)
      - 601
-     - 6.9
-     - 6.0
-     - 5.3
-     - 3.5
+     - 4.2
+     - 12.4
+     - 5.4
+     - 8.0
    * - Egress (``clk``)
      - 608
-     - 12.1
-     - 11.4
-     - 7.3
-     - 5.7
+     - 11.8
+     - 8.8
+     - 9.6
+     - 7.5
    * - AXI4-Lite (``ctrl_clk``)
      - 81
      - 0.9
+     - 0.5
      - 0.6
-     - 1.1
-     - 0.6
+     - 0.3
 
 The register spread at SS is 24 ps on the clock tree stage's estimate and 47 ps
-after routing (run 15). The extracted clock wires differ from the estimate by
+after routing in run 15, and 53.5 ps after routing in run 18. The extracted clock wires differ from the estimate by
 about 7 ps from one register to another (run 11), which accounts for only part
 of that widening.
 
@@ -1010,11 +1013,12 @@ the ingress's open bank more often and pages end early after a few rows (run 02)
 ``NUM_BANKS`` therefore stays at 16.
 
 The measured size takes the place of the plan's. At 16 banks the frozen RTL
-synthesizes to 123,615 cells, not the 73,000 of the plan, and the excess lies in
+synthesizes to 124,018 cells (123,615 before the gather's change of run 18), not
+the 73,000 of the plan, and the excess lies in
 two units. The context manager keeps its 256 tags with their ages and record
-counts, and its completion queue, in flip-flops (16,001 of the design's 40,842),
+counts, and its completion queue, in flip-flops (16,001 of the design's 40,843),
 and the gather keeps its record table, header stages and output stages in
-7,365 more.
+7,366 more.
 
 The flow adds cells on top of synthesis. Of the 168,305 standard cells in run
 13's routed netlist, 119,676 keep their synthesized names, and the rest are:
@@ -1042,4 +1046,5 @@ The flow adds cells on top of synthesis. Of the 168,305 standard cells in run
 Besides these, the layout holds 21,204 tap cells. The flow after run 13 leaves
 hold repair to the extracted wires after routing, which saved about 6,500 hold
 buffers on run 13's clock tree database. Runs 14 and 15 then took the hold
-buffers to 4,313 and 7,504, and the standard cells to 151,070 and 153,765.
+buffers to 4,313 and 7,504, and the standard cells to 151,070 and 153,765. Run
+18, with the gather's change, has 8,289 hold buffers and 154,893 standard cells.
