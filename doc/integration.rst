@@ -3,7 +3,7 @@ Ustka-RFE integration notes
 
 Four copies of ``ustka_rfe`` sit on the chip, one for each 200G port group,
 between the classifier and the egress scheduler. Each copy is one hardened
-block of 438.264 x 339.120 um (runs 15 and 18) with its ingress stream on the west
+block of 438.426 x 339.120 um (run 18) with its ingress stream on the west
 edge, its egress stream on the east edge, and its AXI4-Lite, clock, reset and
 scan pins on the north edge. These notes give what the chip must provide at
 those pins.

@@ -681,8 +681,9 @@ With the RTL frozen, the routed block of run 11 holds 174,208 standard cells of
 sizes the core from the synthesized cell area, before scan, the clock tree and
 the repairs add their cells, so run 11's die is 438.264 x 339.120 um and its
 final utilization 61%. Run 15 kept that die and held 153,765 standard cells in
-a design area of 87,716 um2, which is 60%. Run 18, the latest layout, keeps it
-too and holds 154,893 standard cells in 87,989 um2, which is 61%.
+a design area of 87,716 um2, which is 60%. Run 18, the latest layout, sizes its die
+from 124,018 synthesized cells to 438.426 x 339.120 um (148,679 um2), and holds
+154,893 standard cells in 87,989 um2, which is 61%.
 
 Bands
 ~~~~~
