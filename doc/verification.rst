@@ -434,9 +434,10 @@ flow at full size through routing, the repair after routing and the final stage,
 the equivalence check of the synthesized netlist and of the routed netlist
 against the RTL, ``signoff run --early`` on the placed layout, the floorplan
 targets check, and a check of the flow's slack and router violations against
-``signoff/pending``. From a clean checkout of commit 6b756c9 with an empty home
-folder, all 17 steps passed in 17 minutes, and the final database that the flow
-built equals run 15's byte for byte. CI does not run the ECO stages, whose
+``signoff/pending``. From a clean checkout of commit 3eb5e45 with an empty home
+folder, all 17 steps passed in 10 minutes, and the final database that the flow
+built equals run 18's byte for byte (from commit 6b756c9, 17 steps in 17
+minutes, on run 15). CI does not run the ECO stages, whose
 layout and proofs ``make eco1 eco2`` and the targets beside them run. It does
 not run ``make bench`` either, whose chain bank check fails five runs (see
 *Chain bank check*); the sign-off's bench runs, which CI does run, leave that
@@ -468,8 +469,9 @@ the RTL before its ECO.
 Each ECO stage's routed netlist is proved equal to its patched RTL with
 ``scan_en`` at 0 (``make eco1-equivalence``, ``make eco2-equivalence``), and the
 scan flush runs on each ECO database with that revision's chain file
-(``make eco1-scan-flush``, ``make eco2-scan-flush``). On run 15 both proofs
-passed, and the flush passed on both ECO databases (16 of 16 chains).
+(``make eco1-scan-flush``, ``make eco2-scan-flush``). On run 15 and again on
+run 18 (run 19) both proofs passed, and the flush passed on both ECO databases
+(16 of 16 chains).
 
 Mutants of the ECO revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
