@@ -18,17 +18,17 @@ ustka_rfe-base,wire_length_um,2.37977e+06
 ustka_rfe-eco,bench_egress_cycles_1500,47
 ustka_rfe-eco,bench_ingress_cycles_1500,47
 ustka_rfe-eco,bench_latency_cycles,20
-ustka_rfe-eco,cell_area_um2,26550.5
-ustka_rfe-eco,core_area_um2,145284
-ustka_rfe-eco,die_area_um2,148624
-ustka_rfe-eco,eco_cells_added_resized,199
+ustka_rfe-eco,cell_area_um2,26828
+ustka_rfe-eco,core_area_um2,145339
+ustka_rfe-eco,die_area_um2,148679
+ustka_rfe-eco,eco_cells_added_resized,291
 ustka_rfe-eco,excepted_endpoints,8
 ustka_rfe-eco,exceptions,10
-ustka_rfe-eco,hold_slack_ns,0.003307
+ustka_rfe-eco,hold_slack_ns,0.004445
 ustka_rfe-eco,max_delays_ns,12.2221
 ustka_rfe-eco,period_ns,0.7407
-ustka_rfe-eco,power_mw,368.395
-ustka_rfe-eco,setup_slack_ns,0.016235
-ustka_rfe-eco,synth_cells,123465
-ustka_rfe-eco,timed_endpoints,177410
-ustka_rfe-eco,wire_length_um,2.3681e+06
+ustka_rfe-eco,power_mw,369.973
+ustka_rfe-eco,setup_slack_ns,0.007017
+ustka_rfe-eco,synth_cells,124268
+ustka_rfe-eco,timed_endpoints,177414
+ustka_rfe-eco,wire_length_um,2.38503e+06

@@ -91,5 +91,37 @@ Sign-off reads setup at SS 3.0 ps worse than the flow's extraction (+10.7 ps)
 on the same ``tx_axis_tready`` path, and its worst hold at FF is 1.3 ps below
 the flow's (+4.4 against +5.7 ps).
 
+ECO revision
+------------
+
+Run 19 was built from an empty ``build/`` in a fresh clone of commit e8296c3,
+updated to commit 0f21d84 (documents only) before the run: ``make views``,
+``make eco-src build/ustka_rfe_eco2/6_final.gds``, ``make views
+VIEW_BUILD=build/ustka_rfe_eco2``. The three databases equal those of the other
+checkouts byte for byte (ECO 1 b2a90a96…, ECO 2 5bc05ef3…). Then ``signoff run
+signoff/ustka_rfe.toml -D variant=eco -j 8 --record`` took 6,712 s (1 hour 52
+minutes) and ended with ``SIGNOFF OPEN``; every check passed but the latency
+goal, as on the base:
+
+::
+
+   PASS  lock, size, structure, bench, design, placement, crossings, equiv, frozen 6/6
+   PASS  coverage, rtl, gatesim, mutants, grid, lvs, drc, parasitics, electrical
+   PASS  slack 36/36, corners, exceptions, constrained, clocks 16/16, sdc, macros, ir, routing
+   OPEN  goals        5 of 6 items passed
+         fail bench_latency_cycles: 20 (at most 17)
+   SIGNOFF OPEN ustka_rfe-eco (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
+
+The frozen group counts 291 cells added or resized over both ECOs (at most
+600) and 126 moved (at most 2,000), with no change to ports, pins, outline or
+clock tree beyond the listed flops. The ECO equivalence checks and scan flushes
+(run 19) passed. Figures: 124,268 synthesized and 155,083 placed cells, 370.0
+mW, 2.385 m of wire, IR drop 1.70% on VDD and 1.75% on VSS, port register skew
+36.5 ps at SS (at most 37.0 ps), clock slew 42.7 ps. The mutants give 27 of 30
+and 18 of 20, with survivors 0, 3 and 13 and 101 and 105, as documented in the
+verification plan. Worst slack in ps, setup and hold: func SS +7.0 and +20.4,
+TT +98.4 and +12.3, FF +145.6 and +4.4; shift SS +6,558.6 and +20.4, TT
++6,692.8 and +12.3, FF +6,746.0 and +4.4.
+
 Neither revision is signed off, because only ``SIGNOFF PASS`` is. The release
 bars (``--release``) fail on any open item and were not run.
