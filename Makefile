@@ -382,7 +382,7 @@ signoff: views
 	signoff run $(CONFIG) $(SIGNOFF_ARGS) --out build/signoff/base || status=1; \
 	for check in cells reset-check floorplan-check scan-flush hold-report; do $(MAKE) $$check || status=1; done; \
 	BUILD_DIR=$(BUILD) CLOCK_STAGE=6_final $(PNR_RUN) scripts/clock_report.tcl > $(LOGS)/clock_report.log 2>&1 || status=1; \
-	grep -E "^(clock|clk|ctrl_clk|ingress|egress|registers) " $(LOGS)/clock_report.log; \
+	grep -E "^(clock|clk|ctrl_clk|ingress|egress|registers|scan|ports) " $(LOGS)/clock_report.log; \
 	$(MAKE) eco-src $(ECO_LAST)/6_final.gds || status=1; \
 	$(MAKE) views VIEW_BUILD=$(ECO_LAST) || status=1; \
 	signoff run $(CONFIG) -D variant=eco $(SIGNOFF_ARGS) --out build/signoff/eco || status=1; \
@@ -390,7 +390,7 @@ signoff: views
 	  $(MAKE) $$eco-equivalence $$eco-scan-flush || status=1; \
 	done; \
 	BUILD_DIR=$(ECO_LAST) CLOCK_STAGE=6_final $(PNR_RUN) scripts/clock_report.tcl > $(ECO_LAST)/logs/clock_report.log 2>&1 || status=1; \
-	grep -E "^(clock|clk|ctrl_clk|ingress|egress|registers) " $(ECO_LAST)/logs/clock_report.log; \
+	grep -E "^(clock|clk|ctrl_clk|ingress|egress|registers|scan|ports) " $(ECO_LAST)/logs/clock_report.log; \
 	exit $$status
 
 # Scan flush through every chain of the latest placed or routed database. With

@@ -94,8 +94,9 @@ foreach corner {ss ff} {
 }
 
 # Collect the registers on port paths: those that an input reaches through
-# logic, and those that reach an output. Scan ports are left out, because
-# they are timed in the shift mode.
+# logic, and those that reach an output. The scan data ports count, since the
+# functional mode times scan_in to each chain's first flop and its last flop to
+# scan_out; scan_en does not, since both modes hold it constant.
 proc is_register {inst} {
   set master [$inst getMaster]
   return [expr {[$master isBlock] || [$master findMTerm CLK] ne "NULL"}]
@@ -182,10 +183,13 @@ proc port_registers {patterns} {
 
 # Print the clock arrival at each interface's port registers against the mean
 # of the clock's registers. Sign-off allows 5% of the period either way.
+# The last group, ports, holds the registers of every interface once.
 set interfaces {
   ingress {rx_axis_*}
   egress {tx_axis_*}
   registers {s_axil_*}
+  scan {scan_in* scan_out*}
+  ports {rx_axis_* tx_axis_* s_axil_* scan_in* scan_out*}
 }
 puts [format "%-9s %-9s %-7s %7s %9s %9s %9s %9s %9s" port clock corner count "min ps" "mean ps" "max ps" "spread ps" "worst ps"]
 foreach {interface patterns} $interfaces {
