@@ -823,9 +823,13 @@ The means of the two clocks' registers are 2.8 ps apart at SS and 12.7 ps at FF
 trees, so the difference comes out of their slack.
 
 The registers on port paths are balanced with the rest of their clock by the
-skew bound alone. In run 18 they lie within 12.4 ps of their clock's mean at SS
-and 8.0 ps at FF, against the 37.0 ps that sign-off allows (run 15: 11.4 ps and
-5.7 ps):
+skew bound alone. In run 18 the AXI ports' registers lie within 12.4 ps of
+their clock's mean at SS and 8.0 ps at FF, against the 37.0 ps that sign-off
+allows (run 15: 11.4 ps and 5.7 ps). The scan chains' first and last flops are
+port registers too, since the functional mode times ``scan_in`` and
+``scan_out``, and they lie up to 34.7 ps from the mean at SS, which leaves the
+least margin; sign-off reads the worst of them, the first flop of chain 9,
+36.5 ps from its own mean. No tree stage balances them as a group:
 
 .. list-table::
    :header-rows: 1
@@ -855,6 +859,18 @@ and 8.0 ps at FF, against the 37.0 ps that sign-off allows (run 15: 11.4 ps and
      - 0.5
      - 0.6
      - 0.3
+   * - Scan chain ends (``clk``)
+     - 30
+     - 50.4
+     - 34.7
+     - 41.0
+     - 28.3
+   * - Scan chain ends (``ctrl_clk``)
+     - 2
+     - 0.2
+     - 0.2
+     - 0.1
+     - 0.1
 
 The register spread at SS is 24 ps on the clock tree stage's estimate and 47 ps
 after routing in run 15, and 53.5 ps after routing in run 18. The extracted clock wires differ from the estimate by
