@@ -49,3 +49,35 @@ shift SS +6,558.6 and +20.4, TT +6,692.0 and +12.3, FF +6,745.8 and +4.4. Port
 register skew 36.5 ps at SS (at most 37.0 ps), clock slew 42.7 ps, IR drop
 1.75%, 369.9 mW, 60.5% utilization of a 148,679 um2 die, 124,018 synthesized
 and 154,893 placed cells, mutants 29 of 30 and 19 of 20.
+
+ECO revision
+------------
+
+The ECO revision's release run (``-D variant=eco``) took 5,948 s (1 hour 39
+minutes) at twelve jobs and ended with ``SIGNOFF FAIL``. As on the base, the
+only item that fails is the open latency goal:
+
+::
+
+   PASS  lock, size 2/2, structure 7/7, bench 16/16, equiv 6/6, design 14/14, crossings 5/5
+   PASS  coverage 3/3, frozen 6/6, mutants 2/2, rtl 6/6, gatesim 24/24, drc 3/3, placement 4/4
+   PASS  lvs 7/7, electrical 13/13, parasitics 3/3, slack 36/36, corners 11/11, grid 7/7, power 4/4
+   PASS  exceptions 3/3, constrained 19/19, clocks 16/16, sdc 21/21, ir 2/2, macros 19/19, routing 5/5
+   PASS  record 19/19
+   FAIL  goals        5 of 6 items passed
+         fail bench_latency_cycles: 20 (at most 17) [open: ...]
+   SIGNOFF FAIL ustka_rfe-eco (not signed off): 29 passed; failed: goals; not applicable: antenna, rebuilt, levels, faults
+
+The frozen group counts 214 cells added, 77 resized (291 of at most 600), 24
+removed and 126 moved (at most 2,000) over both ECOs, with no change to ports,
+pins, pin order, outline or clock tree. Every figure equals that of run 19's
+whole run, and the record check passed on all 19 recorded figures. Worst slack
+in ps, setup and hold: func SS +7.0 and +20.4, TT +98.4 and +12.3, FF +145.6
+and +4.4; shift SS +6,558.6 and +20.4, TT +6,692.8 and +12.3, FF +6,746.0 and
++4.4. Port register skew 36.5 ps at SS, clock slew 42.7 ps, IR drop 1.75%,
+370.0 mW, 60.6% utilization, 124,268 synthesized and 155,083 placed cells. The
+mutants give 27 of 30 and 18 of 20, with survivors 0, 3 and 13 and 101 and 105,
+as the verification plan gives them.
+
+Neither revision is signed off, since only ``SIGNOFF PASS`` is, and the release
+bars fail both on the latency goal alone.
