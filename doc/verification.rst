@@ -439,7 +439,8 @@ folder, all 17 steps passed in 10 minutes, and the final database that the flow
 built equals run 18's byte for byte (from commit 6b756c9, 17 steps in 17
 minutes, on run 15). From a clean checkout of commit 6a3d637, beside a release
 run that used twelve of the machine's cores, all 17 steps passed in 13 minutes,
-with the same database. CI does not run the ECO stages, whose
+with the same database, and from a clean checkout of release 1.0 (commit
+49f6281) all 17 passed in 9 minutes. CI does not run the ECO stages, whose
 layout and proofs ``make eco1 eco2`` and the targets beside them run. It does
 not run ``make bench`` either, whose chain bank check fails five runs (see
 *Chain bank check*); the sign-off's bench runs, which CI does run, leave that

@@ -4,7 +4,8 @@ Release runs of run 18 and run 19
 ``make signoff`` ran on a fresh clone of commit 70c158b, with an empty
 ``build/``, and with the release bars: ``SIGNOFF_ARGS="-j 12 --release"``. The
 design files of that commit (RTL, constraints, flow, ECO patches and scripts)
-are those of release 1.0; later commits change documents and the clock report.
+are those of release 1.0 (commit 49f6281, tag ``v1.0``); later commits change
+documents and the clock report.
 
 The first call, with ``SIGNOFF_ARGS="-j 12 --record --release"``, built both
 revisions from the RTL to GDS and their views in 14 minutes, and each of its
