@@ -297,7 +297,7 @@ An IPv4 frame is a fragment when MF is set or its offset is nonzero. An IPv6
 frame is a fragment when it has a fragment header. The key of an IPv4 fragment is
 its source, destination, identification and protocol, and that of an IPv6
 fragment its source, destination and identification. A fragment whose offset
-and payload reach past byte 16,383 is dropped as too long.
+and payload come to more than 16,383 bytes is dropped as too long.
 
 The offset-0 fragment also gives the UDP and GTP-U fields that the completion
 checks use (*Ustka-RFE specification*, section *Completion and checks*). The UDP
@@ -415,7 +415,7 @@ Counters
      - Frames that fail an ingress check (fragment alone)
    * - 0x118
      - ``DROP_TOO_LONG``
-     - Fragments past byte 16,383 (with their datagram)
+     - Fragments that end beyond 16,383 bytes (with their datagram)
    * - 0x11C
      - ``DROP_NO_CONTEXT``
      - Fragments that find no free context (fragment alone)
@@ -451,7 +451,9 @@ Counters
      - ``DROP_MTU``
      - MTU too small to cut the datagram (datagram)
 
-The counters are 32 bits wide and wrap. Reading does not clear them. Each drop
+The counters are 32 bits wide and wrap. Reading does not clear them.
+``RX_FRAMES`` counts every frame taken at the port, and ``RX_FRAGMENTS`` those
+of them that are fragments, also when they fail an ingress check. Each drop
 decision is one event, whether it discards a fragment or a whole datagram, and
 ``DROPS`` adds the number of drop events in each cycle. In the base revision
 ``DROPS`` is therefore the sum of the twelve reason counters. In the ECO
@@ -533,14 +535,15 @@ Where requests meet
        write was performed. An access offered in the first cycle after the reset
        ends is taken and performed normally.
    * - Control reset and an AXI4-Lite access
-     - While the front end is in reset, all its ready and valid outputs are
-       low. An access in flight gets no response. A cut write is performed
+     - After the fourth ``ctrl_clk`` edge that samples ``ctrl_rst_n`` low, and
+       until the reset ends, all its ready and valid outputs are low. An access in flight gets no response. A cut write is performed
        wholly or not at all before the reset ends, and a cut read has no effect.
        An access offered in the first cycle after the reset ends is performed
        normally, once the acknowledge of the cut request has fallen.
    * - Core reset alone and stream traffic
-     - ``rx_axis_tready`` and ``tx_axis_tvalid`` are low while the core is in
-       reset. Frames cut at either port are discarded on both sides, because the
+     - ``rx_axis_tready`` and ``tx_axis_tvalid`` are registers that reset at the
+       fourth ``clk`` edge that samples ``rst_n`` low, so no beat passes after
+       that edge until the reset ends. Frames cut at either port are discarded on both sides, because the
        classifier and scheduler sides are reset with the core. Datagrams in
        reassembly are lost without a count, since the counters are cleared. A
        frame offered in the first cycle after the reset ends is accepted once

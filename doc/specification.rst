@@ -357,8 +357,10 @@ Ages are kept in flip-flops beside the tags and advance on a tick every
 ``TIMEOUT_TICK`` cycles, so the timeout scan needs no SRAM cycle. A context's age
 is cleared when the context is allocated, saturates at 15, and advances only
 while the datagram is incomplete. A context whose age has reached ``AGE_LIMIT``
-is dropped, unless it has a fragment between its key event and its update. The
-scan visits every context at least once in 256 cycles. A timeout drop passes
+is dropped, unless it has a fragment between its key event and its update.
+Expired contexts are dropped one at a time, lowest index first, in cycles
+without a key event, so contexts that expire together are dropped about four
+cycles apart. A timeout drop passes
 through the update stage like a fragment, so forwarding orders it with the
 fragment updates and no page is released twice.
 
@@ -415,7 +417,8 @@ follows these rules:
 * An IPv4 datagram with DF set that exceeds the MTU is dropped as a DF drop.
 * A datagram that must be cut, but for which the MTU less its header leaves
   fewer than 8 bytes, is dropped as an MTU drop. A datagram that meets both
-  rules counts as a DF drop.
+  rules counts as a DF drop. Both drops are decided when the gather takes the
+  job, so a datagram dropped by them gets no verify pass.
 
 The gather reads the MTU register when it takes a job. A dropped datagram is
 released and finished exactly like a sent one.
@@ -640,9 +643,11 @@ after the third edge that samples it high.
 
 A core reset alone clears every context, tag, age, free list (all 512 pages
 free), queue, counter, register and the identification counter. The SRAM
-contents are not cleared, and none is read before it is written again. While the
-core is in reset, ``rx_axis_tready`` and ``tx_axis_tvalid`` are low and the
-AXI4-Lite port accepts no address. The classifier and scheduler sides of both
+contents are not cleared, and none is read before it is written again.
+``rx_axis_tready`` and ``tx_axis_tvalid`` are registers that reset at the fourth
+``clk`` edge that samples ``rst_n`` low, so no beat passes after that edge until
+the reset ends. The AXI4-Lite port accepts no address after that edge until the
+reset ends. The classifier and scheduler sides of both
 streams belong to the core clock domain and are reset with it, so a frame cut by
 the reset is discarded on both sides.
 
