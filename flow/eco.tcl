@@ -583,6 +583,13 @@ foreach item $flop_chains {
 close $changes
 puts "eco: cells added [llength $added], removed [llength $removed], resized [llength $resized], moved [llength $moved]"
 
+# Hold this ECO to its own bounds
+set added_resized [expr {[llength $added] + [llength $resized]}]
+puts "eco: $added_resized cells added or resized of $eco_max_added_resized, [llength $moved] moved of $eco_max_moved"
+if {$added_resized > $eco_max_added_resized || [llength $moved] > $eco_max_moved} {
+  error "eco: this ECO passes its bounds of $eco_max_added_resized cells added or resized and $eco_max_moved moved"
+}
+
 # Hold the clock tree to the start: the same cells, masters and places
 set end_tree [clock_tree_cells]
 set tree_changes 0

@@ -137,12 +137,18 @@ set route_cap_margin 10
 # the flow's extraction did. Hold keeps 5 ps for the same reason at FF.
 set repair_setup_margin 10.0
 set repair_hold_margin 5.0
+set repair_slew_margin 10
+set repair_cap_margin 10
+set antenna_margin 10
+
 # Where an ECO leaves more than eco_spread_ends ends under the setup margin, its
 # setup repair is left free only on the cells that eco_shared_paths of them share
 set eco_spread_ends 100
 set eco_shared_paths 2
-set repair_slew_margin 10
-set repair_cap_margin 10
-set antenna_margin 10
+
+# Bounds of each ECO on its own, from the requirements
+set eco_max_added_resized 300
+set eco_max_moved 1000
+
 # Fillers of every threshold, because a gap takes the implant of the cells beside it
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -48,7 +48,8 @@ except = [
 ]
 reason = "the ECOs add these 31 flops (2 for overlap rejection, 29 for the second MTU), each on an existing clock leaf and chain; no clock tree cell changes"
 
-# Both ECOs together; each ECO's own figures come from its stage's report
+# Both ECOs together; the ECO stage fails an ECO that adds or resizes more than
+# 300 cells or moves more than 1,000 on its own
 [[goal]]
 figure = "eco_cells_added_resized"
 value = "cells_added + cells_resized"
