@@ -3,7 +3,7 @@
 import os
 
 from blob import Blob
-from rfe_model import Engine, REGISTERS, COUNTERS, BEAT_BYTES
+from rfe_model import Engine, REGISTERS, RESET_VALUES, COUNTERS, BEAT_BYTES
 
 # Stimulus operations
 OP_FRAME = 0x01
@@ -22,6 +22,7 @@ OP_RX_STRICT = 0x23
 OP_EGRESS_RATE = 0x24
 OP_CORE_RESET = 0x30
 OP_CTRL_RESET = 0x31
+OP_RESET_ACCESS = 0x32
 OP_COUNTER = 0x10
 OP_END = 0xFF
 
@@ -41,6 +42,7 @@ TREADY_MOSTLY = 4
 
 # Frame flags
 FRAME_MEASURE = 0x1
+FRAME_TAIL_LANES = 0x2
 DATAGRAM_FIRST = 0x1
 DATAGRAM_LAST = 0x2
 DATAGRAM_OPTIONAL = 0x4
@@ -96,7 +98,8 @@ class Case:
 
     # Traffic
 
-    def frame(self, blob, tuser=0, idle=0, cut_after=0, reset_cycles=0):
+    def frame(self, blob, tuser=0, idle=0, cut_after=0, reset_cycles=0, tail=b""):
+        """tail holds the bytes that the last beat carries in its lanes outside tkeep, from lane 0."""
         if isinstance(blob, (bytes, bytearray)):
             blob = Blob.literal(blob)
         length = len(blob)
@@ -108,7 +111,12 @@ class Case:
         self.last_frame_op = len(self.stimulus)
         self.last_frame_length = length
         data = (idle & 0xFFFF) | ((cut_after & 0xFFFF) << 16) | ((reset_cycles & 0xFFFF) << 32)
-        self.stimulus.append(line(OP_FRAME, length, tuser & 0xFFFF, data))
+        flags = 0
+        if tail:
+            assert len(tail) <= 24
+            data |= int.from_bytes(bytes(tail), "little") << 64
+            flags = FRAME_TAIL_LANES
+        self.stimulus.append(line(OP_FRAME, length, (tuser & 0xFFFF) | (flags << 16), data))
         self.stimulus.extend(blob_lines(blob))
         self.stimulus.append(line(OP_SEND))
         first = self.cycle + idle
@@ -213,6 +221,21 @@ class Case:
             mode |= 1
         self.stimulus.append(line(OP_CORE_RESET, cycles, mode, data))
         self._core_reset_model()
+
+    def reset_access(self, edge, late_phase, read, register, value, cycles=10):
+        """Core reset with one access offered at control edge edge of it; late_phase makes ctrl_clk rise
+        with the second edge that samples rst_n low instead of the first. The bench takes SLVERR for an
+        access taken up to the fourth edge, and otherwise OKAY after the reset, with the value read or
+        written; a write is read back, which gives the register's reset value after SLVERR."""
+        address = REGISTERS.get(register, register)
+        reset_value = RESET_VALUES.get(register, 0)
+        mode = (1 if read else 0) | ((1 if late_phase else 0) << 4) | ((edge & 0xFF) << 8)
+        data = (value & 0xFFFFFFFF) | (address << 32) | ((reset_value & 0xFFFFFFFF) << 64)
+        self.stimulus.append(line(OP_RESET_ACCESS, cycles, mode, data))
+        self._core_reset_model()
+        if not read:
+            # The write may or may not land, so the generator writes the register again
+            self.write(address, reset_value)
 
     def ctrl_reset(self, cycles=6, cut_write=None, cut_read=None, delay=1):
         """Control reset alone, optionally meeting a write (register, value) or a read."""

@@ -21,6 +21,7 @@ module ustka_rfe_tb;
   localparam logic [7:0] OP_EGRESS_RATE = 8'h24;
   localparam logic [7:0] OP_CORE_RESET  = 8'h30;
   localparam logic [7:0] OP_CTRL_RESET  = 8'h31;
+  localparam logic [7:0] OP_RESET_ACCESS = 8'h32;
   localparam logic [7:0] OP_COUNTER     = 8'h10;
   localparam logic [7:0] OP_END         = 8'hFF;
 
@@ -43,6 +44,7 @@ module ustka_rfe_tb;
   localparam logic [15:0] LATENCY_CONTENTION = 16'h0008;
   localparam logic [15:0] LATENCY_OTHER_BANK = 16'h0010;
   localparam logic [15:0] FRAME_MEASURE     = 16'h0001;
+  localparam logic [15:0] FRAME_TAIL_LANES  = 16'h0002;
 
   localparam logic [11:0] ADDRESS_ID          = 12'h000;
   localparam logic [31:0] ID_VALUE            = 32'h5246_4501;
@@ -154,6 +156,9 @@ module ustka_rfe_tb;
   bit     ctrl_in_reset;
   int     ctrl_reset_cycles;
   bit     rx_strict;
+  bit     rx_tail_fill;
+  logic [191:0] rx_tail_bytes;
+  int     reset_low_edges;
   bit     rx_ready_seen;
   bit     egress_rate;
   logic [3:0] tready_mode;
@@ -644,6 +649,31 @@ module ustka_rfe_tb;
     end
   end
 
+  // Count the clk edges that sample rst_n low
+  initial begin
+    reset_low_edges = 0;
+    forever begin
+      @(posedge clk);
+      reset_low_edges = (rst_n === 1'b0) ? reset_low_edges + 1 : 0;
+    end
+  end
+
+  // Ports low from the fourth clk edge that samples rst_n low
+  initial begin
+    wait (started);
+    forever begin
+      @(negedge clk);
+      if (reset_low_edges >= 4) begin
+        if (rx_axis_tready !== 1'b0 || tx_axis_tvalid !== 1'b0) begin
+          fail($sformatf("rx_axis_tready or tx_axis_tvalid high after edge %0d of a core reset", reset_low_edges));
+        end
+        if (s_axil_awready !== 1'b0 || s_axil_arready !== 1'b0) begin
+          fail($sformatf("s_axil_awready or s_axil_arready high after edge %0d of a core reset", reset_low_edges));
+        end
+      end
+    end
+  end
+
   // Step to the clk falling edge before the next ctrl_clk rising edge
   task automatic ctrl_step();
     @(negedge clk);
@@ -1005,6 +1035,164 @@ module ustka_rfe_tb;
     axi_hold = 1'b0;
   endtask
 
+  // Core reset with one register access offered at a chosen control edge of it. An access taken up to the
+  // fourth clk edge that samples rst_n low is answered SLVERR, and a later one must wait for the reset's end.
+  task automatic reset_access(input int cycles, input bit read, input bit late_phase, input int edge_index,
+                              input logic [11:0] address, input logic [31:0] value,
+                              input logic [31:0] reset_value);
+    longint fall_cycle;
+    longint release_cycle;
+    longint taken_cycle;
+    logic [1:0] response;
+    logic [31:0] read_value;
+    logic [31:0] check_value;
+    logic [1:0] check_response;
+    bit address_done;
+    bit data_done;
+    string access;
+    string kind;
+    string phase;
+    kind = "write";
+    if (read) begin
+      kind = "read";
+    end
+    phase = "first";
+    if (late_phase) begin
+      phase = "second";
+    end
+    access = $sformatf("%s of %03h offered at control edge %0d of a core reset (%s phase)", kind, address,
+                       edge_index, phase);
+    wait_axi_idle();
+    axi_hold = 1'b1;
+
+    // Align the fall so that ctrl_clk rises with the first or the second edge that samples it
+    ctrl_step();
+    if (late_phase) begin
+      @(negedge clk);
+    end
+    fall_cycle = cycle;
+    release_cycle = -1;
+    taken_cycle = -1;
+    fork
+      begin
+        $display("[%0d] core reset for %0d cycles, %s", cycle, cycles, access);
+        rst_n = 1'b0;
+        core_in_reset = 1'b1;
+        core_reset_cycles = 0;
+        rx_ready_seen = 1'b0;
+        repeat (cycles) begin
+          @(negedge clk);
+          core_reset_cycles++;
+          last_progress = cycle;
+        end
+        ctrl_step();
+        release_cycle = cycle;
+        rst_n = 1'b1;
+        core_in_reset = 1'b0;
+      end
+      begin
+        // Offer the access
+        repeat (edge_index + (late_phase ? 1 : 0)) begin
+          ctrl_step();
+        end
+        if (read) begin
+          s_axil_araddr = address;
+          s_axil_arvalid = 1'b1;
+          read_outstanding = 1'b1;
+          while (s_axil_arready !== 1'b1) begin
+            ctrl_step();
+          end
+          taken_cycle = cycle + 1;
+          ctrl_step();
+          s_axil_arvalid = 1'b0;
+          while (s_axil_rvalid !== 1'b1) begin
+            ctrl_step();
+          end
+          read_value = s_axil_rdata;
+          response = s_axil_rresp;
+          ctrl_step();
+          read_outstanding = 1'b0;
+        end else begin
+          s_axil_awaddr = address;
+          s_axil_awvalid = 1'b1;
+          s_axil_wdata = value;
+          s_axil_wstrb = 4'hF;
+          s_axil_wvalid = 1'b1;
+          write_outstanding = 1'b1;
+          address_done = 1'b0;
+          data_done = 1'b0;
+          while (!(address_done && data_done)) begin
+            address_done = address_done || s_axil_awready === 1'b1;
+            data_done = data_done || s_axil_wready === 1'b1;
+            if (address_done && data_done) begin
+              taken_cycle = cycle + 1;
+            end
+            ctrl_step();
+            if (address_done) begin
+              s_axil_awvalid = 1'b0;
+            end
+            if (data_done) begin
+              s_axil_wvalid = 1'b0;
+            end
+          end
+          while (s_axil_bvalid !== 1'b1) begin
+            ctrl_step();
+          end
+          response = s_axil_bresp;
+          ctrl_step();
+          write_outstanding = 1'b0;
+        end
+        last_progress = cycle;
+      end
+    join
+
+    // Judge the access by the edge that took it
+    if (taken_cycle <= release_cycle) begin
+      if (taken_cycle - fall_cycle > 4) begin
+        fail($sformatf("%s taken at edge %0d of the reset", access, taken_cycle - fall_cycle));
+      end else if (response !== 2'b10 || (read && read_value !== 32'd0)) begin
+        fail($sformatf("%s taken at edge %0d of the reset answered %0d with %08h, expected SLVERR", access,
+                       taken_cycle - fall_cycle, response, read ? read_value : 32'd0));
+      end
+    end else if (response !== 2'b00 || (read && read_value !== value)) begin
+      fail($sformatf("%s taken after the reset answered %0d with %08h, expected OKAY", access, response,
+                     read ? read_value : 32'd0));
+    end
+    if (taken_cycle <= release_cycle) begin
+      $display("[%0d] %s taken at edge %0d, answered %0d", cycle, access, taken_cycle - fall_cycle, response);
+    end else begin
+      $display("[%0d] %s taken %0d cycles after the reset, answered %0d", cycle, access,
+               taken_cycle - release_cycle, response);
+    end
+
+    // Restart the output check at the next segment
+    current_segment++;
+    if (current_segment >= segments) begin
+      fail("more core resets than segments in the expected file");
+      current_segment = segments - 1;
+    end
+    expected_pointer = segment_first[current_segment];
+    inside_datagram = 1'b0;
+    previous_valid = 1'b0;
+    tx_frames_seen = 0;
+    tx_datagrams_seen = 0;
+    for (int i = 0; i < 1024; i++) begin
+      last_read[i] = 32'd0;
+    end
+
+    // Read a written register back: the written value, or its reset value after SLVERR
+    if (!read) begin
+      axi_read(address, check_value, check_response);
+      if (check_response !== 2'b00 || check_value !== (response === 2'b00 ? value : reset_value)) begin
+        fail($sformatf("%s: register reads %08h (%0d) after it, expected %08h", access, check_value,
+                       check_response, response === 2'b00 ? value : reset_value));
+      end
+    end else begin
+      first_access();
+    end
+    axi_hold = 1'b0;
+  endtask
+
   // Send one frame of the stimulus, or cut it with a core reset
   task automatic send_frame(input int length, input logic [15:0] user, input logic [15:0] flags, input int idle,
                             input int cut_after, input int reset_cycles);
@@ -1037,6 +1225,9 @@ module ustka_rfe_tb;
         if (32 * beat + k < length) begin
           rx_axis_tdata[8*k +: 8] = rx_bytes[32 * beat + k];
           rx_axis_tkeep[k] = 1'b1;
+        end else if (rx_tail_fill && beat == beats - 1 && k < 24) begin
+          rx_axis_tdata[8*k +: 8] = rx_tail_bytes[8*k +: 8];
+          rx_axis_tkeep[k] = 1'b0;
         end else begin
           rx_axis_tdata[8*k +: 8] = 8'h00;
           rx_axis_tkeep[k] = 1'b0;
@@ -1158,6 +1349,8 @@ module ustka_rfe_tb;
           if (position != length) begin
             fail($sformatf("stimulus frame at line %0d holds %0d bytes, header says %0d", pc, position, length));
           end
+          rx_tail_fill = (word_b(word)[31:16] & FRAME_TAIL_LANES) != 0;
+          rx_tail_bytes = data[255:64];
           send_frame(length, word_b(word)[15:0], word_b(word)[31:16], int'(data[15:0]), int'(data[31:16]),
                      int'(data[47:32]));
         end
@@ -1228,6 +1421,11 @@ module ustka_rfe_tb;
           core_reset(int'(word_a(word)), word_b(word)[0], data[43:32], data[31:0], int'(data[55:48]),
                      word_b(word)[1]);
         end
+        OP_RESET_ACCESS: begin
+          rx_axis_tvalid = 1'b0;
+          reset_access(int'(word_a(word)), word_b(word)[0], word_b(word)[4], int'(word_b(word)[15:8]),
+                       data[43:32], data[31:0], data[95:64]);
+        end
         OP_CTRL_RESET: begin
           command = '0;
           command.kind = AXI_CTRL_RESET;
@@ -1257,6 +1455,8 @@ module ustka_rfe_tb;
     ctrl_in_reset = 1'b1;
     ctrl_reset_cycles = 0;
     rx_strict = 1'b0;
+    rx_tail_fill = 1'b0;
+    rx_tail_bytes = '0;
     rx_ready_seen = 1'b0;
     egress_rate = 1'b0;
     tready_mode = 4'd0;
