@@ -46,13 +46,16 @@ class Flow:
         self.datagram = gtpu_datagram(total, seed, self.source, self.destination, **fields)
         self.total = total
 
-    def piece(self, offset, length, more, payload=None):
+    def piece(self, offset, length, more, payload=None, **header_fields):
         body = self.datagram.slice(offset, offset + length) if payload is None else payload
         if self.version == 4:
+            fields = {"options": self.options}
+            fields.update(header_fields)
             header = ipv4_header(self.source, self.destination, self.identification, len(body), more, offset,
-                                 self.dont_fragment, self.options)
+                                 self.dont_fragment, **fields)
         else:
-            header = ipv6_header(self.source, self.destination, len(body), (offset, more, self.identification))
+            header = ipv6_header(self.source, self.destination, len(body), (offset, more, self.identification),
+                                 **header_fields)
         return Blob.literal(header) + body
 
     def fragments(self, size):

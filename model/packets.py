@@ -121,19 +121,18 @@ def ipv4_header(source, destination, identification, payload_length, more=False,
 
 
 def ipv6_header(source, destination, payload_length, fragment=None, next_header=None,
-                payload_length_field=None, fragment_next=UDP):
-    """fragment is (offset_bytes, more, identification) or None."""
+                payload_length_field=None, fragment_next=UDP, class_flow=0x600A005C, hop_limit=64):
+    """fragment is (offset_bytes, more, identification) or None; class_flow holds version, traffic class
+    and flow label."""
     header = bytearray(40)
-    header[0] = 0x60
-    header[1] = 0x0A
-    header[3] = 0x5C
+    header[0:4] = class_flow.to_bytes(4, "big")
     extra = 8 if fragment is not None else 0
     field = (payload_length + extra) if payload_length_field is None else payload_length_field
     header[4:6] = field.to_bytes(2, "big")
     if next_header is None:
         next_header = IPV6_FRAGMENT if fragment is not None else UDP
     header[6] = next_header
-    header[7] = 64
+    header[7] = hop_limit
     header[8:24] = bytes(source)
     header[24:40] = bytes(destination)
     if fragment is not None:

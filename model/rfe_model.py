@@ -184,16 +184,35 @@ def offset_zero_fields(payload):
     return udp_length, checksum_zero, inner_length == gtp_length - optional
 
 
+def copied_options(options):
+    """IPv4 options that every later fragment carries, padded to whole words with end-of-list bytes."""
+    result = bytearray()
+    position = 0
+    while position < len(options):
+        kind = options[position]
+        if kind == 0:
+            break
+        if kind == 1:
+            position += 1
+            continue
+        if position + 1 >= len(options) or options[position + 1] < 2:
+            break
+        length = options[position + 1]
+        if position + length > len(options):
+            break
+        if kind & 0x80:
+            result += options[position:position + length]
+        position += length
+    return bytes(result + bytes((-len(result)) % 4))
+
+
 class Context:
-    def __init__(self, index, key, tagged, header, parsed, tuser):
+    def __init__(self, index, key, tagged, parsed, tuser):
         self.index = index
         self.key = key
         self.tagged = tagged
-        self.header = header
         self.is_v6 = parsed.is_v6
         self.is_fragment = parsed.is_fragment
-        self.header_bytes = parsed.header_bytes
-        self.dont_fragment = parsed.dont_fragment
         self.source = parsed.source
         self.destination = parsed.destination
         self.identification = parsed.identification
@@ -208,6 +227,8 @@ class Context:
         self.checksum_zero = False
         self.inner_ok = False
         self.has_offset_zero = False
+        self.template = None
+        self.template_dont_fragment = False
         self.closed_at = None
         self.verdict_cycle = None
 
@@ -274,10 +295,10 @@ class Engine:
 
     # Contexts
 
-    def allocate(self, key, tagged, header, parsed, tuser):
+    def allocate(self, key, tagged, parsed, tuser):
         for index in range(NUM_CONTEXTS):
             if index not in self.contexts:
-                context = Context(index, key, tagged, header, parsed, tuser)
+                context = Context(index, key, tagged, parsed, tuser)
                 self.contexts[index] = context
                 if tagged:
                     self.tags[key_hash(*key)] = context
@@ -293,6 +314,11 @@ class Engine:
         context.closed_at = cycle
         context.verdict_cycle = verdict_cycle
         self.closed.append(context)
+
+    def forget(self, context):
+        if self.tags.get(key_hash(*context.key)) is context and context.tagged:
+            del self.tags[key_hash(*context.key)]
+        del self.contexts[context.index]
 
     def drop_datagram(self, context, reason, cycle, verdict_cycle=None):
         self.drop(reason)
@@ -356,8 +382,7 @@ class Engine:
                 self.release(context, last_cycle, verdict_cycle)
             return
         if context is None:
-            context = self.allocate(parsed.key, parsed.is_fragment, frame.slice(0, parsed.header_bytes),
-                                    parsed, tuser)
+            context = self.allocate(parsed.key, parsed.is_fragment, parsed, tuser)
             if context is None:
                 self.drop("NO_CONTEXT")
                 return
@@ -371,9 +396,11 @@ class Engine:
             self.drop("COLLISION")
             return
         if parsed.length_error:
+            # A fragment that fails the frame length check holds nothing, so a
+            # context that it opened is forgotten as if it had not arrived
             self.drop("HEADER")
             if not context.records:
-                self.release(context, last_cycle)
+                self.forget(context)
             return
         end_unit = start // 8 + -(-length // 8)
         runs = [list(run) for run in context.runs]
@@ -401,6 +428,8 @@ class Engine:
         if start == 0:
             context.udp_length, context.checksum_zero, context.inner_ok = offset_zero_fields(parsed.payload)
             context.has_offset_zero = True
+            context.template = frame.slice(0, parsed.header_bytes)
+            context.template_dont_fragment = parsed.dont_fragment
         self.complete(context, number, last_cycle)
 
     def complete(self, context, number, cycle):
@@ -451,25 +480,28 @@ class Engine:
                 return
         mtu = self.registers["MTU"]
         total = context.total
+        stored = bytearray(context.template.to_bytes())
         if context.is_v6:
             whole_header = 40
-            cut_header = 48
+            first_header = 48
+            later_header = 48
         else:
-            whole_header = context.header_bytes
-            cut_header = context.header_bytes
+            whole_header = len(stored)
+            first_header = len(stored)
+            later_header = 20 + len(copied_options(stored[20:]))
         if whole_header + total <= mtu:
             pieces = [(0, total, False)]
         else:
-            if not context.is_v6 and context.dont_fragment:
+            if not context.is_v6 and context.template_dont_fragment:
                 self.drop("DF")
                 return
-            if mtu - cut_header < 8:
+            if mtu - first_header < 8:
                 self.drop("MTU")
                 return
-            size = (mtu - cut_header) // 8 * 8
             pieces = []
             offset = 0
             while offset < total:
+                size = (mtu - (first_header if offset == 0 else later_header)) // 8 * 8
                 length = min(size, total - offset)
                 pieces.append((offset, length, offset + length < total))
                 offset += length
@@ -481,7 +513,6 @@ class Engine:
                 identification = self.identification_counter
                 self.identification_counter = (self.identification_counter + 1) & 0xFFFFFFFF
         frames = []
-        stored = bytearray(context.header.to_bytes())
         for offset, length, more in pieces:
             if context.is_v6:
                 header = bytearray(stored[:40])
@@ -497,7 +528,11 @@ class Engine:
                     fragment[4:8] = identification.to_bytes(4, "big")
                     header += fragment
             else:
-                header = bytearray(stored)
+                if offset == 0:
+                    header = bytearray(stored)
+                else:
+                    header = bytearray(stored[:20]) + copied_options(stored[20:])
+                    header[0] = 0x40 | (len(header) // 4)
                 header[2:4] = (len(header) + length).to_bytes(2, "big")
                 flags = ((header[6] << 8) | header[7]) & 0xC000
                 flags |= (0x2000 if more else 0) | (offset // 8)

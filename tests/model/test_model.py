@@ -13,7 +13,8 @@ from blob import Blob, pattern_byte
 from casefile import HEADER_LINE
 from gen_cases import v4, v6, V4_DESTINATION, v4_address
 from packets import ones_sum, ipv4_header_checksum, fold
-from rfe_model import Engine, COUNTERS, DROP_REASONS, NUM_BANKS, NUM_PAGES, SLOTS_PER_BANK, key_hash, parse
+from rfe_model import (Engine, COUNTERS, DROP_REASONS, NUM_BANKS, NUM_PAGES, SLOTS_PER_BANK, copied_options, key_hash,
+                       parse)
 
 
 def feed(engine, frames, start=0, gap=100, tuser=0):
@@ -103,11 +104,62 @@ class EngineTest(unittest.TestCase):
         flow = v4(2000, 12, 0x300, options=bytes([1]) * 12)
         feed(engine, flow.fragments(1000))
         frames = output_bytes(engine)[0]
-        self.assertEqual([len(frame) for frame in frames], [576, 576, 576, 32 + 2000 - 3 * 544])
+        self.assertEqual([len(frame) for frame in frames], [576, 572, 572, 20 + 2000 - 544 - 2 * 552])
+        self.assertEqual([frame[0] for frame in frames], [0x48, 0x45, 0x45, 0x45])
         for index, frame in enumerate(frames):
             flags = (frame[6] << 8) | frame[7]
-            self.assertEqual(flags & 0x1FFF, index * 544 // 8)
+            self.assertEqual(flags & 0x1FFF, (0, 544, 1096, 1648)[index] // 8)
             self.assertEqual(bool(flags & 0x2000), index < 3)
+
+    def test_copied_options_walk(self):
+        record_route = bytes([7, 11, 4]) + bytes(8) + bytes([0])
+        self.assertEqual(copied_options(record_route), b"")
+        mixed = bytes([1, 0x94, 4, 0, 0, 7, 7, 4, 0, 0, 0, 0, 0x83, 7, 4, 10, 9, 8, 7, 0])
+        self.assertEqual(copied_options(mixed), bytes([0x94, 4, 0, 0, 0x83, 7, 4, 10, 9, 8, 7, 0]))
+        self.assertEqual(copied_options(bytes([0, 0x94, 4, 0, 0])), b"")
+
+    def test_offset_zero_header_in_either_order(self):
+        record_route = bytes([7, 11, 4]) + bytes(8) + bytes([0])
+        flow = v4(2960, 30, 0x610)
+        first = flow.piece(0, 1480, True, options=record_route)
+        second = flow.piece(1480, 1480, False)
+        for order in ([first, second], [second, first]):
+            engine = Engine()
+            feed(engine, order)
+            frames = output_bytes(engine)[0]
+            self.assertEqual([len(frame) for frame in frames], [32 + 1464, 20 + 1480, 20 + 16])
+            self.assertEqual([frame[0] for frame in frames], [0x48, 0x45, 0x45])
+            self.assertEqual(frames[0][20:32], record_route)
+            self.assertEqual(b"".join(frame[frame[0] % 16 * 4:] for frame in frames), flow.datagram.to_bytes())
+            for frame in frames:
+                header = frame[:frame[0] % 16 * 4]
+                self.assertEqual(ipv4_header_checksum(header), (header[10] << 8) | header[11])
+
+    def test_offset_zero_header_over_ipv6(self):
+        flow = v6(2000, 31, 0x620)
+        later = flow.piece(1000, 1000, False, class_flow=0x6FF12345, hop_limit=9)
+        first = flow.piece(0, 1000, True)
+        engine = Engine()
+        feed(engine, [later, first])
+        frames = output_bytes(engine)[0]
+        self.assertEqual([len(frame) for frame in frames], [48 + 1448, 48 + 552])
+        for frame in frames:
+            self.assertEqual(frame[:4] + frame[7:8], first.to_bytes()[:4] + first.to_bytes()[7:8])
+
+    def test_length_error_first_fragment_holds_nothing(self):
+        for version, extra in ((4, -3), (4, 5), (6, -3), (6, 5)):
+            for bad_frames in (1, 2):
+                engine = Engine()
+                flow = (v4 if version == 4 else v6)(240, 32, 0x630)
+                pieces = flow.fragments(80)
+                data = pieces[0].to_bytes()
+                bad = data[:extra] if extra < 0 else data + bytes(extra)
+                cycle = feed(engine, [Blob.literal(bad)] * bad_frames, gap=0)
+                feed(engine, pieces, start=cycle, gap=0)
+                self.assertEqual(engine.counters["DROP_HEADER"], bad_frames)
+                self.assertEqual(engine.counters["DROPS"], bad_frames)
+                self.assertEqual(output_bytes(engine), [[flow.whole().to_bytes()]])
+                self.assertEqual((len(engine.contexts), engine.free_pages), (0, NUM_PAGES))
 
     def test_ipv6_identification_counter(self):
         engine = Engine()
