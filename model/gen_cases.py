@@ -391,8 +391,43 @@ def order():
     ninth_record_at_update(case)
     case.wait_tx()
     read_ahead(case)
+    offset_zero_headers(case)
     case.finish()
     return case
+
+
+def offset_zero_headers(case):
+    """The offset-0 fragment's header is the datagram's, first or last: its options go into the first output
+    fragment, and the later ones carry only the copied options (RFC 791 sections 3.1 and 3.2, RFC 8200
+    section 4.5). The cases idle instead of waiting for the egress, and the case whose frame count depends
+    on the header taken comes last, so that a wrong count cannot shift the comparison of the others."""
+    case.wait_tx()
+
+    # IPv6 offset-0 fragment last, with its own traffic class, flow label and hop limit
+    flow = v6(2000, 933, 0x8063)
+    case.frames([flow.piece(1000, 1000, False), flow.piece(0, 1000, True, class_flow=0x6B812345, hop_limit=17)])
+    case.idle(400)
+
+    # Record Route on the offset-0 fragment alone, which arrives first
+    record_route = bytes([7, 11, 4]) + bytes(8) + bytes([0])
+    flow = v4(2960, 930, 0x8060)
+    case.frames([flow.piece(0, 1480, True, options=record_route), flow.piece(1480, 1480, False)])
+    case.idle(400)
+
+    # Router Alert and Loose Source Route copied, No Operation and Record Route not
+    mixed = bytes([1, 0x94, 4, 0, 0, 7, 7, 4, 0, 0, 0, 0, 0x83, 7, 4, 10, 9, 8, 7, 0])
+    copied = bytes([0x94, 4, 0, 0, 0x83, 7, 4, 10, 9, 8, 7, 0])
+    case.write("MTU", 576)
+    case.axi_wait()
+    flow = v4(2000, 932, 0x8062, options=copied)
+    case.frames([flow.piece(800, 800, True), flow.piece(1600, 400, False), flow.piece(0, 800, True, options=mixed)])
+    case.idle(400)
+    case.write("MTU", 1500)
+    case.axi_wait()
+
+    # Record Route on the offset-0 fragment alone, which arrives last
+    flow = v4(2960, 931, 0x8061)
+    case.frames([flow.piece(1480, 1480, False), flow.piece(0, 1480, True, options=record_route)])
 
 
 # Overlap
@@ -680,8 +715,51 @@ def drops():
     case.write("MTU", 1500)
     case.axi_wait()
     case.frame(v4(300, 112, 0x0714).whole())
+    first_fragment_length_errors(case)
+    header_errors_that_are_not_fragments(case)
     case.finish()
     return case
+
+
+def first_fragment_length_errors(case):
+    """The offset-0 fragment of a new datagram arrives 3 bytes short or 5 bytes long, once or twice, and the
+    datagram's three fragments follow zero to two cycles later. The bad frames are dropped alone."""
+    identification = 0x0E00
+    for version in (4, 6):
+        for bad_frames, extra, gap in ((1, -3, 0), (1, -3, 1), (1, -3, 2), (1, 5, 0), (1, 5, 1), (1, 5, 2),
+                                       (2, -3, 0), (2, 5, 2)):
+            identification += 1
+            flow = Flow(version, 240, identification, identification, host=3)
+            pieces = flow.fragments(80)
+            data = pieces[0].to_bytes()
+            bad = data[:extra] if extra < 0 else data + bytes(range(1, extra + 1))
+            for _ in range(bad_frames):
+                case.frame(bad, tuser=identification & 0xFF)
+            case.frames(pieces, tuser=identification & 0xFF, idle=gap)
+    case.wait_tx()
+    for name in ("DROP_HEADER", "DROP_DUPLICATE", "CONTEXTS_IN_USE"):
+        case.read(name)
+    case.axi_wait()
+
+
+def header_errors_that_are_not_fragments(case):
+    """Frames whose version is neither 4 nor 6 with MF and an offset in bytes 6 and 7, and IPv4 frames of one
+    to seven bytes with MF in lane 6, outside tkeep up to six bytes. Each is a header drop and no fragment."""
+    flow = v4(240, 0x0E40, 0x0E40)
+    piece = flow.piece(80, 80, True).to_bytes()
+    for version in (0, 1, 5, 7, 15):
+        frame = bytearray(piece)
+        frame[0] = (version << 4) | 5
+        case.frame(bytes(frame))
+    whole = flow.whole().to_bytes()
+    flags = bytes([0x20, 0x0A])
+    for length in range(1, 8):
+        frame = (whole[:6] + flags)[:length]
+        case.frame(frame, tail=bytes(length) + (bytes(6) + flags)[length:])
+    case.wait_tx()
+    for name in ("RX_FRAGMENTS", "DROP_HEADER"):
+        case.read(name)
+    case.axi_wait()
 
 
 # Exhaustion
@@ -1135,12 +1213,24 @@ def core_reset():
     traffic(case, 1260, 2, tuser=0x70)
     case.wait_tx()
 
+    reset_accesses(case)
+
     # Reset that meets a read, traffic still arriving
     traffic(case, 1300, 2, tuser=0x80)
     case.core_reset(cycles=20, cut_read="MTU", delay=1)
     traffic(case, 1400, 5, tuser=0xC0)
     case.finish()
     return case
+
+
+def reset_accesses(case):
+    """A write, then a read, offered at each control edge of a core reset from the fall of rst_n, with
+    ctrl_clk rising with the first and then the second edge that samples rst_n low."""
+    for late_phase in (False, True):
+        for edge in range(6):
+            case.reset_access(edge, late_phase, False, "AGE_LIMIT", 5)
+            case.reset_access(edge, late_phase, True, "ID", RESET_VALUES["ID"])
+    case.axi_wait()
 
 
 def ctrl_reset():
