@@ -58,7 +58,11 @@ against the reference model.
        three cycles apart, over IPv4 and IPv6, so that the datagram's job is
        taken while the gather still reads the packet's first page ahead of its
        record; then a short whole packet right behind a long one (see
-       *Read-ahead and a second job* below).
+       *Read-ahead and a second job* below). Last, datagrams whose offset-0
+       fragment's header differs from the others' (Record Route alone, copied
+       and uncopied options, IPv6 traffic class, flow label and hop limit),
+       which must leave with that header first and only the copied options
+       after it.
      - DR-01, DR-03, DR-15
    * - ``+test=overlap``
      - Overlaps with the newest record winning, exact duplicates, a zero-sum
@@ -69,7 +73,10 @@ against the reference model.
      - Every drop reason (header errors, too long, collision, checksum, length,
        DF and MTU), drops that meet in one cycle, and 32 back-to-back two-beat
        packets with a failed checksum under which ``rx_axis_tready`` must not
-       fall
+       fall. A new datagram's offset-0 fragment with a frame length error, once
+       or twice, 0 to 2 cycles before its good fragments, must cost only
+       ``DROP_HEADER``, and header drops of other versions and of frames too
+       short for the flags must not count in ``RX_FRAGMENTS``.
      - DR-11
    * - ``+test=exhaust``
      - Page, record and context exhaustion, with the fragment refused at its
@@ -96,7 +103,10 @@ against the reference model.
      -
    * - ``+test=core_reset``
      - Core reset alone in mid-traffic and mid-access, and an access and a frame
-       in the first cycle after it ends
+       in the first cycle after it ends. A write or a read offered at each
+       control edge of a core reset, in both phases of ``ctrl_clk``, is
+       answered SLVERR if taken up to the fourth edge that samples ``rst_n``
+       low, and otherwise waits and is performed after the reset.
      - DR-09, DR-18
    * - ``+test=ctrl_reset``
      - Control reset alone in mid-traffic and mid-access, and an access in the
@@ -108,8 +118,10 @@ against the reference model.
 
 These assertions hold in every run: no page is freed twice, no bank holds more
 than 32 free pages, both streams keep the AXI4-Stream rules, and the AXI4-Lite
-port keeps the AXI4-Lite rules. The testbench resets its stream models with the
-core.
+port keeps the AXI4-Lite rules. From the fourth ``clk`` edge that samples
+``rst_n`` low until the reset ends, ``rx_axis_tready``, ``tx_axis_tvalid``,
+``s_axil_awready`` and ``s_axil_arready`` are low. The testbench resets its
+stream models with the core.
 
 Read-ahead and a second job
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
