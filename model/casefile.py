@@ -46,6 +46,7 @@ DATAGRAM_LAST = 0x2
 DATAGRAM_OPTIONAL = 0x4
 LATENCY_CONTENTION = 0x8
 LATENCY_OTHER_BANK = 0x10
+LATENCY_BOUND = 0x20
 
 # Cycles credited to an operation whose length depends on the engine
 UNKNOWN_CYCLES = 5000
@@ -271,6 +272,12 @@ class Case:
         output = self.engine.outputs[-1]
         assert output.completer == self.frame_count - 1
         output.latency_flags = LATENCY_CONTENTION if contention else LATENCY_OTHER_BANK
+
+    def mark_latency_bound(self):
+        """The bench holds the datagram that the last frame completed to the measured latency."""
+        output = self.engine.outputs[-1]
+        assert output.completer == self.frame_count - 1
+        output.latency_flags |= LATENCY_BOUND
 
     def mark_optional(self, count):
         """The last count datagrams may be missing from the output."""

@@ -10,7 +10,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from blob import Blob
 from casefile import (Case, READ_RISING, READ_AT_MOST, READ_EITHER, TREADY_HIGH, TREADY_TOGGLE,
                       TREADY_RANDOM, TREADY_LOW, TREADY_MOSTLY)
-from packets import address_sum, fold, gtpu_datagram, ipv4_header, ipv6_header, ones_sum, split
+from packets import (GTPU_PORT, address_sum, fold, gtpu_datagram, ipv4_header, ipv6_header, ones_sum, split,
+                     udp_checksum)
 from rfe_model import REGISTERS, RESET_VALUES, WRITE_MASKS, COUNTERS, NUM_CONTEXTS, NUM_PAGES, PAGE_BYTES, key_hash
 
 CASES_FOLDER = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
@@ -146,8 +147,62 @@ def workload():
         else:
             flow = v4(44, 300 + index, 0x3000 + index, host=40 + index)
             case.frame(flow.whole(), tuser=index & 0xFF)
+    short_datagram_latency(case)
     case.finish()
     return case
+
+
+def extension_flow(total, seed, identification, host):
+    """An IPv4 datagram shorter than an inner IP header: UDP and GTP-U headers with the E flag, whose
+    inner length is not checked, four bytes of extension fields and pattern bytes."""
+    flow = v4(40, seed, identification, host=host)
+    header = bytearray(20)
+    header[0:2] = GTPU_PORT.to_bytes(2, "big")
+    header[2:4] = GTPU_PORT.to_bytes(2, "big")
+    header[4:6] = total.to_bytes(2, "big")
+    header[8] = 0x34
+    header[9] = 0xFF
+    header[10:12] = (total - 16).to_bytes(2, "big")
+    header[12:16] = (0x1000).to_bytes(4, "big")
+    header[16:18] = (seed & 0xFFFF).to_bytes(2, "big")
+    body = Blob.literal(bytes(header)) + Blob.pattern(seed, 0, total - len(header))
+    checksum = udp_checksum(flow.source, flow.destination, body.to_bytes())
+    flow.datagram = body.replace(6, checksum.to_bytes(2, "big"))
+    flow.total = total
+    return flow
+
+
+def short_datagram_latency(case):
+    """Short datagrams of several fragments, each completing with the egress idle, are held to the
+    measured latency."""
+    case.tready(TREADY_HIGH)
+    case.wait_tx()
+
+    # Send 24 bytes at offset 0 and then the last 10
+    flow = extension_flow(34, 3700, 0x3700, host=70)
+    case.frames(flow.pieces([(0, 24, True), (24, 10, False)]), tuser=0x70)
+    case.mark_latency_bound()
+    case.wait_tx()
+
+    # Send datagrams of two to eight fragments of 24 bytes
+    for count in range(2, 9):
+        flow = v4(24 * count, 3710 + count, 0x3710 + count, host=71 + count)
+        case.frames(flow.fragments(24), tuser=0x70 + count)
+        case.mark_latency_bound()
+        case.wait_tx()
+
+    # Send an eight-fragment datagram right behind two fragments of each of three datagrams. Their
+    # last fragments follow after it has been sent, so that the egress is idle when it completes.
+    held = [v4(72, 3720 + index, 0x3720 + index, host=80 + index) for index in range(3)]
+    for index, flow in enumerate(held):
+        case.frames(flow.pieces([(0, 24, True), (24, 24, True)]), tuser=0x78 + index)
+    flow = v4(192, 3730, 0x3730, host=84)
+    case.frames(flow.fragments(24), tuser=0x7C)
+    case.mark_latency_bound()
+    case.wait_tx()
+    for index, flow in enumerate(held):
+        case.frame(flow.piece(48, 24, False), tuser=0x78 + index)
+        case.wait_tx()
 
 
 def short_pieces(total, generator):
@@ -686,6 +741,7 @@ def drops():
 def exhaust():
     case = Case("exhaust", "page, record and context exhaustion without ingress stalls, all resources return")
     case.rx_strict(True)
+    chain_bank_tail(case)
 
     # Pages: held fragments of six pages until fewer than six are left, then a refused one
     fragment_pages = -(-1480 // PAGE_BYTES)
@@ -774,8 +830,60 @@ def exhaust():
     case.wait_tx()
     case.read("FREE_PAGES", NUM_PAGES)
     case.read("CONTEXTS_IN_USE", 0)
+    short_fragment_bursts(case)
     case.finish()
     return case
+
+
+def chain_bank_tail(case):
+    """A fragment's first page must leave the bank of its datagram's tail page while another datagram's
+    page was the last one granted."""
+    # With every page free and the gather idle, each page goes to the bank of the other parity with
+    # the most free pages, the lowest on a tie. A one-page fragment of datagram A and fifteen held
+    # pages of datagram B leave one page taken in every bank, so the tie for A's next fragment falls
+    # on the lowest bank of the parity that B's last page left, which is the bank of A's only page.
+    case.wait_tx()
+    first = v4(400, 4800, 0x4800, host=90)
+    other = v4(4000, 4801, 0x4801, host=91)
+    case.frame(first.piece(0, 200, True), tuser=0x90)
+    case.frames(other.pieces([(0, 1480, True), (1480, 1480, True), (2960, 768, True)]), tuser=0x91, idle=4)
+    case.frame(first.piece(200, 200, False), tuser=0x92, idle=4)
+    case.frame(other.piece(3728, 272, False), tuser=0x93, idle=4)
+    case.wait_tx()
+    case.read("FREE_PAGES", NUM_PAGES)
+    case.read("CONTEXTS_IN_USE", 0)
+    case.axi_wait()
+
+
+def short_fragment_bursts(case):
+    """Datagrams of two-beat fragments back to back, with the egress ready; the ingress must take one
+    beat a cycle."""
+    case.axi_wait()
+    case.tready(TREADY_HIGH)
+    case.wait_tx()
+
+    # Send 40 IPv4 datagrams of three 24-byte fragments
+    for index in range(40):
+        flow = v4(72, 4900 + index, 0x4900 + index, host=100 + index)
+        case.frames(flow.fragments(24), tuser=index)
+    case.wait_tx()
+
+    # Send 40 IPv6 datagrams of three 8-byte fragments, which the length check drops
+    for index in range(40):
+        flow = v6(40, 4950 + index, 0x49500000 + index, host=150)
+        payload = flow.datagram.slice(0, 24)
+        case.frames([flow.piece(offset, 8, offset < 16, payload=payload.slice(offset, offset + 8))
+                     for offset in (0, 8, 16)], tuser=index)
+    case.wait_tx()
+
+    # Send 40 IPv4 datagrams of four 24-byte fragments
+    for index in range(40):
+        flow = v4(96, 5000 + index, 0x4A00 + index, host=200 + index)
+        case.frames(flow.fragments(24), tuser=index)
+    case.wait_tx()
+    case.read("FREE_PAGES", NUM_PAGES)
+    case.read("CONTEXTS_IN_USE", 0)
+    case.axi_wait()
 
 
 # Timeout
@@ -948,8 +1056,66 @@ def backpressure():
     case.tready(TREADY_MOSTLY)
     for index in range(4):
         case.frames(v4(3000, 880 + index, 0x7300 + index).fragments(1000))
+    egress_rate_short(case)
     case.finish()
     return case
+
+
+def held_egress_backlog(case, flows, mtu=1500):
+    """Whole packets complete while the egress is held, then must leave at one beat a cycle."""
+    case.tready(TREADY_LOW)
+    for index, flow in enumerate(flows):
+        case.frame(flow.whole(), tuser=index)
+    case.idle(200)
+    case.tready(TREADY_HIGH)
+    case.egress_rate(True)
+    case.wait_tx()
+    case.egress_rate(False)
+
+
+# Cycle period in units of 0.1 ps, and the framing around each packet of an Ethernet port
+CYCLE_TENTHS_PS = 7407
+ETHERNET_FRAMING = 38
+
+
+def port_group_rate(case, frame_bytes, count, seed, identification):
+    """Whole IPv4 packets offered at the rate of a 200 Gb/s port group, with the egress ready."""
+    # Each frame and its framing take 8 bits at 5 ps a bit, so frame n starts at n times
+    # 400 (frame_bytes + 38) tenths of a picosecond, rounded down to a cycle.
+    spacing = 400 * (frame_bytes + ETHERNET_FRAMING)
+    beats = -(-frame_bytes // 32)
+    next_free = 0
+    for index in range(count):
+        start = index * spacing // CYCLE_TENTHS_PS
+        flow = v4(frame_bytes - 20, seed + index, (identification + index) & 0xFFFF, host=index & 0xFFF)
+        case.frame(flow.whole(), tuser=index & 0xFF, idle=start - next_free)
+        next_free = start + beats
+    case.wait_tx()
+    case.read("DROP_NO_CONTEXT", 0)
+    case.read("CONTEXTS_IN_USE", 0)
+    case.axi_wait()
+
+
+def egress_rate_short(case):
+    """The egress sends one beat a cycle for short datagrams and fragments, and loses nothing at the
+    port group's rate."""
+    case.wait_tx()
+
+    # Hold thirty 220-byte IPv4 packets, then thirty 80-byte IPv6 packets
+    held_egress_backlog(case, [v4(200, 7400 + index, 0x7400 + index, host=300 + index) for index in range(30)])
+    held_egress_backlog(case, [v6(40, 7440 + index, 0, host=340 + index) for index in range(30)])
+
+    # Cut thirty 420-byte IPv4 packets into ten 60-byte fragments each
+    case.write("MTU", 64)
+    case.axi_wait()
+    held_egress_backlog(case, [v4(400, 7480 + index, 0x7480 + index, host=380 + index) for index in range(30)])
+    case.write("MTU", 1500)
+    case.axi_wait()
+
+    # Offer 64-, 96-, 128- and 160-byte packets at the port group's rate
+    case.tready(TREADY_HIGH)
+    for frame_bytes, count, seed in ((64, 1200, 10000), (96, 1200, 12000), (128, 1200, 14000), (160, 3000, 16000)):
+        port_group_rate(case, frame_bytes, count, seed, seed)
 
 
 # Read-ahead and a second job

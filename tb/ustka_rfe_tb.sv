@@ -42,6 +42,7 @@ module ustka_rfe_tb;
   localparam logic [15:0] DATAGRAM_OPTIONAL = 16'h0004;
   localparam logic [15:0] LATENCY_CONTENTION = 16'h0008;
   localparam logic [15:0] LATENCY_OTHER_BANK = 16'h0010;
+  localparam logic [15:0] LATENCY_BOUND     = 16'h0020;
   localparam logic [15:0] FRAME_MEASURE     = 16'h0001;
 
   localparam logic [11:0] ADDRESS_ID          = 12'h000;
@@ -50,8 +51,8 @@ module ustka_rfe_tb;
   localparam logic [11:0] ADDRESS_TX_DATAGRAMS = 12'h10C;
   localparam logic [11:0] ADDRESS_DROPS       = 12'h110;
 
-  localparam int STIMULUS_DEPTH = 32768;
-  localparam int EXPECTED_DEPTH = 32768;
+  localparam int STIMULUS_DEPTH = 65536;
+  localparam int EXPECTED_DEPTH = 65536;
   localparam int MAX_FRAME      = 20480;
   localparam int MAX_RX_FRAMES  = 16384;
   localparam int MAX_TX_FRAMES  = 16384;
@@ -59,6 +60,7 @@ module ustka_rfe_tb;
   localparam int STALL_LIMIT    = 10000;
   localparam longint RUN_LIMIT  = 400000;
   localparam int MAX_ERRORS     = 20;
+  localparam int LATENCY_BOUND_CYCLES = 20;
 
   // Clocks and resets
   real  period_ns;
@@ -208,6 +210,7 @@ module ustka_rfe_tb;
   int     latency_figure;
   int     latency_samples;
   int     marked_samples;
+  int     bound_samples;
   bit     tx_hold_valid;
   logic [255:0] tx_hold_data;
   logic [31:0]  tx_hold_keep;
@@ -503,6 +506,32 @@ module ustka_rfe_tb;
     end
   endtask
 
+  // Hold a marked datagram to the measured latency
+  task automatic check_latency_bound(input int flags, input int sample);
+    if ((flags & LATENCY_BOUND) != 0) begin
+      bound_samples++;
+      $display("INFO bounded_latency_cycles %0d output frame %0d", sample, expected_pointer);
+      if (sample > LATENCY_BOUND_CYCLES) begin
+        fail($sformatf("latency of output frame %0d is %0d cycles, above %0d", expected_pointer, sample,
+                       LATENCY_BOUND_CYCLES));
+      end
+    end
+  endtask
+
+  // Check that every datagram held to the latency bound gave a sample
+  task automatic check_latency_bound_marks();
+    int marked;
+    marked = 0;
+    for (int i = 0; i < expected_frames; i++) begin
+      if ((frame_flags[i] & LATENCY_BOUND) != 0) begin
+        marked++;
+      end
+    end
+    if (bound_samples != marked) begin
+      fail($sformatf("%0d of %0d datagrams held to the latency bound were measured", bound_samples, marked));
+    end
+  endtask
+
   // Latency and egress figures of one matched frame
   task automatic frame_accepted(input int length);
     int flags;
@@ -527,6 +556,7 @@ module ustka_rfe_tb;
             $display("INFO other_bank_latency_cycles %0d", sample);
             marked_samples++;
           end
+          check_latency_bound(flags, sample);
         end
       end
     end
@@ -611,6 +641,51 @@ module ustka_rfe_tb;
             last_tx_cycle = cycle + 1;
             tx_length = 0;
           end
+        end
+      end
+    end
+  end
+
+  // Egress bursts while the egress rate is asserted, sampled a quarter cycle after the falling edge, when
+  // the sink has set tx_axis_tready for the next rising edge
+  initial begin
+    bit     burst_open;
+    bit     inside_frame;
+    int     burst_beats;
+    int     burst_idle;
+    longint burst_first;
+    longint burst_last;
+    burst_open = 1'b0;
+    inside_frame = 1'b0;
+    wait (started);
+    forever begin
+      @(negedge clk);
+      #(period_ns / 4.0);
+
+      // Report a burst when the rate check ends
+      if (!egress_rate || core_in_reset) begin
+        if (burst_open) begin
+          $display("[%0d] INFO egress_burst %0d beats in %0d cycles, %0d idle inside frames with tx_axis_tready high",
+                   cycle, burst_beats, burst_last - burst_first + 1, burst_idle);
+        end
+        burst_open = 1'b0;
+        inside_frame = 1'b0;
+      end else if (tx_axis_tready === 1'b1) begin
+
+        // Count the beats and the idle cycles inside a frame
+        if (tx_axis_tvalid === 1'b1) begin
+          if (!burst_open) begin
+            burst_open = 1'b1;
+            burst_beats = 0;
+            burst_idle = 0;
+            burst_first = cycle + 1;
+          end
+          burst_beats++;
+          burst_last = cycle + 1;
+          inside_frame = tx_axis_tlast !== 1'b1;
+        end else if (inside_frame) begin
+          burst_idle++;
+          fail("egress rate: idle cycle inside a frame with tx_axis_tready high");
         end
       end
     end
@@ -1269,6 +1344,7 @@ module ustka_rfe_tb;
     latency_figure = 0;
     latency_samples = 0;
     marked_samples = 0;
+    bound_samples = 0;
     tx_frames_seen = 0;
     tx_datagrams_seen = 0;
     expected_pointer = 0;
@@ -1346,6 +1422,7 @@ module ustka_rfe_tb;
     run_stimulus();
     final_check();
     check_latency_marks();
+    check_latency_bound_marks();
     if (test_name == "workload") begin
       if (ingress_samples == 0 || egress_samples == 0 || latency_samples == 0) begin
         fail($sformatf("workload figures not measured (%0d ingress, %0d egress, %0d latency samples)",
