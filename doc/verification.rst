@@ -45,7 +45,9 @@ against the reference model.
      - Sustained back-to-back 1,500-byte IPv4 fragments in order, and
        back-to-back two-beat packets and fragments. Prints the three figures,
        asserts that ``rx_axis_tready`` has no bubble, and gives the activity for
-       the power analysis.
+       the power analysis. Last, short datagrams of two to eight fragments
+       complete with the egress idle, and each must have a latency of at most
+       20 cycles (see *Rate and latency of short frames* below).
      - DR-02, DR-03, DR-06
    * - ``+test=order``
      - Reverse and interleaved order, IPv4 with options, IPv6, unfragmented
@@ -74,7 +76,9 @@ against the reference model.
    * - ``+test=exhaust``
      - Page, record and context exhaustion, with the fragment refused at its
        key event. ``rx_axis_tready`` never falls for lack of them, and every
-       resource comes back.
+       resource comes back. It opens with a fragment whose first page ties into
+       its datagram's tail bank (see *Chain bank check*) and ends with
+       back-to-back datagrams of two-beat fragments.
      - DR-04, DR-17
    * - ``+test=timeout``
      - Timeouts, one of them expiring during a long last fragment, and five
@@ -84,7 +88,9 @@ against the reference model.
    * - ``+test=backpressure``
      - ``tx_axis_tready`` toggling, a long datagram with completed packets
        queued behind it, and interleaved 200-byte fragments with the egress rate
-       asserted
+       asserted. Then short packets and two-beat output fragments behind a held
+       egress with the egress rate asserted, and short packets at the port
+       group's rate, none of them lost.
      - DR-02, DR-12, DR-15
    * - ``+test=mtu``
      - MTU changes during traffic, the smallest MTUs, an unfragmented IPv6
@@ -136,6 +142,52 @@ twelve bench runs, so the cases moved to the end of the ``order`` run, where
 a0fddb5 that run fails in the first variant with the message above (output
 frame 1379 there) and then the watchdog; with the change it passes.
 
+Rate and latency of short frames
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These cases hold the block to *Ustka-RFE specification*, sections
+*Throughput* and *Latency*, for frames of two and three beats.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 50 34
+
+   * - Run
+     - Stimulus
+     - Check
+   * - ``exhaust``
+     - Forty IPv4 datagrams of three 24-byte fragments (44-byte frames),
+       forty IPv6 datagrams of three 8-byte fragments (56-byte frames), and
+       forty IPv4 datagrams of four 24-byte fragments, each set back to back
+       with ``tx_axis_tready`` high. The IPv6 datagrams are too short for their
+       headers and are dropped, as the model gives.
+     - ``rx_axis_tready`` never low under a waiting beat
+   * - ``workload``
+     - With the egress idle: a 34-byte IPv4 datagram as 24 bytes at offset 0
+       and 10 bytes (44- and 30-byte frames, with the GTP-U E flag so that no
+       inner header is needed), datagrams of two to eight 24-byte fragments,
+       and an eight-fragment datagram right behind two fragments each of three
+       datagrams of three, whose last fragments follow after it has been sent
+       so that the egress stays idle
+     - Latency of each at most 20 cycles, the figure measured before these
+       cases, and each counts in ``latency_cycles``
+   * - ``backpressure``
+     - Thirty whole IPv4 packets of 220-byte frames (seven beats), thirty
+       IPv6 packets of 80-byte frames (three beats), and at ``MTU`` 64 thirty
+       420-byte IPv4 packets that leave as ten 60-byte fragments each, every
+       set complete behind a held ``tx_axis_tready`` before it is released
+     - From the first beat to the last, no cycle without a beat while
+       ``tx_axis_tready`` is high, between frames or inside one
+   * - ``backpressure``
+     - Whole IPv4 packets of 64, 96, 128 and 160 bytes (800, 1,000, 1,200 and
+       2,600), each frame starting (bytes + 38) x 8 / 200 Gb/s after the one
+       before (5.5 cycles for 64 bytes), with ``tx_axis_tready`` high
+     - Every packet sent, ``DROP_NO_CONTEXT`` 0
+
+An egress that spends about ten cycles on each datagram, whatever its
+length, fills every context with completed datagrams after about 520, 730,
+1,120 and 2,230 packets of the four sizes, so the counts are set above those.
+
 Chain bank check
 ~~~~~~~~~~~~~~~~
 
@@ -171,10 +223,16 @@ miss.
        Three fragments of other datagrams follow, the last in bank 1, and its
        fragment at byte 704 takes page 385 (bank 12, slot 1).
    * - ``exhaust``
-     - 39 of 573
-     - Context 11's first fragment of 1,480 bytes ends in page 228 (bank 7,
-       slot 4). Its second fragment arrives after fragments of other datagrams
-       and starts in page 224 (bank 7, slot 0).
+     - 40 of 857
+     - The directed case at the start of the run. Every page is free, and a
+       200-byte fragment takes page 0 (bank 0, slot 0). Another datagram's
+       three held fragments take 15 pages, one in each other bank, so that
+       every bank has 31 free pages. The first datagram's last fragment
+       prefers the parity other than that of the page granted last, ties on
+       the free count, and starts in page 1 (bank 0, slot 1). Later, context
+       11's first fragment of 1,480 bytes ends in page 228 (bank 7, slot 4),
+       and its second fragment arrives after fragments of other datagrams and
+       starts in page 224 (bank 7, slot 0).
    * - ``order``
      - 6 of 468
      - Pages 160 and 161 (bank 5) in either order in four datagrams, 96 to 97
@@ -275,6 +333,11 @@ specification*, section *Bench figures* (47, 47 and 17 cycles).
 The order run prints ``INFO contention_latency_cycles`` and ``INFO
 other_bank_latency_cycles`` (DR-03). No limit bounds them, and the sign-off does
 not read them.
+
+The workload run also prints ``INFO bounded_latency_cycles`` for each short
+datagram that the bench holds to 20 cycles, and the backpressure run prints
+``INFO egress_burst`` for each burst under the egress rate check. The sign-off
+does not read them either.
 
 Coverage and mutants
 --------------------

@@ -868,7 +868,7 @@ def short_fragment_bursts(case):
         case.frames(flow.fragments(24), tuser=index)
     case.wait_tx()
 
-    # Send 40 IPv6 datagrams of three 8-byte fragments, which the length check drops
+    # Send 40 IPv6 datagrams of three 8-byte fragments, too short for their headers, which are dropped
     for index in range(40):
         flow = v6(40, 4950 + index, 0x49500000 + index, host=150)
         payload = flow.datagram.slice(0, 24)
@@ -1112,9 +1112,10 @@ def egress_rate_short(case):
     case.write("MTU", 1500)
     case.axi_wait()
 
-    # Offer 64-, 96-, 128- and 160-byte packets at the port group's rate
+    # Offer 64-, 96-, 128- and 160-byte packets at the port group's rate. An egress that spends about
+    # ten cycles a datagram fills every context after about 520, 730, 1,120 and 2,230 of them.
     case.tready(TREADY_HIGH)
-    for frame_bytes, count, seed in ((64, 1200, 10000), (96, 1200, 12000), (128, 1200, 14000), (160, 3000, 16000)):
+    for frame_bytes, count, seed in ((64, 800, 10000), (96, 1000, 12000), (128, 1200, 14000), (160, 2600, 16000)):
         port_group_rate(case, frame_bytes, count, seed, seed)
 
 
