@@ -65,7 +65,8 @@ against the reference model.
    * - ``+test=overlap``
      - Overlaps with the newest record winning, exact duplicates, a zero-sum
        overlapped copy, a fifth run, more than eight fragments, and overlapped
-       datagrams with good and bad nonzero checksums
+       datagrams with good and bad nonzero checksums. Last, a fragment whose
+       first page ties into its datagram's tail bank (see *Chain bank check*).
      - DR-10, DR-14, DR-16, DR-19
    * - ``+test=drops``
      - Every drop reason (header errors, too long, collision, checksum, length,
@@ -76,9 +77,8 @@ against the reference model.
    * - ``+test=exhaust``
      - Page, record and context exhaustion, with the fragment refused at its
        key event. ``rx_axis_tready`` never falls for lack of them, and every
-       resource comes back. It opens with a fragment whose first page ties into
-       its datagram's tail bank (see *Chain bank check*) and ends with
-       back-to-back datagrams of two-beat fragments.
+       resource comes back. Last, back-to-back datagrams of two-beat
+       fragments.
      - DR-04, DR-17
    * - ``+test=timeout``
      - Timeouts, one of them expiring during a long last fragment, and five
@@ -201,7 +201,7 @@ joins two pages of one bank fails the run. Because the checker reaches inside
 the design, ``design.json`` leaves it out, and the sign-off command's runs on RTL
 and netlists, its mutants and ``make eco-bench`` run without it.
 
-The check fails five runs on the RTL as it stands, every time on a link between
+The check fails six runs on the RTL as it stands, every time on a link between
 fragments. The allocator keeps a new page out of the bank of the page that it
 took last, for any datagram, and no unit compares a fragment's first page with
 its own datagram's tail page. When fragments of other datagrams arrive in
@@ -223,16 +223,18 @@ miss.
        Three fragments of other datagrams follow, the last in bank 1, and its
        fragment at byte 704 takes page 385 (bank 12, slot 1).
    * - ``exhaust``
-     - 40 of 857
-     - The directed case at the start of the run. Every page is free, and a
+     - 39 of 573
+     - Context 11's first fragment of 1,480 bytes ends in page 228 (bank 7,
+       slot 4). Its second fragment arrives after fragments of other datagrams
+       and starts in page 224 (bank 7, slot 0).
+   * - ``overlap``
+     - 1 of 37
+     - The directed case at the end of the run. Every page is free, and a
        200-byte fragment takes page 0 (bank 0, slot 0). Another datagram's
        three held fragments take 15 pages, one in each other bank, so that
        every bank has 31 free pages. The first datagram's last fragment
        prefers the parity other than that of the page granted last, ties on
-       the free count, and starts in page 1 (bank 0, slot 1). Later, context
-       11's first fragment of 1,480 bytes ends in page 228 (bank 7, slot 4),
-       and its second fragment arrives after fragments of other datagrams and
-       starts in page 224 (bank 7, slot 0).
+       the free count, and starts in page 1 (bank 0, slot 1).
    * - ``order``
      - 6 of 468
      - Pages 160 and 161 (bank 5) in either order in four datagrams, 96 to 97
@@ -505,7 +507,7 @@ run that used twelve of the machine's cores, all 17 steps passed in 13 minutes,
 with the same database, and from a clean checkout of release 1.0 (commit
 49f6281) all 17 passed in 9 minutes. CI does not run the ECO stages, whose
 layout and proofs ``make eco1 eco2`` and the targets beside them run. It does
-not run ``make bench`` either, whose chain bank check fails five runs (see
+not run ``make bench`` either, whose chain bank check fails six runs (see
 *Chain bank check*); the sign-off's bench runs, which CI does run, leave that
 check out.
 

@@ -524,8 +524,29 @@ def overlap():
     # Overlaps of more than one older record, IPv6
     flow = v6(3000, 80, 0x0A0B0C0D)
     case.frames(flow.pieces([(0, 1000, True), (1000, 1000, True), (2000, 1000, False), (504, 1600, True)]))
+    chain_bank_tail(case)
     case.finish()
     return case
+
+
+def chain_bank_tail(case):
+    """A fragment's first page must leave the bank of its datagram's tail page while another datagram's
+    page was the last one granted."""
+    # With every page free and the gather idle, each page goes to the bank of the other parity with
+    # the most free pages, the lowest on a tie. A one-page fragment of datagram A and fifteen held
+    # pages of datagram B leave one page taken in every bank, so the tie for A's next fragment falls
+    # on the lowest bank of the parity that B's last page left, which is the bank of A's only page.
+    case.wait_tx()
+    first = v4(400, 4800, 0x4800, host=90)
+    other = v4(4000, 4801, 0x4801, host=91)
+    case.frame(first.piece(0, 200, True), tuser=0x90)
+    case.frames(other.pieces([(0, 1480, True), (1480, 1480, True), (2960, 768, True)]), tuser=0x91, idle=4)
+    case.frame(first.piece(200, 200, False), tuser=0x92, idle=4)
+    case.frame(other.piece(3728, 272, False), tuser=0x93, idle=4)
+    case.wait_tx()
+    case.read("FREE_PAGES", NUM_PAGES)
+    case.read("CONTEXTS_IN_USE", 0)
+    case.axi_wait()
 
 
 # Drops
@@ -741,7 +762,6 @@ def drops():
 def exhaust():
     case = Case("exhaust", "page, record and context exhaustion without ingress stalls, all resources return")
     case.rx_strict(True)
-    chain_bank_tail(case)
 
     # Pages: held fragments of six pages until fewer than six are left, then a refused one
     fragment_pages = -(-1480 // PAGE_BYTES)
@@ -833,26 +853,6 @@ def exhaust():
     short_fragment_bursts(case)
     case.finish()
     return case
-
-
-def chain_bank_tail(case):
-    """A fragment's first page must leave the bank of its datagram's tail page while another datagram's
-    page was the last one granted."""
-    # With every page free and the gather idle, each page goes to the bank of the other parity with
-    # the most free pages, the lowest on a tie. A one-page fragment of datagram A and fifteen held
-    # pages of datagram B leave one page taken in every bank, so the tie for A's next fragment falls
-    # on the lowest bank of the parity that B's last page left, which is the bank of A's only page.
-    case.wait_tx()
-    first = v4(400, 4800, 0x4800, host=90)
-    other = v4(4000, 4801, 0x4801, host=91)
-    case.frame(first.piece(0, 200, True), tuser=0x90)
-    case.frames(other.pieces([(0, 1480, True), (1480, 1480, True), (2960, 768, True)]), tuser=0x91, idle=4)
-    case.frame(first.piece(200, 200, False), tuser=0x92, idle=4)
-    case.frame(other.piece(3728, 272, False), tuser=0x93, idle=4)
-    case.wait_tx()
-    case.read("FREE_PAGES", NUM_PAGES)
-    case.read("CONTEXTS_IN_USE", 0)
-    case.axi_wait()
 
 
 def short_fragment_bursts(case):
