@@ -179,14 +179,19 @@ These cases hold the block to *Ustka-RFE specification*, sections
      - From the first beat to the last, no cycle without a beat while
        ``tx_axis_tready`` is high, between frames or inside one
    * - ``backpressure``
-     - Whole IPv4 packets of 64, 96, 128 and 160 bytes (800, 1,000, 1,200 and
-       2,600), each frame starting (bytes + 38) x 8 / 200 Gb/s after the one
-       before (5.5 cycles for 64 bytes), with ``tx_axis_tready`` high
+     - With 192 datagrams held in reassembly, whole IPv4 packets of 64, 96, 128
+       and 160 bytes (250, 300, 450 and 900), each frame starting
+       (bytes + 38) x 8 / 200 Gb/s after the one before (5.5 cycles for 64
+       bytes), with ``tx_axis_tready`` high
      - Every packet sent, ``DROP_NO_CONTEXT`` 0
 
 An egress that spends about ten cycles on each datagram, whatever its
-length, fills every context with completed datagrams after about 520, 730,
-1,120 and 2,230 packets of the four sizes, so the counts are set above those.
+length, fills every context with completed datagrams at the port group's
+rate. With all 256 contexts free that takes about 520, 730, 1,120 and 2,230
+packets of the four sizes. The held datagrams leave 64 contexts, which
+shortens that to about 130, 180, 280 and 550 packets, so the run stays short
+and the counts are still near twice those. A block that sends one beat a
+cycle holds only a few contexts at this rate.
 
 Chain bank check
 ~~~~~~~~~~~~~~~~

@@ -1077,6 +1077,9 @@ def held_egress_backlog(case, flows, mtu=1500):
 CYCLE_TENTHS_PS = 7407
 ETHERNET_FRAMING = 38
 
+# Contexts held in reassembly while packets arrive at the port group's rate
+RATE_HELD = 192
+
 
 def port_group_rate(case, frame_bytes, count, seed, identification):
     """Whole IPv4 packets offered at the rate of a 200 Gb/s port group, with the egress ready."""
@@ -1092,7 +1095,7 @@ def port_group_rate(case, frame_bytes, count, seed, identification):
         next_free = start + beats
     case.wait_tx()
     case.read("DROP_NO_CONTEXT", 0)
-    case.read("CONTEXTS_IN_USE", 0)
+    case.read("CONTEXTS_IN_USE", RATE_HELD)
     case.axi_wait()
 
 
@@ -1112,11 +1115,22 @@ def egress_rate_short(case):
     case.write("MTU", 1500)
     case.axi_wait()
 
-    # Offer 64-, 96-, 128- and 160-byte packets at the port group's rate. An egress that spends about
-    # ten cycles a datagram fills every context after about 520, 730, 1,120 and 2,230 of them.
+    # Offer 64-, 96-, 128- and 160-byte packets at the port group's rate, while 192 datagrams are held
+    # in reassembly. An egress that spends about ten cycles a datagram fills the other 64 contexts
+    # after about 130, 180, 280 and 550 packets, and the counts are near twice those. The held
+    # datagrams then complete.
     case.tready(TREADY_HIGH)
-    for frame_bytes, count, seed in ((64, 800, 10000), (96, 1000, 12000), (128, 1200, 14000), (160, 2600, 16000)):
+    held = [v4(80, 7600 + index, 0x7600 + index, host=index + 1) for index in range(RATE_HELD)]
+    for flow in held:
+        case.frame(flow.piece(0, 40, True))
+    for frame_bytes, count, seed in ((64, 250, 10000), (96, 300, 12000), (128, 450, 14000), (160, 900, 16000)):
         port_group_rate(case, frame_bytes, count, seed, seed)
+    for flow in held:
+        case.frame(flow.piece(40, 40, False))
+    case.wait_tx()
+    case.read("FREE_PAGES", NUM_PAGES)
+    case.read("CONTEXTS_IN_USE", 0)
+    case.axi_wait()
 
 
 # Read-ahead and a second job

@@ -51,8 +51,8 @@ module ustka_rfe_tb;
   localparam logic [11:0] ADDRESS_TX_DATAGRAMS = 12'h10C;
   localparam logic [11:0] ADDRESS_DROPS       = 12'h110;
 
-  localparam int STIMULUS_DEPTH = 65536;
-  localparam int EXPECTED_DEPTH = 65536;
+  localparam int STIMULUS_DEPTH = 32768;
+  localparam int EXPECTED_DEPTH = 32768;
   localparam int MAX_FRAME      = 20480;
   localparam int MAX_RX_FRAMES  = 16384;
   localparam int MAX_TX_FRAMES  = 16384;
