@@ -1061,7 +1061,7 @@ def backpressure():
     return case
 
 
-def held_egress_backlog(case, flows, mtu=1500):
+def held_egress_backlog(case, flows):
     """Whole packets complete while the egress is held, then must leave at one beat a cycle."""
     case.tready(TREADY_LOW)
     for index, flow in enumerate(flows):
