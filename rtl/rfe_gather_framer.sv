@@ -42,18 +42,32 @@ module rfe_gather_framer
   logic        prep_active;
   logic [1:0]  started;
   logic [13:0] next_start;
-  logic [13:0] next_after;
   logic [31:0] prep_identification;
   logic [31:0] id_counter;
 
-  // Fragment preparation, three steps
-  logic [2:0]  prep_step;
-  logic [13:0] prep_length;
-  logic        prep_last;
-  logic [5:0]  prep_header;
-  logic [15:0] prep_total;
-  logic        prep_more;
-  logic [12:0] prep_offset;
+  // Fragment lengths, first preparation stage
+  logic        size_valid;
+  logic        size_slot;
+  logic        size_v6;
+  logic        size_cut;
+  logic [13:0] size_length;
+  logic        size_last;
+  logic [5:0]  size_header;
+  logic [12:0] size_offset;
+  logic [31:0] size_identification;
+
+  // Fragment fields, second preparation stage
+  logic        field_valid;
+  logic        field_slot;
+  logic        field_v6;
+  logic        field_cut;
+  logic [13:0] field_bytes;
+  logic        field_last;
+  logic [5:0]  field_header;
+  logic [15:0] field_total;
+  logic        field_more;
+  logic [12:0] field_offset;
+  logic [31:0] field_identification;
 
   // Prepared fragment
   logic        ready_valid;
@@ -78,7 +92,7 @@ module rfe_gather_framer
   logic [15:0] field_length;
   logic [15:0] field_fragment;
   logic [15:0] field_checksum;
-  logic        field_cut;
+  logic        field_cut_sent;
   logic        checksum_ok;
   logic [31:0] identification;
   logic [2:0]  pointer;
@@ -112,26 +126,31 @@ module rfe_gather_framer
   endfunction
 
   // Slot under preparation
-  logic        prep_v6;
   logic        prep_whole;
   logic [13:0] prep_slot_total;
   logic [10:0] prep_payload;
   logic        begin_datagram;
   logic        skip_datagram;
 
-  assign prep_v6         = slot_v6[prep_slot];
   assign prep_whole      = slot_whole[prep_slot];
   assign prep_slot_total = slot_total[prep_slot];
   assign prep_payload    = slot_payload[prep_slot];
   assign begin_datagram  = !prep_active && slot_valid[prep_slot] && !started[prep_slot] && slot_send[prep_slot];
   assign skip_datagram   = !prep_active && slot_valid[prep_slot] && !started[prep_slot] && slot_drop[prep_slot];
 
-  // Payload of the next fragment
+  // Payload of the next fragment. The next start is formed beside the fit test, so that the
+  // generator can cut one fragment a cycle
   logic [13:0] left;
   logic        fits;
+  logic        cut_last;
+  logic [13:0] cut_length;
+  logic [13:0] cut_after;
 
-  assign left = prep_slot_total - next_start;
-  assign fits = ({3'd0, prep_payload} >= left);
+  assign left       = prep_slot_total - next_start;
+  assign fits       = ({3'd0, prep_payload} >= left);
+  assign cut_last   = prep_whole || fits;
+  assign cut_length = prep_whole ? prep_slot_total : (fits ? left : {3'd0, prep_payload});
+  assign cut_after  = next_start + {3'd0, prep_payload};
 
   // Checksum unit, on the newest prepared fragment
   logic        sum_busy;
@@ -148,17 +167,24 @@ module rfe_gather_framer
 
   assign take = ready_valid && (!current || (produce && beat_end));
 
-  // A prepared fragment waits until the checksum unit has finished the one before it
+  // Move fragments down the two preparation stages. A prepared fragment waits until the
+  // checksum unit has finished the one before it
   logic prepare;
-  assign prepare = prep_step[2] && (!ready_valid || take) && !sum_busy;
+  logic field_load;
+  logic size_load;
 
-  // Prepare each fragment of the datagrams in order
+  assign prepare    = field_valid && (!ready_valid || take) && !sum_busy;
+  assign field_load = size_valid && (!field_valid || prepare);
+  assign size_load  = prep_active && (!size_valid || field_load);
+
+  // Cut each datagram into fragments in order
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       prep_slot   <= 1'b0;
       prep_active <= 1'b0;
       started     <= '0;
-      prep_step   <= '0;
+      size_valid  <= 1'b0;
+      field_valid <= 1'b0;
       ready_valid <= 1'b0;
       id_counter  <= '0;
     end else begin
@@ -167,7 +193,6 @@ module rfe_gather_framer
       if (begin_datagram) begin
         prep_active <= 1'b1;
         next_start  <= '0;
-        prep_step   <= 3'b001;
         started[prep_slot] <= 1'b1;
         if (slot_use_counter[prep_slot]) begin
           prep_identification <= id_counter;
@@ -179,46 +204,72 @@ module rfe_gather_framer
         prep_slot <= !prep_slot;
       end
 
-      if (prep_step[0]) begin
-        prep_length <= prep_whole ? prep_slot_total : (fits ? left : {3'd0, prep_payload});
-        prep_last   <= prep_whole || fits;
-        prep_header <= prep_whole ? slot_header_whole[prep_slot] : slot_header_cut[prep_slot];
-        prep_step   <= 3'b010;
+      if (size_load) begin
+        next_start <= cut_after;
+        if (cut_last) begin
+          prep_active <= 1'b0;
+          prep_slot   <= !prep_slot;
+        end
       end
 
-      if (prep_step[1]) begin
-        prep_total  <= {10'd0, prep_header} + {2'd0, prep_length};
-        prep_more   <= !prep_last;
-        prep_offset <= {2'b00, next_start[13:3]};
-        next_after  <= next_start + prep_length;
-        prep_step   <= 3'b100;
+      if (size_load) begin
+        size_valid <= 1'b1;
+      end else if (field_load) begin
+        size_valid <= 1'b0;
+      end
+
+      if (field_load) begin
+        field_valid <= 1'b1;
+      end else if (prepare) begin
+        field_valid <= 1'b0;
       end
 
       if (prepare) begin
-        ready_valid          <= 1'b1;
-        ready_slot           <= prep_slot;
-        ready_length         <= prep_length;
-        ready_last           <= prep_last;
-        ready_cut            <= !prep_whole;
-        ready_header         <= prep_header;
-        ready_identification <= prep_identification;
-        if (prep_v6) begin
-          ready_fragment <= {prep_offset, 2'b00, prep_more};
-          ready_total    <= prep_whole ? {2'd0, prep_length} : {2'd0, prep_length} + 16'd8;
-        end else begin
-          ready_fragment <= {2'b00, prep_more, prep_offset};
-          ready_total    <= prep_total;
-        end
-        next_start <= next_after;
-        if (prep_last) begin
-          prep_step   <= 3'b000;
-          prep_active <= 1'b0;
-          prep_slot   <= !prep_slot;
-        end else begin
-          prep_step <= 3'b001;
-        end
+        ready_valid <= 1'b1;
       end else if (take) begin
         ready_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (size_load) begin
+      size_slot           <= prep_slot;
+      size_v6             <= slot_v6[prep_slot];
+      size_cut            <= !prep_whole;
+      size_length         <= cut_length;
+      size_last           <= cut_last;
+      size_header         <= prep_whole ? slot_header_whole[prep_slot] : slot_header_cut[prep_slot];
+      size_offset         <= {2'b00, next_start[13:3]};
+      size_identification <= prep_identification;
+    end
+
+    if (field_load) begin
+      field_slot           <= size_slot;
+      field_v6             <= size_v6;
+      field_cut            <= size_cut;
+      field_bytes          <= size_length;
+      field_last           <= size_last;
+      field_header         <= size_header;
+      field_total          <= {10'd0, size_header} + {2'd0, size_length};
+      field_more           <= !size_last;
+      field_offset         <= size_offset;
+      field_identification <= size_identification;
+    end
+
+    if (prepare) begin
+      ready_slot           <= field_slot;
+      ready_length         <= field_bytes;
+      ready_last           <= field_last;
+      ready_cut            <= field_cut;
+      ready_header         <= field_header;
+      ready_identification <= field_identification;
+      if (field_v6) begin
+        ready_fragment <= {field_offset, 2'b00, field_more};
+        ready_total    <= field_cut ? {2'd0, field_bytes} + 16'd8 : {2'd0, field_bytes};
+      end else begin
+        ready_fragment <= {2'b00, field_more, field_offset};
+        ready_total    <= field_total;
       end
     end
   end
@@ -306,7 +357,7 @@ module rfe_gather_framer
         beat_index     <= '0;
         field_length   <= ready_total;
         field_fragment <= ready_fragment;
-        field_cut      <= ready_cut;
+        field_cut_sent <= ready_cut;
         identification <= ready_identification;
       end
     end
@@ -327,9 +378,9 @@ module rfe_gather_framer
         sum_taken   <= 1'b1;
       end
       if (prepare) begin
-        sum_busy          <= !prep_v6;
+        sum_busy          <= !field_v6;
         sum_taken         <= 1'b0;
-        ready_checksum_ok <= prep_v6;
+        ready_checksum_ok <= field_v6;
       end
       if (sum_done) begin
         sum_busy <= 1'b0;
@@ -344,8 +395,8 @@ module rfe_gather_framer
 
   always_ff @(posedge clk) begin
     if (prepare) begin
-      sum_slot   <= prep_slot;
-      sum_fields <= ones_add(prep_total, {2'b00, prep_more, prep_offset});
+      sum_slot   <= field_slot;
+      sum_fields <= ones_add(field_total, {2'b00, field_more, field_offset});
     end
     if (take) begin
       field_checksum <= ready_checksum;
@@ -372,7 +423,7 @@ module rfe_gather_framer
     if (slot_v6[current_slot]) begin
       header_bytes[4]  = field_length[15:8];
       header_bytes[5]  = field_length[7:0];
-      header_bytes[6]  = field_cut ? 8'd44 : 8'd17;
+      header_bytes[6]  = field_cut_sent ? 8'd44 : 8'd17;
       header_bytes[40] = 8'd17;
       header_bytes[41] = 8'd0;
       header_bytes[42] = field_fragment[15:8];
