@@ -370,8 +370,8 @@ module rfe_context
     verdict.context_index <= s2_context;
   end
 
-  // Header store port: key accesses first, then job headers in job order; a job's request goes to
-  // the port at once when none waits
+  // Header store port: key accesses first, then a restore, then job headers in job order; a job's
+  // request goes to the port at once when none waits
   logic [1:0]        header_pending;
   logic [CTX_W-1:0]  header_pending_context [2];
   logic              header_grant;
@@ -383,8 +383,54 @@ module rfe_context
   logic [HDR_W-1:0]  header_port_data;
   logic [HDR_W-1:0]  header_port_read;
 
-  assign header_grant  = header_pending[0] && !accept;
-  assign header_direct = header_request && !header_pending[0] && !accept;
+  // An offset-0 fragment that hits its context writes its header in the access that reads the
+  // stored one for the key compare, since the macro returns the old word on a write. A failed
+  // compare writes the old word back once no later offset-0 write of that context is in flight,
+  // and a later one that passes cancels it. Until then every read of that context may see the
+  // wrong header, so key compares take the old word from the restore register and job reads wait.
+  logic              zero_write;
+  logic              pending_open;
+  logic              request_open;
+  logic              restore_pending;
+  logic              restore_go;
+  logic [CTX_W-1:0]  restore_context;
+  logic [HDR_W-1:0]  restore_data;
+  logic              header_1_zero;
+  logic              header_2_zero;
+  logic              header_3_zero;
+  logic [CTX_W-1:0]  header_2_context;
+  logic [CTX_W-1:0]  header_3_context;
+  logic              header_2_forward;
+  logic              header_3_forward;
+  logic              restore_needed;
+  logic              restore_cancel;
+  logic              restore_open;
+  logic              other_restore;
+
+  function automatic logic zero_in_flight(input logic [CTX_W-1:0] context_index, input logic zero_1,
+                                          input logic [CTX_W-1:0] context_1, input logic zero_2,
+                                          input logic [CTX_W-1:0] context_2, input logic zero_3,
+                                          input logic [CTX_W-1:0] context_3);
+    return (zero_1 && (context_1 == context_index)) || (zero_2 && (context_2 == context_index)) ||
+           (zero_3 && (context_3 == context_index));
+  endfunction
+
+  assign pending_open = zero_in_flight(header_pending_context[0], header_1_zero, header_port_address,
+                                       header_2_zero, header_2_context, header_3_zero, header_3_context);
+  assign request_open = zero_in_flight(header_request_context, header_1_zero, header_port_address,
+                                       header_2_zero, header_2_context, header_3_zero, header_3_context);
+
+  assign restore_open = zero_in_flight(restore_context, header_1_zero, header_port_address, header_2_zero,
+                                       header_2_context, header_3_zero, header_3_context);
+
+  // Write an offset-0 hit's header unless another context waits for a restore, which has one register
+  assign other_restore = (restore_pending && (restore_context != verdict_context)) ||
+                         (restore_needed && (header_3_context != verdict_context));
+  assign zero_write    = key_compare && (s1_key.frag_offset == '0) && !push_stale && !other_restore;
+
+  assign restore_go    = restore_pending && !accept && !restore_open;
+  assign header_grant  = header_pending[0] && !accept && !restore_pending && !pending_open;
+  assign header_direct = header_request && !header_pending[0] && !accept && !restore_pending && !request_open;
   assign header_queue  = header_request && !header_direct;
 
   always_ff @(posedge clk) begin
@@ -418,19 +464,52 @@ module rfe_context
       header_port_enable <= 1'b0;
       header_port_write  <= 1'b0;
     end else begin
-      header_port_enable <= accept || header_grant || header_direct;
-      header_port_write  <= take;
+      header_port_enable <= accept || restore_go || header_grant || header_direct;
+      header_port_write  <= take || zero_write || restore_go;
     end
   end
 
   always_ff @(posedge clk) begin
     if (accept)
       header_port_address <= verdict_context;
+    else if (restore_go)
+      header_port_address <= restore_context;
     else if (header_pending[0])
       header_port_address <= header_pending_context[0];
     else
       header_port_address <= header_request_context;
-    header_port_data    <= s1_header;
+    header_port_data <= restore_go ? restore_data : s1_header;
+  end
+
+  // Follow each offset-0 write to its compare
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      header_1_zero   <= 1'b0;
+      header_2_zero   <= 1'b0;
+      header_3_zero   <= 1'b0;
+      restore_pending <= 1'b0;
+    end else begin
+      header_1_zero <= zero_write;
+      header_2_zero <= header_1_zero;
+      header_3_zero <= header_2_zero;
+      if (restore_go || restore_cancel)
+        restore_pending <= 1'b0;
+      if (restore_needed)
+        restore_pending <= 1'b1;
+    end
+  end
+
+  // Mark a key compare that reads the context of a failed offset-0 write before its restore
+  always_ff @(posedge clk) begin
+    header_2_context <= header_port_address;
+    header_3_context <= header_2_context;
+    header_2_forward <= (restore_pending && (restore_context == header_port_address)) ||
+                        (restore_needed && (header_3_context == header_port_address));
+    header_3_forward <= header_2_forward || (restore_needed && (header_3_context == header_2_context));
+    if (restore_needed && !restore_pending) begin
+      restore_context <= header_3_context;
+      restore_data    <= header;
+    end
   end
 
   for (genvar m = 0; m < 4; m++) begin : g_header
@@ -501,13 +580,18 @@ module rfe_context
     key_is_v6_4 <= key_is_v6_3;
   end
 
-  assign key_difference = key_bytes(header) ^ key_field_4;
+  assign key_difference = key_bytes(header_3_forward ? restore_data : header) ^ key_field_4;
 
   // Pick the fields out of the difference: version at 307:304, IPv4 identification at 303:288,
   // IPv4 addresses at 127:64 and protocol at 47:40, IPv6 addresses at 287:32 and identification at 31:0
   assign mismatch_v4 = (|key_difference[307:304]) || (|key_difference[303:288])
                     || (|key_difference[127:64]) || (|key_difference[47:40]);
   assign mismatch_v6 = (|key_difference[307:304]) || (|key_difference[287:0]);
+
+  // Restore the stored header when an offset-0 write fails its compare
+  assign restore_needed = header_3_zero && (key_is_v6_4 ? mismatch_v6 : mismatch_v4);
+  assign restore_cancel = header_3_zero && !(key_is_v6_4 ? mismatch_v6 : mismatch_v4) && restore_pending &&
+                          (restore_context == header_3_context);
 
   // Register the result before it goes to the waiting fragment
   always_ff @(posedge clk) begin

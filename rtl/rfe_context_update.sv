@@ -794,6 +794,7 @@ module rfe_context_update
       update_state.sum = add_ones(update_old.sum, end_data.payload_sum);
     end
     if (update_offset == '0) begin
+      update_state.header_bytes      = update_header_bytes;
       update_state.zero_slot         = update_old.record_count[2:0];
       update_state.zero_page         = pages_data.first_page;
       update_state.udp_length        = end_data.udp_length;

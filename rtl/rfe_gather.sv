@@ -133,7 +133,7 @@ module rfe_gather
   logic [1:0]             slot_drop;
   logic [1:0][13:0]       slot_total;
   logic [1:0]             slot_whole;
-  logic [1:0][10:0]       slot_payload;
+  logic [1:0][10:0]       slot_room;
   logic [1:0][5:0]        slot_header_whole;
   logic [1:0][5:0]        slot_header_cut;
   logic [1:0]             slot_v6;
@@ -143,6 +143,10 @@ module rfe_gather
   logic [1:0][479:0]      slot_header;
   logic [1:0][1:0][15:0]  slot_checksum_base;
   logic [1:0][15:0]       slot_address_sum;
+  logic [1:0]             slot_copy_ready;
+  logic [1:0][5:0]        slot_copy_bytes;
+  logic [1:0][479:0]      slot_copy_header;
+  logic [1:0][1:0][15:0]  slot_copy_checksum_base;
   logic [1:0]             slot_release;
   logic                   slot_next;
   logic [2:0]             expect_count;
@@ -173,7 +177,6 @@ module rfe_gather
   logic [14:0] whole_bytes;
   logic        whole;
   logic [10:0] payload_room;
-  logic [10:0] fragment_payload;
   logic        drop_df;
   logic        drop_mtu;
   logic        drop;
@@ -192,7 +195,6 @@ module rfe_gather
   assign whole_bytes      = {1'b0, job.total_length} + {9'd0, header_whole};
   assign whole            = (whole_bytes <= {4'd0, mtu_q});
   assign payload_room     = mtu_q - {5'd0, header_cut};
-  assign fragment_payload = {payload_room[10:3], 3'b000};
   assign drop_df          = !job.is_v6 && job.dont_fragment && !whole;
   assign drop_mtu         = !whole && !drop_df && (mtu_q < {5'd0, header_cut} + 11'd8);
   assign drop             = drop_df || drop_mtu;
@@ -429,7 +431,11 @@ module rfe_gather
     .slot_ready         (slot_header_ready),
     .slot_header        (slot_header),
     .slot_checksum_base (slot_checksum_base),
-    .slot_address_sum   (slot_address_sum)
+    .slot_address_sum   (slot_address_sum),
+    .slot_copy_ready         (slot_copy_ready),
+    .slot_copy_bytes         (slot_copy_bytes),
+    .slot_copy_header        (slot_copy_header),
+    .slot_copy_checksum_base (slot_copy_checksum_base)
   );
 
   // Slots in job order
@@ -466,7 +472,7 @@ module rfe_gather
     if (planner_start) begin
       slot_total[slot_next]        <= job.total_length;
       slot_whole[slot_next]        <= whole;
-      slot_payload[slot_next]      <= fragment_payload;
+      slot_room[slot_next]         <= payload_room;
       slot_header_whole[slot_next] <= header_whole;
       slot_header_cut[slot_next]   <= header_cut;
       slot_v6[slot_next]           <= job.is_v6;
@@ -588,7 +594,7 @@ module rfe_gather
     .slot_header_ready  (slot_header_ready),
     .slot_total         (slot_total),
     .slot_whole         (slot_whole),
-    .slot_payload       (slot_payload),
+    .slot_room          (slot_room),
     .slot_header_whole  (slot_header_whole),
     .slot_header_cut    (slot_header_cut),
     .slot_v6            (slot_v6),
@@ -596,6 +602,10 @@ module rfe_gather
     .slot_tuser         (slot_tuser),
     .slot_header        (slot_header),
     .slot_checksum_base (slot_checksum_base),
+    .slot_copy_ready         (slot_copy_ready),
+    .slot_copy_bytes         (slot_copy_bytes),
+    .slot_copy_header        (slot_copy_header),
+    .slot_copy_checksum_base (slot_copy_checksum_base),
     .slot_release       (slot_release),
     .window_count       (window_count),
     .window_0           (window_0),
@@ -638,6 +648,6 @@ module rfe_gather
   end
 
   logic unused;
-  assign unused = ^{release_push, job.spare, reading_slot, payload_room[2:0]};
+  assign unused = ^{release_push, job.spare, reading_slot};
 
 endmodule

@@ -12,7 +12,7 @@ module rfe_gather_framer
   input  logic [1:0]             slot_header_ready,
   input  logic [1:0][13:0]       slot_total,
   input  logic [1:0]             slot_whole,
-  input  logic [1:0][10:0]       slot_payload,
+  input  logic [1:0][10:0]       slot_room,
   input  logic [1:0][5:0]        slot_header_whole,
   input  logic [1:0][5:0]        slot_header_cut,
   input  logic [1:0]             slot_v6,
@@ -20,6 +20,10 @@ module rfe_gather_framer
   input  logic [1:0][7:0]        slot_tuser,
   input  logic [1:0][479:0]      slot_header,
   input  logic [1:0][1:0][15:0]  slot_checksum_base,
+  input  logic [1:0]             slot_copy_ready,
+  input  logic [1:0][5:0]        slot_copy_bytes,
+  input  logic [1:0][479:0]      slot_copy_header,
+  input  logic [1:0][1:0][15:0]  slot_copy_checksum_base,
   output logic [1:0]             slot_release,
 
   input  logic [2:0]             window_count,
@@ -50,6 +54,7 @@ module rfe_gather_framer
   logic        size_slot;
   logic        size_v6;
   logic        size_cut;
+  logic        size_first;
   logic [13:0] size_length;
   logic        size_last;
   logic [5:0]  size_header;
@@ -61,6 +66,7 @@ module rfe_gather_framer
   logic        field_slot;
   logic        field_v6;
   logic        field_cut;
+  logic        field_first;
   logic [13:0] field_bytes;
   logic        field_last;
   logic [5:0]  field_header;
@@ -75,6 +81,7 @@ module rfe_gather_framer
   logic [13:0] ready_length;
   logic        ready_last;
   logic        ready_cut;
+  logic        ready_first;
   logic [5:0]  ready_header;
   logic [15:0] ready_total;
   logic [15:0] ready_fragment;
@@ -85,6 +92,7 @@ module rfe_gather_framer
   // Fragment being sent
   logic        current;
   logic        current_slot;
+  logic        current_first;
   logic [13:0] remaining;
   logic        current_last;
   logic [3:0]  header_lanes;
@@ -128,13 +136,20 @@ module rfe_gather_framer
   // Slot under preparation
   logic        prep_whole;
   logic [13:0] prep_slot_total;
+  logic        prep_first;
+  logic [10:0] first_payload;
+  logic [10:0] later_payload;
+  logic        later_ready;
+  logic [11:0] later_room;
   logic [10:0] prep_payload;
   logic        begin_datagram;
   logic        skip_datagram;
 
   assign prep_whole      = slot_whole[prep_slot];
   assign prep_slot_total = slot_total[prep_slot];
-  assign prep_payload    = slot_payload[prep_slot];
+  assign prep_first      = (next_start == 14'd0);
+  assign first_payload   = {slot_room[prep_slot][10:3], 3'b000};
+  assign prep_payload    = prep_first ? first_payload : later_payload;
   assign begin_datagram  = !prep_active && slot_valid[prep_slot] && !started[prep_slot] && slot_send[prep_slot];
   assign skip_datagram   = !prep_active && slot_valid[prep_slot] && !started[prep_slot] && slot_drop[prep_slot];
 
@@ -156,6 +171,8 @@ module rfe_gather_framer
   logic        sum_busy;
   logic        sum_taken;
   logic        sum_slot;
+  logic        sum_first;
+  logic [1:0][15:0] sum_base;
   logic [15:0] sum_fields;
   logic        sum_done;
   logic [15:0] sum_result;
@@ -175,7 +192,23 @@ module rfe_gather_framer
 
   assign prepare    = field_valid && (!ready_valid || take) && !sum_busy;
   assign field_load = size_valid && (!field_valid || prepare);
-  assign size_load  = prep_active && (!size_valid || field_load);
+  assign size_load  = prep_active && (prep_first || later_ready) && (!size_valid || field_load);
+
+  // Size the later fragments by the copied header, one cycle after the slot's copy is ready
+  assign later_room = {1'b0, slot_room[prep_slot]} + {6'd0, slot_header_cut[prep_slot]}
+                    - {6'd0, slot_copy_bytes[prep_slot]};
+
+  always_ff @(posedge clk) begin
+    later_payload <= {later_room[10:3], 3'b000};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      later_ready <= 1'b0;
+    end else begin
+      later_ready <= prep_active && slot_copy_ready[prep_slot];
+    end
+  end
 
   // Cut each datagram into fragments in order
   always_ff @(posedge clk) begin
@@ -237,9 +270,16 @@ module rfe_gather_framer
       size_slot           <= prep_slot;
       size_v6             <= slot_v6[prep_slot];
       size_cut            <= !prep_whole;
+      size_first          <= prep_first;
       size_length         <= cut_length;
       size_last           <= cut_last;
-      size_header         <= prep_whole ? slot_header_whole[prep_slot] : slot_header_cut[prep_slot];
+      if (prep_whole) begin
+        size_header <= slot_header_whole[prep_slot];
+      end else if (prep_first) begin
+        size_header <= slot_header_cut[prep_slot];
+      end else begin
+        size_header <= slot_copy_bytes[prep_slot];
+      end
       size_offset         <= {2'b00, next_start[13:3]};
       size_identification <= prep_identification;
     end
@@ -248,6 +288,7 @@ module rfe_gather_framer
       field_slot           <= size_slot;
       field_v6             <= size_v6;
       field_cut            <= size_cut;
+      field_first          <= size_first;
       field_bytes          <= size_length;
       field_last           <= size_last;
       field_header         <= size_header;
@@ -262,6 +303,7 @@ module rfe_gather_framer
       ready_length         <= field_bytes;
       ready_last           <= field_last;
       ready_cut            <= field_cut;
+      ready_first          <= field_first;
       ready_header         <= field_header;
       ready_identification <= field_identification;
       if (field_v6) begin
@@ -351,6 +393,7 @@ module rfe_gather_framer
       if (take) begin
         current        <= 1'b1;
         current_slot   <= ready_slot;
+        current_first  <= ready_first;
         remaining      <= ready_length;
         current_last   <= ready_last;
         header_lanes   <= ready_header[5:2];
@@ -365,7 +408,8 @@ module rfe_gather_framer
 
   // Add the new length and fragment fields to the stored header's sum
   assign sum_done   = sum_busy && slot_header_ready[sum_slot];
-  assign sum_result = ~add_three(slot_checksum_base[sum_slot][0], slot_checksum_base[sum_slot][1], sum_fields);
+  assign sum_base   = sum_first ? slot_checksum_base[sum_slot] : slot_copy_checksum_base[sum_slot];
+  assign sum_result = ~add_three(sum_base[0], sum_base[1], sum_fields);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -396,6 +440,7 @@ module rfe_gather_framer
   always_ff @(posedge clk) begin
     if (prepare) begin
       sum_slot   <= field_slot;
+      sum_first  <= field_first;
       sum_fields <= ones_add(field_total, {2'b00, field_more, field_offset});
     end
     if (take) begin
@@ -414,7 +459,7 @@ module rfe_gather_framer
   logic [479:0]     stored_header;
   logic [63:0][7:0] header_bytes;
 
-  assign stored_header = slot_header[current_slot];
+  assign stored_header = current_first ? slot_header[current_slot] : slot_copy_header[current_slot];
 
   always_comb begin
     for (int i = 0; i < 64; i++) begin

@@ -19,7 +19,11 @@ module rfe_gather_header
   output logic [1:0]             slot_ready,
   output logic [1:0][479:0]      slot_header,
   output logic [1:0][1:0][15:0]  slot_checksum_base,
-  output logic [1:0][15:0]       slot_address_sum
+  output logic [1:0][15:0]       slot_address_sum,
+  output logic [1:0]             slot_copy_ready,
+  output logic [1:0][5:0]        slot_copy_bytes,
+  output logic [1:0][479:0]      slot_copy_header,
+  output logic [1:0][1:0][15:0]  slot_copy_checksum_base
 );
 
   // Land the header before any logic, it comes from the far side of the die
@@ -84,6 +88,14 @@ module rfe_gather_header
     return wrapped[16] ? plus_one : wrapped[15:0];
   endfunction
 
+  function automatic logic [15:0] ones_add(input logic [15:0] a, input logic [15:0] b);
+    logic [16:0] plain;
+    logic [15:0] plus_one;
+    plain    = {1'b0, a} + {1'b0, b};
+    plus_one = a + b + 16'd1;
+    return plain[16] ? plus_one : plain[15:0];
+  endfunction
+
   // Header words, big-endian
   logic [29:0][15:0] words;
 
@@ -130,6 +142,7 @@ module rfe_gather_header
   logic             v6_1;
   logic [7:0][15:0] checksum_1;
   logic [3:0][15:0] address_1;
+  logic [15:0]      fixed_1;
   logic [3:0][15:0] address_terms;
 
   always_ff @(posedge clk) begin
@@ -145,6 +158,7 @@ module rfe_gather_header
     v6_1       <= queue_v6[queue_read];
     checksum_1 <= checksum_group;
     address_1  <= address_group;
+    fixed_1    <= add_four({words[0][15:12], 4'd0, words[0][7:0]}, words[2], {words[3][15:14], 14'd0}, words[4]);
   end
 
   // Add only the IPv4 addresses for an IPv4 header
@@ -156,6 +170,15 @@ module rfe_gather_header
   end
 
   // Slot contents
+  logic [1:0]       slot_walk;
+  logic [1:0][15:0] slot_fixed_sum;
+  logic [1:0][7:0]  copy_first_byte;
+  logic [1:0][39:0][7:0] copy_options;
+  logic             arrive_walk;
+
+  // Walk the options of an IPv4 header longer than 20 bytes; every other header is its own copy
+  assign arrive_walk = !queue_v6[queue_read] && (arrive_header[3:0] > 4'd5);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_ready <= '0;
@@ -174,12 +197,153 @@ module rfe_gather_header
     for (int s = 0; s < 2; s++) begin
       if (arrive_valid && !queue_skip[queue_read] && (queue_slot[queue_read] == 1'(s))) begin
         slot_header[s] <= arrive_header;
+        slot_walk[s]   <= arrive_walk;
       end
       if (stage_1 && (slot_1 == 1'(s))) begin
         slot_checksum_base[s][0] <= add_four(checksum_1[0], checksum_1[1], checksum_1[2], checksum_1[3]);
         slot_checksum_base[s][1] <= add_four(checksum_1[4], checksum_1[5], checksum_1[6], checksum_1[7]);
         slot_address_sum[s]      <= add_four(address_terms[0], address_terms[1], address_terms[2], address_terms[3]);
+        slot_fixed_sum[s]        <= add_four(fixed_1, address_1[0], 16'h0000, 16'h0000);
       end
+    end
+  end
+
+  // Option walker, one byte a cycle
+  logic        walk_busy;
+  logic        walk_slot;
+  logic        walk_pick;
+  logic [1:0]  walk_pending;
+  logic        walk_start;
+  logic [5:0]  walk_index;
+  logic [5:0]  walk_end;
+  logic [5:0]  walk_rest;
+  logic        walk_copy;
+  logic [5:0]  walk_count;
+  logic [15:0] walk_sum;
+
+  logic [63:0][7:0] walk_bytes;
+  logic [7:0]  walk_type;
+  logic [7:0]  walk_length;
+  logic        walk_at_end;
+  logic        option_start;
+  logic        option_good;
+  logic        walk_store;
+  logic        walk_done;
+  logic [5:0]  copy_padded;
+  logic [3:0]  copy_ihl;
+
+  assign walk_pending = slot_ready & slot_walk & ~slot_copy_ready;
+  assign walk_pick    = walk_pending[walk_slot] ? walk_slot : !walk_slot;
+  assign walk_start   = !walk_busy && (walk_pending != 2'b00);
+
+  always_comb begin
+    for (int i = 0; i < 60; i++) begin
+      walk_bytes[i] = slot_header[walk_slot][8*i +: 8];
+    end
+    for (int i = 60; i < 64; i++) begin
+      walk_bytes[i] = 8'h00;
+    end
+  end
+
+  assign walk_type    = walk_bytes[6'd20 + walk_index];
+  assign walk_length  = walk_bytes[6'd21 + walk_index];
+  assign walk_at_end  = (walk_index >= walk_end);
+  assign option_start = (walk_rest == 6'd0);
+  assign option_good  = ({1'b0, walk_index} + 7'd1 < {1'b0, walk_end}) && (walk_length >= 8'd2) &&
+                        ({2'b00, walk_index} + {1'b0, walk_length} <= {3'b000, walk_end});
+
+  // Stop at the end of the options, at end-of-options, and at a malformed option
+  assign walk_done  = walk_busy && option_start &&
+                      (walk_at_end || (walk_type == 8'd0) || ((walk_type != 8'd1) && !option_good));
+  assign walk_store = walk_busy && !walk_done &&
+                      (option_start ? ((walk_type != 8'd1) && walk_type[7]) : walk_copy);
+
+  assign copy_padded = (walk_count + 6'd3) & 6'b111100;
+  assign copy_ihl    = 4'd5 + 4'(copy_padded >> 2);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walk_busy       <= 1'b0;
+      walk_slot       <= 1'b0;
+      slot_copy_ready <= '0;
+    end else begin
+      for (int s = 0; s < 2; s++) begin
+        if (slot_clear[s]) begin
+          slot_copy_ready[s] <= 1'b0;
+        end else if (stage_1 && (slot_1 == 1'(s)) && !slot_walk[s]) begin
+          slot_copy_ready[s] <= 1'b1;
+        end
+      end
+      if (walk_start) begin
+        walk_busy <= 1'b1;
+        walk_slot <= walk_pick;
+      end
+      if (walk_done) begin
+        walk_busy <= 1'b0;
+        walk_slot <= !walk_slot;
+        slot_copy_ready[walk_slot] <= 1'b1;
+      end
+      // Give up a walk whose slot is released under it
+      if (walk_busy && slot_clear[walk_slot]) begin
+        walk_busy <= 1'b0;
+        slot_copy_ready[walk_slot] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (walk_start) begin
+      walk_index <= '0;
+      walk_end   <= {slot_header[walk_pick][3:0], 2'b00} - 6'd20;
+      walk_rest  <= '0;
+      walk_copy  <= 1'b0;
+      walk_count <= '0;
+      walk_sum   <= '0;
+    end else if (walk_busy && !walk_done) begin
+      walk_index <= walk_index + 6'd1;
+      if (option_start) begin
+        walk_rest <= (walk_type == 8'd1) ? 6'd0 : walk_length[5:0] - 6'd1;
+        walk_copy <= walk_type[7];
+      end else begin
+        walk_rest <= walk_rest - 6'd1;
+      end
+      if (walk_store) begin
+        walk_count <= walk_count + 6'd1;
+        walk_sum   <= ones_add(walk_sum, walk_count[0] ? {8'h00, walk_type} : {walk_type, 8'h00});
+      end
+    end
+  end
+
+  // Copy contents: the whole header unless the walker rebuilds its options
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 2; s++) begin
+      if (arrive_valid && !queue_skip[queue_read] && (queue_slot[queue_read] == 1'(s))) begin
+        copy_first_byte[s] <= arrive_header[7:0];
+        copy_options[s]    <= arrive_header[479:160];
+        slot_copy_bytes[s] <= queue_v6[queue_read] ? 6'd48 : {arrive_header[3:0], 2'b00};
+      end
+      if (stage_1 && (slot_1 == 1'(s))) begin
+        slot_copy_checksum_base[s][0] <= add_four(checksum_1[0], checksum_1[1], checksum_1[2], checksum_1[3]);
+        slot_copy_checksum_base[s][1] <= add_four(checksum_1[4], checksum_1[5], checksum_1[6], checksum_1[7]);
+      end
+      if (walk_start && (walk_pick == 1'(s))) begin
+        copy_options[s] <= '0;
+      end
+      if (walk_store && (walk_slot == 1'(s))) begin
+        copy_options[s][walk_count] <= walk_type;
+      end
+      if (walk_done && (walk_slot == 1'(s))) begin
+        copy_first_byte[s]            <= {slot_header[s][7:4], copy_ihl};
+        slot_copy_bytes[s]            <= 6'd20 + copy_padded;
+        slot_copy_checksum_base[s][0] <= ones_add(ones_add(slot_fixed_sum[s], walk_sum), {4'd0, copy_ihl, 8'd0});
+        slot_copy_checksum_base[s][1] <= 16'h0000;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      slot_copy_header[s] = {copy_options[s], slot_header[s][159:8], copy_first_byte[s]};
     end
   end
 
