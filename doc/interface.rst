@@ -310,7 +310,11 @@ Output frames
 Datagrams leave in completion order, and the fragments of a datagram leave in
 offset order, back to back. Each output frame carries a new outer header built by
 the rules in *Ustka-RFE specification*, section *Re-fragmentation*, followed by
-its part of the rebuilt UDP datagram. Every frame of a datagram carries the flow
+its part of the rebuilt UDP datagram. The new headers are built from the header
+of the datagram's offset-0 fragment, whichever fragment arrived first. The first
+output fragment carries that header with all its IPv4 options. Every later one
+carries only the options whose copied flag is set (IHL 5 when there are none),
+and its payload is sized by its own header. Every frame of a datagram carries the flow
 metadata of the datagram's first fragment to arrive.
 
 Register map

@@ -197,7 +197,8 @@ side by side (bits 127:0 and 255:128).
      - ``rx_axis_tuser[7:0]`` of the first fragment to arrive
    * - Header length
      - 6
-     - Bytes of the stored outer header
+     - Bytes of the outer header of the first fragment to arrive, replaced by
+       that of each offset-0 fragment at its update
    * - Packet flags
      - 4
      - IPv6, arrived fragmented, DF, overlap seen
@@ -218,8 +219,13 @@ fragment of its own (four runs and three gaps make seven records).
 
 The outer header memory holds 512 bits a context in four macros (bytes 0 to 15,
 16 to 31, 32 to 47 and 48 to 63). Every packet writes its outer header there when
-its context is allocated, so it holds the first-arriving fragment's header. That
+its context is allocated, and an offset-0 fragment that joins a context writes
+its header there at its key event (*Tag match*). The memory therefore holds the
+header of the offset-0 fragment once that fragment has arrived, which RFC 791
+(section 3.2) and RFC 8200 (section 4.5) make the datagram's header. The stored
 header is both the full key for comparison and the template for the new headers.
+The key fields are equal in every fragment of a datagram, so the compare does not
+depend on which fragment wrote them.
 
 Tag match
 ~~~~~~~~~
@@ -232,6 +238,21 @@ stored outer header, which is read only on a hit. A tag hit with a different key
 drops the fragment alone (collision), so no two live contexts share a tag. A
 fragment whose context completed while the fragment was in flight is dropped
 alone as a duplicate.
+
+The access of an offset-0 fragment that hits is a write of its own header. The
+header macros return the old word on a write, so the key compare still sees the
+header stored before. When that compare fails, the old word goes into a restore
+register and is written back in the first cycle that has no key access and no
+later offset-0 write of the same context in flight. A later offset-0 write of that
+context that passes its compare cancels the write-back. Until the write-back, key
+compares that read the context take the old word from the restore register, and
+a job's header read of that context waits. The port serves key accesses first,
+then the write-back, then job header reads in job order. The restore register
+holds one word, so while it waits for one context, an offset-0 fragment that
+hits another context only reads and its header is not stored. A fragment in the
+cycle in which its context closes writes no header. An offset-0 fragment that
+passes its compare but is dropped at its update (a frame length error) leaves
+its header in the memory.
 
 Context loop
 ~~~~~~~~~~~~
@@ -256,7 +277,8 @@ the update.
 A datagram of n fragments makes n state writes and n state reads (n - 1 hit
 reads and one job read), so two-beat frames never need more than one access a
 cycle and never stall the ingress. The outer header memory sees one write and n
-reads for the same datagram. Back-to-back one-beat frames may cost a cycle each.
+reads for the same datagram, one of which may write the offset-0 fragment's
+header in the same cycle. Back-to-back one-beat frames may cost a cycle each.
 A job is forwarded straight from the update stage, without a state read, when
 the completion queue is empty and the gather is idle.
 
@@ -376,9 +398,9 @@ Re-fragmentation
 ----------------
 
 A job carries the context index, the head page, the offset-0 record's slot and
-first page, the record count, the total length, the header length, the packet
-flags, the spare bit and the flow metadata. The outer header follows it from the
-header store.
+first page, the record count, the total length, the header length (the offset-0
+fragment's), the packet flags, the spare bit and the flow metadata. The outer
+header follows it from the header store.
 
 The gather starts the first row read from the offset-0 record's first page at
 once. The rows of that page are sized by the smaller of the page's fill and the
@@ -398,27 +420,46 @@ The first pass sums the rebuilt bytes and the pseudo-header. If that sum fails,
 the datagram is dropped and counted as a checksum error. Otherwise the second
 pass sends it.
 
-The re-fragmenter builds every output fragment from the stored outer header, and
-follows these rules:
+The re-fragmenter builds the first output fragment from the stored outer header
+and every later one from the copied header described below, and follows these
+rules:
 
-* The payload of each fragment is the MTU less the output header, rounded down to
-  a multiple of 8 bytes. The last fragment carries the rest.
-* A datagram whose output header and payload fit the MTU is sent whole, without
+* The payload of each fragment is the MTU less that fragment's own output header,
+  rounded down to a multiple of 8 bytes. The last fragment carries the rest.
+* A datagram whose stored header and payload fit the MTU is sent whole, without
   a fragment header and with MF and the offset at 0.
-* IPv4 keeps the stored header with its options and identification, and gets a
-  new total length, MF, offset and header checksum.
+* The first IPv4 fragment keeps the stored header with all its options and its
+  identification, and gets a new total length, MF, offset and header checksum.
+  A later IPv4 fragment gets the same fields in the copied header.
+* The copied header of IPv4 is the stored header's first 20 bytes followed by
+  the options whose copied flag (bit 7 of the type) is set, in their order,
+  padded with zero bytes to a multiple of 4, with the IHL set to 5 plus the
+  words that they fill. The options are walked from byte 20 to the end of the
+  stored header. End of options (type 0) ends the walk. No operation (type 1) is
+  one byte and is not copied. Every other option is type, length and value, its
+  length counting all three. An option whose length byte lies past the header,
+  whose length is below 2, or which runs past the header ends the walk, and
+  neither it nor any byte after it is copied. The copied header of IPv6 is the
+  stored header.
 * IPv6 sent whole gets a 40-byte header with next header 17. IPv6 that is cut
   gets a 40-byte header with next header 44 and a fragment header, 48 bytes in
-  all. The identification is the stored one for a datagram that arrived
-  fragmented, and otherwise comes from a 32-bit counter that starts at 0 after
-  reset and advances once for each datagram that uses it.
+  all. Traffic class, flow label, hop limit and addresses come from the stored
+  header. The fragment header's next header is 17, the only value that the
+  ingress accepts in any fragment. The identification is the stored one for a
+  datagram that arrived fragmented, and otherwise comes from a 32-bit counter
+  that starts at 0 after reset and advances once for each datagram that uses it.
 * An IPv4 datagram with DF set that exceeds the MTU is dropped as a DF drop.
-* A datagram that must be cut, but for which the MTU less its header leaves
-  fewer than 8 bytes, is dropped as an MTU drop. A datagram that meets both
+* A datagram that must be cut, but for which the MTU less its stored header
+  leaves fewer than 8 bytes, is dropped as an MTU drop. A datagram that meets both
   rules counts as a DF drop.
 
 The gather reads the MTU register when it takes a job. A dropped datagram is
 released and finished exactly like a sent one.
+
+The gather walks the IPv4 options one byte a cycle once the stored header has
+arrived, which takes up to 40 cycles for a header of 60 bytes and none for a
+header of 20 bytes or an IPv6 header. The first fragment is sent meanwhile, and
+the second one waits for the walk.
 
 Budgets
 -------
