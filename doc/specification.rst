@@ -453,13 +453,13 @@ rules:
   leaves fewer than 8 bytes, is dropped as an MTU drop. A datagram that meets both
   rules counts as a DF drop.
 
-The gather reads the MTU register when it takes a job. A dropped datagram is
-released and finished exactly like a sent one.
-
 The gather walks the IPv4 options one byte a cycle once the stored header has
 arrived, which takes up to 40 cycles for a header of 60 bytes and none for a
 header of 20 bytes or an IPv6 header. The first fragment is sent meanwhile, and
 the second one waits for the walk.
+
+The gather reads the MTU register when it takes a job. A dropped datagram is
+released and finished exactly like a sent one.
 
 Budgets
 -------
