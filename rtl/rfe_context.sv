@@ -388,6 +388,7 @@ module rfe_context
   // compare writes the old word back once no later offset-0 write of that context is in flight,
   // and a later one that passes cancels it. Until then every read of that context may see the
   // wrong header, so key compares take the old word from the restore register and job reads wait.
+  // The register holds one word: a second failed context while it waits keeps the wrong header.
   logic              zero_write;
   logic              pending_open;
   logic              request_open;
@@ -405,7 +406,6 @@ module rfe_context
   logic              restore_needed;
   logic              restore_cancel;
   logic              restore_open;
-  logic              other_restore;
 
   function automatic logic zero_in_flight(input logic [CTX_W-1:0] context_index, input logic zero_1,
                                           input logic [CTX_W-1:0] context_1, input logic zero_2,
@@ -423,12 +423,9 @@ module rfe_context
   assign restore_open = zero_in_flight(restore_context, header_1_zero, header_port_address, header_2_zero,
                                        header_2_context, header_3_zero, header_3_context);
 
-  // Write an offset-0 hit's header unless another context waits for a restore, which has one register
-  assign other_restore = (restore_pending && (restore_context != verdict_context)) ||
-                         (restore_needed && (header_3_context != verdict_context));
-  assign zero_write    = key_compare && (s1_key.frag_offset == '0) && !push_stale && !other_restore;
-
-  assign restore_go    = restore_pending && !accept && !restore_open;
+  // Take the write-back only in a cycle without a key, so that the data select starts from flops
+  assign zero_write    = key_compare && (s1_key.frag_offset == '0) && !push_stale;
+  assign restore_go    = restore_pending && !s1_valid && !restore_open;
   assign header_grant  = header_pending[0] && !accept && !restore_pending && !pending_open;
   assign header_direct = header_request && !header_pending[0] && !accept && !restore_pending && !request_open;
   assign header_queue  = header_request && !header_direct;

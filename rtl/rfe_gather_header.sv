@@ -284,7 +284,7 @@ module rfe_gather_header
         slot_copy_ready[walk_slot] <= 1'b1;
       end
       // Give up a walk whose slot is released under it
-      if (walk_busy && slot_clear[walk_slot]) begin
+      if (walk_busy && (slot_clear[walk_slot] || !slot_ready[walk_slot])) begin
         walk_busy <= 1'b0;
         slot_copy_ready[walk_slot] <= 1'b0;
       end
