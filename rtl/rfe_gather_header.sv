@@ -176,7 +176,7 @@ module rfe_gather_header
   logic [1:0][39:0][7:0] copy_options;
   logic             arrive_walk;
 
-  // Walk the options of an IPv4 header longer than 20 bytes; every other header is its own copy
+  // Walk the options of an IPv4 header longer than 20 bytes. Any other header is its own copy
   assign arrive_walk = !queue_v6[queue_read] && (arrive_header[3:0] > 4'd5);
 
   always_ff @(posedge clk) begin
