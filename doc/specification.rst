@@ -239,21 +239,25 @@ drops the fragment alone (collision), so no two live contexts share a tag. A
 fragment whose context completed while the fragment was in flight is dropped
 alone as a duplicate.
 
-The access of an offset-0 fragment that hits is a write of its own header. The
-header macros return the old word on a write, so the key compare still sees the
-header stored before. When that compare fails, the old word goes into a restore
-register and is written back in the first cycle that has no key at the verdict
-stage and no later offset-0 write of the same context in flight. A later offset-0 write of that
-context that passes its compare cancels the write-back. Until the write-back, key
-compares that read the context take the old word from the restore register, and
-a job's header read of that context waits. The port serves key accesses first,
-then the write-back, then job header reads in job order. The restore register
-holds one word. A second failed compare on another context while it waits is not
-written back, so that context keeps the wrong key and its later fragments are
-dropped as collisions until it times out. A fragment in the
-cycle in which its context closes writes no header. An offset-0 fragment that
-passes its compare but is dropped at its update (a frame length error) leaves
-its header in the memory.
+The access of an offset-0 fragment that hits is a write of its own header, so
+the write costs no port cycle. The header macros return the old word on a write,
+so the key compare still sees the header stored before. When that compare fails,
+the old word goes into a restore register and is written back in the first cycle
+that has no key at the verdict stage and no later offset-0 write of the same
+context in flight. A later offset-0 write of that context that passes its compare
+cancels the write-back. Until the write-back, key compares that read the context
+take the old word from the restore register, and a job's header read of that
+context waits. The port serves key accesses first, then the write-back, then job
+header reads in job order.
+
+The restore register holds one word. A second failed compare on another context
+while it waits is not written back, so that context keeps the wrong key and its
+later fragments are dropped as collisions until it times out. A fragment that
+hits in the cycle in which its context closes writes no header. An offset-0
+fragment that passes its compare but is dropped at its update (a frame length
+error, or a duplicate of a datagram that completed behind its key event) still
+leaves its header in the memory, while the header length stays that of the
+fragment before it.
 
 Context loop
 ~~~~~~~~~~~~
