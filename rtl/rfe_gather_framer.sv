@@ -12,7 +12,7 @@ module rfe_gather_framer
   input  logic [1:0]             slot_header_ready,
   input  logic [1:0][13:0]       slot_total,
   input  logic [1:0]             slot_whole,
-  input  logic [1:0][10:0]       slot_payload,
+  input  logic [1:0][10:0]       slot_room,
   input  logic [1:0][5:0]        slot_header_whole,
   input  logic [1:0][5:0]        slot_header_cut,
   input  logic [1:0]             slot_v6,
@@ -20,6 +20,10 @@ module rfe_gather_framer
   input  logic [1:0][7:0]        slot_tuser,
   input  logic [1:0][479:0]      slot_header,
   input  logic [1:0][1:0][15:0]  slot_checksum_base,
+  input  logic [1:0]             slot_copy_ready,
+  input  logic [1:0][5:0]        slot_copy_bytes,
+  input  logic [1:0][479:0]      slot_copy_header,
+  input  logic [1:0][1:0][15:0]  slot_copy_checksum_base,
   output logic [1:0]             slot_release,
 
   input  logic [2:0]             window_count,
@@ -42,18 +46,34 @@ module rfe_gather_framer
   logic        prep_active;
   logic [1:0]  started;
   logic [13:0] next_start;
-  logic [13:0] next_after;
   logic [31:0] prep_identification;
   logic [31:0] id_counter;
 
-  // Fragment preparation, three steps
-  logic [2:0]  prep_step;
-  logic [13:0] prep_length;
-  logic        prep_last;
-  logic [5:0]  prep_header;
-  logic [15:0] prep_total;
-  logic        prep_more;
-  logic [12:0] prep_offset;
+  // Fragment lengths, first preparation stage
+  logic        size_valid;
+  logic        size_slot;
+  logic        size_v6;
+  logic        size_cut;
+  logic        size_first;
+  logic [13:0] size_length;
+  logic        size_last;
+  logic [5:0]  size_header;
+  logic [12:0] size_offset;
+  logic [31:0] size_identification;
+
+  // Fragment fields, second preparation stage
+  logic        field_valid;
+  logic        field_slot;
+  logic        field_v6;
+  logic        field_cut;
+  logic        field_first;
+  logic [13:0] field_bytes;
+  logic        field_last;
+  logic [5:0]  field_header;
+  logic [15:0] field_total;
+  logic        field_more;
+  logic [12:0] field_offset;
+  logic [31:0] field_identification;
 
   // Prepared fragment
   logic        ready_valid;
@@ -61,6 +81,7 @@ module rfe_gather_framer
   logic [13:0] ready_length;
   logic        ready_last;
   logic        ready_cut;
+  logic        ready_first;
   logic [5:0]  ready_header;
   logic [15:0] ready_total;
   logic [15:0] ready_fragment;
@@ -71,6 +92,7 @@ module rfe_gather_framer
   // Fragment being sent
   logic        current;
   logic        current_slot;
+  logic        current_first;
   logic [13:0] remaining;
   logic        current_last;
   logic [3:0]  header_lanes;
@@ -78,7 +100,7 @@ module rfe_gather_framer
   logic [15:0] field_length;
   logic [15:0] field_fragment;
   logic [15:0] field_checksum;
-  logic        field_cut;
+  logic        field_cut_sent;
   logic        checksum_ok;
   logic [31:0] identification;
   logic [2:0]  pointer;
@@ -112,31 +134,45 @@ module rfe_gather_framer
   endfunction
 
   // Slot under preparation
-  logic        prep_v6;
   logic        prep_whole;
   logic [13:0] prep_slot_total;
+  logic        prep_first;
+  logic [10:0] first_payload;
+  logic [10:0] later_payload;
+  logic        later_ready;
+  logic [11:0] later_room;
   logic [10:0] prep_payload;
   logic        begin_datagram;
   logic        skip_datagram;
 
-  assign prep_v6         = slot_v6[prep_slot];
   assign prep_whole      = slot_whole[prep_slot];
   assign prep_slot_total = slot_total[prep_slot];
-  assign prep_payload    = slot_payload[prep_slot];
+  assign prep_first      = (next_start == 14'd0);
+  assign first_payload   = {slot_room[prep_slot][10:3], 3'b000};
+  assign prep_payload    = prep_first ? first_payload : later_payload;
   assign begin_datagram  = !prep_active && slot_valid[prep_slot] && !started[prep_slot] && slot_send[prep_slot];
   assign skip_datagram   = !prep_active && slot_valid[prep_slot] && !started[prep_slot] && slot_drop[prep_slot];
 
-  // Payload of the next fragment
+  // Payload of the next fragment. The next start is formed beside the fit test, so that the
+  // generator can cut one fragment a cycle
   logic [13:0] left;
   logic        fits;
+  logic        cut_last;
+  logic [13:0] cut_length;
+  logic [13:0] cut_after;
 
-  assign left = prep_slot_total - next_start;
-  assign fits = ({3'd0, prep_payload} >= left);
+  assign left       = prep_slot_total - next_start;
+  assign fits       = ({3'd0, prep_payload} >= left);
+  assign cut_last   = prep_whole || fits;
+  assign cut_length = prep_whole ? prep_slot_total : (fits ? left : {3'd0, prep_payload});
+  assign cut_after  = next_start + {3'd0, prep_payload};
 
   // Checksum unit, on the newest prepared fragment
   logic        sum_busy;
   logic        sum_taken;
   logic        sum_slot;
+  logic        sum_first;
+  logic [1:0][15:0] sum_base;
   logic [15:0] sum_fields;
   logic        sum_done;
   logic [15:0] sum_result;
@@ -148,17 +184,40 @@ module rfe_gather_framer
 
   assign take = ready_valid && (!current || (produce && beat_end));
 
-  // A prepared fragment waits until the checksum unit has finished the one before it
+  // Move fragments down the two preparation stages. A prepared fragment waits until the
+  // checksum unit has finished the one before it
   logic prepare;
-  assign prepare = prep_step[2] && (!ready_valid || take) && !sum_busy;
+  logic field_load;
+  logic size_load;
 
-  // Prepare each fragment of the datagrams in order
+  assign prepare    = field_valid && (!ready_valid || take) && !sum_busy;
+  assign field_load = size_valid && (!field_valid || prepare);
+  assign size_load  = prep_active && (prep_first || later_ready) && (!size_valid || field_load);
+
+  // Size the later fragments by the copied header, one cycle after the slot's copy is ready
+  assign later_room = {1'b0, slot_room[prep_slot]} + {6'd0, slot_header_cut[prep_slot]}
+                    - {6'd0, slot_copy_bytes[prep_slot]};
+
+  always_ff @(posedge clk) begin
+    later_payload <= {later_room[10:3], 3'b000};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      later_ready <= 1'b0;
+    end else begin
+      later_ready <= prep_active && slot_copy_ready[prep_slot];
+    end
+  end
+
+  // Cut each datagram into fragments in order
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       prep_slot   <= 1'b0;
       prep_active <= 1'b0;
       started     <= '0;
-      prep_step   <= '0;
+      size_valid  <= 1'b0;
+      field_valid <= 1'b0;
       ready_valid <= 1'b0;
       id_counter  <= '0;
     end else begin
@@ -167,7 +226,6 @@ module rfe_gather_framer
       if (begin_datagram) begin
         prep_active <= 1'b1;
         next_start  <= '0;
-        prep_step   <= 3'b001;
         started[prep_slot] <= 1'b1;
         if (slot_use_counter[prep_slot]) begin
           prep_identification <= id_counter;
@@ -179,46 +237,81 @@ module rfe_gather_framer
         prep_slot <= !prep_slot;
       end
 
-      if (prep_step[0]) begin
-        prep_length <= prep_whole ? prep_slot_total : (fits ? left : {3'd0, prep_payload});
-        prep_last   <= prep_whole || fits;
-        prep_header <= prep_whole ? slot_header_whole[prep_slot] : slot_header_cut[prep_slot];
-        prep_step   <= 3'b010;
+      if (size_load) begin
+        next_start <= cut_after;
+        if (cut_last) begin
+          prep_active <= 1'b0;
+          prep_slot   <= !prep_slot;
+        end
       end
 
-      if (prep_step[1]) begin
-        prep_total  <= {10'd0, prep_header} + {2'd0, prep_length};
-        prep_more   <= !prep_last;
-        prep_offset <= {2'b00, next_start[13:3]};
-        next_after  <= next_start + prep_length;
-        prep_step   <= 3'b100;
+      if (size_load) begin
+        size_valid <= 1'b1;
+      end else if (field_load) begin
+        size_valid <= 1'b0;
+      end
+
+      if (field_load) begin
+        field_valid <= 1'b1;
+      end else if (prepare) begin
+        field_valid <= 1'b0;
       end
 
       if (prepare) begin
-        ready_valid          <= 1'b1;
-        ready_slot           <= prep_slot;
-        ready_length         <= prep_length;
-        ready_last           <= prep_last;
-        ready_cut            <= !prep_whole;
-        ready_header         <= prep_header;
-        ready_identification <= prep_identification;
-        if (prep_v6) begin
-          ready_fragment <= {prep_offset, 2'b00, prep_more};
-          ready_total    <= prep_whole ? {2'd0, prep_length} : {2'd0, prep_length} + 16'd8;
-        end else begin
-          ready_fragment <= {2'b00, prep_more, prep_offset};
-          ready_total    <= prep_total;
-        end
-        next_start <= next_after;
-        if (prep_last) begin
-          prep_step   <= 3'b000;
-          prep_active <= 1'b0;
-          prep_slot   <= !prep_slot;
-        end else begin
-          prep_step <= 3'b001;
-        end
+        ready_valid <= 1'b1;
       end else if (take) begin
         ready_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (size_load) begin
+      size_slot           <= prep_slot;
+      size_v6             <= slot_v6[prep_slot];
+      size_cut            <= !prep_whole;
+      size_first          <= prep_first;
+      size_length         <= cut_length;
+      size_last           <= cut_last;
+      if (prep_whole) begin
+        size_header <= slot_header_whole[prep_slot];
+      end else if (prep_first) begin
+        size_header <= slot_header_cut[prep_slot];
+      end else begin
+        size_header <= slot_copy_bytes[prep_slot];
+      end
+      size_offset         <= {2'b00, next_start[13:3]};
+      size_identification <= prep_identification;
+    end
+
+    if (field_load) begin
+      field_slot           <= size_slot;
+      field_v6             <= size_v6;
+      field_cut            <= size_cut;
+      field_first          <= size_first;
+      field_bytes          <= size_length;
+      field_last           <= size_last;
+      field_header         <= size_header;
+      field_total          <= {10'd0, size_header} + {2'd0, size_length};
+      field_more           <= !size_last;
+      field_offset         <= size_offset;
+      field_identification <= size_identification;
+    end
+
+    if (prepare) begin
+      ready_slot           <= field_slot;
+      ready_length         <= field_bytes;
+      ready_last           <= field_last;
+      ready_cut            <= field_cut;
+      ready_first          <= field_first;
+      ready_header         <= field_header;
+      ready_identification <= field_identification;
+      if (field_v6) begin
+        ready_fragment <= {field_offset, 2'b00, field_more};
+        ready_total    <= field_cut ? {2'd0, field_bytes} + 16'd8 : {2'd0, field_bytes};
+      end else begin
+        ready_fragment <= {2'b00, field_more, field_offset};
+        ready_total    <= field_total;
       end
     end
   end
@@ -300,13 +393,14 @@ module rfe_gather_framer
       if (take) begin
         current        <= 1'b1;
         current_slot   <= ready_slot;
+        current_first  <= ready_first;
         remaining      <= ready_length;
         current_last   <= ready_last;
         header_lanes   <= ready_header[5:2];
         beat_index     <= '0;
         field_length   <= ready_total;
         field_fragment <= ready_fragment;
-        field_cut      <= ready_cut;
+        field_cut_sent <= ready_cut;
         identification <= ready_identification;
       end
     end
@@ -314,7 +408,8 @@ module rfe_gather_framer
 
   // Add the new length and fragment fields to the stored header's sum
   assign sum_done   = sum_busy && slot_header_ready[sum_slot];
-  assign sum_result = ~add_three(slot_checksum_base[sum_slot][0], slot_checksum_base[sum_slot][1], sum_fields);
+  assign sum_base   = sum_first ? slot_checksum_base[sum_slot] : slot_copy_checksum_base[sum_slot];
+  assign sum_result = ~add_three(sum_base[0], sum_base[1], sum_fields);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -327,9 +422,9 @@ module rfe_gather_framer
         sum_taken   <= 1'b1;
       end
       if (prepare) begin
-        sum_busy          <= !prep_v6;
+        sum_busy          <= !field_v6;
         sum_taken         <= 1'b0;
-        ready_checksum_ok <= prep_v6;
+        ready_checksum_ok <= field_v6;
       end
       if (sum_done) begin
         sum_busy <= 1'b0;
@@ -344,8 +439,9 @@ module rfe_gather_framer
 
   always_ff @(posedge clk) begin
     if (prepare) begin
-      sum_slot   <= prep_slot;
-      sum_fields <= ones_add(prep_total, {2'b00, prep_more, prep_offset});
+      sum_slot   <= field_slot;
+      sum_first  <= field_first;
+      sum_fields <= ones_add(field_total, {2'b00, field_more, field_offset});
     end
     if (take) begin
       field_checksum <= ready_checksum;
@@ -363,7 +459,7 @@ module rfe_gather_framer
   logic [479:0]     stored_header;
   logic [63:0][7:0] header_bytes;
 
-  assign stored_header = slot_header[current_slot];
+  assign stored_header = current_first ? slot_header[current_slot] : slot_copy_header[current_slot];
 
   always_comb begin
     for (int i = 0; i < 64; i++) begin
@@ -372,7 +468,7 @@ module rfe_gather_framer
     if (slot_v6[current_slot]) begin
       header_bytes[4]  = field_length[15:8];
       header_bytes[5]  = field_length[7:0];
-      header_bytes[6]  = field_cut ? 8'd44 : 8'd17;
+      header_bytes[6]  = field_cut_sent ? 8'd44 : 8'd17;
       header_bytes[40] = 8'd17;
       header_bytes[41] = 8'd0;
       header_bytes[42] = field_fragment[15:8];
