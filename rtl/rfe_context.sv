@@ -246,6 +246,11 @@ module rfe_context
 
   assign push_stale = hit_direct && !bypass && close_valid && (close_context == match_index);
 
+  // Name a hit that joins its context at this key event, as an accepted fragment or a datagram drop
+  logic              key_join;
+
+  assign key_join = s1_valid && s1_key.is_fragment && !s1_key.header_error && hit_direct && !bypass;
+
   // Update stage
   logic [2:0]        push_slot;
   logic [3:0]        queue_free;
@@ -289,6 +294,7 @@ module rfe_context
     .expired_index              (expired_index),
     .key_hit_valid              (s1_valid && hit_direct),
     .key_hit_context            (match_index),
+    .key_join_valid             (key_join),
     .verdict_clear_last         (s2_valid && s2_drop),
     .verdict_clear_last_context (s2_context),
     .verdict_clear_prev         (verdict_valid && verdict_drop),

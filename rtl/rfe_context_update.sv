@@ -40,6 +40,7 @@ module rfe_context_update
   input  logic [CTX_W-1:0]  expired_index,
   input  logic              key_hit_valid,
   input  logic [CTX_W-1:0]  key_hit_context,
+  input  logic              key_join_valid,
   input  logic              verdict_clear_last,
   input  logic [CTX_W-1:0]  verdict_clear_last_context,
   input  logic              verdict_clear_prev,
@@ -242,10 +243,11 @@ module rfe_context_update
   state_t             update_state;
 
   logic               update_write;
+  logic               update_clear;
   logic               forward_now;
   logic               store_now;
 
-  assign forward_now = update_fire && update_store;
+  assign forward_now = update_fire && (update_store || update_clear);
   assign store_now   = update_fire && update_write;
 
   // A completed datagram's job fields are written only when its job has to wait in the completion queue
@@ -284,9 +286,7 @@ module rfe_context_update
   assign read_room   = (4'(read_pointer - stage_pointer) < 4'd2);
   assign read_needed = entry_timeout[read_index] || entry_drop[read_index]
                     || (entry_accept[read_index] && !entry_allocated[read_index]);
-  assign update_read = read_entry && read_room && read_needed
-                    && !write_pending(entry_context[read_index], write_count, write_context[0],
-                                      write_context[1], store_now, update_context);
+  assign update_read = read_entry && read_room && read_needed;
   assign read_advance = read_entry && read_room && (!read_needed || update_read);
 
   // Job reads take the port after the update reads
@@ -381,6 +381,8 @@ module rfe_context_update
 
   // Slots hold the read context words, and take every later write of their context; a newly
   // allocated context starts from zero and takes no write
+  logic [1:0]         queue_forward;
+  state_t             queue_forward_state [2];
   logic [1:0]         slot_used;
   logic [1:0]         slot_ready;
   logic [1:0]         slot_forwarded;
@@ -412,9 +414,25 @@ module rfe_context_update
           slot_ready[s] <= 1'b0;
         else if (read_2_valid && !read_2_job && (read_2_slot == 1'(s)))
           slot_ready[s] <= 1'b1;
-        if (forward_now && slot_used[s] && (slot_context[s] == update_context))
+        if ((forward_now && slot_used[s] && (slot_context[s] == update_context)) || queue_forward[s])
           slot_forwarded[s] <= 1'b1;
       end
+    end
+  end
+
+  // Take the newest queued write of the slot's context in the cycle after its read is issued. The
+  // port is busy with that read, so no write drains then, and a write that drained before it is
+  // already in the macro.
+  logic [1:0]         newest_match;
+  logic [1:0]         oldest_match;
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      newest_match[s]        = (write_count == 2'd2) && (write_context[1] == slot_context[s]);
+      oldest_match[s]        = (write_count != 2'd0) && (write_context[0] == slot_context[s]);
+      queue_forward[s]       = read_1_valid && !read_1_job && (read_1_slot == 1'(s))
+                            && (newest_match[s] || oldest_match[s]);
+      queue_forward_state[s] = newest_match[s] ? write_state[1] : write_state[0];
     end
   end
 
@@ -431,6 +449,8 @@ module rfe_context_update
         slot_state[s] <= '0;
       else if (forward_now && slot_used[s] && !slot_allocated[s] && (slot_context[s] == update_context))
         slot_state[s] <= update_state;
+      else if (queue_forward[s])
+        slot_state[s] <= queue_forward_state[s];
       else if (read_2_valid && !read_2_job && (read_2_slot == 1'(s)) && !slot_forwarded[s])
         slot_state[s] <= read_state;
     end
@@ -708,6 +728,7 @@ module rfe_context_update
   logic               fragment_joins;
   logic               fragment_release;
   logic               update_close;
+  logic               update_vacate;
   logic               chain_exists;
   logic               link_tail;
   logic               link_last;
@@ -744,12 +765,19 @@ module rfe_context_update
 
   assign update_store     = fragment_ok && !drop_datagram;
 
+  // A first fragment that fails the frame length check still writes its context, with no run, record
+  // or total, so that a fragment that joined the context at its key event starts from a cleared state
+  assign update_clear     = drop_bad_length && update_first;
+
   // A completed datagram's state is never written here, because its job either is held directly or
   // writes its own fields from the last stage
-  assign update_write     = update_store && !update_complete;
+  assign update_write     = (update_store && !update_complete) || update_clear;
   assign fragment_joins   = (reason_no_page || reason_no_record) && pages_data.has_pages;
   assign fragment_release = (drop_duplicate || drop_collision || drop_bad_length) && pages_data.has_pages;
-  assign update_close     = drop_datagram || (drop_bad_length && update_first);
+  assign update_close     = drop_datagram;
+
+  // Free a context that a fragment dropped alone leaves empty, unless another fragment has joined it
+  assign update_vacate    = (drop_bad_length || drop_collision) && update_first;
 
   // Link the old tail to the fragment, or end the chain there
   assign link_tail = chain_exists && (update_store || drop_datagram);
@@ -774,13 +802,13 @@ module rfe_context_update
   // Build the new context word
   always_comb begin
     update_state = update_old;
-    update_state.runs         = update_runs;
-    update_state.total_known  = update_total_known;
+    update_state.runs         = end_data.length_error ? '0 : update_runs;
+    update_state.total_known  = update_total_known && !end_data.length_error;
     update_state.total_length = update_total_length;
     update_state.overlap      = update_old.overlap || record_overlap;
     update_state.tail_page    = pages_data.last_page;
     update_state.tail_fill    = pages_data.last_fill;
-    update_state.record_count = update_old.record_count + 4'd1;
+    update_state.record_count = update_old.record_count + 4'(!end_data.length_error);
     if (update_first) begin
       update_state.sum           = add_ones(end_data.payload_sum, update_address_sum);
       update_state.head_page     = pages_data.first_page;
@@ -886,7 +914,7 @@ module rfe_context_update
     if (!rst_n)
       record_write_valid <= 1'b0;
     else
-      record_write_valid <= forward_now;
+      record_write_valid <= update_fire && update_store;
   end
 
   always_ff @(posedge clk) begin
@@ -901,6 +929,7 @@ module rfe_context_update
 
   // Last stage registers
   logic               last_close;
+  logic               last_vacate;
   logic               last_check;
   logic               last_release;
   logic [PAGE_W-1:0]  last_release_head;
@@ -926,6 +955,7 @@ module rfe_context_update
       last_context           <= update_context;
       last_closing           <= update_close || (update_store && update_complete);
       last_close             <= update_close;
+      last_vacate            <= update_vacate;
       last_check             <= update_store && update_complete;
       last_release           <= update_release;
       last_release_head      <= update_release_head;
@@ -1088,15 +1118,31 @@ module rfe_context_update
   assign drop_release_head  = release_heads[release_read];
   assign drop_release_tail  = release_tails[release_read];
 
+  // Find a fragment that has joined the context of a vacating update, in the queue or at its key
+  // event now; a fragment whose key event comes later misses the cleared tag
+  logic               vacate_joined;
+  logic               last_vacates;
+
+  always_comb begin
+    vacate_joined = key_join_valid && (key_hit_context == last_context);
+    for (int i = 0; i < DEPTH; i++) begin
+      if ((4'(3'(i) - update_pointer[2:0]) < occupancy) && (entry_context[i] == last_context)
+          && (entry_accept[i] || entry_drop[i]) && !entry_stale[i])
+        vacate_joined = 1'b1;
+    end
+  end
+
+  assign last_vacates = last_fire && last_vacate && !vacate_joined;
+
   // Tag clear, context free and record slot return
   logic               last_clears;
 
-  assign last_clears         = last_fire && (last_close || last_check);
+  assign last_clears         = (last_fire && (last_close || last_check)) || last_vacates;
   assign close_stage         = last_clears || inject;
   assign close_stage_context = inject ? expired_index : last_context;
   assign close_valid         = close_stage;
   assign close_context       = close_stage_context;
-  assign free_valid          = last_fire && (last_close || check_fail);
+  assign free_valid          = (last_fire && (last_close || check_fail)) || last_vacates;
   assign free_context        = last_context;
 
   always_ff @(posedge clk) begin
@@ -1277,7 +1323,8 @@ module rfe_context_update
                       || (prev_close_valid && (prev_close_context == expired_index))
                       || (verdict_clear_last && (verdict_clear_last_context == expired_index))
                       || (verdict_clear_prev && (verdict_clear_prev_context == expired_index));
-  assign inject = expired_valid && !push_valid && (queue_free >= 4'd4) && !last_clears
+  assign inject = expired_valid && !push_valid && (queue_free >= 4'd4)
+               && !(last_fire && (last_close || last_check || last_vacate))
                && !expired_in_flight && !expired_stale;
 
 endmodule
