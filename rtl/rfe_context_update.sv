@@ -1118,6 +1118,14 @@ module rfe_context_update
   assign drop_release_head  = release_heads[release_read];
   assign drop_release_tail  = release_tails[release_read];
 
+  // Mark the entries between the update pointer and the write pointer, wrapped ones included
+  logic [DEPTH-1:0]   entry_queued;
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++)
+      entry_queued[i] = ({1'b0, 3'(i) - update_pointer[2:0]} < occupancy);
+  end
+
   // Find a fragment that has joined the context of a vacating update, in the queue or at its key
   // event now; a fragment whose key event comes later misses the cleared tag
   logic               vacate_joined;
@@ -1126,7 +1134,7 @@ module rfe_context_update
   always_comb begin
     vacate_joined = key_join_valid && (key_hit_context == last_context);
     for (int i = 0; i < DEPTH; i++) begin
-      if ((4'(3'(i) - update_pointer[2:0]) < occupancy) && (entry_context[i] == last_context)
+      if (entry_queued[i] && (entry_context[i] == last_context)
           && (entry_accept[i] || entry_drop[i]) && !entry_stale[i])
         vacate_joined = 1'b1;
     end
@@ -1297,7 +1305,7 @@ module rfe_context_update
     expired_in_flight = (key_hit_valid && (key_hit_context == expired_index))
                      || (last_valid && (last_context == expired_index));
     for (int i = 0; i < DEPTH; i++) begin
-      if ((4'(3'(i) - update_pointer[2:0]) < occupancy) && (entry_context[i] == expired_index)
+      if (entry_queued[i] && (entry_context[i] == expired_index)
           && ((entry_accept[i] && !entry_stale[i]) || entry_drop[i] || entry_timeout[i]))
         expired_in_flight = 1'b1;
     end
