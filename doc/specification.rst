@@ -271,6 +271,13 @@ context, is dropped and its beats are discarded. A datagram of more than 16,383
 payload bytes is dropped as too long. In every case but the missing context the
 fragment's datagram is dropped with it.
 
+A first fragment that fails the frame length check holds nothing, and the
+fragments of its datagram are handled as if it had not arrived. Its update
+writes the context state with no run, record or total length. The context keeps
+its tag while a fragment that hit the tag is between its key event and its
+update, and is freed at once otherwise. A collision that leaves a context empty
+frees it in the same way.
+
 The record count lives in the context state, not beside the tags, which saves
 1,024 flip-flops. A ninth fragment is therefore accepted at its key event, and
 its update drops the datagram as having no record slot, like a fragment that
