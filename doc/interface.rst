@@ -526,12 +526,15 @@ Where requests meet
        same cycle, is dropped as a duplicate (``DROP_DUPLICATE``). A later one
        starts a new context.
    * - Core reset and an AXI4-Lite access
-     - While the core is in reset, ``s_axil_awready`` and ``s_axil_arready``
-       stay low. An access not yet acknowledged by the core when its reset is
-       asserted is answered with SLVERR, and a read so answered returns 0. The
-       registers hold their reset values after the reset, whether or not a cut
-       write was performed. An access offered in the first cycle after the reset
-       ends is taken and performed normally.
+     - From the fourth ``clk`` edge that samples ``rst_n`` low until the reset
+       ends, no access is taken, and ``s_axil_awready``, ``s_axil_wready`` and
+       ``s_axil_arready`` are low after that edge. An access offered in that
+       time waits, and is taken and performed normally after the reset. An
+       access taken up to that edge and not yet acknowledged by the core when
+       its reset is asserted is answered with SLVERR, and a read so answered
+       returns 0. The registers hold their reset values after the reset, whether
+       or not a cut write was performed. An access offered in the first cycle
+       after the reset ends is taken and performed normally.
    * - Control reset and an AXI4-Lite access
      - While the front end is in reset, all its ready and valid outputs are
        low. An access in flight gets no response. A cut write is performed

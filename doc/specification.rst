@@ -636,13 +636,16 @@ synchronous. All other registers reset synchronously, because no ASAP7 scan
 flop has an asynchronous reset. A reset therefore needs its clock running, and
 you must hold it low for at least four cycles of that clock. The synchronized
 reset is asserted after the third edge that samples the pin low, and released
-after the third edge that samples it high.
+after the third edge that samples it high. The AXI4-Lite front end also reads
+the second flip-flop of the core synchronizer, so it stops taking accesses a
+control cycle before the core reset is asserted.
 
 A core reset alone clears every context, tag, age, free list (all 512 pages
 free), queue, counter, register and the identification counter. The SRAM
 contents are not cleared, and none is read before it is written again. While the
-core is in reset, ``rx_axis_tready`` and ``tx_axis_tvalid`` are low and the
-AXI4-Lite port accepts no address. The classifier and scheduler sides of both
+core is in reset, ``rx_axis_tready`` and ``tx_axis_tvalid`` are low. The
+AXI4-Lite port accepts no address after the fourth ``clk`` edge that samples
+``rst_n`` low, until the reset ends. The classifier and scheduler sides of both
 streams belong to the core clock domain and are reset with it, so a frame cut by
 the reset is discarded on both sides.
 

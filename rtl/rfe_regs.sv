@@ -7,6 +7,7 @@ module rfe_regs
   input  logic        ctrl_rst_n,
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_early_n,
 
   input  logic [11:0] s_axil_awaddr,
   input  logic        s_axil_awvalid,
@@ -75,7 +76,8 @@ module rfe_regs
     .request_strobe    (request_strobe_q),
     .acknowledge       (acknowledge_q),
     .read_data         (read_data_q),
-    .core_in_reset     (core_in_reset_q)
+    .core_in_reset     (core_in_reset_q),
+    .core_reset_coming (!rst_early_n)
   );
 
   rfe_regs_core u_core (

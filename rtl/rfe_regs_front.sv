@@ -33,7 +33,8 @@ module rfe_regs_front (
   output logic [2:0]  request_strobe,
   input  logic        acknowledge,
   input  logic [31:0] read_data,
-  input  logic        core_in_reset
+  input  logic        core_in_reset,
+  input  logic        core_reset_coming
 );
 
   localparam logic [1:0] RESP_OKAY   = 2'b00;
@@ -63,8 +64,10 @@ module rfe_regs_front (
   logic [2:0]   strobe_q;
 
   // Access sequence
-  // acknowledge and core_in_reset are clk registers sampled directly; the
-  // clocks are related, so these paths are timed and need no synchronizer.
+  // acknowledge, core_in_reset and core_reset_coming are clk registers sampled
+  // directly; the clocks are related, so these paths are timed and need no
+  // synchronizer. IDLE raises no ready once the core reset is a cycle away,
+  // because the handshake would come at the next control edge, inside the reset.
   always_ff @(posedge ctrl_clk) begin
     if (!ctrl_rst_n) begin
       state_q   <= IDLE;
@@ -80,7 +83,7 @@ module rfe_regs_front (
     end else begin
       case (state_q)
         IDLE: begin
-          if (!core_in_reset && !acknowledge) begin
+          if (!core_in_reset && !core_reset_coming && !acknowledge) begin
             if (s_axil_awvalid && s_axil_wvalid) begin
               awready_q <= 1'b1;
               wready_q  <= 1'b1;

@@ -47,18 +47,21 @@ module ustka_rfe
 
   // Resets
   logic core_rst_n;
+  logic core_rst_early_n;
   logic ctrl_sync_rst_n;
 
   rfe_reset_sync u_core_reset (
-    .clk       (clk),
-    .rst_in_n  (rst_n),
-    .rst_out_n (core_rst_n)
+    .clk         (clk),
+    .rst_in_n    (rst_n),
+    .rst_out_n   (core_rst_n),
+    .rst_early_n (core_rst_early_n)
   );
 
   rfe_reset_sync u_ctrl_reset (
-    .clk       (ctrl_clk),
-    .rst_in_n  (ctrl_rst_n),
-    .rst_out_n (ctrl_sync_rst_n)
+    .clk         (ctrl_clk),
+    .rst_in_n    (ctrl_rst_n),
+    .rst_out_n   (ctrl_sync_rst_n),
+    .rst_early_n ()
   );
 
   // Scan chains are stitched after synthesis
@@ -326,6 +329,7 @@ module ustka_rfe
     .ctrl_rst_n              (ctrl_sync_rst_n),
     .clk                     (clk),
     .rst_n                   (core_rst_n),
+    .rst_early_n             (core_rst_early_n),
     .s_axil_awaddr           (s_axil_awaddr),
     .s_axil_awvalid          (s_axil_awvalid),
     .s_axil_awready          (s_axil_awready),
