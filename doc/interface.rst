@@ -294,7 +294,9 @@ these checks is dropped alone and counted in ``DROP_HEADER``:
   is not a multiple of 8 bytes.
 
 An IPv4 frame is a fragment when MF is set or its offset is nonzero. An IPv6
-frame is a fragment when it has a fragment header. The key of an IPv4 fragment is
+frame is a fragment when it has a fragment header. A frame shorter than the
+fixed header of its version (20 bytes for IPv4, 40 for IPv6) is not a fragment,
+and neither is a frame of any other version. The key of an IPv4 fragment is
 its source, destination, identification and protocol, and that of an IPv6
 fragment its source, destination and identification. A fragment whose offset
 and payload reach past byte 16,383 is dropped as too long.

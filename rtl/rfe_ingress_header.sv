@@ -291,6 +291,7 @@ module rfe_ingress_header
   logic         a_v4_more;
   logic [12:0]  a_v4_offset;
   logic         a_v4_fragment;
+  logic         a_v4_frame_fragment;
   logic         a_first_error;
   logic         a_first_short;
   logic [HASH_W-1:0] a_first_hash;
@@ -318,6 +319,12 @@ module rfe_ingress_header
   assign a_v4_more           = a_data_q[8*6+5];
   assign a_v4_offset         = {a_data_q[8*6 +: 5], byte_at(a_data_q, 7)};
   assign a_v4_fragment       = a_v4_more || a_v4_offset != 13'd0;
+
+  // Judge a fragment only by a frame that holds its version's fixed header
+  // Bytes outside tkeep carry no flags, and a frame of another version is never a fragment. An
+  // IPv6 key comes on the first beat only from a frame of 32 bytes or less, so there the flag is
+  // IPv4's alone.
+  assign a_v4_frame_fragment = a_is_v4 && a_v4_fragment && (!a_last_q || a_keep_q[19]);
 
   // Count pages as (payload + 255) / 256 with a single add
   assign a_pages_more = a_is_v6 ? (a_next_fragment ? 18'd247 : 18'd255) : {10'd0, ~{2'b00, a_v4_header_bytes}};
@@ -448,7 +455,7 @@ module rfe_ingress_header
     first_error_q         <= a_first_error;
     first_dont_fragment_q <= a_is_v4 && a_data_q[8*6+6];
     first_more_q          <= a_v4_more;
-    first_fragment_q      <= a_v4_fragment;
+    first_fragment_q      <= a_v4_frame_fragment;
     first_offset_q        <= a_v4_offset;
     first_hash_q          <= a_first_hash;
     first_sum_q           <= a_is_v6 ? a_v6_sum_first : a_v4_sum;
@@ -511,7 +518,7 @@ module rfe_ingress_header
     key_next.frag_offset   = key_oversize ? 13'h07FF : key_offset;
     if (key_first) begin
       key_next.is_v6          = a_is_v6;
-      key_next.is_fragment    = a_is_v6 ? a_next_fragment : a_v4_fragment;
+      key_next.is_fragment    = a_v4_frame_fragment;
       key_next.hash           = a_first_hash;
       key_next.more_fragments = a_v4_more;
       key_next.address_sum    = fold_sum(a_v4_sum[0], a_v4_sum[1]);
@@ -522,7 +529,7 @@ module rfe_ingress_header
       key_next.pages_needed   = a_pages;
     end else begin
       key_next.is_v6          = first_v6_q;
-      key_next.is_fragment    = first_v6_q ? first_next_fragment_q : first_fragment_q;
+      key_next.is_fragment    = first_v6_q ? (first_next_fragment_q && (!a_last_q || a_keep_q[7])) : first_fragment_q;
       key_next.hash           = first_hash_q ^ (first_v6_q ? a_second_hash : '0);
       key_next.more_fragments = first_v6_q ? (first_next_fragment_q && a_v6_more) : first_more_q;
       key_next.address_sum    = fold_sum(a_second_sum[0], a_second_sum[1]);
