@@ -294,7 +294,9 @@ these checks is dropped alone and counted in ``DROP_HEADER``:
   is not a multiple of 8 bytes.
 
 An IPv4 frame is a fragment when MF is set or its offset is nonzero. An IPv6
-frame is a fragment when it has a fragment header. The key of an IPv4 fragment is
+frame is a fragment when it has a fragment header. A frame shorter than the
+fixed header of its version (20 bytes for IPv4, 40 for IPv6) is not a fragment,
+and neither is a frame of any other version. The key of an IPv4 fragment is
 its source, destination, identification and protocol, and that of an IPv6
 fragment its source, destination and identification. A fragment whose offset
 and payload come to more than 16,383 bytes is dropped as too long.
@@ -532,12 +534,15 @@ Where requests meet
        same cycle, is dropped as a duplicate (``DROP_DUPLICATE``). A later one
        starts a new context.
    * - Core reset and an AXI4-Lite access
-     - While the core is in reset, ``s_axil_awready`` and ``s_axil_arready``
-       stay low. An access not yet acknowledged by the core when its reset is
-       asserted is answered with SLVERR, and a read so answered returns 0. The
-       registers hold their reset values after the reset, whether or not a cut
-       write was performed. An access offered in the first cycle after the reset
-       ends is taken and performed normally.
+     - From the fourth ``clk`` edge that samples ``rst_n`` low until the reset
+       ends, no access is taken, and ``s_axil_awready``, ``s_axil_wready`` and
+       ``s_axil_arready`` are low after that edge. An access offered in that
+       time waits, and is taken and performed normally after the reset. An
+       access taken up to that edge and not yet acknowledged by the core when
+       its reset is asserted is answered with SLVERR, and a read so answered
+       returns 0. The registers hold their reset values after the reset, whether
+       or not a cut write was performed. An access offered in the first cycle
+       after the reset ends is taken and performed normally.
    * - Control reset and an AXI4-Lite access
      - After the fourth ``ctrl_clk`` edge that samples ``ctrl_rst_n`` low, and
        until the reset ends, all its ready and valid outputs are low. An access in flight gets no response. A cut write is performed

@@ -692,7 +692,9 @@ synchronous. All other registers reset synchronously, because no ASAP7 scan
 flop has an asynchronous reset. A reset therefore needs its clock running, and
 you must hold it low for at least four cycles of that clock. The synchronized
 reset is asserted after the third edge that samples the pin low, and released
-after the third edge that samples it high.
+after the third edge that samples it high. The AXI4-Lite front end also reads
+the second flip-flop of the core synchronizer, so it stops taking accesses a
+control cycle before the core reset is asserted.
 
 A core reset alone clears every context, tag, age, free list (all 512 pages
 free), queue, counter, register and the identification counter. The SRAM
