@@ -32,7 +32,7 @@ ECO_FILES   := flow/eco_scan.tcl flow/eco.tcl
 FLOW_COMMON := $(filter-out $(STAGE_FILES) $(ECO_FILES) flow/picture.tcl flow/views.tcl,$(wildcard flow/*))
 
 .DELETE_ON_ERROR:
-.PHONY: all synth cells floorplan place cts route repair final gds views picture bench unit-bench test lint reset-check equivalence equivalence-routed early floorplan-check signoff ci model scan-flush hold-report eco-src eco-lint eco-synth eco-bench eco1 eco2 eco1-equivalence eco2-equivalence eco1-scan-flush eco2-scan-flush clean FORCE
+.PHONY: all synth cells floorplan place cts route repair final gds views picture bench unit-bench test lint reset-check equivalence equivalence-routed early floorplan-check signoff ci model scan-flush hold-report eco-src eco-lint eco-synth eco-bench eco1 eco2 eco1-equivalence eco2-equivalence eco1-scan-flush eco2-scan-flush crossing-report clean FORCE
 
 all: views
 
@@ -383,6 +383,7 @@ signoff: views
 	for check in cells reset-check floorplan-check scan-flush hold-report; do $(MAKE) $$check || status=1; done; \
 	BUILD_DIR=$(BUILD) CLOCK_STAGE=6_final $(PNR_RUN) scripts/clock_report.tcl > $(LOGS)/clock_report.log 2>&1 || status=1; \
 	grep -E "^(clock|clk|ctrl_clk|ingress|egress|registers|scan|ports) " $(LOGS)/clock_report.log; \
+	$(MAKE) crossing-report CROSSING_SPEF=build/signoff/base/parasitics/SS.spef || status=1; \
 	$(MAKE) eco-src $(ECO_LAST)/6_final.gds || status=1; \
 	$(MAKE) views VIEW_BUILD=$(ECO_LAST) || status=1; \
 	signoff run $(CONFIG) -D variant=eco $(SIGNOFF_ARGS) --out build/signoff/eco || status=1; \
@@ -391,7 +392,18 @@ signoff: views
 	done; \
 	BUILD_DIR=$(ECO_LAST) CLOCK_STAGE=6_final $(PNR_RUN) scripts/clock_report.tcl > $(ECO_LAST)/logs/clock_report.log 2>&1 || status=1; \
 	grep -E "^(clock|clk|ctrl_clk|ingress|egress|registers|scan|ports) " $(ECO_LAST)/logs/clock_report.log; \
+	$(MAKE) crossing-report CROSSING_BUILD=$(ECO_LAST) CROSSING_SPEF=build/signoff/eco/parasitics/SS.spef || status=1; \
 	exit $$status
+
+# Setup and hold slack of the register paths between clk and ctrl_clk at SS and
+# FF, on the parasitics that CROSSING_SPEF names or on a new extraction
+CROSSING_BUILD ?= $(BUILD)
+CROSSING_SPEF ?=
+
+crossing-report: $(CROSSING_BUILD)/6_final.odb
+	BUILD_DIR=$(CROSSING_BUILD) $(if $(CROSSING_SPEF),SPEF=$(CROSSING_SPEF)) $(PNR_RUN) scripts/crossing_report.tcl \
+	  > $(CROSSING_BUILD)/logs/crossing_report.log 2>&1 || { tail -30 $(CROSSING_BUILD)/logs/crossing_report.log; exit 1; }
+	@sed -n '/^crossing report:/,$$p' $(CROSSING_BUILD)/logs/crossing_report.log
 
 # Scan flush through every chain of the latest placed or routed database. With
 # SCAN_FLUSH_ARGS="--cut-link N" it runs on a copy with one link of chain N cut, and must fail.
