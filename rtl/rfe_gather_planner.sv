@@ -143,7 +143,30 @@ module rfe_gather_planner
     end
   end
 
-  // Find the record that starts at the position; without overlap at most one does
+  logic segment_free;
+  logic [13:0] match_position;
+
+  assign segment_free = !segment_valid || segment_ready;
+
+  // Matched record, registered
+  logic              matched;
+  logic [13:0]       matched_end;
+  logic              matched_final;
+  logic [PAGE_W-1:0] matched_page;
+
+  assign match_position = (matched && segment_free) ? matched_end : position;
+
+  // Record arriving at the position; its length is the segment unless the datagram ends first
+  logic        arrive_next;
+  logic [13:0] position_left;
+  logic [13:0] arrive_length;
+
+  assign arrive_next   = record_read_data_valid && ({record_read_data.offset, 3'b000} == {2'b00, position});
+  assign position_left = total_q - position;
+  assign arrive_length = (load_end > {2'b00, total_q}) ? position_left : record_read_data.length;
+
+  // Find the record that starts at the position, or at the matched record's end while that one is
+  // sent; without overlap at most one does
   logic [7:0]        match;
   logic              match_any;
   logic [13:0]       match_end;
@@ -155,7 +178,7 @@ module rfe_gather_planner
     match_final = 1'b0;
     match_page  = '0;
     for (int i = 0; i < 8; i++) begin
-      match[i]    = loaded[i] && (record_start[i] == {2'b00, position[13:3]});
+      match[i]    = loaded[i] && (record_start[i] == {2'b00, match_position[13:3]});
       match_end   = match_end | (match[i] ? record_end[i] : 14'd0);
       match_final = match_final | (match[i] && record_final[i]);
       match_page  = match_page | (match[i] ? record_page[i] : '0);
@@ -190,14 +213,6 @@ module rfe_gather_planner
     end
   end
 
-  logic segment_free;
-  assign segment_free = !segment_valid || segment_ready;
-
-  // Matched record, registered
-  logic              matched;
-  logic [13:0]       matched_end;
-  logic              matched_final;
-  logic [PAGE_W-1:0] matched_page;
 
   always_ff @(posedge clk) begin
     matched_end   <= match_end;
@@ -242,14 +257,14 @@ module rfe_gather_planner
           busy <= 1'b0;
         end
       end else if (busy && !overlap_q) begin
-        // Without overlap, send the offset-0 record as it arrives; find each later record in one
-        // cycle and send its segment in the next
-        if (first_record_valid && (position == 14'd0)) begin
+        // Without overlap, send a record that starts at the position as it arrives; find any
+        // other in one cycle and send its segment in the next, finding its successor meanwhile
+        if (arrive_next && !matched) begin
           if (segment_free) begin
             segment_valid  <= 1'b1;
             segment_page   <= record_read_data.first_page[PAGE_W-1:0];
             segment_skip   <= '0;
-            segment_length <= load_clamped;
+            segment_length <= arrive_length;
             segment_last   <= load_final;
             segment_verify <= 1'b0;
             position       <= load_clamped;
@@ -261,7 +276,7 @@ module rfe_gather_planner
         end else if (!matched) begin
           matched <= match_any;
         end else if (segment_free) begin
-          matched        <= 1'b0;
+          matched        <= match_any && !matched_final;
           segment_valid  <= 1'b1;
           segment_page   <= matched_page;
           segment_skip   <= '0;

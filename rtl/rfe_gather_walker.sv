@@ -67,10 +67,19 @@ module rfe_gather_walker
   logic [PAGE_W-1:0] link_next;
   logic [8:0]        link_fill;
 
-  assign link_valid = saved_valid || live_valid;
-  assign page       = saved_valid ? saved_page : link_read_page;
+  // A segment within one row needs no link: its page holds at least that row, or the whole
+  // fragment when the fragment is shorter
+  logic              direct;
+  logic [PAGE_W-1:0] direct_page;
+  logic              segment_short;
+  logic              take_direct;
+
+  assign segment_short = (segment_skip == 14'd0) && (segment_length <= 14'd32);
+
+  assign link_valid = direct || saved_valid || live_valid;
+  assign page       = direct ? direct_page : (saved_valid ? saved_page : link_read_page);
   assign link_next  = saved_valid ? saved_next : link_read_data.next_page;
-  assign link_fill  = saved_valid ? saved_fill : link_read_data.fill;
+  assign link_fill  = direct ? 9'd256 : (saved_valid ? saved_fill : link_read_data.fill);
 
   // Descriptor queue, three entries; the issuer sees the oldest two
   typedef struct packed {
@@ -110,9 +119,13 @@ module rfe_gather_walker
   assign finish          = emit && ends_here;
   assign quiet           = !link_read_valid && !link_wait && !drop_ahead;
 
-  // Take the next segment in the cycle that the current one ends
-  assign segment_ready   = (!active || finish) && !prefetch && (prefetched ? !active : (quiet || finish));
+  // Take the next segment in the cycle that the current one ends. A short segment may come while a
+  // dropped read-ahead is still in flight, since it reads no link, but a segment that reads one
+  // must wait until that read is back
+  assign segment_ready   = (!active || finish) && !prefetch &&
+                           (prefetched ? (!active || segment_short) : (quiet || (finish && !direct) || segment_short));
   assign accept          = segment_valid && segment_ready;
+  assign take_direct     = accept && segment_short && !(prefetched && !active);
   assign idle            = !active && !link_wait && !link_have && !link_read_valid && !saved_valid &&
                            !drop_ahead && (queue_count == 2'd0);
 
@@ -129,6 +142,7 @@ module rfe_gather_walker
       link_have       <= 1'b0;
       saved_valid     <= 1'b0;
       drop_ahead      <= 1'b0;
+      direct          <= 1'b0;
     end else begin
       if (link_read_valid && link_read_ready) begin
         link_read_valid <= 1'b0;
@@ -145,6 +159,7 @@ module rfe_gather_walker
       end
       if (finish) begin
         active <= 1'b0;
+        direct <= 1'b0;
         if (saved_valid) begin
           saved_valid <= 1'b0;
           drop_ahead  <= link_read_valid || (link_wait && !link_read_data_valid);
@@ -182,7 +197,10 @@ module rfe_gather_walker
         reach  <= {1'b0, segment_skip} + {1'b0, segment_length};
         last   <= segment_last;
         verify <= segment_verify;
-        if (!prefetched || active) begin
+        if (take_direct) begin
+          direct      <= 1'b1;
+          direct_page <= segment_page;
+        end else if (!prefetched || active) begin
           link_have       <= 1'b0;
           link_read_valid <= 1'b1;
           link_read_page  <= segment_page;
