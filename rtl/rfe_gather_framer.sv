@@ -2,25 +2,29 @@
 
 module rfe_gather_framer
   import rfe_pkg::*;
+#(
+  parameter int SLOTS     = 2,
+  parameter int SLOT_BITS = $clog2(SLOTS)
+)
 (
   input  logic                   clk,
   input  logic                   rst_n,
 
-  input  logic [1:0]             slot_valid,
-  input  logic [1:0]             slot_send,
-  input  logic [1:0]             slot_drop,
-  input  logic [1:0]             slot_header_ready,
-  input  logic [1:0][13:0]       slot_total,
-  input  logic [1:0]             slot_whole,
-  input  logic [1:0][10:0]       slot_payload,
-  input  logic [1:0][5:0]        slot_header_whole,
-  input  logic [1:0][5:0]        slot_header_cut,
-  input  logic [1:0]             slot_v6,
-  input  logic [1:0]             slot_use_counter,
-  input  logic [1:0][7:0]        slot_tuser,
-  input  logic [1:0][479:0]      slot_header,
-  input  logic [1:0][1:0][15:0]  slot_checksum_base,
-  output logic [1:0]             slot_release,
+  input  logic [SLOTS-1:0]       slot_valid,
+  input  logic [SLOTS-1:0]       slot_send,
+  input  logic [SLOTS-1:0]       slot_drop,
+  input  logic [SLOTS-1:0]       slot_header_ready,
+  input  logic [SLOTS-1:0][13:0] slot_total,
+  input  logic [SLOTS-1:0]       slot_whole,
+  input  logic [SLOTS-1:0][10:0] slot_payload,
+  input  logic [SLOTS-1:0][5:0]  slot_header_whole,
+  input  logic [SLOTS-1:0][5:0]  slot_header_cut,
+  input  logic [SLOTS-1:0]       slot_v6,
+  input  logic [SLOTS-1:0]       slot_use_counter,
+  input  logic [SLOTS-1:0][7:0]  slot_tuser,
+  input  logic [SLOTS-1:0][479:0] slot_header,
+  input  logic [SLOTS-1:0][1:0][15:0] slot_checksum_base,
+  output logic [SLOTS-1:0]       slot_release,
 
   input  logic [2:0]             window_count,
   input  logic [BEAT_W-1:0]      window_0,
@@ -38,9 +42,9 @@ module rfe_gather_framer
 );
 
   // Datagram being prepared
-  logic        prep_slot;
+  logic [SLOT_BITS-1:0] prep_slot;
   logic        prep_active;
-  logic [1:0]  started;
+  logic [SLOTS-1:0] started;
   logic [13:0] next_start;
   logic [13:0] next_after;
   logic [31:0] prep_identification;
@@ -57,7 +61,7 @@ module rfe_gather_framer
 
   // Prepared fragment
   logic        ready_valid;
-  logic        ready_slot;
+  logic [SLOT_BITS-1:0] ready_slot;
   logic [13:0] ready_length;
   logic        ready_last;
   logic        ready_cut;
@@ -70,7 +74,7 @@ module rfe_gather_framer
 
   // Fragment being sent
   logic        current;
-  logic        current_slot;
+  logic [SLOT_BITS-1:0] current_slot;
   logic [13:0] remaining;
   logic        current_last;
   logic [3:0]  header_lanes;
@@ -136,7 +140,7 @@ module rfe_gather_framer
   // Checksum unit, on the newest prepared fragment
   logic        sum_busy;
   logic        sum_taken;
-  logic        sum_slot;
+  logic [SLOT_BITS-1:0] sum_slot;
   logic [15:0] sum_fields;
   logic        sum_done;
   logic [15:0] sum_result;
@@ -155,7 +159,7 @@ module rfe_gather_framer
   // Prepare each fragment of the datagrams in order
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      prep_slot   <= 1'b0;
+      prep_slot   <= '0;
       prep_active <= 1'b0;
       started     <= '0;
       prep_step   <= '0;
@@ -176,7 +180,7 @@ module rfe_gather_framer
       end
 
       if (skip_datagram) begin
-        prep_slot <= !prep_slot;
+        prep_slot <= prep_slot + 1'b1;
       end
 
       if (prep_step[0]) begin
@@ -213,7 +217,7 @@ module rfe_gather_framer
         if (prep_last) begin
           prep_step   <= 3'b000;
           prep_active <= 1'b0;
-          prep_slot   <= !prep_slot;
+          prep_slot   <= prep_slot + 1'b1;
         end else begin
           prep_step <= 3'b001;
         end

@@ -2,24 +2,28 @@
 
 module rfe_gather_header
   import rfe_pkg::*;
+#(
+  parameter int SLOTS     = 2,
+  parameter int SLOT_BITS = $clog2(SLOTS)
+)
 (
   input  logic                   clk,
   input  logic                   rst_n,
 
   input  logic                   expect_valid,
   input  logic                   expect_skip,
-  input  logic                   expect_slot,
+  input  logic [SLOT_BITS-1:0]   expect_slot,
   input  logic                   expect_v6,
   output logic [2:0]             expect_count,
 
   input  logic                   header_valid,
   input  logic [HDR_W-1:0]       header,
 
-  input  logic [1:0]             slot_clear,
-  output logic [1:0]             slot_ready,
-  output logic [1:0][479:0]      slot_header,
-  output logic [1:0][1:0][15:0]  slot_checksum_base,
-  output logic [1:0][15:0]       slot_address_sum
+  input  logic [SLOTS-1:0]       slot_clear,
+  output logic [SLOTS-1:0]       slot_ready,
+  output logic [SLOTS-1:0][479:0] slot_header,
+  output logic [SLOTS-1:0][1:0][15:0] slot_checksum_base,
+  output logic [SLOTS-1:0][15:0] slot_address_sum
 );
 
   // Land the header before any logic, it comes from the far side of the die
@@ -42,7 +46,7 @@ module rfe_gather_header
 
   // Jobs whose header is still to come, in job order
   logic [3:0]      queue_skip;
-  logic [3:0]      queue_slot;
+  logic [3:0][SLOT_BITS-1:0] queue_slot;
   logic [3:0]      queue_v6;
   logic [1:0]      queue_write;
   logic [1:0]      queue_read;
@@ -126,7 +130,7 @@ module rfe_gather_header
 
   // Group sums, then the slot's sums
   logic             stage_1;
-  logic             slot_1;
+  logic [SLOT_BITS-1:0] slot_1;
   logic             v6_1;
   logic [7:0][15:0] checksum_1;
   logic [3:0][15:0] address_1;
@@ -160,10 +164,10 @@ module rfe_gather_header
     if (!rst_n) begin
       slot_ready <= '0;
     end else begin
-      for (int s = 0; s < 2; s++) begin
+      for (int s = 0; s < SLOTS; s++) begin
         if (slot_clear[s]) begin
           slot_ready[s] <= 1'b0;
-        end else if (stage_1 && (slot_1 == 1'(s))) begin
+        end else if (stage_1 && (slot_1 == SLOT_BITS'(s))) begin
           slot_ready[s] <= 1'b1;
         end
       end
@@ -171,11 +175,11 @@ module rfe_gather_header
   end
 
   always_ff @(posedge clk) begin
-    for (int s = 0; s < 2; s++) begin
-      if (arrive_valid && !queue_skip[queue_read] && (queue_slot[queue_read] == 1'(s))) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      if (arrive_valid && !queue_skip[queue_read] && (queue_slot[queue_read] == SLOT_BITS'(s))) begin
         slot_header[s] <= arrive_header;
       end
-      if (stage_1 && (slot_1 == 1'(s))) begin
+      if (stage_1 && (slot_1 == SLOT_BITS'(s))) begin
         slot_checksum_base[s][0] <= add_four(checksum_1[0], checksum_1[1], checksum_1[2], checksum_1[3]);
         slot_checksum_base[s][1] <= add_four(checksum_1[4], checksum_1[5], checksum_1[6], checksum_1[7]);
         slot_address_sum[s]      <= add_four(address_terms[0], address_terms[1], address_terms[2], address_terms[3]);
