@@ -127,31 +127,35 @@ module rfe_gather
   logic                   sent_frame;
   logic                   sent_datagram;
 
-  // Datagram slots
-  logic [1:0]             slot_valid;
-  logic [1:0]             slot_send;
-  logic [1:0]             slot_drop;
-  logic [1:0][13:0]       slot_total;
-  logic [1:0]             slot_whole;
-  logic [1:0][10:0]       slot_payload;
-  logic [1:0][5:0]        slot_header_whole;
-  logic [1:0][5:0]        slot_header_cut;
-  logic [1:0]             slot_v6;
-  logic [1:0]             slot_use_counter;
-  logic [1:0][7:0]        slot_tuser;
-  logic [1:0]             slot_header_ready;
-  logic [1:0][479:0]      slot_header;
-  logic [1:0][1:0][15:0]  slot_checksum_base;
-  logic [1:0][15:0]       slot_address_sum;
-  logic [1:0]             slot_release;
-  logic                   slot_next;
-  logic [2:0]             expect_count;
+  // Datagram slots; four keep short datagrams back to back while the next ones are read
+  localparam int SLOTS     = 4;
+  localparam int SLOT_BITS = 2;
 
-  // Jobs in the read side, in order
-  logic [1:0][CTX_W-1:0]  reading_context;
-  logic [1:0][PAGE_W-1:0] reading_head;
-  logic [1:0]             reading_slot;
-  logic [1:0]             reading_count;
+  logic [SLOTS-1:0]             slot_valid;
+  logic [SLOTS-1:0]             slot_send;
+  logic [SLOTS-1:0]             slot_drop;
+  logic [SLOTS-1:0][13:0]       slot_total;
+  logic [SLOTS-1:0]             slot_whole;
+  logic [SLOTS-1:0][10:0]       slot_payload;
+  logic [SLOTS-1:0][5:0]        slot_header_whole;
+  logic [SLOTS-1:0][5:0]        slot_header_cut;
+  logic [SLOTS-1:0]             slot_v6;
+  logic [SLOTS-1:0]             slot_use_counter;
+  logic [SLOTS-1:0][7:0]        slot_tuser;
+  logic [SLOTS-1:0]             slot_header_ready;
+  logic [SLOTS-1:0][479:0]      slot_header;
+  logic [SLOTS-1:0][1:0][15:0]  slot_checksum_base;
+  logic [SLOTS-1:0][15:0]       slot_address_sum;
+  logic [SLOTS-1:0]             slot_release;
+  logic [SLOT_BITS-1:0]         slot_next;
+  logic [2:0]                   expect_count;
+
+  // Jobs in the read side, in order, a ring of four
+  logic [3:0][CTX_W-1:0]  reading_context;
+  logic [3:0][PAGE_W-1:0] reading_head;
+  logic [1:0]             reading_read;
+  logic [1:0]             reading_write;
+  logic [2:0]             reading_count;
 
   // Release queue
   logic [3:0][CTX_W-1:0]  release_context;
@@ -163,7 +167,7 @@ module rfe_gather
 
   // Verify
   logic                   verify_start;
-  logic                   verify_slot;
+  logic [SLOT_BITS-1:0]   verify_slot;
   logic                   verdict_valid;
   logic                   verdict_pass;
 
@@ -178,6 +182,8 @@ module rfe_gather
   logic        drop_mtu;
   logic        drop;
   logic        take_job;
+  logic        job_start;
+  logic        single;
   logic        read_side_idle;
 
   // Keep a copy of the MTU beside the cut logic; a write reaches it one cycle later
@@ -198,16 +204,57 @@ module rfe_gather
   assign drop             = drop_df || drop_mtu;
 
   // Take a job when a slot and release entry are free
-  assign job_ready = planner_idle && !slot_valid[slot_next] && (outstanding < 3'd4) &&
-                     (expect_count < 3'd3) && (reading_count != 2'd2) && !verify_wait;
+  logic single_valid;
+
+  assign job_ready = planner_idle && !single_valid && !slot_valid[slot_next] && (outstanding < 3'd4) &&
+                     (expect_count < 3'd3) && !verify_wait;
   assign take_job  = job_valid && job_ready;
 
-  assign read_side_idle = (reading_count == 2'd0) && walker_idle && issuer_idle;
-  assign planner_start  = take_job && !drop;
-  assign spec_start     = planner_start && !job.overlap && read_side_idle;
+  // A datagram of one record without overlap is one segment, known from the job alone
+  assign single         = (job.record_count == 4'd1) && !job.overlap;
+  assign read_side_idle = (reading_count == 3'd0) && walker_idle && issuer_idle;
+  assign job_start      = take_job && !drop;
+  assign planner_start  = job_start && !single;
+  assign spec_start     = job_start && !job.overlap && read_side_idle;
   assign prefetch       = spec_start;
   assign spec_rows      = (job.total_length > 14'd224) ? 4'd8 : 4'((job.total_length + 14'd31) >> 5);
-  assign verify_start   = planner_start && job.overlap;
+  assign verify_start   = job_start && job.overlap;
+
+  // Segment of a single-record job, handed to the walker in the planner's place
+  logic              planner_segment_valid;
+  logic              planner_segment_ready;
+  logic [PAGE_W-1:0] planner_segment_page;
+  logic [13:0]       planner_segment_skip;
+  logic [13:0]       planner_segment_length;
+  logic              planner_segment_last;
+  logic              planner_segment_verify;
+  logic [PAGE_W-1:0] single_page;
+  logic [13:0]       single_length;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      single_valid <= 1'b0;
+    end else if (job_start && single) begin
+      single_valid <= 1'b1;
+    end else if (segment_ready) begin
+      single_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (job_start && single) begin
+      single_page   <= job.first_page;
+      single_length <= job.total_length;
+    end
+  end
+
+  assign segment_valid         = single_valid || planner_segment_valid;
+  assign segment_page          = single_valid ? single_page : planner_segment_page;
+  assign segment_skip          = single_valid ? 14'd0 : planner_segment_skip;
+  assign segment_length        = single_valid ? single_length : planner_segment_length;
+  assign segment_last          = single_valid || planner_segment_last;
+  assign segment_verify        = !single_valid && planner_segment_verify;
+  assign planner_segment_ready = segment_ready && !single_valid;
 
   rfe_gather_planner u_planner (
     .clk                    (clk),
@@ -229,13 +276,13 @@ module rfe_gather
     .record_read_data       (record_read_data),
     .first_record_valid     (first_record_valid),
     .first_record_length    (first_record_length),
-    .segment_valid          (segment_valid),
-    .segment_ready          (segment_ready),
-    .segment_page           (segment_page),
-    .segment_skip           (segment_skip),
-    .segment_length         (segment_length),
-    .segment_last           (segment_last),
-    .segment_verify         (segment_verify)
+    .segment_valid          (planner_segment_valid),
+    .segment_ready          (planner_segment_ready),
+    .segment_page           (planner_segment_page),
+    .segment_skip           (planner_segment_skip),
+    .segment_length         (planner_segment_length),
+    .segment_last           (planner_segment_last),
+    .segment_verify         (planner_segment_verify)
   );
 
   rfe_gather_walker u_walker (
@@ -312,8 +359,11 @@ module rfe_gather
                    (spec_link_sent || (link_read_valid && link_read_ready));
 
   always_ff @(posedge clk) begin
-    if (!rst_n || spec_start) begin
+    if (!rst_n) begin
       spec_record_sent <= 1'b0;
+      spec_link_sent   <= 1'b0;
+    end else if (spec_start) begin
+      spec_record_sent <= single;
       spec_link_sent   <= 1'b0;
     end else begin
       if (record_read_valid && record_read_ready) begin
@@ -332,7 +382,8 @@ module rfe_gather
       spec_length_have <= 1'b0;
     end else if (spec_start) begin
       spec_fill_have   <= 1'b0;
-      spec_length_have <= 1'b0;
+      spec_length_have <= single;
+      spec_length      <= job.total_length;
       spec_total       <= job.total_length;
     end else begin
       if (first_fill_valid) begin
@@ -415,7 +466,9 @@ module rfe_gather
   assign verify_pass = verdict_valid && verdict_pass;
   assign verify_fail = verdict_valid && !verdict_pass;
 
-  rfe_gather_header u_header (
+  rfe_gather_header #(
+    .SLOTS (SLOTS)
+  ) u_header (
     .clk                (clk),
     .rst_n              (rst_n),
     .expect_valid       (take_job),
@@ -438,20 +491,20 @@ module rfe_gather
       slot_valid <= '0;
       slot_send  <= '0;
       slot_drop  <= '0;
-      slot_next  <= 1'b0;
+      slot_next  <= '0;
     end else begin
-      for (int s = 0; s < 2; s++) begin
+      for (int s = 0; s < SLOTS; s++) begin
         if (slot_release[s]) begin
           slot_valid[s] <= 1'b0;
           slot_send[s]  <= 1'b0;
           slot_drop[s]  <= 1'b0;
         end
       end
-      if (planner_start) begin
+      if (job_start) begin
         slot_valid[slot_next] <= 1'b1;
         slot_send[slot_next]  <= !job.overlap;
         slot_drop[slot_next]  <= 1'b0;
-        slot_next             <= !slot_next;
+        slot_next             <= slot_next + 1'b1;
       end
       if (verify_pass) begin
         slot_send[verify_slot] <= 1'b1;
@@ -463,7 +516,7 @@ module rfe_gather
   end
 
   always_ff @(posedge clk) begin
-    if (planner_start) begin
+    if (job_start) begin
       slot_total[slot_next]        <= job.total_length;
       slot_whole[slot_next]        <= whole;
       slot_payload[slot_next]      <= fragment_payload;
@@ -489,35 +542,34 @@ module rfe_gather
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reading_count <= '0;
+      reading_read  <= '0;
+      reading_write <= '0;
     end else begin
-      reading_count <= reading_count + {1'b0, planner_start} - reading_pops;
+      reading_count <= reading_count + {2'd0, job_start} - {1'b0, reading_pops};
+      reading_read  <= reading_read + reading_pops;
+      reading_write <= reading_write + {1'b0, job_start};
     end
   end
 
-  // Two entries, oldest in entry 0
   assign reading_pops = {1'b0, done_send[0]} + {1'b0, done_send[1]} + {1'b0, verify_fail};
 
-  logic reading_front;
-  assign reading_front = (reading_pops == 2'd2) || (reading_count == reading_pops);
-
   always_ff @(posedge clk) begin
-    if (reading_pops == 2'd1 && reading_count == 2'd2) begin
-      reading_context[0] <= reading_context[1];
-      reading_head[0]    <= reading_head[1];
-      reading_slot[0]    <= reading_slot[1];
-    end
-    if (planner_start) begin
-      if (reading_front) begin
-        reading_context[0] <= job.context_index;
-        reading_head[0]    <= job.head_page;
-        reading_slot[0]    <= slot_next;
-      end else begin
-        reading_context[1] <= job.context_index;
-        reading_head[1]    <= job.head_page;
-        reading_slot[1]    <= slot_next;
-      end
+    if (job_start) begin
+      reading_context[reading_write] <= job.context_index;
+      reading_head[reading_write]    <= job.head_page;
     end
   end
+
+  // Oldest two jobs being read
+  logic [CTX_W-1:0]  oldest_context;
+  logic [PAGE_W-1:0] oldest_head;
+  logic [CTX_W-1:0]  second_context;
+  logic [PAGE_W-1:0] second_head;
+
+  assign oldest_context = reading_context[reading_read];
+  assign oldest_head    = reading_head[reading_read];
+  assign second_context = reading_context[reading_read + 2'd1];
+  assign second_head    = reading_head[reading_read + 2'd1];
 
   // Release queue takes up to three entries a cycle
   logic [3:0][CTX_W-1:0]  push_context;
@@ -528,13 +580,13 @@ module rfe_gather
     push_context = '0;
     push_page    = '0;
     if (done_send[0] || verify_fail) begin
-      push_context[push_count] = reading_context[0];
-      push_page[push_count]    = reading_head[0];
+      push_context[push_count] = oldest_context;
+      push_page[push_count]    = oldest_head;
       push_count               = push_count + 3'd1;
     end
     if (done_send[1]) begin
-      push_context[push_count] = done_send[0] ? reading_context[1] : reading_context[0];
-      push_page[push_count]    = done_send[0] ? reading_head[1] : reading_head[0];
+      push_context[push_count] = done_send[0] ? second_context : oldest_context;
+      push_page[push_count]    = done_send[0] ? second_head : oldest_head;
       push_count               = push_count + 3'd1;
     end
     if (take_job && drop) begin
@@ -579,7 +631,9 @@ module rfe_gather
   assign release_valid = (release_count != 3'd0);
   assign release_head  = release_page[release_read];
 
-  rfe_gather_framer u_framer (
+  rfe_gather_framer #(
+    .SLOTS (SLOTS)
+  ) u_framer (
     .clk                (clk),
     .rst_n              (rst_n),
     .slot_valid         (slot_valid),
@@ -638,6 +692,6 @@ module rfe_gather
   end
 
   logic unused;
-  assign unused = ^{release_push, job.spare, reading_slot, payload_room[2:0]};
+  assign unused = ^{release_push, job.spare, payload_room[2:0]};
 
 endmodule
