@@ -181,9 +181,9 @@ module rfe_gather
   logic        drop_df;
   logic        drop_mtu;
   logic        drop;
-  logic        take_job;
   logic        job_start;
   logic        single;
+  logic        take_job;
   logic        read_side_idle;
 
   // Keep a copy of the MTU beside the cut logic; a write reaches it one cycle later
