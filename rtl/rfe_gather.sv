@@ -203,11 +203,11 @@ module rfe_gather
   assign drop_mtu         = !whole && !drop_df && (mtu_q < {5'd0, header_cut} + 11'd8);
   assign drop             = drop_df || drop_mtu;
 
-  // Take a job when a slot and release entry are free
+  // Take a job when a slot and release entry are free; a slot is free in the cycle of its release
   logic single_valid;
 
-  assign job_ready = planner_idle && !single_valid && !slot_valid[slot_next] && (outstanding < 3'd4) &&
-                     (expect_count < 3'd3) && !verify_wait;
+  assign job_ready = planner_idle && !single_valid && (!slot_valid[slot_next] || slot_release[slot_next]) &&
+                     (outstanding < 3'd4) && (expect_count < 3'd3) && !verify_wait;
   assign take_job  = job_valid && job_ready;
 
   // A datagram of one record without overlap is one segment, known from the job alone
@@ -673,6 +673,9 @@ module rfe_gather
       gather_banks <= read_banks;
       if (link_read_valid) begin
         gather_banks[link_read_page[PAGE_W-1:SLOT_W]] <= 1'b1;
+      end
+      if (segment_valid) begin
+        gather_banks[segment_page[PAGE_W-1:SLOT_W]] <= 1'b1;
       end
     end
   end
