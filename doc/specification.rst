@@ -380,18 +380,27 @@ first page, the record count, the total length, the header length, the packet
 flags, the spare bit and the flow metadata. The outer header follows it from the
 header store.
 
-The gather starts the first row read from the offset-0 record's first page at
+The gather holds four datagram slots and takes a job whenever a slot is free,
+while the datagrams before it are still read and sent. A slot is freed when the
+datagram's last beat leaves. When the gather takes a job with its read side
+idle, it starts the first row read from the offset-0 record's first page at
 once. The rows of that page are sized by the smaller of the page's fill and the
 offset-0 record's length, each taken once a job, so that the first record of a
-job taken while those rows still arrive does not change them. It then reads the context's records, sorts them by offset in an
-eight-entry table while the first fragment streams, and plans the segments so
-that the newest record wins wherever records overlap. It follows each record's
-pages through their links. The read crossbar has two 256-bit outputs, so the
-gather reads two rows a cycle from different banks. It reads the first row of the
-next page while it finishes the current one, which hides the partial last row of
-every fragment. Rows are packed into full beats in the egress buffer, a 128-beat
-FIFO whose even and odd beats are kept in two macros. An empty buffer is
-bypassed for the first beats.
+job taken while those rows still arrive does not change them.
+
+A job of one record without overlap is a single segment, which the gather takes
+from the job without reading the record. For any other job the gather reads the
+context's records, sorts them by offset in an eight-entry table while the first
+fragment streams, and plans the segments so that the newest record wins
+wherever records overlap. A record that starts where the last segment ended is
+sent on as it arrives. The gather follows each segment's pages through their
+links, but a segment that lies within one row is read without its link, since
+its page holds at least that row. The read crossbar has two 256-bit outputs, so
+the gather reads two rows a cycle from different banks. It reads the first row
+of the next page while it finishes the current one, which hides the partial
+last row of every fragment. Rows are packed into full beats in the egress
+buffer, a 128-beat FIFO whose even and odd beats are kept in two macros. An
+empty buffer is bypassed for the first beats.
 
 A job whose overlap flag is set and whose UDP checksum is nonzero is read twice.
 The first pass sums the rebuilt bytes and the pseudo-header. If that sum fails,
@@ -431,6 +440,14 @@ back, and the egress sends one beat a cycle while it has a datagram ready. A
 1,500-byte fragment is 47 beats (1,500 / 32 = 46.9), so at 740.7 ps a cycle the
 block carries 1,500 x 8 bits in 34.8 ns, or 345 Gb/s each way. That is 1.7 times
 the port group's 200 Gb/s.
+
+A backlog of datagrams of five beats or more leaves back to back. Datagrams of
+two or three beats leave one every four cycles, because the output framer
+prepares a datagram in four cycles. Datagrams of four beats leave one every 4.5
+cycles, because a slot is held from the job to the last beat, and a job taken
+while the read side is busy reads its first row only after that page's link.
+Whole packets of 64 bytes at the port group's 200 Gb/s, with 38 bytes of
+framing each, come one every 5.5 cycles, so the egress keeps up with them.
 
 A bank does one read or one write a cycle. A new page must be in another bank
 than the page before it in the datagram's chain. Among the banks allowed, the
@@ -487,9 +504,14 @@ and is not held to this bound.
 
 Any stage beyond these needs a written reason.
 
-The workload run measures 20 cycles, so the design misses this bound. The chain
-as measured, cycle by cycle, is given in *Run 12: overlapped latency chain*,
-section *Measured chain*.
+The workload run measures 20 cycles, so the design misses this bound. Of these,
+the gather takes 10, from the job to the first beat. A datagram whose first
+output beat needs bytes of a later fragment takes 17 cycles in the gather,
+because that fragment's record is read after the job (three cycles) and its
+first row only then. The fragments after it are read as their records arrive,
+one a cycle, so a datagram of fragments shorter than a beat can pause its output
+for a cycle. The chain as measured, cycle by cycle, is given in *Run 12:
+overlapped latency chain*, section *Measured chain*.
 
 An overlapped chain was studied and reviewed, in which the gather sets up the
 datagram while its completing fragment is still arriving and the context

@@ -552,19 +552,19 @@ refer to the files in ``build/eco/src/rtl``.
   981) or from the context word read back (line 1244). Every stored word and
   every job therefore has ``overlap`` at 0.
 * In ``rfe_gather.sv`` the verify pass starts only for a job with ``overlap``
-  set (``verify_start``, line 214). The planner keeps the flag as ``overlap_q``
-  (``rfe_gather_planner.sv``, line 229) and, with it at 0, stays in its branch
-  without overlap (lines 244 to 276). That branch sets ``segment_verify`` to 0
-  (lines 254 and 270) and never enters ``STEP_SCAN`` (line 290), the only user
-  of ``scan_cuts`` (lines 176 and 177). Mutant 101 inverts a term of
+  set (``verify_start``, line 225). The planner keeps the flag as ``overlap_q``
+  (``rfe_gather_planner.sv``, line 244) and, with it at 0, stays in its branch
+  without overlap (lines 259 to 291). That branch sets ``segment_verify`` to 0
+  (lines 269 and 285) and never enters ``STEP_SCAN`` (line 305), the only user
+  of ``scan_cuts`` (lines 199 and 200). Mutant 101 inverts a term of
   ``scan_cuts``.
 * No row is then marked for the verify pass, so ``u_verify`` gets no beat
-  (``rfe_gather.sv``, line 408). Its ``stage_1``, ``last_2`` and ``last_3`` stay
+  (``rfe_gather.sv``, line 461). Its ``stage_1``, ``last_2`` and ``last_3`` stay
   0 (``rfe_gather_verify.sv``, lines 125 to 128), and ``verdict_valid`` never
   rises (lines 137 to 149). Mutant 3 holds a term of ``last_2``'s next value at
   0, which it is in every cycle anyway.
 * Mutant 0 changes the IPv4 address sum that ``rfe_gather_header.sv`` forms
-  (line 154). Its only reader is ``u_verify`` (``rfe_gather.sv``, line 412),
+  (line 158). Its only reader is ``u_verify`` (``rfe_gather.sv``, line 465),
   where it reaches ``verdict_pass`` alone, which counts only while
   ``verdict_valid`` is high.
 
