@@ -674,9 +674,6 @@ module rfe_gather
       if (link_read_valid) begin
         gather_banks[link_read_page[PAGE_W-1:SLOT_W]] <= 1'b1;
       end
-      if (segment_valid) begin
-        gather_banks[segment_page[PAGE_W-1:SLOT_W]] <= 1'b1;
-      end
     end
   end
 

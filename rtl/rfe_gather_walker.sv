@@ -93,6 +93,7 @@ module rfe_gather_walker
 
   desc_t [2:0] queue;
   desc_t       arriving;
+  desc_t       arriving_short;
   logic [1:0]  queue_count;
   logic [1:0]  popped;
 
@@ -126,6 +127,11 @@ module rfe_gather_walker
                            (prefetched ? (!active || segment_short) : (quiet || (finish && !direct) || segment_short));
   assign accept          = segment_valid && segment_ready;
   assign take_direct     = accept && segment_short && !(prefetched && !active);
+
+  // Queue a short segment as it is taken, when there is room beside this cycle's descriptor
+  logic emit_short;
+
+  assign emit_short = take_direct && ({1'b0, queue_count} + {2'd0, emit} <= 3'd2);
   assign idle            = !active && !link_wait && !link_have && !link_read_valid && !saved_valid &&
                            !drop_ahead && (queue_count == 2'd0);
 
@@ -192,13 +198,13 @@ module rfe_gather_walker
         link_read_valid <= 1'b1;
         link_read_page  <= prefetch_page;
       end else if (accept) begin
-        active <= 1'b1;
+        active <= !emit_short;
         skip   <= segment_skip;
         reach  <= {1'b0, segment_skip} + {1'b0, segment_length};
         last   <= segment_last;
         verify <= segment_verify;
         if (take_direct) begin
-          direct      <= 1'b1;
+          direct      <= !emit_short;
           direct_page <= segment_page;
         end else if (!prefetched || active) begin
           link_have       <= 1'b0;
@@ -214,11 +220,14 @@ module rfe_gather_walker
   assign arriving = '{page: page, start: skip[7:3], finish: page_end, last: last && ends_here, verify: verify,
                       first: prefetched};
 
+  assign arriving_short = '{page: segment_page, start: 5'd0, finish: segment_length[8:0], last: segment_last,
+                            verify: segment_verify, first: 1'b0};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_count <= '0;
     end else begin
-      queue_count <= count_after_pop + {1'b0, emit};
+      queue_count <= count_after_pop + {1'b0, emit} + {1'b0, emit_short};
     end
   end
 
@@ -226,6 +235,8 @@ module rfe_gather_walker
     for (int i = 0; i < 3; i++) begin
       if (emit && (count_after_pop == 2'(i))) begin
         queue[i] <= arriving;
+      end else if (emit_short && (count_after_pop + {1'b0, emit} == 2'(i))) begin
+        queue[i] <= arriving_short;
       end else if (popped == 2'd1 && i < 2) begin
         queue[i] <= queue[i + 1];
       end else if (popped == 2'd2 && i < 1) begin
