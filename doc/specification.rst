@@ -509,8 +509,7 @@ the gather takes 10, from the job to the first beat. A datagram whose first
 output beat needs bytes of a later fragment takes 17 cycles in the gather,
 because that fragment's record is read after the job (three cycles) and its
 first row only then. The fragments after it are read as their records arrive,
-one a cycle, so a datagram of fragments shorter than a beat can pause its output
-for a cycle. The chain as measured, cycle by cycle, is given in *Run 12:
+one a cycle. The chain as measured, cycle by cycle, is given in *Run 12:
 overlapped latency chain*, section *Measured chain*.
 
 An overlapped chain was studied and reviewed, in which the gather sets up the
