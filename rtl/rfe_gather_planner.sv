@@ -143,7 +143,7 @@ module rfe_gather_planner
     end
   end
 
-  logic segment_free;
+  logic        segment_free;
   logic [13:0] match_position;
 
   assign segment_free = !segment_valid || segment_ready;
@@ -213,7 +213,7 @@ module rfe_gather_planner
     end
   end
 
-
+  // Register the match
   always_ff @(posedge clk) begin
     matched_end   <= match_end;
     matched_final <= match_final;

@@ -124,7 +124,8 @@ module rfe_gather_walker
   // dropped read-ahead is still in flight, since it reads no link, but a segment that reads one
   // must wait until that read is back
   assign segment_ready   = (!active || finish) && !prefetch &&
-                           (prefetched ? (!active || segment_short) : (quiet || (finish && !direct) || segment_short));
+                           (prefetched ? (!active || segment_short) :
+                                         (quiet || (finish && !direct) || segment_short));
   assign accept          = segment_valid && segment_ready;
   assign take_direct     = accept && segment_short && !(prefetched && !active);
 
@@ -132,6 +133,7 @@ module rfe_gather_walker
   logic emit_short;
 
   assign emit_short = take_direct && ({1'b0, queue_count} + {2'd0, emit} <= 3'd2);
+
   assign idle            = !active && !link_wait && !link_have && !link_read_valid && !saved_valid &&
                            !drop_ahead && (queue_count == 2'd0);
 
