@@ -2,29 +2,33 @@
 
 module rfe_gather_framer
   import rfe_pkg::*;
+#(
+  parameter int SLOTS     = 2,
+  parameter int SLOT_BITS = $clog2(SLOTS)
+)
 (
   input  logic                   clk,
   input  logic                   rst_n,
 
-  input  logic [1:0]             slot_valid,
-  input  logic [1:0]             slot_send,
-  input  logic [1:0]             slot_drop,
-  input  logic [1:0]             slot_header_ready,
-  input  logic [1:0][13:0]       slot_total,
-  input  logic [1:0]             slot_whole,
-  input  logic [1:0][10:0]       slot_room,
-  input  logic [1:0][5:0]        slot_header_whole,
-  input  logic [1:0][5:0]        slot_header_cut,
-  input  logic [1:0]             slot_v6,
-  input  logic [1:0]             slot_use_counter,
-  input  logic [1:0][7:0]        slot_tuser,
-  input  logic [1:0][479:0]      slot_header,
-  input  logic [1:0][1:0][15:0]  slot_checksum_base,
-  input  logic [1:0]             slot_copy_ready,
-  input  logic [1:0][5:0]        slot_copy_bytes,
-  input  logic [1:0][479:0]      slot_copy_header,
-  input  logic [1:0][1:0][15:0]  slot_copy_checksum_base,
-  output logic [1:0]             slot_release,
+  input  logic [SLOTS-1:0]             slot_valid,
+  input  logic [SLOTS-1:0]             slot_send,
+  input  logic [SLOTS-1:0]             slot_drop,
+  input  logic [SLOTS-1:0]             slot_header_ready,
+  input  logic [SLOTS-1:0][13:0]       slot_total,
+  input  logic [SLOTS-1:0]             slot_whole,
+  input  logic [SLOTS-1:0][10:0]       slot_room,
+  input  logic [SLOTS-1:0][5:0]        slot_header_whole,
+  input  logic [SLOTS-1:0][5:0]        slot_header_cut,
+  input  logic [SLOTS-1:0]             slot_v6,
+  input  logic [SLOTS-1:0]             slot_use_counter,
+  input  logic [SLOTS-1:0][7:0]        slot_tuser,
+  input  logic [SLOTS-1:0][479:0]      slot_header,
+  input  logic [SLOTS-1:0][1:0][15:0]  slot_checksum_base,
+  input  logic [SLOTS-1:0]             slot_copy_ready,
+  input  logic [SLOTS-1:0][5:0]        slot_copy_bytes,
+  input  logic [SLOTS-1:0][479:0]      slot_copy_header,
+  input  logic [SLOTS-1:0][1:0][15:0]  slot_copy_checksum_base,
+  output logic [SLOTS-1:0]             slot_release,
 
   input  logic [2:0]             window_count,
   input  logic [BEAT_W-1:0]      window_0,
@@ -42,16 +46,16 @@ module rfe_gather_framer
 );
 
   // Datagram being prepared
-  logic        prep_slot;
+  logic [SLOT_BITS-1:0] prep_slot;
   logic        prep_active;
-  logic [1:0]  started;
+  logic [SLOTS-1:0] started;
   logic [13:0] next_start;
   logic [31:0] prep_identification;
   logic [31:0] id_counter;
 
   // Fragment lengths, first preparation stage
   logic        size_valid;
-  logic        size_slot;
+  logic [SLOT_BITS-1:0] size_slot;
   logic        size_v6;
   logic        size_cut;
   logic        size_first;
@@ -63,7 +67,7 @@ module rfe_gather_framer
 
   // Fragment fields, second preparation stage
   logic        field_valid;
-  logic        field_slot;
+  logic [SLOT_BITS-1:0] field_slot;
   logic        field_v6;
   logic        field_cut;
   logic        field_first;
@@ -77,7 +81,7 @@ module rfe_gather_framer
 
   // Prepared fragment
   logic        ready_valid;
-  logic        ready_slot;
+  logic [SLOT_BITS-1:0] ready_slot;
   logic [13:0] ready_length;
   logic        ready_last;
   logic        ready_cut;
@@ -91,7 +95,7 @@ module rfe_gather_framer
 
   // Fragment being sent
   logic        current;
-  logic        current_slot;
+  logic [SLOT_BITS-1:0] current_slot;
   logic        current_first;
   logic [13:0] remaining;
   logic        current_last;
@@ -170,7 +174,7 @@ module rfe_gather_framer
   // Checksum unit, on the newest prepared fragment
   logic        sum_busy;
   logic        sum_taken;
-  logic        sum_slot;
+  logic [SLOT_BITS-1:0] sum_slot;
   logic        sum_first;
   logic [1:0][15:0] sum_base;
   logic [15:0] sum_fields;
@@ -213,7 +217,7 @@ module rfe_gather_framer
   // Cut each datagram into fragments in order
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      prep_slot   <= 1'b0;
+      prep_slot   <= '0;
       prep_active <= 1'b0;
       started     <= '0;
       size_valid  <= 1'b0;
@@ -234,14 +238,14 @@ module rfe_gather_framer
       end
 
       if (skip_datagram) begin
-        prep_slot <= !prep_slot;
+        prep_slot <= prep_slot + 1'b1;
       end
 
       if (size_load) begin
         next_start <= cut_after;
         if (cut_last) begin
           prep_active <= 1'b0;
-          prep_slot   <= !prep_slot;
+          prep_slot   <= prep_slot + 1'b1;
         end
       end
 

@@ -2,28 +2,32 @@
 
 module rfe_gather_header
   import rfe_pkg::*;
+#(
+  parameter int SLOTS     = 2,
+  parameter int SLOT_BITS = $clog2(SLOTS)
+)
 (
   input  logic                   clk,
   input  logic                   rst_n,
 
   input  logic                   expect_valid,
   input  logic                   expect_skip,
-  input  logic                   expect_slot,
+  input  logic [SLOT_BITS-1:0]   expect_slot,
   input  logic                   expect_v6,
   output logic [2:0]             expect_count,
 
   input  logic                   header_valid,
   input  logic [HDR_W-1:0]       header,
 
-  input  logic [1:0]             slot_clear,
-  output logic [1:0]             slot_ready,
-  output logic [1:0][479:0]      slot_header,
-  output logic [1:0][1:0][15:0]  slot_checksum_base,
-  output logic [1:0][15:0]       slot_address_sum,
-  output logic [1:0]             slot_copy_ready,
-  output logic [1:0][5:0]        slot_copy_bytes,
-  output logic [1:0][479:0]      slot_copy_header,
-  output logic [1:0][1:0][15:0]  slot_copy_checksum_base
+  input  logic [SLOTS-1:0]             slot_clear,
+  output logic [SLOTS-1:0]             slot_ready,
+  output logic [SLOTS-1:0][479:0]      slot_header,
+  output logic [SLOTS-1:0][1:0][15:0]  slot_checksum_base,
+  output logic [SLOTS-1:0][15:0]       slot_address_sum,
+  output logic [SLOTS-1:0]             slot_copy_ready,
+  output logic [SLOTS-1:0][5:0]        slot_copy_bytes,
+  output logic [SLOTS-1:0][479:0]      slot_copy_header,
+  output logic [SLOTS-1:0][1:0][15:0]  slot_copy_checksum_base
 );
 
   // Land the header before any logic, it comes from the far side of the die
@@ -46,7 +50,7 @@ module rfe_gather_header
 
   // Jobs whose header is still to come, in job order
   logic [3:0]      queue_skip;
-  logic [3:0]      queue_slot;
+  logic [3:0][SLOT_BITS-1:0] queue_slot;
   logic [3:0]      queue_v6;
   logic [1:0]      queue_write;
   logic [1:0]      queue_read;
@@ -138,7 +142,7 @@ module rfe_gather_header
 
   // Group sums, then the slot's sums
   logic             stage_1;
-  logic             slot_1;
+  logic [SLOT_BITS-1:0] slot_1;
   logic             v6_1;
   logic [7:0][15:0] checksum_1;
   logic [3:0][15:0] address_1;
@@ -170,10 +174,10 @@ module rfe_gather_header
   end
 
   // Slot contents
-  logic [1:0]       slot_walk;
-  logic [1:0][15:0] slot_fixed_sum;
-  logic [1:0][7:0]  copy_first_byte;
-  logic [1:0][39:0][7:0] copy_options;
+  logic [SLOTS-1:0]       slot_walk;
+  logic [SLOTS-1:0][15:0] slot_fixed_sum;
+  logic [SLOTS-1:0][7:0]  copy_first_byte;
+  logic [SLOTS-1:0][39:0][7:0] copy_options;
   logic             arrive_walk;
 
   // Walk the options of an IPv4 header longer than 20 bytes. Any other header is its own copy
@@ -183,10 +187,10 @@ module rfe_gather_header
     if (!rst_n) begin
       slot_ready <= '0;
     end else begin
-      for (int s = 0; s < 2; s++) begin
+      for (int s = 0; s < SLOTS; s++) begin
         if (slot_clear[s]) begin
           slot_ready[s] <= 1'b0;
-        end else if (stage_1 && (slot_1 == 1'(s))) begin
+        end else if (stage_1 && (slot_1 == SLOT_BITS'(s))) begin
           slot_ready[s] <= 1'b1;
         end
       end
@@ -194,12 +198,12 @@ module rfe_gather_header
   end
 
   always_ff @(posedge clk) begin
-    for (int s = 0; s < 2; s++) begin
-      if (arrive_valid && !queue_skip[queue_read] && (queue_slot[queue_read] == 1'(s))) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      if (arrive_valid && !queue_skip[queue_read] && (queue_slot[queue_read] == SLOT_BITS'(s))) begin
         slot_header[s] <= arrive_header;
         slot_walk[s]   <= arrive_walk;
       end
-      if (stage_1 && (slot_1 == 1'(s))) begin
+      if (stage_1 && (slot_1 == SLOT_BITS'(s))) begin
         slot_checksum_base[s][0] <= add_four(checksum_1[0], checksum_1[1], checksum_1[2], checksum_1[3]);
         slot_checksum_base[s][1] <= add_four(checksum_1[4], checksum_1[5], checksum_1[6], checksum_1[7]);
         slot_address_sum[s]      <= add_four(address_terms[0], address_terms[1], address_terms[2], address_terms[3]);
@@ -210,9 +214,9 @@ module rfe_gather_header
 
   // Option walker, one byte a cycle
   logic        walk_busy;
-  logic        walk_slot;
-  logic        walk_pick;
-  logic [1:0]  walk_pending;
+  logic [SLOT_BITS-1:0] walk_slot;
+  logic [SLOT_BITS-1:0] walk_pick;
+  logic [SLOTS-1:0]     walk_pending;
   logic        walk_start;
   logic [5:0]  walk_index;
   logic [5:0]  walk_end;
@@ -233,8 +237,17 @@ module rfe_gather_header
   logic [3:0]  copy_ihl;
 
   assign walk_pending = slot_ready & slot_walk & ~slot_copy_ready;
-  assign walk_pick    = walk_pending[walk_slot] ? walk_slot : !walk_slot;
-  assign walk_start   = !walk_busy && (walk_pending != 2'b00);
+  assign walk_start   = !walk_busy && (walk_pending != '0);
+
+  // Pick the first pending slot from the walker's turn on
+  always_comb begin
+    walk_pick = walk_slot;
+    for (int k = SLOTS - 1; k >= 0; k--) begin
+      if (walk_pending[SLOT_BITS'(walk_slot + SLOT_BITS'(k))]) begin
+        walk_pick = SLOT_BITS'(walk_slot + SLOT_BITS'(k));
+      end
+    end
+  end
 
   always_comb begin
     for (int i = 0; i < 60; i++) begin
@@ -264,13 +277,13 @@ module rfe_gather_header
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       walk_busy       <= 1'b0;
-      walk_slot       <= 1'b0;
+      walk_slot       <= '0;
       slot_copy_ready <= '0;
     end else begin
-      for (int s = 0; s < 2; s++) begin
+      for (int s = 0; s < SLOTS; s++) begin
         if (slot_clear[s]) begin
           slot_copy_ready[s] <= 1'b0;
-        end else if (stage_1 && (slot_1 == 1'(s)) && !slot_walk[s]) begin
+        end else if (stage_1 && (slot_1 == SLOT_BITS'(s)) && !slot_walk[s]) begin
           slot_copy_ready[s] <= 1'b1;
         end
       end
@@ -280,7 +293,7 @@ module rfe_gather_header
       end
       if (walk_done) begin
         walk_busy <= 1'b0;
-        walk_slot <= !walk_slot;
+        walk_slot <= walk_slot + 1'b1;
         slot_copy_ready[walk_slot] <= 1'b1;
       end
       // Give up a walk whose slot is released under it
@@ -316,23 +329,23 @@ module rfe_gather_header
 
   // Copy contents: the whole header unless the walker rebuilds its options
   always_ff @(posedge clk) begin
-    for (int s = 0; s < 2; s++) begin
-      if (arrive_valid && !queue_skip[queue_read] && (queue_slot[queue_read] == 1'(s))) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      if (arrive_valid && !queue_skip[queue_read] && (queue_slot[queue_read] == SLOT_BITS'(s))) begin
         copy_first_byte[s] <= arrive_header[7:0];
         copy_options[s]    <= arrive_header[479:160];
         slot_copy_bytes[s] <= queue_v6[queue_read] ? 6'd48 : {arrive_header[3:0], 2'b00};
       end
-      if (stage_1 && (slot_1 == 1'(s))) begin
+      if (stage_1 && (slot_1 == SLOT_BITS'(s))) begin
         slot_copy_checksum_base[s][0] <= add_four(checksum_1[0], checksum_1[1], checksum_1[2], checksum_1[3]);
         slot_copy_checksum_base[s][1] <= add_four(checksum_1[4], checksum_1[5], checksum_1[6], checksum_1[7]);
       end
-      if (walk_start && (walk_pick == 1'(s))) begin
+      if (walk_start && (walk_pick == SLOT_BITS'(s))) begin
         copy_options[s] <= '0;
       end
-      if (walk_store && (walk_slot == 1'(s))) begin
+      if (walk_store && (walk_slot == SLOT_BITS'(s))) begin
         copy_options[s][walk_count] <= walk_type;
       end
-      if (walk_done && (walk_slot == 1'(s))) begin
+      if (walk_done && (walk_slot == SLOT_BITS'(s))) begin
         copy_first_byte[s]            <= {slot_header[s][7:4], copy_ihl};
         slot_copy_bytes[s]            <= 6'd20 + copy_padded;
         slot_copy_checksum_base[s][0] <= ones_add(ones_add(slot_fixed_sum[s], walk_sum), {4'd0, copy_ihl, 8'd0});
@@ -342,7 +355,7 @@ module rfe_gather_header
   end
 
   always_comb begin
-    for (int s = 0; s < 2; s++) begin
+    for (int s = 0; s < SLOTS; s++) begin
       slot_copy_header[s] = {copy_options[s], slot_header[s][159:8], copy_first_byte[s]};
     end
   end

@@ -67,10 +67,19 @@ module rfe_gather_walker
   logic [PAGE_W-1:0] link_next;
   logic [8:0]        link_fill;
 
-  assign link_valid = saved_valid || live_valid;
-  assign page       = saved_valid ? saved_page : link_read_page;
+  // A segment within one row needs no link: its page holds at least that row, or the whole
+  // fragment when the fragment is shorter
+  logic              direct;
+  logic [PAGE_W-1:0] direct_page;
+  logic              segment_short;
+  logic              take_direct;
+
+  assign segment_short = (segment_skip == 14'd0) && (segment_length <= 14'd32);
+
+  assign link_valid = direct || saved_valid || live_valid;
+  assign page       = direct ? direct_page : (saved_valid ? saved_page : link_read_page);
   assign link_next  = saved_valid ? saved_next : link_read_data.next_page;
-  assign link_fill  = saved_valid ? saved_fill : link_read_data.fill;
+  assign link_fill  = direct ? 9'd256 : (saved_valid ? saved_fill : link_read_data.fill);
 
   // Descriptor queue, three entries; the issuer sees the oldest two
   typedef struct packed {
@@ -84,6 +93,7 @@ module rfe_gather_walker
 
   desc_t [2:0] queue;
   desc_t       arriving;
+  desc_t       arriving_short;
   logic [1:0]  queue_count;
   logic [1:0]  popped;
 
@@ -110,9 +120,20 @@ module rfe_gather_walker
   assign finish          = emit && ends_here;
   assign quiet           = !link_read_valid && !link_wait && !drop_ahead;
 
-  // Take the next segment in the cycle that the current one ends
-  assign segment_ready   = (!active || finish) && !prefetch && (prefetched ? !active : (quiet || finish));
+  // Take the next segment in the cycle that the current one ends. A short segment may come while a
+  // dropped read-ahead is still in flight, since it reads no link, but a segment that reads one
+  // must wait until that read is back
+  assign segment_ready   = (!active || finish) && !prefetch &&
+                           (prefetched ? (!active || segment_short) :
+                                         (quiet || (finish && !direct) || segment_short));
   assign accept          = segment_valid && segment_ready;
+  assign take_direct     = accept && segment_short && !(prefetched && !active);
+
+  // Queue a short segment as it is taken, when there is room beside this cycle's descriptor
+  logic emit_short;
+
+  assign emit_short = take_direct && ({1'b0, queue_count} + {2'd0, emit} <= 3'd2);
+
   assign idle            = !active && !link_wait && !link_have && !link_read_valid && !saved_valid &&
                            !drop_ahead && (queue_count == 2'd0);
 
@@ -129,6 +150,7 @@ module rfe_gather_walker
       link_have       <= 1'b0;
       saved_valid     <= 1'b0;
       drop_ahead      <= 1'b0;
+      direct          <= 1'b0;
     end else begin
       if (link_read_valid && link_read_ready) begin
         link_read_valid <= 1'b0;
@@ -145,6 +167,7 @@ module rfe_gather_walker
       end
       if (finish) begin
         active <= 1'b0;
+        direct <= 1'b0;
         if (saved_valid) begin
           saved_valid <= 1'b0;
           drop_ahead  <= link_read_valid || (link_wait && !link_read_data_valid);
@@ -177,12 +200,15 @@ module rfe_gather_walker
         link_read_valid <= 1'b1;
         link_read_page  <= prefetch_page;
       end else if (accept) begin
-        active <= 1'b1;
+        active <= !emit_short;
         skip   <= segment_skip;
         reach  <= {1'b0, segment_skip} + {1'b0, segment_length};
         last   <= segment_last;
         verify <= segment_verify;
-        if (!prefetched || active) begin
+        if (take_direct) begin
+          direct      <= !emit_short;
+          direct_page <= segment_page;
+        end else if (!prefetched || active) begin
           link_have       <= 1'b0;
           link_read_valid <= 1'b1;
           link_read_page  <= segment_page;
@@ -196,11 +222,14 @@ module rfe_gather_walker
   assign arriving = '{page: page, start: skip[7:3], finish: page_end, last: last && ends_here, verify: verify,
                       first: prefetched};
 
+  assign arriving_short = '{page: segment_page, start: 5'd0, finish: segment_length[8:0], last: segment_last,
+                            verify: segment_verify, first: 1'b0};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_count <= '0;
     end else begin
-      queue_count <= count_after_pop + {1'b0, emit};
+      queue_count <= count_after_pop + {1'b0, emit} + {1'b0, emit_short};
     end
   end
 
@@ -208,6 +237,8 @@ module rfe_gather_walker
     for (int i = 0; i < 3; i++) begin
       if (emit && (count_after_pop == 2'(i))) begin
         queue[i] <= arriving;
+      end else if (emit_short && (count_after_pop + {1'b0, emit} == 2'(i))) begin
+        queue[i] <= arriving_short;
       end else if (popped == 2'd1 && i < 2) begin
         queue[i] <= queue[i + 1];
       end else if (popped == 2'd2 && i < 1) begin
