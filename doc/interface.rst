@@ -545,8 +545,9 @@ Where requests meet
        after the reset ends is taken and performed normally.
    * - Control reset and an AXI4-Lite access
      - After the fourth ``ctrl_clk`` edge that samples ``ctrl_rst_n`` low, and
-       until the reset ends, all its ready and valid outputs are low. An access in flight gets no response. A cut write is performed
-       wholly or not at all before the reset ends, and a cut read has no effect.
+       until the reset ends, all its ready and valid outputs are low. An access
+       in flight gets no response. A cut write is performed wholly or not at all
+       before the reset ends, and a cut read has no effect.
        An access offered in the first cycle after the reset ends is performed
        normally, once the acknowledge of the cut request has fallen.
    * - Core reset alone and stream traffic
