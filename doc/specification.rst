@@ -433,7 +433,12 @@ block carries 1,500 x 8 bits in 34.8 ns, or 345 Gb/s each way. That is 1.7 times
 the port group's 200 Gb/s.
 
 A bank does one read or one write a cycle. A new page must be in another bank
-than the page before it in the datagram's chain. Among the banks allowed, the
+than the page before it in the datagram's chain. For a fragment's first page that
+is the datagram's tail page, whose bank the allocator keeps for each context from
+the last page of the context's latest fragment that joins the chain. A fragment
+joins unless its full key differs from the stored one or its frame length is
+wrong, and the allocator learns both from the key check and the end event
+before the next fragment's first page is taken. Among the banks allowed, the
 allocator avoids where it can the banks that the gather will read within the next
 eight cycles. It then prefers the other bank parity, so that consecutive link
 writes go to different link macros, and takes the bank with the most free pages,

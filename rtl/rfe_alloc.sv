@@ -12,6 +12,12 @@ module rfe_alloc
   input  logic                  pay_last,
   input  logic [5:0]            pay_bytes,
   input  logic [BEAT_W-1:0]     pay_data,
+  input  logic                  verdict_valid,
+  input  verdict_t              verdict,
+  input  logic                  key_check_valid,
+  input  logic                  key_check_mismatch,
+  input  logic                  end_valid,
+  input  logic                  end_length_error,
 
   output logic                  page_write_valid,
   output logic [BANK_W-1:0]     page_write_bank,
@@ -110,7 +116,9 @@ module rfe_alloc
   logic [3:0]           open_rows_q;
   logic [8:0]           open_fill_q;
 
-  // Drop candidates in the open page's bank, which is also the one taken last cycle
+  // Drop candidates in the open page's bank, which is also the one taken last cycle, and for a
+  // fragment's first page those in its datagram's tail bank
+  logic [NUM_BANKS-1:0] tail_mask_q;
   logic [1:0][1:0] candidate_usable;
   logic [1:0][1:0] candidate_busy;
   logic [1:0]      side_valid;
@@ -120,7 +128,8 @@ module rfe_alloc
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       for (int r = 0; r < 2; r++) begin
-        candidate_usable[p][r] = candidate_valid[p][r] && !(open_valid_q && |(candidate_onehot[p][r] & open_onehot_q));
+        candidate_usable[p][r] = candidate_valid[p][r] && !(open_valid_q && |(candidate_onehot[p][r] & open_onehot_q))
+                                 && !(pay_first && |(candidate_onehot[p][r] & tail_mask_q));
         candidate_busy[p][r]   = |(candidate_onehot[p][r] & gather_busy_q);
       end
       side_valid[p]  = candidate_usable[p][0] || candidate_usable[p][1];
@@ -354,6 +363,192 @@ module rfe_alloc
         end
       end
     end
+  end
+
+  // Datagram tail banks
+  // A fragment's first page must leave the bank of its datagram's tail page, which the context
+  // manager knows only at the fragment's update, after the page is taken. The table keeps for
+  // each context the bank of the last page of its latest fragment that joins its chain. Every
+  // accepted fragment joins, unless its full key differs from the stored one or its frame length
+  // is wrong, and both are known by the cycle before the next fragment's first page. A fragment
+  // that ends in that cycle is the open page, which is avoided anyway.
+  localparam int VERDICT_DEPTH = 4;
+  localparam int VERDICT_COUNT_W = $clog2(VERDICT_DEPTH + 1);
+
+  logic [NUM_CONTEXTS-1:0][BANK_W-1:0]   tail_bank_q;
+  logic [NUM_CONTEXTS-1:0]               tail_known_q;
+  logic [VERDICT_DEPTH-1:0][CTX_W-1:0]   verdict_context_q;
+  logic [VERDICT_COUNT_W-1:0]            verdict_count_q;
+  logic [VERDICT_COUNT_W-1:0]            verdict_base;
+  logic                                  verdict_accept;
+  logic [CTX_W-1:0]                      frag_context_q;
+  logic [CTX_W-1:0]                      finish_context;
+  logic [BANK_W-1:0]                     finish_bank;
+  logic                                  finish_now;
+
+  assign verdict_accept = verdict_valid && verdict.accept;
+  assign finish_now     = pay_valid && pay_last;
+  assign finish_context = pay_first ? verdict_context_q[0] : frag_context_q;
+  assign finish_bank    = take ? chosen_bank : open_bank_q;
+
+  // Queue the contexts of accepted fragments until their first beat
+  assign verdict_base = verdict_count_q - VERDICT_COUNT_W'(fragment_start);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      verdict_count_q <= '0;
+    else
+      verdict_count_q <= verdict_base + VERDICT_COUNT_W'(verdict_accept);
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < VERDICT_DEPTH; i++) begin
+      if (verdict_accept && (verdict_base == VERDICT_COUNT_W'(i)))
+        verdict_context_q[i] <= verdict.context_index;
+      else if (fragment_start && (i + 1 < VERDICT_DEPTH))
+        verdict_context_q[i] <= verdict_context_q[(i + 1 < VERDICT_DEPTH) ? i + 1 : i];
+    end
+    if (fragment_start)
+      frag_context_q <= verdict_context_q[0];
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) fragment_start |-> (verdict_count_q != '0));
+  assert property (@(posedge clk) disable iff (!rst_n) verdict_accept |-> (verdict_base != VERDICT_COUNT_W'(VERDICT_DEPTH)));
+
+  // Pair each key check, two cycles after its verdict, with the accepted fragments in order
+  logic [1:0] accept_delay_q;
+  logic       status_push;
+  logic       status_collision;
+  logic       status_pop;
+  logic       status_head;
+  logic       status_empty;
+  logic       status_full;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      accept_delay_q <= '0;
+    else
+      accept_delay_q <= {accept_delay_q[0], verdict_accept};
+  end
+
+  assign status_push      = accept_delay_q[1];
+  assign status_collision = key_check_valid && key_check_mismatch;
+
+  assert property (@(posedge clk) disable iff (!rst_n) key_check_valid |-> accept_delay_q[1]);
+
+  rfe_alloc_fifo #(
+    .WIDTH (1),
+    .DEPTH (VERDICT_DEPTH)
+  ) u_status (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .push      (status_push && !(status_pop && status_empty)),
+    .push_data (status_collision),
+    .pop       (status_pop && !status_empty),
+    .head      (status_head),
+    .empty     (status_empty),
+    .full      (status_full)
+  );
+
+  assert property (@(posedge clk) disable iff (!rst_n) !(status_push && status_full && !status_pop));
+
+  // Hold the ended fragment until it is known whether it joins
+  logic              pending_valid_q;
+  logic              pending_pages_q;
+  logic              pending_end_q;
+  logic              pending_length_error_q;
+  logic [CTX_W-1:0]  pending_context_q;
+  logic [BANK_W-1:0] pending_bank_q;
+  logic              pending_end_known;
+  logic              pending_length_error;
+  logic              pending_status_known;
+  logic              pending_collision;
+  logic              pending_resolve;
+  logic              pending_joins;
+
+  assign pending_end_known    = pending_end_q || end_valid;
+  assign pending_length_error = pending_end_q ? pending_length_error_q : end_length_error;
+  assign pending_status_known = !status_empty || status_push;
+  assign pending_collision    = status_empty ? status_collision : status_head;
+  assign pending_resolve      = pending_valid_q && pending_end_known && pending_status_known;
+  assign pending_joins        = pending_pages_q && !pending_length_error && !pending_collision;
+  assign status_pop           = pending_resolve;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      pending_valid_q <= 1'b0;
+    else
+      pending_valid_q <= finish_now || (pending_valid_q && !pending_resolve);
+  end
+
+  always_ff @(posedge clk) begin
+    if (finish_now) begin
+      pending_pages_q        <= has_pages_now;
+      pending_context_q      <= finish_context;
+      pending_bank_q         <= finish_bank;
+      pending_end_q          <= end_valid;
+      pending_length_error_q <= end_length_error;
+    end else if (end_valid && !pending_end_q) begin
+      pending_end_q          <= 1'b1;
+      pending_length_error_q <= end_length_error;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) finish_now |-> (!pending_valid_q || pending_resolve));
+
+  // Record the tail bank of a joining fragment
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      tail_known_q <= '0;
+    else if (pending_resolve && pending_joins)
+      tail_known_q[pending_context_q] <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (pending_resolve && pending_joins)
+      tail_bank_q[pending_context_q] <= pending_bank_q;
+  end
+
+  // Find the tail bank of the next fragment to start
+  logic                 next_known;
+  logic [CTX_W-1:0]     next_context;
+  logic                 pending_same;
+  logic [NUM_BANKS-1:0] table_mask;
+  logic [NUM_BANKS-1:0] pending_mask;
+  logic [NUM_BANKS-1:0] tail_mask;
+
+  always_comb begin
+    if (verdict_base != '0) begin
+      next_known   = 1'b1;
+      next_context = fragment_start ? verdict_context_q[1] : verdict_context_q[0];
+    end else begin
+      next_known   = verdict_accept;
+      next_context = verdict.context_index;
+    end
+    table_mask = '0;
+    if (tail_known_q[next_context])
+      table_mask[tail_bank_q[next_context]] = 1'b1;
+    pending_mask = '0;
+    pending_mask[pending_bank_q] = 1'b1;
+    pending_same = pending_valid_q && pending_pages_q && (pending_context_q == next_context);
+    if (!next_known)
+      tail_mask = '0;
+    else if (!pending_same)
+      tail_mask = table_mask;
+    else if (!pending_end_known || !pending_status_known)
+      tail_mask = table_mask | pending_mask;
+    else if (pending_joins)
+      tail_mask = pending_mask;
+    else
+      tail_mask = table_mask;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      tail_mask_q <= '0;
+    else
+      tail_mask_q <= tail_mask;
   end
 
   // Update the free lists

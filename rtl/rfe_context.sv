@@ -13,6 +13,8 @@ module rfe_context
   input  logic [HDR_W-1:0]  key_header,
   output logic              verdict_valid,
   output verdict_t          verdict,
+  output logic              key_check_valid,
+  output logic              key_check_mismatch,
   input  logic              end_valid,
   input  frag_end_t         frag_end,
 
@@ -521,5 +523,8 @@ module rfe_context
     compare_slot     <= compare_ready_slot;
     compare_mismatch <= key_is_v6_4 ? mismatch_v6 : mismatch_v4;
   end
+
+  assign key_check_valid    = compare_valid;
+  assign key_check_mismatch = compare_mismatch;
 
 endmodule

@@ -74,6 +74,8 @@ module ustka_rfe
   logic [HDR_W-1:0] key_header;
   logic             verdict_valid;
   verdict_t         verdict;
+  logic             key_check_valid;
+  logic             key_check_mismatch;
   logic             end_valid;
   frag_end_t        frag_end;
   logic             pay_valid;
@@ -186,6 +188,8 @@ module ustka_rfe
     .key_header              (key_header),
     .verdict_valid           (verdict_valid),
     .verdict                 (verdict),
+    .key_check_valid         (key_check_valid),
+    .key_check_mismatch      (key_check_mismatch),
     .end_valid               (end_valid),
     .frag_end                (frag_end),
     .pages_available         (pages_available),
@@ -227,6 +231,12 @@ module ustka_rfe
     .pay_last               (pay_last),
     .pay_bytes              (pay_bytes),
     .pay_data               (pay_data),
+    .verdict_valid          (verdict_valid),
+    .verdict                (verdict),
+    .key_check_valid        (key_check_valid),
+    .key_check_mismatch     (key_check_mismatch),
+    .end_valid              (end_valid),
+    .end_length_error       (frag_end.length_error),
     .page_write_valid       (page_write_valid),
     .page_write_bank        (page_write_bank),
     .page_write_row         (page_write_row),

@@ -24,6 +24,16 @@ module rfe_alloc_tb;
   logic [5:0]            pay_bytes = '0;
   logic [BEAT_W-1:0]     pay_data = '0;
 
+  // Verdicts, key checks and frame ends as the context manager and the ingress send them
+  logic                  verdict_valid = 1'b0;
+  verdict_t              verdict = '0;
+  logic                  key_check_valid = 1'b0;
+  logic                  key_check_mismatch = 1'b0;
+  logic                  end_valid = 1'b0;
+  logic                  end_length_error = 1'b0;
+  int                    key_check_due;
+  bit                    key_check_collision;
+
   // Row writes to the page buffer
   logic                  page_write_valid;
   logic [BANK_W-1:0]     page_write_bank;
@@ -251,6 +261,15 @@ module rfe_alloc_tb;
 
     @(negedge clk);
     cycle++;
+    key_check_valid    = 1'b0;
+    key_check_mismatch = 1'b0;
+    if (key_check_due > 0) begin
+      key_check_due--;
+      if (key_check_due == 0 && key_check_collision) begin
+        key_check_valid    = 1'b1;
+        key_check_mismatch = 1'b1;
+      end
+    end
     if (checking) begin
       check_write(sent, index, data, bytes);
       check_pages_event(sent && last);
@@ -265,8 +284,11 @@ module rfe_alloc_tb;
   // Send one fragment of the given payload bytes, as the ingress does after an accepting verdict.
   // The gather reads gather_first from before the first beat; from beat follow_from to follow_to it
   // reads the bank of the page being written.
+  // The fragment belongs to the context given, and its full key may differ from the stored one or
+  // its frame length be wrong, which drops it alone.
   task automatic send_fragment(input int bytes, input int chain_tail, input logic [NUM_BANKS-1:0] gather_first,
-                               input int follow_from, input int follow_to);
+                               input int follow_from, input int follow_to, input int context_index = 0,
+                               input bit collision = 1'b0, input bit length_error = 1'b0);
     int beats;
     int needed;
 
@@ -278,10 +300,16 @@ module rfe_alloc_tb;
     // Make the context manager's page check, then reserve
     if (int'(pages_available) < needed)
       error($sformatf("the page check refuses a fragment of %0d pages with %0d available", needed, pages_available));
-    reserve_valid = 1'b1;
-    reserve_pages = 7'(needed);
+    reserve_valid         = 1'b1;
+    reserve_pages         = 7'(needed);
+    verdict_valid         = 1'b1;
+    verdict.accept        = 1'b1;
+    verdict.context_index = CTX_W'(context_index);
+    key_check_due         = 2;
+    key_check_collision   = collision;
     step();
     reserve_valid = 1'b0;
+    verdict_valid = 1'b0;
 
     fragment_pages.delete();
     fragment_fills.delete();
@@ -302,11 +330,15 @@ module rfe_alloc_tb;
       pay_bytes  = 6'((beat == beats - 1) ? bytes - ROW_BYTES * beat : ROW_BYTES);
       pay_data   = beat_pattern(fragment_serial, beat);
       beat_index = beat;
+      end_valid        = (beat == beats - 1);
+      end_length_error = (beat == beats - 1) && length_error;
       step();
     end
-    pay_valid    = 1'b0;
-    pay_first    = 1'b0;
-    pay_last     = 1'b0;
+    pay_valid        = 1'b0;
+    pay_first        = 1'b0;
+    pay_last         = 1'b0;
+    end_valid        = 1'b0;
+    end_length_error = 1'b0;
     gather_banks = '0;
     if (!fragment_done)
       error("no pages event after the last beat");
@@ -486,7 +518,7 @@ module rfe_alloc_tb;
     count = 0;
     while (free_pages != 0 && count <= NUM_PAGES) begin
       datagram = new_datagram();
-      send_fragment(ROW_BYTES, -1, '0, -1, -1);
+      send_fragment(ROW_BYTES, -1, '0, -1, -1, datagram.context_index);
       if (fragment_failed_beat >= 0)
         error($sformatf("one-page fragment refused with %0d pages free", free_pages));
       add_fragment(datagram, ROW_BYTES);
@@ -571,6 +603,8 @@ module rfe_alloc_tb;
     int      open_bank;
     int      bank_a;
     int      bank_b;
+    int      bank_c;
+    Datagram other;
 
     last_taken_page = -1;
     beat_index      = 0;
@@ -587,10 +621,10 @@ module rfe_alloc_tb;
 
     // Early page end while the gather enters the open bank, with every page free
     datagram = new_datagram();
-    send_fragment(1280, -1, '0, 3, 6);
+    send_fragment(1280, -1, '0, 3, 6, datagram.context_index);
     expect_fragment("early end, 1,280 bytes", -1, 6, 1);
     add_fragment(datagram, 1280);
-    send_fragment(270, datagram.pages[$], '0, -1, -1);
+    send_fragment(270, datagram.pages[$], '0, -1, -1, datagram.context_index);
     expect_fragment("early end, 270 bytes behind it", -1, 2, 1);
     add_fragment(datagram, 270);
     complete(datagram);
@@ -605,7 +639,7 @@ module rfe_alloc_tb;
     bank_a    = (open_bank + 3) % NUM_BANKS;
     datagram  = take_held(bank_a, open_bank);
     free_in_bank(bank_a, 2);
-    send_fragment(384, datagram.pages[$], '0, -1, -1);
+    send_fragment(384, datagram.pages[$], '0, -1, -1, datagram.context_index);
     expect_fragment("one free bank, 384 bytes", ROWS_PER_PAGE, 1, 0);
     add_fragment(datagram, 384);
     drop(datagram);
@@ -624,7 +658,7 @@ module rfe_alloc_tb;
     free_in_bank(bank_a, 1);
     free_in_bank(bank_b, 2);
     datagram = new_datagram();
-    send_fragment(640, -1, NUM_BANKS'(1) << bank_b, -1, -1);
+    send_fragment(640, -1, NUM_BANKS'(1) << bank_b, -1, -1, datagram.context_index);
     expect_fragment("second page change, 640 bytes", 2 * ROWS_PER_PAGE, 2, 0);
     if (fragment_pages.size() == 2 && (bank_of(fragment_pages[0]) != bank_a || bank_of(fragment_pages[1]) != bank_b))
       error("second page change: pages not in banks A then B");
@@ -643,13 +677,13 @@ module rfe_alloc_tb;
     free_in_bank(bank_a, 2);
     free_in_bank(bank_b, 3);
     datagram = new_datagram();
-    send_fragment(512, -1, NUM_BANKS'(1) << bank_b, -1, -1);
+    send_fragment(512, -1, NUM_BANKS'(1) << bank_b, -1, -1, datagram.context_index);
     expect_fragment("last beat, 512 bytes", -1, 2, 0);
     add_fragment(datagram, 512);
-    send_fragment(160, datagram.pages[$], '0, -1, -1);
+    send_fragment(160, datagram.pages[$], '0, -1, -1, datagram.context_index);
     expect_fragment("last beat, 160 bytes", -1, 1, 0);
     add_fragment(datagram, 160);
-    send_fragment(280, datagram.pages[$], '0, -1, -1);
+    send_fragment(280, datagram.pages[$], '0, -1, -1, datagram.context_index);
     expect_fragment("last beat, 280 bytes", ROWS_PER_PAGE, 1, 0);
     add_fragment(datagram, 280);
     drop(datagram);
@@ -664,13 +698,56 @@ module rfe_alloc_tb;
     free_in_bank((open_bank + 4) % NUM_BANKS, 1);
     free_in_bank((open_bank + 11) % NUM_BANKS, 1);
     datagram = new_datagram();
-    send_fragment(384, -1, '0, 2, 12);
+    send_fragment(384, -1, '0, 2, 12, datagram.context_index);
     expect_fragment("no spare page, 384 bytes", -1, 2, 0);
     add_fragment(datagram, 384);
     complete(datagram);
     settle();
     release_all();
     $display("alloc: no spare page: datagram of 2 pages gathered and released, %0d pages free", free_pages);
+
+    // Fragments of two datagrams in turn, then a fragment dropped alone for a differing key or a
+    // wrong frame length: banks A (three free pages) and C (one) have one parity, B (one) the
+    // other. X takes A and the next fragment B, so a first page of X that avoids only the open
+    // bank would go back to A, next to X's tail.
+    for (int variant = 0; variant < 3; variant++) begin
+      fill_all(count);
+      open_bank = bank_of(last_taken_page);
+      bank_a    = (open_bank + 3) % NUM_BANKS;
+      bank_b    = (open_bank + 2) % NUM_BANKS;
+      bank_c    = (open_bank + 5) % NUM_BANKS;
+      free_in_bank(bank_a, 3);
+      free_in_bank(bank_b, 1);
+      free_in_bank(bank_c, 1);
+      datagram = new_datagram();
+      other    = new_datagram();
+      send_fragment(ROW_BYTES, -1, '0, -1, -1, datagram.context_index);
+      expect_fragment("tail bank, first fragment of X", -1, 1, 0);
+      add_fragment(datagram, ROW_BYTES);
+      if (variant == 0) begin
+        send_fragment(ROW_BYTES, -1, '0, -1, -1, other.context_index);
+        expect_fragment("tail bank, fragment of Y", -1, 1, 0);
+        add_fragment(other, ROW_BYTES);
+      end else begin
+        send_fragment(ROW_BYTES, -1, '0, -1, -1, datagram.context_index, variant == 1, variant == 2);
+        expect_fragment((variant == 1) ? "tail bank, fragment of X with a differing key"
+                                       : "tail bank, fragment of X with a wrong length", -1, 1, 0);
+        add_fragment(other, ROW_BYTES);
+      end
+      if (bank_of(datagram.pages[$]) != bank_a || bank_of(other.pages[$]) != bank_b)
+        error("tail bank: the first two pages are not in banks A and B");
+      send_fragment(ROW_BYTES, datagram.pages[$], '0, -1, -1, datagram.context_index);
+      expect_fragment("tail bank, second fragment of X", -1, 1, 0);
+      add_fragment(datagram, ROW_BYTES);
+      if (bank_of(datagram.pages[$]) != bank_c)
+        error($sformatf("tail bank: X's second page in bank %0d, expected bank C (%0d)",
+                        bank_of(datagram.pages[$]), bank_c));
+      drop(datagram);
+      drop(other);
+      settle();
+      release_all();
+      $display("alloc: tail bank, variant %0d: datagrams dropped, %0d pages free", variant, free_pages);
+    end
 
     // Every page comes back once: all 512 can be taken again, each once
     fill_all(count);
