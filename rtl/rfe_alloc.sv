@@ -14,6 +14,7 @@ module rfe_alloc
   input  logic [BEAT_W-1:0]     pay_data,
   input  logic                  verdict_valid,
   input  verdict_t              verdict,
+  input  logic [CTX_W-1:0]      verdict_ahead_context,
   input  logic                  key_check_valid,
   input  logic                  key_check_mismatch,
   input  logic                  end_valid,
@@ -371,13 +372,28 @@ module rfe_alloc
   // each context the bank of the last page of its latest fragment that joins its chain. Every
   // accepted fragment joins, unless its full key differs from the stored one or its frame length
   // is wrong, and both are known by the cycle before the next fragment's first page. A fragment
-  // that ends in that cycle is the open page, which is avoided anyway.
+  // that ends in that cycle is the open page, which is avoided anyway. The table is read a cycle
+  // ahead of each verdict, from the context that the verdict stage holds, because a fragment's
+  // first page can follow its verdict by one cycle.
   localparam int VERDICT_DEPTH = 4;
   localparam int VERDICT_COUNT_W = $clog2(VERDICT_DEPTH + 1);
 
   logic [NUM_CONTEXTS-1:0][BANK_W-1:0]   tail_bank_q;
   logic [NUM_CONTEXTS-1:0]               tail_known_q;
   logic [VERDICT_DEPTH-1:0][CTX_W-1:0]   verdict_context_q;
+  logic [VERDICT_DEPTH-1:0][BANK_W-1:0]  verdict_tail_q;
+  logic [VERDICT_DEPTH-1:0]              verdict_tail_known_q;
+  logic [BANK_W-1:0]                     ahead_bank_q;
+  logic                                  ahead_known_q;
+  logic                                  commit;
+  logic                                  pending_valid_q;
+  logic                                  pending_pages_q;
+  logic                                  pending_end_q;
+  logic                                  pending_length_error_q;
+  logic [CTX_W-1:0]                      pending_context_q;
+  logic [BANK_W-1:0]                     pending_bank_q;
+  logic [BANK_W-1:0]                     incoming_bank;
+  logic                                  incoming_known;
   logic [VERDICT_COUNT_W-1:0]            verdict_count_q;
   logic [VERDICT_COUNT_W-1:0]            verdict_base;
   logic                                  verdict_accept;
@@ -391,7 +407,7 @@ module rfe_alloc
   assign finish_context = pay_first ? verdict_context_q[0] : frag_context_q;
   assign finish_bank    = take ? chosen_bank : open_bank_q;
 
-  // Queue the contexts of accepted fragments until their first beat
+  // Queue the contexts of accepted fragments, with their tail banks, until their first beat
   assign verdict_base = verdict_count_q - VERDICT_COUNT_W'(fragment_start);
 
   always_ff @(posedge clk) begin
@@ -403,10 +419,22 @@ module rfe_alloc
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < VERDICT_DEPTH; i++) begin
-      if (verdict_accept && (verdict_base == VERDICT_COUNT_W'(i)))
-        verdict_context_q[i] <= verdict.context_index;
-      else if (fragment_start && (i + 1 < VERDICT_DEPTH))
-        verdict_context_q[i] <= verdict_context_q[(i + 1 < VERDICT_DEPTH) ? i + 1 : i];
+      if (verdict_accept && (verdict_base == VERDICT_COUNT_W'(i))) begin
+        verdict_context_q[i]    <= verdict.context_index;
+        verdict_tail_q[i]       <= incoming_bank;
+        verdict_tail_known_q[i] <= incoming_known;
+      end else if (fragment_start && (i + 1 < VERDICT_DEPTH)) begin
+        verdict_context_q[i]    <= verdict_context_q[(i + 1 < VERDICT_DEPTH) ? i + 1 : i];
+        verdict_tail_q[i]       <= verdict_tail_q[(i + 1 < VERDICT_DEPTH) ? i + 1 : i];
+        verdict_tail_known_q[i] <= verdict_tail_known_q[(i + 1 < VERDICT_DEPTH) ? i + 1 : i];
+        if (commit && (verdict_context_q[(i + 1 < VERDICT_DEPTH) ? i + 1 : i] == pending_context_q)) begin
+          verdict_tail_q[i]       <= pending_bank_q;
+          verdict_tail_known_q[i] <= 1'b1;
+        end
+      end else if (commit && (verdict_context_q[i] == pending_context_q)) begin
+        verdict_tail_q[i]       <= pending_bank_q;
+        verdict_tail_known_q[i] <= 1'b1;
+      end
     end
     if (fragment_start)
       frag_context_q <= verdict_context_q[0];
@@ -454,12 +482,6 @@ module rfe_alloc
   assert property (@(posedge clk) disable iff (!rst_n) !(status_push && status_full && !status_pop));
 
   // Hold the ended fragment until it is known whether it joins
-  logic              pending_valid_q;
-  logic              pending_pages_q;
-  logic              pending_end_q;
-  logic              pending_length_error_q;
-  logic [CTX_W-1:0]  pending_context_q;
-  logic [BANK_W-1:0] pending_bank_q;
   logic              pending_end_known;
   logic              pending_length_error;
   logic              pending_status_known;
@@ -498,17 +520,33 @@ module rfe_alloc
   assert property (@(posedge clk) disable iff (!rst_n) finish_now |-> (!pending_valid_q || pending_resolve));
 
   // Record the tail bank of a joining fragment
+  assign commit = pending_resolve && pending_joins;
+
   always_ff @(posedge clk) begin
     if (!rst_n)
       tail_known_q <= '0;
-    else if (pending_resolve && pending_joins)
+    else if (commit)
       tail_known_q[pending_context_q] <= 1'b1;
   end
 
   always_ff @(posedge clk) begin
-    if (pending_resolve && pending_joins)
+    if (commit)
       tail_bank_q[pending_context_q] <= pending_bank_q;
   end
+
+  // Read the table for the verdict of the next cycle
+  always_ff @(posedge clk) begin
+    if (commit && (pending_context_q == verdict_ahead_context)) begin
+      ahead_bank_q  <= pending_bank_q;
+      ahead_known_q <= 1'b1;
+    end else begin
+      ahead_bank_q  <= tail_bank_q[verdict_ahead_context];
+      ahead_known_q <= tail_known_q[verdict_ahead_context];
+    end
+  end
+
+  assign incoming_known = ahead_known_q || (commit && (pending_context_q == verdict.context_index));
+  assign incoming_bank  = (commit && (pending_context_q == verdict.context_index)) ? pending_bank_q : ahead_bank_q;
 
   // Find the tail bank of the next fragment to start
   logic                 next_known;
@@ -518,17 +556,24 @@ module rfe_alloc
   logic [NUM_BANKS-1:0] pending_mask;
   logic [NUM_BANKS-1:0] tail_mask;
 
+  logic                 next_tail_known;
+  logic [BANK_W-1:0]    next_tail;
+
   always_comb begin
     if (verdict_base != '0) begin
-      next_known   = 1'b1;
-      next_context = fragment_start ? verdict_context_q[1] : verdict_context_q[0];
+      next_known      = 1'b1;
+      next_context    = fragment_start ? verdict_context_q[1] : verdict_context_q[0];
+      next_tail_known = fragment_start ? verdict_tail_known_q[1] : verdict_tail_known_q[0];
+      next_tail       = fragment_start ? verdict_tail_q[1] : verdict_tail_q[0];
     end else begin
-      next_known   = verdict_accept;
-      next_context = verdict.context_index;
+      next_known      = verdict_accept;
+      next_context    = verdict.context_index;
+      next_tail_known = ahead_known_q;
+      next_tail       = ahead_bank_q;
     end
     table_mask = '0;
-    if (tail_known_q[next_context])
-      table_mask[tail_bank_q[next_context]] = 1'b1;
+    if (next_tail_known)
+      table_mask[next_tail] = 1'b1;
     pending_mask = '0;
     pending_mask[pending_bank_q] = 1'b1;
     pending_same = pending_valid_q && pending_pages_q && (pending_context_q == next_context);

@@ -13,6 +13,7 @@ module rfe_context
   input  logic [HDR_W-1:0]  key_header,
   output logic              verdict_valid,
   output verdict_t          verdict,
+  output logic [CTX_W-1:0]  verdict_ahead_context,
   output logic              key_check_valid,
   output logic              key_check_mismatch,
   input  logic              end_valid,
@@ -371,6 +372,8 @@ module rfe_context
     verdict.accept        <= s2_accept;
     verdict.context_index <= s2_context;
   end
+
+  assign verdict_ahead_context = s2_context;
 
   // Header store port: key accesses first, then job headers in job order; a job's request goes to
   // the port at once when none waits

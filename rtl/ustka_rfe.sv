@@ -74,6 +74,7 @@ module ustka_rfe
   logic [HDR_W-1:0] key_header;
   logic             verdict_valid;
   verdict_t         verdict;
+  logic [CTX_W-1:0] verdict_ahead_context;
   logic             key_check_valid;
   logic             key_check_mismatch;
   logic             end_valid;
@@ -188,6 +189,7 @@ module ustka_rfe
     .key_header              (key_header),
     .verdict_valid           (verdict_valid),
     .verdict                 (verdict),
+    .verdict_ahead_context   (verdict_ahead_context),
     .key_check_valid         (key_check_valid),
     .key_check_mismatch      (key_check_mismatch),
     .end_valid               (end_valid),
@@ -233,6 +235,7 @@ module ustka_rfe
     .pay_data               (pay_data),
     .verdict_valid          (verdict_valid),
     .verdict                (verdict),
+    .verdict_ahead_context  (verdict_ahead_context),
     .key_check_valid        (key_check_valid),
     .key_check_mismatch     (key_check_mismatch),
     .end_valid              (end_valid),

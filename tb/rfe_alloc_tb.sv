@@ -27,6 +27,7 @@ module rfe_alloc_tb;
   // Verdicts, key checks and frame ends as the context manager and the ingress send them
   logic                  verdict_valid = 1'b0;
   verdict_t              verdict = '0;
+  logic [CTX_W-1:0]      verdict_ahead_context = '0;
   logic                  key_check_valid = 1'b0;
   logic                  key_check_mismatch = 1'b0;
   logic                  end_valid = 1'b0;
@@ -295,7 +296,9 @@ module rfe_alloc_tb;
     beats  = (bytes + ROW_BYTES - 1) / ROW_BYTES;
     needed = (bytes + PAGE_BYTES - 1) / PAGE_BYTES;
     gather_banks = gather_first;
-    repeat (2) step();
+    step();
+    verdict_ahead_context = CTX_W'(context_index);
+    step();
 
     // Make the context manager's page check, then reserve
     if (int'(pages_available) < needed)
