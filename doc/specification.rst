@@ -506,7 +506,12 @@ Whole packets of 64 bytes at the port group's 200 Gb/s, with 38 bytes of
 framing each, come one every 5.5 cycles, so the egress keeps up with them.
 
 A bank does one read or one write a cycle. A new page must be in another bank
-than the page before it in the datagram's chain. Among the banks allowed, the
+than the page before it in the datagram's chain. For a fragment's first page that
+is the datagram's tail page, whose bank the allocator keeps for each context from
+the last page of the context's latest fragment that joins the chain. A fragment
+joins unless its full key differs from the stored one or its frame length is
+wrong, and the allocator learns both from the key check and the end event
+before the next fragment's first page is taken. Among the banks allowed, the
 allocator avoids where it can the banks that the gather will read within the next
 eight cycles. It then prefers the other bank parity, so that consecutive link
 writes go to different link macros, and takes the bank with the most free pages,

@@ -13,6 +13,9 @@ module rfe_context
   input  logic [HDR_W-1:0]  key_header,
   output logic              verdict_valid,
   output verdict_t          verdict,
+  output logic [CTX_W-1:0]  verdict_ahead_context,
+  output logic              key_check_valid,
+  output logic              key_check_mismatch,
   input  logic              end_valid,
   input  frag_end_t         frag_end,
 
@@ -376,6 +379,8 @@ module rfe_context
     verdict.context_index <= s2_context;
   end
 
+  assign verdict_ahead_context = s2_context;
+
   // Header store port: key accesses first, then a restore, then job headers in job order; a job's
   // request goes to the port at once when none waits
   logic [1:0]        header_pending;
@@ -608,5 +613,8 @@ module rfe_context
     compare_slot     <= compare_ready_slot;
     compare_mismatch <= key_is_v6_4 ? mismatch_v6 : mismatch_v4;
   end
+
+  assign key_check_valid    = compare_valid;
+  assign key_check_mismatch = compare_mismatch;
 
 endmodule
