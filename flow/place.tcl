@@ -50,7 +50,7 @@ while {[llength $tree_nets]} {
       incr loads
       set inst [$iterm getInst]
       set master [$inst getMaster]
-      if {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+      if {[regexp {^(BUF|INV|CKINV|HB)} [$master getName]]} {
         incr tree_buffers
         lappend next_nets [[$inst findITerm Y] getNet]
       } else {

@@ -42,9 +42,9 @@ while {[llength $nets]} {
       }
       set inst [$iterm getInst]
       set master_name [[$inst getMaster] getName]
-      if {[regexp {^(BUF|INV)} $master_name]} {
+      if {[regexp {^(BUF|INV|CKINV)} $master_name]} {
         lappend old_buffers $inst
-        lappend next_nets [list [[$inst findITerm Y] getNet] [expr {$inverted ^ [string match INV* $master_name]}]]
+        lappend next_nets [list [[$inst findITerm Y] getNet] [expr {$inverted ^ [regexp {^(CK)?INV} $master_name]}]]
       } elseif {$inverted} {
         error "scan enable tree: [$inst getName] takes scan_en inverted"
       } else {
