@@ -43,14 +43,11 @@ specification that was not built, and are covered by its run record.
      - Two read outputs, and the gather reads the next page's first row while
        it finishes the current one. Chained pages never share a bank. A bank is
        never read and written in one cycle, because the page writer leaves a
-       bank before the gather enters it. The bank rule is not met between
-       fragments: the allocator avoids the bank of the page that it took last
-       for any datagram, not the datagram's own tail page. It costs a read
-       cycle only where the two pages are read in turn.
+       bank before the gather enters it. Between fragments the allocator
+       avoids the bank of the datagram's own tail page.
      - ``+test=workload``: ``egress_cycles_1500`` at most 47.
        ``+test=backpressure``: interleaved 200-byte fragments with the egress
-       rate asserted. The chain bank check of ``make bench`` fails five runs
-       on links between fragments (listed miss).
+       rate asserted. The chain bank check of ``make bench`` in every run.
    * - DR-03
      - The last fragment of datagram X is followed by fragment B, whose first
        page lands in the bank of X's first page. B's eight writes win, X's first

@@ -218,61 +218,15 @@ joins two pages of one bank fails the run. Because the checker reaches inside
 the design, ``design.json`` leaves it out, and the sign-off command's runs on RTL
 and netlists, its mutants and ``make eco-bench`` run without it.
 
-The check fails six runs on the RTL as it stands, every time on a link between
-fragments. The allocator keeps a new page out of the bank of the page that it
-took last, for any datagram, and no unit compares a fragment's first page with
-its own datagram's tail page. When fragments of other datagrams arrive in
-between, the first page can land in the tail's bank, often in the next slot,
-because that bank again has the most free pages of its parity. This is a listed
-miss.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 22 62
-
-   * - Run
-     - Links in one bank
-     - Example
-   * - ``backpressure``
-     - 3 of 138 between fragments
-     - Context 5 holds a datagram of 176-byte fragments, interleaved with
-       three others. Its fragment at byte 528 takes page 384 (bank 12, slot 0).
-       Three fragments of other datagrams follow, the last in bank 1, and its
-       fragment at byte 704 takes page 385 (bank 12, slot 1).
-   * - ``exhaust``
-     - 39 of 573
-     - Context 11's first fragment of 1,480 bytes ends in page 228 (bank 7,
-       slot 4). Its second fragment arrives after fragments of other datagrams
-       and starts in page 224 (bank 7, slot 0).
-   * - ``overlap``
-     - 1 of 37
-     - The directed case at the end of the run. Every page is free, and a
-       200-byte fragment takes page 0 (bank 0, slot 0). Another datagram's
-       three held fragments take 15 pages, one in each other bank, so that
-       every bank has 31 free pages. The first datagram's last fragment
-       prefers the parity other than that of the page granted last, ties on
-       the free count, and starts in page 1 (bank 0, slot 1).
-   * - ``order``
-     - 6 of 468
-     - Pages 160 and 161 (bank 5) in either order in four datagrams, 96 to 97
-       (bank 3) and 482 to 481 (bank 15)
-   * - ``random``
-     - 2 of 44
-     - Pages 160 to 161 (bank 5) and 256 to 257 (bank 8)
-   * - ``timeout``
-     - 4 of 164
-     - Page 334 to 322 (bank 10) in context 30, four times
-
-No data is lost, and every byte of every frame still matches the model. The
-gather starts each record at its own first page and follows links only inside
-the record, so it never follows a link between fragments. Only when fragments
-arrived in offset order are the two pages read one after the other. The row
-issuer then cannot pair the last row of the first page with the first row of
-the next, so that row is read one cycle later. Of the 54 links, 10 met at the
-row issuer as neighbours, and in only one (pages 384 and 385 above) would the
-pair otherwise have been taken. That cycle did not reach the egress, because the
-datagram's frame left in 45 cycles for its 45 beats right behind the one before
-it.
+The allocator keeps, for each context, the bank of the last page of the
+datagram's latest fragment that joined the chain, and keeps the next fragment's
+first page out of that bank as well as out of the bank of the page it took
+last. The check passes in every run. The directed case at the end of the
+``overlap`` run makes the tie fall on the tail's bank: every page is free, a
+200-byte fragment takes page 0 (bank 0), another datagram's three held
+fragments take one page in each other bank, and the first datagram's last
+fragment must then start outside bank 0. That case and five other runs failed
+the check on an allocator that avoided only the bank of the page it took last.
 
 The check was seen to fail on a copy of the allocator that keeps the open
 page's bank among the candidates and prefers that bank's parity. Eleven of the
@@ -524,9 +478,8 @@ run that used twelve of the machine's cores, all 17 steps passed in 13 minutes,
 with the same database, and from a clean checkout of release 1.0 (commit
 49f6281) all 17 passed in 9 minutes. CI does not run the ECO stages, whose
 layout and proofs ``make eco1 eco2`` and the targets beside them run. It does
-not run ``make bench`` either, whose chain bank check fails six runs (see
-*Chain bank check*); the sign-off's bench runs, which CI does run, leave that
-check out.
+not run ``make bench`` with its chain bank check (see *Chain bank check*); the
+sign-off's bench runs, which CI does run, leave that check out.
 
 Both equivalence checks hold ``scan_en`` at 0. The routed netlist's stitched
 scan outputs are left out of the netlist and of the RTL's reference, because the
