@@ -289,22 +289,22 @@ module rfe_context_update
   assign update_read = read_entry && read_room && read_needed;
   assign read_advance = read_entry && read_room && (!read_needed || update_read);
 
-  // Job reads take the port after the update reads
+  // Queued writes take the port after the update reads, and job reads after both, so that a backlog of
+  // jobs never holds up the updates that keep the ingress moving
   job_phase_t         job_phase;
   logic [CTX_W-1:0]   job_context;
   logic               job_read;
-
-  // A job read waits while the middle stage holds its context, whether or not that stage writes now
-  assign job_read = (job_phase == JOB_READ) && !update_read
-                 && !write_pending(job_context, write_count, write_context[0],
-                                   write_context[1], update_valid, update_context);
-
-  // The queue's head stays in place through its write cycle and leaves after it
   logic               port_drain;
   logic               drain_next;
 
-  assign port_drain = !update_read && !job_read && (write_count != 2'(port_write));
+  // The queue's head stays in place through its write cycle and leaves after it
+  assign port_drain = !update_read && (write_count != 2'(port_write));
   assign drain_next = port_write;
+
+  // A job read waits while the middle stage holds its context, whether or not that stage writes now
+  assign job_read = (job_phase == JOB_READ) && !update_read && !port_drain
+                 && !write_pending(job_context, write_count, write_context[0],
+                                   write_context[1], update_valid, update_context);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
