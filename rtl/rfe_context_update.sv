@@ -107,12 +107,6 @@ module rfe_context_update
 
   localparam int STATE_W = $bits(state_t);
 
-  typedef enum logic [1:0] {
-    JOB_IDLE,
-    JOB_READ,
-    JOB_WAIT,
-    JOB_HOLD
-  } job_phase_t;
 
   // Add in ones' complement
   function automatic logic [15:0] add_ones(input logic [15:0] a, input logic [15:0] b);
@@ -291,7 +285,7 @@ module rfe_context_update
 
   // Queued writes take the port after the update reads, and job reads after both, so that a backlog of
   // jobs never holds up the updates that keep the ingress moving
-  job_phase_t         job_phase;
+  logic               fetch_wait;
   logic [CTX_W-1:0]   job_context;
   logic               job_read;
   logic               port_drain;
@@ -302,7 +296,7 @@ module rfe_context_update
   assign drain_next = port_write;
 
   // A job read waits while the middle stage holds its context, whether or not that stage writes now
-  assign job_read = (job_phase == JOB_READ) && !update_read && !port_drain
+  assign job_read = fetch_wait && !update_read && !port_drain
                  && !write_pending(job_context, write_count, write_context[0],
                                    write_context[1], update_valid, update_context);
 
@@ -347,11 +341,16 @@ module rfe_context_update
     end
   end
 
+  logic [CTX_W-1:0]   read_1_context;
+  logic [CTX_W-1:0]   read_2_context;
+
   always_ff @(posedge clk) begin
-    read_1_job  <= !update_read;
-    read_1_slot <= read_index[0];
-    read_2_job  <= read_1_job;
-    read_2_slot <= read_1_slot;
+    read_1_job     <= !update_read;
+    read_1_slot    <= read_index[0];
+    read_1_context <= job_context;
+    read_2_job     <= read_1_job;
+    read_2_slot    <= read_1_slot;
+    read_2_context <= read_1_context;
   end
 
   // Keep the write queue
@@ -1177,10 +1176,11 @@ module rfe_context_update
   logic               direct_room;
   logic               last_direct_pending;
   logic               last_queued_pending;
+  logic [1:0]         fetch_count;
 
   assign last_direct_pending = last_valid && last_check && last_direct;
   assign last_queued_pending = last_valid && last_check && !last_direct;
-  assign direct_room = queue_empty && !last_queued_pending
+  assign direct_room = queue_empty && !last_queued_pending && (fetch_count == 2'd0)
                     && ((direct_count + 2'(last_direct_pending)) < 2'(DIRECT_DEPTH));
 
   always_ff @(posedge clk) begin
@@ -1193,19 +1193,41 @@ module rfe_context_update
   logic               queue_empty;
   logic               queue_head_ready;
   logic [CTX_W-1:0]   queue_head;
+  logic               job_held;
   logic               job_free;
   logic               job_taken;
   logic               direct_pop;
   logic               direct_push;
   logic               job_forward;
 
-  assign job_taken   = (job_phase == JOB_HOLD) && job_ready;
-  assign job_free    = (job_phase == JOB_IDLE) || job_taken;
+  // Jobs read from the queue: two may be on their way at once, waiting for the port, in the read
+  // or staged behind the held job, so that a backlog leaves at one job every two cycles
+  localparam int FETCH_DEPTH = 2;
+
+  logic               fetch_return;
+  logic [1:0]         staged_count;
+  job_t               staged_job [FETCH_DEPTH];
+  logic               staged_pop;
+  logic               staged_push;
+  logic               return_take;
+  job_t               return_job;
+
+  assign fetch_return = read_2_valid && read_2_job;
+  assign fetch_count  = 2'(fetch_wait) + 2'(read_1_valid && read_1_job) + 2'(read_2_valid && read_2_job)
+                      + staged_count;
+
+  assign job_taken   = job_held && job_ready;
+  assign job_free    = !job_held || job_taken;
   assign direct_pop  = job_free && (direct_count != 2'd0);
-  assign job_forward = job_free && (direct_count == 2'd0) && check_pass && (last_direct || queue_empty);
+  assign staged_pop  = job_free && (direct_count == 2'd0) && (staged_count != 2'd0);
+  assign return_take = job_free && (direct_count == 2'd0) && (staged_count == 2'd0) && fetch_return;
+  assign staged_push = fetch_return && !return_take;
+  assign job_forward = job_free && (direct_count == 2'd0) && (fetch_count == 2'd0) && check_pass
+                    && (last_direct || queue_empty);
   assign direct_push = check_pass && last_direct && !job_forward;
   assign queue_push  = check_pass && !last_direct && !job_forward;
-  assign queue_pop   = job_free && (direct_count == 2'd0) && !job_forward && !queue_empty && queue_head_ready;
+  assign queue_pop   = !queue_empty && queue_head_ready && (!fetch_wait || job_read)
+                    && (fetch_count < 2'(FETCH_DEPTH));
 
   rfe_context_completion u_completion (
     .clk          (clk),
@@ -1237,52 +1259,66 @@ module rfe_context_update
     end
   end
 
-  // Deliver jobs; each handshake asks for the job's header
+  // Build a job from the context word that its read returns
+  always_comb begin
+    return_job               = '0;
+    return_job.context_index = read_2_context;
+    return_job.head_page     = read_state.head_page;
+    return_job.first_page    = read_state.zero_page;
+    return_job.first_slot    = read_state.zero_slot;
+    return_job.record_count  = read_state.record_count;
+    return_job.total_length  = read_state.total_length;
+    return_job.header_bytes  = read_state.header_bytes;
+    return_job.is_v6         = read_state.is_v6;
+    return_job.is_fragment   = read_state.is_fragment;
+    return_job.dont_fragment = read_state.dont_fragment;
+    return_job.overlap       = read_state.overlap;
+    return_job.spare         = read_state.spare;
+    return_job.tuser_meta    = read_state.tuser_meta;
+  end
+
+  // Stage the jobs read while another is held
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      job_phase <= JOB_IDLE;
+      staged_count <= '0;
+      fetch_wait   <= 1'b0;
     end else begin
-      case (job_phase)
-        JOB_READ: begin
-          if (job_read)
-            job_phase <= JOB_WAIT;
-        end
-        JOB_WAIT: begin
-          if (read_2_valid && read_2_job)
-            job_phase <= JOB_HOLD;
-        end
-        default: begin
-          if (direct_pop || job_forward)
-            job_phase <= JOB_HOLD;
-          else if (queue_pop)
-            job_phase <= JOB_READ;
-          else if (job_free)
-            job_phase <= JOB_IDLE;
-        end
-      endcase
+      staged_count <= staged_count + 2'(staged_push) - 2'(staged_pop);
+      if (queue_pop)
+        fetch_wait <= 1'b1;
+      else if (job_read)
+        fetch_wait <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (direct_pop) begin
-      job <= direct_job[0];
-    end else if (job_forward) begin
-      job <= last_job;
-    end else if ((job_phase == JOB_WAIT) && read_2_valid && read_2_job) begin
-      job.context_index <= job_context;
-      job.head_page     <= read_state.head_page;
-      job.first_page    <= read_state.zero_page;
-      job.first_slot    <= read_state.zero_slot;
-      job.record_count  <= read_state.record_count;
-      job.total_length  <= read_state.total_length;
-      job.header_bytes  <= read_state.header_bytes;
-      job.is_v6         <= read_state.is_v6;
-      job.is_fragment   <= read_state.is_fragment;
-      job.dont_fragment <= read_state.dont_fragment;
-      job.overlap       <= read_state.overlap;
-      job.spare         <= read_state.spare;
-      job.tuser_meta    <= read_state.tuser_meta;
+    if (staged_pop)
+      staged_job[0] <= staged_job[1];
+    if (staged_push) begin
+      if (staged_count - 2'(staged_pop) == 2'd0)
+        staged_job[0] <= return_job;
+      else
+        staged_job[1] <= return_job;
     end
+  end
+
+  // Deliver jobs, oldest first; each handshake asks for the job's header
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      job_held <= 1'b0;
+    else if (job_free)
+      job_held <= direct_pop || staged_pop || return_take || job_forward;
+  end
+
+  always_ff @(posedge clk) begin
+    if (direct_pop)
+      job <= direct_job[0];
+    else if (staged_pop)
+      job <= staged_job[0];
+    else if (return_take)
+      job <= return_job;
+    else if (job_forward)
+      job <= last_job;
   end
 
   always_ff @(posedge clk) begin
@@ -1290,7 +1326,7 @@ module rfe_context_update
       job_context <= queue_head;
   end
 
-  assign job_valid              = (job_phase == JOB_HOLD);
+  assign job_valid              = job_held;
   assign header_request         = job_taken;
   assign header_request_context = job.context_index;
 
