@@ -978,6 +978,7 @@ module rfe_context_update
       last_job.is_fragment   <= update_state.is_fragment;
       last_job.dont_fragment <= update_state.dont_fragment;
       last_job.overlap       <= update_state.overlap;
+      last_job.one_page      <= (update_state.head_page == update_state.tail_page);
       last_job.spare         <= update_state.spare;
       last_job.tuser_meta    <= update_state.tuser_meta;
       last_sum               <= update_state.sum;
@@ -1000,6 +1001,8 @@ module rfe_context_update
     job_state.is_fragment   = last_job.is_fragment;
     job_state.dont_fragment = last_job.dont_fragment;
     job_state.overlap       = last_job.overlap;
+    // Keep the one-page flag as the tail page's match with the head page, which the job read compares
+    job_state.tail_page     = {last_job.head_page[PAGE_W-1:1], last_job.head_page[0] ^ !last_job.one_page};
     job_state.spare         = last_job.spare;
     job_state.tuser_meta    = last_job.tuser_meta;
   end
@@ -1273,6 +1276,7 @@ module rfe_context_update
     return_job.is_fragment   = read_state.is_fragment;
     return_job.dont_fragment = read_state.dont_fragment;
     return_job.overlap       = read_state.overlap;
+    return_job.one_page      = (read_state.head_page == read_state.tail_page);
     return_job.spare         = read_state.spare;
     return_job.tuser_meta    = read_state.tuser_meta;
   end

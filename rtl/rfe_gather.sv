@@ -189,11 +189,15 @@ module rfe_gather
   logic        take_job;
   logic        read_side_idle;
 
-  // Keep a copy of the MTU beside the cut logic; a write reaches it one cycle later
+  // Keep a copy of the MTU beside the cut logic; a write reaches it one cycle later, and waits while a
+  // job read ahead of its slot holds the cut decisions made at its start
   logic [10:0] mtu_q;
+  logic        mtu_hold;
 
   always_ff @(posedge clk) begin
-    mtu_q <= mtu;
+    if (!mtu_hold) begin
+      mtu_q <= mtu;
+    end
   end
 
   assign header_whole     = job.is_v6 ? 6'd40 : job.header_bytes;
@@ -205,22 +209,42 @@ module rfe_gather
   assign drop_mtu         = !whole && !drop_df && (mtu_q < {5'd0, header_cut} + 11'd8);
   assign drop             = drop_df || drop_mtu;
 
-  // Take a job when a slot and release entry are free; a slot is free in the cycle of its release
+  // Start reading the offered job when the read side and a release entry are free, and take it when a
+  // slot is free as well; a slot is free in the cycle of its release
   logic single_valid;
+  logic read_ready;
+  logic slot_free;
+  logic read_start;
+  logic ahead;
 
-  assign job_ready = planner_idle && !single_valid && (!slot_valid[slot_next] || slot_release[slot_next]) &&
-                     (outstanding < 3'd4) && (expect_count < 3'd3) && !verify_wait;
-  assign take_job  = job_valid && job_ready;
+  assign read_ready = planner_idle && !single_valid && (outstanding < 3'd4) && !verify_wait;
+  assign slot_free  = (!slot_valid[slot_next] || slot_release[slot_next]) && (expect_count < 3'd3);
+  assign job_ready  = slot_free && (ahead || read_ready);
+  assign take_job   = job_valid && job_ready;
+
+  // Read a job ahead of its slot, so that short datagrams leave back to back; a job to verify waits
+  // for its slot, which takes the verdict
+  assign read_start = job_valid && !ahead && read_ready && !drop && (slot_free || !job.overlap);
+
+  assign mtu_hold = ahead || read_start;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || take_job) begin
+      ahead <= 1'b0;
+    end else if (read_start) begin
+      ahead <= 1'b1;
+    end
+  end
 
   // A datagram of one record without overlap is one segment, known from the job alone
   assign single         = (job.record_count == 4'd1) && !job.overlap;
   assign read_side_idle = (reading_count == 3'd0) && walker_idle && issuer_idle;
   assign job_start      = take_job && !drop;
-  assign planner_start  = job_start && !single;
-  assign spec_start     = job_start && !job.overlap && read_side_idle;
+  assign planner_start  = read_start && !single;
+  assign spec_start     = read_start && !job.overlap && read_side_idle;
   assign prefetch       = spec_start;
   assign spec_rows      = (job.total_length > 14'd224) ? 4'd8 : 4'((job.total_length + 14'd31) >> 5);
-  assign verify_start   = job_start && job.overlap;
+  assign verify_start   = read_start && job.overlap;
 
   // Segment of a single-record job, handed to the walker in the planner's place
   logic              planner_segment_valid;
@@ -232,11 +256,12 @@ module rfe_gather
   logic              planner_segment_verify;
   logic [PAGE_W-1:0] single_page;
   logic [13:0]       single_length;
+  logic              single_one_page;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       single_valid <= 1'b0;
-    end else if (job_start && single) begin
+    end else if (read_start && single) begin
       single_valid <= 1'b1;
     end else if (segment_ready) begin
       single_valid <= 1'b0;
@@ -244,9 +269,10 @@ module rfe_gather
   end
 
   always_ff @(posedge clk) begin
-    if (job_start && single) begin
-      single_page   <= job.first_page;
-      single_length <= job.total_length;
+    if (read_start && single) begin
+      single_page     <= job.first_page;
+      single_length   <= job.total_length;
+      single_one_page <= job.one_page;
     end
   end
 
@@ -297,6 +323,7 @@ module rfe_gather
     .segment_length       (segment_length),
     .segment_last         (segment_last),
     .segment_verify       (segment_verify),
+    .segment_one_page     (single_valid && single_one_page),
     .prefetch             (prefetch),
     .prefetch_page        (job.first_page),
     .first_fill_valid     (first_fill_valid),
@@ -551,16 +578,16 @@ module rfe_gather
       reading_read  <= '0;
       reading_write <= '0;
     end else begin
-      reading_count <= reading_count + {2'd0, job_start} - {1'b0, reading_pops};
+      reading_count <= reading_count + {2'd0, read_start} - {1'b0, reading_pops};
       reading_read  <= reading_read + reading_pops;
-      reading_write <= reading_write + {1'b0, job_start};
+      reading_write <= reading_write + {1'b0, read_start};
     end
   end
 
   assign reading_pops = {1'b0, done_send[0]} + {1'b0, done_send[1]} + {1'b0, verify_fail};
 
   always_ff @(posedge clk) begin
-    if (job_start) begin
+    if (read_start) begin
       reading_context[reading_write] <= job.context_index;
       reading_head[reading_write]    <= job.head_page;
     end
@@ -618,7 +645,8 @@ module rfe_gather
         release_read <= release_read + 2'd1;
       end
       release_count <= release_count + push_count - {2'd0, release_valid && release_ready};
-      outstanding   <= outstanding + {2'd0, take_job} - {2'd0, release_valid && release_ready};
+      outstanding   <= outstanding + {2'd0, read_start || (take_job && drop)} -
+                       {2'd0, release_valid && release_ready};
     end
   end
 
@@ -634,7 +662,11 @@ module rfe_gather
     end
   end
 
-  assign release_valid = (release_count != 3'd0);
+  // A job read ahead of its slot is not released before it is taken, because the release frees its context
+  logic release_hold;
+
+  assign release_hold  = ahead && (reading_count == 3'd0);
+  assign release_valid = (release_count > {2'd0, release_hold});
   assign release_head  = release_page[release_read];
 
   rfe_gather_framer #(

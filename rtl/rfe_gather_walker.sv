@@ -13,6 +13,7 @@ module rfe_gather_walker
   input  logic [13:0]       segment_length,
   input  logic              segment_last,
   input  logic              segment_verify,
+  input  logic              segment_one_page,
 
   input  logic              prefetch,
   input  logic [PAGE_W-1:0] prefetch_page,
@@ -68,13 +69,13 @@ module rfe_gather_walker
   logic [8:0]        link_fill;
 
   // A segment within one row needs no link: its page holds at least that row, or the whole
-  // fragment when the fragment is shorter
+  // fragment when the fragment is shorter. Nor does a segment that its datagram's only page holds
   logic              direct;
   logic [PAGE_W-1:0] direct_page;
   logic              segment_short;
   logic              take_direct;
 
-  assign segment_short = (segment_skip == 14'd0) && (segment_length <= 14'd32);
+  assign segment_short = ((segment_skip == 14'd0) && (segment_length <= 14'd32)) || segment_one_page;
 
   assign link_valid = direct || saved_valid || live_valid;
   assign page       = direct ? direct_page : (saved_valid ? saved_page : link_read_page);

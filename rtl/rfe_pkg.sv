@@ -113,6 +113,7 @@ package rfe_pkg;
     logic              is_fragment;
     logic              dont_fragment;
     logic              overlap;
+    logic              one_page;
     logic              spare;
     logic [7:0]        tuser_meta;
   } job_t;
