@@ -265,9 +265,11 @@ Context loop
 Each fragment reads its context state at its key event, and only on a tag hit,
 because a new context starts from a cleared state. It writes the state once, at
 its update, after its end event and its pages event. A job taken from the
-completion queue reads the state of its context as well. Reads take the single
-SRAM port first, and a write that meets a read waits in a write queue of two
-entries.
+completion queue reads the state of its context as well. Update reads take the
+single SRAM port first, then queued writes, then job reads. A write that meets a
+read waits in a write queue of two entries. Because job reads come last, a
+backlog of completed jobs never holds up the updates, and the jobs wait in the
+completion queue instead.
 
 Forwarding works in two places. The state read takes the newest write of the
 same context that is still queued, and every update also writes its result into
@@ -285,7 +287,10 @@ cycle and never stall the ingress. The outer header memory sees one write and n
 reads for the same datagram, one of which may write the offset-0 fragment's
 header in the same cycle. Back-to-back one-beat frames may cost a cycle each.
 A job is forwarded straight from the update stage, without a state read, when
-the completion queue is empty and the gather is idle.
+the completion queue is empty, no job read from it is on its way, and no job is
+held for the gather. Up to two jobs from the completion queue are read ahead and
+staged behind the held job, so that a backlog of jobs leaves at one every two
+cycles.
 
 Resources
 ~~~~~~~~~
@@ -418,11 +423,15 @@ header follows it from the header store.
 
 The gather holds four datagram slots and takes a job whenever a slot is free,
 while the datagrams before it are still read and sent. A slot is freed when the
-datagram's last beat leaves. When the gather takes a job with its read side
-idle, it starts the first row read from the offset-0 record's first page at
-once. The rows of that page are sized by the smaller of the page's fill and the
-offset-0 record's length, each taken once a job, so that the first record of a
-job taken while those rows still arrive does not change them.
+datagram's last beat leaves. The gather starts reading the job that is offered
+to it as soon as its read side can take it, before a slot is free, unless the
+job needs the overlap verify pass. It takes the job when a slot frees, and the
+job's pages and context are not released before then. When the gather starts a
+job with its read side idle, it starts the first row read from the offset-0
+record's first page at once. The rows of that page are sized by the smaller of
+the page's fill and the offset-0 record's length, each taken once a job, so that
+the first record of a job taken while those rows still arrive does not change
+them.
 
 A job of one record without overlap is a single segment, which the gather takes
 from the job without reading the record. For any other job the gather reads the
@@ -431,8 +440,10 @@ fragment streams, and plans the segments so that the newest record wins
 wherever records overlap. A record that starts where the last segment ended is
 sent on as it arrives. The gather follows each segment's pages through their
 links, but a segment that lies within one row is read without its link, since
-its page holds at least that row. The read crossbar has two 256-bit outputs, so
-the gather reads two rows a cycle from different banks. It reads the first row
+its page holds at least that row. So is the segment of a single-record job whose
+datagram lies in one page, which the job marks when the context's head page is
+its tail page. The read crossbar has two 256-bit outputs, so the gather reads
+two rows a cycle from different banks. It reads the first row
 of the next page while it finishes the current one, which hides the partial
 last row of every fragment. Rows are packed into full beats in the egress
 buffer, a 128-beat FIFO whose even and odd beats are kept in two macros. An
@@ -482,7 +493,8 @@ arrived, which takes up to 40 cycles for a header of 60 bytes and none for a
 header of 20 bytes or an IPv6 header. The first fragment is sent meanwhile, and
 the second one waits for the walk.
 
-The gather reads the MTU register when it takes a job. A dropped datagram is
+The gather reads the MTU register once a job, when it starts reading the job or,
+for a job that it drops, when it takes the job. A dropped datagram is
 released and finished exactly like a sent one.
 
 Budgets
@@ -497,13 +509,13 @@ back, and the egress sends one beat a cycle while it has a datagram ready. A
 block carries 1,500 x 8 bits in 34.8 ns, or 345 Gb/s each way. That is 1.7 times
 the port group's 200 Gb/s.
 
-A backlog of datagrams of five beats or more leaves back to back. Datagrams of
-two or three beats leave one every four cycles, because the output framer
-prepares a datagram in four cycles. Datagrams of four beats leave one every 4.5
-cycles, because a slot is held from the job to the last beat, and a job taken
-while the read side is busy reads its first row only after that page's link.
-Whole packets of 64 bytes at the port group's 200 Gb/s, with 38 bytes of
-framing each, come one every 5.5 cycles, so the egress keeps up with them.
+A backlog of whole datagrams of three beats or more leaves back to back. Whole
+datagrams of two beats leave about one every 2.8 cycles, because a slot is held
+from the job to the last beat and only the offered job is read ahead of its
+slot. A datagram of several records leaves no faster than the gather plans it,
+about one every eight cycles for three records of 24 bytes. Whole packets
+of 64 bytes at the port group's 200 Gb/s, with 38 bytes of framing each, come
+one every 5.5 cycles, so the egress keeps up with them.
 
 A bank does one read or one write a cycle. A new page must be in another bank
 than the page before it in the datagram's chain. Among the banks allowed, the
