@@ -388,8 +388,8 @@ RW registers. The front end takes one access at a time. ``s_axil_awready`` and
 ``s_axil_wready`` are asserted together, in the cycle in which the write is
 taken, which needs both valids.
 
-A write to ``MTU`` applies to the datagrams whose job the gather takes after
-it. A write to ``CONTROL`` applies to the completions after it.
+A write to ``MTU`` applies to the datagrams whose job the gather starts reading
+after it, which can be a job offered to the gather before it takes it. A write to ``CONTROL`` applies to the completions after it.
 
 Counters
 ~~~~~~~~
@@ -485,7 +485,7 @@ Where requests meet
      - The read returns the value before that increment. The increment is not
        lost.
    * - Register write and the logic that uses it
-     - ``MTU`` is taken when the gather takes a job, ``CONTROL`` at each
+     - ``MTU`` is taken when the gather starts reading a job, ``CONTROL`` at each
        completion, ``TIMEOUT_TICK`` and ``AGE_LIMIT`` from the cycle after the
        write.
    * - Two or more drops in one cycle

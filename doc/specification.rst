@@ -1067,7 +1067,7 @@ Second egress MTU
 An 11-bit register, ``MTU_ALT`` at 0x01C, is selected per datagram by one
 ``rx_axis_tuser`` bit among bits 15 to 9. The bit of the first fragment to arrive
 is kept in the spare context bit, travels in the job, and selects ``MTU_ALT``
-instead of ``MTU`` when the gather takes the job. In the base revision 0x01C is
+instead of ``MTU`` when the gather starts reading the job. In the base revision 0x01C is
 reserved and reads 0, and the spare bit is a real bit of the context word and of
 the job, written 0. ``MTU_ALT`` resets to 1,500 like ``MTU``. The ECO adds the
 register, the boundary register and pipeline stages of the chosen tuser bit, and
