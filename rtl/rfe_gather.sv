@@ -190,12 +190,13 @@ module rfe_gather
   logic        read_side_idle;
 
   // Keep a copy of the MTU beside the cut logic; a write reaches it one cycle later, and waits while a
-  // job read ahead of its slot holds the cut decisions made at its start
+  // job read ahead of its slot holds the cut decisions made at its start. The take reloads it,
+  // because the next job may start reading in the cycle after.
   logic [10:0] mtu_q;
   logic        mtu_hold;
 
   always_ff @(posedge clk) begin
-    if (!mtu_hold) begin
+    if (!mtu_hold || take_job) begin
       mtu_q <= mtu;
     end
   end
