@@ -26,6 +26,9 @@ module rfe_gather
   output logic [PAGE_W-1:0]          link_read_page,
   input  logic                       link_read_data_valid,
   input  link_entry_t                link_read_data,
+  input  logic                       record_write_valid,
+  input  logic [10:0]                record_write_address,
+  input  record_t                    record_write_data,
 
   output logic [1:0]                 page_read_valid,
   input  logic [1:0]                 page_read_ready,
@@ -83,6 +86,22 @@ module rfe_gather
   logic [1:0]             desc_verify;
   logic [1:0]             desc_first;
   logic [1:0]             desc_pop;
+
+  // Rows of a job taken from the planner's record list, offered in the walker's place
+  logic                   fast_start;
+  logic                   fast_active;
+  logic [1:0]             fast_count;
+  logic [1:0][PAGE_W-1:0] fast_page;
+  logic [1:0][8:0]        fast_end;
+  logic [1:0]             fast_last;
+  logic [1:0]             issue_count;
+  logic [1:0][PAGE_W-1:0] issue_page;
+  logic [1:0][4:0]        issue_start;
+  logic [1:0][8:0]        issue_end;
+  logic [1:0]             issue_last;
+  logic [1:0]             issue_verify;
+  logic [1:0]             issue_first;
+  logic [1:0]             issue_pop;
 
   // Issuer
   logic                   spec_start;
@@ -217,7 +236,7 @@ module rfe_gather
   assign read_side_idle = (reading_count == 3'd0) && walker_idle && issuer_idle;
   assign job_start      = take_job && !drop;
   assign planner_start  = job_start && !single;
-  assign spec_start     = job_start && !job.overlap && read_side_idle;
+  assign spec_start     = job_start && !job.overlap && read_side_idle && !fast_start;
   assign prefetch       = spec_start;
   assign spec_rows      = (job.total_length > 14'd224) ? 4'd8 : 4'((job.total_length + 14'd31) >> 5);
   assign verify_start   = job_start && job.overlap;
@@ -284,7 +303,18 @@ module rfe_gather
     .segment_skip           (planner_segment_skip),
     .segment_length         (planner_segment_length),
     .segment_last           (planner_segment_last),
-    .segment_verify         (planner_segment_verify)
+    .segment_verify         (planner_segment_verify),
+    .snoop_valid            (record_write_valid),
+    .snoop_address          (record_write_address),
+    .snoop_data             (record_write_data),
+    .fast_allowed           (read_side_idle),
+    .fast_start             (fast_start),
+    .fast_active            (fast_active),
+    .fast_count             (fast_count),
+    .fast_page              (fast_page),
+    .fast_end               (fast_end),
+    .fast_last              (fast_last),
+    .fast_pop               (issue_pop)
   );
 
   rfe_gather_walker u_walker (
@@ -317,17 +347,27 @@ module rfe_gather
     .idle                 (walker_idle)
   );
 
+  // The list's rows go first; a later job's descriptors wait in the walker meanwhile
+  assign issue_count  = fast_active ? fast_count : desc_count;
+  assign issue_page   = fast_active ? fast_page : desc_page;
+  assign issue_start  = fast_active ? '0 : desc_start;
+  assign issue_end    = fast_active ? fast_end : desc_end;
+  assign issue_last   = fast_active ? fast_last : desc_last;
+  assign issue_verify = fast_active ? 2'b00 : desc_verify;
+  assign issue_first  = fast_active ? 2'b00 : desc_first;
+  assign desc_pop     = fast_active ? 2'b00 : issue_pop;
+
   rfe_gather_issuer u_issuer (
     .clk             (clk),
     .rst_n           (rst_n),
-    .desc_count      (desc_count),
-    .desc_page       (desc_page),
-    .desc_start      (desc_start),
-    .desc_end        (desc_end),
-    .desc_last       (desc_last),
-    .desc_verify     (desc_verify),
-    .desc_first      (desc_first),
-    .desc_pop        (desc_pop),
+    .desc_count      (issue_count),
+    .desc_page       (issue_page),
+    .desc_start      (issue_start),
+    .desc_end        (issue_end),
+    .desc_last       (issue_last),
+    .desc_verify     (issue_verify),
+    .desc_first      (issue_first),
+    .desc_pop        (issue_pop),
     .spec_start      (spec_start),
     .spec_page       (job.first_page),
     .spec_rows       (spec_rows),

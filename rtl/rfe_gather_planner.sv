@@ -32,7 +32,19 @@ module rfe_gather_planner
   output logic [13:0]       segment_skip,
   output logic [13:0]       segment_length,
   output logic              segment_last,
-  output logic              segment_verify
+  output logic              segment_verify,
+
+  input  logic              snoop_valid,
+  input  logic [10:0]       snoop_address,
+  input  record_t           snoop_data,
+  input  logic              fast_allowed,
+  output logic              fast_start,
+  output logic              fast_active,
+  output logic [1:0]        fast_count,
+  output logic [1:0][PAGE_W-1:0] fast_page,
+  output logic [1:0][8:0]   fast_end,
+  output logic [1:0]        fast_last,
+  input  logic [1:0]        fast_pop
 );
 
   localparam logic [1:0] STEP_COVER = 2'd0;
@@ -70,6 +82,11 @@ module rfe_gather_planner
   logic [13:0] cut;
   logic [2:0]  scan_index;
 
+  // Job taken from the record list, without record reads
+  logic memory_start;
+
+  assign memory_start = start && !fast_start;
+
   function automatic logic [2:0] read_slot(input logic [3:0] index, input logic [2:0] first);
     logic [2:0] previous;
     previous = index[2:0] - 3'd1;
@@ -89,7 +106,7 @@ module rfe_gather_planner
     if (!rst_n) begin
       record_read_valid <= 1'b0;
       issued            <= '0;
-    end else if (start) begin
+    end else if (memory_start) begin
       record_read_valid   <= 1'b1;
       record_read_address <= {start_context, start_first_slot};
       issued              <= 4'd1;
@@ -114,7 +131,7 @@ module rfe_gather_planner
       loaded   <= '0;
       returned <= '0;
     end else begin
-      if (start) begin
+      if (memory_start) begin
         loaded   <= '0;
         returned <= '0;
       end else if (record_read_data_valid) begin
@@ -234,7 +251,7 @@ module rfe_gather_planner
         segment_valid <= 1'b0;
       end
 
-      if (start) begin
+      if (memory_start) begin
         matched      <= 1'b0;
         busy         <= 1'b1;
         context_q    <= start_context;
@@ -331,7 +348,152 @@ module rfe_gather_planner
     end
   end
 
+  // Land the record writes of the context manager; the record port is at the far side of the die
+  logic              written_valid;
+  logic [CTX_W-1:0]  written_context;
+  logic [2:0]        written_slot;
+  logic [12:0]       written_offset;
+  logic [13:0]       written_length;
+  logic [PAGE_W-1:0] written_page;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      written_valid <= 1'b0;
+    end else begin
+      written_valid <= snoop_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    written_context <= snoop_address[10:3];
+    written_slot    <= snoop_address[2:0];
+    written_offset  <= snoop_data.offset;
+    written_length  <= snoop_data.length;
+    written_page    <= snoop_data.first_page[PAGE_W-1:0];
+  end
+
+  // Record list of the context written last, kept while its records are one row long and follow each
+  // other from offset 0 in slot order. Such a datagram is read as these rows in slot order, so a job
+  // that finds all its records here needs no record read and no link.
+  logic                   list_ok;
+  logic [CTX_W-1:0]       list_context;
+  logic [3:0]             list_count;
+  logic [13:0]            list_end;
+  logic [7:0][PAGE_W-1:0] list_page;
+  logic [7:0][5:0]        list_length;
+
+  logic                   written_short;
+  logic                   list_restart;
+  logic                   list_extend;
+  logic                   next_ok;
+  logic [CTX_W-1:0]       next_context;
+  logic [3:0]             next_count;
+  logic [7:0][PAGE_W-1:0] next_page;
+  logic [7:0][5:0]        next_length;
+
+  assign written_short = (written_length != 14'd0) && (written_length <= 14'd32);
+  assign list_restart  = written_valid && (written_slot == 3'd0);
+  assign list_extend   = written_valid && (written_slot != 3'd0) && list_ok && (written_context == list_context) &&
+                         ({1'b0, written_slot} == list_count) && ({written_offset, 3'b000} == {2'b00, list_end});
+
+  always_comb begin
+    next_context = list_context;
+    next_count   = list_count;
+    next_ok      = list_ok;
+    next_page    = list_page;
+    next_length  = list_length;
+    if (list_restart) begin
+      next_context = written_context;
+      next_count   = 4'd1;
+      next_ok      = (written_offset == 13'd0) && written_short;
+    end else if (written_valid) begin
+      next_count   = list_count + 4'd1;
+      next_ok      = list_extend && written_short;
+    end
+    if (written_valid) begin
+      next_page[written_slot]   = written_page;
+      next_length[written_slot] = written_length[5:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      list_ok <= 1'b0;
+    end else begin
+      list_ok <= next_ok;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    list_context <= next_context;
+    list_count   <= next_count;
+    list_page    <= next_page;
+    list_length  <= next_length;
+    if (written_valid) begin
+      list_end <= 14'({written_offset, 3'b000}) + written_length;
+    end
+  end
+
+  // Take a job of two records or more from the list when the read side is idle
+  assign fast_start = start && fast_allowed && !start_overlap && next_ok && (next_context == start_context) &&
+                      (next_count == start_count);
+
+  // Rows of the job from the list, two offered a cycle
+  logic [7:0][PAGE_W-1:0] queue_page;
+  logic [7:0][5:0]        queue_length;
+  logic [7:0]             queue_last;
+  logic [3:0]             queue_left;
+  logic [1:0]             queue_popped;
+
+  assign queue_popped = fast_active ? {1'b0, fast_pop[0]} + {1'b0, fast_pop[1]} : 2'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_left <= '0;
+    end else if (fast_start) begin
+      queue_left <= start_count;
+    end else begin
+      queue_left <= queue_left - {2'd0, queue_popped};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 8; i++) begin
+      if (fast_start) begin
+        queue_page[i]   <= next_page[i];
+        queue_length[i] <= next_length[i];
+        queue_last[i]   <= (4'(i) + 4'd1 == start_count);
+      end else if (queue_popped == 2'd1) begin
+        queue_page[i]   <= queue_page[(i + 1) % 8];
+        queue_length[i] <= queue_length[(i + 1) % 8];
+        queue_last[i]   <= queue_last[(i + 1) % 8];
+      end else if (queue_popped == 2'd2) begin
+        queue_page[i]   <= queue_page[(i + 2) % 8];
+        queue_length[i] <= queue_length[(i + 2) % 8];
+        queue_last[i]   <= queue_last[(i + 2) % 8];
+      end
+    end
+  end
+
+  assign fast_active = (queue_left != 4'd0);
+  assign fast_count  = (queue_left >= 4'd2) ? 2'd2 : queue_left[1:0];
+
+  for (genvar i = 0; i < 2; i++) begin : g_fast
+    assign fast_page[i] = queue_page[i];
+    assign fast_end[i]  = {3'd0, queue_length[i]};
+    assign fast_last[i] = queue_last[i];
+  end
+
+  // The list must end where the datagram does
+  always_ff @(posedge clk) begin
+    if (rst_n && fast_start) begin
+      assert ((written_valid ? 14'({written_offset, 3'b000}) + written_length : list_end) == start_total)
+        else $error("gather record list ends off the datagram's length");
+    end
+  end
+
   logic unused;
-  assign unused = ^{record_read_data.reserved, record_read_data.first_page[9], scan_start[15:14]};
+  assign unused = ^{record_read_data.reserved, record_read_data.first_page[9], scan_start[15:14],
+                    snoop_data.reserved, snoop_data.first_page[9]};
 
 endmodule
