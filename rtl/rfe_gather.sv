@@ -141,6 +141,7 @@ module rfe_gather
   // Egress
   logic [1:0]             pop;
   logic [2:0]             window_count;
+  logic                   window_direct;
   logic [BEAT_W-1:0]      window_0;
   logic [BEAT_W-1:0]      window_1;
   logic                   sent_frame;
@@ -485,6 +486,7 @@ module rfe_gather
     .beat_data    (beat_data),
     .pop          (pop),
     .window_count (window_count),
+    .window_direct (window_direct),
     .window_0     (window_0),
     .window_1     (window_1)
   );
@@ -702,6 +704,7 @@ module rfe_gather
     .slot_copy_checksum_base (slot_copy_checksum_base),
     .slot_release       (slot_release),
     .window_count       (window_count),
+    .window_direct      (window_direct),
     .window_0           (window_0),
     .window_1           (window_1),
     .pop                (pop),

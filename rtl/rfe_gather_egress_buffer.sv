@@ -12,6 +12,7 @@ module rfe_gather_egress_buffer
 
   input  logic [1:0]        pop,
   output logic [2:0]        window_count,
+  output logic              window_direct,
   output logic [BEAT_W-1:0] window_0,
   output logic [BEAT_W-1:0] window_1
 );
@@ -49,16 +50,27 @@ module rfe_gather_egress_buffer
   logic [WINDOW_DEPTH-1:0]             select_1;
 
   // Select the two oldest entries by one-hot pointers
+  logic [BEAT_W-1:0] oldest_0;
+  logic [BEAT_W-1:0] oldest_1;
+
   assign select_1 = {select_0[WINDOW_DEPTH-2:0], select_0[WINDOW_DEPTH-1]};
 
   always_comb begin
-    window_0 = '0;
-    window_1 = '0;
+    oldest_0 = '0;
+    oldest_1 = '0;
     for (int k = 0; k < WINDOW_DEPTH; k++) begin
-      window_0 = window_0 | (select_0[k] ? window[k] : '0);
-      window_1 = window_1 | (select_1[k] ? window[k] : '0);
+      oldest_0 = oldest_0 | (select_0[k] ? window[k] : '0);
+      oldest_1 = oldest_1 | (select_1[k] ? window[k] : '0);
     end
   end
+
+  // Offer a bypassed beat to the framer in the cycle it arrives, behind the beats in the window. The
+  // test leaves out this cycle's pop, which the framer decides from it; a window below its depth
+  // still takes the beat.
+  assign window_direct = beat_valid && (queued == 8'd0) && !read_stage_1 && !read_stage_2 &&
+                         (window_count < 3'(WINDOW_DEPTH));
+  assign window_0      = (window_count == 3'd0) ? beat_data : oldest_0;
+  assign window_1      = (window_count == 3'd1) ? beat_data : oldest_1;
 
   rfe_sram_64x256 u_egress_ram_0 (
     .clk        (clk),

@@ -31,6 +31,7 @@ module rfe_gather_framer
   output logic [SLOTS-1:0]             slot_release,
 
   input  logic [2:0]             window_count,
+  input  logic                   window_direct,
   input  logic [BEAT_W-1:0]      window_0,
   input  logic [BEAT_W-1:0]      window_1,
   output logic [1:0]             pop,
@@ -331,6 +332,7 @@ module rfe_gather_framer
   logic       need_second;
   logic       data_ok;
   logic       header_ok;
+  logic [2:0] window_beats;
 
   // Header lanes of the next beat, kept in registers ahead of the beat
   logic [3:0] first_header;
@@ -357,8 +359,9 @@ module rfe_gather_framer
   assign left_shift    = ({1'b0, pointer} < header_in_beat);
   assign pointer_sum   = {1'b0, pointer} + payload_lanes;
   assign need_second   = !left_shift && (pointer_sum > 4'd8);
+  assign window_beats  = window_count + {2'd0, window_direct};
   assign data_ok       = (payload_lanes == 4'd0) ||
-                         ((window_count != 3'd0) && (!need_second || (window_count >= 3'd2)));
+                         ((window_beats != 3'd0) && (!need_second || (window_beats >= 3'd2)));
   assign header_ok     = slot_header_ready[current_slot] && checksum_ok;
   assign produce       = current && !skid_valid && data_ok && header_ok;
 
