@@ -436,7 +436,18 @@ the gather reads two rows a cycle from different banks. It reads the first row
 of the next page while it finishes the current one, which hides the partial
 last row of every fragment. Rows are packed into full beats in the egress
 buffer, a 128-beat FIFO whose even and odd beats are kept in two macros. An
-empty buffer is bypassed for the first beats.
+empty buffer is bypassed for the first beats, and the framer can send a
+bypassed beat in the cycle after it is packed.
+
+The gather also takes in the context manager's record writes. It keeps the
+records of the context written last while each of them holds at most 32 bytes
+and starts where the one before it ends, from offset 0 in slot order. A later
+record write of another context or out of that order ends the list, and a write
+to slot 0 starts a new one. A job of two records or more without overlap that
+finds all its records in the list, taken while the read side is idle, reads no
+record, no link and no speculative first row. Each of its records is one row at
+the start of its first page, and these rows are offered to the read crossbar two
+a cycle in slot order, in place of the walker's descriptors.
 
 A job whose overlap flag is set and whose UDP checksum is nonzero is read twice.
 The first pass sums the rebuilt bytes and the pseudo-header. If that sum fails,
@@ -560,13 +571,24 @@ and is not held to this bound.
 
 Any stage beyond these needs a written reason.
 
-The workload run measures 20 cycles, so the design misses this bound. Of these,
-the gather takes 10, from the job to the first beat. A datagram whose first
-output beat needs bytes of a later fragment takes 17 cycles in the gather,
-because that fragment's record is read after the job (three cycles) and its
-first row only then. The fragments after it are read as their records arrive,
-one a cycle. The chain as measured, cycle by cycle, is given in *Run 12:
-overlapped latency chain*, section *Measured chain*.
+The workload run measures 19 cycles for its 1,500-byte datagrams, so the design
+misses this bound. The completing update comes eight cycles after the last beat,
+once the allocator's pages event and the fragment's state read are in, and the
+job reaches the gather two cycles later. The gather takes the other 9, from the
+job to the first beat: two to offer the first row read, five to the row's
+arrival, one to pack it and one to the output register. A datagram of short
+fragments whose records the gather finds in its record list (see
+*Re-fragmentation*) takes as long, since its rows are read two a cycle from the
+job on. The workload's datagrams of two to eight 24-byte fragments take 19
+cycles, and its 34-byte datagram of 24 and 10 bytes takes 20, because the pages
+event and the state read of its one-beat last fragment come a cycle later. A
+datagram whose first output beat needs bytes of a later fragment, and whose
+records are not in the list, takes 16 cycles in the gather, because that
+fragment's record is read after the job (three cycles) and its first row only
+then. The fragments after it are read as their records arrive, one a cycle. The
+workload's three-fragment datagrams whose last fragment arrives alone take 26
+cycles for this reason. *Run 12: overlapped latency chain*, section *Measured
+chain*, gives the chain of an earlier revision cycle by cycle.
 
 An overlapped chain was studied and reviewed, in which the gather sets up the
 datagram while its completing fragment is still arriving and the context
