@@ -348,7 +348,7 @@ module rfe_gather
     .idle                 (walker_idle)
   );
 
-  // The list's rows go first; a later job's descriptors wait in the walker meanwhile
+  // Offer the list's rows first, while a later job's descriptors wait in the walker
   assign issue_count  = fast_active ? fast_count : desc_count;
   assign issue_page   = fast_active ? fast_page : desc_page;
   assign issue_start  = fast_active ? '0 : desc_start;

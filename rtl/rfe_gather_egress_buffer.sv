@@ -65,8 +65,8 @@ module rfe_gather_egress_buffer
   end
 
   // Offer a bypassed beat to the framer in the cycle it arrives, behind the beats in the window. The
-  // test leaves out this cycle's pop, which the framer decides from it; a window below its depth
-  // still takes the beat.
+  // test leaves out this cycle's pop, because the framer decides the pop from it. A window below its
+  // depth takes the beat whatever the pop.
   assign window_direct = beat_valid && (queued == 8'd0) && !read_stage_1 && !read_stage_2 &&
                          (window_count < 3'(WINDOW_DEPTH));
   assign window_0      = (window_count == 3'd0) ? beat_data : oldest_0;

@@ -348,7 +348,7 @@ module rfe_gather_planner
     end
   end
 
-  // Land the record writes of the context manager; the record port is at the far side of the die
+  // Land the context manager's record writes, which come from the far side of the die
   logic              written_valid;
   logic [CTX_W-1:0]  written_context;
   logic [2:0]        written_slot;
@@ -484,7 +484,7 @@ module rfe_gather_planner
     assign fast_last[i] = queue_last[i];
   end
 
-  // The list must end where the datagram does
+  // Check that the list ends where the datagram does
   always_ff @(posedge clk) begin
     if (rst_n && fast_start) begin
       assert ((written_valid ? 14'({written_offset, 3'b000}) + written_length : list_end) == start_total)
