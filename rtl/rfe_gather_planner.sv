@@ -443,17 +443,22 @@ module rfe_gather_planner
   logic [7:0][5:0]        queue_length;
   logic [7:0]             queue_last;
   logic [3:0]             queue_left;
+  logic [3:0]             queue_left_next;
   logic [1:0]             queue_popped;
 
-  assign queue_popped = fast_active ? {1'b0, fast_pop[0]} + {1'b0, fast_pop[1]} : 2'd0;
+  assign queue_popped    = fast_active ? {1'b0, fast_pop[0]} + {1'b0, fast_pop[1]} : 2'd0;
+  assign queue_left_next = fast_start ? start_count : queue_left - {2'd0, queue_popped};
 
+  // Keep the count offered and the walker select in flops, since they steer the issuer's inputs
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      queue_left <= '0;
-    end else if (fast_start) begin
-      queue_left <= start_count;
+      queue_left  <= '0;
+      fast_active <= 1'b0;
+      fast_count  <= '0;
     end else begin
-      queue_left <= queue_left - {2'd0, queue_popped};
+      queue_left  <= queue_left_next;
+      fast_active <= (queue_left_next != 4'd0);
+      fast_count  <= (queue_left_next >= 4'd2) ? 2'd2 : queue_left_next[1:0];
     end
   end
 
@@ -474,9 +479,6 @@ module rfe_gather_planner
       end
     end
   end
-
-  assign fast_active = (queue_left != 4'd0);
-  assign fast_count  = (queue_left >= 4'd2) ? 2'd2 : queue_left[1:0];
 
   for (genvar i = 0; i < 2; i++) begin : g_fast
     assign fast_page[i] = queue_page[i];
