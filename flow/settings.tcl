@@ -142,8 +142,9 @@ set repair_cap_margin 10
 set antenna_margin 10
 
 # Where an ECO leaves more than eco_spread_ends ends under the setup margin, its
-# setup repair is left free only on the cells that eco_shared_paths of them share
-set eco_spread_ends 100
+# setup repair is left free only on the cells that eco_shared_paths of them share.
+# Half the ECO's cell bound leaves room for one change an end and the new logic.
+set eco_spread_ends 150
 set eco_shared_paths 2
 
 # Bounds of each ECO on its own, from the requirements
