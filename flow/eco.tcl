@@ -415,122 +415,141 @@ report_corner_timing "eco routed"
 puts "eco routed: worst setup path at ss"
 report_checks -path_delay max -corner ss -fields {fanout} -digits 1
 
-# Hold the repair to the new cells, the nets whose pins changed and the paths
-# that now miss the repair's margins. Left free, the hold repair pads narrow
-# ends all over the design again (about 300 buffers and 50 sizes for one new
-# scan link), which the cell limit of an ECO can't take. Clock nets stay held.
-set free_cells [dict create]
-set free_nets [dict create]
-foreach inst $new_cells {
-  dict set free_cells [$inst getName] 1
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL"} {
-      dict set free_nets [$net getName] 1
+# The repair frees one path an end, the worst. Once it has sped that path up,
+# another path to the same end, through cells that it held, may miss. A further
+# pass, on wires extracted anew, frees the paths that still miss and repairs
+# again, up to eco_repair_passes passes.
+set eco_repair_passes 2
+for {set pass 1} {$pass <= $eco_repair_passes} {incr pass} {
+  if {$pass > 1} {
+    extract_parasitics -ext_model_file $extract_rules
+    write_spef $routed_spef
+    foreach corner {ss ff} {
+      read_spef -corner $corner $routed_spef
     }
+    file delete $routed_spef
+    if {[llength [endpoint_ends ss max 1 0]] == 0 && [llength [endpoint_ends ff min 1 0]] == 0} {
+      break
+    }
+    report_corner_timing "eco routed, pass $pass"
   }
-}
-dict for {name net} $touched_nets {
-  dict set free_nets $name 1
-}
-# A setup miss that the new logic spreads over more than eco_spread_ends ends is
-# repaired where their paths share cells: a cell or net of the setup paths is
-# then left free only where at least eco_shared_paths of them pass, so that the
-# repair speeds the shared cone and not each end's own flop and last gate (the
-# cell limit of an ECO can't take one change an end). Fewer setup ends, and hold
-# ends, stay free along their whole paths.
-foreach {corner delay margin} [list ss max $repair_setup_margin ff min $repair_hold_margin] {
-  set path_ends [endpoint_ends $corner $delay 1000000 $margin]
-  puts "eco: [llength $path_ends] $delay delay ends under $margin ps at $corner"
-  set cell_paths [dict create]
-  set net_paths [dict create]
-  foreach path_end $path_ends {
-    set path_cells [dict create]
-    set path_nets [dict create]
-    foreach point [get_property $path_end points] {
-      set pin [get_property $point pin]
-      set inst [sta::sta_to_db_inst [$pin instance]]
-      if {$inst ne "NULL"} {
-        dict set path_cells [$inst getName] 1
-      }
-      set net [$pin net]
-      if {$net ne "NULL" && $net ne ""} {
-        dict set path_nets [[sta::sta_to_db_net $net] getName] 1
+  # Hold the repair to the new cells, the nets whose pins changed and the paths
+  # that now miss the repair's margins. Left free, the hold repair pads narrow
+  # ends all over the design again (about 300 buffers and 50 sizes for one new
+  # scan link), which the cell limit of an ECO can't take. Clock nets stay held.
+  set free_cells [dict create]
+  set free_nets [dict create]
+  foreach inst $new_cells {
+    dict set free_cells [$inst getName] 1
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL"} {
+        dict set free_nets [$net getName] 1
       }
     }
-    foreach name [dict keys $path_cells] {
-      dict incr cell_paths $name
+  }
+  dict for {name net} $touched_nets {
+    dict set free_nets $name 1
+  }
+  # A setup miss that the new logic spreads over more than eco_spread_ends ends is
+  # repaired where their paths share cells: a cell or net of the setup paths is
+  # then left free only where at least eco_shared_paths of them pass, so that the
+  # repair speeds the shared cone and not each end's own flop and last gate (the
+  # cell limit of an ECO can't take one change an end). Fewer setup ends, and hold
+  # ends, stay free along their whole paths.
+  foreach {corner delay margin} [list ss max $repair_setup_margin ff min $repair_hold_margin] {
+    set path_ends [endpoint_ends $corner $delay 1000000 $margin]
+    puts "eco: [llength $path_ends] $delay delay ends under $margin ps at $corner"
+    set cell_paths [dict create]
+    set net_paths [dict create]
+    foreach path_end $path_ends {
+      set path_cells [dict create]
+      set path_nets [dict create]
+      foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {$inst ne "NULL"} {
+          dict set path_cells [$inst getName] 1
+        }
+        set net [$pin net]
+        if {$net ne "NULL" && $net ne ""} {
+          dict set path_nets [[sta::sta_to_db_net $net] getName] 1
+        }
+      }
+      foreach name [dict keys $path_cells] {
+        dict incr cell_paths $name
+      }
+      foreach name [dict keys $path_nets] {
+        dict incr net_paths $name
+      }
     }
-    foreach name [dict keys $path_nets] {
-      dict incr net_paths $name
+    set least 1
+    if {$delay eq "max" && [llength $path_ends] > $eco_spread_ends} {
+      set least $eco_shared_paths
+    }
+    set shared 0
+    dict for {name count} $cell_paths {
+      if {$count >= $least} {
+        dict set free_cells $name 1
+        incr shared
+      }
+    }
+    dict for {name count} $net_paths {
+      if {$count >= $least} {
+        dict set free_nets $name 1
+      }
+    }
+    puts "eco: $shared cells on $delay delay paths left free, of [dict size $cell_paths] ($least paths or more a cell)"
+  }
+  set held_cells {}
+  foreach inst [$block getInsts] {
+    if {![$inst isDoNotTouch] && ![dict exists $free_cells [$inst getName]]} {
+      $inst setDoNotTouch 1
+      lappend held_cells $inst
     }
   }
-  set least 1
-  if {$delay eq "max" && [llength $path_ends] > $eco_spread_ends} {
-    set least $eco_shared_paths
-  }
-  set shared 0
-  dict for {name count} $cell_paths {
-    if {$count >= $least} {
-      dict set free_cells $name 1
-      incr shared
+  set held_nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net isDoNotTouch]} {
+      continue
     }
-  }
-  dict for {name count} $net_paths {
-    if {$count >= $least} {
-      dict set free_nets $name 1
+    if {[dict exists $free_nets [$net getName]] && [$net getSigType] ne "CLOCK"} {
+      continue
     }
+    $net setDoNotTouch 1
+    lappend held_nets $net
   }
-  puts "eco: $shared cells on $delay delay paths left free, of [dict size $cell_paths] ($least paths or more a cell)"
-}
-set held_cells {}
-foreach inst [$block getInsts] {
-  if {![$inst isDoNotTouch] && ![dict exists $free_cells [$inst getName]]} {
-    $inst setDoNotTouch 1
-    lappend held_cells $inst
-  }
-}
-set held_nets {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net isDoNotTouch]} {
-    continue
-  }
-  if {[dict exists $free_nets [$net getName]] && [$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  $net setDoNotTouch 1
-  lappend held_nets $net
-}
-puts "eco: repair free on [dict size $free_cells] cells and [dict size $free_nets] nets"
+  puts "eco: repair free on [dict size $free_cells] cells and [dict size $free_nets] nets"
 
-# Repair on extracted wires as the repair stage does, through the hook that
-# ROUTE_REPAIR_HOOK names; it sets repair_violations
-if {![info exists ::env(ROUTE_REPAIR_HOOK)] || ![file exists $::env(ROUTE_REPAIR_HOOK)]} {
-  error "eco: ROUTE_REPAIR_HOOK names no file"
-}
-# The repair legalizes the cells that it resizes, and that may shift a clock
-# tree cell beside them: lock the tree's cells in place while it runs
-set locked_tree {}
-foreach name [dict keys $start_tree] {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL" && [$inst getPlacementStatus] ne "LOCKED"} {
-    lappend locked_tree [list $inst [$inst getPlacementStatus]]
-    $inst setPlacementStatus LOCKED
+  # Repair on extracted wires as the repair stage does, through the hook that
+  # ROUTE_REPAIR_HOOK names; it sets repair_violations
+  if {![info exists ::env(ROUTE_REPAIR_HOOK)] || ![file exists $::env(ROUTE_REPAIR_HOOK)]} {
+    error "eco: ROUTE_REPAIR_HOOK names no file"
   }
+  # The repair legalizes the cells that it resizes, and that may shift a clock
+  # tree cell beside them: lock the tree's cells in place while it runs
+  set locked_tree {}
+  foreach name [dict keys $start_tree] {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [$inst getPlacementStatus] ne "LOCKED"} {
+      lappend locked_tree [list $inst [$inst getPlacementStatus]]
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  puts "eco: [llength $locked_tree] clock tree cells locked in place for the repair"
+  source $::env(ROUTE_REPAIR_HOOK)
+  foreach item $locked_tree {
+    lassign $item inst status
+    $inst setPlacementStatus $status
+  }
+  foreach net $held_nets {
+    $net setDoNotTouch 0
+  }
+  foreach inst $held_cells {
+    $inst setDoNotTouch 0
+  }
+  puts "eco: $repair_violations router violations left"
 }
-puts "eco: [llength $locked_tree] clock tree cells locked in place for the repair"
-source $::env(ROUTE_REPAIR_HOOK)
-foreach item $locked_tree {
-  lassign $item inst status
-  $inst setPlacementStatus $status
-}
-foreach net $held_nets {
-  $net setDoNotTouch 0
-}
-foreach inst $held_cells {
-  $inst setDoNotTouch 0
-}
-puts "eco: $repair_violations router violations left"
 puts "eco: [check_antennas] antenna violations on the detailed routes"
 
 # Fill every row again and join the supply pins of the new cells
