@@ -507,9 +507,16 @@ the RTL before its ECO.
 Each ECO stage's routed netlist is proved equal to its patched RTL with
 ``scan_en`` at 0 (``make eco1-equivalence``, ``make eco2-equivalence``), and the
 scan flush runs on each ECO database with that revision's chain file
-(``make eco1-scan-flush``, ``make eco2-scan-flush``). On run 15 and again on
-run 18 (run 19) both proofs passed, and the flush passed on both ECO databases
-(16 of 16 chains).
+(``make eco1-scan-flush``, ``make eco2-scan-flush``). On run 15, on run 18
+(run 19) and on run 20 (run 21) both proofs passed, and the flush passed on both
+ECO databases (16 of 16 chains).
+
+Each ECO stage counts its own cells against the requirements' bounds
+(``eco_max_added_resized`` and ``eco_max_moved`` in ``flow/settings.tcl``) and
+fails above 300 cells added or resized or 1,000 moved. The check was seen to
+fail once: ECO 1 of run 21, run again on a scratch copy of the flow with the
+bound lowered to 100, stopped with ``eco: 123 cells added or resized of 100, 51
+moved of 1000`` and an error, and wrote no database.
 
 Mutants of the ECO revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -211,3 +211,23 @@ the final layout from run 13 on.
      - none
      - 0
      - `run19_eco_on_run18.rst`
+   * - 20
+     - f01ad6a, 9a3da6a
+     - 181,355
+     - final
+     - +12.0 (extracted)
+     - 0.0
+     - +5.1 (FF, extracted)
+     - 0
+     - 0
+     - `run20_port_repairs.rst`
+   * - 21
+     - ab556d1
+     - 181,355 with 23 and 185 added
+     - ECO 1 and ECO 2 on run 20
+     - +12.0, +10.4
+     - 0.0
+     - +5.1
+     - none
+     - 0
+     - `run21_eco_on_run20.rst`
