@@ -205,6 +205,12 @@ shortens that to about 130, 180, 280 and 550 packets, so the run stays short
 and the counts are still near twice those. A block that sends one beat a
 cycle holds only a few contexts at this rate.
 
+No case holds a backlog of whole two-beat datagrams, which leave about one
+every 2.8 cycles (*Ustka-RFE specification*, section *Throughput*), so the
+bench does not show that miss. No case writes ``MTU`` while the gather reads a
+job ahead; the gather's reload of its MTU copy at the take was found by
+reasoning and is not covered by a test.
+
 Chain bank check
 ~~~~~~~~~~~~~~~~
 
@@ -450,6 +456,16 @@ Project checks
    * - ECO size
      - At most 300 cells added or resized and 1,000 moved by each ECO
      - ECO database
+   * - Clock crossing report
+     - The worst setup and hold slack each way between ``clk`` and
+       ``ctrl_clk`` at SS and FF, on the sign-off's parasitics, for the phase
+       error that the integration notes allow; fails when a search finds no
+       path
+     - Routed layout
+
+The crossing report was seen to fail once: on a scratch copy of the constraints
+with a false path from ``clk`` to ``ctrl_clk``, its two searches that way found
+no path, and it stopped with ``crossing report: 4 searches found no path``.
 
 Timing flat across a hierarchy does not apply, because the block is one flat
 level.
@@ -476,7 +492,9 @@ built equals run 18's byte for byte (from commit 6b756c9, 17 steps in 17
 minutes, on run 15). From a clean checkout of commit 6a3d637, beside a release
 run that used twelve of the machine's cores, all 17 steps passed in 13 minutes,
 with the same database, and from a clean checkout of release 1.0 (commit
-49f6281) all 17 passed in 9 minutes. CI does not run the ECO stages, whose
+49f6281) all 17 passed in 9 minutes. From a clean checkout of commit 6165a76,
+beside a whole sign-off run at ten jobs, all 17 steps passed in 20 minutes, and
+the final database equals run 20's byte for byte. CI does not run the ECO stages, whose
 layout and proofs ``make eco1 eco2`` and the targets beside them run. It does
 not run ``make bench`` with its chain bank check (see *Chain bank check*); the
 sign-off's bench runs, which CI does run, leave that check out.
