@@ -70,7 +70,8 @@ against the reference model.
      - Overlaps with the newest record winning, exact duplicates, a zero-sum
        overlapped copy, a fifth run, more than eight fragments, and overlapped
        datagrams with good and bad nonzero checksums. Last, a fragment whose
-       first page ties into its datagram's tail bank (see *Chain bank check*).
+       first page ties into its datagram's tail bank, alone and behind a key
+       collision on its datagram's tag (see *Chain bank check*).
      - DR-10, DR-14, DR-16, DR-19
    * - ``+test=drops``
      - Every drop reason (header errors, too long, collision, checksum, length,
@@ -233,6 +234,24 @@ last. The check passes in every run. The directed case at the end of the
 fragments take one page in each other bank, and the first datagram's last
 fragment must then start outside bank 0. That case and five other runs failed
 the check on an allocator that avoided only the bank of the page it took last.
+
+The ``overlap`` run then repeats that case twice with a key collision (same
+hash, other key) of two pages on the first datagram's tag, between the held
+pages and the last fragment. Its key check waits in the allocator's status
+queue until the fragment ends, and the allocator must not take the
+colliding fragment's last page as the tail. Each attempt queues seven
+statuses, so the two attempts read the collision from different queue
+entries. On a copy of the RTL whose status queue never advances its write
+pointer (a mutant of the sign-off's draw), the check fails in both attempts:
+
+::
+
+   [2252] ERROR: chain links page 0 (bank 0, slot 0) to page 1 (bank 0, slot 1) between fragments
+   [2720] ERROR: chain links page 32 (bank 1, slot 0) to page 33 (bank 1, slot 1) between fragments
+
+That mutant changes only the bank of a page. Without the check the run sends
+the same frames on that copy and ends in the same cycle (3,514), so the
+sign-off's bench, which runs without the check, still passes on it.
 
 The check was seen to fail on a copy of the allocator that keeps the open
 page's bank among the candidates and prefers that bank's parity. Eleven of the

@@ -563,6 +563,7 @@ def overlap():
     flow = v6(3000, 80, 0x0A0B0C0D)
     case.frames(flow.pieces([(0, 1000, True), (1000, 1000, True), (2000, 1000, False), (504, 1600, True)]))
     chain_bank_tail(case)
+    chain_bank_collision(case)
     case.finish()
     return case
 
@@ -585,6 +586,34 @@ def chain_bank_tail(case):
     case.read("FREE_PAGES", NUM_PAGES)
     case.read("CONTEXTS_IN_USE", 0)
     case.axi_wait()
+
+
+def chain_bank_collision(case):
+    """A collision on a datagram's tag must not move the tail bank that its next fragment leaves."""
+    # The layout of chain_bank_tail, with a two-page fragment of another key of the same hash between
+    # the held pages and the last fragment. Its key check waits in the allocator's status queue until
+    # its end, and the allocator must pass it over. Taken as joining, its last page would replace the
+    # tail bank, and the tie for the last fragment would fall on the bank of the first fragment's page.
+    # Each attempt queues seven statuses, so the two attempts read the collision from two different
+    # queue entries.
+    for attempt in range(2):
+        base = 0x4810 + 0x10 * attempt
+        case.wait_tx()
+        first = v4(400, base, base, host=92 + attempt)
+        other = v4(4000, base + 1, base + 1, host=94 + attempt)
+        colliding = colliding_identification(base, v4_address(92 + attempt), V4_DESTINATION)
+        intruder = v4(800, base + 2, (colliding >> 8) & 0xFFFF, host=92 + attempt,
+                      destination=((colliding >> 24) & 0xFFFFFFFF).to_bytes(4, "big"))
+        assert key_hash(colliding, 88) == key_hash(v4_key(v4_address(92 + attempt), V4_DESTINATION, base), 88)
+        case.frame(first.piece(0, 200, True), tuser=0x94)
+        case.frames(other.pieces([(0, 1480, True), (1480, 1480, True), (2960, 768, True)]), tuser=0x95, idle=4)
+        case.frame(intruder.piece(400, 296, True), tuser=0x96, idle=4)
+        case.frame(first.piece(200, 200, False), tuser=0x97, idle=4)
+        case.frame(other.piece(3728, 272, False), tuser=0x98, idle=4)
+        case.wait_tx()
+        case.read("FREE_PAGES", NUM_PAGES)
+        case.read("CONTEXTS_IN_USE", 0)
+        case.axi_wait()
 
 
 # Drops
