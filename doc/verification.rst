@@ -47,7 +47,9 @@ against the reference model.
        asserts that ``rx_axis_tready`` has no bubble, and gives the activity for
        the power analysis. Last, short datagrams of two to eight fragments
        complete with the egress idle, and each must have a latency of at most
-       20 cycles (see *Rate and latency of short frames* below).
+       20 cycles (see *Rate and latency of short frames* below). Then
+       datagrams of short in-order fragments of different lengths, which the
+       gather sends from its record list (see *Record list rows* below).
      - DR-02, DR-03, DR-06
    * - ``+test=order``
      - Reverse and interleaved order, IPv4 with options, IPv6, unfragmented
@@ -210,6 +212,31 @@ every 2.8 cycles (*Ustka-RFE specification*, section *Throughput*), so the
 bench does not show that miss. No case writes ``MTU`` while the gather reads a
 job ahead; the gather's reload of its MTU copy at the take was found by
 reasoning and is not covered by a test.
+
+Record list rows
+~~~~~~~~~~~~~~~~
+
+A job whose records the gather finds in its record list (*Ustka-RFE
+specification*, section *Re-fragmentation*) is read from a queue of rows in
+``rfe_gather_planner``, two offered a cycle. Each row is sized by its own
+record's length, and the lengths shift with the pages as rows are taken. When
+every record has 24 bytes, a queue whose lengths stay put still sizes every row
+right, so the mutant that holds ``fast_start`` at 1 where it selects the load of
+``queue_length`` passes the short datagrams above.
+
+The ``workload`` run therefore ends with datagrams whose fragments differ in
+length, all in order and none over 32 bytes: 24, 16, 8, 32 and 20 bytes; 32, 8,
+24, 16 and 12; 24, 8 and 17; and 24, 8, 16, 8, 32, 16, 8 and 20. Each is sent
+over IPv4 and over IPv6 with the egress idle, and the first is sent once more as
+an IPv4 and an IPv6 datagram back to back. No two one-beat frames follow each
+other, so ``rx_axis_tready`` must still never fall. The cases add 956 cycles,
+and the run takes 10,174. On a copy of the RTL with the mutant made by hand,
+all ten datagrams come out wrong:
+
+::
+
+   [8760] ERROR: output frame 174: 120 bytes, expected 120; first difference at byte 68 (got 00, expected 1f)
+   BENCH FAIL 10 errors in run workload
 
 Chain bank check
 ~~~~~~~~~~~~~~~~

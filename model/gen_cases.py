@@ -151,6 +151,7 @@ def workload():
             flow = v4(44, 300 + index, 0x3000 + index, host=40 + index)
             case.frame(flow.whole(), tuser=index & 0xFF)
     short_datagram_latency(case)
+    unequal_short_fragments(case)
     case.finish()
     return case
 
@@ -206,6 +207,39 @@ def short_datagram_latency(case):
     for index, flow in enumerate(held):
         case.frame(flow.piece(48, 24, False), tuser=0x78 + index)
         case.wait_tx()
+
+
+def in_order_pieces(sizes):
+    pieces = []
+    offset = 0
+    for position, size in enumerate(sizes):
+        pieces.append((offset, size, position < len(sizes) - 1))
+        offset += size
+    return pieces
+
+
+def unequal_short_fragments(case):
+    """Datagrams of three to eight short in-order fragments of different lengths, which the gather takes
+    from its record list with each row sized by its own record."""
+    case.tready(TREADY_HIGH)
+    case.wait_tx()
+    lengths = [[24, 16, 8, 32, 20], [32, 8, 24, 16, 12], [24, 8, 17], [24, 8, 16, 8, 32, 16, 8, 20]]
+
+    # Send each datagram over IPv4 and IPv6 with the egress idle
+    number = 0
+    for sizes in lengths:
+        for version in (4, 6):
+            flow = Flow(version, sum(sizes), 3740 + number, 0x3740 + number, host=90 + number)
+            case.frames(flow.pieces(in_order_pieces(sizes)), tuser=0x90 + number)
+            case.wait_tx()
+            number += 1
+
+    # Send an IPv4 and an IPv6 datagram back to back
+    for version in (4, 6):
+        flow = Flow(version, 100, 3740 + number, 0x3740 + number, host=90 + number)
+        case.frames(flow.pieces(in_order_pieces(lengths[0])), tuser=0x90 + number)
+        number += 1
+    case.wait_tx()
 
 
 def short_pieces(total, generator):
