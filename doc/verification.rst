@@ -88,7 +88,7 @@ against the reference model.
        fragments.
      - DR-04, DR-17
    * - ``+test=timeout``
-     - Timeouts, one of them expiring during a long last fragment, and five
+     - Timeouts, one of them expiring during a long last fragment, and ten
        attempts to fill the update queue with a timeout behind a backlog of
        page releases while job headers are read
      - DR-05
@@ -384,18 +384,24 @@ Each attempt ages its early datagram by one tick of 200 cycles, stops ageing
 before the too-long drops with a tick period of its own: 75, 79, 83, 87 and 91
 cycles. The early datagram expires at the first tick, while every other
 datagram is a tick younger. With the RTL as it stands the queue fills at the
-periods 83 to 86, so the third attempt catches the mutant. The periods step by
-the width of the window, so one attempt still catches it after the window has
-moved by up to 11 cycles towards shorter periods or 8 towards longer ones.
-Copies of the RTL with the mutant were each caught by one of the attempts: with
-one and four register slices added in front of the ingress (the third and the
-second attempt), with the ageing tick delayed by four and eight cycles (the
-second and the first), and with every tick four and eight cycles earlier (the
-fourth and the fifth). Before the attempts, the case tuned to one period caught
-only the copy with one register slice. The other attempts pass, and so do all
-five on the RTL without the mutant. The five attempts cost the run about 6,100
-cycles, and a fraction of a second. The sign-off mutant run with them gives the
-figures of the last column above, and the ``timeout`` run catches this mutant.
+periods 83 to 86, for 96 cycles. The periods step by the width of the window,
+so one attempt still fills the queue after the window has moved by up to 11
+cycles towards shorter periods or 8 towards longer ones.
+
+A job header must also be read while the queue is full. With the context loop
+as it stands, the gather takes the last job of the six 44-byte packets held
+behind the egress a cycle before the eighth entry arrives, so none of the first
+five attempts reads a header over the full queue. The case therefore makes the
+five attempts again with 1,000-byte packets behind the held egress. Each of
+their frames keeps the gather's next job waiting for about 33 cycles, so in the
+eighth attempt (period 83) job headers are read 27 and 59 cycles after the
+queue fills. The reads may move by up to 27 cycles earlier or 36 later against
+the full queue and one still meets it. With assertions off, a copy of the RTL
+with the mutant fails the ``timeout`` run in that attempt, with
+``DROP_COLLISION`` reading 1. With them on, the allocator's assertion that a
+key compare result follows an accepted verdict stops the run at its first job
+header read. Every attempt passes on the RTL without the mutant. The second
+five attempts add about 16,100 cycles and a second to the run.
 
 These survivors remain. The run's report names each of them in a note.
 

@@ -978,8 +978,13 @@ FULL_QUEUE_TICKS = (75, 79, 83, 87, 91)
 # Tick period that ages each attempt's early datagram by one tick before ageing is stopped
 EARLY_TICK = 200
 
+# Size of the packets held behind the egress in the second round of attempts. With 44-byte packets
+# the last job waiting for the gather is taken a cycle before the queue fills. Each 1,000-byte frame
+# holds the gather's next job for about 33 cycles, so two job headers are read over the full queue.
+LONG_HELD_BYTES = 1000
 
-def update_queue_full(case, tick, attempt):
+
+def update_queue_full(case, tick, attempt, held_bytes=44):
     """A timeout fills the update queue behind a release backlog, and job headers are read over it."""
     base = 0x6100 + 0x100 * attempt
     seed = 1100 + 100 * attempt
@@ -1009,7 +1014,7 @@ def update_queue_full(case, tick, attempt):
     # Queue six completed packets behind a held egress
     case.tready(TREADY_LOW)
     for index in range(6):
-        case.frame(v4(44, seed + 60 + index, base + 0x60 + index).whole())
+        case.frame(v4(held_bytes, seed + 60 + index, base + 0x60 + index).whole())
     case.idle(60)
 
     # Start ageing again, so that the early datagram expires at the first tick, a tick before any other
@@ -1103,6 +1108,10 @@ def timeout():
     # Full update queue at a job header read
     for attempt, tick in enumerate(FULL_QUEUE_TICKS):
         update_queue_full(case, tick, attempt)
+
+    # Again with longer packets behind the held egress, whose jobs are taken while the queue is full
+    for attempt, tick in enumerate(FULL_QUEUE_TICKS):
+        update_queue_full(case, tick, len(FULL_QUEUE_TICKS) + attempt, held_bytes=LONG_HELD_BYTES)
     case.finish(uncertain=("TX_FRAMES", "TX_DATAGRAMS", "DROPS", "DROP_TIMEOUT", "DROP_DUPLICATE"))
     return case
 
