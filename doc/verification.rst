@@ -430,6 +430,16 @@ key compare result follows an accepted verdict stops the run at its first job
 header read. Every attempt passes on the RTL without the mutant. The second
 five attempts add about 16,100 cycles and a second to the run.
 
+On the RTL of run 20 the draw is new. The base's whole sign-off on run 20
+left mutant 4 (``fast_start`` held at 1 for ``queue_length`` in
+``rfe_gather_planner``) and mutant 24 of all modules, and mutants 94 (the
+``header_2_job`` mutant above) and 109 of control logic, which gave 28 of 30
+and 18 of 20. The datagrams of unequal short fragments in the ``workload`` run
+(*Record list rows*) catch mutant 4, and the second five full-queue attempts
+catch mutant 94. With them, ``signoff run signoff/ustka_rfe.toml --only
+lock,design,bench,coverage,mutants -j 4`` on commit 95b89c0 gives 29 of 30
+(96.7%) and 19 of 20 (95%).
+
 These survivors remain. The run's report names each of them in a note.
 
 .. list-table::
@@ -440,11 +450,15 @@ These survivors remain. The run's report names each of them in a note.
      - Mutant
      - Reason
    * - All modules
-     - ``prep_length[11]`` stuck at 0 in the IPv6 cut length of
-       ``rfe_gather_framer``
-     - The bit is never 1 on that path. A cut fragment carries at most its
-       payload, which is the 11-bit MTU less the 48-byte header, rounded down
-       to 8 bytes, so at most 1,992 bytes. No input can change an output.
+     - Write pointer of the allocator's key-check status queue
+       (``u_alloc.u_status``) never advancing
+     - Every status lands in entry 0, so a queued status is read from a stale
+       entry when the read pointer is not 0. The only effect is the bank of a
+       fragment's first page, which may then be the bank of its datagram's
+       tail page. On a copy of the RTL with the mutant, a case built for it
+       sent the same frames in the same cycles as the RTL without it, and only
+       the chain bank check saw the difference. The sign-off's bench leaves
+       that check out, and no case in ``make bench`` drives the mutant yet.
    * - Control logic
      - Reset of ``push_1`` lost in ``rfe_context_completion``
      - ``push_1`` follows the completion push, which needs a valid entry in the
