@@ -47,7 +47,9 @@ against the reference model.
        asserts that ``rx_axis_tready`` has no bubble, and gives the activity for
        the power analysis. Last, short datagrams of two to eight fragments
        complete with the egress idle, and each must have a latency of at most
-       20 cycles (see *Rate and latency of short frames* below).
+       20 cycles (see *Rate and latency of short frames* below). Then
+       datagrams of short in-order fragments of different lengths, which the
+       gather sends from its record list (see *Record list rows* below).
      - DR-02, DR-03, DR-06
    * - ``+test=order``
      - Reverse and interleaved order, IPv4 with options, IPv6, unfragmented
@@ -89,7 +91,7 @@ against the reference model.
        fragments.
      - DR-04, DR-17
    * - ``+test=timeout``
-     - Timeouts, one of them expiring during a long last fragment, and five
+     - Timeouts, one of them expiring during a long last fragment, and ten
        attempts to fill the update queue with a timeout behind a backlog of
        page releases while job headers are read
      - DR-05
@@ -211,6 +213,31 @@ every 2.8 cycles (*Ustka-RFE specification*, section *Throughput*), so the
 bench does not show that miss. No case writes ``MTU`` while the gather reads a
 job ahead; the gather's reload of its MTU copy at the take was found by
 reasoning and is not covered by a test.
+
+Record list rows
+~~~~~~~~~~~~~~~~
+
+A job whose records the gather finds in its record list (*Ustka-RFE
+specification*, section *Re-fragmentation*) is read from a queue of rows in
+``rfe_gather_planner``, two offered a cycle. Each row is sized by its own
+record's length, and the lengths shift with the pages as rows are taken. When
+every record has 24 bytes, a queue whose lengths stay put still sizes every row
+right, so the mutant that holds ``fast_start`` at 1 where it selects the load of
+``queue_length`` passes the short datagrams above.
+
+The ``workload`` run therefore ends with datagrams whose fragments differ in
+length, all in order and none over 32 bytes: 24, 16, 8, 32 and 20 bytes; 32, 8,
+24, 16 and 12; 24, 8 and 17; and 24, 8, 16, 8, 32, 16, 8 and 20. Each is sent
+over IPv4 and over IPv6 with the egress idle, and the first is sent once more as
+an IPv4 and an IPv6 datagram back to back. No two one-beat frames follow each
+other, so ``rx_axis_tready`` must still never fall. The cases add 956 cycles,
+and the run takes 10,174. On a copy of the RTL with the mutant made by hand,
+all ten datagrams come out wrong:
+
+::
+
+   [8760] ERROR: output frame 174: 120 bytes, expected 120; first difference at byte 68 (got 00, expected 1f)
+   BENCH FAIL 10 errors in run workload
 
 Chain bank check
 ~~~~~~~~~~~~~~~~
@@ -403,18 +430,34 @@ Each attempt ages its early datagram by one tick of 200 cycles, stops ageing
 before the too-long drops with a tick period of its own: 75, 79, 83, 87 and 91
 cycles. The early datagram expires at the first tick, while every other
 datagram is a tick younger. With the RTL as it stands the queue fills at the
-periods 83 to 86, so the third attempt catches the mutant. The periods step by
-the width of the window, so one attempt still catches it after the window has
-moved by up to 11 cycles towards shorter periods or 8 towards longer ones.
-Copies of the RTL with the mutant were each caught by one of the attempts: with
-one and four register slices added in front of the ingress (the third and the
-second attempt), with the ageing tick delayed by four and eight cycles (the
-second and the first), and with every tick four and eight cycles earlier (the
-fourth and the fifth). Before the attempts, the case tuned to one period caught
-only the copy with one register slice. The other attempts pass, and so do all
-five on the RTL without the mutant. The five attempts cost the run about 6,100
-cycles, and a fraction of a second. The sign-off mutant run with them gives the
-figures of the last column above, and the ``timeout`` run catches this mutant.
+periods 83 to 86, for 96 cycles. The periods step by the width of the window,
+so one attempt still fills the queue after the window has moved by up to 11
+cycles towards shorter periods or 8 towards longer ones.
+
+A job header must also be read while the queue is full. With the context loop
+as it stands, the gather takes the last job of the six 44-byte packets held
+behind the egress a cycle before the eighth entry arrives, so none of the first
+five attempts reads a header over the full queue. The case therefore makes the
+five attempts again with 1,000-byte packets behind the held egress. Each of
+their frames keeps the gather's next job waiting for about 33 cycles, so in the
+eighth attempt (period 83) job headers are read 27 and 59 cycles after the
+queue fills. The reads may move by up to 27 cycles earlier or 36 later against
+the full queue and one still meets it. With assertions off, a copy of the RTL
+with the mutant fails the ``timeout`` run in that attempt, with
+``DROP_COLLISION`` reading 1. With them on, the allocator's assertion that a
+key compare result follows an accepted verdict stops the run at its first job
+header read. Every attempt passes on the RTL without the mutant. The second
+five attempts add about 16,100 cycles and a second to the run.
+
+On the RTL of run 20 the draw is new. The base's whole sign-off on run 20
+left mutant 4 (``fast_start`` held at 1 for ``queue_length`` in
+``rfe_gather_planner``) and mutant 24 of all modules, and mutants 94 (the
+``header_2_job`` mutant above) and 109 of control logic, which gave 28 of 30
+and 18 of 20. The datagrams of unequal short fragments in the ``workload`` run
+(*Record list rows*) catch mutant 4, and the second five full-queue attempts
+catch mutant 94. With them, ``signoff run signoff/ustka_rfe.toml --only
+lock,design,bench,coverage,mutants -j 4`` on commit 95b89c0 gives 29 of 30
+(96.7%) and 19 of 20 (95%).
 
 These survivors remain. The run's report names each of them in a note.
 
@@ -426,11 +469,15 @@ These survivors remain. The run's report names each of them in a note.
      - Mutant
      - Reason
    * - All modules
-     - ``prep_length[11]`` stuck at 0 in the IPv6 cut length of
-       ``rfe_gather_framer``
-     - The bit is never 1 on that path. A cut fragment carries at most its
-       payload, which is the 11-bit MTU less the 48-byte header, rounded down
-       to 8 bytes, so at most 1,992 bytes. No input can change an output.
+     - Write pointer of the allocator's key-check status queue
+       (``u_alloc.u_status``) never advancing
+     - Every status lands in entry 0, so a queued status is read from a stale
+       entry when the read pointer is not 0. The only effect is the bank of a
+       fragment's first page, which may then be the bank of its datagram's
+       tail page. On a copy of the RTL with the mutant, a case built for it
+       sent the same frames in the same cycles as the RTL without it, and only
+       the chain bank check saw the difference. The sign-off's bench leaves
+       that check out, and no case in ``make bench`` drives the mutant yet.
    * - Control logic
      - Reset of ``push_1`` lost in ``rfe_context_completion``
      - ``push_1`` follows the completion push, which needs a valid entry in the

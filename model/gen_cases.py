@@ -151,6 +151,7 @@ def workload():
             flow = v4(44, 300 + index, 0x3000 + index, host=40 + index)
             case.frame(flow.whole(), tuser=index & 0xFF)
     short_datagram_latency(case)
+    unequal_short_fragments(case)
     case.finish()
     return case
 
@@ -206,6 +207,39 @@ def short_datagram_latency(case):
     for index, flow in enumerate(held):
         case.frame(flow.piece(48, 24, False), tuser=0x78 + index)
         case.wait_tx()
+
+
+def in_order_pieces(sizes):
+    pieces = []
+    offset = 0
+    for position, size in enumerate(sizes):
+        pieces.append((offset, size, position < len(sizes) - 1))
+        offset += size
+    return pieces
+
+
+def unequal_short_fragments(case):
+    """Datagrams of three to eight short in-order fragments of different lengths, which the gather takes
+    from its record list with each row sized by its own record."""
+    case.tready(TREADY_HIGH)
+    case.wait_tx()
+    lengths = [[24, 16, 8, 32, 20], [32, 8, 24, 16, 12], [24, 8, 17], [24, 8, 16, 8, 32, 16, 8, 20]]
+
+    # Send each datagram over IPv4 and IPv6 with the egress idle
+    number = 0
+    for sizes in lengths:
+        for version in (4, 6):
+            flow = Flow(version, sum(sizes), 3740 + number, 0x3740 + number, host=90 + number)
+            case.frames(flow.pieces(in_order_pieces(sizes)), tuser=0x90 + number)
+            case.wait_tx()
+            number += 1
+
+    # Send an IPv4 and an IPv6 datagram back to back
+    for version in (4, 6):
+        flow = Flow(version, 100, 3740 + number, 0x3740 + number, host=90 + number)
+        case.frames(flow.pieces(in_order_pieces(lengths[0])), tuser=0x90 + number)
+        number += 1
+    case.wait_tx()
 
 
 def short_pieces(total, generator):
@@ -1007,8 +1041,13 @@ FULL_QUEUE_TICKS = (75, 79, 83, 87, 91)
 # Tick period that ages each attempt's early datagram by one tick before ageing is stopped
 EARLY_TICK = 200
 
+# Size of the packets held behind the egress in the second round of attempts. With 44-byte packets
+# the last job waiting for the gather is taken a cycle before the queue fills. Each 1,000-byte frame
+# holds the gather's next job for about 33 cycles, so two job headers are read over the full queue.
+LONG_HELD_BYTES = 1000
 
-def update_queue_full(case, tick, attempt):
+
+def update_queue_full(case, tick, attempt, held_bytes=44):
     """A timeout fills the update queue behind a release backlog, and job headers are read over it."""
     base = 0x6100 + 0x100 * attempt
     seed = 1100 + 100 * attempt
@@ -1038,7 +1077,7 @@ def update_queue_full(case, tick, attempt):
     # Queue six completed packets behind a held egress
     case.tready(TREADY_LOW)
     for index in range(6):
-        case.frame(v4(44, seed + 60 + index, base + 0x60 + index).whole())
+        case.frame(v4(held_bytes, seed + 60 + index, base + 0x60 + index).whole())
     case.idle(60)
 
     # Start ageing again, so that the early datagram expires at the first tick, a tick before any other
@@ -1132,6 +1171,10 @@ def timeout():
     # Full update queue at a job header read
     for attempt, tick in enumerate(FULL_QUEUE_TICKS):
         update_queue_full(case, tick, attempt)
+
+    # Again with longer packets behind the held egress, whose jobs are taken while the queue is full
+    for attempt, tick in enumerate(FULL_QUEUE_TICKS):
+        update_queue_full(case, tick, len(FULL_QUEUE_TICKS) + attempt, held_bytes=LONG_HELD_BYTES)
     case.finish(uncertain=("TX_FRAMES", "TX_DATAGRAMS", "DROPS", "DROP_TIMEOUT", "DROP_DUPLICATE"))
     return case
 
