@@ -474,10 +474,10 @@ These survivors remain. The run's report names each of them in a note.
      - Every status lands in entry 0, so a queued status is read from a stale
        entry when the read pointer is not 0. The only effect is the bank of a
        fragment's first page, which may then be the bank of its datagram's
-       tail page. On a copy of the RTL with the mutant, a case built for it
-       sent the same frames in the same cycles as the RTL without it, and only
-       the chain bank check saw the difference. The sign-off's bench leaves
-       that check out, and no case in ``make bench`` drives the mutant yet.
+       tail page. On a copy of the RTL with the mutant, the ``overlap`` run's
+       collision case (*Chain bank check*) sends the same frames in the same
+       cycles as on the RTL without it, and only the chain bank check of
+       ``make bench`` fails it. The sign-off's bench leaves that check out.
    * - Control logic
      - Reset of ``push_1`` lost in ``rfe_context_completion``
      - ``push_1`` follows the completion push, which needs a valid entry in the
