@@ -3,7 +3,7 @@ Ustka-RFE integration notes
 
 Four copies of ``ustka_rfe`` sit on the chip, one for each 200G port group,
 between the classifier and the egress scheduler. Each copy is one hardened
-block of 438.426 x 339.120 um (run 18) with its ingress stream on the west
+block of 448.686 x 345.600 um (run 20) with its ingress stream on the west
 edge, its egress stream on the east edge, and its AXI4-Lite, clock, reset and
 scan pins on the north edge. These notes give what the chip must provide at
 those pins.
@@ -32,8 +32,73 @@ The two clocks are related, and the paths between them are timed as synchronous
 paths. You must therefore deliver ``ctrl_clk`` from the divider with its rising
 edges aligned to those of ``clk`` at the block's pins. Inside the block both
 trees are balanced to one insertion delay, which the Liberty view states. Any
-phase error between the two pins is taken from the slack of the crossing paths,
-so treat it as skew in the chip's clock budget.
+phase error between the two pins is taken from the slack of the register paths
+between the clocks. The hand-off Liberty views hold no path inside the block
+from one clock to the other, so the chip cannot time these paths: time the pair
+with the phase error below as skew between ``clk`` and ``ctrl_clk``, on top of
+the 22 ps setup and 8 ps hold uncertainty that the block's constraints already
+take.
+
+The worst slack of those paths, with the sign-off's 5% derates (``make
+crossing-report``), is given below for the base on the sign-off's extraction of
+run 20, and for the ECO revision on the flow's extraction of run 21, whose
+sign-off has not been run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Register paths
+     - Setup at SS (ps)
+     - Hold at SS (ps)
+     - Setup at FF (ps)
+     - Hold at FF (ps)
+   * - Base, ``clk`` to ``ctrl_clk`` (129 ends)
+     - 219.7
+     - 40.9
+     - 377.0
+     - 15.5
+   * - Base, ``ctrl_clk`` to ``clk`` (74 ends)
+     - 38.1
+     - 109.3
+     - 340.3
+     - 36.5
+   * - ECO revision, ``clk`` to ``ctrl_clk`` (129 ends)
+     - 222.4
+     - 37.0
+     - 381.9
+     - 12.3
+   * - ECO revision, ``ctrl_clk`` to ``clk`` (85 ends)
+     - 10.4
+     - 103.0
+     - 334.9
+     - 33.5
+
+A ``ctrl_clk`` edge later than the ``clk`` edge at the pins costs the hold
+slack of the ``clk`` to ``ctrl_clk`` paths and the setup slack of the
+``ctrl_clk`` to ``clk`` paths. An earlier one costs the setup slack of the first
+and the hold slack of the second. The phase error allowed at the pins is
+therefore:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - ``ctrl_clk`` against ``clk``
+     - Base
+     - ECO revision
+     - Bound by
+   * - Later
+     - 15.5 ps
+     - 10.4 ps
+     - Hold of ``clk`` to ``ctrl_clk`` at FF (base), setup of ``ctrl_clk``
+       to ``clk`` at SS (ECO revision)
+   * - Earlier
+     - 36.5 ps
+     - 33.5 ps
+     - Hold of ``ctrl_clk`` to ``clk`` at FF
+
+Use the figures of the revision that you integrate.
 
 The AXI4-Lite port is timed against ``ctrl_clk``. The master must launch and
 capture on ``ctrl_clk``, or on the phase of ``clk`` that it marks.

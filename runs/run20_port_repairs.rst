@@ -160,3 +160,56 @@ equivalence of the synthesized and the routed netlist with the RTL
 (``EQUIVALENT``, exit 0).
 
 The picture in the README is this run's final layout (``make picture``).
+
+Sign-off
+--------
+
+``signoff run signoff/ustka_rfe.toml --record -j 10 --out build/signoff/base``
+ran on run 20's database from 02:12 (commit 9a3da6a). Every group that had
+reported passed:
+
+::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  size         2 of 2 items passed, 72 s
+   PASS  design       14 of 14 items passed, 74 s
+   PASS  bench        16 of 16 items passed, 104 s
+   PASS  structure    7 of 7 items passed, 112 s
+   PASS  coverage     3 of 3 items passed, 318 s
+   PASS  equiv        6 of 6 items passed, 411 s
+   PASS  crossings    5 of 5 items passed, 674 s
+   PASS  mutants      2 of 2 items passed, 724 s
+   PASS  grid         7 of 7 items passed, 950 s
+   PASS  gatesim      24 of 24 items passed, 1228 s
+   PASS  rtl          7 of 7 items passed, 1550 s
+   PASS  drc          3 of 3 items passed, 2233 s
+   PASS  lvs          7 of 7 items passed, 2944 s
+   PASS  placement    4 of 4 items passed, 3075 s
+   PASS  power        4 of 4 items passed, 5584 s
+   PASS  electrical   13 of 13 items passed, 6294 s
+   PASS  parasitics   3 of 3 items passed, 6304 s
+   PASS  slack        36 of 36 items passed, 6312 s
+   PASS  corners      11 of 11 items passed, 6312 s
+
+The timing group's reports give, in the ``func`` mode, setup slack of +18.9,
++116.5 and +160.8 ps at SS, TT and FF, and hold slack of +16.2, +8.4 and
++2.9 ps. The DRC deck ran on 315 of the die's 1,575 windows. The ``rtl`` group
+notes that 3 of its 145,112 compare points rest on 20,000 random cycles and not
+on a proof. The mutant draw left mutants 4 and 24 of all modules and 94 and 109
+of control logic (28 of 30 and 18 of 20).
+
+The timing group's audit of the ports at SS took 2 hours 20 minutes in the
+``func`` mode on one thread, and the same audit in the ``shift`` mode was
+running at 06:40, with the clock, SDC, constraint, exception and goals groups
+not yet reported. No verdict of this run is on record.
+
+The crossing report on the run's extraction (``make crossing-report
+CROSSING_SPEF=build/signoff/base/parasitics/SS.spef``):
+
+::
+
+   from      to        corner    setup ps    hold ps   paths
+   clk       ctrl_clk  ss           219.7       40.9     129
+   clk       ctrl_clk  ff           377.0       15.5     129
+   ctrl_clk  clk       ss            38.1      109.3      74
+   ctrl_clk  clk       ff           340.3       36.5      74
