@@ -104,7 +104,9 @@ against the reference model.
      - DR-02, DR-12, DR-15
    * - ``+test=mtu``
      - MTU changes during traffic, the smallest MTUs, an unfragmented IPv6
-       datagram cut with the identification counter, and IPv4 with DF
+       datagram cut with the identification counter, and IPv4 with DF. Last, an
+       ``MTU`` write while the gather reads a job ahead of its slot, which the
+       next job must use
      - DR-07, DR-08
    * - ``+test=registers``
      - Every register and its reset value, a write and a read in one cycle, and
@@ -210,9 +212,7 @@ cycle holds only a few contexts at this rate.
 
 No case holds a backlog of whole two-beat datagrams, which leave about one
 every 2.8 cycles (*Ustka-RFE specification*, section *Throughput*), so the
-bench does not show that miss. No case writes ``MTU`` while the gather reads a
-job ahead; the gather's reload of its MTU copy at the take was found by
-reasoning and is not covered by a test.
+bench does not show that miss.
 
 Record list rows
 ~~~~~~~~~~~~~~~~

@@ -1373,6 +1373,23 @@ def mtu():
     case.write("MTU", 1500)
     case.axi_wait()
     case.frames(v4(1600, 929, 0x8050).fragments(800))
+
+    # New MTU written while the gather reads a job ahead of its slot. The held egress keeps that job
+    # waiting for a slot, and the 1,000-byte packet arrives after the write, so it must be cut at 576
+    # although it starts reading in the cycle after that job is taken.
+    case.wait_tx()
+    case.tready(TREADY_LOW)
+    for index in range(5):
+        case.frame(v4(100, 930 + index, 0x8060 + index).whole(), tuser=index)
+    case.idle(100)
+    case.write("MTU", 576)
+    case.axi_wait()
+    case.frame(v4(1000, 935, 0x8065).whole(), tuser=5)
+    case.idle(100)
+    case.tready(TREADY_HIGH)
+    case.wait_tx()
+    case.write("MTU", 1500)
+    case.axi_wait()
     case.finish()
     return case
 
