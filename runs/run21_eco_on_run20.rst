@@ -85,3 +85,7 @@ their patched RTL with ``scan_en`` at 0 (``make eco1-equivalence``, ``make
 eco2-equivalence``, ``EQUIVALENT``, exit 0), and the scan flush passed on all
 16 chains after ECO 1 (46,267 flops) and after ECO 2 (46,298 flops). ``make
 views VIEW_BUILD=build/ustka_rfe_eco2`` wrote the ECO revision's hand-off views.
+
+Both patches were later rebased onto added bench cases (commits d7227ac and
+8bac1c4). Their RTL hunks are unchanged, and the patched copy's RTL equals the
+one that these databases were built from, file for file.
