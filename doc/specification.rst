@@ -355,7 +355,8 @@ fragment has been seen. Its checks are then made in this order:
    ``ACCEPT_ZERO_V6_CSUM`` is set. Otherwise the ones-complement fold of the
    running sum, the address sum (source and destination addresses as 16-bit
    words), 17 and the UDP length must be 0xFFFF. An overlapped datagram with a
-   nonzero checksum leaves this check to the gather.
+   nonzero checksum leaves this check to the gather. A datagram of fewer than
+   8 bytes fails this check.
 2. Length. The UDP length must equal the total length, and the offset-0
    fragment's inner length result must be true. The GTP-U length must equal the
    UDP length less 16. Unless the GTP-U E flag is set, the inner IP total length
