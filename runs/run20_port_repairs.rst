@@ -198,10 +198,27 @@ notes that 3 of its 145,112 compare points rest on 20,000 random cycles and not
 on a proof. The mutant draw left mutants 4 and 24 of all modules and 94 and 109
 of control logic (28 of 30 and 18 of 20).
 
-The timing group's audit of the ports at SS took 2 hours 20 minutes in the
-``func`` mode on one thread, and the same audit in the ``shift`` mode was
-running at 06:40, with the clock, SDC, constraint, exception and goals groups
-not yet reported. No verdict of this run is on record.
+The run ended after 6 hours 26 minutes with ``SIGNOFF OPEN``: 27 groups
+passed and only the latency goal is open. The timing group's audit of the ports
+at SS took about 2 hours 20 minutes in the ``func`` mode and 2 hours in the
+``shift`` mode, each on one thread, and most of the run's time. The groups that
+ended after it:
+
+::
+
+   PASS  exceptions   3 of 3 items passed, 21937 s
+   PASS  clocks       16 of 16 items passed, 21938 s
+   PASS  constrained  19 of 19 items passed, 21938 s
+   PASS  sdc          21 of 21 items passed, 21939 s
+   PASS  macros       19 of 19 items passed, 21943 s
+   PASS  ir           2 of 2 items passed, 22267 s
+   PASS  routing      5 of 5 items passed, 23156 s
+   OPEN  goals        3 of 4 items passed, 0 s
+           fail bench_latency_cycles: 26 (at most 17) [open: ...]
+   SIGNOFF OPEN ustka_rfe-base (not signed off): 27 passed; open: goals;
+     not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures are in ``runs/signoff.csv``.
 
 The crossing report on the run's extraction (``make crossing-report
 CROSSING_SPEF=build/signoff/base/parasitics/SS.spef``):

@@ -1,20 +1,20 @@
 name,figure,value
 ustka_rfe-base,bench_egress_cycles_1500,47
 ustka_rfe-base,bench_ingress_cycles_1500,47
-ustka_rfe-base,bench_latency_cycles,20
-ustka_rfe-base,cell_area_um2,26799.2
-ustka_rfe-base,core_area_um2,145339
-ustka_rfe-base,die_area_um2,148679
+ustka_rfe-base,bench_latency_cycles,26
+ustka_rfe-base,cell_area_um2,30636.6
+ustka_rfe-base,core_area_um2,151653
+ustka_rfe-base,die_area_um2,155066
 ustka_rfe-base,excepted_endpoints,8
 ustka_rfe-base,exceptions,10
-ustka_rfe-base,hold_slack_ns,0.00444
+ustka_rfe-base,hold_slack_ns,0.002933
 ustka_rfe-base,max_delays_ns,12.2221
 ustka_rfe-base,period_ns,0.7407
-ustka_rfe-base,power_mw,369.94
-ustka_rfe-base,setup_slack_ns,0.007671
-ustka_rfe-base,synth_cells,124018
-ustka_rfe-base,timed_endpoints,177290
-ustka_rfe-base,wire_length_um,2.37977e+06
+ustka_rfe-base,power_mw,377.677
+ustka_rfe-base,setup_slack_ns,0.018865
+ustka_rfe-base,synth_cells,147926
+ustka_rfe-base,timed_endpoints,199004
+ustka_rfe-base,wire_length_um,2.62982e+06
 ustka_rfe-eco,bench_egress_cycles_1500,47
 ustka_rfe-eco,bench_ingress_cycles_1500,47
 ustka_rfe-eco,bench_latency_cycles,20
