@@ -40,9 +40,8 @@ the 22 ps setup and 8 ps hold uncertainty that the block's constraints already
 take.
 
 The worst slack of those paths, with the sign-off's 5% derates (``make
-crossing-report``), is given below for the base on the sign-off's extraction of
-run 20, and for the ECO revision on the flow's extraction of run 21, whose
-sign-off has not been run.
+crossing-report``), is given below on the sign-off's extraction: of run 20 for
+the base, and of run 21 for the ECO revision.
 
 .. list-table::
    :header-rows: 1
@@ -64,15 +63,15 @@ sign-off has not been run.
      - 340.3
      - 36.5
    * - ECO revision, ``clk`` to ``ctrl_clk`` (129 ends)
-     - 222.4
-     - 37.0
-     - 381.9
-     - 12.3
+     - 217.9
+     - 42.3
+     - 375.7
+     - 16.6
    * - ECO revision, ``ctrl_clk`` to ``clk`` (85 ends)
-     - 10.4
-     - 103.0
-     - 334.9
-     - 33.5
+     - 23.2
+     - 91.9
+     - 341.4
+     - 27.0
 
 A ``ctrl_clk`` edge later than the ``clk`` edge at the pins costs the hold
 slack of the ``clk`` to ``ctrl_clk`` paths and the setup slack of the
@@ -90,12 +89,11 @@ therefore:
      - Bound by
    * - Later
      - 15.5 ps
-     - 10.4 ps
-     - Hold of ``clk`` to ``ctrl_clk`` at FF (base), setup of ``ctrl_clk``
-       to ``clk`` at SS (ECO revision)
+     - 16.6 ps
+     - Hold of ``clk`` to ``ctrl_clk`` at FF
    * - Earlier
      - 36.5 ps
-     - 33.5 ps
+     - 27.0 ps
      - Hold of ``ctrl_clk`` to ``clk`` at FF
 
 Use the figures of the revision that you integrate.
