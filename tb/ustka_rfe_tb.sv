@@ -44,6 +44,8 @@ module ustka_rfe_tb;
   localparam logic [15:0] LATENCY_CONTENTION = 16'h0008;
   localparam logic [15:0] LATENCY_OTHER_BANK = 16'h0010;
   localparam logic [15:0] LATENCY_BOUND     = 16'h0020;
+  localparam logic [15:0] EGRESS_BACKLOG    = 16'h0040;
+  localparam logic [15:0] EGRESS_BACKLOG_LAST = 16'h0080;
   localparam logic [15:0] FRAME_MEASURE     = 16'h0001;
   localparam logic [15:0] FRAME_TAIL_LANES  = 16'h0002;
 
@@ -216,6 +218,14 @@ module ustka_rfe_tb;
   int     latency_samples;
   int     marked_samples;
   int     bound_samples;
+  bit     backlog_datagram;
+  bit     backlog_last_datagram;
+  bit     backlog_open;
+  longint backlog_first;
+  int     backlog_beats;
+  int     backlog_frames;
+  int     backlog_version;
+  int     backlog_samples;
   bit     tx_hold_valid;
   logic [255:0] tx_hold_data;
   logic [31:0]  tx_hold_keep;
@@ -537,12 +547,58 @@ module ustka_rfe_tb;
     end
   endtask
 
+  // Beats and cycles of a marked backlog, from its first output beat to its last
+  task automatic measure_backlog(input int flags);
+    longint last_beat;
+    if (!backlog_open) begin
+      backlog_open = 1'b1;
+      backlog_first = tx_frame_first;
+      backlog_beats = 0;
+      backlog_frames = 0;
+      backlog_version = int'(tx_bytes[0][7:4]);
+    end
+    backlog_beats += (tx_length + 31) / 32;
+    backlog_frames++;
+    if (backlog_last_datagram && (flags & DATAGRAM_LAST) != 0) begin
+      backlog_open = 1'b0;
+      last_beat = cycle + 1;
+
+      // Count it only when tx_axis_tready stayed high from the first beat
+      if (tready_low_cycle < backlog_first) begin
+        backlog_samples++;
+        $display("[%0d] INFO egress_backlog_two_beat_ipv%0d %0d beats in %0d cycles, %0d frames", cycle,
+                 backlog_version, backlog_beats, last_beat - backlog_first + 1, backlog_frames);
+      end
+    end
+  endtask
+
+  // Check that every marked backlog gave a sample
+  task automatic check_backlog_marks();
+    int marked;
+    marked = 0;
+    for (int i = 0; i < expected_frames; i++) begin
+      if ((frame_flags[i] & EGRESS_BACKLOG_LAST) != 0) begin
+        marked++;
+      end
+    end
+    if (backlog_samples != marked) begin
+      fail($sformatf("%0d of %0d marked backlogs were measured", backlog_samples, marked));
+    end
+  endtask
+
   // Latency and egress figures of one matched frame
   task automatic frame_accepted(input int length);
     int flags;
     longint completion;
     int sample;
     flags = frame_flags[expected_pointer];
+    if ((flags & DATAGRAM_FIRST) != 0) begin
+      backlog_datagram = (flags & EGRESS_BACKLOG) != 0;
+      backlog_last_datagram = (flags & EGRESS_BACKLOG_LAST) != 0;
+    end
+    if (backlog_datagram) begin
+      measure_backlog(flags);
+    end
     if ((flags & DATAGRAM_FIRST) != 0) begin
       datagram_completer = frame_completer[expected_pointer];
       if (datagram_completer < MAX_RX_FRAMES) begin
@@ -1545,6 +1601,10 @@ module ustka_rfe_tb;
     latency_samples = 0;
     marked_samples = 0;
     bound_samples = 0;
+    backlog_datagram = 1'b0;
+    backlog_last_datagram = 1'b0;
+    backlog_open = 1'b0;
+    backlog_samples = 0;
     tx_frames_seen = 0;
     tx_datagrams_seen = 0;
     expected_pointer = 0;
@@ -1623,6 +1683,7 @@ module ustka_rfe_tb;
     final_check();
     check_latency_marks();
     check_latency_bound_marks();
+    check_backlog_marks();
     if (test_name == "workload") begin
       if (ingress_samples == 0 || egress_samples == 0 || latency_samples == 0) begin
         fail($sformatf("workload figures not measured (%0d ingress, %0d egress, %0d latency samples)",
