@@ -49,6 +49,8 @@ DATAGRAM_OPTIONAL = 0x4
 LATENCY_CONTENTION = 0x8
 LATENCY_OTHER_BANK = 0x10
 LATENCY_BOUND = 0x20
+EGRESS_BACKLOG = 0x40
+EGRESS_BACKLOG_LAST = 0x80
 
 # Cycles credited to an operation whose length depends on the engine
 UNKNOWN_CYCLES = 5000
@@ -274,7 +276,7 @@ class Case:
                 for position, frame in enumerate(output.frames):
                     flags = 0
                     if position == 0:
-                        flags |= DATAGRAM_FIRST | output.latency_flags
+                        flags |= DATAGRAM_FIRST | output.latency_flags | output.backlog_flags
                     if position == len(output.frames) - 1:
                         flags |= DATAGRAM_LAST
                     if output.optional:
@@ -301,6 +303,15 @@ class Case:
         output = self.engine.outputs[-1]
         assert output.completer == self.frame_count - 1
         output.latency_flags |= LATENCY_BOUND
+
+    def mark_backlog(self, count):
+        """The bench measures how fast the last count datagrams, held behind tx_axis_tready, leave. They
+        must be all that the egress holds since the last wait."""
+        assert len(self.engine.outputs) - self.waited_outputs == count
+        outputs = self.engine.outputs[-count:]
+        for output in outputs:
+            output.backlog_flags = EGRESS_BACKLOG
+        outputs[-1].backlog_flags |= EGRESS_BACKLOG_LAST
 
     def mark_optional(self, count):
         """The last count datagrams may be missing from the output."""

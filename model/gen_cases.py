@@ -156,10 +156,10 @@ def workload():
     return case
 
 
-def extension_flow(total, seed, identification, host):
-    """An IPv4 datagram shorter than an inner IP header: UDP and GTP-U headers with the E flag, whose
-    inner length is not checked, four bytes of extension fields and pattern bytes."""
-    flow = v4(40, seed, identification, host=host)
+def extension_flow(total, seed, identification, host, version=4):
+    """A datagram shorter than an inner IP header: UDP and GTP-U headers with the E flag, whose inner
+    length is not checked, four bytes of extension fields and pattern bytes."""
+    flow = Flow(version, 40, seed, identification, host=host)
     header = bytearray(20)
     header[0:2] = GTPU_PORT.to_bytes(2, "big")
     header[2:4] = GTPU_PORT.to_bytes(2, "big")
@@ -1210,6 +1210,7 @@ def backpressure():
     for index in range(4):
         case.frames(v4(3000, 880 + index, 0x7300 + index).fragments(1000))
     egress_rate_short(case)
+    two_beat_backlog(case)
     case.finish()
     return case
 
@@ -1224,6 +1225,26 @@ def held_egress_backlog(case, flows):
     case.egress_rate(True)
     case.wait_tx()
     case.egress_rate(False)
+
+
+# Whole packets of two beats in each held backlog
+BACKLOG_PACKETS = 30
+
+
+def two_beat_backlog(case):
+    """Whole IPv4 packets of 44-byte frames, then IPv6 packets of 64-byte frames, complete behind a held
+    tx_axis_tready. The bench measures the beats and cycles in which each backlog leaves, and asserts
+    no rate."""
+    for version, seed in ((4, 7700), (6, 7740)):
+        case.wait_tx()
+        case.tready(TREADY_LOW)
+        for index in range(BACKLOG_PACKETS):
+            flow = extension_flow(24, seed + index, 0x7700 + index, host=400 + index, version=version)
+            case.frame(flow.whole(), tuser=index)
+        case.mark_backlog(BACKLOG_PACKETS)
+        case.idle(200)
+        case.tready(TREADY_HIGH)
+    case.wait_tx()
 
 
 # Cycle period in units of 0.1 ps, and the framing around each packet of an Ethernet port

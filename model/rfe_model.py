@@ -242,6 +242,7 @@ class Output:
         self.completer = completer
         self.optional = False
         self.latency_flags = 0
+        self.backlog_flags = 0
 
 
 # The engine sees frames in arrival order with the cycles of their first and
