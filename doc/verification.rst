@@ -100,7 +100,8 @@ against the reference model.
        queued behind it, and interleaved 200-byte fragments with the egress rate
        asserted. Then short packets and two-beat output fragments behind a held
        egress with the egress rate asserted, and short packets at the port
-       group's rate, none of them lost.
+       group's rate, none of them lost. Last, backlogs of whole two-beat
+       packets behind a held egress, whose rate is measured but not asserted.
      - DR-02, DR-12, DR-15
    * - ``+test=mtu``
      - MTU changes during traffic, the smallest MTUs, an unfragmented IPv6
@@ -210,9 +211,16 @@ shortens that to about 130, 180, 280 and 550 packets, so the run stays short
 and the counts are still near twice those. A block that sends one beat a
 cycle holds only a few contexts at this rate.
 
-No case holds a backlog of whole two-beat datagrams, which leave about one
-every 2.8 cycles (*Ustka-RFE specification*, section *Throughput*), so the
-bench does not show that miss.
+The ``backpressure`` run ends with two backlogs of whole two-beat packets:
+thirty IPv4 packets of 44-byte frames, then thirty IPv6 packets of 64-byte
+frames, each set complete behind a held ``tx_axis_tready``, which then stays
+high. The run measures each from its first output beat to its last and prints
+``INFO egress_backlog_two_beat_ipv4 60 beats in 81 cycles, 30 frames`` and
+``INFO egress_backlog_two_beat_ipv6 60 beats in 80 cycles, 30 frames``, about
+one datagram every 2.7 cycles. That is below the one beat a cycle that the
+requirements ask for frames of two beats or more. It is a known miss, which
+*Ustka-RFE specification*, section *Throughput*, states, so the bench asserts
+no rate for these backlogs.
 
 Record list rows
 ~~~~~~~~~~~~~~~~
@@ -361,8 +369,9 @@ not read them.
 
 The workload run also prints ``INFO bounded_latency_cycles`` for each short
 datagram that the bench holds to 20 cycles, and the backpressure run prints
-``INFO egress_burst`` for each burst under the egress rate check. The sign-off
-does not read them either.
+``INFO egress_burst`` for each burst under the egress rate check, and ``INFO
+egress_backlog_two_beat_ipv4`` and ``INFO egress_backlog_two_beat_ipv6`` for its
+backlogs of two-beat packets. The sign-off does not read them either.
 
 Coverage and mutants
 --------------------
