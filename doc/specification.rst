@@ -522,7 +522,8 @@ block carries 1,500 x 8 bits in 34.8 ns, or 345 Gb/s each way. That is 1.7 times
 the port group's 200 Gb/s.
 
 A backlog of whole datagrams of three beats or more leaves back to back. Whole
-datagrams of two beats leave about one every 2.8 cycles, because a slot is held
+datagrams of two beats leave about one every 2.7 cycles (the testbench's
+``backpressure`` run), because a slot is held
 from the job to the last beat and only the offered job is read ahead of its
 slot. A datagram of several records leaves no faster than the gather plans it,
 about one every eight cycles for three records of 24 bytes. Whole packets
