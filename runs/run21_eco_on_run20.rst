@@ -89,3 +89,68 @@ views VIEW_BUILD=build/ustka_rfe_eco2`` wrote the ECO revision's hand-off views.
 Both patches were later rebased onto added bench cases (commits d7227ac and
 8bac1c4). Their RTL hunks are unchanged, and the patched copy's RTL equals the
 one that these databases were built from, file for file.
+
+Sign-off
+--------
+
+``signoff run signoff/ustka_rfe.toml -D variant=eco --record -j 10 --out
+build/signoff/eco`` ran on run 21's ECO 2 database from 09:35 (commit 6e634e3).
+A first start at commit bb85095 failed the ``frozen`` group's
+clock tree item on ``u_context.u_update.staged_job[0][8]`` and
+``staged_job[1][8]``: ECO 2 adds these two flops beside ``direct_job[*][8]``,
+and the exception list still held the 31 flops of the earlier RTL's ECOs.
+Commit 6e634e3 lists all 33 flops that ``eco_changes.txt`` of both stages
+gives, and the run was started again. The groups that reported passed:
+
+::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  size         2 of 2 items passed, 92 s
+   PASS  design       14 of 14 items passed, 97 s
+   PASS  bench        16 of 16 items passed, 140 s
+   PASS  structure    7 of 7 items passed, 187 s
+   PASS  crossings    5 of 5 items passed, 593 s
+   PASS  equiv        6 of 6 items passed, 631 s
+   PASS  mutants      2 of 2 items passed, 964 s
+   PASS  coverage     3 of 3 items passed, 990 s
+   PASS  frozen       6 of 6 items passed, 1063 s
+           note: clock_tree: frozen.except allows 33 changes
+   PASS  gatesim      24 of 24 items passed, 1555 s
+   PASS  lvs          7 of 7 items passed, 1867 s
+   PASS  rtl          7 of 7 items passed, 2107 s
+   PASS  drc          3 of 3 items passed, 2705 s
+   PASS  placement    4 of 4 items passed, 4825 s
+   PASS  electrical   13 of 13 items passed, 5644 s
+   PASS  parasitics   3 of 3 items passed, 5654 s
+   PASS  slack        36 of 36 items passed, 5666 s
+   PASS  corners      11 of 11 items passed, 5668 s
+   PASS  grid         7 of 7 items passed, 5800 s
+
+The timing group's reports give, in the ``func`` mode, setup slack of +14.5,
++116.7 and +160.5 ps at SS, TT and FF, and hold slack of +16.1, +8.3 and
++2.9 ps. The DRC deck ran on 315 of the die's 1,575 windows. The ``rtl`` group
+notes that 1 of its 145,211 compare points rests on 20,000 random cycles and
+not on a proof. The mutant draw from the patched RTL left mutants 0, 3 and 25
+of all modules and 104 and 109 of control logic (27 of 30 and 18 of 20).
+Mutants 0, 3 and 104 sit in logic that only an overlapped datagram reaches,
+which ECO 1 drops, and 109 is the base's argued survivor. Mutant 25 holds the
+write enable of bank 1's low page macro at 1, which the ``exhaust`` run's last
+section of patch 01 no longer catches on this RTL (*Ustka-RFE verification
+plan*, section *Mutants of the ECO revision*).
+
+When this record was written, the timing group's audit of the ports at SS was
+in its ``shift`` mode, and the groups that follow it (exceptions, clocks,
+constrained, sdc, macros, ir, routing and goals) had not reported, so the run
+has no verdict on record here.
+
+The crossing report on the run's extraction (``make crossing-report
+CROSSING_BUILD=build/ustka_rfe_eco2
+CROSSING_SPEF=build/signoff/eco/parasitics/SS.spef``):
+
+::
+
+   from      to        corner    setup ps    hold ps   paths
+   clk       ctrl_clk  ss           217.9       42.3     129
+   clk       ctrl_clk  ff           375.7       16.6     129
+   ctrl_clk  clk       ss            23.2       91.9      85
+   ctrl_clk  clk       ff           341.4       27.0      85
