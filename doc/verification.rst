@@ -615,29 +615,20 @@ Mutants of the ECO revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 With ``-D variant=eco`` the sign-off draws its mutants from the patched RTL in
-``build/eco/src``. Besides the base's two survivors, the draw leaves mutants 0,
-3 and 24 of all modules and 101 of control logic, which the base's ``overlap``
-run catches. ECO 1 drops every overlapped datagram before it reaches the
-gather, so that run no longer sends one through the verify pass. The figures
-come from ``signoff run signoff/ustka_rfe.toml -D variant=eco --only
-lock,design,bench,mutants -j 4``.
+``build/eco/src``. In the ECO revision's whole sign-off on run 21 the draw
+caught 27 of 30 mutants of all modules and 18 of 20 of control logic, against
+bars of 26 and 14. It left mutants 0, 3 and 25 of all modules and 104 and 109
+of control logic. Mutant 109 is the base's argued survivor (section *Mutant
+results*). Mutants 0, 3 and 104 sit in logic that the base's ``overlap`` run
+reaches, but ECO 1 drops every overlapped datagram before it reaches the
+gather, so that run no longer sends one through the verify pass. Mutant 25
+holds the write enable of bank 1's low page macro at 1, the mutant that the
+``exhaust`` run's last section below was written for. On the repaired RTL that
+section no longer catches it, so it survives without a test.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 25 25 25 25
-
-   * - Draw
-     - Bar
-     - Before the paired read section
-     - After it
-   * - All modules
-     - 26 of 30
-     - 26 of 30 (86.7%)
-     - 27 of 30 (90%)
-   * - Control logic
-     - 14 of 20
-     - 18 of 20 (90%)
-     - 18 of 20 (90%)
+The rest of this section describes that section and the unreachable logic as
+they were argued for the draw on release 1.0's RTL, where the mutants were
+numbered 24, 0, 3 and 101.
 
 Mutant 24 holds the write enable of bank 1's low page macro at 1
 (``u_pagebuf.g_bank[1].u_ram_low``). Every read of the bank then also writes the
