@@ -567,9 +567,10 @@ built equals run 18's byte for byte (from commit 6b756c9, 17 steps in 17
 minutes, on run 15). From a clean checkout of commit 6a3d637, beside a release
 run that used twelve of the machine's cores, all 17 steps passed in 13 minutes,
 with the same database, and from a clean checkout of release 1.0 (commit
-49f6281) all 17 passed in 9 minutes. From clean checkouts of commits 6165a76 and
-279fe8b, each beside a whole sign-off run at ten jobs, all 17 steps passed in
-20 minutes, and the final database equals run 20's byte for byte. CI does not run the ECO stages, whose
+49f6281) all 17 passed in 9 minutes. From clean checkouts of commits 6165a76,
+279fe8b and f49069c, each beside a whole sign-off run at ten jobs, all 17 steps
+passed in 19 to 20 minutes, and the final database equals run 20's byte for
+byte. CI does not run the ECO stages, whose
 layout and proofs ``make eco1 eco2`` and the targets beside them run. It does
 not run ``make bench`` with its chain bank check (see *Chain bank check*); the
 sign-off's bench runs, which CI does run, leave that check out.
