@@ -631,6 +631,14 @@ The rest of this section describes that section and the unreachable logic as
 they were argued for the draw on release 1.0's RTL, where the mutants were
 numbered 24, 0, 3 and 101.
 
+The reference model does not predict the allocator's failures under page
+pressure. The allocator ranks two banks of each parity, and a first page whose
+two candidates of the only parity with free pages are both excluded (the open
+bank and the datagram's tail bank) is dropped as out of pages with 29 pages
+still free. With generator seed 30 in place of its own, the ``exhaust`` run's
+last section fails on the unmutated ECO revision this way, leaving one page and
+one context in use. Any stimulus under page pressure can meet this.
+
 Mutant 24 holds the write enable of bank 1's low page macro at 1
 (``u_pagebuf.g_bank[1].u_ram_low``). Every read of the bank then also writes the
 bank's last write data into the row that it reads. The read itself returns the
