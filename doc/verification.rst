@@ -618,88 +618,106 @@ Mutants of the ECO revision
 With ``-D variant=eco`` the sign-off draws its mutants from the patched RTL in
 ``build/eco/src``. In the ECO revision's whole sign-off on run 21 the draw
 caught 27 of 30 mutants of all modules and 18 of 20 of control logic, against
-bars of 26 and 14. It left mutants 0, 3 and 25 of all modules and 104 and 109
+bars of 26 and 14, and left mutants 0, 3 and 25 of all modules and 104 and 109
 of control logic. Mutant 109 is the base's argued survivor (section *Mutant
 results*). Mutants 0, 3 and 104 sit in logic that the base's ``overlap`` run
 reaches, but ECO 1 drops every overlapped datagram before it reaches the
-gather, so that run no longer sends one through the verify pass. Mutant 25
-holds the write enable of bank 1's low page macro at 1, the mutant that the
-``exhaust`` run's last section below was written for. On the repaired RTL that
-section no longer catches it, so it survives without a test.
+gather. Mutant 25 holds the write enable of bank 1's low page macro at 1, and
+the ``exhaust`` run now has a section that catches it (below). With that
+section, ``signoff run signoff/ustka_rfe.toml -D variant=eco --only
+lock,design,bench,mutants -j 4`` gives 28 of 30 and 18 of 20: the draw leaves
+mutants 0, 3, 104 and 109, and the ``exhaust`` run catches both 24 and 25.
 
-The rest of this section describes that section and the unreachable logic as
-they were argued for the draw on release 1.0's RTL, where the mutants were
-numbered 24, 0, 3 and 101.
+Every read of bank 1's low macro with mutant 25 also writes the bank's last
+write data into the row that it reads. The read itself returns the old word, so
+only a row that is read twice shows the change. Without the verify pass, only a
+refused paired read does that. The row issuer offers a page's last row together
+with the next page's first row. When the first read is refused because the page
+writer wrote its bank in the cycle before, and the second is taken, the pair is
+offered again in the next cycle and the second row is read again, once for each
+refused cycle.
+
+The allocator keeps a new page out of the banks that the gather reads next (its
+two oldest page descriptors, its offers and a speculative first page) and learns
+them a cycle or two late. A pair whose first page is a later one-row page can
+therefore meet the page writer, which stays in a bank for a whole page while
+fewer pages are free than an early page end needs. Patch 01 adds two sections
+to the ``exhaust`` run for this (``model/gen_cases.py``):
+
+* ``paired_reads_meet_writes`` holds 68 datagrams of seven pages, whose first
+  fragment of 1,288 bytes ends in a one-row page, and in each of 200 attempts
+  completes one while a new one's first two fragments follow after a random gap
+  of 0 to 47 cycles. On this RTL it gives no meeting in bank 1. It is the
+  section that catches mutant 24, which changes the allocator's status queue
+  write pointer.
+* ``paired_reads_of_one_row_pages`` then holds 127 datagrams of four pages sent
+  back to back, which take their pages from the banks in turn, and completes
+  every fourth of the first 32. Most free pages then lie in banks 0 to 3, and
+  the pages of later datagrams come back to the same banks. In each of 160
+  attempts, a datagram of eight one-row fragments of 16 to 32 bytes completes,
+  and the 1,480-byte first fragment of another datagram follows right behind
+  it, so that the page writer fills whole pages while the gather reads the
+  one-row pages two at a time. Run without the first section before it, this
+  section gave 27 such meetings in a trace, with 173 refused cycles in all, 9
+  of them with the second row in bank 1.
+
+The run takes 92,346 cycles, and 7.1 s in ``make eco-bench``. On a copy of the
+patched RTL with mutant 25 made by hand, the run fails in the second section:
+
+::
+
+   [68803] ERROR: output frame 1009: 236 bytes, expected 236; first difference at byte 52 (got a9, expected 0a)
+   [69841] ERROR: output frame 1026: 220 bytes, expected 220; first difference at byte 84 (got 8a, expected 2b)
+   [73271] ERROR: output frame 1079: 212 bytes, expected 212; first difference at byte 44 (got 25, expected 40)
+   [77855] ERROR: output frame 1150: 212 bytes, expected 212; first difference at byte 164 (got 9b, expected 3a)
+   [82005] ERROR: output frame 1217: 220 bytes, expected 220; first difference at byte 52 (got dc, expected 0a)
+   BENCH FAIL 5 errors in run exhaust
+
+The meetings depend on the cycle. With the one-row page section alone, seeds 29
+to 33 of its generator gave 3 to 8 damaged frames, and passed on the RTL
+without the mutant; behind the first section only its own seed, 31, was run. The catch
+rests on the allocator's order of banks and on cycle alignment, and the bench
+does not count meetings, so a change to the allocator can weaken it unseen.
 
 The reference model does not predict the allocator's failures under page
 pressure. The allocator ranks two banks of each parity, and a first page whose
 two candidates of the only parity with free pages are both excluded (the open
 bank and the datagram's tail bank) is dropped as out of pages with 29 pages
-still free. With generator seed 30 in place of its own, the ``exhaust`` run's
-last section fails on the unmutated ECO revision this way, leaving one page and
-one context in use. Any stimulus under page pressure can meet this.
+still free. With generator seed 30 in place of its own, the first section
+fails on the unmutated ECO revision this way, leaving one page and one context
+in use. Any stimulus under page pressure can meet this.
 
-Mutant 24 holds the write enable of bank 1's low page macro at 1
-(``u_pagebuf.g_bank[1].u_ram_low``). Every read of the bank then also writes the
-bank's last write data into the row that it reads. The read itself returns the
-old word, so only a row that is read twice shows the change. Without the verify
-pass, only a refused paired read does that. The row issuer offers a page's last
-row together with the next page's first row, and when the first read is refused
-and the second is taken, the second row is read again. The first read is
-refused when the page writer wrote the same bank in the cycle before.
-
-Patch 01 therefore adds a last section to the ``exhaust`` run
-(``paired_reads_meet_writes`` in ``model/gen_cases.py``). It holds 68 datagrams
-of seven pages, which leaves fewer free pages than an early page end needs, so
-the page writer stays in a bank for its whole page. Each datagram's first
-fragment has 1,288 bytes and ends in a one-row page, and its second fragment is
-one row of 8 to 24 bytes. The banks that the allocator avoids cover only the
-gather's two oldest page descriptors, so the writer can open a page in the bank
-of a third. When that descriptor is the one-row page, its read is refused
-beside the taken read of the second fragment's row. In each of 200 attempts, one
-held datagram is completed by its last fragment, and a new datagram's first two
-fragments follow after a random gap of 0 to 47 cycles. The meeting depends on
-the cycle. It happens in six of the attempts, two of them with the second row
-in bank 1. The run grows from 16,210 to 52,048 cycles. In the sign-off's bench
-it takes 4.8 s instead of 1.5 s, and the twelve runs take 17 s together instead
-of 13 s, within the 40 s stated above. In ``make eco-bench`` they take 12 s. On a copy of the patched RTL with mutant 24 made by hand, the
-run fails, and the sign-off's mutant check catches the mutant in it:
-
-::
-
-   [29010] ERROR: output frame 557: 1356 bytes, expected 1356; first difference at byte 1308 (got 7c, expected de)
-   [38148] ERROR: output frame 638: 1388 bytes, expected 1388; first difference at byte 1308 (got 5e, expected 90)
-   BENCH FAIL 2 errors in run exhaust
-
-Mutants 0, 3 and 101 survive, and no test can catch them in this revision,
+Mutants 0, 3 and 104 survive, and no test can catch them in this revision,
 because each sits in logic that only an overlapped datagram reaches. The
 reasons below are an argument from the patched RTL, not a proof. Line numbers
 refer to the files in ``build/eco/src/rtl``.
 
 * In ``rfe_context_update.sv`` an overlap (``record_overlap``) joins the
-  reasons that drop the datagram (lines 749 and 752). The context word is
-  therefore stored or forwarded only when the fragment found no overlap
-  (``update_store``, line 754, used at lines 253 and 254), and the stored flag,
-  ``update_old.overlap || record_overlap`` (line 789), is the old one. A new
-  context starts from a zero word (line 436). A job comes only from an update
-  that stores a completed datagram (``last_check``, line 938, and
-  ``check_pass``, line 1048), either from that update's word (lines 959 and
-  981) or from the context word read back (line 1244). Every stored word and
-  every job therefore has ``overlap`` at 0.
+  reasons that drop the datagram (lines 769 and 772). The context word is
+  therefore stored or forwarded with its updates only when the fragment found
+  no overlap (``update_store``, line 774, used at lines 249 and 782), and the
+  stored flag, ``update_old.overlap || record_overlap`` (line 816), is the old
+  one. The only other store, the clear of a context whose first fragment has a
+  frame length error (``update_clear``, line 778), follows no record, so that
+  fragment finds no run to overlap. A new context starts from a zero word (line
+  453). A job comes only from an update that stores a completed datagram
+  (``last_check``, line 968, and ``check_pass``, line 1081), either from that
+  update's word (lines 989 and 1012) or from the context word read back (line
+  1295). Every stored word and every job therefore has ``overlap`` at 0.
 * In ``rfe_gather.sv`` the verify pass starts only for a job with ``overlap``
-  set (``verify_start``, line 225). The planner keeps the flag as ``overlap_q``
-  (``rfe_gather_planner.sv``, line 244) and, with it at 0, stays in its branch
-  without overlap (lines 259 to 291). That branch sets ``segment_verify`` to 0
-  (lines 269 and 285) and never enters ``STEP_SCAN`` (line 305), the only user
-  of ``scan_cuts`` (lines 199 and 200). Mutant 101 inverts a term of
+  set (``verify_start``, line 271). The planner keeps the flag as ``overlap_q``
+  (``rfe_gather_planner.sv``, line 261) and, with it at 0, stays in its branch
+  without overlap (line 276). That branch sets ``segment_verify`` to 0 (lines
+  286 and 302) and never enters ``STEP_SCAN`` (line 320), the only user of
+  ``scan_cuts`` (lines 216, 217 and 323). Mutant 104 inverts a term of
   ``scan_cuts``.
 * No row is then marked for the verify pass, so ``u_verify`` gets no beat
-  (``rfe_gather.sv``, line 461). Its ``stage_1``, ``last_2`` and ``last_3`` stay
+  (``rfe_gather.sv``, line 532). Its ``stage_1``, ``last_2`` and ``last_3`` stay
   0 (``rfe_gather_verify.sv``, lines 125 to 128), and ``verdict_valid`` never
-  rises (lines 137 to 149). Mutant 3 holds a term of ``last_2``'s next value at
-  0, which it is in every cycle anyway.
+  rises (lines 137 to 148). Mutant 3 changes the reset branch of ``last_2``,
+  which is 0 in every cycle with or without it.
 * Mutant 0 changes the IPv4 address sum that ``rfe_gather_header.sv`` forms
-  (line 158). Its only reader is ``u_verify`` (``rfe_gather.sv``, line 465),
+  (line 172). Its only reader is ``u_verify`` (``rfe_gather.sv``, line 536),
   where it reaches ``verdict_pass`` alone, which counts only while
   ``verdict_valid`` is high.
 
