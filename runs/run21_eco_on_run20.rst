@@ -86,9 +86,9 @@ eco2-equivalence``, ``EQUIVALENT``, exit 0), and the scan flush passed on all
 16 chains after ECO 1 (46,267 flops) and after ECO 2 (46,298 flops). ``make
 views VIEW_BUILD=build/ustka_rfe_eco2`` wrote the ECO revision's hand-off views.
 
-Both patches were later rebased onto added bench cases (commits d7227ac and
-8bac1c4). Their RTL hunks are unchanged, and the patched copy's RTL equals the
-one that these databases were built from, file for file.
+Both patches were later rebased onto added bench cases (commits d7227ac,
+8bac1c4 and 47d4d45). Their RTL hunks are unchanged, and the patched copy's RTL
+equals the one that these databases were built from, file for file.
 
 Sign-off
 --------
@@ -134,9 +134,11 @@ not on a proof. The mutant draw from the patched RTL left mutants 0, 3 and 25
 of all modules and 104 and 109 of control logic (27 of 30 and 18 of 20).
 Mutants 0, 3 and 104 sit in logic that only an overlapped datagram reaches,
 which ECO 1 drops, and 109 is the base's argued survivor. Mutant 25 holds the
-write enable of bank 1's low page macro at 1, which the ``exhaust`` run's last
-section of patch 01 no longer catches on this RTL (*Ustka-RFE verification
-plan*, section *Mutants of the ECO revision*).
+write enable of bank 1's low page macro at 1, which the ``exhaust`` run's paired
+read section of patch 01 did not catch on this RTL. Commit 47d4d45 adds a
+second section of one-row pages that catches it, and the draw then gives 28 of
+30 and 18 of 20 (*Ustka-RFE verification plan*, section *Mutants of the ECO
+revision*).
 
 When this record was written, the timing group's audit of the ports at SS was
 in its ``shift`` mode, and the groups that follow it (exceptions, clocks,
