@@ -94,13 +94,13 @@ Sign-off
 --------
 
 ``signoff run signoff/ustka_rfe.toml -D variant=eco --record -j 10 --out
-build/signoff/eco`` ran on run 21's ECO 2 database from 09:35 (commit 6e634e3).
+build/signoff/eco`` ran on run 21's ECO 2 database (commit 6e634e3).
 A first start at commit bb85095 failed the ``frozen`` group's
 clock tree item on ``u_context.u_update.staged_job[0][8]`` and
 ``staged_job[1][8]``: ECO 2 adds these two flops beside ``direct_job[*][8]``,
 and the exception list still held the 31 flops of the earlier RTL's ECOs.
 Commit 6e634e3 lists all 33 flops that ``eco_changes.txt`` of both stages
-gives, and the run was started again. The groups that reported passed:
+gives, and the run was started again. Its groups:
 
 ::
 
@@ -140,10 +140,27 @@ second section of one-row pages that catches it, and the draw then gives 28 of
 30 and 18 of 20 (*Ustka-RFE verification plan*, section *Mutants of the ECO
 revision*).
 
-When this record was written, the timing group's audit of the ports at SS was
-in its ``shift`` mode, and the groups that follow it (exceptions, clocks,
-constrained, sdc, macros, ir, routing and goals) had not reported, so the run
-has no verdict on record here.
+The run ended after 6 hours 1 minute with ``SIGNOFF OPEN``: 28 groups passed,
+``frozen`` among them, and only the latency goal is open. The groups that
+ended after the timing group's port audit:
+
+::
+
+   PASS  power        4 of 4 items passed, 13641 s
+   PASS  exceptions   3 of 3 items passed, 19850 s
+   PASS  constrained  19 of 19 items passed, 19852 s
+   PASS  clocks       16 of 16 items passed, 19852 s
+   PASS  sdc          21 of 21 items passed, 19853 s
+   PASS  ir           2 of 2 items passed, 20690 s
+   PASS  macros       19 of 19 items passed, 20776 s
+   PASS  routing      5 of 5 items passed, 21607 s
+   OPEN  goals        5 of 6 items passed, 0 s
+           fail bench_latency_cycles: 26 (at most 17) [open: ...]
+   SIGNOFF OPEN ustka_rfe-eco (not signed off): 28 passed; open: goals;
+     not applicable: antenna, rebuilt, levels, faults, record
+
+The ECO goals held: 331 cells added or resized for both ECOs together (at most
+600), and the moves within 2,000. Its figures are in ``runs/signoff.csv``.
 
 The crossing report on the run's extraction (``make crossing-report
 CROSSING_BUILD=build/ustka_rfe_eco2
