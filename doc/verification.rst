@@ -66,7 +66,9 @@ against the reference model.
        fragment's header differs from the others' (Record Route alone, copied
        and uncopied options, IPv6 traffic class, flow label and hop limit),
        which must leave with that header first and only the copied options
-       after it.
+       after it. Before them, copies of a held offset-0 fragment with another
+       header are dropped alone, and the datagram must leave with the stored
+       fragment's header (see *Offset-0 header writes* below).
      - DR-01, DR-03, DR-15
    * - ``+test=overlap``
      - Overlaps with the newest record winning, exact duplicates, a zero-sum
@@ -82,7 +84,9 @@ against the reference model.
        fall. A new datagram's offset-0 fragment with a frame length error, once
        or twice, 0 to 2 cycles before its good fragments, must cost only
        ``DROP_HEADER``, and header drops of other versions and of frames too
-       short for the flags must not count in ``RX_FRAGMENTS``.
+       short for the flags must not count in ``RX_FRAGMENTS``. Last, held
+       datagrams meet collisions on consecutive key beats and must all be sent
+       (see *Offset-0 header writes* below).
      - DR-11
    * - ``+test=exhaust``
      - Page, record and context exhaustion, with the fragment refused at its
@@ -159,6 +163,76 @@ twelve bench runs, so the cases moved to the end of the ``order`` run, where
 ``make bench``, CI and the sign-off's bench run them. On the RTL of commit
 a0fddb5 that run fails in the first variant with the message above (output
 frame 1379 there) and then the watchdog; with the change it passes.
+
+Offset-0 header writes
+~~~~~~~~~~~~~~~~~~~~~~
+
+These cases hold the block to *Ustka-RFE specification*, section *Tag match*,
+where a tag hit with a different key drops the fragment alone, and to
+*Ustka-RFE interface*, section *Output frames*, where the new headers are built
+from the header of the datagram's offset-0 fragment. A frame dropped alone, for
+its frame length (*Ingress checks*) or as a duplicate, leaves nothing in the
+datagram, its header included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 50 34
+
+   * - Run
+     - Stimulus
+     - Check
+   * - ``drops``
+     - Two IPv4 datagrams of three 200-byte fragments (220-byte frames) hold
+       their offset-0 fragments. Then, back to back, three whole 32-byte IPv4
+       packets, the 28-byte offset-0 fragments (8 bytes, MF) of two other keys
+       with the held datagrams' hashes, and six more 32-byte packets. The held
+       datagrams' other fragments follow, two after each 10 idle cycles. The
+       same without the packets, with three held datagrams, over IPv6 (56-byte
+       fragments of 8 bytes), and with one idle cycle between the colliding
+       fragments.
+     - ``DROP_COLLISION`` read after each set, every held datagram sent with
+       its own header and bytes, ``CONTEXTS_IN_USE`` 0 and ``FREE_PAGES`` 512
+       at the end
+   * - ``order``
+     - A 600-byte datagram in three 200-byte fragments, IPv4 with TTL 40 and
+       TOS 0x20 or IPv6 with hop limit 50 and traffic class 0x10. Six idle
+       cycles after its offset-0 fragment comes a copy of it with TTL 99 and TOS
+       0x88 (hop limit 99 and traffic class 0x88), 3 bytes short or 5 bytes
+       long, over IPv4 also with IHL 6 (options 1, 1, 1, 0). The other two
+       fragments follow 6 to 8 idle cycles later. Then a 480-byte datagram in
+       three 160-byte fragments (TTL 30, TOS 0x10, or hop limit 30) and a copy
+       of its offset-0 fragment (TTL 120, TOS 0xB8) right behind the completing
+       fragment, over IPv4 also a cycle later.
+     - Each datagram leaves with its stored offset-0 fragment's header (IHL 5
+       over IPv4), and each copy counts in ``DROP_HEADER`` or
+       ``DROP_DUPLICATE``
+
+A whole 32-byte IPv4 packet carries a 12-byte UDP datagram, which is too short
+for a GTP-U header, so each of them is dropped for its length as the model
+gives. They keep a key at the verdict stage in every cycle around the colliding
+fragments.
+
+On the RTL of commit b2219b5 both runs fail. In the ``drops`` run every set,
+the one with a cycle between the colliding fragments included, loses each held
+datagram whose tag the second or third colliding fragment hits. Its later
+fragments are dropped as collisions too, and its context stays in use with its
+page.
+
+::
+
+   [5982] ERROR: register 128 read 00000007 (0), expected 00000005
+   [6014] ERROR: expected output frames 398 to 398 never came, frame 399 follows
+   [7716] ERROR: register 018 read 00000006 (0), expected 00000000
+   [7724] ERROR: register 014 read 000001fa (0), expected 00000200
+
+In the ``order`` run every datagram leaves with the header of the dropped copy:
+
+::
+
+   [14285] ERROR: output frame 1394: 620 bytes, expected 620; first difference at byte 1 (got 88, expected 20)
+   [14587] ERROR: output frame 1396: 620 bytes, expected 620; first difference at byte 0 (got 46, expected 45)
+   [14890] ERROR: output frame 1398: 640 bytes, expected 640; first difference at byte 0 (got 68, expected 61)
+   [15179] ERROR: output frame 1400: 500 bytes, expected 500; first difference at byte 1 (got b8, expected 10)
 
 Rate and latency of short frames
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
