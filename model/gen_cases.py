@@ -152,6 +152,7 @@ def workload():
             case.frame(flow.whole(), tuser=index & 0xFF)
     short_datagram_latency(case)
     unequal_short_fragments(case)
+    records_after_the_job(case)
     case.finish()
     return case
 
@@ -240,6 +241,33 @@ def unequal_short_fragments(case):
         case.frames(flow.pieces(in_order_pieces(lengths[0])), tuser=0x90 + number)
         number += 1
     case.wait_tx()
+
+
+def records_after_the_job(case):
+    """Datagrams whose records the gather does not find in its record list, each completing with the
+    egress idle, are held to the measured latency."""
+    case.tready(TREADY_HIGH)
+    case.wait_tx()
+
+    # Send all but the last 24-byte fragment of X, all eight of Y right behind, and X's last alone
+    for number, (version, total) in enumerate(((4, 96), (4, 72), (6, 96))):
+        held = Flow(version, total, 3760 + number, 0x3760 + number, host=110 + number)
+        other = Flow(version, 192, 3770 + number, 0x3770 + number, host=120 + number)
+        pieces = held.fragments(24)
+        case.frames(pieces[:-1], tuser=0xB0 + number)
+        case.frames(other.fragments(24), tuser=0xB8 + number)
+        case.mark_latency_bound()
+        case.idle(200)
+        case.frame(pieces[-1], tuser=0xC0 + number)
+        case.mark_latency_bound()
+        case.wait_tx()
+
+    # Send 1,297 bytes as six 216-byte fragments and one of a byte, and 2,593 bytes as six of 432
+    for number, (version, total, size) in enumerate(((4, 1297, 216), (4, 2593, 432), (6, 1297, 216))):
+        flow = Flow(version, total, 3780 + number, 0x3780 + number, host=130 + number)
+        case.frames(flow.fragments(size), tuser=0xC8 + number)
+        case.mark_latency_bound()
+        case.wait_tx()
 
 
 def short_pieces(total, generator):
