@@ -46,6 +46,8 @@ module ustka_rfe_tb;
   localparam logic [15:0] LATENCY_BOUND     = 16'h0020;
   localparam logic [15:0] EGRESS_BACKLOG    = 16'h0040;
   localparam logic [15:0] EGRESS_BACKLOG_LAST = 16'h0080;
+  localparam logic [15:0] RATE_BACKLOG      = 16'h0100;
+  localparam logic [15:0] RATE_BACKLOG_LAST = 16'h0200;
   localparam logic [15:0] FRAME_MEASURE     = 16'h0001;
   localparam logic [15:0] FRAME_TAIL_LANES  = 16'h0002;
 
@@ -226,6 +228,14 @@ module ustka_rfe_tb;
   int     backlog_frames;
   int     backlog_version;
   int     backlog_samples;
+  bit     rate_datagram;
+  bit     rate_last_datagram;
+  bit     rate_open;
+  longint rate_first;
+  int     rate_beats;
+  int     rate_frames;
+  int     rate_version;
+  int     rate_samples;
   bit     tx_hold_valid;
   logic [255:0] tx_hold_data;
   logic [31:0]  tx_hold_keep;
@@ -586,6 +596,49 @@ module ustka_rfe_tb;
     end
   endtask
 
+  // Hold a marked backlog to one beat a cycle, from its first output beat to its last
+  task automatic measure_rate_backlog(input int flags);
+    longint last_beat;
+    if (!rate_open) begin
+      rate_open = 1'b1;
+      rate_first = tx_frame_first;
+      rate_beats = 0;
+      rate_frames = 0;
+      rate_version = int'(tx_bytes[0][7:4]);
+    end
+    rate_beats += (tx_length + 31) / 32;
+    rate_frames++;
+    if (rate_last_datagram && (flags & DATAGRAM_LAST) != 0) begin
+      rate_open = 1'b0;
+      last_beat = cycle + 1;
+
+      // Judge it only when tx_axis_tready stayed high from the first beat
+      if (tready_low_cycle < rate_first) begin
+        rate_samples++;
+        $display("[%0d] INFO egress_backlog_rate_ipv%0d %0d beats in %0d cycles, %0d frames", cycle, rate_version,
+                 rate_beats, last_beat - rate_first + 1, rate_frames);
+        if (last_beat - rate_first + 1 != rate_beats) begin
+          fail($sformatf("egress rate: backlog of %0d frames took %0d cycles for %0d beats", rate_frames,
+                         last_beat - rate_first + 1, rate_beats));
+        end
+      end
+    end
+  endtask
+
+  // Check that every backlog held to the egress rate gave a sample
+  task automatic check_rate_backlog_marks();
+    int marked;
+    marked = 0;
+    for (int i = 0; i < expected_frames; i++) begin
+      if ((frame_flags[i] & RATE_BACKLOG_LAST) != 0) begin
+        marked++;
+      end
+    end
+    if (rate_samples != marked) begin
+      fail($sformatf("%0d of %0d backlogs held to the egress rate were measured", rate_samples, marked));
+    end
+  endtask
+
   // Latency and egress figures of one matched frame
   task automatic frame_accepted(input int length);
     int flags;
@@ -598,6 +651,13 @@ module ustka_rfe_tb;
     end
     if (backlog_datagram) begin
       measure_backlog(flags);
+    end
+    if ((flags & DATAGRAM_FIRST) != 0) begin
+      rate_datagram = (flags & RATE_BACKLOG) != 0;
+      rate_last_datagram = (flags & RATE_BACKLOG_LAST) != 0;
+    end
+    if (rate_datagram) begin
+      measure_rate_backlog(flags);
     end
     if ((flags & DATAGRAM_FIRST) != 0) begin
       datagram_completer = frame_completer[expected_pointer];
@@ -1605,6 +1665,10 @@ module ustka_rfe_tb;
     backlog_last_datagram = 1'b0;
     backlog_open = 1'b0;
     backlog_samples = 0;
+    rate_datagram = 1'b0;
+    rate_last_datagram = 1'b0;
+    rate_open = 1'b0;
+    rate_samples = 0;
     tx_frames_seen = 0;
     tx_datagrams_seen = 0;
     expected_pointer = 0;
@@ -1684,6 +1748,7 @@ module ustka_rfe_tb;
     check_latency_marks();
     check_latency_bound_marks();
     check_backlog_marks();
+    check_rate_backlog_marks();
     if (test_name == "workload") begin
       if (ingress_samples == 0 || egress_samples == 0 || latency_samples == 0) begin
         fail($sformatf("workload figures not measured (%0d ingress, %0d egress, %0d latency samples)",
