@@ -51,6 +51,8 @@ LATENCY_OTHER_BANK = 0x10
 LATENCY_BOUND = 0x20
 EGRESS_BACKLOG = 0x40
 EGRESS_BACKLOG_LAST = 0x80
+RATE_BACKLOG = 0x100
+RATE_BACKLOG_LAST = 0x200
 
 # Cycles credited to an operation whose length depends on the engine
 UNKNOWN_CYCLES = 5000
@@ -312,6 +314,15 @@ class Case:
         for output in outputs:
             output.backlog_flags = EGRESS_BACKLOG
         outputs[-1].backlog_flags |= EGRESS_BACKLOG_LAST
+
+    def mark_rate_backlog(self, count):
+        """The bench holds the last count datagrams, held behind tx_axis_tready, to one beat a cycle from
+        their first output beat to their last. They must be all that the egress holds since the last wait."""
+        assert len(self.engine.outputs) - self.waited_outputs == count
+        outputs = self.engine.outputs[-count:]
+        for output in outputs:
+            output.backlog_flags |= RATE_BACKLOG
+        outputs[-1].backlog_flags |= RATE_BACKLOG_LAST
 
     def mark_optional(self, count):
         """The last count datagrams may be missing from the output."""

@@ -1319,6 +1319,7 @@ def timeout():
     # Again with longer packets behind the held egress, whose jobs are taken while the queue is full
     for attempt, tick in enumerate(FULL_QUEUE_TICKS):
         update_queue_full(case, tick, len(FULL_QUEUE_TICKS) + attempt, held_bytes=LONG_HELD_BYTES)
+    sustained_short_fragments(case, 6)
     case.finish(uncertain=("TX_FRAMES", "TX_DATAGRAMS", "DROPS", "DROP_TIMEOUT", "DROP_DUPLICATE"))
     return case
 
@@ -1355,6 +1356,8 @@ def backpressure():
         case.frames(v4(3000, 880 + index, 0x7300 + index).fragments(1000))
     egress_rate_short(case)
     two_beat_backlog(case)
+    three_fragment_backlog(case)
+    sustained_short_fragments(case, 4)
     case.finish()
     return case
 
@@ -1377,8 +1380,8 @@ BACKLOG_PACKETS = 30
 
 def two_beat_backlog(case):
     """Whole IPv4 packets of 44-byte frames, then IPv6 packets of 64-byte frames, complete behind a held
-    tx_axis_tready. The bench measures the beats and cycles in which each backlog leaves, and asserts
-    no rate."""
+    tx_axis_tready. The bench measures the beats and cycles in which each backlog leaves, and holds it to
+    one beat a cycle."""
     for version, seed in ((4, 7700), (6, 7740)):
         case.wait_tx()
         case.tready(TREADY_LOW)
@@ -1386,9 +1389,53 @@ def two_beat_backlog(case):
             flow = extension_flow(24, seed + index, 0x7700 + index, host=400 + index, version=version)
             case.frame(flow.whole(), tuser=index)
         case.mark_backlog(BACKLOG_PACKETS)
+        case.mark_rate_backlog(BACKLOG_PACKETS)
         case.idle(200)
         case.tready(TREADY_HIGH)
     case.wait_tx()
+
+
+def three_fragment_backlog(case):
+    """IPv4 and IPv6 datagrams of three 24-byte fragments complete behind a held tx_axis_tready, and
+    each backlog must leave at one beat a cycle."""
+    for version, seed in ((4, 7800), (6, 7840)):
+        case.wait_tx()
+        case.tready(TREADY_LOW)
+        for index in range(BACKLOG_PACKETS):
+            flow = Flow(version, 72, seed + index, 0x7800 + index, host=440)
+            case.frames(flow.fragments(24), tuser=index)
+        case.mark_rate_backlog(BACKLOG_PACKETS)
+        case.idle(200)
+        case.tready(TREADY_HIGH)
+    case.wait_tx()
+
+
+# Datagrams offered back to back in each sustained run of short fragments
+SUSTAINED_DATAGRAMS = 1000
+
+
+def sustained_short_fragments(case, version):
+    """Datagrams of three short fragments offered back to back with tx_axis_tready high, IPv4 as three
+    24-byte fragments and IPv6 as 40, 16 and 16 bytes. A block that sends them at one beat a cycle holds
+    a few of them at a time, so none may be dropped and rx_axis_tready may never fall. With a short
+    timeout any datagram cut by a drop times out within the run."""
+    case.write("TIMEOUT_TICK", 1000)
+    case.write("AGE_LIMIT", 4)
+    case.axi_wait()
+    case.tready(TREADY_HIGH)
+    case.wait_tx()
+    case.rx_strict(True)
+    sizes = [24, 24, 24] if version == 4 else [40, 16, 16]
+    for index in range(SUSTAINED_DATAGRAMS):
+        flow = Flow(version, 72, 20000 + index, 0x9000 + index, host=0x900)
+        case.frames(flow.pieces(in_order_pieces(sizes)), tuser=index & 0xFF)
+    case.wait_tx()
+    case.rx_strict(False)
+    for name in ("DROP_NO_PAGE", "DROP_NO_CONTEXT", "FREE_PAGES", "CONTEXTS_IN_USE"):
+        case.read(name)
+    case.write("TIMEOUT_TICK", RESET_VALUES["TIMEOUT_TICK"])
+    case.write("AGE_LIMIT", RESET_VALUES["AGE_LIMIT"])
+    case.axi_wait()
 
 
 # Cycle period in units of 0.1 ps, and the framing around each packet of an Ethernet port
