@@ -1429,6 +1429,10 @@ def sustained_short_fragments(case, version):
     for index in range(SUSTAINED_DATAGRAMS):
         flow = Flow(version, 72, 20000 + index, 0x9000 + index, host=0x900)
         case.frames(flow.pieces(in_order_pieces(sizes)), tuser=index & 0xFF)
+
+    # Send a whole packet, so that datagrams lost at the end are reported before it
+    case.idle(100)
+    case.frame(Flow(version, 200, 21000, 0, host=0x901).whole())
     case.wait_tx()
     case.rx_strict(False)
     for name in ("DROP_NO_PAGE", "DROP_NO_CONTEXT", "FREE_PAGES", "CONTEXTS_IN_USE"):
