@@ -49,7 +49,9 @@ against the reference model.
        complete with the egress idle, and each must have a latency of at most
        20 cycles (see *Rate and latency of short frames* below). Then
        datagrams of short in-order fragments of different lengths, which the
-       gather sends from its record list (see *Record list rows* below).
+       gather sends from its record list (see *Record list rows* below). Last,
+       datagrams whose records are not in that list, each held to 20 cycles as
+       well.
      - DR-02, DR-03, DR-06
    * - ``+test=order``
      - Reverse and interleaved order, IPv4 with options, IPv6, unfragmented
@@ -97,16 +99,19 @@ against the reference model.
    * - ``+test=timeout``
      - Timeouts, one of them expiring during a long last fragment, and ten
        attempts to fill the update queue with a timeout behind a backlog of
-       page releases while job headers are read
-     - DR-05
+       page releases while job headers are read. Last, 1,000 IPv6 datagrams
+       of three short fragments back to back, none of them dropped.
+     - DR-05, DR-06
    * - ``+test=backpressure``
      - ``tx_axis_tready`` toggling, a long datagram with completed packets
        queued behind it, and interleaved 200-byte fragments with the egress rate
        asserted. Then short packets and two-beat output fragments behind a held
        egress with the egress rate asserted, and short packets at the port
-       group's rate, none of them lost. Last, backlogs of whole two-beat
-       packets behind a held egress, whose rate is measured but not asserted.
-     - DR-02, DR-12, DR-15
+       group's rate, none of them lost. Then backlogs of whole two-beat
+       packets and of datagrams of three 24-byte fragments behind a held
+       egress, each held to one beat a cycle. Last, 1,000 IPv4 datagrams of
+       three 24-byte fragments back to back, none of them dropped.
+     - DR-02, DR-06, DR-12, DR-15
    * - ``+test=mtu``
      - MTU changes during traffic, the smallest MTUs, an unfragmented IPv6
        datagram cut with the identification counter, and IPv4 with DF. Last, an
@@ -276,6 +281,32 @@ These cases hold the block to *Ustka-RFE specification*, sections
        (bytes + 38) x 8 / 200 Gb/s after the one before (5.5 cycles for 64
        bytes), with ``tx_axis_tready`` high
      - Every packet sent, ``DROP_NO_CONTEXT`` 0
+   * - ``workload``
+     - With the egress idle: all but the last 24-byte fragment of a datagram X
+       (IPv4 of 96 or 72 bytes, IPv6 of 96), the eight 24-byte fragments of a
+       datagram Y right behind, and X's last fragment alone 200 cycles later.
+       Then 1,297 bytes as six 216-byte fragments (236-byte frames) and one of
+       a byte (a 21-byte frame), over IPv4 and IPv6, and 2,593 bytes as six
+       432-byte fragments and one of a byte over IPv4.
+     - Latency of each, Y's included, at most 20 cycles, and each counts in
+       ``latency_cycles``
+   * - ``backpressure``
+     - Thirty whole IPv4 packets of 44-byte frames and thirty IPv6 packets of
+       64-byte frames (two beats), then thirty IPv4 and thirty IPv6 datagrams
+       of three 24-byte fragments (92- and 112-byte output frames), each set
+       complete behind a held ``tx_axis_tready`` before it is released
+     - Each set leaves in as many cycles as it has beats, from its first beat
+       to its last (``INFO egress_backlog_rate_ipv4`` and ``_ipv6``)
+   * - ``backpressure``, ``timeout``
+     - With ``TIMEOUT_TICK`` 1,000 and ``AGE_LIMIT`` 4, so that a datagram cut
+       by a drop times out within the run: 1,000 IPv4 datagrams of three
+       24-byte fragments (44-byte frames) back to back, at the end of the
+       ``backpressure`` run, and 1,000 IPv6 datagrams of 40, 16 and 16 bytes
+       (88-, 64- and 64-byte frames) at the end of the ``timeout`` run, with
+       ``tx_axis_tready`` high. A whole packet follows each set.
+     - ``rx_axis_tready`` never low under a waiting beat, every datagram sent,
+       ``DROP_NO_PAGE`` and ``DROP_NO_CONTEXT`` unchanged, ``FREE_PAGES`` 512
+       and ``CONTEXTS_IN_USE`` 0 after each set
 
 An egress that spends about ten cycles on each datagram, whatever its
 length, fills every context with completed datagrams at the port group's
@@ -292,9 +323,41 @@ high. The run measures each from its first output beat to its last and prints
 ``INFO egress_backlog_two_beat_ipv4 60 beats in 81 cycles, 30 frames`` and
 ``INFO egress_backlog_two_beat_ipv6 60 beats in 80 cycles, 30 frames``, about
 one datagram every 2.7 cycles. That is below the one beat a cycle that the
-requirements ask for frames of two beats or more. It is a known miss, which
-*Ustka-RFE specification*, section *Throughput*, states, so the bench asserts
-no rate for these backlogs.
+requirements ask for frames of two beats or more. These backlogs are now also
+held to that rate, by a second mark that keeps the lines above as they are.
+
+The sustained sets need only about half a beat a cycle at the egress (three
+output beats in every six cycles over IPv4, four in every seven over IPv6). A
+block that sends one beat a cycle while a datagram is ready holds a few of
+them at a time. One that sends a datagram every seven cycles or so fills the
+pages with completed datagrams, and the fragments behind them are dropped as
+out of pages. Each set holds 12,000 to 15,000 stimulus lines, and the
+testbench reads at most 32,768 a run, so the IPv4 and the IPv6 set stand in
+two runs. The sign-off's bench takes at most twelve runs, which
+``design.json`` already lists, so neither set could have a run of its own.
+
+On the RTL of commit b2219b5 the ``workload``, ``backpressure`` and
+``timeout`` runs fail:
+
+::
+
+   [9937] ERROR: latency of output frame 185 is 26 cycles, above 20
+   [10762] ERROR: latency of output frame 190 is 21 cycles, above 20
+   [27047] ERROR: egress rate: backlog of 30 frames took 81 cycles for 60 beats
+   [27451] ERROR: egress rate: backlog of 30 frames took 80 cycles for 60 beats
+   [28172] ERROR: egress rate: backlog of 30 frames took 213 cycles for 90 beats
+   [28920] ERROR: egress rate: backlog of 30 frames took 214 cycles for 120 beats
+   [33149] ERROR: expected output frames 3049 to 3051 never came, frame 3052 follows
+   [50255] ERROR: expected output frames 517 to 517 never came, frame 518 follows
+
+In the ``workload`` run the IPv4 datagrams whose last fragment arrives alone
+take 26 cycles and the IPv4 ones with a one-byte last fragment 21. Y takes 19,
+and the IPv6 datagrams 17 and 18. Each sustained set stops its run at the
+bench's limit of 20 errors, each a run of lost datagrams. With that limit
+raised in a scratch copy of the testbench, the IPv4 set loses 264 datagrams,
+with ``DROP_NO_PAGE`` at 288, ``DROP_TIMEOUT`` at 35 and ``rx_axis_tready`` low
+under two beats, and leaves 107 contexts in use. The IPv6 set loses 319
+datagrams, with ``DROP_NO_PAGE`` at 375.
 
 Record list rows
 ~~~~~~~~~~~~~~~~
@@ -445,7 +508,9 @@ The workload run also prints ``INFO bounded_latency_cycles`` for each short
 datagram that the bench holds to 20 cycles, and the backpressure run prints
 ``INFO egress_burst`` for each burst under the egress rate check, and ``INFO
 egress_backlog_two_beat_ipv4`` and ``INFO egress_backlog_two_beat_ipv6`` for its
-backlogs of two-beat packets. The sign-off does not read them either.
+backlogs of two-beat packets, and ``INFO egress_backlog_rate_ipv4`` and ``INFO
+egress_backlog_rate_ipv6`` for each backlog held to one beat a cycle. The
+sign-off does not read them either.
 
 Coverage and mutants
 --------------------
