@@ -52,6 +52,12 @@ module rfe_context
 );
 
   localparam int KEY_FIELD_W = 308;
+  localparam int HOLD_DEPTH  = 8;
+  localparam int HOLD_PTR_W  = $clog2(HOLD_DEPTH);
+  localparam int HOLD_W      = 480;
+
+  // The gather waits for at most three headers, so three job requests can wait for the port
+  localparam int REQUEST_DEPTH = 3;
 
   // Key handshake
   logic              key_fire;
@@ -63,8 +69,14 @@ module rfe_context
   logic [HDR_W-1:0]  s1_header;
   logic              s1_same_hash;
   logic [11:0]       s1_end_unit;
+  logic              key_zero;
+  logic              k1_zero;
+  logic              s1_zero;
 
   assign key_fire = key_valid && key_ready;
+
+  // Mark offset-0 fragments, which may need a hold entry for their header
+  assign key_zero = key.is_fragment && (key.frag_offset == '0);
 
   // Verdict stage registers, one cycle behind
   logic              s2_valid;
@@ -81,10 +93,14 @@ module rfe_context
     if (!rst_n) begin
       k1_valid     <= 1'b0;
       s1_valid     <= 1'b0;
+      k1_zero      <= 1'b0;
+      s1_zero      <= 1'b0;
       s1_same_hash <= 1'b0;
     end else begin
       k1_valid     <= key_fire;
       s1_valid     <= k1_valid;
+      k1_zero      <= key_fire && key_zero;
+      s1_zero      <= k1_zero;
       s1_same_hash <= s1_valid && (k1_key.hash == s1_key.hash);
     end
   end
@@ -262,6 +278,9 @@ module rfe_context
   logic              compare_mismatch;
   logic              header_request;
   logic [CTX_W-1:0]  header_request_context;
+  logic              zero_update_valid;
+  logic              zero_update_store;
+  logic [CTX_W-1:0]  zero_update_context;
 
   rfe_context_update u_update (
     .clk                        (clk),
@@ -316,6 +335,9 @@ module rfe_context
     .drop_release_ready         (drop_release_ready),
     .drop_release_head          (drop_release_head),
     .drop_release_tail          (drop_release_tail),
+    .zero_update_valid          (zero_update_valid),
+    .zero_update_store          (zero_update_store),
+    .zero_update_context        (zero_update_context),
     .job_valid                  (job_valid),
     .job_ready                  (job_ready),
     .job                        (job),
@@ -331,13 +353,6 @@ module rfe_context
 
   assign queue_room = $signed({2'b00, queue_free}) - $signed({5'b00000, s1_valid})
                     - $signed({5'b00000, k1_valid}) - $signed({5'b00000, key_fire});
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      key_ready <= 1'b0;
-    else
-      key_ready <= (queue_room >= 6'sd2);
-  end
 
   // Reserve the fragment's pages
   always_ff @(posedge clk) begin
@@ -381,10 +396,11 @@ module rfe_context
 
   assign verdict_ahead_context = s2_context;
 
-  // Header store port: key accesses first, then a restore, then job headers in job order; a job's
+  // Header store port: key accesses first, then held headers, then job headers in job order; a job's
   // request goes to the port at once when none waits
-  logic [1:0]        header_pending;
-  logic [CTX_W-1:0]  header_pending_context [2];
+  logic [REQUEST_DEPTH-1:0] header_pending;
+  logic [REQUEST_DEPTH-1:0] header_kept;
+  logic [CTX_W-1:0]  header_pending_context [REQUEST_DEPTH];
   logic              header_grant;
   logic              header_direct;
   logic              header_queue;
@@ -394,76 +410,144 @@ module rfe_context
   logic [HDR_W-1:0]  header_port_data;
   logic [HDR_W-1:0]  header_port_read;
 
-  // An offset-0 fragment that hits its context writes its header in the access that reads the
-  // stored one for the key compare, since the macro returns the old word on a write. A failed
-  // compare writes the old word back once no later offset-0 write of that context is in flight,
-  // and a later one that passes cancels it. Until then every read of that context may see the
-  // wrong header, so key compares take the old word from the restore register and job reads wait.
-  // The register holds one word: a second failed context while it waits keeps the wrong header.
-  logic              zero_write;
-  logic              pending_open;
-  logic              request_open;
-  logic              restore_pending;
-  logic              restore_go;
-  logic [CTX_W-1:0]  restore_context;
-  logic [HDR_W-1:0]  restore_data;
-  logic              header_1_zero;
-  logic              header_2_zero;
-  logic              header_3_zero;
-  logic [CTX_W-1:0]  header_2_context;
-  logic [CTX_W-1:0]  header_3_context;
-  logic              header_2_forward;
-  logic              header_3_forward;
-  logic              restore_needed;
-  logic              restore_cancel;
-  logic              restore_open;
+  // An offset-0 fragment that hits its context only reads the stored header for its key compare. Its
+  // own header waits in a hold entry until its update, and is written only if the update stores the
+  // fragment, so a fragment dropped alone leaves the stored header as it was. Entries are taken, decided
+  // and written in key event order, so the newest stored offset-0 fragment writes last.
+  logic [HOLD_PTR_W:0]   hold_push_pointer;
+  logic [HOLD_PTR_W:0]   hold_decide_pointer;
+  logic [HOLD_PTR_W:0]   hold_pop_pointer;
+  logic [HOLD_PTR_W-1:0] hold_push_index;
+  logic [HOLD_PTR_W-1:0] hold_decide_index;
+  logic [HOLD_PTR_W-1:0] hold_head;
+  logic [HOLD_DEPTH-1:0] hold_ready;
+  logic [CTX_W-1:0]      hold_context [HOLD_DEPTH];
+  logic [HOLD_W-1:0]     hold_data [HOLD_DEPTH];
+  logic                  hold_push;
+  logic                  hold_decided;
+  logic                  hold_pop;
+  logic                  hold_write;
+  logic                  hold_waiting;
+  logic                  hold_single;
+  logic                  hold_serve;
+  logic                  serve_1;
+  logic                  serve_2;
+  logic [CTX_W-1:0]      job_header_context;
 
-  function automatic logic zero_in_flight(input logic [CTX_W-1:0] context_index, input logic zero_1,
-                                          input logic [CTX_W-1:0] context_1, input logic zero_2,
-                                          input logic [CTX_W-1:0] context_2, input logic zero_3,
-                                          input logic [CTX_W-1:0] context_3);
-    return (zero_1 && (context_1 == context_index)) || (zero_2 && (context_2 == context_index)) ||
-           (zero_3 && (context_3 == context_index));
-  endfunction
+  assign hold_push_index   = hold_push_pointer[HOLD_PTR_W-1:0];
+  assign hold_decide_index = hold_decide_pointer[HOLD_PTR_W-1:0];
+  assign hold_head         = hold_pop_pointer[HOLD_PTR_W-1:0];
+  assign hold_push         = key_compare && s1_zero;
+  assign hold_decided      = (hold_decide_pointer != hold_pop_pointer);
+  assign hold_waiting      = |hold_ready;
 
-  assign pending_open = zero_in_flight(header_pending_context[0], header_1_zero, header_port_address,
-                                       header_2_zero, header_2_context, header_3_zero, header_3_context);
-  assign request_open = zero_in_flight(header_request_context, header_1_zero, header_port_address,
-                                       header_2_zero, header_2_context, header_3_zero, header_3_context);
+  // Write a held header only in a cycle without a key, so that the data select starts from flops
+  assign hold_write = hold_ready[hold_head] && !s1_valid;
 
-  assign restore_open = zero_in_flight(restore_context, header_1_zero, header_port_address, header_2_zero,
-                                       header_2_context, header_3_zero, header_3_context);
-
-  // Take the write-back only in a cycle without a key, so that the data select starts from flops
-  assign zero_write    = key_compare && (s1_key.frag_offset == '0) && !push_stale;
-  assign restore_go    = restore_pending && !s1_valid && !restore_open;
-  assign header_grant  = header_pending[0] && !accept && !restore_pending && !pending_open;
-  assign header_direct = header_request && !header_pending[0] && !accept && !restore_pending && !request_open;
-  assign header_queue  = header_request && !header_direct;
+  // Serve a waiting job of the head entry's context from the entry while it is written, so that the
+  // job's header costs no later port cycle. Only the last entry waiting to be written may serve it,
+  // because a newer stored offset-0 fragment of the same context would write after it. The entry
+  // stays until its data has gone into the header register two cycles later.
+  assign job_header_context = header_pending[0] ? header_pending_context[0] : header_request_context;
+  assign hold_single        = ((hold_ready & ~(HOLD_DEPTH'(1) << hold_head)) == '0);
+  assign hold_serve         = hold_write && hold_single && (header_pending[0] || header_request)
+                           && (job_header_context == hold_context[hold_head]);
+  assign hold_pop           = hold_decided && !hold_serve && !serve_1
+                           && (!hold_ready[hold_head] || hold_write);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      header_pending <= '0;
+      hold_push_pointer   <= '0;
+      hold_decide_pointer <= '0;
+      hold_pop_pointer    <= '0;
     end else begin
-      if (header_grant)
-        header_pending <= {1'b0, header_pending[1]};
-      if (header_queue) begin
-        if (header_grant ? !header_pending[1] : !header_pending[0])
-          header_pending[0] <= 1'b1;
-        else
-          header_pending[1] <= 1'b1;
-      end
+      if (hold_push)
+        hold_push_pointer <= hold_push_pointer + 1'b1;
+      if (zero_update_valid)
+        hold_decide_pointer <= hold_decide_pointer + 1'b1;
+      if (hold_pop)
+        hold_pop_pointer <= hold_pop_pointer + 1'b1;
+    end
+  end
+
+  // Hold the key back too while the hold entries could not take every offset-0 fragment in flight
+  logic [HOLD_PTR_W:0]   hold_used;
+  logic [HOLD_PTR_W+1:0] hold_claims;
+
+  assign hold_used   = hold_push_pointer - hold_pop_pointer;
+  assign hold_claims = (HOLD_PTR_W+2)'(hold_used) + (HOLD_PTR_W+2)'(s1_zero)
+                     + (HOLD_PTR_W+2)'(k1_zero) + (HOLD_PTR_W+2)'(key_fire && key_zero);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      key_ready <= 1'b0;
+    else
+      key_ready <= (queue_room >= 6'sd2) && (hold_claims < (HOLD_PTR_W+2)'(HOLD_DEPTH));
+  end
+
+  // Mark each stored fragment's entry for writing. A context freed while its entry waits drops the
+  // write, because the next owner writes its own header two cycles later at the earliest.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < HOLD_DEPTH; i++) begin
+      if (!rst_n)
+        hold_ready[i] <= 1'b0;
+      else if (zero_update_valid && (hold_decide_index == HOLD_PTR_W'(i)))
+        hold_ready[i] <= zero_update_store;
+      else if ((hold_write && (hold_head == HOLD_PTR_W'(i)))
+               || (free_valid && (free_context == hold_context[i])))
+        hold_ready[i] <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (header_grant)
-      header_pending_context[0] <= header_pending_context[1];
-    if (header_queue) begin
-      if (header_grant ? !header_pending[1] : !header_pending[0])
-        header_pending_context[0] <= header_request_context;
-      else
-        header_pending_context[1] <= header_request_context;
+    for (int i = 0; i < HOLD_DEPTH; i++) begin
+      if (zero_update_valid && (hold_decide_index == HOLD_PTR_W'(i)))
+        hold_context[i] <= zero_update_context;
+    end
+  end
+
+  // Load the next entry with every offset-0 fragment at the verdict stage; only a hit keeps it
+  for (genvar i = 0; i < HOLD_DEPTH; i++) begin : g_hold
+    logic              hold_clock;
+    logic [HOLD_W-1:0] hold_inverted;
+
+    rfe_clock_gate u_hold_gate (
+      .clk         (clk),
+      .enable      (s1_zero && (hold_push_index == HOLD_PTR_W'(i))),
+      .test_enable (scan_en),
+      .gated_clk   (hold_clock)
+    );
+
+    // Store the header inverted, so that the flops' inverted output gives the true value
+    always_ff @(posedge hold_clock) begin
+      hold_inverted <= ~s1_header[HOLD_W-1:0];
+    end
+
+    assign hold_data[i] = ~hold_inverted;
+  end
+
+  assign header_grant  = header_pending[0] && ((!accept && !hold_waiting) || hold_serve);
+  assign header_direct = header_request && !header_pending[0] && ((!accept && !hold_waiting) || hold_serve);
+  assign header_queue  = header_request && !header_direct;
+
+  // Keep the waiting requests in order from entry 0; a grant moves them down by one
+  assign header_kept = header_grant ? (header_pending >> 1) : header_pending;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      header_pending <= '0;
+    else if (header_queue)
+      header_pending <= {header_kept[REQUEST_DEPTH-2:0], 1'b1};
+    else
+      header_pending <= header_kept;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < REQUEST_DEPTH; i++) begin
+      if (header_queue && !header_kept[i] && ((i == 0) || header_kept[i == 0 ? 0 : i - 1]))
+        header_pending_context[i] <= header_request_context;
+      else if (header_grant && (i + 1 < REQUEST_DEPTH))
+        header_pending_context[i] <= header_pending_context[i + 1 < REQUEST_DEPTH ? i + 1 : i];
     end
   end
 
@@ -472,52 +556,21 @@ module rfe_context
       header_port_enable <= 1'b0;
       header_port_write  <= 1'b0;
     end else begin
-      header_port_enable <= accept || restore_go || header_grant || header_direct;
-      header_port_write  <= take || zero_write || restore_go;
+      header_port_enable <= accept || hold_write || header_grant || header_direct;
+      header_port_write  <= take || hold_write;
     end
   end
 
   always_ff @(posedge clk) begin
     if (accept)
       header_port_address <= verdict_context;
-    else if (restore_go)
-      header_port_address <= restore_context;
+    else if (hold_write)
+      header_port_address <= hold_context[hold_head];
     else if (header_pending[0])
       header_port_address <= header_pending_context[0];
     else
       header_port_address <= header_request_context;
-    header_port_data <= restore_go ? restore_data : s1_header;
-  end
-
-  // Follow each offset-0 write to its compare
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      header_1_zero   <= 1'b0;
-      header_2_zero   <= 1'b0;
-      header_3_zero   <= 1'b0;
-      restore_pending <= 1'b0;
-    end else begin
-      header_1_zero <= zero_write;
-      header_2_zero <= header_1_zero;
-      header_3_zero <= header_2_zero;
-      if (restore_go || restore_cancel)
-        restore_pending <= 1'b0;
-      if (restore_needed)
-        restore_pending <= 1'b1;
-    end
-  end
-
-  // Mark a key compare that reads the context of a failed offset-0 write before its restore
-  always_ff @(posedge clk) begin
-    header_2_context <= header_port_address;
-    header_3_context <= header_2_context;
-    header_2_forward <= (restore_pending && (restore_context == header_port_address)) ||
-                        (restore_needed && (header_3_context == header_port_address));
-    header_3_forward <= header_2_forward || (restore_needed && (header_3_context == header_2_context));
-    if (restore_needed && !restore_pending) begin
-      restore_context <= header_3_context;
-      restore_data    <= header;
-    end
+    header_port_data <= hold_write ? {{(HDR_W-HOLD_W){1'b0}}, hold_data[hold_head]} : s1_header;
   end
 
   for (genvar m = 0; m < 4; m++) begin : g_header
@@ -549,11 +602,15 @@ module rfe_context
     if (!rst_n) begin
       header_1_valid <= 1'b0;
       header_2_valid <= 1'b0;
+      serve_1        <= 1'b0;
+      serve_2        <= 1'b0;
       header_valid   <= 1'b0;
       compare_ready  <= 1'b0;
     end else begin
       header_1_valid <= key_compare || header_grant || header_direct;
       header_2_valid <= header_1_valid;
+      serve_1        <= hold_serve;
+      serve_2        <= serve_1;
       header_valid   <= header_2_valid && header_2_job;
       compare_ready  <= header_2_valid && !header_2_job;
     end
@@ -565,7 +622,9 @@ module rfe_context
     header_2_job       <= header_1_job;
     header_2_slot      <= header_1_slot;
     compare_ready_slot <= header_2_slot;
-    if (header_2_valid)
+    if (serve_2)
+      header <= {{(HDR_W-HOLD_W){1'b0}}, hold_data[hold_head]};
+    else if (header_2_valid)
       header <= header_port_read;
   end
 
@@ -588,18 +647,13 @@ module rfe_context
     key_is_v6_4 <= key_is_v6_3;
   end
 
-  assign key_difference = key_bytes(header_3_forward ? restore_data : header) ^ key_field_4;
+  assign key_difference = key_bytes(header) ^ key_field_4;
 
   // Pick the fields out of the difference: version at 307:304, IPv4 identification at 303:288,
   // IPv4 addresses at 127:64 and protocol at 47:40, IPv6 addresses at 287:32 and identification at 31:0
   assign mismatch_v4 = (|key_difference[307:304]) || (|key_difference[303:288])
                     || (|key_difference[127:64]) || (|key_difference[47:40]);
   assign mismatch_v6 = (|key_difference[307:304]) || (|key_difference[287:0]);
-
-  // Restore the stored header when an offset-0 write fails its compare
-  assign restore_needed = header_3_zero && (key_is_v6_4 ? mismatch_v6 : mismatch_v4);
-  assign restore_cancel = header_3_zero && !(key_is_v6_4 ? mismatch_v6 : mismatch_v4) && restore_pending &&
-                          (restore_context == header_3_context);
 
   // Register the result before it goes to the waiting fragment
   always_ff @(posedge clk) begin

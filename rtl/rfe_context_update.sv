@@ -61,6 +61,9 @@ module rfe_context_update
   input  logic              drop_release_ready,
   output logic [PAGE_W-1:0] drop_release_head,
   output logic [PAGE_W-1:0] drop_release_tail,
+  output logic              zero_update_valid,
+  output logic              zero_update_store,
+  output logic [CTX_W-1:0]  zero_update_context,
 
   output logic              job_valid,
   input  logic              job_ready,
@@ -849,6 +852,11 @@ module rfe_context_update
 
   assign end_take   = update_fire && !update_timeout;
   assign pages_take = update_fire && update_accept;
+
+  // Tell the header store whether an offset-0 fragment that hit its context is stored
+  assign zero_update_valid   = update_fire && update_compare && (update_offset == '0);
+  assign zero_update_store   = update_store;
+  assign zero_update_context = update_context;
 
   // Retire the oldest entry
   always_ff @(posedge clk) begin
