@@ -480,6 +480,7 @@ def order():
     ninth_record_at_update(case)
     case.wait_tx()
     read_ahead(case)
+    dropped_copies_of_offset_zero(case)
     offset_zero_headers(case)
     case.finish()
     return case
@@ -856,6 +857,7 @@ def drops():
     case.frame(v4(300, 112, 0x0714).whole())
     first_fragment_length_errors(case)
     header_errors_that_are_not_fragments(case)
+    collisions_on_held_datagrams(case)
     case.finish()
     return case
 
@@ -898,6 +900,120 @@ def header_errors_that_are_not_fragments(case):
     case.wait_tx()
     for name in ("RX_FRAGMENTS", "DROP_HEADER"):
         case.read(name)
+    case.axi_wait()
+
+
+def twelve_byte_packet(host, seed):
+    """A whole 32-byte IPv4 packet, one beat, whose 12-byte UDP datagram is too short for a GTP-U header
+    and fails the length check."""
+    source = v4_address(host)
+    body = bytearray(12)
+    body[0:2] = GTPU_PORT.to_bytes(2, "big")
+    body[2:4] = GTPU_PORT.to_bytes(2, "big")
+    body[4:6] = (12).to_bytes(2, "big")
+    body[8:12] = Blob.pattern(seed, 0, 4).to_bytes()
+    body[6:8] = udp_checksum(source, V4_DESTINATION, bytes(body)).to_bytes(2, "big")
+    return Blob.literal(ipv4_header(source, V4_DESTINATION, 0, 12) + bytes(body))
+
+
+def colliding_flow(version, flow, seed):
+    """A 48-byte datagram whose key has the hash of the given flow's key and differs from it."""
+    if version == 4:
+        key = v4_key(flow.source, flow.destination, flow.identification)
+        other = colliding_identification(flow.identification, flow.source, flow.destination)
+        bits = 88
+    else:
+        key = v6_key(flow.source, flow.destination, flow.identification)
+        other = key ^ (1 << 173) ^ (1 << 193)
+        bits = 288
+    assert other != key and key_hash(other, bits) == key_hash(key, bits)
+    return key_flow(version, other, seed)
+
+
+def collisions_on_held_datagrams(case):
+    """Offset-0 fragments of other keys hit the tags of held datagrams on consecutive key beats. Each is
+    dropped alone as a collision, and every held datagram is then sent."""
+    # Each variant gives the version, the held datagrams, the whole packets before and after the
+    # colliding fragments, and the idle cycles between those fragments
+    variants = [(4, 2, 3, 6, 0), (4, 2, 0, 0, 0), (4, 3, 3, 6, 0), (6, 2, 3, 6, 0), (4, 2, 3, 6, 1)]
+    number = 0
+    for version, count, before, after, gap in variants:
+        held = []
+        for _ in range(count):
+            identification = 0x0F10 + number
+            held.append(Flow(version, 600, identification, identification, host=0x0F10))
+            number += 1
+        for flow in held:
+            case.frame(flow.piece(0, 200, True), tuser=0x10 + number)
+        case.idle(20)
+
+        # Send the colliding offset-0 fragments of 8 bytes among one-beat packets
+        intruders = [colliding_flow(version, flow, 0x0F40 + number + index) for index, flow in enumerate(held)]
+        for index in range(before):
+            case.frame(twelve_byte_packet(0x0F60 + index, 0x0F60 + number + index))
+        for index, intruder in enumerate(intruders):
+            case.frame(intruder.piece(0, 8, True), tuser=0x20 + number, idle=gap if index else 0)
+        for index in range(after):
+            case.frame(twelve_byte_packet(0x0F70 + index, 0x0F70 + number + index))
+
+        # Complete the held datagrams, two fragments after 10 idle cycles each
+        for flow in held:
+            case.frames([flow.piece(200, 200, True), flow.piece(400, 200, False)], tuser=0x30 + number, idle=10)
+        case.idle(200)
+        case.read("DROP_COLLISION")
+        case.axi_wait()
+
+        # Send a whole packet, so that a datagram that never leaves is reported before it
+        case.frame(v4(200, 0x0F80 + number, 0, host=0x0F80 + number).whole(), tuser=0x38 + number)
+        case.wait_tx()
+    case.read("CONTEXTS_IN_USE", 0)
+    case.read("FREE_PAGES", NUM_PAGES)
+    case.axi_wait()
+
+
+def dropped_copies_of_offset_zero(case):
+    """A copy of a datagram's offset-0 fragment with another header is dropped, for its frame length or as
+    a duplicate behind the completing fragment. The datagram must leave with the header of its stored
+    offset-0 fragment."""
+    # Each variant gives the version, the bytes added to the copy's frame (a negative number cuts
+    # bytes), the copy's IPv4 options and the idle cycles before the later fragments
+    variants = [(4, -3, b"", 6), (4, 5, b"", 7), (4, -3, bytes([1, 1, 1, 0]), 8), (4, 5, bytes([1, 1, 1, 0]), 6),
+                (6, -3, b"", 7), (6, 5, b"", 8)]
+    for index, (version, extra, options, gap) in enumerate(variants):
+        identification = 0x0F80 + index
+        flow = Flow(version, 600, identification, identification, host=0x0F80)
+        if version == 4:
+            stored = {"ttl": 40, "tos": 0x20}
+            copied = {"ttl": 99, "tos": 0x88, "options": options}
+        else:
+            stored = {"hop_limit": 50, "class_flow": 0x6100005C}
+            copied = {"hop_limit": 99, "class_flow": 0x6880005C}
+        pieces = [flow.piece(offset, 200, offset < 400, **stored) for offset in (0, 200, 400)]
+        data = flow.piece(0, 200, True, **copied).to_bytes()
+        copy = data[:extra] if extra < 0 else data + bytes(range(1, extra + 1))
+        case.frame(pieces[0], tuser=0x40 + index)
+        case.frame(copy, tuser=0x48 + index, idle=6)
+        case.frames(pieces[1:], tuser=0x50 + index, idle=gap)
+        case.wait_tx()
+    case.read("DROP_HEADER")
+    case.axi_wait()
+
+    # Send a copy right behind the completing fragment, and one a cycle later over IPv4
+    for index, (version, gap) in enumerate(((4, 0), (4, 1), (6, 0))):
+        identification = 0x0F90 + index
+        flow = Flow(version, 480, identification, identification, host=0x0F90)
+        if version == 4:
+            stored = {"ttl": 30, "tos": 0x10}
+            copied = {"ttl": 120, "tos": 0xB8}
+        else:
+            stored = {"hop_limit": 30, "class_flow": 0x6100005C}
+            copied = {"hop_limit": 120, "class_flow": 0x6B80005C}
+        pieces = [flow.piece(offset, 160, offset < 320, **stored) for offset in (0, 160, 320)]
+        case.frames(pieces, tuser=0x60 + index)
+        case.frame(flow.piece(0, 160, True, **copied), tuser=0x68 + index, idle=gap)
+        case.wait_tx()
+    case.read("DROP_DUPLICATE")
+    case.read("CONTEXTS_IN_USE", 0)
     case.axi_wait()
 
 

@@ -103,11 +103,12 @@ def gtpu_datagram(total, seed, source, destination, inner_version=4, extension=0
 
 def ipv4_header(source, destination, identification, payload_length, more=False, offset=0,
                 dont_fragment=False, options=b"", ttl=64, protocol=UDP, total_length=None,
-                version=4, ihl=None):
+                version=4, ihl=None, tos=0):
     options = bytes(options) + bytes((-len(options)) % 4)
     header = bytearray(20) + options
     length = len(header)
     header[0] = (version << 4) | ((length // 4) if ihl is None else ihl)
+    header[1] = tos
     header[2:4] = ((length + payload_length) if total_length is None else total_length).to_bytes(2, "big")
     header[4:6] = identification.to_bytes(2, "big")
     flags = (0x4000 if dont_fragment else 0) | (0x2000 if more else 0) | (offset // 8)

@@ -161,6 +161,24 @@ class EngineTest(unittest.TestCase):
                 self.assertEqual(output_bytes(engine), [[flow.whole().to_bytes()]])
                 self.assertEqual((len(engine.contexts), engine.free_pages), (0, NUM_PAGES))
 
+    def test_dropped_copy_keeps_stored_header(self):
+        flow = v4(600, 33, 0x640)
+        pieces = [flow.piece(offset, 200, offset < 400, ttl=40, tos=0x20) for offset in (0, 200, 400)]
+        copy = flow.piece(0, 200, True, ttl=99, tos=0x88, options=bytes([1, 1, 1, 0])).to_bytes()
+        for bad in (copy[:-3], copy + bytes(5)):
+            engine = Engine()
+            cycle = feed(engine, [pieces[0], Blob.literal(bad)], gap=6)
+            feed(engine, pieces[1:], start=cycle, gap=0)
+            self.assertEqual(engine.counters["DROP_HEADER"], 1)
+            frame = output_bytes(engine)[0][0]
+            self.assertEqual((len(frame), frame[0], frame[1], frame[8]), (620, 0x45, 0x20, 40))
+        engine = Engine()
+        last = feed(engine, pieces, gap=0)
+        engine.receive(flow.piece(0, 200, True, ttl=120, tos=0xB8), 0, last, last + 6, 3)
+        self.assertEqual(engine.counters["DROP_DUPLICATE"], 1)
+        frame = output_bytes(engine)[0][0]
+        self.assertEqual((frame[1], frame[8]), (0x20, 40))
+
     def test_ipv6_identification_counter(self):
         engine = Engine()
         engine.write_register(0x010, 1280)
@@ -275,6 +293,16 @@ class EngineTest(unittest.TestCase):
         feed(engine, [flow_a.fragments(800)[0], flow_b.fragments(800)[1], flow_a.fragments(800)[1]])
         self.assertEqual(engine.counters["DROP_COLLISION"], 1)
         self.assertEqual(len(engine.outputs), 1)
+
+    def test_collisions_on_consecutive_key_beats(self):
+        engine = Engine()
+        held = [v4(600, 34 + index, 0x650 + index, host=5) for index in range(2)]
+        intruders = [gen_cases.colliding_flow(4, flow, 36 + index) for index, flow in enumerate(held)]
+        cycle = feed(engine, [flow.piece(0, 200, True) for flow in held])
+        cycle = feed(engine, [flow.piece(0, 8, True) for flow in intruders], start=cycle, gap=0)
+        feed(engine, [flow.piece(offset, 200, offset < 400) for flow in held for offset in (200, 400)], start=cycle)
+        self.assertEqual((engine.counters["DROP_COLLISION"], engine.counters["DROPS"]), (2, 2))
+        self.assertEqual(output_bytes(engine), [[flow.whole().to_bytes()] for flow in held])
 
     def test_resources(self):
         engine = Engine()
