@@ -198,7 +198,7 @@ side by side (bits 127:0 and 255:128).
    * - Header length
      - 6
      - Bytes of the outer header of the first fragment to arrive, replaced by
-       that of each offset-0 fragment at its update
+       that of each stored offset-0 fragment at its update
    * - Packet flags
      - 4
      - IPv6, arrived fragmented, DF, overlap seen
@@ -219,11 +219,13 @@ fragment of its own (four runs and three gaps make seven records).
 
 The outer header memory holds 512 bits a context in four macros (bytes 0 to 15,
 16 to 31, 32 to 47 and 48 to 63). Every packet writes its outer header there when
-its context is allocated, and an offset-0 fragment that joins a context writes
-its header there at its key event (*Tag match*). The memory therefore holds the
-header of the offset-0 fragment once that fragment has arrived, which RFC 791
-(section 3.2) and RFC 8200 (section 4.5) make the datagram's header. The stored
-header is both the full key for comparison and the template for the new headers.
+its context is allocated, and an offset-0 fragment that joins an existing
+context writes its header there after its update, if the update stores it (*Tag
+match*). Once the datagram's offset-0 fragment is stored, the memory therefore
+holds the header of the newest stored offset-0 fragment, which RFC 791 (section
+3.2) and RFC 8200 (section 4.5) make the datagram's header, and the header
+length in the context state is that of the same fragment. The stored header is
+both the full key for comparison and the template for the new headers.
 The key fields are equal in every fragment of a datagram, so the compare does not
 depend on which fragment wrote them.
 
@@ -239,25 +241,19 @@ drops the fragment alone (collision), so no two live contexts share a tag. A
 fragment whose context completed while the fragment was in flight is dropped
 alone as a duplicate.
 
-The access of an offset-0 fragment that hits is a write of its own header, so
-the write costs no port cycle. The header macros return the old word on a write,
-so the key compare still sees the header stored before. When that compare fails,
-the old word goes into a restore register and is written back in the first cycle
-that has no key at the verdict stage and no later offset-0 write of the same
-context in flight. A later offset-0 write of that context that passes its compare
-cancels the write-back. Until the write-back, key compares that read the context
-take the old word from the restore register, and a job's header read of that
-context waits. The port serves key accesses first, then the write-back, then job
-header reads in job order.
-
-The restore register holds one word. A second failed compare on another context
-while it waits is not written back, so that context keeps the wrong key and its
-later fragments are dropped as collisions until it times out. A fragment that
-hits in the cycle in which its context closes writes no header. An offset-0
-fragment that passes its compare but is dropped at its update (a frame length
-error, or a duplicate of a datagram that completed behind its key event) still
-leaves its header in the memory, while the header length stays that of the
-fragment before it.
+An offset-0 fragment that hits its context only reads the stored header for its
+key compare, like every other hit. Its own header (bytes 0 to 59, which hold
+every header that the ingress accepts) waits in one of eight hold entries from
+its verdict stage to its update. The header is written into the outer header
+memory after the update only if the update stores the fragment. A fragment that
+is dropped, alone (collision, duplicate, frame length error) or with its
+datagram, therefore leaves the stored header as it was, and every key compare
+reads a header that a stored fragment wrote. The entries are taken, decided and
+written in key event order, so the newest stored offset-0 fragment of a
+datagram is written last. A held header is written in the first cycle without a
+key at the verdict stage. When its context is freed before that, the write is
+dropped, because the context's next owner writes its own header when it takes
+the context, two cycles after the free at the earliest.
 
 Context loop
 ~~~~~~~~~~~~
@@ -283,9 +279,40 @@ the update.
 
 A datagram of n fragments makes n state writes and n state reads (n - 1 hit
 reads and one job read), so two-beat frames never need more than one access a
-cycle and never stall the ingress. The outer header memory sees one write and n
-reads for the same datagram, one of which may write the offset-0 fragment's
-header in the same cycle. Back-to-back one-beat frames may cost a cycle each.
+cycle and never stall the ingress. Back-to-back one-beat frames may cost a cycle
+each.
+
+The outer header memory has one port as well. It serves the key accesses first
+(a write for the fragment that takes a context, a read for every hit), then the
+held headers of stored offset-0 fragments in key event order, then the job
+header reads in job order. A job header read waits while a held header is still
+to be written. When the only held header that waits belongs to the job's own
+context, its write also serves the job, whose header is then taken from the
+hold entry and needs no port cycle of its own. Up to three job header reads
+wait for the port, as many as the gather waits for. A datagram of n fragments
+makes n key accesses and one job header read, and one more write when its
+offset-0 fragment arrives after another of its fragments. When such offset-0
+fragments follow the rest of their datagrams back to back in two-beat frames,
+the port has more accesses than cycles. The keys and the held headers go first,
+so the ingress does not stall, and the job header reads wait until the run
+ends.
+
+A key event is held back while the hold entries could not take every offset-0
+fragment between its key event and its update, in the same way as the update
+queue holds it back. An entry is claimed at the key event, taken at the verdict
+stage two cycles later, and freed in order, in the cycle of its write, or in the
+cycle after an update that does not store the fragment. An entry whose write serves a
+job stays two cycles longer, until its header has reached the header register.
+The update comes seven cycles after the key event at the earliest, because it
+waits for the key compare. In two-beat frames, with a key every second cycle,
+the next key's verdict stage takes the eighth cycle, so the write comes in the
+ninth and the five latest key events hold an entry each, or six while a write
+also serves a job. Frames of two beats or more therefore never wait for a hold
+entry while the updates come as soon as their key compares allow. A key event
+needs a free entry, so the eight entries leave room for two later key events,
+the same margin as the update queue has in that traffic (four entries in use of
+the six that keys may fill).
+
 A job is forwarded straight from the update stage, without a state read, when
 the completion queue is empty, no job read from it is on its way, and no job is
 held for the gather. Up to two jobs from the completion queue are read ahead and
