@@ -17,7 +17,6 @@ module rfe_context_completion
 
   logic [CTX_W-1:0] entries [NUM_CONTEXTS];
   logic [CTX_W-1:0] write_pointer;
-  logic [CTX_W-1:0] read_pointer;
   logic [CTX_W:0]   fill;
   logic             push_1;
   logic [CTX_W-1:0] push_context_1;
@@ -59,37 +58,71 @@ module rfe_context_completion
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
-      read_pointer  <= '0;
       fill          <= '0;
     end else begin
       if (push_1)
         write_pointer <= write_pointer + 1'b1;
-      if (pop)
-        read_pointer <= read_pointer + 1'b1;
       fill <= fill + (CTX_W+1)'(push_1) - (CTX_W+1)'(pop);
     end
   end
 
   assign empty = (fill == '0) && !push_1;
 
-  // Read the head through two registered levels of sixteen; it is ready two cycles after a pop or a
-  // push into an empty queue
-  logic [1:0]       head_wait;
+  // Read the entries ahead of the head through two registered levels of sixteen, one a cycle, into
+  // a buffer of three; a fetch takes two cycles, so the buffer lets the head leave every cycle
+  localparam int BUFFER_DEPTH = 3;
+
+  logic [CTX_W-1:0] fetch_pointer;
+  logic [CTX_W:0]   unfetched;
+  logic             fetch;
+  logic             level_valid;
+  logic [3:0]       level_group;
   logic [CTX_W-1:0] group_head [16];
+  logic [CTX_W-1:0] buffer [BUFFER_DEPTH];
+  logic [1:0]       buffer_count;
+
+  assign fetch = (unfetched != '0) && ((buffer_count + 2'(level_valid)) < 2'(BUFFER_DEPTH));
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      head_wait <= '0;
-    else
-      head_wait <= {head_wait[0], pop || (push_1 && (fill == '0))};
+    if (!rst_n) begin
+      fetch_pointer <= '0;
+      unfetched     <= '0;
+      level_valid   <= 1'b0;
+      buffer_count  <= '0;
+    end else begin
+      if (fetch)
+        fetch_pointer <= fetch_pointer + 1'b1;
+      unfetched    <= unfetched + (CTX_W+1)'(push_1) - (CTX_W+1)'(fetch);
+      level_valid  <= fetch;
+      buffer_count <= buffer_count + 2'(level_valid) - 2'(pop);
+    end
   end
 
   always_ff @(posedge clk) begin
     for (int g = 0; g < 16; g++)
-      group_head[g] <= entries[{4'(g), read_pointer[3:0]}];
-    head_context <= group_head[read_pointer[7:4]];
+      group_head[g] <= entries[{4'(g), fetch_pointer[3:0]}];
+    level_group <= fetch_pointer[7:4];
   end
 
-  assign head_ready = (head_wait == '0) && (fill != '0);
+  // Shift the buffer on a pop, and fill the first free place
+  logic [1:0] buffer_place;
+
+  assign buffer_place = buffer_count - 2'(pop);
+
+  always_ff @(posedge clk) begin
+    if (level_valid && (buffer_place == 2'd0))
+      buffer[0] <= group_head[level_group];
+    else if (pop)
+      buffer[0] <= buffer[1];
+    if (level_valid && (buffer_place == 2'd1))
+      buffer[1] <= group_head[level_group];
+    else if (pop)
+      buffer[1] <= buffer[2];
+    if (level_valid && (buffer_place == 2'd2))
+      buffer[2] <= group_head[level_group];
+  end
+
+  assign head_context = buffer[0];
+  assign head_ready   = (buffer_count != '0);
 
 endmodule
