@@ -38,6 +38,8 @@ module rfe_context
   output logic              job_valid,
   input  logic              job_ready,
   output job_t              job,
+  input  logic              header_request,
+  input  logic [CTX_W-1:0]  header_request_context,
   output logic              header_valid,
   output logic [HDR_W-1:0]  header,
   input  logic              finish_valid,
@@ -260,8 +262,6 @@ module rfe_context
   logic              compare_valid;
   logic [2:0]        compare_slot;
   logic              compare_mismatch;
-  logic              header_request;
-  logic [CTX_W-1:0]  header_request_context;
 
   rfe_context_update u_update (
     .clk                        (clk),
@@ -319,8 +319,6 @@ module rfe_context
     .job_valid                  (job_valid),
     .job_ready                  (job_ready),
     .job                        (job),
-    .header_request             (header_request),
-    .header_request_context     (header_request_context),
     .accept_zero_v6_checksum    (accept_zero_v6_checksum),
     .update_events              (update_events)
   );

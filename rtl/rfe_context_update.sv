@@ -65,8 +65,6 @@ module rfe_context_update
   output logic              job_valid,
   input  logic              job_ready,
   output job_t              job,
-  output logic              header_request,
-  output logic [CTX_W-1:0]  header_request_context,
 
   input  logic              accept_zero_v6_checksum,
   output rfe_events_t       update_events
@@ -1306,7 +1304,7 @@ module rfe_context_update
     end
   end
 
-  // Deliver jobs, oldest first; each handshake asks for the job's header
+  // Deliver jobs, oldest first
   always_ff @(posedge clk) begin
     if (!rst_n)
       job_held <= 1'b0;
@@ -1330,9 +1328,7 @@ module rfe_context_update
       job_context <= queue_head;
   end
 
-  assign job_valid              = job_held;
-  assign header_request         = job_taken;
-  assign header_request_context = job.context_index;
+  assign job_valid = job_held;
 
   // Offer an expired context to the update stage when no fragment of it is in flight
   logic               expired_in_flight;

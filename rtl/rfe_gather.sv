@@ -10,6 +10,8 @@ module rfe_gather
   input  logic                       job_valid,
   output logic                       job_ready,
   input  job_t                       job,
+  output logic                       header_request,
+  output logic [CTX_W-1:0]           header_request_context,
   input  logic                       header_valid,
   input  logic [HDR_W-1:0]           header,
   output logic                       finish_valid,
@@ -147,7 +149,8 @@ module rfe_gather
   logic                   sent_frame;
   logic                   sent_datagram;
 
-  // Datagram slots; four keep short datagrams back to back while the next ones are read
+  // Datagram slots, filled in job order; each holds what the framer needs from its header request
+  // until the datagram's last beat
   localparam int SLOTS     = 4;
   localparam int SLOT_BITS = 2;
 
@@ -173,21 +176,38 @@ module rfe_gather
   logic [SLOTS-1:0]             slot_release;
   logic [SLOT_BITS-1:0]         slot_next;
   logic [2:0]                   expect_count;
+  logic                         header_taken;
 
-  // Jobs in the read side, in order, a ring of four
-  logic [3:0][CTX_W-1:0]  reading_context;
-  logic [3:0][PAGE_W-1:0] reading_head;
-  logic [1:0]             reading_read;
-  logic [1:0]             reading_write;
-  logic [2:0]             reading_count;
+  // Jobs taken and read, in job order, a ring of eight. An entry stays until its rows are back and
+  // it has a slot, so the read side runs ahead of the slots by up to the ring's depth
+  localparam int JOBS     = 8;
+  localparam int JOB_BITS = 3;
+
+  logic [JOBS-1:0][CTX_W-1:0]  reading_context;
+  logic [JOBS-1:0][PAGE_W-1:0] reading_head;
+  logic [JOBS-1:0][13:0]       waiting_total;
+  logic [JOBS-1:0]             waiting_whole;
+  logic [JOBS-1:0][10:0]       waiting_room;
+  logic [JOBS-1:0][5:0]        waiting_header_whole;
+  logic [JOBS-1:0][5:0]        waiting_header_cut;
+  logic [JOBS-1:0]             waiting_v6;
+  logic [JOBS-1:0]             waiting_use_counter;
+  logic [JOBS-1:0][7:0]        waiting_tuser;
+  logic [JOB_BITS-1:0]         reading_read;
+  logic [JOB_BITS-1:0]         reading_write;
+  logic [JOB_BITS:0]           reading_count;
+  logic [JOB_BITS-1:0]         waiting_read;
+  logic [JOB_BITS:0]           waiting_count;
 
   // Release queue
-  logic [3:0][CTX_W-1:0]  release_context;
-  logic [3:0][PAGE_W-1:0] release_page;
-  logic [1:0]             release_write;
-  logic [1:0]             release_read;
-  logic [2:0]             release_count;
-  logic [2:0]             outstanding;
+  logic [JOBS-1:0][CTX_W-1:0]  release_context;
+  logic [JOBS-1:0][PAGE_W-1:0] release_page;
+  logic [JOBS-1:0]             release_dropped;
+  logic [JOB_BITS-1:0]         release_write;
+  logic [JOB_BITS-1:0]         release_read;
+  logic [JOB_BITS:0]           release_count;
+  logic [JOB_BITS:0]           outstanding;
+  logic [JOB_BITS:0]           headers_held;
 
   // Verify
   logic                   verify_start;
@@ -209,16 +229,11 @@ module rfe_gather
   logic        take_job;
   logic        read_side_idle;
 
-  // Keep a copy of the MTU beside the cut logic; a write reaches it one cycle later, and waits while a
-  // job read ahead of its slot holds the cut decisions made at its start. The take reloads it,
-  // because the next job may start reading in the cycle after.
+  // Keep a copy of the MTU beside the cut logic; a write reaches it one cycle later
   logic [10:0] mtu_q;
-  logic        mtu_hold;
 
   always_ff @(posedge clk) begin
-    if (!mtu_hold || take_job) begin
-      mtu_q <= mtu;
-    end
+    mtu_q <= mtu;
   end
 
   assign header_whole     = job.is_v6 ? 6'd40 : job.header_bytes;
@@ -230,37 +245,35 @@ module rfe_gather
   assign drop_mtu         = !whole && !drop_df && (mtu_q < {5'd0, header_cut} + 11'd8);
   assign drop             = drop_df || drop_mtu;
 
-  // Start reading the offered job when the read side and a release entry are free, and take it when a
-  // slot is free as well; a slot is free in the cycle of its release
+  // Take the offered job when the read side and a release entry are free, and start reading it at
+  // once. A job to verify also needs a slot at once, because the slot's header gives the verdict.
   logic single_valid;
   logic read_ready;
   logic slot_free;
   logic read_start;
-  logic ahead;
+  logic slot_direct;
+  logic slot_waiting;
+  logic header_request_direct;
 
-  assign read_ready = planner_idle && !single_valid && (outstanding < 3'd4) && !verify_wait;
+  assign read_ready = planner_idle && !single_valid && (outstanding < 4'(JOBS)) && !verify_wait;
   assign slot_free  = (!slot_valid[slot_next] || slot_release[slot_next]) && (expect_count < 3'd3);
-  assign job_ready  = slot_free && (ahead || read_ready);
+  assign job_ready  = read_ready && (!job.overlap || ((waiting_count == '0) && slot_free));
   assign take_job   = job_valid && job_ready;
+  assign read_start = take_job && !drop;
 
-  // Read a job ahead of its slot, so that short datagrams leave back to back; a job to verify waits
-  // for its slot, which takes the verdict
-  assign read_start = job_valid && !ahead && read_ready && !drop && (slot_free || !job.overlap);
-
-  assign mtu_hold = ahead || read_start;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || take_job) begin
-      ahead <= 1'b0;
-    end else if (read_start) begin
-      ahead <= 1'b1;
-    end
-  end
+  // Give the free slot to the oldest job without one; a slot is free in the cycle of its release.
+  // A job taken with no job waiting gets it in the same cycle, so an idle egress loses no cycle.
+  // A dropped job taken that way still reads its header, which the header slots skip.
+  assign slot_waiting          = (waiting_count != '0) && slot_free;
+  assign header_request_direct = take_job && (waiting_count == '0) && slot_free;
+  assign slot_direct           = header_request_direct && !drop;
+  assign job_start             = slot_waiting || slot_direct;
+  assign header_request        = slot_waiting || header_request_direct;
+  assign header_request_context = slot_waiting ? reading_context[waiting_read] : job.context_index;
 
   // A datagram of one record without overlap is one segment, known from the job alone
   assign single         = (job.record_count == 4'd1) && !job.overlap;
-  assign read_side_idle = (reading_count == 3'd0) && walker_idle && issuer_idle;
-  assign job_start      = take_job && !drop;
+  assign read_side_idle = (reading_count == '0) && walker_idle && issuer_idle;
   assign planner_start  = read_start && !single;
   assign spec_start     = read_start && !job.overlap && read_side_idle && !fast_start;
   assign prefetch       = spec_start;
@@ -543,11 +556,12 @@ module rfe_gather
   ) u_header (
     .clk                (clk),
     .rst_n              (rst_n),
-    .expect_valid       (take_job),
-    .expect_skip        (drop),
+    .expect_valid       (header_request),
+    .expect_skip        (header_request_direct && drop),
     .expect_slot        (slot_next),
-    .expect_v6          (job.is_v6),
+    .expect_v6          (slot_waiting ? waiting_v6[waiting_read] : job.is_v6),
     .expect_count       (expect_count),
+    .header_taken       (header_taken),
     .header_valid       (header_valid),
     .header             (header),
     .slot_clear         (slot_release),
@@ -578,7 +592,7 @@ module rfe_gather
       end
       if (job_start) begin
         slot_valid[slot_next] <= 1'b1;
-        slot_send[slot_next]  <= !job.overlap;
+        slot_send[slot_next]  <= slot_waiting || !job.overlap;
         slot_drop[slot_next]  <= 1'b0;
         slot_next             <= slot_next + 1'b1;
       end
@@ -592,7 +606,16 @@ module rfe_gather
   end
 
   always_ff @(posedge clk) begin
-    if (job_start) begin
+    if (slot_waiting) begin
+      slot_total[slot_next]        <= waiting_total[waiting_read];
+      slot_whole[slot_next]        <= waiting_whole[waiting_read];
+      slot_room[slot_next]         <= waiting_room[waiting_read];
+      slot_header_whole[slot_next] <= waiting_header_whole[waiting_read];
+      slot_header_cut[slot_next]   <= waiting_header_cut[waiting_read];
+      slot_v6[slot_next]           <= waiting_v6[waiting_read];
+      slot_use_counter[slot_next]  <= waiting_use_counter[waiting_read];
+      slot_tuser[slot_next]        <= waiting_tuser[waiting_read];
+    end else if (slot_direct) begin
       slot_total[slot_next]        <= job.total_length;
       slot_whole[slot_next]        <= whole;
       slot_room[slot_next]         <= payload_room;
@@ -620,19 +643,33 @@ module rfe_gather
       reading_count <= '0;
       reading_read  <= '0;
       reading_write <= '0;
+      waiting_count <= '0;
+      waiting_read  <= '0;
     end else begin
-      reading_count <= reading_count + {2'd0, read_start} - {1'b0, reading_pops};
-      reading_read  <= reading_read + reading_pops;
-      reading_write <= reading_write + {1'b0, read_start};
+      reading_count <= reading_count + (JOB_BITS+1)'(read_start) - (JOB_BITS+1)'(reading_pops);
+      reading_read  <= reading_read + JOB_BITS'(reading_pops);
+      reading_write <= reading_write + JOB_BITS'(read_start);
+      waiting_count <= waiting_count + (JOB_BITS+1)'(read_start && !slot_direct)
+                     - (JOB_BITS+1)'(slot_waiting);
+      waiting_read  <= waiting_read + JOB_BITS'(job_start);
     end
   end
 
   assign reading_pops = {1'b0, done_send[0]} + {1'b0, done_send[1]} + {1'b0, verify_fail};
 
+  // Keep each job's cut decisions, made with the MTU of its start, until it gets a slot
   always_ff @(posedge clk) begin
     if (read_start) begin
-      reading_context[reading_write] <= job.context_index;
-      reading_head[reading_write]    <= job.head_page;
+      reading_context[reading_write]      <= job.context_index;
+      reading_head[reading_write]         <= job.head_page;
+      waiting_total[reading_write]        <= job.total_length;
+      waiting_whole[reading_write]        <= whole;
+      waiting_room[reading_write]         <= payload_room;
+      waiting_header_whole[reading_write] <= header_whole;
+      waiting_header_cut[reading_write]   <= header_cut;
+      waiting_v6[reading_write]           <= job.is_v6;
+      waiting_use_counter[reading_write]  <= job.is_v6 && !job.is_fragment && !whole;
+      waiting_tuser[reading_write]        <= job.tuser_meta;
     end
   end
 
@@ -644,17 +681,19 @@ module rfe_gather
 
   assign oldest_context = reading_context[reading_read];
   assign oldest_head    = reading_head[reading_read];
-  assign second_context = reading_context[reading_read + 2'd1];
-  assign second_head    = reading_head[reading_read + 2'd1];
+  assign second_context = reading_context[reading_read + JOB_BITS'(1)];
+  assign second_head    = reading_head[reading_read + JOB_BITS'(1)];
 
   // Release queue takes up to three entries a cycle
   logic [3:0][CTX_W-1:0]  push_context;
   logic [3:0][PAGE_W-1:0] push_page;
+  logic [3:0]             push_dropped;
 
   always_comb begin
     push_count   = '0;
     push_context = '0;
     push_page    = '0;
+    push_dropped = '0;
     if (done_send[0] || verify_fail) begin
       push_context[push_count] = oldest_context;
       push_page[push_count]    = oldest_head;
@@ -668,11 +707,19 @@ module rfe_gather
     if (take_job && drop) begin
       push_context[push_count] = job.context_index;
       push_page[push_count]    = job.head_page;
+      push_dropped[push_count[1:0]] = 1'b1;
       push_count               = push_count + 3'd1;
     end
   end
 
   assign release_push = {done_send[1], done_send[0] || verify_fail};
+
+  // Release a job only once its header has arrived, because the release frees its context and the
+  // header store entry with it. Headers and the releases of jobs that were read come in job order,
+  // so a count of the headers held decides for the oldest of them; a dropped job waits for none.
+  logic release_fire;
+
+  assign release_fire = release_valid && release_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -680,36 +727,35 @@ module rfe_gather
       release_read   <= '0;
       release_count  <= '0;
       outstanding    <= '0;
+      headers_held   <= '0;
       finish_valid   <= 1'b0;
     end else begin
-      finish_valid  <= release_valid && release_ready;
-      release_write <= release_write + push_count[1:0];
-      if (release_valid && release_ready) begin
-        release_read <= release_read + 2'd1;
+      finish_valid  <= release_fire;
+      release_write <= release_write + JOB_BITS'(push_count);
+      if (release_fire) begin
+        release_read <= release_read + JOB_BITS'(1);
       end
-      release_count <= release_count + push_count - {2'd0, release_valid && release_ready};
-      outstanding   <= outstanding + {2'd0, read_start || (take_job && drop)} -
-                       {2'd0, release_valid && release_ready};
+      release_count <= release_count + (JOB_BITS+1)'(push_count) - (JOB_BITS+1)'(release_fire);
+      outstanding   <= outstanding + (JOB_BITS+1)'(take_job) - (JOB_BITS+1)'(release_fire);
+      headers_held  <= headers_held + (JOB_BITS+1)'(header_taken)
+                     - (JOB_BITS+1)'(release_fire && !release_dropped[release_read]);
     end
   end
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < 3; e++) begin
       if (3'(e) < push_count) begin
-        release_context[release_write + 2'(e)] <= push_context[e];
-        release_page[release_write + 2'(e)]    <= push_page[e];
+        release_context[release_write + JOB_BITS'(e)] <= push_context[e];
+        release_page[release_write + JOB_BITS'(e)]    <= push_page[e];
+        release_dropped[release_write + JOB_BITS'(e)] <= push_dropped[e];
       end
     end
-    if (release_valid && release_ready) begin
+    if (release_fire) begin
       finish_context <= release_context[release_read];
     end
   end
 
-  // A job read ahead of its slot is not released before it is taken, because the release frees its context
-  logic release_hold;
-
-  assign release_hold  = ahead && (reading_count == 3'd0);
-  assign release_valid = (release_count > {2'd0, release_hold});
+  assign release_valid = (release_count != '0) && (release_dropped[release_read] || (headers_held != '0));
   assign release_head  = release_page[release_read];
 
   rfe_gather_framer #(

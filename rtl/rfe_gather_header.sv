@@ -15,6 +15,7 @@ module rfe_gather_header
   input  logic [SLOT_BITS-1:0]   expect_slot,
   input  logic                   expect_v6,
   output logic [2:0]             expect_count,
+  output logic                   header_taken,
 
   input  logic                   header_valid,
   input  logic [HDR_W-1:0]       header,
@@ -139,6 +140,9 @@ module rfe_gather_header
     address_group[2] = add_four(words[12], words[13], words[14], words[15]);
     address_group[3] = add_four(words[16], words[17], words[18], words[19]);
   end
+
+  // Count the headers that reach a slot
+  assign header_taken = arrive_valid && !queue_skip[queue_read];
 
   // Group sums, then the slot's sums
   logic             stage_1;

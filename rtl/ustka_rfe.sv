@@ -106,6 +106,8 @@ module ustka_rfe
   logic              job_valid;
   logic              job_ready;
   job_t              job;
+  logic              header_request;
+  logic [CTX_W-1:0]  header_request_context;
   logic              header_valid;
   logic [HDR_W-1:0]  header;
   logic              finish_valid;
@@ -212,6 +214,8 @@ module ustka_rfe
     .job_valid               (job_valid),
     .job_ready               (job_ready),
     .job                     (job),
+    .header_request          (header_request),
+    .header_request_context  (header_request_context),
     .header_valid            (header_valid),
     .header                  (header),
     .finish_valid            (finish_valid),
@@ -301,6 +305,8 @@ module ustka_rfe
     .job_valid              (job_valid),
     .job_ready              (job_ready),
     .job                    (job),
+    .header_request         (header_request),
+    .header_request_context (header_request_context),
     .header_valid           (header_valid),
     .header                 (header),
     .finish_valid           (finish_valid),
