@@ -150,10 +150,9 @@ module rfe_gather
   logic                   sent_datagram;
 
   // Datagram slots, filled in job order; each holds what the framer needs from its header request
-  // until the datagram's last beat. An IPv4 header and its checksum are ready seven cycles after
-  // the slot frees, so four slots would leave a gap after every four two-beat datagrams.
-  localparam int SLOTS     = 5;
-  localparam int SLOT_BITS = 3;
+  // until the datagram's last beat
+  localparam int SLOTS     = 4;
+  localparam int SLOT_BITS = 2;
 
   logic [SLOTS-1:0]             slot_valid;
   logic [SLOTS-1:0]             slot_send;
@@ -178,19 +177,6 @@ module rfe_gather
   logic [SLOT_BITS-1:0]         slot_next;
   logic [2:0]                   expect_count;
   logic                         header_taken;
-
-  // Pad the slot entries to a power of two with zeros, so that every index reads a defined value
-  localparam int SLOT_SPAN = 2 ** SLOT_BITS;
-
-  logic [SLOT_SPAN-1:0]        slot_valid_padded;
-  logic [SLOT_SPAN-1:0]        slot_release_padded;
-  logic [SLOT_SPAN-1:0]        slot_header_ready_padded;
-  logic [SLOT_SPAN-1:0][15:0]  slot_address_sum_padded;
-
-  assign slot_valid_padded        = SLOT_SPAN'(slot_valid);
-  assign slot_release_padded      = SLOT_SPAN'(slot_release);
-  assign slot_header_ready_padded = SLOT_SPAN'(slot_header_ready);
-  assign slot_address_sum_padded  = (SLOT_SPAN * 16)'(slot_address_sum);
 
   // Jobs taken and read, in job order, a ring of eight. An entry stays until its rows are back and
   // it has a slot, so the read side runs ahead of the slots by up to the ring's depth
@@ -270,8 +256,7 @@ module rfe_gather
   logic header_request_direct;
 
   assign read_ready = planner_idle && !single_valid && (outstanding < 4'(JOBS)) && !verify_wait;
-  assign slot_free  = (!slot_valid_padded[slot_next] || slot_release_padded[slot_next])
-                   && (expect_count < 3'd3);
+  assign slot_free  = (!slot_valid[slot_next] || slot_release[slot_next]) && (expect_count < 3'd3);
   assign job_ready  = read_ready && (!job.overlap || ((waiting_count == '0) && slot_free));
   assign take_job   = job_valid && job_ready;
   assign read_start = take_job && !drop;
@@ -557,8 +542,8 @@ module rfe_gather
     .beat_valid    (beat_valid && beat_verify),
     .beat_data     (beat_data),
     .beat_last     (beat_last),
-    .address_ready (slot_header_ready_padded[verify_slot]),
-    .address_sum   (slot_address_sum_padded[verify_slot]),
+    .address_ready (slot_header_ready[verify_slot]),
+    .address_sum   (slot_address_sum[verify_slot]),
     .verdict_valid (verdict_valid),
     .verdict_pass  (verdict_pass)
   );
@@ -590,11 +575,6 @@ module rfe_gather
     .slot_copy_checksum_base (slot_copy_checksum_base)
   );
 
-  // Step to the next slot, in a ring that need not be a power of two
-  function automatic logic [SLOT_BITS-1:0] slot_after(input logic [SLOT_BITS-1:0] slot);
-    return (slot == SLOT_BITS'(SLOTS - 1)) ? '0 : slot + 1'b1;
-  endfunction
-
   // Slots in job order
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -614,7 +594,7 @@ module rfe_gather
         slot_valid[slot_next] <= 1'b1;
         slot_send[slot_next]  <= slot_waiting || !job.overlap;
         slot_drop[slot_next]  <= 1'b0;
-        slot_next             <= slot_after(slot_next);
+        slot_next             <= slot_next + 1'b1;
       end
       if (verify_pass) begin
         slot_send[verify_slot] <= 1'b1;

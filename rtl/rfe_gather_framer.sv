@@ -138,49 +138,6 @@ module rfe_gather_framer
     return wrapped[16] ? plus_one : wrapped[15:0];
   endfunction
 
-  // Pad the slot entries to a power of two with zeros, so that every index reads a defined value
-  localparam int SLOT_SPAN = 2 ** SLOT_BITS;
-
-  logic [SLOT_SPAN-1:0]            slot_valid_padded;
-  logic [SLOT_SPAN-1:0]            slot_send_padded;
-  logic [SLOT_SPAN-1:0]            slot_drop_padded;
-  logic [SLOT_SPAN-1:0]            slot_header_ready_padded;
-  logic [SLOT_SPAN-1:0][13:0]      slot_total_padded;
-  logic [SLOT_SPAN-1:0]            slot_whole_padded;
-  logic [SLOT_SPAN-1:0][10:0]      slot_room_padded;
-  logic [SLOT_SPAN-1:0][5:0]       slot_header_whole_padded;
-  logic [SLOT_SPAN-1:0][5:0]       slot_header_cut_padded;
-  logic [SLOT_SPAN-1:0]            slot_v6_padded;
-  logic [SLOT_SPAN-1:0]            slot_use_counter_padded;
-  logic [SLOT_SPAN-1:0][7:0]       slot_tuser_padded;
-  logic [SLOT_SPAN-1:0][479:0]     slot_header_padded;
-  logic [SLOT_SPAN-1:0][1:0][15:0] slot_checksum_base_padded;
-  logic [SLOT_SPAN-1:0]            slot_copy_ready_padded;
-  logic [SLOT_SPAN-1:0][5:0]       slot_copy_bytes_padded;
-  logic [SLOT_SPAN-1:0][479:0]     slot_copy_header_padded;
-  logic [SLOT_SPAN-1:0][1:0][15:0] slot_copy_checksum_base_padded;
-  logic [SLOT_SPAN-1:0]            started_padded;
-
-  assign slot_valid_padded              = SLOT_SPAN'(slot_valid);
-  assign slot_send_padded               = SLOT_SPAN'(slot_send);
-  assign slot_drop_padded               = SLOT_SPAN'(slot_drop);
-  assign slot_header_ready_padded       = SLOT_SPAN'(slot_header_ready);
-  assign slot_total_padded              = (SLOT_SPAN * 14)'(slot_total);
-  assign slot_whole_padded              = SLOT_SPAN'(slot_whole);
-  assign slot_room_padded               = (SLOT_SPAN * 11)'(slot_room);
-  assign slot_header_whole_padded       = (SLOT_SPAN * 6)'(slot_header_whole);
-  assign slot_header_cut_padded         = (SLOT_SPAN * 6)'(slot_header_cut);
-  assign slot_v6_padded                 = SLOT_SPAN'(slot_v6);
-  assign slot_use_counter_padded        = SLOT_SPAN'(slot_use_counter);
-  assign slot_tuser_padded              = (SLOT_SPAN * 8)'(slot_tuser);
-  assign slot_header_padded             = (SLOT_SPAN * 480)'(slot_header);
-  assign slot_checksum_base_padded      = (SLOT_SPAN * 32)'(slot_checksum_base);
-  assign slot_copy_ready_padded         = SLOT_SPAN'(slot_copy_ready);
-  assign slot_copy_bytes_padded         = (SLOT_SPAN * 6)'(slot_copy_bytes);
-  assign slot_copy_header_padded        = (SLOT_SPAN * 480)'(slot_copy_header);
-  assign slot_copy_checksum_base_padded = (SLOT_SPAN * 32)'(slot_copy_checksum_base);
-  assign started_padded                 = SLOT_SPAN'(started);
-
   // Slot under preparation
   logic        prep_whole;
   logic [13:0] prep_slot_total;
@@ -193,15 +150,13 @@ module rfe_gather_framer
   logic        begin_datagram;
   logic        skip_datagram;
 
-  assign prep_whole      = slot_whole_padded[prep_slot];
-  assign prep_slot_total = slot_total_padded[prep_slot];
+  assign prep_whole      = slot_whole[prep_slot];
+  assign prep_slot_total = slot_total[prep_slot];
   assign prep_first      = (next_start == 14'd0);
-  assign first_payload   = {slot_room_padded[prep_slot][10:3], 3'b000};
+  assign first_payload   = {slot_room[prep_slot][10:3], 3'b000};
   assign prep_payload    = prep_first ? first_payload : later_payload;
-  assign begin_datagram  = !prep_active && slot_valid_padded[prep_slot] && !started_padded[prep_slot]
-                        && slot_send_padded[prep_slot];
-  assign skip_datagram   = !prep_active && slot_valid_padded[prep_slot] && !started_padded[prep_slot]
-                        && slot_drop_padded[prep_slot];
+  assign begin_datagram  = !prep_active && slot_valid[prep_slot] && !started[prep_slot] && slot_send[prep_slot];
+  assign skip_datagram   = !prep_active && slot_valid[prep_slot] && !started[prep_slot] && slot_drop[prep_slot];
 
   // Payload of the next fragment. The next start is formed beside the fit test, so that the
   // generator can cut one fragment a cycle
@@ -245,8 +200,8 @@ module rfe_gather_framer
   assign size_load  = prep_active && (prep_first || later_ready) && (!size_valid || field_load);
 
   // Size the later fragments by the copied header, one cycle after the slot's copy is ready
-  assign later_room = {1'b0, slot_room_padded[prep_slot]} + {6'd0, slot_header_cut_padded[prep_slot]}
-                    - {6'd0, slot_copy_bytes_padded[prep_slot]};
+  assign later_room = {1'b0, slot_room[prep_slot]} + {6'd0, slot_header_cut[prep_slot]}
+                    - {6'd0, slot_copy_bytes[prep_slot]};
 
   always_ff @(posedge clk) begin
     later_payload <= {later_room[10:3], 3'b000};
@@ -256,15 +211,9 @@ module rfe_gather_framer
     if (!rst_n) begin
       later_ready <= 1'b0;
     end else begin
-      later_ready <= prep_active && slot_copy_ready_padded[prep_slot];
+      later_ready <= prep_active && slot_copy_ready[prep_slot];
     end
   end
-
-  // Step to the next slot, in a ring that need not be a power of two
-  function automatic logic [SLOT_BITS-1:0] slot_after(input logic [SLOT_BITS-1:0] slot);
-    return (slot == SLOT_BITS'(SLOTS - 1)) ? '0 : slot + 1'b1;
-  endfunction
-
 
   // Cut each datagram into fragments in order
   always_ff @(posedge clk) begin
@@ -283,21 +232,21 @@ module rfe_gather_framer
         prep_active <= 1'b1;
         next_start  <= '0;
         started[prep_slot] <= 1'b1;
-        if (slot_use_counter_padded[prep_slot]) begin
+        if (slot_use_counter[prep_slot]) begin
           prep_identification <= id_counter;
           id_counter          <= id_counter + 32'd1;
         end
       end
 
       if (skip_datagram) begin
-        prep_slot <= slot_after(prep_slot);
+        prep_slot <= prep_slot + 1'b1;
       end
 
       if (size_load) begin
         next_start <= cut_after;
         if (cut_last) begin
           prep_active <= 1'b0;
-          prep_slot   <= slot_after(prep_slot);
+          prep_slot   <= prep_slot + 1'b1;
         end
       end
 
@@ -324,17 +273,17 @@ module rfe_gather_framer
   always_ff @(posedge clk) begin
     if (size_load) begin
       size_slot           <= prep_slot;
-      size_v6             <= slot_v6_padded[prep_slot];
+      size_v6             <= slot_v6[prep_slot];
       size_cut            <= !prep_whole;
       size_first          <= prep_first;
       size_length         <= cut_length;
       size_last           <= cut_last;
       if (prep_whole) begin
-        size_header <= slot_header_whole_padded[prep_slot];
+        size_header <= slot_header_whole[prep_slot];
       end else if (prep_first) begin
-        size_header <= slot_header_cut_padded[prep_slot];
+        size_header <= slot_header_cut[prep_slot];
       end else begin
-        size_header <= slot_copy_bytes_padded[prep_slot];
+        size_header <= slot_copy_bytes[prep_slot];
       end
       size_offset         <= {2'b00, next_start[13:3]};
       size_identification <= prep_identification;
@@ -413,7 +362,7 @@ module rfe_gather_framer
   assign window_beats  = window_count + {2'd0, window_direct};
   assign data_ok       = (payload_lanes == 4'd0) ||
                          ((window_beats != 3'd0) && (!need_second || (window_beats >= 3'd2)));
-  assign header_ok     = slot_header_ready_padded[current_slot] && checksum_ok;
+  assign header_ok     = slot_header_ready[current_slot] && checksum_ok;
   assign produce       = current && !skid_valid && data_ok && header_ok;
 
   // Window pops
@@ -465,9 +414,8 @@ module rfe_gather_framer
   end
 
   // Add the new length and fragment fields to the stored header's sum
-  assign sum_done   = sum_busy && slot_header_ready_padded[sum_slot];
-  assign sum_base   = sum_first ? slot_checksum_base_padded[sum_slot]
-                                : slot_copy_checksum_base_padded[sum_slot];
+  assign sum_done   = sum_busy && slot_header_ready[sum_slot];
+  assign sum_base   = sum_first ? slot_checksum_base[sum_slot] : slot_copy_checksum_base[sum_slot];
   assign sum_result = ~add_three(sum_base[0], sum_base[1], sum_fields);
 
   always_ff @(posedge clk) begin
@@ -518,14 +466,13 @@ module rfe_gather_framer
   logic [479:0]     stored_header;
   logic [63:0][7:0] header_bytes;
 
-  assign stored_header = current_first ? slot_header_padded[current_slot]
-                                       : slot_copy_header_padded[current_slot];
+  assign stored_header = current_first ? slot_header[current_slot] : slot_copy_header[current_slot];
 
   always_comb begin
     for (int i = 0; i < 64; i++) begin
       header_bytes[i] = (i < 60) ? stored_header[8*i +: 8] : 8'h00;
     end
-    if (slot_v6_padded[current_slot]) begin
+    if (slot_v6[current_slot]) begin
       header_bytes[4]  = field_length[15:8];
       header_bytes[5]  = field_length[7:0];
       header_bytes[6]  = field_cut_sent ? 8'd44 : 8'd17;
@@ -533,7 +480,7 @@ module rfe_gather_framer
       header_bytes[41] = 8'd0;
       header_bytes[42] = field_fragment[15:8];
       header_bytes[43] = field_fragment[7:0];
-      if (slot_use_counter_padded[current_slot]) begin
+      if (slot_use_counter[current_slot]) begin
         header_bytes[44] = identification[31:24];
         header_bytes[45] = identification[23:16];
         header_bytes[46] = identification[15:8];
@@ -610,14 +557,14 @@ module rfe_gather_framer
       end else begin
         tx_data_inverted <= ~beat_data;
         tx_axis_tkeep <= beat_keep;
-        tx_axis_tuser <= {8'h00, slot_tuser_padded[current_slot]};
+        tx_axis_tuser <= {8'h00, slot_tuser[current_slot]};
         tx_axis_tlast <= beat_end;
         tx_final      <= beat_end && current_last;
       end
     end else if (produce) begin
       skid_data  <= beat_data;
       skid_keep  <= beat_keep;
-      skid_user  <= slot_tuser_padded[current_slot];
+      skid_user  <= slot_tuser[current_slot];
       skid_last  <= beat_end;
       skid_final <= beat_end && current_last;
     end

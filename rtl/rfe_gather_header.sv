@@ -243,43 +243,19 @@ module rfe_gather_header
   assign walk_pending = slot_ready & slot_walk & ~slot_copy_ready;
   assign walk_start   = !walk_busy && (walk_pending != '0);
 
-
-  // Pad the slot entries to a power of two with zeros, so that every index reads a defined value
-  localparam int SLOT_SPAN = 2 ** SLOT_BITS;
-
-  logic [SLOT_SPAN-1:0]        walk_pending_padded;
-  logic [SLOT_SPAN-1:0]        slot_clear_padded;
-  logic [SLOT_SPAN-1:0]        slot_ready_padded;
-  logic [SLOT_SPAN-1:0][479:0] slot_header_padded;
-
-  assign walk_pending_padded = SLOT_SPAN'(walk_pending);
-  assign slot_clear_padded   = SLOT_SPAN'(slot_clear);
-  assign slot_ready_padded   = SLOT_SPAN'(slot_ready);
-  assign slot_header_padded  = (SLOT_SPAN * 480)'(slot_header);
-
   // Pick the first pending slot from the walker's turn on
   always_comb begin
-    logic [SLOT_BITS:0] place;
     walk_pick = walk_slot;
     for (int k = SLOTS - 1; k >= 0; k--) begin
-      place = {1'b0, walk_slot} + (SLOT_BITS+1)'(k);
-      if (place >= (SLOT_BITS+1)'(SLOTS)) begin
-        place = place - (SLOT_BITS+1)'(SLOTS);
-      end
-      if (walk_pending_padded[place[SLOT_BITS-1:0]]) begin
-        walk_pick = place[SLOT_BITS-1:0];
+      if (walk_pending[SLOT_BITS'(walk_slot + SLOT_BITS'(k))]) begin
+        walk_pick = SLOT_BITS'(walk_slot + SLOT_BITS'(k));
       end
     end
   end
 
-  // Step to the next slot, in a ring that need not be a power of two
-  function automatic logic [SLOT_BITS-1:0] slot_after(input logic [SLOT_BITS-1:0] slot);
-    return (slot == SLOT_BITS'(SLOTS - 1)) ? '0 : slot + 1'b1;
-  endfunction
-
   always_comb begin
     for (int i = 0; i < 60; i++) begin
-      walk_bytes[i] = slot_header_padded[walk_slot][8*i +: 8];
+      walk_bytes[i] = slot_header[walk_slot][8*i +: 8];
     end
     for (int i = 60; i < 64; i++) begin
       walk_bytes[i] = 8'h00;
@@ -321,11 +297,11 @@ module rfe_gather_header
       end
       if (walk_done) begin
         walk_busy <= 1'b0;
-        walk_slot <= slot_after(walk_slot);
+        walk_slot <= walk_slot + 1'b1;
         slot_copy_ready[walk_slot] <= 1'b1;
       end
       // Give up a walk whose slot is released under it
-      if (walk_busy && (slot_clear_padded[walk_slot] || !slot_ready_padded[walk_slot])) begin
+      if (walk_busy && (slot_clear[walk_slot] || !slot_ready[walk_slot])) begin
         walk_busy <= 1'b0;
         slot_copy_ready[walk_slot] <= 1'b0;
       end
@@ -335,7 +311,7 @@ module rfe_gather_header
   always_ff @(posedge clk) begin
     if (walk_start) begin
       walk_index <= '0;
-      walk_end   <= {slot_header_padded[walk_pick][3:0], 2'b00} - 6'd20;
+      walk_end   <= {slot_header[walk_pick][3:0], 2'b00} - 6'd20;
       walk_rest  <= '0;
       walk_copy  <= 1'b0;
       walk_count <= '0;
