@@ -109,6 +109,7 @@ module rfe_gather_framer
   logic        checksum_ok;
   logic [31:0] identification;
   logic [2:0]  pointer;
+  logic [7:0]  current_tuser;
 
   // Output register and skid
   logic              skid_valid;
@@ -362,7 +363,7 @@ module rfe_gather_framer
   assign window_beats  = window_count + {2'd0, window_direct};
   assign data_ok       = (payload_lanes == 4'd0) ||
                          ((window_beats != 3'd0) && (!need_second || (window_beats >= 3'd2)));
-  assign header_ok     = slot_header_ready[current_slot] && checksum_ok;
+  assign header_ok     = checksum_ok && ((beat_index != 2'd0) || slot_header_ready[current_slot]);
   assign produce       = current && !skid_valid && data_ok && header_ok;
 
   // Window pops
@@ -375,7 +376,9 @@ module rfe_gather_framer
   assign pop_tail     = produce && beat_end && current_last && (pointer_next != 3'd0);
   assign pop          = {1'b0, pop_full} + {1'b0, pop_tail};
 
-  // Send the fragment beat by beat
+  // Send the fragment beat by beat. The slot is released with the first beat of the datagram's last
+  // fragment, because the beats after it need nothing from the slot, so that the next header request
+  // starts a cycle or more before the last beat.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       current      <= 1'b0;
@@ -383,7 +386,7 @@ module rfe_gather_framer
       slot_release <= '0;
     end else begin
       slot_release <= '0;
-      if (produce && beat_end && current_last) begin
+      if (produce && current_last && (beat_index == 2'd0)) begin
         slot_release[current_slot] <= 1'b1;
       end
       if (skip_datagram) begin
@@ -409,6 +412,7 @@ module rfe_gather_framer
         field_fragment <= ready_fragment;
         field_cut_sent <= ready_cut;
         identification <= ready_identification;
+        current_tuser  <= slot_tuser[ready_slot];
       end
     end
   end
@@ -507,13 +511,25 @@ module rfe_gather_framer
   assign shift        = 3'(pointer - header_in_beat[2:0]);
   assign window_lanes = {left_shift ? window_0 : window_1, window_0};
 
+  // Keep a header's bytes beyond the first beat, at most seven lanes, when the first beat leaves,
+  // so that the second beat no longer needs the slot
+  logic [6:0][31:0] second_lanes;
+
+  always_ff @(posedge clk) begin
+    if (produce && !header_done) begin
+      for (int j = 0; j < 7; j++) begin
+        second_lanes[j] <= {header_bytes[4*j+35], header_bytes[4*j+34],
+                            header_bytes[4*j+33], header_bytes[4*j+32]};
+      end
+    end
+  end
+
   always_comb begin
     for (int j = 0; j < 8; j++) begin
-      if (4'(j) < header_in_beat) begin
-        beat_lanes[j] = (beat_index == 2'd1) ? {header_bytes[4*j+35], header_bytes[4*j+34],
-                                                 header_bytes[4*j+33], header_bytes[4*j+32]}
-                                              : {header_bytes[4*j+3], header_bytes[4*j+2],
-                                                 header_bytes[4*j+1], header_bytes[4*j]};
+      if ((4'(j) < header_in_beat) && (beat_index == 2'd1) && (j < 7)) begin
+        beat_lanes[j] = second_lanes[j];
+      end else if (4'(j) < header_in_beat) begin
+        beat_lanes[j] = {header_bytes[4*j+3], header_bytes[4*j+2], header_bytes[4*j+1], header_bytes[4*j]};
       end else begin
         beat_lanes[j] = window_lanes[j + 32'(shift)];
       end
@@ -557,14 +573,14 @@ module rfe_gather_framer
       end else begin
         tx_data_inverted <= ~beat_data;
         tx_axis_tkeep <= beat_keep;
-        tx_axis_tuser <= {8'h00, slot_tuser[current_slot]};
+        tx_axis_tuser <= {8'h00, current_tuser};
         tx_axis_tlast <= beat_end;
         tx_final      <= beat_end && current_last;
       end
     end else if (produce) begin
       skid_data  <= beat_data;
       skid_keep  <= beat_keep;
-      skid_user  <= slot_tuser[current_slot];
+      skid_user  <= current_tuser;
       skid_last  <= beat_end;
       skid_final <= beat_end && current_last;
     end
