@@ -188,8 +188,7 @@ module rfe_gather
   logic [JOBS-1:0][13:0]       waiting_total;
   logic [JOBS-1:0]             waiting_whole;
   logic [JOBS-1:0][10:0]       waiting_room;
-  logic [JOBS-1:0][5:0]        waiting_header_whole;
-  logic [JOBS-1:0][5:0]        waiting_header_cut;
+  logic [JOBS-1:0][5:0]        waiting_header_bytes;
   logic [JOBS-1:0]             waiting_v6;
   logic [JOBS-1:0]             waiting_use_counter;
   logic [JOBS-1:0][7:0]        waiting_tuser;
@@ -198,6 +197,7 @@ module rfe_gather
   logic [JOB_BITS:0]           reading_count;
   logic [JOB_BITS-1:0]         waiting_read;
   logic [JOB_BITS:0]           waiting_count;
+  logic [CTX_W-1:0]            waiting_head;
 
   // Release queue
   logic [JOBS-1:0][CTX_W-1:0]  release_context;
@@ -269,7 +269,7 @@ module rfe_gather
   assign slot_direct           = header_request_direct && !drop;
   assign job_start             = slot_waiting || slot_direct;
   assign header_request        = slot_waiting || header_request_direct;
-  assign header_request_context = slot_waiting ? reading_context[waiting_read] : job.context_index;
+  assign header_request_context = slot_waiting ? waiting_head : job.context_index;
 
   // A datagram of one record without overlap is one segment, known from the job alone
   assign single         = (job.record_count == 4'd1) && !job.overlap;
@@ -610,8 +610,8 @@ module rfe_gather
       slot_total[slot_next]        <= waiting_total[waiting_read];
       slot_whole[slot_next]        <= waiting_whole[waiting_read];
       slot_room[slot_next]         <= waiting_room[waiting_read];
-      slot_header_whole[slot_next] <= waiting_header_whole[waiting_read];
-      slot_header_cut[slot_next]   <= waiting_header_cut[waiting_read];
+      slot_header_whole[slot_next] <= waiting_v6[waiting_read] ? 6'd40 : waiting_header_bytes[waiting_read];
+      slot_header_cut[slot_next]   <= waiting_v6[waiting_read] ? 6'd48 : waiting_header_bytes[waiting_read];
       slot_v6[slot_next]           <= waiting_v6[waiting_read];
       slot_use_counter[slot_next]  <= waiting_use_counter[waiting_read];
       slot_tuser[slot_next]        <= waiting_tuser[waiting_read];
@@ -657,6 +657,16 @@ module rfe_gather
 
   assign reading_pops = {1'b0, done_send[0]} + {1'b0, done_send[1]} + {1'b0, verify_fail};
 
+  // Keep the context of the oldest job without a slot in its own register, so that the header
+  // request toward the context manager starts from a flop rather than the ring's select
+  always_ff @(posedge clk) begin
+    if (slot_waiting && (waiting_count > (JOB_BITS+1)'(1))) begin
+      waiting_head <= reading_context[waiting_read + JOB_BITS'(1)];
+    end else if (slot_waiting || (waiting_count == '0)) begin
+      waiting_head <= job.context_index;
+    end
+  end
+
   // Keep each job's cut decisions, made with the MTU of its start, until it gets a slot
   always_ff @(posedge clk) begin
     if (read_start) begin
@@ -665,8 +675,7 @@ module rfe_gather
       waiting_total[reading_write]        <= job.total_length;
       waiting_whole[reading_write]        <= whole;
       waiting_room[reading_write]         <= payload_room;
-      waiting_header_whole[reading_write] <= header_whole;
-      waiting_header_cut[reading_write]   <= header_cut;
+      waiting_header_bytes[reading_write] <= job.header_bytes;
       waiting_v6[reading_write]           <= job.is_v6;
       waiting_use_counter[reading_write]  <= job.is_v6 && !job.is_fragment && !whole;
       waiting_tuser[reading_write]        <= job.tuser_meta;
