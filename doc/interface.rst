@@ -388,8 +388,8 @@ RW registers. The front end takes one access at a time. ``s_axil_awready`` and
 ``s_axil_wready`` are asserted together, in the cycle in which the write is
 taken, which needs both valids.
 
-A write to ``MTU`` applies to the datagrams whose job the gather starts reading
-after it, which can be a job offered to the gather before it takes it. A write to ``CONTROL`` applies to the completions after it.
+A write to ``MTU`` applies to the datagrams whose job the gather takes after it.
+A write to ``CONTROL`` applies to the completions after it.
 
 Counters
 ~~~~~~~~

@@ -289,8 +289,10 @@ header in the same cycle. Back-to-back one-beat frames may cost a cycle each.
 A job is forwarded straight from the update stage, without a state read, when
 the completion queue is empty, no job read from it is on its way, and no job is
 held for the gather. Up to two jobs from the completion queue are read ahead and
-staged behind the held job, so that a backlog of jobs leaves at one every two
-cycles.
+staged behind the held job. The queue reads its entries ahead of its head,
+through its two registered levels of sixteen, into a buffer of three, so that the
+head can leave in any cycle and a backlog of jobs leaves at one every two
+cycles, as fast as the gather takes them.
 
 Resources
 ~~~~~~~~~
@@ -420,19 +422,33 @@ Re-fragmentation
 A job carries the context index, the head page, the offset-0 record's slot and
 first page, the record count, the total length, the header length (the offset-0
 fragment's), the packet flags, the spare bit and the flow metadata. The outer
-header follows it from the header store.
+header is read from the header store later, when the job gets a slot.
 
-The gather holds four datagram slots and takes a job whenever a slot is free,
-while the datagrams before it are still read and sent. A slot is freed when the
-datagram's last beat leaves. The gather starts reading the job that is offered
-to it as soon as its read side can take it, before a slot is free, unless the
-job needs the overlap verify pass. It takes the job when a slot frees, and the
-job's pages and context are not released before then. When the gather starts a
-job with its read side idle, it starts the first row read from the offset-0
-record's first page at once. The rows of that page are sized by the smaller of
-the page's fill and the offset-0 record's length, each taken once a job, so that
-the first record of a job taken while those rows still arrive does not change
-them.
+The gather takes a job as soon as its read side can start it and fewer than
+eight jobs lie between their take and their release, and starts reading it at
+once, while the datagrams before it are still read and sent. The jobs taken wait
+in job order for four datagram slots, which hold what the framer needs: the cut
+decisions, the flow metadata, the outer header and its copy. A job gets the next
+slot as soon as that slot is free, in the same cycle as its take when no job
+waits. The gather then asks the header store for the job's header. Headers are
+asked for in job order, at most three at a time. A job that the DF or MTU rule
+drops takes no slot and is released at once. A job that needs the overlap verify
+pass is taken only when it can have a slot at once, because the verdict needs
+the header.
+
+A slot is freed with the first beat of its datagram's last fragment, because the
+framer keeps what the later beats need (the flow metadata and the header bytes
+beyond the first beat). An IPv4 header and its checksum are ready seven cycles
+after the slot frees, so four slots keep datagrams of two beats back to back. A
+job is released, which frees its pages and its context, once its last row is
+back and its header has arrived, because the header store entry belongs to the
+context.
+
+When the gather starts a job with its read side idle, it starts the first row
+read from the offset-0 record's first page at once. The rows of that page are
+sized by the smaller of the page's fill and the offset-0 record's length, each
+taken once a job, so that the first record of a job taken while those rows still
+arrive does not change them.
 
 A job of one record without overlap is a single segment, which the gather takes
 from the job without reading the record. For any other job the gather reads the
@@ -505,9 +521,8 @@ arrived, which takes up to 40 cycles for a header of 60 bytes and none for a
 header of 20 bytes or an IPv6 header. The first fragment is sent meanwhile, and
 the second one waits for the walk.
 
-The gather reads the MTU register once a job, when it starts reading the job or,
-for a job that it drops, when it takes the job. A dropped datagram is
-released and finished exactly like a sent one.
+The gather reads the MTU register once a job, when it takes the job. A dropped
+datagram is released and finished exactly like a sent one.
 
 Budgets
 -------
@@ -521,12 +536,10 @@ back, and the egress sends one beat a cycle while it has a datagram ready. A
 block carries 1,500 x 8 bits in 34.8 ns, or 345 Gb/s each way. That is 1.7 times
 the port group's 200 Gb/s.
 
-A backlog of whole datagrams of three beats or more leaves back to back. Whole
-datagrams of two beats leave about one every 2.7 cycles (the testbench's
-``backpressure`` run), because a slot is held
-from the job to the last beat and only the offered job is read ahead of its
-slot. A datagram of several records leaves no faster than the gather plans it,
-about one every eight cycles for three records of 24 bytes. Whole packets
+A backlog of whole datagrams of two beats or more leaves back to back. A
+datagram of several records leaves no faster than the gather plans it, about
+one every five cycles for a held backlog of three records of 24 bytes, and one
+every ten when such datagrams arrive back to back. Whole packets
 of 64 bytes at the port group's 200 Gb/s, with 38 bytes of framing each, come
 one every 5.5 cycles, so the egress keeps up with them.
 
