@@ -188,7 +188,8 @@ module rfe_gather
   logic [JOBS-1:0][13:0]       waiting_total;
   logic [JOBS-1:0]             waiting_whole;
   logic [JOBS-1:0][10:0]       waiting_room;
-  logic [JOBS-1:0][5:0]        waiting_header_bytes;
+  logic [JOBS-1:0][5:0]        waiting_header_whole;
+  logic [JOBS-1:0][5:0]        waiting_header_cut;
   logic [JOBS-1:0]             waiting_v6;
   logic [JOBS-1:0]             waiting_use_counter;
   logic [JOBS-1:0][7:0]        waiting_tuser;
@@ -610,8 +611,8 @@ module rfe_gather
       slot_total[slot_next]        <= waiting_total[waiting_read];
       slot_whole[slot_next]        <= waiting_whole[waiting_read];
       slot_room[slot_next]         <= waiting_room[waiting_read];
-      slot_header_whole[slot_next] <= waiting_v6[waiting_read] ? 6'd40 : waiting_header_bytes[waiting_read];
-      slot_header_cut[slot_next]   <= waiting_v6[waiting_read] ? 6'd48 : waiting_header_bytes[waiting_read];
+      slot_header_whole[slot_next] <= waiting_header_whole[waiting_read];
+      slot_header_cut[slot_next]   <= waiting_header_cut[waiting_read];
       slot_v6[slot_next]           <= waiting_v6[waiting_read];
       slot_use_counter[slot_next]  <= waiting_use_counter[waiting_read];
       slot_tuser[slot_next]        <= waiting_tuser[waiting_read];
@@ -675,7 +676,8 @@ module rfe_gather
       waiting_total[reading_write]        <= job.total_length;
       waiting_whole[reading_write]        <= whole;
       waiting_room[reading_write]         <= payload_room;
-      waiting_header_bytes[reading_write] <= job.header_bytes;
+      waiting_header_whole[reading_write] <= header_whole;
+      waiting_header_cut[reading_write]   <= header_cut;
       waiting_v6[reading_write]           <= job.is_v6;
       waiting_use_counter[reading_write]  <= job.is_v6 && !job.is_fragment && !whole;
       waiting_tuser[reading_write]        <= job.tuser_meta;
