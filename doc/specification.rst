@@ -290,7 +290,7 @@ A job is forwarded straight from the update stage, without a state read, when
 the completion queue is empty, no job read from it is on its way, and no job is
 held for the gather. Up to two jobs from the completion queue are read ahead and
 staged behind the held job. The queue reads its entries ahead of its head,
-through its two registered levels of sixteen, into a buffer of three, so that the
+through its two registered levels of sixteen, into a ring of four, so that the
 head can leave in any cycle and a backlog of jobs leaves at one every two
 cycles, as fast as the gather takes them.
 

@@ -69,8 +69,8 @@ module rfe_context_completion
   assign empty = (fill == '0) && !push_1;
 
   // Read the entries ahead of the head through two registered levels of sixteen, one a cycle, into
-  // a buffer of three; a fetch takes two cycles, so the buffer lets the head leave every cycle
-  localparam int BUFFER_DEPTH = 3;
+  // a ring of four; a fetch takes two cycles, so the ring lets the head leave every cycle
+  localparam int BUFFER_DEPTH = 4;
 
   logic [CTX_W-1:0] fetch_pointer;
   logic [CTX_W:0]   unfetched;
@@ -79,22 +79,30 @@ module rfe_context_completion
   logic [3:0]       level_group;
   logic [CTX_W-1:0] group_head [16];
   logic [CTX_W-1:0] buffer [BUFFER_DEPTH];
-  logic [1:0]       buffer_count;
+  logic [1:0]       buffer_write;
+  logic [1:0]       buffer_read;
+  logic [2:0]       buffer_count;
 
-  assign fetch = (unfetched != '0) && ((buffer_count + 2'(level_valid)) < 2'(BUFFER_DEPTH));
+  assign fetch = (unfetched != '0) && ((buffer_count + 3'(level_valid)) < 3'(BUFFER_DEPTH));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fetch_pointer <= '0;
       unfetched     <= '0;
       level_valid   <= 1'b0;
+      buffer_write  <= '0;
+      buffer_read   <= '0;
       buffer_count  <= '0;
     end else begin
       if (fetch)
         fetch_pointer <= fetch_pointer + 1'b1;
+      if (level_valid)
+        buffer_write <= buffer_write + 2'd1;
+      if (pop)
+        buffer_read <= buffer_read + 2'd1;
       unfetched    <= unfetched + (CTX_W+1)'(push_1) - (CTX_W+1)'(fetch);
       level_valid  <= fetch;
-      buffer_count <= buffer_count + 2'(level_valid) - 2'(pop);
+      buffer_count <= buffer_count + 3'(level_valid) - 3'(pop);
     end
   end
 
@@ -102,27 +110,11 @@ module rfe_context_completion
     for (int g = 0; g < 16; g++)
       group_head[g] <= entries[{4'(g), fetch_pointer[3:0]}];
     level_group <= fetch_pointer[7:4];
+    if (level_valid)
+      buffer[buffer_write] <= group_head[level_group];
   end
 
-  // Shift the buffer on a pop, and fill the first free place
-  logic [1:0] buffer_place;
-
-  assign buffer_place = buffer_count - 2'(pop);
-
-  always_ff @(posedge clk) begin
-    if (level_valid && (buffer_place == 2'd0))
-      buffer[0] <= group_head[level_group];
-    else if (pop)
-      buffer[0] <= buffer[1];
-    if (level_valid && (buffer_place == 2'd1))
-      buffer[1] <= group_head[level_group];
-    else if (pop)
-      buffer[1] <= buffer[2];
-    if (level_valid && (buffer_place == 2'd2))
-      buffer[2] <= group_head[level_group];
-  end
-
-  assign head_context = buffer[0];
+  assign head_context = buffer[buffer_read];
   assign head_ready   = (buffer_count != '0);
 
 endmodule
