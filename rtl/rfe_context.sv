@@ -38,6 +38,8 @@ module rfe_context
   output logic              job_valid,
   input  logic              job_ready,
   output job_t              job,
+  input  logic              header_request,
+  input  logic [CTX_W-1:0]  header_request_context,
   output logic              header_valid,
   output logic [HDR_W-1:0]  header,
   input  logic              finish_valid,
@@ -56,8 +58,8 @@ module rfe_context
   localparam int HOLD_PTR_W  = $clog2(HOLD_DEPTH);
   localparam int HOLD_W      = 480;
 
-  // The gather waits for at most three headers, so three job requests can wait for the port
-  localparam int REQUEST_DEPTH = 3;
+  // The gather asks for a header as it gives a job one of its four slots, so four requests can wait
+  localparam int REQUEST_DEPTH = 4;
 
   // Key handshake
   logic              key_fire;
@@ -276,8 +278,6 @@ module rfe_context
   logic              compare_valid;
   logic [2:0]        compare_slot;
   logic              compare_mismatch;
-  logic              header_request;
-  logic [CTX_W-1:0]  header_request_context;
   logic              zero_update_valid;
   logic              zero_update_store;
   logic [CTX_W-1:0]  zero_update_context;
@@ -341,8 +341,6 @@ module rfe_context
     .job_valid                  (job_valid),
     .job_ready                  (job_ready),
     .job                        (job),
-    .header_request             (header_request),
-    .header_request_context     (header_request_context),
     .accept_zero_v6_checksum    (accept_zero_v6_checksum),
     .update_events              (update_events)
   );
