@@ -57,6 +57,8 @@ module rfe_context_update
   output logic              record_write_valid,
   output logic [10:0]       record_write_address,
   output record_t           record_write_data,
+  output logic              record_hint_valid,
+  output logic [CTX_W-1:0]  record_hint_context,
   output logic              drop_release_valid,
   input  logic              drop_release_ready,
   output logic [PAGE_W-1:0] drop_release_head,
@@ -188,6 +190,19 @@ module rfe_context_update
         end
       end
     end
+  end
+
+  // Name the context of each fragment that joins a held datagram, so that its records can be read
+  // before the fragment's update decides whether it completes the datagram
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      record_hint_valid <= 1'b0;
+    else
+      record_hint_valid <= push_valid && push_accept && !push_allocated && !push_stale;
+  end
+
+  always_ff @(posedge clk) begin
+    record_hint_context <= push_context;
   end
 
   // State port: enable and address registers in front of both macros, data from the write queue's head

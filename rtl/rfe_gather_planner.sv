@@ -34,6 +34,9 @@ module rfe_gather_planner
   output logic              segment_last,
   output logic              segment_verify,
 
+  input  logic              hint_data_valid,
+  input  logic [10:0]       hint_data_address,
+  input  record_t           hint_data,
   input  logic              snoop_valid,
   input  logic [10:0]       snoop_address,
   input  record_t           snoop_data,
@@ -372,71 +375,216 @@ module rfe_gather_planner
     written_page    <= snoop_data.first_page[PAGE_W-1:0];
   end
 
-  // Record list of the context written last, kept while its records are one row long and follow each
-  // other from offset 0 in slot order. Such a datagram is read as these rows in slot order, so a job
-  // that finds all its records here needs no record read and no link.
-  logic                   list_ok;
-  logic [CTX_W-1:0]       list_context;
-  logic [3:0]             list_count;
-  logic [13:0]            list_end;
-  logic [7:0][PAGE_W-1:0] list_page;
-  logic [7:0][5:0]        list_length;
+  // Record tables of the two contexts written or hinted last. A slot is loaded by its record write,
+  // or by a hinted read. Slots fill in arrival order, so a write ends the context's records at its
+  // slot: hinted reads of later slots are stale and dropped, and a write to slot 0 starts a new
+  // datagram. A hinted read of a slot already written was issued before the write and is dropped.
+  // Only the fields of records that can be sent as single rows are kept.
+  logic [1:0]                  table_held;
+  logic [1:0][CTX_W-1:0]       table_context;
+  logic [1:0][7:0]             table_loaded;
+  logic [1:0][7:0]             table_written;
+  logic [1:0]                  table_top_valid;
+  logic [1:0][2:0]             table_top;
+  logic [1:0][7:0][4:0]        table_offset;
+  logic [1:0][7:0]             table_short;
+  logic [1:0][7:0][5:0]        table_length;
+  logic [1:0][7:0][PAGE_W-1:0] table_page;
+  logic                        table_recent;
 
-  logic                   written_short;
-  logic                   list_restart;
-  logic                   list_extend;
-  logic                   next_ok;
-  logic [CTX_W-1:0]       next_context;
-  logic [3:0]             next_count;
-  logic [7:0][PAGE_W-1:0] next_page;
-  logic [7:0][5:0]        next_length;
+  // Hinted read, as it returns
+  logic [CTX_W-1:0] hinted_context;
+  logic [2:0]       hinted_slot;
+  logic             hinted_short;
+  logic             written_short;
 
-  assign written_short = (written_length != 14'd0) && (written_length <= 14'd32);
-  assign list_restart  = written_valid && (written_slot == 3'd0);
-  assign list_extend   = written_valid && (written_slot != 3'd0) && list_ok && (written_context == list_context) &&
-                         ({1'b0, written_slot} == list_count) && ({written_offset, 3'b000} == {2'b00, list_end});
+  assign hinted_context  = hint_data_address[10:3];
+  assign hinted_slot     = hint_data_address[2:0];
+  assign hinted_short    = (hint_data.length != 14'd0) && (hint_data.length <= 14'd32) &&
+                         (hint_data.offset[12:5] == 8'd0);
+  assign written_short = (written_length != 14'd0) && (written_length <= 14'd32) &&
+                         (written_offset[12:5] == 8'd0);
+
+  // Find each event's table; a context that no table holds replaces the one used less recently
+  logic [1:0] write_hit;
+  logic [1:0] read_hit;
+  logic       write_new;
+  logic       read_new;
+  logic       replace;
 
   always_comb begin
-    next_context = list_context;
-    next_count   = list_count;
-    next_ok      = list_ok;
-    next_page    = list_page;
-    next_length  = list_length;
-    if (list_restart) begin
-      next_context = written_context;
-      next_count   = 4'd1;
-      next_ok      = (written_offset == 13'd0) && written_short;
-    end else if (written_valid) begin
-      next_count   = list_count + 4'd1;
-      next_ok      = list_extend && written_short;
-    end
-    if (written_valid) begin
-      next_page[written_slot]   = written_page;
-      next_length[written_slot] = written_length[5:0];
+    for (int t = 0; t < 2; t++) begin
+      write_hit[t] = written_valid && table_held[t] && (table_context[t] == written_context);
+      read_hit[t]  = hint_data_valid && table_held[t] && (table_context[t] == hinted_context);
     end
   end
+
+  assign replace   = !table_recent;
+  assign write_new = written_valid && !(|write_hit);
+  assign read_new  = hint_data_valid && !(|read_hit) && !(written_valid && (written_context == hinted_context));
+
+  // Slots kept by a write: those up to its own
+  logic [7:0] write_keep;
+
+  assign write_keep = 8'hFF >> (3'd7 - written_slot);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      list_ok <= 1'b0;
+      table_held   <= '0;
+      table_recent <= 1'b0;
     end else begin
-      list_ok <= next_ok;
+      for (int t = 0; t < 2; t++) begin
+        if ((write_new || read_new) && (replace == 1'(t))) begin
+          table_held[t] <= 1'b1;
+        end
+      end
+      if (write_new || read_new) begin
+        table_recent <= replace;
+      end
+    end
+  end
+
+  // Next table contents
+  logic [1:0]      fresh;
+  logic [1:0]      take_write;
+  logic [1:0]      take_read;
+  logic [1:0][7:0] kept_loaded;
+  logic [1:0][7:0] kept_written;
+  logic [1:0]      kept_top_valid;
+  logic [1:0]      read_lands;
+  logic [1:0][7:0] next_loaded;
+  logic [1:0][7:0] next_written;
+
+  always_comb begin
+    for (int t = 0; t < 2; t++) begin
+      fresh[t]          = (write_new || read_new) && (replace == 1'(t));
+      take_write[t]     = write_hit[t] || (write_new && (replace == 1'(t)));
+      take_read[t]      = read_hit[t] || (read_new && (replace == 1'(t))) ||
+                          (write_new && (replace == 1'(t)) && hint_data_valid && (written_context == hinted_context));
+      kept_loaded[t]    = fresh[t] ? 8'd0 : table_loaded[t];
+      kept_written[t]   = fresh[t] ? 8'd0 : table_written[t];
+      kept_top_valid[t] = !fresh[t] && table_top_valid[t];
+
+      // Take a hinted read unless its slot is written or past the last write
+      read_lands[t]   = take_read[t] && !kept_written[t][hinted_slot] && !(kept_top_valid[t] && (hinted_slot > table_top[t]));
+      next_loaded[t]  = kept_loaded[t] | (read_lands[t] ? (8'd1 << hinted_slot) : 8'd0);
+      next_written[t] = kept_written[t];
+
+      // A write wins over a read of its slot in the same cycle
+      if (take_write[t]) begin
+        next_loaded[t]  = (next_loaded[t] & write_keep) | (8'd1 << written_slot);
+        next_written[t] = (kept_written[t] & write_keep) | (8'd1 << written_slot);
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    list_context <= next_context;
-    list_count   <= next_count;
-    list_page    <= next_page;
-    list_length  <= next_length;
-    if (written_valid) begin
-      list_end <= 14'({written_offset, 3'b000}) + written_length;
+    for (int t = 0; t < 2; t++) begin
+      table_loaded[t]  <= next_loaded[t];
+      table_written[t] <= next_written[t];
+      if (take_write[t]) begin
+        table_top_valid[t] <= 1'b1;
+        table_top[t]       <= written_slot;
+      end else begin
+        table_top_valid[t] <= kept_top_valid[t];
+      end
+      if (fresh[t]) begin
+        table_context[t] <= write_new ? written_context : hinted_context;
+      end
+      for (int i = 0; i < 8; i++) begin
+        if (take_write[t] && (written_slot == 3'(i))) begin
+          table_offset[t][i] <= written_offset[4:0];
+          table_short[t][i]  <= written_short;
+          table_length[t][i] <= written_length[5:0];
+          table_page[t][i]   <= written_page;
+        end else if (read_lands[t] && (hinted_slot == 3'(i))) begin
+          table_offset[t][i] <= hint_data.offset[4:0];
+          table_short[t][i]  <= hinted_short;
+          table_length[t][i] <= hint_data.length[5:0];
+          table_page[t][i]   <= hint_data.first_page[PAGE_W-1:0];
+        end
+      end
     end
   end
 
-  // Take a job of two records or more from the list when the read side is idle
-  assign fast_start = start && fast_allowed && !start_overlap && next_ok && (next_context == start_context) &&
-                      (next_count == start_count);
+  // Tables as they stand after this cycle's write, for a job that starts now
+  logic [1:0][7:0]             view_loaded;
+  logic [1:0][7:0]             view_short;
+  logic [1:0][7:0][4:0]        view_offset;
+  logic [1:0][7:0][5:0]        view_length;
+  logic [1:0][7:0][PAGE_W-1:0] view_page;
+  logic [7:0]                  count_mask;
+  logic [1:0]                  table_match;
+  logic [1:0]                  table_ready;
+
+  assign count_mask = 8'(9'h1FF >> (4'd9 - start_count));
+
+  always_comb begin
+    for (int t = 0; t < 2; t++) begin
+      view_loaded[t] = table_loaded[t];
+      view_short[t]  = table_short[t];
+      view_offset[t] = table_offset[t];
+      view_length[t] = table_length[t];
+      view_page[t]   = table_page[t];
+      if (write_hit[t]) begin
+        view_loaded[t]                = (table_loaded[t] & write_keep) | (8'd1 << written_slot);
+        view_short[t][written_slot]   = written_short;
+        view_offset[t][written_slot]  = written_offset[4:0];
+        view_length[t][written_slot]  = written_length[5:0];
+        view_page[t][written_slot]    = written_page;
+      end
+      table_match[t] = table_held[t] && (table_context[t] == start_context);
+      table_ready[t] = (view_loaded[t] == count_mask) && ((view_short[t] & count_mask) == count_mask);
+    end
+  end
+
+  // Order the chosen table's records by offset
+  logic                         chosen;
+  logic [7:0]                   chosen_loaded;
+  logic [7:0][4:0]              chosen_offset;
+  logic [7:0][5:0]              chosen_length;
+  logic [7:0][PAGE_W-1:0]       chosen_page;
+  logic [7:0][2:0]              rank;
+
+  assign chosen        = table_match[1];
+  assign chosen_loaded = view_loaded[chosen];
+  assign chosen_offset = view_offset[chosen];
+  assign chosen_length = view_length[chosen];
+  assign chosen_page   = view_page[chosen];
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      rank[i] = '0;
+      for (int j = 0; j < 8; j++) begin
+        if ((j != i) && chosen_loaded[j] && (chosen_offset[j] < chosen_offset[i])) begin
+          rank[i] = rank[i] + 3'd1;
+        end
+      end
+    end
+  end
+
+  // Rows in offset order
+  logic [7:0][PAGE_W-1:0] sorted_page;
+  logic [7:0][5:0]        sorted_length;
+  logic [7:0][4:0]        sorted_offset;
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      sorted_page[i]   = '0;
+      sorted_length[i] = '0;
+      sorted_offset[i] = '0;
+      for (int j = 0; j < 8; j++) begin
+        if (chosen_loaded[j] && (rank[j] == 3'(i))) begin
+          sorted_page[i]   = sorted_page[i] | chosen_page[j];
+          sorted_length[i] = sorted_length[i] | chosen_length[j];
+          sorted_offset[i] = sorted_offset[i] | chosen_offset[j];
+        end
+      end
+    end
+  end
+
+  // Take a job of two records or more from a table when the read side is idle
+  assign fast_start = start && fast_allowed && !start_overlap && |(table_match & table_ready);
 
   // Rows of the job from the list, two offered a cycle
   logic [7:0][PAGE_W-1:0] queue_page;
@@ -465,8 +613,8 @@ module rfe_gather_planner
   always_ff @(posedge clk) begin
     for (int i = 0; i < 8; i++) begin
       if (fast_start) begin
-        queue_page[i]   <= next_page[i];
-        queue_length[i] <= next_length[i];
+        queue_page[i]   <= sorted_page[i];
+        queue_length[i] <= sorted_length[i];
         queue_last[i]   <= (4'(i) + 4'd1 == start_count);
       end else if (queue_popped == 2'd1) begin
         queue_page[i]   <= queue_page[(i + 1) % 8];
@@ -486,16 +634,31 @@ module rfe_gather_planner
     assign fast_last[i] = queue_last[i];
   end
 
-  // Check that the list ends where the datagram does
+  // Check that the rows follow each other from offset 0 to the datagram's end
+  logic [8:0] rows_end;
+  logic       rows_follow;
+
+  always_comb begin
+    rows_end    = '0;
+    rows_follow = 1'b1;
+    for (int j = 0; j < 8; j++) begin
+      if (count_mask[j]) begin
+        rows_follow = rows_follow && ({1'b0, sorted_offset[j], 3'b000} == rows_end);
+        rows_end    = rows_end + {3'd0, sorted_length[j]};
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst_n && fast_start) begin
-      assert ((written_valid ? 14'({written_offset, 3'b000}) + written_length : list_end) == start_total)
-        else $error("gather record list ends off the datagram's length");
+      assert (rows_follow && ({5'd0, rows_end} == start_total))
+        else $error("gather record table does not cover the datagram in order");
     end
   end
 
   logic unused;
   assign unused = ^{record_read_data.reserved, record_read_data.first_page[9], scan_start[15:14],
-                    snoop_data.reserved, snoop_data.first_page[9]};
+                    snoop_data.reserved, snoop_data.first_page[9], hint_data.reserved, hint_data.first_page[9],
+                    hint_data.length[13:6], hint_data.offset[12:5]};
 
 endmodule

@@ -97,6 +97,8 @@ module ustka_rfe
   logic              record_write_valid;
   logic [10:0]       record_write_address;
   record_t           record_write_data;
+  logic              record_hint_valid;
+  logic [CTX_W-1:0]  record_hint_context;
   logic              drop_release_valid;
   logic              drop_release_ready;
   logic [PAGE_W-1:0] drop_release_head;
@@ -118,6 +120,8 @@ module ustka_rfe
   logic [10:0]       record_read_address;
   logic              record_read_data_valid;
   record_t           record_read_data;
+  logic              record_hint_data_valid;
+  logic [10:0]       record_hint_data_address;
   logic              link_read_valid;
   logic              link_read_ready;
   logic [PAGE_W-1:0] link_read_page;
@@ -205,6 +209,8 @@ module ustka_rfe
     .record_write_valid      (record_write_valid),
     .record_write_address    (record_write_address),
     .record_write_data       (record_write_data),
+    .record_hint_valid       (record_hint_valid),
+    .record_hint_context     (record_hint_context),
     .drop_release_valid      (drop_release_valid),
     .drop_release_ready      (drop_release_ready),
     .drop_release_head       (drop_release_head),
@@ -255,6 +261,8 @@ module ustka_rfe
     .record_write_valid     (record_write_valid),
     .record_write_address   (record_write_address),
     .record_write_data      (record_write_data),
+    .record_hint_valid      (record_hint_valid),
+    .record_hint_context    (record_hint_context),
     .drop_release_valid     (drop_release_valid),
     .drop_release_ready     (drop_release_ready),
     .drop_release_head      (drop_release_head),
@@ -265,6 +273,8 @@ module ustka_rfe
     .record_read_address    (record_read_address),
     .record_read_data_valid (record_read_data_valid),
     .record_read_data       (record_read_data),
+    .record_hint_data_valid (record_hint_data_valid),
+    .record_hint_data_address (record_hint_data_address),
     .link_read_valid        (link_read_valid),
     .link_read_ready        (link_read_ready),
     .link_read_page         (link_read_page),
@@ -311,6 +321,8 @@ module ustka_rfe
     .record_read_address    (record_read_address),
     .record_read_data_valid (record_read_data_valid),
     .record_read_data       (record_read_data),
+    .record_hint_data_valid (record_hint_data_valid),
+    .record_hint_data_address (record_hint_data_address),
     .link_read_valid        (link_read_valid),
     .link_read_ready        (link_read_ready),
     .link_read_page         (link_read_page),
