@@ -134,10 +134,16 @@ module rfe_alloc_link
   logic [1:0] release_skip_take;
   logic [1:0] release_sram_q;
 
+  // A gather read goes ahead of a queued write while the queue holds one entry, so that the first link
+  // of a job is not held up by the writes of the update that completed it
+  logic [1:0] gather_first;
+
   always_comb begin
     for (int m = 0; m < 2; m++) begin
       writer_hit[m]        = writer_valid && (writer_page[SLOT_W] == m[0]);
-      queue_hit[m]         = !queue_empty && (head_page[SLOT_W] == m[0]) && !writer_hit[m];
+      gather_first[m]      = gather_valid && !gather_hazard && (gather_page[SLOT_W] == m[0]) &&
+                             (queue_count_q <= (QUEUE_PTR_W + 1)'(1));
+      queue_hit[m]         = !queue_empty && (head_page[SLOT_W] == m[0]) && !writer_hit[m] && !gather_first[m];
       read_open[m]         = !writer_hit[m] && !queue_hit[m];
       gather_hit[m]        = gather_valid && !gather_hazard && (gather_page[SLOT_W] == m[0]) && read_open[m];
       release_ready[m]     = rst_n && !release_hazard[m]
