@@ -664,6 +664,7 @@ module rfe_alloc
   logic [1:0][31:0] link_write_data;
   logic [1:0][31:0] link_read_word;
   logic [1:0]                  release_link_valid;
+  logic                        release_link_urgent;
   logic [1:0]                  release_link_ready;
   logic [1:0][PAGE_W-1:0]      release_link_page;
   logic [1:0]                  release_link_skip;
@@ -692,6 +693,7 @@ module rfe_alloc
     .gather_data_valid  (link_read_data_valid),
     .gather_data        (link_read_data),
     .release_valid      (release_link_valid),
+    .release_urgent     (release_link_urgent),
     .release_ready      (release_link_ready),
     .release_page       (release_link_page),
     .release_skip       (release_link_skip),
@@ -740,6 +742,7 @@ module rfe_alloc
     .gather_ready    (gather_release_ready),
     .gather_head     (gather_release_head),
     .link_valid      (release_link_valid),
+    .link_urgent     (release_link_urgent),
     .link_ready      (release_link_ready),
     .link_page       (release_link_page),
     .link_skip       (release_link_skip),

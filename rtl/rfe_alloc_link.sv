@@ -28,6 +28,7 @@ module rfe_alloc_link
   output logic [1:0]             release_ready,
   input  logic [1:0][PAGE_W-1:0] release_page,
   input  logic [1:0]             release_skip,
+  input  logic                   release_urgent,
   input  logic [1:0][TAG_W-1:0]  release_tag,
   output logic [1:0]             release_data_valid,
   output logic [1:0][TAG_W-1:0]  release_data_tag,
@@ -145,7 +146,8 @@ module rfe_alloc_link
                              (queue_count_q <= (QUEUE_PTR_W + 1)'(1));
       queue_hit[m]         = !queue_empty && (head_page[SLOT_W] == m[0]) && !writer_hit[m] && !gather_first[m];
       read_open[m]         = !writer_hit[m] && !queue_hit[m];
-      gather_hit[m]        = gather_valid && !gather_hazard && (gather_page[SLOT_W] == m[0]) && read_open[m];
+      gather_hit[m]        = gather_valid && !gather_hazard && (gather_page[SLOT_W] == m[0]) && read_open[m] &&
+                             !(release_urgent && release_valid[m] && !release_skip[m] && !release_hazard[m]);
       release_ready[m]     = rst_n && !release_hazard[m]
                              && (release_skip[m] ? !release_sram_q[m] : (read_open[m] && !gather_hit[m]));
       release_take[m]      = release_valid[m] && release_ready[m];
@@ -155,7 +157,9 @@ module rfe_alloc_link
   end
 
   assign queue_pop    = |queue_hit;
-  assign gather_ready = rst_n && !gather_hazard && read_open[gather_page[SLOT_W]];
+  assign gather_ready = rst_n && !gather_hazard && read_open[gather_page[SLOT_W]] &&
+                        !(release_urgent && release_valid[gather_page[SLOT_W]] && !release_skip[gather_page[SLOT_W]] &&
+                          !release_hazard[gather_page[SLOT_W]]);
 
   // Macro port registers
   logic [1:0]             enable_q;

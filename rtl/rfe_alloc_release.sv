@@ -22,6 +22,7 @@ module rfe_alloc_release
   output logic [1:0][PAGE_W-1:0]         link_page,
   output logic [1:0]                     link_skip,
   output logic [1:0][TAG_W-1:0]          link_tag,
+  output logic                           link_urgent,
   input  logic [1:0]                     link_data_valid,
   input  logic [1:0][TAG_W-1:0]          link_data_tag,
   input  logic [1:0][PAGE_W-1:0]         link_data_next,
@@ -123,6 +124,10 @@ module rfe_alloc_release
 
   assign link_valid = pick_valid;
   assign link_tag   = pick_tag;
+
+  // Ask for the link macros ahead of the gather while a drop waits for a walk entry, because a
+  // waiting drop holds up the context update and so the ingress
+  assign link_urgent = drop_valid && !entry_idle;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
