@@ -66,6 +66,7 @@ module rfe_gather
   // Planner
   logic              planner_start;
   logic              planner_idle;
+  logic              planner_accept;
   logic              verify_wait;
   logic              verify_pass;
   logic              verify_fail;
@@ -240,7 +241,8 @@ module rfe_gather
   logic read_start;
   logic ahead;
 
-  assign read_ready = planner_idle && !single_valid && (outstanding < 3'd4) && !verify_wait;
+  assign read_ready = ((single || job.overlap) ? planner_idle : planner_accept) && !single_valid &&
+                      (outstanding < 3'd4) && !verify_wait;
   assign slot_free  = (!slot_valid[slot_next] || slot_release[slot_next]) && (expect_count < 3'd3);
   assign job_ready  = slot_free && (ahead || read_ready);
   assign take_job   = job_valid && job_ready;
@@ -317,6 +319,7 @@ module rfe_gather
     .start_total            (job.total_length),
     .start_overlap          (job.overlap),
     .idle                   (planner_idle),
+    .accept                 (planner_accept),
     .verify_wait            (verify_wait),
     .verify_pass            (verify_pass),
     .verify_fail            (verify_fail),

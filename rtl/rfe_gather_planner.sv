@@ -13,6 +13,7 @@ module rfe_gather_planner
   input  logic [13:0]       start_total,
   input  logic              start_overlap,
   output logic              idle,
+  output logic              accept,
 
   output logic              verify_wait,
   input  logic              verify_pass,
@@ -55,28 +56,45 @@ module rfe_gather_planner
   localparam logic [1:0] STEP_SCAN  = 2'd2;
   localparam logic [1:0] STEP_EMIT  = 2'd3;
 
-  // Job registers
+  // Two jobs at a time: the older is swept while the records of the newer are read. Jobs enter, read
+  // their records and are swept in order, so each step keeps its own pointer into the two entries.
+  logic [1:0]                   entry_valid;
+  logic [1:0][CTX_W-1:0]        entry_context;
+  logic [1:0][3:0]              entry_count;
+  logic [1:0][2:0]              entry_first_slot;
+  logic [1:0][13:0]             entry_total;
+  logic [1:0]                   entry_overlap;
+  logic [1:0]                   entry_pass;
+  logic [1:0][3:0]              entry_issued;
+  logic [1:0][3:0]              entry_returned;
+  logic                         alloc_index;
+  logic                         load_index;
+  logic                         return_index;
+  logic                         sweep_index;
+
+  // Record tables, indexed by entry and slot
+  logic [1:0][7:0]              entry_loaded;
+  logic [1:0][7:0][12:0]        record_start;
+  logic [1:0][7:0][13:0]        record_end;
+  logic [1:0][7:0]              record_final;
+  logic [1:0][7:0][PAGE_W-1:0]  record_page;
+
+  // Job being swept
   logic              busy;
-  logic [CTX_W-1:0]  context_q;
   logic [3:0]        count_q;
-  logic [2:0]        first_slot_q;
   logic [13:0]       total_q;
   logic              overlap_q;
   logic              send_pass;
+  logic [7:0]        loaded;
   logic              sweep_done;
   logic [13:0]       position;
 
-  // Record table, indexed by slot
-  logic [7:0]              loaded;
-  logic [7:0][12:0]        record_start;
-  logic [7:0][13:0]        record_end;
-  logic [7:0]              record_final;
-  logic [7:0][PAGE_W-1:0]  record_page;
-
-  // Record read order
-  logic [3:0] issued;
-  logic [3:0] returned;
-  logic [2:0] return_slot;
+  assign busy      = entry_valid[sweep_index];
+  assign count_q   = entry_count[sweep_index];
+  assign total_q   = entry_total[sweep_index];
+  assign overlap_q = entry_overlap[sweep_index];
+  assign send_pass = entry_pass[sweep_index];
+  assign loaded    = entry_loaded[sweep_index];
 
   // Overlap sweep state
   logic [1:0]  step;
@@ -85,7 +103,7 @@ module rfe_gather_planner
   logic [13:0] cut;
   logic [2:0]  scan_index;
 
-  // Job taken from the record list, without record reads
+  // Job taken from a record table, without record reads
   logic memory_start;
 
   assign memory_start = start && !fast_start;
@@ -101,45 +119,86 @@ module rfe_gather_planner
       return index[2:0];
   endfunction
 
-  assign idle        = !busy && !segment_valid;
+  // A job of several records without overlap may enter while another is swept; any other job waits
+  // until the planner is empty
+  assign idle        = !(|entry_valid) && !segment_valid;
+  assign accept      = !entry_valid[alloc_index] && !(|(entry_valid & entry_overlap));
   assign verify_wait = busy && sweep_done && overlap_q && !send_pass;
 
-  // Issue record reads, offset-0 slot first
+  // Issue record reads, offset-0 slot first, entry after entry
+  logic       read_take;
+  logic       read_free;
+  logic [1:0] read_pending;
+  logic       read_next;
+
+  assign read_take = record_read_valid && record_read_ready;
+  assign read_free = !record_read_valid || read_take;
+
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      read_pending[e] = entry_valid[e] && (entry_issued[e] < entry_count[e]);
+    end
+  end
+
+  assign read_next = read_pending[load_index] ? load_index : !load_index;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       record_read_valid <= 1'b0;
-      issued            <= '0;
-    end else if (memory_start) begin
-      record_read_valid   <= 1'b1;
-      record_read_address <= {start_context, start_first_slot};
-      issued              <= 4'd1;
-    end else if (record_read_valid && record_read_ready) begin
-      if (issued < count_q) begin
-        record_read_address <= {context_q, read_slot(issued, first_slot_q)};
-        issued              <= issued + 4'd1;
-      end else begin
+      load_index        <= 1'b0;
+      entry_issued      <= '0;
+    end else if (read_free && (|read_pending)) begin
+      record_read_valid        <= 1'b1;
+      load_index               <= read_next;
+      record_read_address      <= {entry_context[read_next],
+                                   read_slot(entry_issued[read_next], entry_first_slot[read_next])};
+      entry_issued[read_next]  <= entry_issued[read_next] + 4'd1;
+      if (memory_start) begin
+        entry_issued[alloc_index] <= '0;
+      end
+    end else if (read_free && memory_start) begin
+      record_read_valid          <= 1'b1;
+      load_index                 <= alloc_index;
+      record_read_address        <= {start_context, start_first_slot};
+      entry_issued[alloc_index]  <= 4'd1;
+    end else begin
+      if (read_free) begin
         record_read_valid <= 1'b0;
+      end
+      if (memory_start) begin
+        entry_issued[alloc_index] <= '0;
       end
     end
   end
 
-  // Load returned records
-  assign return_slot = read_slot(returned, first_slot_q);
+  // Load returned records into the entry that read them
+  logic [2:0]  return_slot;
+  logic [3:0]  return_count;
+  logic [13:0] return_total;
 
-  assign first_record_valid  = record_read_data_valid && (returned == 4'd0);
+  assign return_count = entry_count[return_index];
+  assign return_total = entry_total[return_index];
+  assign return_slot  = read_slot(entry_returned[return_index], entry_first_slot[return_index]);
+
+  assign first_record_valid  = record_read_data_valid && (entry_returned[return_index] == 4'd0);
   assign first_record_length = record_read_data.length;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      loaded   <= '0;
-      returned <= '0;
+      entry_loaded   <= '0;
+      entry_returned <= '0;
+      return_index   <= 1'b0;
     end else begin
+      if (record_read_data_valid) begin
+        entry_loaded[return_index][return_slot] <= 1'b1;
+        entry_returned[return_index]            <= entry_returned[return_index] + 4'd1;
+        if (entry_returned[return_index] + 4'd1 == return_count) begin
+          return_index <= !return_index;
+        end
+      end
       if (memory_start) begin
-        loaded   <= '0;
-        returned <= '0;
-      end else if (record_read_data_valid) begin
-        loaded[return_slot] <= 1'b1;
-        returned            <= returned + 4'd1;
+        entry_loaded[alloc_index]   <= '0;
+        entry_returned[alloc_index] <= '0;
       end
     end
   end
@@ -151,15 +210,15 @@ module rfe_gather_planner
   logic        load_final;
 
   assign load_end     = {record_read_data.offset, 3'b000} + {2'b00, record_read_data.length};
-  assign load_final   = (load_end >= {2'b00, total_q});
-  assign load_clamped = (load_end > {2'b00, total_q}) ? total_q : load_end[13:0];
+  assign load_final   = (load_end >= {2'b00, return_total});
+  assign load_clamped = (load_end > {2'b00, return_total}) ? return_total : load_end[13:0];
 
   always_ff @(posedge clk) begin
     if (record_read_data_valid) begin
-      record_start[return_slot] <= record_read_data.offset;
-      record_end[return_slot]   <= load_clamped;
-      record_final[return_slot] <= load_final;
-      record_page[return_slot]  <= record_read_data.first_page[PAGE_W-1:0];
+      record_start[return_index][return_slot] <= record_read_data.offset;
+      record_end[return_index][return_slot]   <= load_clamped;
+      record_final[return_index][return_slot] <= load_final;
+      record_page[return_index][return_slot]  <= record_read_data.first_page[PAGE_W-1:0];
     end
   end
 
@@ -176,12 +235,14 @@ module rfe_gather_planner
 
   assign match_position = (matched && segment_free) ? matched_end : position;
 
-  // Record arriving at the position; its length is the segment unless the datagram ends first
+  // Record of the swept job arriving at the position; its length is the segment unless the datagram
+  // ends first
   logic        arrive_next;
   logic [13:0] position_left;
   logic [13:0] arrive_length;
 
-  assign arrive_next   = record_read_data_valid && ({record_read_data.offset, 3'b000} == {2'b00, position});
+  assign arrive_next   = record_read_data_valid && (return_index == sweep_index) &&
+                         ({record_read_data.offset, 3'b000} == {2'b00, position});
   assign position_left = total_q - position;
   assign arrive_length = (load_end > {2'b00, total_q}) ? position_left : record_read_data.length;
 
@@ -198,10 +259,10 @@ module rfe_gather_planner
     match_final = 1'b0;
     match_page  = '0;
     for (int i = 0; i < 8; i++) begin
-      match[i]    = loaded[i] && (record_start[i] == {2'b00, match_position[13:3]});
-      match_end   = match_end | (match[i] ? record_end[i] : 14'd0);
-      match_final = match_final | (match[i] && record_final[i]);
-      match_page  = match_page | (match[i] ? record_page[i] : '0);
+      match[i]    = loaded[i] && (record_start[sweep_index][i] == {2'b00, match_position[13:3]});
+      match_end   = match_end | (match[i] ? record_end[sweep_index][i] : 14'd0);
+      match_final = match_final | (match[i] && record_final[sweep_index][i]);
+      match_page  = match_page | (match[i] ? record_page[sweep_index][i] : '0);
     end
     match_any = |match;
   end
@@ -214,16 +275,16 @@ module rfe_gather_planner
   logic        scan_cuts;
   logic [13:0] winner_end;
 
-  assign all_loaded = (returned == count_q);
-  assign scan_start = {record_start[scan_index], 3'b000};
+  assign all_loaded = (entry_returned[sweep_index] == count_q);
+  assign scan_start = {record_start[sweep_index][scan_index], 3'b000};
   assign scan_cuts  = loaded[scan_index] && (scan_index > winner) &&
                       (scan_start > {2'b00, position}) && (scan_start < {2'b00, cut});
-  assign winner_end = record_end[winner_next];
+  assign winner_end = record_end[sweep_index][winner_next];
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      covers_next[i] = loaded[i] && ({record_start[i], 3'b000} <= {2'b00, position}) &&
-                       (record_end[i] > position);
+      covers_next[i] = loaded[i] && ({record_start[sweep_index][i], 3'b000} <= {2'b00, position}) &&
+                       (record_end[sweep_index][i] > position);
     end
     winner_next = '0;
     for (int i = 0; i < 8; i++) begin
@@ -240,41 +301,68 @@ module rfe_gather_planner
     matched_page  <= match_page;
   end
 
-  // Sweep the datagram
+  // Enter jobs
+  always_ff @(posedge clk) begin
+    if (memory_start) begin
+      entry_context[alloc_index]    <= start_context;
+      entry_count[alloc_index]      <= start_count;
+      entry_first_slot[alloc_index] <= start_first_slot;
+      entry_total[alloc_index]      <= start_total;
+      entry_overlap[alloc_index]    <= start_overlap;
+    end
+  end
+
+  // Sweep the oldest job, and end it when its last segment is out or its verify fails; the next job's
+  // sweep starts in the cycle after
+  logic arrive_emit;
+  logic match_emit;
+  logic sweep_end;
+
+  assign arrive_emit = busy && !overlap_q && arrive_next && !matched && segment_free;
+  assign match_emit  = busy && !overlap_q && !(arrive_next && !matched) && matched && segment_free;
+  assign sweep_end   = (arrive_emit && load_final) || (match_emit && matched_final) ||
+                       (busy && sweep_done && !verify_pass && (verify_fail || !overlap_q || send_pass));
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      busy          <= 1'b0;
+      entry_valid <= '0;
+      entry_pass  <= '0;
+      alloc_index <= 1'b0;
+      sweep_index <= 1'b0;
+    end else begin
+      if (sweep_end) begin
+        entry_valid[sweep_index] <= 1'b0;
+        sweep_index              <= !sweep_index;
+      end
+      if (busy && sweep_done && verify_pass) begin
+        entry_pass[sweep_index] <= 1'b1;
+      end
+      if (memory_start) begin
+        entry_valid[alloc_index] <= 1'b1;
+        entry_pass[alloc_index]  <= !start_overlap;
+        alloc_index              <= !alloc_index;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       matched       <= 1'b0;
       segment_valid <= 1'b0;
       sweep_done    <= 1'b0;
-      send_pass     <= 1'b0;
       step          <= STEP_COVER;
+      position      <= '0;
     end else begin
       if (segment_valid && segment_ready) begin
         segment_valid <= 1'b0;
       end
 
-      if (memory_start) begin
-        matched      <= 1'b0;
-        busy         <= 1'b1;
-        context_q    <= start_context;
-        count_q      <= start_count;
-        first_slot_q <= start_first_slot;
-        total_q      <= start_total;
-        overlap_q    <= start_overlap;
-        send_pass    <= !start_overlap;
-        sweep_done   <= 1'b0;
-        position     <= '0;
-        step         <= STEP_COVER;
-      end else if (busy && sweep_done) begin
-        // Replay after a passed verify, or give up the job
+      if (busy && sweep_done) begin
+        // Replay after a passed verify
         if (verify_pass) begin
-          send_pass  <= 1'b1;
           sweep_done <= 1'b0;
           position   <= '0;
           step       <= STEP_COVER;
-        end else if (verify_fail || !overlap_q || send_pass) begin
-          busy <= 1'b0;
         end
       end else if (busy && !overlap_q) begin
         // Without overlap, send a record that starts at the position as it arrives; find any
@@ -288,10 +376,6 @@ module rfe_gather_planner
             segment_last   <= load_final;
             segment_verify <= 1'b0;
             position       <= load_clamped;
-            if (load_final) begin
-              sweep_done <= 1'b1;
-              busy       <= 1'b0;
-            end
           end
         end else if (!matched) begin
           matched <= match_any;
@@ -304,10 +388,6 @@ module rfe_gather_planner
           segment_last   <= matched_final;
           segment_verify <= 1'b0;
           position       <= matched_end;
-          if (matched_final) begin
-            sweep_done <= 1'b1;
-            busy       <= 1'b0;
-          end
         end
       end else if (busy && all_loaded) begin
         // Newest record wins where records overlap
@@ -334,8 +414,8 @@ module rfe_gather_planner
           default: begin
             if (segment_free) begin
               segment_valid  <= 1'b1;
-              segment_page   <= record_page[winner];
-              segment_skip   <= 14'({2'b00, position} - {record_start[winner], 3'b000});
+              segment_page   <= record_page[sweep_index][winner];
+              segment_skip   <= 14'({2'b00, position} - {record_start[sweep_index][winner], 3'b000});
               segment_length <= cut - position;
               segment_last   <= (cut == total_q);
               segment_verify <= !send_pass;
@@ -347,6 +427,14 @@ module rfe_gather_planner
             end
           end
         endcase
+      end
+
+      // Start the next job's sweep from its beginning
+      if (sweep_end) begin
+        matched    <= 1'b0;
+        sweep_done <= 1'b0;
+        position   <= '0;
+        step       <= STEP_COVER;
       end
     end
   end
