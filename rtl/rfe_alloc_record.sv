@@ -19,6 +19,8 @@ module rfe_alloc_record
 
   input  logic             hint_valid,
   input  logic [CTX_W-1:0] hint_context,
+  output logic             hint_pending,
+  output logic [CTX_W-1:0] hint_pending_context,
   output logic             hint_data_valid,
   output logic [10:0]      hint_data_address,
 
@@ -183,6 +185,26 @@ module rfe_alloc_record
       hint_issue_q    <= hint_take;
       hint_sram_q     <= hint_issue_q;
       hint_data_valid <= hint_sram_q;
+    end
+  end
+
+  // Tell the gather which context has hinted reads still to come, one cycle late, so that the flag
+  // drops in the cycle after the last read's data
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hint_pending <= 1'b0;
+    end else begin
+      hint_pending <= scan_valid || hint_issue_q || hint_sram_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (scan_valid) begin
+      hint_pending_context <= scan_context;
+    end else if (hint_issue_q) begin
+      hint_pending_context <= hint_issue_address[10:3];
+    end else begin
+      hint_pending_context <= hint_sram_address[10:3];
     end
   end
 

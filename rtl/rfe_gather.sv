@@ -21,6 +21,8 @@ module rfe_gather
   output logic [10:0]                record_read_address,
   input  logic                       record_read_data_valid,
   input  record_t                    record_read_data,
+  input  logic                       record_hint_pending,
+  input  logic [CTX_W-1:0]           record_hint_pending_context,
   input  logic                       record_hint_data_valid,
   input  logic [10:0]                record_hint_data_address,
   output logic                       link_read_valid,
@@ -67,6 +69,7 @@ module rfe_gather
   logic              planner_start;
   logic              planner_idle;
   logic              planner_accept;
+  logic              planner_hold;
   logic              verify_wait;
   logic              verify_pass;
   logic              verify_fail;
@@ -242,7 +245,7 @@ module rfe_gather
   logic ahead;
 
   assign read_ready = ((single || job.overlap) ? planner_idle : planner_accept) && !single_valid &&
-                      (outstanding < 3'd4) && !verify_wait;
+                      (outstanding < 3'd4) && !verify_wait && !planner_hold;
   assign slot_free  = (!slot_valid[slot_next] || slot_release[slot_next]) && (expect_count < 3'd3);
   assign job_ready  = slot_free && (ahead || read_ready);
   assign take_job   = job_valid && job_ready;
@@ -320,6 +323,7 @@ module rfe_gather
     .start_overlap          (job.overlap),
     .idle                   (planner_idle),
     .accept                 (planner_accept),
+    .hold                   (planner_hold),
     .verify_wait            (verify_wait),
     .verify_pass            (verify_pass),
     .verify_fail            (verify_fail),
@@ -337,6 +341,8 @@ module rfe_gather
     .segment_length         (planner_segment_length),
     .segment_last           (planner_segment_last),
     .segment_verify         (planner_segment_verify),
+    .hint_pending           (record_hint_pending),
+    .hint_pending_context   (record_hint_pending_context),
     .hint_data_valid        (record_hint_data_valid),
     .hint_data_address      (record_hint_data_address),
     .hint_data              (record_read_data),

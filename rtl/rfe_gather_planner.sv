@@ -14,6 +14,7 @@ module rfe_gather_planner
   input  logic              start_overlap,
   output logic              idle,
   output logic              accept,
+  output logic              hold,
 
   output logic              verify_wait,
   input  logic              verify_pass,
@@ -35,6 +36,8 @@ module rfe_gather_planner
   output logic              segment_last,
   output logic              segment_verify,
 
+  input  logic              hint_pending,
+  input  logic [CTX_W-1:0]  hint_pending_context,
   input  logic              hint_data_valid,
   input  logic [10:0]       hint_data_address,
   input  record_t           hint_data,
@@ -106,7 +109,16 @@ module rfe_gather_planner
   // Job taken from a record table, without record reads
   logic memory_start;
 
-  assign memory_start = start && !fast_start;
+  // Lead of a job taken from a table: the rest of the long record that ends it, and where the sweep
+  // of the remaining records starts
+  logic              lead_pending;
+  logic              lead_rest;
+  logic              lead_rest_last;
+  logic [PAGE_W-1:0] lead_rest_page;
+  logic [13:0]       lead_rest_full;
+  logic [1:0]        lead_rest_unit;
+
+  assign memory_start = start && !table_all && !(table_lead_start && lead_whole);
 
   function automatic logic [2:0] read_slot(input logic [3:0] index, input logic [2:0] first);
     logic [2:0] previous;
@@ -121,8 +133,8 @@ module rfe_gather_planner
 
   // A job of several records without overlap may enter while another is swept; any other job waits
   // until the planner is empty
-  assign idle        = !(|entry_valid) && !segment_valid;
-  assign accept      = !entry_valid[alloc_index] && !(|(entry_valid & entry_overlap));
+  assign idle        = !(|entry_valid) && !segment_valid && !lead_pending;
+  assign accept      = !entry_valid[alloc_index] && !(|(entry_valid & entry_overlap)) && !lead_pending;
   assign verify_wait = busy && sweep_done && overlap_q && !send_pass;
 
   // Issue record reads, offset-0 slot first, entry after entry
@@ -318,8 +330,8 @@ module rfe_gather_planner
   logic match_emit;
   logic sweep_end;
 
-  assign arrive_emit = busy && !overlap_q && arrive_next && !matched && segment_free;
-  assign match_emit  = busy && !overlap_q && !(arrive_next && !matched) && matched && segment_free;
+  assign arrive_emit = busy && !lead_pending && !overlap_q && arrive_next && !matched && segment_free;
+  assign match_emit  = busy && !lead_pending && !overlap_q && !(arrive_next && !matched) && matched && segment_free;
   assign sweep_end   = (arrive_emit && load_final) || (match_emit && matched_final) ||
                        (busy && sweep_done && !verify_pass && (verify_fail || !overlap_q || send_pass));
 
@@ -363,6 +375,19 @@ module rfe_gather_planner
           sweep_done <= 1'b0;
           position   <= '0;
           step       <= STEP_COVER;
+        end
+      end else if (lead_pending) begin
+        // Send the rest of the lead's long record, and sweep the records after it
+        if (lead_rest) begin
+          segment_valid  <= 1'b1;
+          segment_page   <= lead_rest_page;
+          segment_skip   <= 14'd32;
+          segment_length <= lead_rest_full - 14'd32;
+          segment_last   <= lead_rest_last;
+          segment_verify <= 1'b0;
+        end
+        if (!lead_rest_last) begin
+          position <= {9'd0, lead_rest_unit, 3'b000} + lead_rest_full;
         end
       end else if (busy && !overlap_q) begin
         // Without overlap, send a record that starts at the position as it arrives; find any
@@ -467,7 +492,8 @@ module rfe_gather_planner
   // or by a hinted read. Slots fill in arrival order, so a write ends the context's records at its
   // slot: hinted reads of later slots are stale and dropped, and a write to slot 0 starts a new
   // datagram. A hinted read of a slot already written was issued before the write and is dropped.
-  // Only the fields of records that can be sent as single rows are kept.
+  // Only the fields that rows read without a link need are kept: a record's first row, up to 32
+  // bytes, lies at the start of its first page.
   logic [1:0]                  table_held;
   logic [1:0][CTX_W-1:0]       table_context;
   logic [1:0][7:0]             table_loaded;
@@ -477,6 +503,9 @@ module rfe_gather_planner
   logic [1:0][7:0][4:0]        table_offset;
   logic [1:0][7:0]             table_short;
   logic [1:0][7:0][5:0]        table_length;
+  logic [1:0][7:0]             table_lead;
+  logic [1:0][7:0]             table_long;
+  logic [1:0][7:0][13:0]       table_full;
   logic [1:0][7:0][PAGE_W-1:0] table_page;
   logic                        table_recent;
 
@@ -485,6 +514,12 @@ module rfe_gather_planner
   logic [2:0]       hinted_slot;
   logic             hinted_short;
   logic             written_short;
+  logic             hinted_long;
+  logic             written_long;
+  logic             hinted_lead;
+  logic             written_lead;
+  logic [5:0]       hinted_row;
+  logic [5:0]       written_row;
 
   assign hinted_context  = hint_data_address[10:3];
   assign hinted_slot     = hint_data_address[2:0];
@@ -492,6 +527,14 @@ module rfe_gather_planner
                          (hint_data.offset[12:5] == 8'd0);
   assign written_short = (written_length != 14'd0) && (written_length <= 14'd32) &&
                          (written_offset[12:5] == 8'd0);
+
+  // A record that starts in the first 32 bytes, and its first row
+  assign hinted_long   = (hint_data.length > 14'd32);
+  assign written_long  = (written_length > 14'd32);
+  assign hinted_lead   = (hint_data.offset[12:2] == 11'd0);
+  assign written_lead  = (written_offset[12:2] == 11'd0);
+  assign hinted_row    = hinted_long ? 6'd32 : hint_data.length[5:0];
+  assign written_row   = written_long ? 6'd32 : written_length[5:0];
 
   // Find each event's table; a context that no table holds replaces the one used less recently
   logic [1:0] write_hit;
@@ -583,12 +626,18 @@ module rfe_gather_planner
         if (take_write[t] && (written_slot == 3'(i))) begin
           table_offset[t][i] <= written_offset[4:0];
           table_short[t][i]  <= written_short;
-          table_length[t][i] <= written_length[5:0];
+          table_length[t][i] <= written_row;
+          table_lead[t][i]   <= written_lead;
+          table_long[t][i]   <= written_long;
+          table_full[t][i]   <= written_length;
           table_page[t][i]   <= written_page;
         end else if (read_lands[t] && (hinted_slot == 3'(i))) begin
           table_offset[t][i] <= hint_data.offset[4:0];
           table_short[t][i]  <= hinted_short;
-          table_length[t][i] <= hint_data.length[5:0];
+          table_length[t][i] <= hinted_row;
+          table_lead[t][i]   <= hinted_lead;
+          table_long[t][i]   <= hinted_long;
+          table_full[t][i]   <= hint_data.length;
           table_page[t][i]   <= hint_data.first_page[PAGE_W-1:0];
         end
       end
@@ -601,6 +650,9 @@ module rfe_gather_planner
   logic [1:0][7:0][4:0]        view_offset;
   logic [1:0][7:0][5:0]        view_length;
   logic [1:0][7:0][PAGE_W-1:0] view_page;
+  logic [1:0][7:0]             view_lead;
+  logic [1:0][7:0]             view_long;
+  logic [1:0][7:0][13:0]       view_full;
   logic [7:0]                  count_mask;
   logic [1:0]                  table_match;
   logic [1:0]                  table_ready;
@@ -614,11 +666,17 @@ module rfe_gather_planner
       view_offset[t] = table_offset[t];
       view_length[t] = table_length[t];
       view_page[t]   = table_page[t];
+      view_lead[t]   = table_lead[t];
+      view_long[t]   = table_long[t];
+      view_full[t]   = table_full[t];
       if (write_hit[t]) begin
+        view_lead[t][written_slot]    = written_lead;
+        view_long[t][written_slot]    = written_long;
+        view_full[t][written_slot]    = written_length;
         view_loaded[t]                = (table_loaded[t] & write_keep) | (8'd1 << written_slot);
         view_short[t][written_slot]   = written_short;
         view_offset[t][written_slot]  = written_offset[4:0];
-        view_length[t][written_slot]  = written_length[5:0];
+        view_length[t][written_slot]  = written_row;
         view_page[t][written_slot]    = written_page;
       end
       table_match[t] = table_held[t] && (table_context[t] == start_context);
@@ -671,8 +729,109 @@ module rfe_gather_planner
     end
   end
 
-  // Take a job of two records or more from a table when the read side is idle
-  assign fast_start = start && fast_allowed && !start_overlap && |(table_match & table_ready);
+  // Records that start in the first 32 bytes, by 8-byte unit
+  logic [3:0]              unit_found;
+  logic [3:0][5:0]         unit_row;
+  logic [3:0]              unit_long;
+  logic [3:0][13:0]        unit_full;
+  logic [3:0][PAGE_W-1:0]  unit_page;
+  logic [3:0][2:0]         unit_end;
+
+  always_comb begin
+    for (int u = 0; u < 4; u++) begin
+      unit_found[u] = 1'b0;
+      unit_row[u]   = '0;
+      unit_long[u]  = 1'b0;
+      unit_full[u]  = '0;
+      unit_page[u]  = '0;
+      for (int j = 0; j < 8; j++) begin
+        if (chosen_loaded[j] && view_lead[chosen][j] && (chosen_offset[j][1:0] == 2'(u))) begin
+          unit_found[u] = 1'b1;
+          unit_row[u]   = unit_row[u] | chosen_length[j];
+          unit_long[u]  = unit_long[u] | view_long[chosen][j];
+          unit_full[u]  = unit_full[u] | view_full[chosen][j];
+          unit_page[u]  = unit_page[u] | chosen_page[j];
+        end
+      end
+      // Unit at which the record ends, 4 or more when past the first 32 bytes
+      unit_end[u] = (unit_long[u] || ({1'b0, unit_row[u]} + 7'(u * 8) >= 7'd32)) ? 3'd4 :
+                    3'(({1'b0, unit_row[u]} + 7'(u * 8) + 7'd7) >> 3);
+    end
+  end
+
+  // Follow the records from offset 0 until one reaches past the first 32 bytes: their first rows
+  // hold the first output beat's payload, and need no link
+  logic [3:0] lead_chain;
+  logic [3:0] lead_need;
+  logic [3:0] lead_last;
+  logic       lead_ready;
+  logic [2:0] lead_count;
+
+  assign lead_need[0]  = 1'b1;
+  assign lead_chain[0] = unit_found[0];
+  assign lead_need[1]  = lead_chain[0] && (unit_end[0] == 3'd1);
+  assign lead_chain[1] = lead_need[1] && unit_found[1];
+  assign lead_need[2]  = (lead_chain[0] && (unit_end[0] == 3'd2)) || (lead_chain[1] && (unit_end[1] == 3'd2));
+  assign lead_chain[2] = lead_need[2] && unit_found[2];
+  assign lead_need[3]  = (lead_chain[0] && (unit_end[0] == 3'd3)) || (lead_chain[1] && (unit_end[1] == 3'd3)) ||
+                         (lead_chain[2] && (unit_end[2] == 3'd3));
+  assign lead_chain[3] = lead_need[3] && unit_found[3];
+
+  always_comb begin
+    for (int u = 0; u < 4; u++) begin
+      lead_last[u] = lead_chain[u] && (unit_end[u] == 3'd4);
+    end
+    lead_count = 3'({2'd0, lead_chain[0]} + {2'd0, lead_chain[1]} + {2'd0, lead_chain[2]} + {2'd0, lead_chain[3]});
+  end
+
+  // Rows from the lead, and the record that ends it
+  logic [1:0]             lead_unit;
+  logic                   lead_long;
+  logic [3:0][PAGE_W-1:0] lead_page;
+  logic [3:0][5:0]        lead_row;
+
+  always_comb begin
+    lead_unit = '0;
+    for (int u = 0; u < 4; u++) begin
+      if (lead_last[u]) begin
+        lead_unit = 2'(u);
+      end
+    end
+    lead_long = unit_long[lead_unit];
+    lead_page = '0;
+    lead_row  = '0;
+    for (int k = 0; k < 4; k++) begin
+      for (int u = 0; u < 4; u++) begin
+        if (lead_chain[u] && (3'(k) == 3'({2'd0, lead_chain[0] && (u > 0)} + {2'd0, lead_chain[1] && (u > 1)} +
+                                          {2'd0, lead_chain[2] && (u > 2)}))) begin
+          lead_page[k] = lead_page[k] | unit_page[u];
+          lead_row[k]  = lead_row[k] | unit_row[u];
+        end
+      end
+    end
+  end
+
+  // The lead is usable when the offset-0 record is shorter than a row, every record that it needs is
+  // in the table, and rows of a long record or of later records follow it
+  assign lead_ready = !unit_long[0] && (unit_end[0] != 3'd4) && ((lead_need & unit_found) == lead_need) &&
+                      (|lead_last) && (lead_long || ({1'b0, lead_count} < start_count));
+
+  // Take a job of two records or more from a table when the read side is idle: all of it when every
+  // record is one row, or else the rows of its first 32 bytes while the planner reads the rest
+  logic table_all;
+  logic table_lead_start;
+  logic lead_whole;
+
+  assign table_all        = start && fast_allowed && !start_overlap && |(table_match & table_ready);
+  assign table_lead_start = start && fast_allowed && !start_overlap && !table_all && |table_match && lead_ready;
+  assign lead_whole       = ({1'b0, lead_count} == start_count);
+  assign fast_start       = table_all || table_lead_start;
+
+  // Hold a job that waits only for hinted reads of its context, so that it can still be taken from
+  // its table
+  assign hold = fast_allowed && !start_overlap && (start_count >= 4'd2) && hint_pending &&
+                (hint_pending_context == start_context) && !(|(table_match & table_ready)) &&
+                !(|table_match && lead_ready) && !(|table_match && unit_found[0] && (unit_end[0] == 3'd4));
 
   // Rows of the job from the list, two offered a cycle
   logic [7:0][PAGE_W-1:0] queue_page;
@@ -683,7 +842,8 @@ module rfe_gather_planner
   logic [1:0]             queue_popped;
 
   assign queue_popped    = fast_active ? {1'b0, fast_pop[0]} + {1'b0, fast_pop[1]} : 2'd0;
-  assign queue_left_next = fast_start ? start_count : queue_left - {2'd0, queue_popped};
+  assign queue_left_next = table_all ? start_count :
+                           (table_lead_start ? {1'b0, lead_count} : queue_left - {2'd0, queue_popped});
 
   // Keep the count offered and the walker select in flops, since they steer the issuer's inputs
   always_ff @(posedge clk) begin
@@ -700,10 +860,14 @@ module rfe_gather_planner
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 8; i++) begin
-      if (fast_start) begin
+      if (table_all) begin
         queue_page[i]   <= sorted_page[i];
         queue_length[i] <= sorted_length[i];
         queue_last[i]   <= (4'(i) + 4'd1 == start_count);
+      end else if (table_lead_start) begin
+        queue_page[i]   <= (i < 4) ? lead_page[i % 4] : '0;
+        queue_length[i] <= (i < 4) ? lead_row[i % 4] : '0;
+        queue_last[i]   <= 1'b0;
       end else if (queue_popped == 2'd1) begin
         queue_page[i]   <= queue_page[(i + 1) % 8];
         queue_length[i] <= queue_length[(i + 1) % 8];
@@ -722,6 +886,24 @@ module rfe_gather_planner
     assign fast_last[i] = queue_last[i];
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lead_pending <= 1'b0;
+    end else begin
+      lead_pending <= table_lead_start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (table_lead_start) begin
+      lead_rest      <= lead_long;
+      lead_rest_last <= lead_whole;
+      lead_rest_page <= unit_page[lead_unit];
+      lead_rest_full <= unit_full[lead_unit];
+      lead_rest_unit <= lead_unit;
+    end
+  end
+
   // Check that the rows follow each other from offset 0 to the datagram's end
   logic [8:0] rows_end;
   logic       rows_follow;
@@ -738,7 +920,7 @@ module rfe_gather_planner
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && fast_start) begin
+    if (rst_n && table_all) begin
       assert (rows_follow && ({5'd0, rows_end} == start_total))
         else $error("gather record table does not cover the datagram in order");
     end

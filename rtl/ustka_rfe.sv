@@ -120,6 +120,8 @@ module ustka_rfe
   logic [10:0]       record_read_address;
   logic              record_read_data_valid;
   record_t           record_read_data;
+  logic              record_hint_pending;
+  logic [CTX_W-1:0]  record_hint_pending_context;
   logic              record_hint_data_valid;
   logic [10:0]       record_hint_data_address;
   logic              link_read_valid;
@@ -273,6 +275,8 @@ module ustka_rfe
     .record_read_address    (record_read_address),
     .record_read_data_valid (record_read_data_valid),
     .record_read_data       (record_read_data),
+    .record_hint_pending    (record_hint_pending),
+    .record_hint_pending_context (record_hint_pending_context),
     .record_hint_data_valid (record_hint_data_valid),
     .record_hint_data_address (record_hint_data_address),
     .link_read_valid        (link_read_valid),
@@ -321,6 +325,8 @@ module ustka_rfe
     .record_read_address    (record_read_address),
     .record_read_data_valid (record_read_data_valid),
     .record_read_data       (record_read_data),
+    .record_hint_pending    (record_hint_pending),
+    .record_hint_pending_context (record_hint_pending_context),
     .record_hint_data_valid (record_hint_data_valid),
     .record_hint_data_address (record_hint_data_address),
     .link_read_valid        (link_read_valid),
