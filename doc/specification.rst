@@ -389,7 +389,9 @@ which is freed without reading its link.
 
 The release engine walks up to five chains at once, with one link read in flight
 for each, and sends at most one request to each link macro a cycle, so a busy
-macro does not hold up the other. It frees up to two pages a cycle, one of each
+macro does not hold up the other. Its reads go after the gather's, except while
+a drop waits for a walk entry, because a waiting drop holds up the context
+update and with it the ingress. It frees up to two pages a cycle, one of each
 bank parity. That is the rate that datagrams of two one-page fragments need when
 they complete every two cycles and most of them are dropped.
 
@@ -439,7 +441,12 @@ from the job without reading the record. For any other job the gather reads the
 context's records, sorts them by offset in an eight-entry table while the first
 fragment streams, and plans the segments so that the newest record wins
 wherever records overlap. A record that starts where the last segment ended is
-sent on as it arrives. The gather follows each segment's pages through their
+sent on as it arrives. The planner holds two jobs, each with its own table. The
+records of the newer job are read while the older one is swept, and the sweep
+moves to the newer job in the cycle after the older one's last segment. A job of
+several records without overlap may start while another is in the planner, and
+any other job waits until the planner is empty. The gather follows each
+segment's pages through their
 links, but a segment that lies within one row is read without its link, since
 its page holds at least that row. So is the segment of a single-record job whose
 datagram lies in one page, which the job marks when the context's head page is
@@ -451,15 +458,33 @@ buffer, a 128-beat FIFO whose even and odd beats are kept in two macros. An
 empty buffer is bypassed for the first beats, and the framer can send a
 bypassed beat in the cycle after it is packed.
 
-The gather also takes in the context manager's record writes. It keeps the
-records of the context written last while each of them holds at most 32 bytes
-and starts where the one before it ends, from offset 0 in slot order. A later
-record write of another context or out of that order ends the list, and a write
-to slot 0 starts a new one. A job of two records or more without overlap that
-finds all its records in the list, taken while the read side is idle, reads no
-record, no link and no speculative first row. Each of its records is one row at
-the start of its first page, and these rows are offered to the read crossbar two
-a cycle in slot order, in place of the walker's descriptors.
+The gather also keeps record tables for the two contexts whose records were
+written or named last. At the verdict of every fragment that joins a held
+datagram, the context manager names the fragment's context. The record port then
+reads that context's slots in order, in cycles that record writes and the
+gather's own reads leave free, and stops at the slot that the fragment's own
+record write fills. Slots fill in arrival order, so that write ends the
+datagram's records, and the gather takes the record from the write itself, as it
+takes every record write of a context that a table holds. A context that neither
+table holds replaces the table used less recently. A read of a slot already
+written, or past the last write, was issued before that write and is dropped,
+and a write to slot 0 starts a new datagram. A job of two records or more without
+overlap, taken while the read side is idle, whose records are all in a table and
+each hold at most 32 bytes, reads no record, no link and no speculative first
+row. Each of its records is one row at the start of its first page. The table
+ranks them by offset, and these rows are offered to the read crossbar two a cycle
+in offset order, in place of the walker's descriptors.
+
+Any other such job whose offset-0 record is shorter than 32 bytes is started from
+the table as well when the records that start in its first 32 bytes are there.
+Their first rows, which hold the first output beat's payload, are offered in the
+same way, since a record's first row (up to 32 bytes) lies at the start of its
+first page and needs no link. The planner reads the job's records as usual, sends
+the rest of the last of these records as a segment that skips its first row, and
+sweeps the other records from that record's end. A job whose context still has
+hinted reads on their way waits for them while the read side is idle, unless its
+offset-0 record is 32 bytes or longer, so that it can still be started from its
+table.
 
 A job whose overlap flag is set and whose UDP checksum is nonzero is read twice.
 The first pass sums the rebuilt bytes and the pseudo-header. If that sum fails,
@@ -525,8 +550,11 @@ A backlog of whole datagrams of three beats or more leaves back to back. Whole
 datagrams of two beats leave about one every 2.7 cycles (the testbench's
 ``backpressure`` run), because a slot is held
 from the job to the last beat and only the offered job is read ahead of its
-slot. A datagram of several records leaves no faster than the gather plans it,
-about one every eight cycles for three records of 24 bytes. Whole packets
+slot. The gather plans a job of three records in three cycles, because it reads
+the records of the next job while it sweeps the last. Thirty held IPv4 datagrams
+of three 24-byte fragments (92-byte frames of three beats) therefore leave by the
+same slot rule, as 90 beats in 124 cycles, and their IPv6 counterparts (112-byte
+frames) as 120 beats in 125 cycles. Whole packets
 of 64 bytes at the port group's 200 Gb/s, with 38 bytes of framing each, come
 one every 5.5 cycles, so the egress keeps up with them.
 
@@ -596,18 +624,29 @@ once the allocator's pages event and the fragment's state read are in, and the
 job reaches the gather two cycles later. The gather takes the other 9, from the
 job to the first beat: two to offer the first row read, five to the row's
 arrival, one to pack it and one to the output register. A datagram of short
-fragments whose records the gather finds in its record list (see
+fragments whose records the gather finds in a record table (see
 *Re-fragmentation*) takes as long, since its rows are read two a cycle from the
-job on. The workload's datagrams of two to eight 24-byte fragments take 19
-cycles, and its 34-byte datagram of 24 and 10 bytes takes 20, because the pages
-event and the state read of its one-beat last fragment come a cycle later. A
-datagram whose first output beat needs bytes of a later fragment, and whose
-records are not in the list, takes 16 cycles in the gather, because that
-fragment's record is read after the job (three cycles) and its first row only
-then. The fragments after it are read as their records arrive, one a cycle. The
-workload's three-fragment datagrams whose last fragment arrives alone take 26
-cycles for this reason. *Run 12: overlapped latency chain*, section *Measured
-chain*, gives the chain of an earlier revision cycle by cycle.
+job on, and so does one whose first 32 bytes come from its table. The records
+are in a table by the job, or a cycle or two later when the job waits for the
+hinted reads, whatever the order in which the fragments arrived and whatever
+other datagrams came between them. The workload's datagrams of two to eight
+24-byte fragments take 19 cycles, and so does a datagram whose last 24-byte
+fragment arrives alone after another datagram's eight. IPv4 datagrams of 24 and
+200 bytes, or of 24 and 1,456, take 19, and one of 24, 8, 64 and 8 bytes takes
+20. The workload's 34-byte datagram of 24 and 10 bytes takes 20, and so does an
+IPv4 datagram of six 216-byte fragments and a 1-byte one, because the pages event
+and the state read of a one-beat last fragment come a cycle later. The first link
+read of a job goes ahead of a link write while no more than one waits, so that
+the writes of the update that completed the job do not hold it up.
+
+The workload's ``latency_cycles`` is 22. It comes from its IPv4 datagram of
+eight fragments of 8 to 32 bytes, sent as one-beat frames back to back, whose job
+reaches the gather 13 cycles after the last beat, and its datagram of 32, 8, 24,
+16 and 12 bytes takes 21 in the same way. The context loop reads the state of
+back-to-back one-beat fragments one every two cycles (*Context loop*), so the
+last fragment's update comes up to three cycles late, and the gather's 9 cycles
+come on top. *Run 12: overlapped latency chain*, section *Measured chain*, gives
+the chain of an earlier revision cycle by cycle.
 
 An overlapped chain was studied and reviewed, in which the gather sets up the
 datagram while its completing fragment is still arriving and the context
@@ -1159,8 +1198,8 @@ synthesizes to 147,926 cells (run 20; 124,018 in run 18, before the repairs of
 run 20), not the 73,000 of the plan, and the excess lies in two units. The
 context manager keeps its 256 tags with their ages and record counts, and its
 completion queue, in flip-flops (16,736 of the design's 46,271), and the gather
-keeps its record table, record list, datagram slots, header stages and output
-stages in 10,666 more.
+keeps its record tables, datagram slots, header stages and output stages in
+10,666 more.
 
 The flow adds cells on top of synthesis. Of the 168,305 standard cells in run
 13's routed netlist, 119,676 keep their synthesized names, and the rest are:
