@@ -684,137 +684,244 @@ module rfe_gather_planner
     end
   end
 
-  // Order the chosen table's records by offset
-  logic                         chosen;
-  logic [7:0]                   chosen_loaded;
-  logic [7:0][4:0]              chosen_offset;
-  logic [7:0][5:0]              chosen_length;
-  logic [7:0][PAGE_W-1:0]       chosen_page;
-  logic [7:0][2:0]              rank;
+  // Work out each table's rows ahead of the job's context, which then picks one table
+  logic [1:0][7:0][PAGE_W-1:0] each_sorted_page;
+  logic [1:0][7:0][5:0]        each_sorted_length;
+  logic [1:0][7:0][4:0]        each_sorted_offset;
+  logic [1:0]                  each_lead_ok;
+  logic [1:0]                  each_first_long;
+  logic [1:0][2:0]             each_lead_count;
+  logic [1:0]                  each_lead_long;
+  logic [1:0][1:0]             each_lead_unit;
+  logic [1:0][3:0][PAGE_W-1:0] each_lead_page;
+  logic [1:0][3:0][5:0]        each_lead_row;
+  logic [1:0][PAGE_W-1:0]      each_rest_page;
+  logic [1:0][13:0]            each_rest_full;
+  logic [1:0][7:0]             each_lead_slots;
 
-  assign chosen        = table_match[1];
-  assign chosen_loaded = view_loaded[chosen];
-  assign chosen_offset = view_offset[chosen];
-  assign chosen_length = view_length[chosen];
-  assign chosen_page   = view_page[chosen];
+  for (genvar t = 0; t < 2; t++) begin : g_table
+    // Order the chosen table's records by offset
+    logic [7:0]                   chosen_loaded;
+    logic [7:0][4:0]              chosen_offset;
+    logic [7:0][5:0]              chosen_length;
+    logic [7:0][PAGE_W-1:0]       chosen_page;
+    logic [7:0][2:0]              rank;
 
-  always_comb begin
-    for (int i = 0; i < 8; i++) begin
-      rank[i] = '0;
-      for (int j = 0; j < 8; j++) begin
-        if ((j != i) && chosen_loaded[j] && (chosen_offset[j] < chosen_offset[i])) begin
-          rank[i] = rank[i] + 3'd1;
+    assign chosen_loaded = view_loaded[t];
+    assign chosen_offset = view_offset[t];
+    assign chosen_length = view_length[t];
+    assign chosen_page   = view_page[t];
+
+    always_comb begin
+      for (int i = 0; i < 8; i++) begin
+        rank[i] = '0;
+        for (int j = 0; j < 8; j++) begin
+          if ((j != i) && chosen_loaded[j] && (chosen_offset[j] < chosen_offset[i])) begin
+            rank[i] = rank[i] + 3'd1;
+          end
         end
       end
     end
-  end
 
-  // Rows in offset order
-  logic [7:0][PAGE_W-1:0] sorted_page;
-  logic [7:0][5:0]        sorted_length;
-  logic [7:0][4:0]        sorted_offset;
+    // Rows in offset order
+    logic [7:0][PAGE_W-1:0] sorted_page;
+    logic [7:0][5:0]        sorted_length;
+    logic [7:0][4:0]        sorted_offset;
 
-  always_comb begin
-    for (int i = 0; i < 8; i++) begin
-      sorted_page[i]   = '0;
-      sorted_length[i] = '0;
-      sorted_offset[i] = '0;
-      for (int j = 0; j < 8; j++) begin
-        if (chosen_loaded[j] && (rank[j] == 3'(i))) begin
-          sorted_page[i]   = sorted_page[i] | chosen_page[j];
-          sorted_length[i] = sorted_length[i] | chosen_length[j];
-          sorted_offset[i] = sorted_offset[i] | chosen_offset[j];
+    always_comb begin
+      for (int i = 0; i < 8; i++) begin
+        sorted_page[i]   = '0;
+        sorted_length[i] = '0;
+        sorted_offset[i] = '0;
+        for (int j = 0; j < 8; j++) begin
+          if (chosen_loaded[j] && (rank[j] == 3'(i))) begin
+            sorted_page[i]   = sorted_page[i] | chosen_page[j];
+            sorted_length[i] = sorted_length[i] | chosen_length[j];
+            sorted_offset[i] = sorted_offset[i] | chosen_offset[j];
+          end
         end
       end
     end
-  end
 
-  // Records that start in the first 32 bytes, by 8-byte unit
-  logic [3:0]              unit_found;
-  logic [3:0][5:0]         unit_row;
-  logic [3:0]              unit_long;
-  logic [3:0][13:0]        unit_full;
-  logic [3:0][PAGE_W-1:0]  unit_page;
-  logic [3:0][2:0]         unit_end;
+    // Records that start in the first 32 bytes, by 8-byte unit
+    logic [3:0]              unit_found;
+    logic [3:0][5:0]         unit_row;
+    logic [3:0]              unit_long;
+    logic [3:0][13:0]        unit_full;
+    logic [3:0][PAGE_W-1:0]  unit_page;
+    logic [3:0][2:0]         unit_end;
 
-  always_comb begin
-    for (int u = 0; u < 4; u++) begin
-      unit_found[u] = 1'b0;
-      unit_row[u]   = '0;
-      unit_long[u]  = 1'b0;
-      unit_full[u]  = '0;
-      unit_page[u]  = '0;
-      for (int j = 0; j < 8; j++) begin
-        if (chosen_loaded[j] && view_lead[chosen][j] && (chosen_offset[j][1:0] == 2'(u))) begin
-          unit_found[u] = 1'b1;
-          unit_row[u]   = unit_row[u] | chosen_length[j];
-          unit_long[u]  = unit_long[u] | view_long[chosen][j];
-          unit_full[u]  = unit_full[u] | view_full[chosen][j];
-          unit_page[u]  = unit_page[u] | chosen_page[j];
+    always_comb begin
+      for (int u = 0; u < 4; u++) begin
+        unit_found[u] = 1'b0;
+        unit_row[u]   = '0;
+        unit_long[u]  = 1'b0;
+        unit_full[u]  = '0;
+        unit_page[u]  = '0;
+        for (int j = 0; j < 8; j++) begin
+          if (chosen_loaded[j] && view_lead[t][j] && (chosen_offset[j][1:0] == 2'(u))) begin
+            unit_found[u] = 1'b1;
+            unit_row[u]   = unit_row[u] | chosen_length[j];
+            unit_long[u]  = unit_long[u] | view_long[t][j];
+            unit_full[u]  = unit_full[u] | view_full[t][j];
+            unit_page[u]  = unit_page[u] | chosen_page[j];
+          end
+        end
+        // Unit at which the record ends, 4 or more when past the first 32 bytes
+        unit_end[u] = (unit_long[u] || ({1'b0, unit_row[u]} + 7'(u * 8) >= 7'd32)) ? 3'd4 :
+                      3'(({1'b0, unit_row[u]} + 7'(u * 8) + 7'd7) >> 3);
+      end
+    end
+
+    // Follow the records from offset 0 until one reaches past the first 32 bytes: their first rows
+    // hold the first output beat's payload, and need no link
+    logic [3:0] lead_chain;
+    logic [3:0] lead_need;
+    logic [3:0] lead_last;
+    logic [2:0] lead_count;
+
+    assign lead_need[0]  = 1'b1;
+    assign lead_chain[0] = unit_found[0];
+    assign lead_need[1]  = lead_chain[0] && (unit_end[0] == 3'd1);
+    assign lead_chain[1] = lead_need[1] && unit_found[1];
+    assign lead_need[2]  = (lead_chain[0] && (unit_end[0] == 3'd2)) || (lead_chain[1] && (unit_end[1] == 3'd2));
+    assign lead_chain[2] = lead_need[2] && unit_found[2];
+    assign lead_need[3]  = (lead_chain[0] && (unit_end[0] == 3'd3)) || (lead_chain[1] && (unit_end[1] == 3'd3)) ||
+                           (lead_chain[2] && (unit_end[2] == 3'd3));
+    assign lead_chain[3] = lead_need[3] && unit_found[3];
+
+    always_comb begin
+      for (int u = 0; u < 4; u++) begin
+        lead_last[u] = lead_chain[u] && (unit_end[u] == 3'd4);
+      end
+      lead_count = 3'({2'd0, lead_chain[0]} + {2'd0, lead_chain[1]} + {2'd0, lead_chain[2]} + {2'd0, lead_chain[3]});
+    end
+
+    // Rows from the lead, and the record that ends it
+    logic [1:0]             lead_unit;
+    logic                   lead_long;
+    logic [3:0][PAGE_W-1:0] lead_page;
+    logic [3:0][5:0]        lead_row;
+
+    always_comb begin
+      lead_unit = '0;
+      for (int u = 0; u < 4; u++) begin
+        if (lead_last[u]) begin
+          lead_unit = 2'(u);
         end
       end
-      // Unit at which the record ends, 4 or more when past the first 32 bytes
-      unit_end[u] = (unit_long[u] || ({1'b0, unit_row[u]} + 7'(u * 8) >= 7'd32)) ? 3'd4 :
-                    3'(({1'b0, unit_row[u]} + 7'(u * 8) + 7'd7) >> 3);
+      lead_long = unit_long[lead_unit];
+      lead_page = '0;
+      lead_row  = '0;
+      for (int k = 0; k < 4; k++) begin
+        for (int u = 0; u < 4; u++) begin
+          if (lead_chain[u] && (3'(k) == 3'({2'd0, lead_chain[0] && (u > 0)} + {2'd0, lead_chain[1] && (u > 1)} +
+                                            {2'd0, lead_chain[2] && (u > 2)}))) begin
+            lead_page[k] = lead_page[k] | unit_page[u];
+            lead_row[k]  = lead_row[k] | unit_row[u];
+          end
+        end
+      end
+    end
+
+
+    assign each_sorted_page[t]   = sorted_page;
+    assign each_sorted_length[t] = sorted_length;
+    assign each_sorted_offset[t] = sorted_offset;
+    assign each_lead_ok[t]       = !unit_long[0] && (unit_end[0] != 3'd4) && ((lead_need & unit_found) == lead_need) &&
+                                   (|lead_last);
+    assign each_first_long[t]    = unit_found[0] && (unit_end[0] == 3'd4);
+    assign each_lead_count[t]    = lead_count;
+    assign each_lead_long[t]     = lead_long;
+    assign each_lead_unit[t]     = lead_unit;
+    assign each_lead_page[t]     = lead_page;
+    assign each_lead_row[t]      = lead_row;
+    assign each_rest_page[t]     = unit_page[lead_unit];
+    assign each_rest_full[t]     = unit_full[lead_unit];
+    assign each_lead_slots[t]    = chosen_loaded & view_lead[t];
+  end
+
+  // Register each table's rows: a job uses the rows worked out in the cycle before it starts, with
+  // the record write that lands in that cycle, and offers them in the cycle after
+  logic [1:0][7:0][PAGE_W-1:0] kept_sorted_page;
+  logic [1:0][7:0][5:0]        kept_sorted_length;
+  logic [1:0][7:0][4:0]        kept_sorted_offset;
+  logic [1:0]                  kept_lead_ok;
+  logic [1:0][2:0]             kept_lead_count;
+  logic [1:0]                  kept_lead_long;
+  logic [1:0][1:0]             kept_lead_unit;
+  logic [1:0][3:0][PAGE_W-1:0] kept_lead_page;
+  logic [1:0][3:0][5:0]        kept_lead_row;
+  logic [1:0][PAGE_W-1:0]      kept_rest_page;
+  logic [1:0][13:0]            kept_rest_full;
+  logic [1:0][7:0]             kept_lead_slots;
+
+  always_ff @(posedge clk) begin
+    kept_sorted_page   <= each_sorted_page;
+    kept_sorted_length <= each_sorted_length;
+    kept_sorted_offset <= each_sorted_offset;
+    kept_lead_count    <= each_lead_count;
+    kept_lead_long     <= each_lead_long;
+    kept_lead_unit     <= each_lead_unit;
+    kept_lead_page     <= each_lead_page;
+    kept_lead_row      <= each_lead_row;
+    kept_rest_page     <= each_rest_page;
+    kept_rest_full     <= each_rest_full;
+    kept_lead_slots    <= each_lead_slots;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      kept_lead_ok <= '0;
+    end else begin
+      kept_lead_ok <= each_lead_ok;
     end
   end
 
-  // Follow the records from offset 0 until one reaches past the first 32 bytes: their first rows
-  // hold the first output beat's payload, and need no link
-  logic [3:0] lead_chain;
-  logic [3:0] lead_need;
-  logic [3:0] lead_last;
+  // The table that holds the job's context, and whether its lead still stands: the record write that
+  // lands now must not touch a record of the first 32 bytes
+  logic       chosen;
+  logic [1:0] lead_now;
   logic       lead_ready;
   logic [2:0] lead_count;
+  logic       lead_long;
 
-  assign lead_need[0]  = 1'b1;
-  assign lead_chain[0] = unit_found[0];
-  assign lead_need[1]  = lead_chain[0] && (unit_end[0] == 3'd1);
-  assign lead_chain[1] = lead_need[1] && unit_found[1];
-  assign lead_need[2]  = (lead_chain[0] && (unit_end[0] == 3'd2)) || (lead_chain[1] && (unit_end[1] == 3'd2));
-  assign lead_chain[2] = lead_need[2] && unit_found[2];
-  assign lead_need[3]  = (lead_chain[0] && (unit_end[0] == 3'd3)) || (lead_chain[1] && (unit_end[1] == 3'd3)) ||
-                         (lead_chain[2] && (unit_end[2] == 3'd3));
-  assign lead_chain[3] = lead_need[3] && unit_found[3];
+  assign chosen     = table_match[1];
+  assign lead_count = kept_lead_count[chosen];
+  assign lead_long  = kept_lead_long[chosen];
 
   always_comb begin
-    for (int u = 0; u < 4; u++) begin
-      lead_last[u] = lead_chain[u] && (unit_end[u] == 3'd4);
-    end
-    lead_count = 3'({2'd0, lead_chain[0]} + {2'd0, lead_chain[1]} + {2'd0, lead_chain[2]} + {2'd0, lead_chain[3]});
-  end
-
-  // Rows from the lead, and the record that ends it
-  logic [1:0]             lead_unit;
-  logic                   lead_long;
-  logic [3:0][PAGE_W-1:0] lead_page;
-  logic [3:0][5:0]        lead_row;
-
-  always_comb begin
-    lead_unit = '0;
-    for (int u = 0; u < 4; u++) begin
-      if (lead_last[u]) begin
-        lead_unit = 2'(u);
-      end
-    end
-    lead_long = unit_long[lead_unit];
-    lead_page = '0;
-    lead_row  = '0;
-    for (int k = 0; k < 4; k++) begin
-      for (int u = 0; u < 4; u++) begin
-        if (lead_chain[u] && (3'(k) == 3'({2'd0, lead_chain[0] && (u > 0)} + {2'd0, lead_chain[1] && (u > 1)} +
-                                          {2'd0, lead_chain[2] && (u > 2)}))) begin
-          lead_page[k] = lead_page[k] | unit_page[u];
-          lead_row[k]  = lead_row[k] | unit_row[u];
-        end
-      end
+    for (int t = 0; t < 2; t++) begin
+      lead_now[t] = kept_lead_ok[t] && (kept_lead_long[t] || ({1'b0, kept_lead_count[t]} < start_count)) &&
+                    !(write_hit[t] && (written_lead || kept_lead_slots[t][written_slot] || (written_slot == 3'd0)));
     end
   end
 
-  // The lead is usable when the offset-0 record is shorter than a row, every record that it needs is
-  // in the table, and rows of a long record or of later records follow it
-  assign lead_ready = !unit_long[0] && (unit_end[0] != 3'd4) && ((lead_need & unit_found) == lead_need) &&
-                      (|lead_last) && (lead_long || ({1'b0, lead_count} < start_count));
+  assign lead_ready = |(table_match & lead_now);
+
+  // Keep, for the hold, what each table offers as it stands after this cycle: the flags then come
+  // from registers alone, off the path from the job to its acceptance
+  logic [1:0] table_lead_ok;
+  logic [1:0] table_first_long;
+  logic [1:0] table_complete;
+  logic [1:0] view_top_valid;
+  logic [1:0][2:0] view_top;
+
+  always_comb begin
+    for (int t = 0; t < 2; t++) begin
+      view_top_valid[t] = write_hit[t] || table_top_valid[t];
+      view_top[t]       = write_hit[t] ? written_slot : table_top[t];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < 2; t++) begin
+      table_lead_ok[t]    <= each_lead_ok[t];
+      table_first_long[t] <= each_first_long[t];
+      table_complete[t]   <= view_top_valid[t] && (view_loaded[t] == (8'hFF >> (3'd7 - view_top[t]))) &&
+                             ((view_short[t] & view_loaded[t]) == view_loaded[t]);
+    end
+  end
 
   // Take a job of two records or more from a table when the read side is idle: all of it when every
   // record is one row, or else the rows of its first 32 bytes while the planner reads the rest
@@ -823,15 +930,19 @@ module rfe_gather_planner
   logic lead_whole;
 
   assign table_all        = start && fast_allowed && !start_overlap && |(table_match & table_ready);
-  assign table_lead_start = start && fast_allowed && !start_overlap && !table_all && |table_match && lead_ready;
+  assign table_lead_start = start && fast_allowed && !start_overlap && !table_all && lead_ready;
   assign lead_whole       = ({1'b0, lead_count} == start_count);
   assign fast_start       = table_all || table_lead_start;
 
-  // Hold a job that waits only for hinted reads of its context, so that it can still be taken from
-  // its table
+  // Hold a job that waits only for hinted reads of its context, or for the rows of a record write
+  // that lands in its table's first 32 bytes now, so that it can still be taken from its table
   assign hold = fast_allowed && !start_overlap && (start_count >= 4'd2) && hint_pending &&
-                (hint_pending_context == start_context) && !(|(table_match & table_ready)) &&
-                !(|table_match && lead_ready) && !(|table_match && unit_found[0] && (unit_end[0] == 3'd4));
+                (hint_pending_context == start_context) &&
+                !(|(table_match & (table_complete | table_lead_ok | table_first_long))) ||
+                fast_allowed && !start_overlap && (start_count >= 4'd2) && |(table_match & write_hit) &&
+                !(|(table_match & table_ready)) &&
+                (written_lead || kept_lead_slots[chosen][written_slot]) &&
+                !((written_offset == 13'd0) && (written_length >= 14'd32));
 
   // Rows of the job from the list, two offered a cycle
   logic [7:0][PAGE_W-1:0] queue_page;
@@ -858,31 +969,69 @@ module rfe_gather_planner
     end
   end
 
+  // Rows of a job just taken come from the kept rows of its table, later ones from the queue
+  logic                   fast_first;
+  logic                   fast_all;
+  logic                   fast_table;
+  logic [7:0][PAGE_W-1:0] source_page;
+  logic [7:0][5:0]        source_length;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fast_first <= 1'b0;
+    end else begin
+      fast_first <= fast_start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fast_start) begin
+      fast_all   <= table_all;
+      fast_table <= chosen;
+    end
+  end
+
+  always_comb begin
+    source_page   = queue_page;
+    source_length = queue_length;
+    if (fast_first && fast_all) begin
+      source_page   = kept_sorted_page[fast_table];
+      source_length = kept_sorted_length[fast_table];
+    end else if (fast_first) begin
+      for (int i = 0; i < 8; i++) begin
+        source_page[i]   = (i < 4) ? kept_lead_page[fast_table][i % 4] : '0;
+        source_length[i] = (i < 4) ? kept_lead_row[fast_table][i % 4] : '0;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < 8; i++) begin
       if (table_all) begin
-        queue_page[i]   <= sorted_page[i];
-        queue_length[i] <= sorted_length[i];
-        queue_last[i]   <= (4'(i) + 4'd1 == start_count);
+        queue_last[i] <= (4'(i) + 4'd1 == start_count);
       end else if (table_lead_start) begin
-        queue_page[i]   <= (i < 4) ? lead_page[i % 4] : '0;
-        queue_length[i] <= (i < 4) ? lead_row[i % 4] : '0;
-        queue_last[i]   <= 1'b0;
+        queue_last[i] <= 1'b0;
       end else if (queue_popped == 2'd1) begin
-        queue_page[i]   <= queue_page[(i + 1) % 8];
-        queue_length[i] <= queue_length[(i + 1) % 8];
-        queue_last[i]   <= queue_last[(i + 1) % 8];
+        queue_last[i] <= queue_last[(i + 1) % 8];
       end else if (queue_popped == 2'd2) begin
-        queue_page[i]   <= queue_page[(i + 2) % 8];
-        queue_length[i] <= queue_length[(i + 2) % 8];
-        queue_last[i]   <= queue_last[(i + 2) % 8];
+        queue_last[i] <= queue_last[(i + 2) % 8];
+      end
+      if (queue_popped == 2'd1) begin
+        queue_page[i]   <= source_page[(i + 1) % 8];
+        queue_length[i] <= source_length[(i + 1) % 8];
+      end else if (queue_popped == 2'd2) begin
+        queue_page[i]   <= source_page[(i + 2) % 8];
+        queue_length[i] <= source_length[(i + 2) % 8];
+      end else begin
+        queue_page[i]   <= source_page[i];
+        queue_length[i] <= source_length[i];
       end
     end
   end
 
   for (genvar i = 0; i < 2; i++) begin : g_fast
-    assign fast_page[i] = queue_page[i];
-    assign fast_end[i]  = {3'd0, queue_length[i]};
+    assign fast_page[i] = source_page[i];
+    assign fast_end[i]  = {3'd0, source_length[i]};
     assign fast_last[i] = queue_last[i];
   end
 
@@ -898,30 +1047,39 @@ module rfe_gather_planner
     if (table_lead_start) begin
       lead_rest      <= lead_long;
       lead_rest_last <= lead_whole;
-      lead_rest_page <= unit_page[lead_unit];
-      lead_rest_full <= unit_full[lead_unit];
-      lead_rest_unit <= lead_unit;
+      lead_rest_page <= kept_rest_page[chosen];
+      lead_rest_full <= kept_rest_full[chosen];
+      lead_rest_unit <= kept_lead_unit[chosen];
     end
   end
 
   // Check that the rows follow each other from offset 0 to the datagram's end
   logic [8:0] rows_end;
   logic       rows_follow;
+  logic [3:0] rows_count;
+  logic [13:0] rows_total;
+
+  always_ff @(posedge clk) begin
+    if (fast_start) begin
+      rows_count <= start_count;
+      rows_total <= start_total;
+    end
+  end
 
   always_comb begin
     rows_end    = '0;
     rows_follow = 1'b1;
     for (int j = 0; j < 8; j++) begin
-      if (count_mask[j]) begin
-        rows_follow = rows_follow && ({1'b0, sorted_offset[j], 3'b000} == rows_end);
-        rows_end    = rows_end + {3'd0, sorted_length[j]};
+      if (4'(j) < rows_count) begin
+        rows_follow = rows_follow && ({1'b0, kept_sorted_offset[fast_table][j], 3'b000} == rows_end);
+        rows_end    = rows_end + {3'd0, kept_sorted_length[fast_table][j]};
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && table_all) begin
-      assert (rows_follow && ({5'd0, rows_end} == start_total))
+    if (rst_n && fast_first && fast_all) begin
+      assert (rows_follow && ({5'd0, rows_end} == rows_total))
         else $error("gather record table does not cover the datagram in order");
     end
   end
