@@ -631,9 +631,11 @@ are in a table by the job, or a cycle or two later when the job waits for the
 hinted reads, whatever the order in which the fragments arrived and whatever
 other datagrams came between them. The workload's datagrams of two to eight
 24-byte fragments take 19 cycles, and so does a datagram whose last 24-byte
-fragment arrives alone after another datagram's eight. IPv4 datagrams of 24 and
-200 bytes, or of 24 and 1,456, take 19, and one of 24, 8, 64 and 8 bytes takes
-20. The workload's 34-byte datagram of 24 and 10 bytes takes 20, and so does an
+fragment arrives alone after another datagram's eight. Such a datagram whose
+records have to be read after its last fragment's verdict takes 20, and so do
+IPv4 datagrams of 24 and 200 bytes or of 24, 8, 64 and 8, whose first rows
+wait a cycle for the record write of the last fragment. One of 24 and 1,456
+bytes takes 19. The workload's 34-byte datagram of 24 and 10 bytes takes 20, and so does an
 IPv4 datagram of six 216-byte fragments and a 1-byte one, because the pages event
 and the state read of a one-beat last fragment come a cycle later. The first link
 read of a job goes ahead of a link write while no more than one waits, so that
