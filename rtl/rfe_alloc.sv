@@ -36,6 +36,8 @@ module rfe_alloc
   input  logic                  record_write_valid,
   input  logic [10:0]           record_write_address,
   input  record_t               record_write_data,
+  input  logic                  record_hint_valid,
+  input  logic [CTX_W-1:0]      record_hint_context,
   input  logic                  drop_release_valid,
   output logic                  drop_release_ready,
   input  logic [PAGE_W-1:0]     drop_release_head,
@@ -47,6 +49,10 @@ module rfe_alloc
   input  logic [10:0]           record_read_address,
   output logic                  record_read_data_valid,
   output record_t               record_read_data,
+  output logic                  record_hint_pending,
+  output logic [CTX_W-1:0]      record_hint_pending_context,
+  output logic                  record_hint_data_valid,
+  output logic [10:0]           record_hint_data_address,
   input  logic                  link_read_valid,
   output logic                  link_read_ready,
   input  logic [PAGE_W-1:0]     link_read_page,
@@ -660,6 +666,7 @@ module rfe_alloc
   logic [1:0][31:0] link_write_data;
   logic [1:0][31:0] link_read_word;
   logic [1:0]                  release_link_valid;
+  logic                        release_link_urgent;
   logic [1:0]                  release_link_ready;
   logic [1:0][PAGE_W-1:0]      release_link_page;
   logic [1:0]                  release_link_skip;
@@ -688,6 +695,7 @@ module rfe_alloc
     .gather_data_valid  (link_read_data_valid),
     .gather_data        (link_read_data),
     .release_valid      (release_link_valid),
+    .release_urgent     (release_link_urgent),
     .release_ready      (release_link_ready),
     .release_page       (release_link_page),
     .release_skip       (release_link_skip),
@@ -736,6 +744,7 @@ module rfe_alloc
     .gather_ready    (gather_release_ready),
     .gather_head     (gather_release_head),
     .link_valid      (release_link_valid),
+    .link_urgent     (release_link_urgent),
     .link_ready      (release_link_ready),
     .link_page       (release_link_page),
     .link_skip       (release_link_skip),
@@ -768,6 +777,12 @@ module rfe_alloc
     .read_address    (record_read_address),
     .read_data_valid (record_read_data_valid),
     .read_data       (record_read_data),
+    .hint_valid      (record_hint_valid),
+    .hint_context    (record_hint_context),
+    .hint_pending    (record_hint_pending),
+    .hint_pending_context (record_hint_pending_context),
+    .hint_data_valid (record_hint_data_valid),
+    .hint_data_address (record_hint_data_address),
     .ram_enable      (record_enable),
     .ram_write       (record_write),
     .ram_address     (record_address),

@@ -28,6 +28,7 @@ module rfe_alloc_link
   output logic [1:0]             release_ready,
   input  logic [1:0][PAGE_W-1:0] release_page,
   input  logic [1:0]             release_skip,
+  input  logic                   release_urgent,
   input  logic [1:0][TAG_W-1:0]  release_tag,
   output logic [1:0]             release_data_valid,
   output logic [1:0][TAG_W-1:0]  release_data_tag,
@@ -134,12 +135,19 @@ module rfe_alloc_link
   logic [1:0] release_skip_take;
   logic [1:0] release_sram_q;
 
+  // A gather read goes ahead of a queued write while the queue holds one entry, so that the first link
+  // of a job is not held up by the writes of the update that completed it
+  logic [1:0] gather_first;
+
   always_comb begin
     for (int m = 0; m < 2; m++) begin
       writer_hit[m]        = writer_valid && (writer_page[SLOT_W] == m[0]);
-      queue_hit[m]         = !queue_empty && (head_page[SLOT_W] == m[0]) && !writer_hit[m];
+      gather_first[m]      = gather_valid && !gather_hazard && (gather_page[SLOT_W] == m[0]) &&
+                             (queue_count_q <= (QUEUE_PTR_W + 1)'(1));
+      queue_hit[m]         = !queue_empty && (head_page[SLOT_W] == m[0]) && !writer_hit[m] && !gather_first[m];
       read_open[m]         = !writer_hit[m] && !queue_hit[m];
-      gather_hit[m]        = gather_valid && !gather_hazard && (gather_page[SLOT_W] == m[0]) && read_open[m];
+      gather_hit[m]        = gather_valid && !gather_hazard && (gather_page[SLOT_W] == m[0]) && read_open[m] &&
+                             !(release_urgent && release_valid[m] && !release_skip[m] && !release_hazard[m]);
       release_ready[m]     = rst_n && !release_hazard[m]
                              && (release_skip[m] ? !release_sram_q[m] : (read_open[m] && !gather_hit[m]));
       release_take[m]      = release_valid[m] && release_ready[m];
@@ -149,7 +157,9 @@ module rfe_alloc_link
   end
 
   assign queue_pop    = |queue_hit;
-  assign gather_ready = rst_n && !gather_hazard && read_open[gather_page[SLOT_W]];
+  assign gather_ready = rst_n && !gather_hazard && read_open[gather_page[SLOT_W]] &&
+                        !(release_urgent && release_valid[gather_page[SLOT_W]] && !release_skip[gather_page[SLOT_W]] &&
+                          !release_hazard[gather_page[SLOT_W]]);
 
   // Macro port registers
   logic [1:0]             enable_q;
