@@ -288,8 +288,8 @@ held headers of stored offset-0 fragments in key event order, then the job
 header reads in job order. A job header read waits while a held header is still
 to be written. When the only held header that waits belongs to the job's own
 context, its write also serves the job, whose header is then taken from the
-hold entry and needs no port cycle of its own. Up to four job header reads
-wait for the port, one for each of the gather's slots. A datagram of n fragments
+hold entry and needs no port cycle of its own. Up to three job header reads
+wait for the port, as many as the gather asks for at a time. A datagram of n fragments
 makes n key accesses and one job header read, and one more write when its
 offset-0 fragment arrives after another of its fragments. When such offset-0
 fragments follow the rest of their datagrams back to back in two-beat frames,

@@ -60,8 +60,8 @@ module rfe_context
   localparam int HOLD_PTR_W  = $clog2(HOLD_DEPTH);
   localparam int HOLD_W      = 480;
 
-  // The gather asks for a header as it gives a job one of its four slots, so four requests can wait
-  localparam int REQUEST_DEPTH = 4;
+  // The gather asks for at most three headers at a time, so three job requests can wait for the port
+  localparam int REQUEST_DEPTH = 3;
 
   // Key handshake
   logic              key_fire;
