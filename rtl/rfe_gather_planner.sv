@@ -991,17 +991,61 @@ module rfe_gather_planner
     end
   end
 
-  always_comb begin
-    source_page   = queue_page;
-    source_length = queue_length;
-    if (fast_first && fast_all) begin
-      source_page   = kept_sorted_page[fast_table];
-      source_length = kept_sorted_length[fast_table];
-    end else if (fast_first) begin
-      for (int i = 0; i < 8; i++) begin
-        source_page[i]   = (i < 4) ? kept_lead_page[fast_table][i % 4] : '0;
-        source_length[i] = (i < 4) ? kept_lead_row[fast_table][i % 4] : '0;
+  // Keep the source of each row in one-hot flops, one copy for the two rows offered and one for
+  // the rest, so that the offered rows pass one AND-OR level with a small select fan-out on their
+  // way to the issuer
+  logic       head_queue;
+  logic [1:0] head_sorted;
+  logic [1:0] head_lead;
+  logic       rest_queue;
+  logic [1:0] rest_sorted;
+  logic [1:0] rest_lead;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_queue  <= 1'b1;
+      head_sorted <= '0;
+      head_lead   <= '0;
+      rest_queue  <= 1'b1;
+      rest_sorted <= '0;
+      rest_lead   <= '0;
+    end else begin
+      head_queue <= !fast_start;
+      rest_queue <= !fast_start;
+      for (int t = 0; t < 2; t++) begin
+        head_sorted[t] <= table_all && (chosen == 1'(t));
+        head_lead[t]   <= table_lead_start && (chosen == 1'(t));
+        rest_sorted[t] <= table_all && (chosen == 1'(t));
+        rest_lead[t]   <= table_lead_start && (chosen == 1'(t));
       end
+    end
+  end
+
+  // Pick the select copy of each row
+  logic [7:0]      use_queue;
+  logic [7:0][1:0] use_sorted;
+  logic [7:0][1:0] use_lead;
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      use_queue[i]  = (i < 2) ? head_queue : rest_queue;
+      use_sorted[i] = (i < 2) ? head_sorted : rest_sorted;
+      use_lead[i]   = (i < 2) ? head_lead : ((i < 4) ? rest_lead : 2'b00);
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      source_page[i]   = ({PAGE_W{use_queue[i]}} & queue_page[i]) |
+                         ({PAGE_W{use_sorted[i][0]}} & kept_sorted_page[0][i]) |
+                         ({PAGE_W{use_sorted[i][1]}} & kept_sorted_page[1][i]) |
+                         ({PAGE_W{use_lead[i][0]}} & kept_lead_page[0][i % 4]) |
+                         ({PAGE_W{use_lead[i][1]}} & kept_lead_page[1][i % 4]);
+      source_length[i] = ({6{use_queue[i]}} & queue_length[i]) |
+                         ({6{use_sorted[i][0]}} & kept_sorted_length[0][i]) |
+                         ({6{use_sorted[i][1]}} & kept_sorted_length[1][i]) |
+                         ({6{use_lead[i][0]}} & kept_lead_row[0][i % 4]) |
+                         ({6{use_lead[i][1]}} & kept_lead_row[1][i % 4]);
     end
   end
 
