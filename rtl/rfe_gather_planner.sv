@@ -545,8 +545,30 @@ module rfe_gather_planner
 
   always_comb begin
     for (int t = 0; t < 2; t++) begin
-      write_hit[t] = written_valid && table_held[t] && (table_context[t] == written_context);
-      read_hit[t]  = hint_data_valid && table_held[t] && (table_context[t] == hinted_context);
+      read_hit[t] = hint_data_valid && table_held[t] && (table_context[t] == hinted_context);
+    end
+  end
+
+  // Find a record write's table as the write is landed, against the tables as they stand after this
+  // cycle, so that the context compare stays off the path from the tables to the kept rows and the hold
+  logic [1:0]            next_held;
+  logic [1:0][CTX_W-1:0] next_context;
+
+  always_comb begin
+    for (int t = 0; t < 2; t++) begin
+      next_held[t]    = table_held[t] || ((write_new || read_new) && (replace == 1'(t)));
+      next_context[t] = ((write_new || read_new) && (replace == 1'(t))) ?
+                        (write_new ? written_context : hinted_context) : table_context[t];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_hit <= '0;
+    end else begin
+      for (int t = 0; t < 2; t++) begin
+        write_hit[t] <= snoop_valid && next_held[t] && (next_context[t] == snoop_address[10:3]);
+      end
     end
   end
 
