@@ -1013,61 +1013,42 @@ module rfe_gather_planner
     end
   end
 
-  // Keep the source of each row in one-hot flops, one copy for the two rows offered and one for
-  // the rest, so that the offered rows pass one AND-OR level with a small select fan-out on their
-  // way to the issuer
-  logic       head_queue;
-  logic [1:0] head_sorted;
-  logic [1:0] head_lead;
+  // Keep the source of the later rows in one-hot flops. The two rows offered first are loaded into
+  // the queue as the job is taken, so that they reach the issuer straight from flops.
   logic       rest_queue;
   logic [1:0] rest_sorted;
   logic [1:0] rest_lead;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head_queue  <= 1'b1;
-      head_sorted <= '0;
-      head_lead   <= '0;
       rest_queue  <= 1'b1;
       rest_sorted <= '0;
       rest_lead   <= '0;
     end else begin
-      head_queue <= !fast_start;
       rest_queue <= !fast_start;
       for (int t = 0; t < 2; t++) begin
-        head_sorted[t] <= table_all && (chosen == 1'(t));
-        head_lead[t]   <= table_lead_start && (chosen == 1'(t));
         rest_sorted[t] <= table_all && (chosen == 1'(t));
         rest_lead[t]   <= table_lead_start && (chosen == 1'(t));
       end
     end
   end
 
-  // Pick the select copy of each row
-  logic [7:0]      use_queue;
-  logic [7:0][1:0] use_sorted;
-  logic [7:0][1:0] use_lead;
-
   always_comb begin
-    for (int i = 0; i < 8; i++) begin
-      use_queue[i]  = (i < 2) ? head_queue : rest_queue;
-      use_sorted[i] = (i < 2) ? head_sorted : rest_sorted;
-      use_lead[i]   = (i < 2) ? head_lead : ((i < 4) ? rest_lead : 2'b00);
+    for (int i = 0; i < 2; i++) begin
+      source_page[i]   = queue_page[i];
+      source_length[i] = queue_length[i];
     end
-  end
-
-  always_comb begin
-    for (int i = 0; i < 8; i++) begin
-      source_page[i]   = ({PAGE_W{use_queue[i]}} & queue_page[i]) |
-                         ({PAGE_W{use_sorted[i][0]}} & kept_sorted_page[0][i]) |
-                         ({PAGE_W{use_sorted[i][1]}} & kept_sorted_page[1][i]) |
-                         ({PAGE_W{use_lead[i][0]}} & kept_lead_page[0][i % 4]) |
-                         ({PAGE_W{use_lead[i][1]}} & kept_lead_page[1][i % 4]);
-      source_length[i] = ({6{use_queue[i]}} & queue_length[i]) |
-                         ({6{use_sorted[i][0]}} & kept_sorted_length[0][i]) |
-                         ({6{use_sorted[i][1]}} & kept_sorted_length[1][i]) |
-                         ({6{use_lead[i][0]}} & kept_lead_row[0][i % 4]) |
-                         ({6{use_lead[i][1]}} & kept_lead_row[1][i % 4]);
+    for (int i = 2; i < 8; i++) begin
+      source_page[i]   = ({PAGE_W{rest_queue}} & queue_page[i]) |
+                         ({PAGE_W{rest_sorted[0]}} & kept_sorted_page[0][i]) |
+                         ({PAGE_W{rest_sorted[1]}} & kept_sorted_page[1][i]) |
+                         ({PAGE_W{rest_lead[0] && (i < 4)}} & kept_lead_page[0][i % 4]) |
+                         ({PAGE_W{rest_lead[1] && (i < 4)}} & kept_lead_page[1][i % 4]);
+      source_length[i] = ({6{rest_queue}} & queue_length[i]) |
+                         ({6{rest_sorted[0]}} & kept_sorted_length[0][i]) |
+                         ({6{rest_sorted[1]}} & kept_sorted_length[1][i]) |
+                         ({6{rest_lead[0] && (i < 4)}} & kept_lead_row[0][i % 4]) |
+                         ({6{rest_lead[1] && (i < 4)}} & kept_lead_row[1][i % 4]);
     end
   end
 
@@ -1082,7 +1063,10 @@ module rfe_gather_planner
       end else if (queue_popped == 2'd2) begin
         queue_last[i] <= queue_last[(i + 2) % 8];
       end
-      if (queue_popped == 2'd1) begin
+      if (fast_start && (i < 2)) begin
+        queue_page[i]   <= table_all ? each_sorted_page[chosen][i] : each_lead_page[chosen][i % 4];
+        queue_length[i] <= table_all ? each_sorted_length[chosen][i] : each_lead_row[chosen][i % 4];
+      end else if (queue_popped == 2'd1) begin
         queue_page[i]   <= source_page[(i + 1) % 8];
         queue_length[i] <= source_length[(i + 1) % 8];
       end else if (queue_popped == 2'd2) begin
