@@ -545,8 +545,30 @@ module rfe_gather_planner
 
   always_comb begin
     for (int t = 0; t < 2; t++) begin
-      write_hit[t] = written_valid && table_held[t] && (table_context[t] == written_context);
-      read_hit[t]  = hint_data_valid && table_held[t] && (table_context[t] == hinted_context);
+      read_hit[t] = hint_data_valid && table_held[t] && (table_context[t] == hinted_context);
+    end
+  end
+
+  // Find a record write's table as the write is landed, against the tables as they stand after this
+  // cycle, so that the context compare stays off the path from the tables to the kept rows and the hold
+  logic [1:0]            next_held;
+  logic [1:0][CTX_W-1:0] next_context;
+
+  always_comb begin
+    for (int t = 0; t < 2; t++) begin
+      next_held[t]    = table_held[t] || ((write_new || read_new) && (replace == 1'(t)));
+      next_context[t] = ((write_new || read_new) && (replace == 1'(t))) ?
+                        (write_new ? written_context : hinted_context) : table_context[t];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_hit <= '0;
+    end else begin
+      for (int t = 0; t < 2; t++) begin
+        write_hit[t] <= snoop_valid && next_held[t] && (next_context[t] == snoop_address[10:3]);
+      end
     end
   end
 
@@ -991,17 +1013,42 @@ module rfe_gather_planner
     end
   end
 
-  always_comb begin
-    source_page   = queue_page;
-    source_length = queue_length;
-    if (fast_first && fast_all) begin
-      source_page   = kept_sorted_page[fast_table];
-      source_length = kept_sorted_length[fast_table];
-    end else if (fast_first) begin
-      for (int i = 0; i < 8; i++) begin
-        source_page[i]   = (i < 4) ? kept_lead_page[fast_table][i % 4] : '0;
-        source_length[i] = (i < 4) ? kept_lead_row[fast_table][i % 4] : '0;
+  // Keep the source of the later rows in one-hot flops. The two rows offered first are loaded into
+  // the queue as the job is taken, so that they reach the issuer straight from flops.
+  logic       rest_queue;
+  logic [1:0] rest_sorted;
+  logic [1:0] rest_lead;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rest_queue  <= 1'b1;
+      rest_sorted <= '0;
+      rest_lead   <= '0;
+    end else begin
+      rest_queue <= !fast_start;
+      for (int t = 0; t < 2; t++) begin
+        rest_sorted[t] <= table_all && (chosen == 1'(t));
+        rest_lead[t]   <= table_lead_start && (chosen == 1'(t));
       end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      source_page[i]   = queue_page[i];
+      source_length[i] = queue_length[i];
+    end
+    for (int i = 2; i < 8; i++) begin
+      source_page[i]   = ({PAGE_W{rest_queue}} & queue_page[i]) |
+                         ({PAGE_W{rest_sorted[0]}} & kept_sorted_page[0][i]) |
+                         ({PAGE_W{rest_sorted[1]}} & kept_sorted_page[1][i]) |
+                         ({PAGE_W{rest_lead[0] && (i < 4)}} & kept_lead_page[0][i % 4]) |
+                         ({PAGE_W{rest_lead[1] && (i < 4)}} & kept_lead_page[1][i % 4]);
+      source_length[i] = ({6{rest_queue}} & queue_length[i]) |
+                         ({6{rest_sorted[0]}} & kept_sorted_length[0][i]) |
+                         ({6{rest_sorted[1]}} & kept_sorted_length[1][i]) |
+                         ({6{rest_lead[0] && (i < 4)}} & kept_lead_row[0][i % 4]) |
+                         ({6{rest_lead[1] && (i < 4)}} & kept_lead_row[1][i % 4]);
     end
   end
 
@@ -1016,7 +1063,10 @@ module rfe_gather_planner
       end else if (queue_popped == 2'd2) begin
         queue_last[i] <= queue_last[(i + 2) % 8];
       end
-      if (queue_popped == 2'd1) begin
+      if (fast_start && (i < 2)) begin
+        queue_page[i]   <= table_all ? each_sorted_page[chosen][i] : each_lead_page[chosen][i % 4];
+        queue_length[i] <= table_all ? each_sorted_length[chosen][i] : each_lead_row[chosen][i % 4];
+      end else if (queue_popped == 2'd1) begin
         queue_page[i]   <= source_page[(i + 1) % 8];
         queue_length[i] <= source_length[(i + 1) % 8];
       end else if (queue_popped == 2'd2) begin
