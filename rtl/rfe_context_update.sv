@@ -248,6 +248,8 @@ module rfe_context_update
   // Update result of the middle stage, declared ahead of the read logic
   logic               update_valid;
   logic               update_fire;
+  logic [2:0]         update_index;
+  state_t             update_old;
   logic               update_store;
   logic [CTX_W-1:0]   update_context;
   state_t             update_state;
@@ -290,14 +292,28 @@ module rfe_context_update
   logic               read_needed;
   logic               update_read;
   logic               read_advance;
+  logic [2:0]         previous_index;
+  logic               previous_same;
+  logic               read_follow;
 
   assign read_index  = read_pointer[2:0];
   assign read_entry  = (read_pointer != write_pointer);
   assign read_room   = (4'(read_pointer - stage_pointer) < 4'd2);
   assign read_needed = entry_timeout[read_index] || entry_drop[read_index]
                     || (entry_accept[read_index] && !entry_allocated[read_index]);
-  assign update_read = read_entry && read_room && read_needed;
-  assign read_advance = read_entry && read_room && (!read_needed || update_read);
+
+  // Name an entry whose state comes from the entry just ahead of it, of the same context
+  assign previous_index = read_index - 3'd1;
+  assign previous_same  = (entry_context[previous_index] == entry_context[read_index])
+                       && (entry_accept[previous_index] || entry_drop[previous_index]
+                           || entry_timeout[previous_index])
+                       && !entry_allocated[read_index];
+
+  // Skip the read while the entry ahead still waits in a slot: its update hands over the state later,
+  // so back-to-back fragments of one context need no port cycle beyond their writes
+  assign read_follow  = read_needed && (stage_pointer != read_pointer) && previous_same;
+  assign update_read  = read_entry && read_room && read_needed && !read_follow;
+  assign read_advance = read_entry && read_room && (!read_needed || update_read || read_follow);
 
   // Queued writes take the port after the update reads, and job reads after both, so that a backlog of
   // jobs never holds up the updates that keep the ingress moving
@@ -402,6 +418,10 @@ module rfe_context_update
   logic [1:0]         slot_ready;
   logic [1:0]         slot_forwarded;
   logic [1:0]         slot_allocated;
+  logic [1:0]         slot_behind;
+  logic [1:0]         slot_follow;
+  logic [1:0]         follow_fire;
+  logic [2:0]         slot_wait_index [2];
   logic [CTX_W-1:0]   slot_context [2];
   state_t             slot_state [2];
   logic [11:0]        slot_first [2];
@@ -417,17 +437,21 @@ module rfe_context_update
         slot_ready[s]     <= 1'b0;
         slot_forwarded[s] <= 1'b0;
         slot_allocated[s] <= 1'b0;
+        slot_behind[s]    <= 1'b0;
+        slot_follow[s]    <= 1'b0;
       end else if (read_advance && (read_index[0] == 1'(s))) begin
         slot_used[s]      <= 1'b1;
         slot_ready[s]     <= !read_needed;
         slot_forwarded[s] <= 1'b0;
         slot_allocated[s] <= entry_allocated[read_index];
+        slot_behind[s]    <= previous_same;
+        slot_follow[s]    <= read_follow;
       end else begin
         if (stage_move && (stage_pointer[0] == 1'(s)))
           slot_used[s] <= 1'b0;
         if (stage_move && (stage_pointer[0] == 1'(s)))
           slot_ready[s] <= 1'b0;
-        else if (read_2_valid && !read_2_job && (read_2_slot == 1'(s)))
+        else if ((read_2_valid && !read_2_job && (read_2_slot == 1'(s))) || follow_fire[s])
           slot_ready[s] <= 1'b1;
         if ((forward_now && slot_used[s] && (slot_context[s] == update_context)) || queue_forward[s])
           slot_forwarded[s] <= 1'b1;
@@ -440,6 +464,13 @@ module rfe_context_update
   // already in the macro.
   logic [1:0]         newest_match;
   logic [1:0]         oldest_match;
+
+  // Hand a following slot the state of the entry ahead as that entry's update fires: the new state when
+  // it writes one (the forward below), or else the state that it started from
+  always_comb begin
+    for (int s = 0; s < 2; s++)
+      follow_fire[s] = update_fire && slot_used[s] && slot_follow[s] && (update_index == slot_wait_index[s]);
+  end
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
@@ -459,11 +490,14 @@ module rfe_context_update
         slot_last[s]    <= entry_last[read_index];
         slot_more[s]    <= entry_more[read_index];
         slot_payload[s] <= entry_payload[read_index];
+        slot_wait_index[s] <= previous_index;
       end
       if (read_advance && (read_index[0] == 1'(s)) && entry_allocated[read_index])
         slot_state[s] <= '0;
       else if (forward_now && slot_used[s] && !slot_allocated[s] && (slot_context[s] == update_context))
         slot_state[s] <= update_state;
+      else if (follow_fire[s])
+        slot_state[s] <= update_old;
       else if (queue_forward[s])
         slot_state[s] <= queue_forward_state[s];
       else if (read_2_valid && !read_2_job && (read_2_slot == 1'(s)) && !slot_forwarded[s])
@@ -496,9 +530,7 @@ module rfe_context_update
   logic               stage_complete;
 
   // Middle stage registers
-  logic [2:0]         update_index;
   logic               update_has_context;
-  state_t             update_old;
   run_t [3:0]         update_runs;
   logic               record_overlap;
   logic               update_fifth;
@@ -519,7 +551,8 @@ module rfe_context_update
   logic               update_dont_fragment;
 
   assign stage_index       = stage_pointer[2:0];
-  assign stage_valid       = (stage_pointer != read_pointer) && slot_ready[stage_index[0]];
+  assign stage_valid       = (stage_pointer != read_pointer)
+                          && (slot_ready[stage_index[0]] || slot_follow[stage_index[0]]);
   assign stage_has_context = entry_accept[stage_index] || entry_drop[stage_index] || entry_timeout[stage_index];
   assign stage_state       = slot_state[stage_index[0]];
 
@@ -535,7 +568,20 @@ module rfe_context_update
       compare_slot_select <= !compare_slot_select;
   end
 
-  assign compare_state = slot_state[compare_slot_select];
+  // Take the runs and total of the middle stage while it holds the entry just ahead, of the same
+  // context, so that the compare needs no write back first
+  logic               follow_update;
+
+  assign follow_update = update_valid && slot_behind[compare_slot_select];
+
+  always_comb begin
+    compare_state = slot_state[compare_slot_select];
+    if (follow_update) begin
+      compare_state.runs         = update_runs;
+      compare_state.total_known  = update_total_known;
+      compare_state.total_length = update_total_length;
+    end
+  end
 
   assign fragment_first = slot_first[compare_slot_select];
   assign fragment_last  = slot_last[compare_slot_select];
@@ -618,9 +664,11 @@ module rfe_context_update
   assign merged_ends    = (|extend_high) ? (|(extend_high & run_ends)) : (fragment_last == stage_total_units);
   assign stage_complete = stage_total_known && !(|keep) && merged_starts && merged_ends;
 
-  // Wait for the middle stage to write back the same context
-  assign stage_block = update_valid && update_has_context && stage_has_context
-                    && (update_context == entry_context[stage_index]);
+  // Move behind an update of the same context only as it stores its fragment, because the compare took
+  // that fragment's runs; otherwise wait for the middle stage to write back the same context
+  assign stage_block = follow_update ? !update_store
+                                     : (update_valid && update_has_context && stage_has_context
+                                        && (update_context == entry_context[stage_index]));
   assign stage_move  = stage_valid && !stage_block && (!update_valid || update_fire);
 
   always_ff @(posedge clk) begin
@@ -637,7 +685,7 @@ module rfe_context_update
       update_index        <= stage_index;
       update_context      <= entry_context[stage_index];
       update_has_context  <= stage_has_context;
-      update_old          <= stage_state;
+      update_old          <= follow_update ? update_state : stage_state;
       update_runs         <= stage_runs;
       record_overlap      <= stage_overlap;
       update_fifth        <= stage_fifth;
