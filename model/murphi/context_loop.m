@@ -13,6 +13,9 @@ const
   FORWARD_AT_UPDATE : true;
   FORWARD_AT_READ : true;
   SNOOP_LATER_UPDATES : true;
+  -- A key of the same context as the newest fragment still waiting for its
+  -- update skips the read and takes that fragment's result when it updates.
+  FOLLOW_AHEAD : true;
 
 type
   context_t : 0 .. NUM_CONTEXTS - 1;
@@ -84,7 +87,8 @@ begin
   queue_count := queue_count - 1;
 end;
 
--- A one-beat fragment costs the ingress a cycle, as the plan allows.
+-- A one-beat fragment that reads the port costs the ingress a cycle, as the
+-- plan allows. One that follows the fragment ahead takes no port cycle.
 
 -- One clock cycle. start: whether a new fragment's key beat enters, its
 -- context and its length in beats.
@@ -94,6 +98,7 @@ var old : value_t;
     updated : value_t;
     uc : context_t;
     read_taken : boolean;
+    follow : boolean;
 begin
   -- Update stage
   if pending_count > 0 & pending[0].beats_left = 0 & pending[0].wait = 0 then
@@ -133,18 +138,26 @@ begin
 
   -- Key beat: the read takes the port first
   read_taken := false;
-  single_beat_stall := start & length = 1;
+  follow := FOLLOW_AHEAD & start & pending_count > 0;
+  if follow then
+    follow := pending[pending_count - 1].context = c;
+  endif;
+  single_beat_stall := start & length = 1 & !follow;
   if start then
     assert pending_count < MAX_PENDING "too many fragments between key and update";
     pending[pending_count].context := c;
-    pending[pending_count].data := sram[c];
-    if FORWARD_AT_READ then
-      pending[pending_count].data := queued_value(c, sram[c]);
+    if follow then
+      pending[pending_count].data := pending[pending_count - 1].data;
+    else
+      pending[pending_count].data := sram[c];
+      if FORWARD_AT_READ then
+        pending[pending_count].data := queued_value(c, sram[c]);
+      endif;
+      read_taken := true;
     endif;
     pending[pending_count].beats_left := length - 1;
     pending[pending_count].wait := UPDATE_DELAY;
     pending_count := pending_count + 1;
-    read_taken := true;
   endif;
 
   -- Write queue drains when the port is free
