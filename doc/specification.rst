@@ -261,13 +261,18 @@ Context loop
 Each fragment reads its context state at its key event, and only on a tag hit,
 because a new context starts from a cleared state. It writes the state once, at
 its update, after its end event and its pages event. A job taken from the
-completion queue reads the state of its context as well. Update reads take the
+completion queue reads the state of its context as well. A fragment that follows
+an entry of the same context in the update queue (a fragment, a datagram drop or
+a timeout), while that entry still waits for its compare stage, reads nothing.
+It takes its state from that entry's update instead: the new state when the
+update writes one, or else the state that the update started from. Update reads
+take the
 single SRAM port first, then queued writes, then job reads. A write that meets a
 read waits in a write queue of two entries. Because job reads come last, a
 backlog of completed jobs never holds up the updates, and the jobs wait in the
 completion queue instead.
 
-Forwarding works in two places. The state read takes the newest write of the
+Forwarding works in three places. The state read takes the newest write of the
 same context that is still queued, and every update also writes its result into
 each fragment of the same context that has read its state and waits for its own
 update. A fragment whose key event comes on the beat after the previous fragment
@@ -275,12 +280,26 @@ of its datagram ends therefore sees that fragment's new tail page, tail fill,
 record count, runs and byte count. Forwarding only at the update is not enough:
 the context-loop model shows stale reads for one-beat fragments of one context
 two cycles apart, and for a read that meets a queued write which drains before
-the update.
+the update. The model also covers a fragment that skips its read and follows the
+entry ahead.
 
-A datagram of n fragments makes n state writes and n state reads (n - 1 hit
-reads and one job read), so two-beat frames never need more than one access a
-cycle and never stall the ingress. Back-to-back one-beat frames may cost a cycle
-each.
+The third place is the run compare. While the middle stage holds the entry just
+ahead of the same context, the compare takes that entry's new runs and total
+from the middle stage's registers, and the fragment moves up in the cycle in
+which that entry's update stores its fragment, taking the update's new state
+with it. When that update does not store its fragment (it drops it alone or
+drops the datagram), the fragment waits a cycle and compares against the state
+that the update started from. Fragments of one datagram therefore update one a
+cycle, and the two stages of the loop are not lengthened. The compare's input
+select grows from two inputs to three.
+
+A datagram of n fragments makes n state writes and up to n state reads (up to
+n - 1 hit reads and one job read), so two-beat frames never need more than one
+access a cycle and never stall the ingress. Back-to-back one-beat frames of one
+datagram make no read after the first, because each follows the one ahead, so
+they need one port cycle each and do not stall the ingress either. Back-to-back
+one-beat frames of different contexts each make a read and a write, and may cost
+a cycle each.
 
 The outer header memory has one port as well. It serves the key accesses first
 (a write for the fragment that takes a context, a read for every hit), then the
@@ -677,14 +696,14 @@ and the state read of a one-beat last fragment come a cycle later. The first lin
 read of a job goes ahead of a link write while no more than one waits, so that
 the writes of the update that completed the job do not hold it up.
 
-The workload's ``latency_cycles`` is 22. It comes from its IPv4 datagram of
-eight fragments of 8 to 32 bytes, sent as one-beat frames back to back, whose job
-reaches the gather 13 cycles after the last beat, and its datagram of 32, 8, 24,
-16 and 12 bytes takes 21 in the same way. The context loop reads the state of
-back-to-back one-beat fragments one every two cycles (*Context loop*), so the
-last fragment's update comes up to three cycles late, and the gather's 9 cycles
-come on top. *Run 12: overlapped latency chain*, section *Measured chain*, gives
-the chain of an earlier revision cycle by cycle.
+The workload's ``latency_cycles`` is 20. Its IPv4 datagrams of short in-order
+fragments (8 to 32 bytes), sent as one-beat frames back to back, stay within
+that, because the fragments of one datagram update one a cycle (*Context loop*)
+and the last fragment's update waits only for its key compare, seven cycles
+after its key event, as in two-beat frames. The datagram of eight such fragments
+takes 19 cycles, and the one of 32, 8, 24, 16 and 12 bytes takes 20.
+*Run 12: overlapped latency chain*, section *Measured chain*, gives the chain of
+an earlier revision cycle by cycle.
 
 An overlapped chain was studied and reviewed, in which the gather sets up the
 datagram while its completing fragment is still arriving and the context
