@@ -569,10 +569,27 @@ module rfe_context_update
   end
 
   // Take the runs and total of the middle stage while it holds the entry just ahead, of the same
-  // context, so that the compare needs no write back first
+  // context, so that the compare needs no write back first. Work the select out a cycle ahead, from
+  // the middle stage and slot flags as they will be, so that it starts from a register.
   logic               follow_update;
+  logic               update_valid_next;
+  logic               compare_slot_next;
+  logic [1:0]         slot_behind_next;
 
-  assign follow_update = update_valid && slot_behind[compare_slot_select];
+  assign update_valid_next = stage_move || (update_valid && !update_fire);
+  assign compare_slot_next = compare_slot_select ^ stage_move;
+
+  always_comb begin
+    for (int s = 0; s < 2; s++)
+      slot_behind_next[s] = (read_advance && (read_index[0] == 1'(s))) ? previous_same : slot_behind[s];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      follow_update <= 1'b0;
+    else
+      follow_update <= update_valid_next && slot_behind_next[compare_slot_next];
+  end
 
   always_comb begin
     compare_state = slot_state[compare_slot_select];
