@@ -290,8 +290,9 @@ which that entry's update stores its fragment, taking the update's new state
 with it. When that update does not store its fragment (it drops it alone or
 drops the datagram), the fragment waits a cycle and compares against the state
 that the update started from. Fragments of one datagram therefore update one a
-cycle, and the two stages of the loop are not lengthened. The compare's input
-select grows from two inputs to three.
+cycle, and the loop keeps its two stages. The compare's input select grows from
+two inputs to three, and its select is worked out a cycle ahead and held in a
+register, so the compare still starts from flip-flops through one select level.
 
 A datagram of n fragments makes n state writes and up to n state reads (up to
 n - 1 hit reads and one job read), so two-beat frames never need more than one
