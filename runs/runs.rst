@@ -231,3 +231,23 @@ the final layout from run 13 on.
      - none
      - 0
      - `run21_eco_on_run20.rst`
+   * - 22
+     - 0ebeacd
+     - 214,283
+     - final
+     - +10.5 (extracted)
+     - 0.0
+     - +5.4 (FF, extracted)
+     - 1
+     - 0
+     - `run22_header_store_and_egress.rst`
+   * - 23
+     - 0ebeacd
+     - 214,283 with 43 and 196 added
+     - ECO 1 and ECO 2 on run 22
+     - −33.0, −230.3
+     - −8.3, −10.2
+     - +5.4
+     - none
+     - 0
+     - `run23_eco_on_run22.rst`
