@@ -3,7 +3,7 @@ Ustka-RFE integration notes
 
 Four copies of ``ustka_rfe`` sit on the chip, one for each 200G port group,
 between the classifier and the egress scheduler. Each copy is one hardened
-block of 448.686 x 345.600 um (run 20) with its ingress stream on the west
+block of 456.948 x 352.080 um (run 22) with its ingress stream on the west
 edge, its egress stream on the east edge, and its AXI4-Lite, clock, reset and
 scan pins on the north edge. These notes give what the chip must provide at
 those pins.
@@ -40,8 +40,9 @@ the 22 ps setup and 8 ps hold uncertainty that the block's constraints already
 take.
 
 The worst slack of those paths, with the sign-off's 5% derates (``make
-crossing-report``), is given below on the sign-off's extraction: of run 20 for
-the base, and of run 21 for the ECO revision.
+crossing-report``), is given below for run 22, the base, on the flow's own
+extraction. No sign-off extraction of run 22 exists yet, and the ECO revision
+on run 22 (run 23) misses setup, so no figures are given for it.
 
 .. list-table::
    :header-rows: 1
@@ -52,26 +53,16 @@ the base, and of run 21 for the ECO revision.
      - Hold at SS (ps)
      - Setup at FF (ps)
      - Hold at FF (ps)
-   * - Base, ``clk`` to ``ctrl_clk`` (129 ends)
-     - 219.7
-     - 40.9
-     - 377.0
-     - 15.5
-   * - Base, ``ctrl_clk`` to ``clk`` (74 ends)
-     - 38.1
-     - 109.3
-     - 340.3
-     - 36.5
-   * - ECO revision, ``clk`` to ``ctrl_clk`` (129 ends)
-     - 217.9
-     - 42.3
-     - 375.7
-     - 16.6
-   * - ECO revision, ``ctrl_clk`` to ``clk`` (85 ends)
-     - 23.2
-     - 91.9
-     - 341.4
-     - 27.0
+   * - ``clk`` to ``ctrl_clk`` (129 ends)
+     - 178.6
+     - 58.2
+     - 356.6
+     - 34.2
+   * - ``ctrl_clk`` to ``clk`` (74 ends)
+     - 29.0
+     - 118.0
+     - 337.8
+     - 32.7
 
 A ``ctrl_clk`` edge later than the ``clk`` edge at the pins costs the hold
 slack of the ``clk`` to ``ctrl_clk`` paths and the setup slack of the
@@ -81,22 +72,18 @@ therefore:
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 20 30
+   :widths: 30 20 50
 
    * - ``ctrl_clk`` against ``clk``
-     - Base
-     - ECO revision
+     - Base (run 22)
      - Bound by
    * - Later
-     - 15.5 ps
-     - 16.6 ps
-     - Hold of ``clk`` to ``ctrl_clk`` at FF
+     - 29.0 ps
+     - Setup of ``ctrl_clk`` to ``clk`` at SS
    * - Earlier
-     - 36.5 ps
-     - 27.0 ps
+     - 32.7 ps
      - Hold of ``ctrl_clk`` to ``clk`` at FF
 
-Use the figures of the revision that you integrate.
 
 The AXI4-Lite port is timed against ``ctrl_clk``. The master must launch and
 capture on ``ctrl_clk``, or on the phase of ``clk`` that it marks.

@@ -5,8 +5,8 @@ Ustka-RFE rebuilds GTP-U datagrams whose outer IPv4 or IPv6 header was
 fragmented, checks them, and sends them on cut to the egress MTU with new outer
 headers. One copy serves one 200G port group. It sits between the classifier on
 its west side and the egress scheduler on its east side. The block is one flat
-level, ``ustka_rfe``, in ASAP7 at 1.35 GHz, with about 181,000 standard cells in
-its latest layout (run 20) and 43 SRAM macros.
+level, ``ustka_rfe``, in ASAP7 at 1.35 GHz, with about 214,000 standard cells in
+its latest layout (run 22) and 43 SRAM macros.
 
 The ports, stream formats and registers are specified in *Ustka-RFE interface*.
 The connections that the chip must provide are given in *Ustka-RFE integration
@@ -901,10 +901,10 @@ sizes the core from the synthesized cell area, before scan, the clock tree and
 the repairs add their cells, so run 11's die is 438.264 x 339.120 um and its
 final utilization 61%. Run 15 kept that die and held 153,765 standard cells in
 a design area of 87,716 um2, which is 60%. Run 18 sized its die from 124,018
-synthesized cells to 438.426 x 339.120 um (148,679 um2). Run 20, the latest
-layout, sizes it from 147,926 synthesized cells to 448.686 x 345.600 um
-(155,066 um2), and holds 181,355 standard cells and 21,697 tap cells in
-91,841 um2, which is 61%.
+synthesized cells to 438.426 x 339.120 um (148,679 um2), and run 20 from
+147,926 to 448.686 x 345.600 um (155,066 um2). Run 22, the latest layout, sizes
+it from 165,033 synthesized cells to 456.948 x 352.080 um (160,882 um2), and
+holds 214,283 standard cells in 96,932 um2, which is 62%.
 
 Bands
 ~~~~~
@@ -1005,7 +1005,9 @@ at the root of the register tree where the macro tree is too slow, bring the
 mean to within one buffer's delay above 92 ps. In run 15 the macro tree alone
 gave a lead of 84 ps, and one buffer at the register root took it to 105 to
 120 ps, with a mean of 114 ps, on the estimate. In run 20 the macro tree alone
-gave 90.5 to 104.5 ps, with a mean of 97.6 ps, and no buffer was needed.
+gave 90.5 to 104.5 ps, with a mean of 97.6 ps, and no buffer was needed. In run
+22 the final means are 309.2 ps for the macros and 412.6 ps for the registers
+at SS.
 
 The two clocks are balanced to one mean register latency by buffers at the root
 of the earlier one. The placement estimate reads the large ``clk`` tree 23 ps
@@ -1017,47 +1019,47 @@ tree only 2 ps later (run 11). ``clk`` is therefore aimed 20 ps later than
    :header-rows: 1
    :widths: 28 18 18 18 18
 
-   * - Run 20, final layout
+   * - Run 22, final layout
      - Clock pins
      - Latency at SS (ps)
      - Spread at SS (ps)
      - Latency at FF (ps)
    * - ``clk`` registers
-     - 46,185
-     - 385.3 to 436.4, mean 404.2
-     - 51.2
-     - 233.6 to 280.5, mean 248.6
+     - 51,795
+     - 394.2 to 451.6, mean 412.6
+     - 57.4
+     - 247.4 to 295.4, mean 262.3
    * - ``clk`` macros
      - 43
-     - 296.8 to 342.9, mean 311.6
-     - 46.0
-     - 187.5 to 222.1, mean 198.1
+     - 285.5 to 345.0, mean 309.2
+     - 59.4
+     - 175.9 to 234.7, mean 197.2
    * - ``ctrl_clk`` registers
      - 86
-     - 404.2 to 406.6, mean 405.9
-     - 2.4
-     - 241.0 to 243.6, mean 242.9
+     - 424.7 to 426.2, mean 425.7
+     - 1.5
+     - 253.3 to 255.0, mean 254.4
 
-The means of the two clocks' registers are 1.7 ps apart at SS (``ctrl_clk``
-later) and 5.7 ps at FF (``clk`` later) on run 20's final extraction, where run
-18 had 2.8 ps and 12.7 ps (``clk`` later at both), run 15 16.1 ps (``ctrl_clk``
+The means of the two clocks' registers are 13.1 ps apart at SS (``ctrl_clk``
+later) and 7.9 ps at FF (``clk`` later) on run 22's final extraction, where run
+20 had 1.7 ps (``ctrl_clk`` later) and 5.7 ps, run 18 2.8 ps and 12.7 ps (``clk`` later at both), run 15 16.1 ps (``ctrl_clk``
 later) and 4.3 ps, and run 11 25.8 ps and 0.3 ps. Paths between the clocks are timed with the propagated
 trees, so the difference comes out of their slack.
 
 The registers on port paths are balanced with the rest of their clock by the
-skew bound alone. In run 20 the stream and AXI4-Lite ports' registers lie
-within 19.2 ps of their clock's mean at SS and 13.9 ps at FF, against the
-37.0 ps that sign-off allows (run 18: 12.4 ps and 8.0 ps). The scan chains'
+skew bound alone. In run 22 the stream and AXI4-Lite ports' registers lie
+within 12.2 ps of their clock's mean at SS and 10.6 ps at FF, against the
+37.0 ps that sign-off allows (run 20: 19.2 ps and 13.9 ps). The scan chains'
 first and last flops are port registers too, since the functional mode times
-``scan_in`` and ``scan_out``, and they lie up to 28.8 ps from the mean at SS
-and 29.0 ps at FF, which leaves the least margin. No tree stage
-balances them as a group:
+``scan_in`` and ``scan_out``. In run 22 they lie up to 37.8 ps from the mean at
+SS, which is over that bound, and 30.9 ps at FF (run 20: 28.8 ps and 29.0 ps).
+No tree stage balances them as a group:
 
 .. list-table::
    :header-rows: 1
    :widths: 22 14 16 16 16 16
 
-   * - Port registers, run 20
+   * - Port registers, run 22
      - Count
      - Spread at SS (ps)
      - Furthest from the mean at SS (ps)
@@ -1065,38 +1067,38 @@ balances them as a group:
      - Furthest from the mean at FF (ps)
    * - Ingress (``clk``)
      - 601
-     - 8.2
-     - 11.7
-     - 5.7
-     - 9.2
+     - 6.3
+     - 12.2
+     - 4.7
+     - 10.6
    * - Egress (``clk``)
      - 608
-     - 19.1
-     - 19.2
-     - 13.3
-     - 13.9
+     - 6.7
+     - 11.4
+     - 7.0
+     - 7.9
    * - AXI4-Lite (``ctrl_clk``)
      - 81
-     - 2.4
+     - 1.5
+     - 1.0
      - 1.7
-     - 2.6
-     - 1.9
+     - 1.2
    * - Scan chain ends (``clk``)
      - 30
-     - 47.3
-     - 28.8
-     - 43.3
-     - 29.0
+     - 55.9
+     - 37.8
+     - 45.5
+     - 30.9
    * - Scan chain ends (``ctrl_clk``)
      - 2
      - 0.0
      - 0.1
      - 0.1
-     - 0.3
+     - 0.2
 
 The register spread at SS is 24 ps on the clock tree stage's estimate and 47 ps
-after routing in run 15, 53.5 ps after routing in run 18 and 51.2 ps in run
-20. The extracted clock wires differ from the estimate by about 7 ps from one register to another (run 11), which accounts for only part
+after routing in run 15, 53.5 ps after routing in run 18, 51.2 ps in run
+20 and 57.4 ps in run 22. The extracted clock wires differ from the estimate by about 7 ps from one register to another (run 11), which accounts for only part
 of that widening.
 
 Pins and layers
@@ -1251,13 +1253,13 @@ take ``egress_cycles_1500`` from 47 to 50 cycles, because the gather then meets
 the ingress's open bank more often and pages end early after a few rows (run 02).
 ``NUM_BANKS`` therefore stays at 16.
 
-The measured size takes the place of the plan's. At 16 banks the frozen RTL
-synthesizes to 147,926 cells (run 20; 124,018 in run 18, before the repairs of
-run 20), not the 73,000 of the plan, and the excess lies in two units. The
-context manager keeps its 256 tags with their ages and record counts, and its
-completion queue, in flip-flops (16,736 of the design's 46,271), and the gather
-keeps its record tables, datagram slots, header stages and output stages in
-10,666 more.
+The measured size takes the place of the plan's. At 16 banks the RTL
+synthesizes to 165,033 cells (run 22; 147,926 in run 20 and 124,018 in run 18),
+not the 73,000 of the plan, and the excess lies in two units. The context
+manager keeps its 256 tags with their ages and record counts, its completion
+queue and the held offset-0 headers in flip-flops (20,277 of the design's
+51,881), and the gather keeps its record tables, job ring, datagram slots,
+header stages and output stages in 12,660 more.
 
 The flow adds cells on top of synthesis. Of the 168,305 standard cells in run
 13's routed netlist, 119,676 keep their synthesized names, and the rest are:
@@ -1287,4 +1289,6 @@ hold repair to the extracted wires after routing, which saved about 6,500 hold
 buffers on run 13's clock tree database. Runs 14 and 15 then took the hold
 buffers to 4,313 and 7,504, and the standard cells to 151,070 and 153,765. Run
 18, with the gather's change, has 8,289 hold buffers and 154,893 standard cells,
-and run 20, with the repaired RTL, 5,531 and 181,355.
+run 20, with the repaired RTL, 5,531 and 181,355, and run 22 15,245 and 214,283.
+Of run 22's hold buffers, 8,415 stand before scan inputs (570 in run 20), which
+the clock report's wider spread of the ``clk`` registers explains only in part.

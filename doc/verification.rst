@@ -320,11 +320,10 @@ The ``backpressure`` run ends with two backlogs of whole two-beat packets:
 thirty IPv4 packets of 44-byte frames, then thirty IPv6 packets of 64-byte
 frames, each set complete behind a held ``tx_axis_tready``, which then stays
 high. The run measures each from its first output beat to its last and prints
-``INFO egress_backlog_two_beat_ipv4 60 beats in 81 cycles, 30 frames`` and
-``INFO egress_backlog_two_beat_ipv6 60 beats in 80 cycles, 30 frames``, about
-one datagram every 2.7 cycles. That is below the one beat a cycle that the
-requirements ask for frames of two beats or more. These backlogs are now also
-held to that rate, by a second mark that keeps the lines above as they are.
+``INFO egress_backlog_two_beat_ipv4 60 beats in 60 cycles, 30 frames`` and the
+same for IPv6 on the present RTL. The RTL of commit b2219b5 took 81 and 80
+cycles, about one datagram every 2.7 cycles. These backlogs are also held to one
+beat a cycle, by a second mark that keeps the lines above as they are.
 
 The sustained sets need only about half a beat a cycle at the egress (three
 output beats in every six cycles over IPv4, four in every seven over IPv6). A
@@ -361,6 +360,10 @@ datagrams, with ``DROP_NO_PAGE`` at 375.
 
 Record list rows
 ~~~~~~~~~~~~~~~~
+
+This section holds for the record list of the RTL of commit b2219b5. The record
+tables that replaced it offer the rows of such a job in the same way, but the
+mutant below has not been made by hand on them.
 
 A job whose records the gather finds in its record list (*Ustka-RFE
 specification*, section *Re-fragmentation*) is read from a queue of rows in
