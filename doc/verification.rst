@@ -610,6 +610,14 @@ catch mutant 94. With them, ``signoff run signoff/ustka_rfe.toml --only
 lock,design,bench,coverage,mutants -j 4`` on commit 95b89c0 gives 29 of 30
 (96.7%) and 19 of 20 (95%).
 
+On the RTL of run 22 (commit 0ebeacd) the draw is new again. ``signoff run
+signoff/ustka_rfe.toml --only lock,design,bench,mutants -j 3`` passed its bar
+and left mutants 0, 24 and 30 of all modules and 94, 95, 98 and 99 of control
+logic (27 of 30 and 16 of 20). Mutant 24 is the status queue's write pointer
+below. Mutants 0, 30, 94 and 98 sit in the gather's record tables and planner,
+95 in its slot count and 99 in the context update's valid flag. No case has
+been written for them yet, and none has been made by hand.
+
 These survivors remain. The run's report names each of them in a note.
 
 .. list-table::

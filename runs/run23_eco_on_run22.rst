@@ -41,6 +41,9 @@ run.
    * - Equivalence of the routed netlist with the patched RTL
      - ``EQUIVALENT``
      - ``EQUIVALENT``
+   * - Scan flush, 16 chains
+     - pass
+     - pass
 
 ::
 
@@ -65,5 +68,5 @@ revision can close. ``signoff/pending`` lists both misses.
 Not run
 -------
 
-No sign-off run, and no hand-off views of the ECO revision. The scan flush of
-each revision was started on this run, and its result is in the README.
+No sign-off run, and no hand-off views of the ECO revision. The scan flush
+passed on both revisions' databases.
