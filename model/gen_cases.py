@@ -1191,8 +1191,10 @@ EARLY_TICK = 200
 LONG_HELD_BYTES = 1000
 
 
-def update_queue_full(case, tick, attempt, held_bytes=44):
-    """A timeout fills the update queue behind a release backlog, and job headers are read over it."""
+def update_queue_full(case, tick, attempt, held_bytes=44, trailing=False):
+    """A timeout fills the update queue behind a release backlog, and job headers are read over it.
+    With trailing, a third fragment of the short datagram waits right behind the one at the update
+    stage, and must merge with the runs that the stalled update leaves."""
     base = 0x6100 + 0x100 * attempt
     seed = 1100 + 100 * attempt
 
@@ -1214,7 +1216,7 @@ def update_queue_full(case, tick, attempt, held_bytes=44):
     singles = [v4(3000, seed + 20 + index, base + 0x20 + index) for index in range(24)]
     for flow in singles:
         case.frame(flow.piece(0, 64, True))
-    target = v4(48, seed + 50, base + 0x50)
+    target = v4(56 if trailing else 48, seed + 50, base + 0x50)
     case.frame(target.piece(0, 40, True))
     case.idle(60)
 
@@ -1236,7 +1238,11 @@ def update_queue_full(case, tick, attempt, held_bytes=44):
         case.frame(too_long(flow, index))
 
     # Send the rest of the short datagram, which then waits at the update stage for release room
-    case.frame(target.piece(40, 8, False))
+    if trailing:
+        case.frame(target.piece(40, 8, True))
+        case.frame(target.piece(48, 8, False))
+    else:
+        case.frame(target.piece(40, 8, False))
 
     # Send three keys, a gap and three more. The early timeout fills the eighth queue entry when it
     # comes with the first three keys or in the gap.
@@ -1319,6 +1325,9 @@ def timeout():
     # Again with longer packets behind the held egress, whose jobs are taken while the queue is full
     for attempt, tick in enumerate(FULL_QUEUE_TICKS):
         update_queue_full(case, tick, len(FULL_QUEUE_TICKS) + attempt, held_bytes=LONG_HELD_BYTES)
+
+    # Again with a fragment of the waiting datagram right behind the stalled update
+    update_queue_full(case, FULL_QUEUE_TICKS[2], 2 * len(FULL_QUEUE_TICKS), trailing=True)
     sustained_short_fragments(case, 6)
     case.finish(uncertain=("TX_FRAMES", "TX_DATAGRAMS", "DROPS", "DROP_TIMEOUT", "DROP_DUPLICATE"))
     return case
@@ -1357,9 +1366,27 @@ def backpressure():
     egress_rate_short(case)
     two_beat_backlog(case)
     three_fragment_backlog(case)
+    unequal_cut_backlog(case)
     sustained_short_fragments(case, 4)
     case.finish()
     return case
+
+
+def unequal_cut_backlog(case):
+    """Whole IPv4 packets of different lengths, cut at MTU 64, complete behind a held tx_axis_tready.
+    Every gather slot is then taken while the next job waits, and each packet must still be cut by its
+    own length."""
+    case.wait_tx()
+    case.write("MTU", 64)
+    case.axi_wait()
+    case.tready(TREADY_LOW)
+    for index, total in enumerate((400, 260, 480, 320, 440, 200, 360, 520)):
+        case.frame(v4(total, 7900 + index, 0x7900 + index, host=460 + index).whole(), tuser=index)
+    case.idle(200)
+    case.tready(TREADY_HIGH)
+    case.wait_tx()
+    case.write("MTU", 1500)
+    case.axi_wait()
 
 
 def held_egress_backlog(case, flows):
