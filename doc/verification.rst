@@ -610,6 +610,21 @@ catch mutant 94. With them, ``signoff run signoff/ustka_rfe.toml --only
 lock,design,bench,coverage,mutants -j 4`` on commit 95b89c0 gives 29 of 30
 (96.7%) and 19 of 20 (95%).
 
+The draw on the present RTL left mutants 0, 24 and 30 of all modules and 94, 95, 98 and 99 of
+control logic. Mutant 95 holds ``slot_direct`` at 1 where it loads ``slot_total`` in
+``rfe_gather``, so that a taken slot's total is rewritten by the waiting job while every slot is
+in use. The ``backpressure`` run now holds eight whole IPv4 packets of 200 to 520 bytes behind the
+egress at ``MTU`` 64. On a copy of the RTL with the mutant, the run fails at
+``ERROR: output frame 2639: 60 bytes, expected 60; first difference at byte 6``. The earlier backlog
+of thirty 400-byte packets could not show it, because every waiting job there has the same length.
+
+Mutant 99 holds ``!update_fire`` at 0 in ``update_valid_next`` in ``rfe_context_update``. It
+clears ``follow_update`` while an update of the same context stalls, and the same-context guard of
+``stage_block`` then holds the fragment behind until the write back, so it costs cycles and
+nothing else. The ``timeout`` run adds a full-queue attempt with a third fragment right behind the
+stalled update, which passes with and without the mutant. Mutants 24, 0, 30, 94 and 98 have not
+yet been made by hand with new stimulus and stay survivors.
+
 These survivors remain. The run's report names each of them in a note.
 
 .. list-table::
