@@ -153,6 +153,7 @@ def workload():
     short_datagram_latency(case)
     unequal_short_fragments(case)
     records_after_the_job(case)
+    bounded_short_fragments(case)
     case.finish()
     return case
 
@@ -241,6 +242,19 @@ def unequal_short_fragments(case):
         case.frames(flow.pieces(in_order_pieces(lengths[0])), tuser=0x90 + number)
         number += 1
     case.wait_tx()
+
+
+def bounded_short_fragments(case):
+    """IPv4 datagrams of 24-byte and shorter in-order fragments, ending with two of 8 bytes, each completing
+    with the egress idle, are held to the measured latency. Each one-beat fragment meets the update of the
+    one before it, of the same datagram, and must take its runs without waiting for the write back."""
+    case.tready(TREADY_HIGH)
+    case.wait_tx()
+    for number, sizes in enumerate(([24, 24, 8, 8], [24, 16, 8, 8, 8])):
+        flow = Flow(4, sum(sizes), 3790 + number, 0x3790 + number, host=140 + number)
+        case.frames(flow.pieces(in_order_pieces(sizes)), tuser=0xD0 + number)
+        case.mark_latency_bound()
+        case.wait_tx()
 
 
 def records_after_the_job(case):
