@@ -620,10 +620,25 @@ of thirty 400-byte packets could not show it, because every waiting job there ha
 
 Mutant 99 holds ``!update_fire`` at 0 in ``update_valid_next`` in ``rfe_context_update``. It
 clears ``follow_update`` while an update of the same context stalls, and the same-context guard of
-``stage_block`` then holds the fragment behind until the write back, so it costs cycles and
-nothing else. The ``timeout`` run adds a full-queue attempt with a third fragment right behind the
-stalled update, which passes with and without the mutant. Mutants 24, 0, 30, 94 and 98 have not
-yet been made by hand with new stimulus and stay survivors.
+``stage_block`` then holds the fragment behind until the write back. Nothing is lost, but the
+datagram leaves a cycle later. The ``workload`` run now ends with two IPv4 datagrams of fragments of
+24, 24, 8 and 8 bytes and of 24, 16, 8, 8 and 8 bytes, each held to the latency bound, and both
+reach exactly 20 cycles. With the mutant the run fails at ``ERROR: latency of output frame 194 is 21
+cycles, above 20``. The ``timeout`` run also gained a full-queue attempt with a third fragment right
+behind the stalled update, which passes with and without the mutant.
+
+Mutants 24, 0, 30, 94 and 98 stay survivors, with the following findings. Mutant 24 holds the
+write pointer of the allocator's key check status queue (``u_status``) still. Colliding two-beat offset-0
+fragments, each behind zero to three new two-beat fragments, did not catch it.
+The status there is probably taken from the bypass, and no run has yet been shown to fill the
+queue past one entry.
+
+Mutants 0 and 30 need a job taken from a record table by its lead (``table_lead_start``) with a
+lead of four records, in table 0 with a page in banks 4 to 7 or 12 to 15 for mutant 0, and in
+table 1 for mutant 30. Across the whole bench that path is taken once, in the ``order`` run, with
+a lead of two records, and datagrams that start with three or four 8-byte fragments were taken
+whole from their table instead. Mutants 94 and 98 change which table rows a hinted read loads and
+have not been analysed further.
 
 These survivors remain. The run's report names each of them in a note.
 
