@@ -287,7 +287,8 @@ foreach flop $new_flops {
   lappend flop_leaves [list [$flop getName] [$leaf_net getName] [$register getName]]
 }
 
-# Read the start's chains
+# Read the start's chains, leaving out the flops that the netlist update removed,
+# as the scan netlist step does
 set chain_file [open [file join $start_dir scan_chains.txt]]
 set chain_header [gets $chain_file]
 set chains {}
@@ -299,7 +300,9 @@ foreach line [split [read $chain_file] \n] {
     }
     set chain [list $index $scan_in $scan_out $root {}]
   } elseif {$chain ne "" && [string trim $line] ne ""} {
-    lset chain 4 [concat [lindex $chain 4] [list [string trim $line]]]
+    if {[$block findInst [string trim $line]] ne "NULL"} {
+      lset chain 4 [concat [lindex $chain 4] [list [string trim $line]]]
+    }
   }
 }
 lappend chains $chain
