@@ -42,7 +42,7 @@ take.
 The worst slack of those paths, with the sign-off's 5% derates (``make
 crossing-report``), is given below for run 22, the base, on the flow's own
 extraction. No sign-off extraction of run 22 exists yet, and the ECO revision
-on run 22 (run 23) misses setup, so no figures are given for it.
+on run 22 (run 24) misses setup, so no figures are given for it.
 
 .. list-table::
    :header-rows: 1

@@ -251,3 +251,13 @@ the final layout from run 13 on.
      - none
      - 0
      - `run23_eco_on_run22.rst`
+   * - 24
+     - 9c7a6bf
+     - 214,283 with 24 and 200 added
+     - ECO 1 and ECO 2 on run 22
+     - +10.5, −74.6
+     - 0.0, −1.7
+     - +5.4
+     - none
+     - 0
+     - `run24_eco_overlap_register.rst`
