@@ -41,8 +41,9 @@ take.
 
 The worst slack of those paths, with the sign-off's 5% derates (``make
 crossing-report``), is given below for run 22, the base, on the flow's own
-extraction. No sign-off extraction of run 22 exists yet, and the ECO revision
-on run 22 (run 24) misses setup, so no figures are given for it.
+extraction. No sign-off extraction of run 22 exists yet, and no crossing report
+of the ECO revision on run 22 (runs 24 and 25) has run, so no figures are given
+for it.
 
 .. list-table::
    :header-rows: 1

@@ -68,5 +68,5 @@ would load next, independent of the gather's ready.
 Not run
 -------
 
-No sign-off run and no hand-off views of the ECO revision. The scan flush of
-each revision was started on this run; the README gives its result.
+No sign-off run and no hand-off views of the ECO revision. The scan flush
+passed on both revisions' databases.

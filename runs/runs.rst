@@ -261,3 +261,13 @@ the final layout from run 13 on.
      - none
      - 0
      - `run24_eco_overlap_register.rst`
+   * - 25
+     - 2d793b0
+     - 214,283 with 24 and 212 added
+     - ECO 2 on run 24's ECO 1
+     - +10.5, +10.6
+     - 0.0
+     - +5.4
+     - none
+     - 0
+     - `run25_eco2_select_from_flops.rst`
