@@ -54,4 +54,4 @@ Not run
 -------
 
 No sign-off run, no crossing report and no hand-off views of the ECO revision.
-The README gives the scan flushes' results.
+The scan flush passed on ECO 2's database in 599 s.
