@@ -154,6 +154,7 @@ def workload():
     unequal_short_fragments(case)
     records_after_the_job(case)
     bounded_short_fragments(case)
+    interleaved_first_fragments(case)
     case.finish()
     return case
 
@@ -255,6 +256,34 @@ def bounded_short_fragments(case):
         case.frames(flow.pieces(in_order_pieces(sizes)), tuser=0xD0 + number)
         case.mark_latency_bound()
         case.wait_tx()
+
+
+def interleaved_first_fragments(case):
+    """Three to six IPv4 datagrams of 48 bytes in fragments of 24, 8, 8 and 8 bytes, whose first three
+    fragments arrive interleaved back to back. Each last fragment then arrives alone with the egress idle
+    and is held to the measured latency."""
+    case.tready(TREADY_HIGH)
+    case.wait_tx()
+    number = 0
+    for count in range(3, 7):
+        flows = [v4(48, 8200 + number + index, 0x8200 + number + index, host=160) for index in range(count)]
+        pieces = [flow.pieces(in_order_pieces([24, 8, 8, 8])) for flow in flows]
+
+        # Send the first three fragments round robin. Back-to-back one-beat frames of different
+        # contexts may cost a cycle each, so the ingress may stall here.
+        case.rx_strict(False)
+        for position in range(3):
+            for index in range(count):
+                case.frame(pieces[index][position], tuser=0xE0 + number + index)
+        case.rx_strict(True)
+        case.idle(200)
+
+        # Send each last fragment alone, 200 cycles after the datagram before it has left
+        for index in range(count):
+            case.frame(pieces[index][3], tuser=0xE0 + number + index)
+            case.mark_latency_bound()
+            case.wait_tx(idle=200)
+        number += count
 
 
 def records_after_the_job(case):
@@ -524,8 +553,39 @@ def order():
     read_ahead(case)
     dropped_copies_of_offset_zero(case)
     offset_zero_headers(case)
+    interleaved_datagrams(case)
     case.finish()
     return case
+
+
+def interleaved_datagrams(case):
+    """Three or more datagrams of 24-byte fragments, interleaved fragment by fragment and back to back,
+    each starting with the egress idle. Every datagram must leave with its own bytes."""
+    case.tready(TREADY_HIGH)
+    case.wait_tx()
+    variants = [((4, 96), (4, 96), (4, 96)),
+                ((4, 96), (4, 96), (4, 96), (4, 96)),
+                ((6, 96), (6, 96), (4, 96)),
+                ((4, 96), (6, 96), (4, 96), (4, 96)),
+                ((4, 96), (4, 120), (4, 96))]
+    number = 0
+    for variant in variants:
+        flows = [Flow(version, total, 8100 + number + index, 0x5000 + number + index, host=0x0E10)
+                 for index, (version, total) in enumerate(variant)]
+        lists = [flow.fragments(24) for flow in flows]
+        sent = len(case.engine.outputs)
+
+        # Send fragment n of every datagram before fragment n + 1 of any
+        for position in range(max(len(frames) for frames in lists)):
+            for index, frames in enumerate(lists):
+                if position < len(frames):
+                    case.frame(frames[position], tuser=0xE0 + number + index)
+        assert len(case.engine.outputs) == sent + len(flows)
+        case.wait_tx()
+        number += len(flows)
+    case.read("FREE_PAGES", NUM_PAGES)
+    case.read("CONTEXTS_IN_USE", 0)
+    case.axi_wait()
 
 
 def offset_zero_headers(case):
@@ -1831,8 +1891,81 @@ def random_mix(seed=1):
         for frame in interleave(lists):
             case.frame(frame, tuser=generator.randint(0, 255), idle=generator.choice([0, 0, 0, 1, 5, 20]))
         case.wait_tx(idle=32)
+
+    # Send two seeded blocks of interleaved short fragments
+    for seed, long_group in ((73, 5), (72, 0)):
+        interleaved_short_fragments(case, seed, 48, long_group)
     case.finish()
     return case
+
+
+def short_fragment_sizes(generator):
+    """Two to eight fragment sizes of 8 to 32 bytes, now and then a longer one. The offset-0 fragment holds
+    the inner IP length, and every fragment but the last is a whole number of 8-byte units."""
+    while True:
+        sizes = [generator.choice([24, 32])]
+        for _ in range(generator.randint(0, 6)):
+            if generator.random() < 0.1:
+                sizes.append(8 * generator.randint(5, 32))
+            else:
+                sizes.append(generator.choice([8, 16, 24, 32]))
+        if generator.random() < 0.1:
+            sizes.append(generator.randint(33, 256))
+        else:
+            sizes.append(generator.randint(1, 32))
+        if sum(sizes) >= 40:
+            return sizes
+
+
+def interleaved_short_fragments(case, seed, groups, long_group):
+    """Groups of two to seven datagrams of short fragments, in any order and interleaved among the
+    datagrams, with tx_axis_tready high. Group long_group also holds an IPv4 datagram of 453 bytes whose
+    four fragments (13, 216, 192 and 32 bytes) arrive last to first among the other datagrams' fragments."""
+    generator = random.Random(seed)
+    case.tready(TREADY_HIGH)
+    case.write("MTU", 1500)
+    case.axi_wait()
+    case.wait_tx()
+    number = 0
+    for group in range(groups):
+
+        # Draw the group's datagrams and shuffle each one's fragments
+        lists = []
+        for _ in range(generator.randint(2, 7)):
+            version = 6 if generator.random() < 0.25 else 4
+            sizes = short_fragment_sizes(generator)
+            flow = Flow(version, sum(sizes), 1000 * seed + number, 0x6000 + number, host=0x0F00 + seed)
+            frames = [(frame, number) for frame in flow.pieces(in_order_pieces(sizes))]
+            generator.shuffle(frames)
+            lists.append(frames)
+            number += 1
+
+        # Interleave the datagrams' fragments at random
+        order = []
+        while any(lists):
+            frames = generator.choice([frames for frames in lists if frames])
+            order.append(frames.pop(0))
+
+        # Put the 453-byte datagram's fragments, last first, between the others
+        if group == long_group:
+            flow = Flow(4, 453, 1000 * seed + number, 0x6000 + number, host=0x0F00 + seed)
+            pieces = flow.pieces([(440, 13, False), (224, 216, True), (32, 192, True), (0, 32, True)])
+            spacing = len(order) // len(pieces)
+            for position, piece in enumerate(pieces):
+                order.insert(1 + position * (spacing + 1), (piece, number))
+            number += 1
+
+        # Send the group, and wait for the egress after every fourth
+        sent = len(case.engine.outputs)
+        for frame, datagram in order:
+            case.frame(frame, tuser=datagram & 0xFF, idle=generator.choice([0, 0, 0, 0, 1, 2]))
+        assert len(case.engine.outputs) == sent + len(set(datagram for _, datagram in order))
+        if group % 4 == 3:
+            case.wait_tx(idle=0)
+    case.wait_tx()
+    case.read("FREE_PAGES", NUM_PAGES)
+    case.read("CONTEXTS_IN_USE", 0)
+    case.axi_wait()
 
 
 CASES = [workload, order, overlap, drops, exhaust, timeout, backpressure, mtu, registers, core_reset, ctrl_reset,

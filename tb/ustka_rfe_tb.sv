@@ -299,6 +299,12 @@ module ustka_rfe_tb;
       cycle <= cycle + 1;
       if (started && !finishing && cycle - last_progress > STALL_LIMIT) begin
         $display("[%0d] ERROR: watchdog, no progress for %0d cycles", cycle, STALL_LIMIT);
+
+        // Name the output frame that the egress stopped in
+        if ((tx_length != 0 || inside_datagram) && expected_pointer < expected_frames) begin
+          $display("[%0d] ERROR: output stopped after %0d bytes of output frame %0d, expected %0d bytes", cycle,
+                   tx_length, expected_pointer, frame_length[expected_pointer]);
+        end
         $display("BENCH FAIL watchdog in run %s after %0d errors", test_name, errors);
         $finish;
       end
