@@ -64,8 +64,14 @@ module rfe_alloc_record
   logic             scan_written;
   logic             next_written;
   logic             hint_new;
+  logic             hint_direct;
+  logic             hint_read;
 
+  // Read slot 0 of a hinted context in the cycle of the hint when no scan is on and the port is free,
+  // so that the records of a datagram that completes soon after are in the gather a cycle earlier
   assign hint_take    = scan_valid && !hold_valid_q && !write_valid && !read_valid;
+  assign hint_direct  = hint_new && !scan_valid && !next_valid && !hold_valid_q && !write_valid && !read_valid;
+  assign hint_read    = hint_take || hint_direct;
   assign scan_done    = hint_take && (scan_slot + 4'd1 >= scan_end);
   assign scan_written = write_valid && (write_address[10:3] == scan_context);
   assign next_written = write_valid && (write_address[10:3] == next_context);
@@ -90,7 +96,7 @@ module rfe_alloc_record
         end else begin
           scan_valid   <= hint_new;
           scan_context <= hint_context;
-          scan_slot    <= '0;
+          scan_slot    <= hint_direct ? 4'd1 : 4'd0;
           scan_end     <= 4'd8;
         end
       end else begin
@@ -142,7 +148,7 @@ module rfe_alloc_record
       enable_q <= 1'b0;
       write_q  <= 1'b0;
     end else begin
-      enable_q <= hold_write || direct_write || read_take || hint_take;
+      enable_q <= hold_write || direct_write || read_take || hint_read;
       write_q  <= hold_write || direct_write;
     end
   end
@@ -154,6 +160,8 @@ module rfe_alloc_record
       address_q <= write_address;
     else if (read_take)
       address_q <= read_address;
+    else if (hint_direct)
+      address_q <= {hint_context, 3'd0};
     else
       address_q <= {scan_context, scan_slot[2:0]};
     write_data_q <= hold_write ? hold_data_q : write_data;
@@ -182,7 +190,7 @@ module rfe_alloc_record
       read_issue_q    <= read_take;
       read_sram_q     <= read_issue_q;
       read_data_valid <= read_sram_q;
-      hint_issue_q    <= hint_take;
+      hint_issue_q    <= hint_read;
       hint_sram_q     <= hint_issue_q;
       hint_data_valid <= hint_sram_q;
     end
@@ -194,13 +202,15 @@ module rfe_alloc_record
     if (!rst_n) begin
       hint_pending <= 1'b0;
     end else begin
-      hint_pending <= scan_valid || hint_issue_q || hint_sram_q;
+      hint_pending <= scan_valid || hint_direct || hint_issue_q || hint_sram_q;
     end
   end
 
   always_ff @(posedge clk) begin
     if (scan_valid) begin
       hint_pending_context <= scan_context;
+    end else if (hint_direct) begin
+      hint_pending_context <= hint_context;
     end else if (hint_issue_q) begin
       hint_pending_context <= hint_issue_address[10:3];
     end else begin
@@ -213,7 +223,7 @@ module rfe_alloc_record
   logic [10:0] hint_sram_address;
 
   always_ff @(posedge clk) begin
-    hint_issue_address <= {scan_context, scan_slot[2:0]};
+    hint_issue_address <= hint_direct ? {hint_context, 3'd0} : {scan_context, scan_slot[2:0]};
     hint_sram_address  <= hint_issue_address;
     hint_data_address  <= hint_sram_address;
   end

@@ -325,15 +325,35 @@ module rfe_gather_planner
   end
 
   // Sweep the oldest job, and end it when its last segment is out or its verify fails; the next job's
-  // sweep starts in the cycle after
+  // sweep starts in the cycle after. A job started from its table's lead can send its last segment
+  // before the records of its lead are back, so it ends only once every record it read has returned:
+  // a later record must not land in the entry of the next job.
   logic arrive_emit;
   logic match_emit;
+  logic sweep_final;
+  logic sweep_sent;
+  logic records_in;
   logic sweep_end;
 
-  assign arrive_emit = busy && !lead_pending && !overlap_q && arrive_next && !matched && segment_free;
-  assign match_emit  = busy && !lead_pending && !overlap_q && !(arrive_next && !matched) && matched && segment_free;
-  assign sweep_end   = (arrive_emit && load_final) || (match_emit && matched_final) ||
+  assign arrive_emit = busy && !sweep_sent && !lead_pending && !overlap_q && arrive_next && !matched && segment_free;
+  assign match_emit  = busy && !sweep_sent && !lead_pending && !overlap_q && !(arrive_next && !matched) && matched &&
+                       segment_free;
+  assign sweep_final = (arrive_emit && load_final) || (match_emit && matched_final);
+  assign records_in  = all_loaded ||
+                       (record_read_data_valid && (return_index == sweep_index) &&
+                        (entry_returned[sweep_index] + 4'd1 == count_q));
+  assign sweep_end   = ((sweep_final || sweep_sent) && records_in) ||
                        (busy && sweep_done && !verify_pass && (verify_fail || !overlap_q || send_pass));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sweep_sent <= 1'b0;
+    end else if (sweep_end) begin
+      sweep_sent <= 1'b0;
+    end else if (sweep_final) begin
+      sweep_sent <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -389,7 +409,7 @@ module rfe_gather_planner
         if (!lead_rest_last) begin
           position <= {9'd0, lead_rest_unit, 3'b000} + lead_rest_full;
         end
-      end else if (busy && !overlap_q) begin
+      end else if (busy && !overlap_q && !sweep_sent) begin
         // Without overlap, send a record that starts at the position as it arrives; find any
         // other in one cycle and send its segment in the next, finding its successor meanwhile
         if (arrive_next && !matched) begin
@@ -536,7 +556,9 @@ module rfe_gather_planner
   assign hinted_row    = hinted_long ? 6'd32 : hint_data.length[5:0];
   assign written_row   = written_long ? 6'd32 : written_length[5:0];
 
-  // Find each event's table; a context that no table holds replaces the one used less recently
+  // Find each event's table; a context that no table holds replaces the one used less recently. A
+  // new write and a new hinted read of another context meet rarely: the write takes the table and the
+  // read is dropped.
   logic [1:0] write_hit;
   logic [1:0] read_hit;
   logic       write_new;
@@ -562,17 +584,25 @@ module rfe_gather_planner
     end
   end
 
+  logic [1:0] ahead_hit;
+
+  always_comb begin
+    for (int t = 0; t < 2; t++) begin
+      ahead_hit[t] = snoop_valid && next_held[t] && (next_context[t] == snoop_address[10:3]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_hit <= '0;
     end else begin
-      for (int t = 0; t < 2; t++) begin
-        write_hit[t] <= snoop_valid && next_held[t] && (next_context[t] == snoop_address[10:3]);
-      end
+      write_hit <= ahead_hit;
     end
   end
 
-  assign replace   = !table_recent;
+  // Never replace a table whose record write lands now: the write was matched to its context a cycle
+  // ahead and must land in that context's records
+  assign replace   = write_hit[0] || (!write_hit[1] && !table_recent);
   assign write_new = written_valid && !(|write_hit);
   assign read_new  = hint_data_valid && !(|read_hit) && !(written_valid && (written_context == hinted_context));
 
@@ -612,7 +642,7 @@ module rfe_gather_planner
     for (int t = 0; t < 2; t++) begin
       fresh[t]          = (write_new || read_new) && (replace == 1'(t));
       take_write[t]     = write_hit[t] || (write_new && (replace == 1'(t)));
-      take_read[t]      = read_hit[t] || (read_new && (replace == 1'(t))) ||
+      take_read[t]      = read_hit[t] || (read_new && !write_new && (replace == 1'(t))) ||
                           (write_new && (replace == 1'(t)) && hint_data_valid && (written_context == hinted_context));
       kept_loaded[t]    = fresh[t] ? 8'd0 : table_loaded[t];
       kept_written[t]   = fresh[t] ? 8'd0 : table_written[t];
@@ -900,8 +930,32 @@ module rfe_gather_planner
     end
   end
 
-  // The table that holds the job's context, and whether its lead still stands: the record write that
-  // lands now must not touch a record of the first 32 bytes
+  // Keep the context whose rows were kept. A table can take another context in the cycle in which its
+  // rows are kept, so a job starts from kept rows only when they are of its own context.
+  logic [1:0]            kept_held;
+  logic [1:0][CTX_W-1:0] kept_context;
+  logic [1:0]            kept_match;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      kept_held <= '0;
+    end else begin
+      kept_held <= table_held;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    kept_context <= table_context;
+  end
+
+  always_comb begin
+    for (int t = 0; t < 2; t++) begin
+      kept_match[t] = kept_held[t] && (kept_context[t] == start_context);
+    end
+  end
+
+  // The table that holds the job's context, and whether its kept lead still stands: the record write
+  // that lands now must neither touch a record of the first 32 bytes nor end the records below one
   logic       chosen;
   logic [1:0] lead_now;
   logic       lead_ready;
@@ -914,8 +968,9 @@ module rfe_gather_planner
 
   always_comb begin
     for (int t = 0; t < 2; t++) begin
-      lead_now[t] = kept_lead_ok[t] && (kept_lead_long[t] || ({1'b0, kept_lead_count[t]} < start_count)) &&
-                    !(write_hit[t] && (written_lead || kept_lead_slots[t][written_slot] || (written_slot == 3'd0)));
+      lead_now[t] = kept_match[t] && kept_lead_ok[t] &&
+                    (kept_lead_long[t] || ({1'b0, kept_lead_count[t]} < start_count)) &&
+                    !(write_hit[t] && (written_lead || (|(kept_lead_slots[t] >> written_slot)) || (written_slot == 3'd0)));
     end
   end
 
@@ -926,22 +981,65 @@ module rfe_gather_planner
   logic [1:0] table_lead_ok;
   logic [1:0] table_first_long;
   logic [1:0] table_complete;
-  logic [1:0] view_top_valid;
-  logic [1:0][2:0] view_top;
-
-  always_comb begin
-    for (int t = 0; t < 2; t++) begin
-      view_top_valid[t] = write_hit[t] || table_top_valid[t];
-      view_top[t]       = write_hit[t] ? written_slot : table_top[t];
-    end
-  end
 
   always_ff @(posedge clk) begin
     for (int t = 0; t < 2; t++) begin
       table_lead_ok[t]    <= each_lead_ok[t];
       table_first_long[t] <= each_first_long[t];
-      table_complete[t]   <= view_top_valid[t] && (view_loaded[t] == (8'hFF >> (3'd7 - view_top[t]))) &&
-                             ((view_short[t] & view_loaded[t]) == view_loaded[t]);
+    end
+  end
+
+  // Whether each table holds all records up to its last write, as it will stand in the next cycle
+  // with the record write that lands then. A job that waits for hinted reads is then released in the
+  // cycle in which its last record lands, not a cycle after.
+  logic [2:0]      snoop_slot;
+  logic [7:0]      snoop_keep;
+  logic            snoop_short;
+  logic [1:0][7:0] next_short;
+  logic [1:0]      next_top_valid;
+  logic [1:0][2:0] next_top;
+  logic [1:0][7:0] hit_loaded;
+  logic [1:0][7:0] hit_short;
+  logic [1:0]      complete_with_write;
+  logic [1:0]      complete_without_write;
+
+  assign snoop_slot  = snoop_address[2:0];
+  assign snoop_keep  = 8'hFF >> (3'd7 - snoop_slot);
+  assign snoop_short = (snoop_data.length != 14'd0) && (snoop_data.length <= 14'd32) &&
+                       (snoop_data.offset[12:5] == 8'd0);
+
+  always_comb begin
+    for (int t = 0; t < 2; t++) begin
+      // Short flags and last write after this cycle
+      for (int i = 0; i < 8; i++) begin
+        if (take_write[t] && (written_slot == 3'(i))) begin
+          next_short[t][i] = written_short;
+        end else if (read_lands[t] && (hinted_slot == 3'(i))) begin
+          next_short[t][i] = hinted_short;
+        end else begin
+          next_short[t][i] = table_short[t][i];
+        end
+      end
+      next_top_valid[t] = take_write[t] || kept_top_valid[t];
+      next_top[t]       = take_write[t] ? written_slot : table_top[t];
+
+      // With the write matched now, and without it
+      hit_loaded[t]             = (next_loaded[t] & snoop_keep) | (8'd1 << snoop_slot);
+      hit_short[t]              = next_short[t];
+      hit_short[t][snoop_slot]  = snoop_short;
+      complete_with_write[t]    = (hit_loaded[t] == snoop_keep) && ((hit_short[t] & hit_loaded[t]) == hit_loaded[t]);
+      complete_without_write[t] = next_top_valid[t] && (next_loaded[t] == (8'hFF >> (3'd7 - next_top[t]))) &&
+                                  ((next_short[t] & next_loaded[t]) == next_loaded[t]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      table_complete <= '0;
+    end else begin
+      for (int t = 0; t < 2; t++) begin
+        table_complete[t] <= ahead_hit[t] ? complete_with_write[t] : complete_without_write[t];
+      end
     end
   end
 
@@ -960,7 +1058,7 @@ module rfe_gather_planner
   // that lands in its table's first 32 bytes now, so that it can still be taken from its table
   assign hold = fast_allowed && !start_overlap && (start_count >= 4'd2) && hint_pending &&
                 (hint_pending_context == start_context) &&
-                !(|(table_match & (table_complete | table_lead_ok | table_first_long))) ||
+                !(|((table_match & table_complete) | (kept_match & (table_lead_ok | table_first_long)))) ||
                 fast_allowed && !start_overlap && (start_count >= 4'd2) && |(table_match & write_hit) &&
                 !(|(table_match & table_ready)) &&
                 (written_lead || kept_lead_slots[chosen][written_slot]) &&
@@ -1014,21 +1112,19 @@ module rfe_gather_planner
   end
 
   // Keep the source of the later rows in one-hot flops. The two rows offered first are loaded into
-  // the queue as the job is taken, so that they reach the issuer straight from flops.
+  // the queue as the job is taken, so that they reach the issuer straight from flops. A lead's rows
+  // all come from the rows kept with its lead count, and are loaded at once.
   logic       rest_queue;
   logic [1:0] rest_sorted;
-  logic [1:0] rest_lead;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rest_queue  <= 1'b1;
       rest_sorted <= '0;
-      rest_lead   <= '0;
     end else begin
-      rest_queue <= !fast_start;
+      rest_queue <= !table_all;
       for (int t = 0; t < 2; t++) begin
         rest_sorted[t] <= table_all && (chosen == 1'(t));
-        rest_lead[t]   <= table_lead_start && (chosen == 1'(t));
       end
     end
   end
@@ -1041,14 +1137,10 @@ module rfe_gather_planner
     for (int i = 2; i < 8; i++) begin
       source_page[i]   = ({PAGE_W{rest_queue}} & queue_page[i]) |
                          ({PAGE_W{rest_sorted[0]}} & kept_sorted_page[0][i]) |
-                         ({PAGE_W{rest_sorted[1]}} & kept_sorted_page[1][i]) |
-                         ({PAGE_W{rest_lead[0] && (i < 4)}} & kept_lead_page[0][i % 4]) |
-                         ({PAGE_W{rest_lead[1] && (i < 4)}} & kept_lead_page[1][i % 4]);
+                         ({PAGE_W{rest_sorted[1]}} & kept_sorted_page[1][i]);
       source_length[i] = ({6{rest_queue}} & queue_length[i]) |
                          ({6{rest_sorted[0]}} & kept_sorted_length[0][i]) |
-                         ({6{rest_sorted[1]}} & kept_sorted_length[1][i]) |
-                         ({6{rest_lead[0] && (i < 4)}} & kept_lead_row[0][i % 4]) |
-                         ({6{rest_lead[1] && (i < 4)}} & kept_lead_row[1][i % 4]);
+                         ({6{rest_sorted[1]}} & kept_sorted_length[1][i]);
     end
   end
 
@@ -1063,9 +1155,12 @@ module rfe_gather_planner
       end else if (queue_popped == 2'd2) begin
         queue_last[i] <= queue_last[(i + 2) % 8];
       end
-      if (fast_start && (i < 2)) begin
-        queue_page[i]   <= table_all ? each_sorted_page[chosen][i] : each_lead_page[chosen][i % 4];
-        queue_length[i] <= table_all ? each_sorted_length[chosen][i] : each_lead_row[chosen][i % 4];
+      if (table_all && (i < 2)) begin
+        queue_page[i]   <= each_sorted_page[chosen][i];
+        queue_length[i] <= each_sorted_length[chosen][i];
+      end else if (table_lead_start && (i < 4)) begin
+        queue_page[i]   <= kept_lead_page[chosen][i % 4];
+        queue_length[i] <= kept_lead_row[chosen][i % 4];
       end else if (queue_popped == 2'd1) begin
         queue_page[i]   <= source_page[(i + 1) % 8];
         queue_length[i] <= source_length[(i + 1) % 8];
