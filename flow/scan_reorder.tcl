@@ -132,10 +132,44 @@ set wire_before 0.0
 set wire_after 0.0
 set link_buffer_total 0
 set new_chains {}
+
+# Take every chain flop's record, and each clock's mean arrival over them
+set chain_flops {}
+set clock_sums [dict create]
+set clock_counts [dict create]
 foreach chain $chains {
   lassign $chain header names
-  lassign $header index scan_in scan_out root
+  set root [lindex $header 3]
   set flops [lmap name $names {flop_record $name}]
+  lappend chain_flops $flops
+  foreach flop $flops {
+    dict incr clock_counts $root
+    dict set clock_sums $root [expr {[dict exists $clock_sums $root] ? [dict get $clock_sums $root] + [lindex $flop 3] : [lindex $flop 3]}]
+  }
+}
+
+# Pick a chain end among the flops whose clock lies near its clock's mean,
+# the one nearest the given flop. The first and last flops are port registers,
+# whose clock sign-off holds to the mean, while the order by arrival would put
+# the chain's latest clock first and its earliest last.
+proc end_flop {flops mean near window} {
+  set best ""
+  set best_score 1e12
+  foreach flop $flops {
+    set offset [expr {abs([lindex $flop 3] - $mean)}]
+    set distance [expr {abs([lindex $flop 1] - [lindex $near 1]) + abs([lindex $flop 2] - [lindex $near 2])}]
+    set score [expr {$offset <= $window ? $distance : 1e6 + $offset}]
+    if {$score < $best_score} {
+      set best $flop
+      set best_score $score
+    }
+  }
+  return $best
+}
+
+foreach chain $chains flops $chain_flops {
+  lassign $chain header names
+  lassign $header index scan_in scan_out root
   lassign [chain_links $flops] old_wire old_worst
 
   set groups [dict create]
@@ -170,6 +204,15 @@ foreach chain $chains {
     }
     incr pass
   }
+
+  # Put flops near the clock's mean at both ends
+  set clock_mean [expr {[dict get $clock_sums $root] / [dict get $clock_counts $root]}]
+  set head [end_flop $ordered $clock_mean [lindex $ordered 0] $scan_end_window]
+  set ordered [concat [list $head] [lsearch -all -inline -not -exact $ordered $head]]
+  set tail [end_flop [lrange $ordered 1 end] $clock_mean [lindex $ordered end] $scan_end_window]
+  set ordered [concat [lsearch -all -inline -not -exact $ordered $tail] [list $tail]]
+  puts [format "scan reorder: chain %2d ends at %+5.1f ps and %+5.1f ps from its clock's mean of %5.1f ps" \
+    $index [expr {[lindex $head 3] - $clock_mean}] [expr {[lindex $tail 3] - $clock_mean}] $clock_mean]
   lassign [chain_links $ordered] new_wire new_worst
   set wire_before [expr {$wire_before + $old_wire}]
   set wire_after [expr {$wire_after + $new_wire}]

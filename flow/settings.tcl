@@ -103,6 +103,11 @@ set scan_enable_port_loads 1
 # uncertainty.
 set scan_reorder_step 2.5
 
+# Chain ends: the first and last flops are taken from those whose clock lies
+# within this many ps of the clock's mean at SS on the tree's estimate, since
+# routing moves a register's clock by about 7 ps and sign-off allows 37.0 ps
+set scan_end_window 2.0
+
 # Links longer than this get a buffer beside the launching flop, so that the
 # wire does not load a QN that also drives functional logic
 set scan_link_length 20.0
