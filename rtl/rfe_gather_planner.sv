@@ -954,6 +954,21 @@ module rfe_gather_planner
     end
   end
 
+  // Find a cycle ahead whether the record write that lands with the kept rows touches a record of
+  // the first 32 bytes or ends the records below one
+  logic [1:0] lead_write_block;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lead_write_block <= '0;
+    end else begin
+      for (int t = 0; t < 2; t++) begin
+        lead_write_block[t] <= ahead_hit[t] && ((snoop_data.offset[12:2] == 11'd0) || (snoop_address[2:0] == 3'd0) ||
+                                                (|(each_lead_slots[t] >> snoop_address[2:0])));
+      end
+    end
+  end
+
   // The table that holds the job's context, and whether its kept lead still stands: the record write
   // that lands now must neither touch a record of the first 32 bytes nor end the records below one
   logic       chosen;
@@ -968,9 +983,8 @@ module rfe_gather_planner
 
   always_comb begin
     for (int t = 0; t < 2; t++) begin
-      lead_now[t] = kept_match[t] && kept_lead_ok[t] &&
-                    (kept_lead_long[t] || ({1'b0, kept_lead_count[t]} < start_count)) &&
-                    !(write_hit[t] && (written_lead || (|(kept_lead_slots[t] >> written_slot)) || (written_slot == 3'd0)));
+      lead_now[t] = kept_match[t] && kept_lead_ok[t] && !lead_write_block[t] &&
+                    (kept_lead_long[t] || ({1'b0, kept_lead_count[t]} < start_count));
     end
   end
 
@@ -1113,18 +1127,33 @@ module rfe_gather_planner
 
   // Keep the source of the later rows in one-hot flops. The two rows offered first are loaded into
   // the queue as the job is taken, so that they reach the issuer straight from flops. A lead's rows
-  // all come from the rows kept with its lead count, and are loaded at once.
-  logic       rest_queue;
-  logic [1:0] rest_sorted;
+  // all come from the rows kept with its lead count: its third and fourth rows wait in flops of
+  // their own, since the kept rows move on in the next cycle.
+  logic                   rest_queue;
+  logic [1:0]             rest_sorted;
+  logic                   rest_lead;
+  logic [1:0][PAGE_W-1:0] lead_later_page;
+  logic [1:0][5:0]        lead_later_row;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rest_queue  <= 1'b1;
       rest_sorted <= '0;
+      rest_lead   <= 1'b0;
     end else begin
-      rest_queue <= !table_all;
+      rest_queue <= !fast_start;
+      rest_lead  <= table_lead_start;
       for (int t = 0; t < 2; t++) begin
         rest_sorted[t] <= table_all && (chosen == 1'(t));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (table_lead_start) begin
+      for (int i = 0; i < 2; i++) begin
+        lead_later_page[i] <= kept_lead_page[chosen][i + 2];
+        lead_later_row[i]  <= kept_lead_row[chosen][i + 2];
       end
     end
   end
@@ -1137,10 +1166,12 @@ module rfe_gather_planner
     for (int i = 2; i < 8; i++) begin
       source_page[i]   = ({PAGE_W{rest_queue}} & queue_page[i]) |
                          ({PAGE_W{rest_sorted[0]}} & kept_sorted_page[0][i]) |
-                         ({PAGE_W{rest_sorted[1]}} & kept_sorted_page[1][i]);
+                         ({PAGE_W{rest_sorted[1]}} & kept_sorted_page[1][i]) |
+                         ({PAGE_W{rest_lead && (i < 4)}} & lead_later_page[i % 2]);
       source_length[i] = ({6{rest_queue}} & queue_length[i]) |
                          ({6{rest_sorted[0]}} & kept_sorted_length[0][i]) |
-                         ({6{rest_sorted[1]}} & kept_sorted_length[1][i]);
+                         ({6{rest_sorted[1]}} & kept_sorted_length[1][i]) |
+                         ({6{rest_lead && (i < 4)}} & lead_later_row[i % 2]);
     end
   end
 
@@ -1158,9 +1189,9 @@ module rfe_gather_planner
       if (table_all && (i < 2)) begin
         queue_page[i]   <= each_sorted_page[chosen][i];
         queue_length[i] <= each_sorted_length[chosen][i];
-      end else if (table_lead_start && (i < 4)) begin
-        queue_page[i]   <= kept_lead_page[chosen][i % 4];
-        queue_length[i] <= kept_lead_row[chosen][i % 4];
+      end else if (table_lead_start && (i < 2)) begin
+        queue_page[i]   <= kept_lead_page[chosen][i];
+        queue_length[i] <= kept_lead_row[chosen][i];
       end else if (queue_popped == 2'd1) begin
         queue_page[i]   <= source_page[(i + 1) % 8];
         queue_length[i] <= source_length[(i + 1) % 8];
