@@ -229,7 +229,8 @@ module rfe_gather_header
   logic [5:0]  walk_count;
   logic [15:0] walk_sum;
 
-  logic [63:0][7:0] walk_bytes;
+  logic [39:0][7:0] walk_options;
+  logic [5:0]  walk_next;
   logic [7:0]  walk_type;
   logic [7:0]  walk_length;
   logic        walk_at_end;
@@ -253,17 +254,19 @@ module rfe_gather_header
     end
   end
 
-  always_comb begin
-    for (int i = 0; i < 60; i++) begin
-      walk_bytes[i] = slot_header[walk_slot][8*i +: 8];
-    end
-    for (int i = 60; i < 64; i++) begin
-      walk_bytes[i] = 8'h00;
+  // Copy the options of the slot to walk as the walk starts, so that each step reads them from flops.
+  // A walk whose slot is released under it is given up, so the copy stays true to the slot.
+  always_ff @(posedge clk) begin
+    if (walk_start) begin
+      for (int i = 0; i < 40; i++) begin
+        walk_options[i] <= slot_header[walk_pick][8*(i + 20) +: 8];
+      end
     end
   end
 
-  assign walk_type    = walk_bytes[6'd20 + walk_index];
-  assign walk_length  = walk_bytes[6'd21 + walk_index];
+  assign walk_next   = walk_index + 6'd1;
+  assign walk_type   = (walk_index < 6'd40) ? walk_options[walk_index] : 8'h00;
+  assign walk_length = (walk_next < 6'd40) ? walk_options[walk_next] : 8'h00;
   assign walk_at_end  = (walk_index >= walk_end);
   assign option_start = (walk_rest == 6'd0);
   assign option_good  = ({1'b0, walk_index} + 7'd1 < {1'b0, walk_end}) && (walk_length >= 8'd2) &&

@@ -1079,12 +1079,9 @@ module rfe_gather_planner
                 !((written_offset == 13'd0) && (written_length >= 14'd32));
 
   // Rows of the job from the list, two offered a cycle
-  logic [7:0][PAGE_W-1:0] queue_page;
-  logic [7:0][5:0]        queue_length;
-  logic [7:0]             queue_last;
-  logic [3:0]             queue_left;
-  logic [3:0]             queue_left_next;
-  logic [1:0]             queue_popped;
+  logic [3:0] queue_left;
+  logic [3:0] queue_left_next;
+  logic [1:0] queue_popped;
 
   assign queue_popped    = fast_active ? {1'b0, fast_pop[0]} + {1'b0, fast_pop[1]} : 2'd0;
   assign queue_left_next = table_all ? start_count :
@@ -1103,12 +1100,10 @@ module rfe_gather_planner
     end
   end
 
-  // Rows of a job just taken come from the kept rows of its table, later ones from the queue
-  logic                   fast_first;
-  logic                   fast_all;
-  logic                   fast_table;
-  logic [7:0][PAGE_W-1:0] source_page;
-  logic [7:0][5:0]        source_length;
+  // Rows of a job just taken come from the kept rows of its table
+  logic fast_first;
+  logic fast_all;
+  logic fast_table;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1125,90 +1120,95 @@ module rfe_gather_planner
     end
   end
 
-  // Keep the source of the later rows in one-hot flops. The two rows offered first are loaded into
-  // the queue as the job is taken, so that they reach the issuer straight from flops. A lead's rows
-  // all come from the rows kept with its lead count: its third and fourth rows wait in flops of
-  // their own, since the kept rows move on in the next cycle.
-  logic                   rest_queue;
-  logic [1:0]             rest_sorted;
-  logic                   rest_lead;
-  logic [1:0][PAGE_W-1:0] lead_later_page;
-  logic [1:0][5:0]        lead_later_row;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      rest_queue  <= 1'b1;
-      rest_sorted <= '0;
-      rest_lead   <= 1'b0;
-    end else begin
-      rest_queue <= !fast_start;
-      rest_lead  <= table_lead_start;
-      for (int t = 0; t < 2; t++) begin
-        rest_sorted[t] <= table_all && (chosen == 1'(t));
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (table_lead_start) begin
-      for (int i = 0; i < 2; i++) begin
-        lead_later_page[i] <= kept_lead_page[chosen][i + 2];
-        lead_later_row[i]  <= kept_lead_row[chosen][i + 2];
-      end
-    end
-  end
+  // The two rows on offer sit in head flops, so that they reach the issuer straight from flops and
+  // the issuer's pop steers only them. The job's other rows stay in place by their index, and the
+  // two after the head are picked by the head's index off that path. The rows of a job taken whole
+  // are the sorted rows of its table, its first two loaded as it is taken and the rest in the next
+  // cycle from the kept rows. The rows of a lead all come from the rows kept with its lead count.
+  logic [1:0][PAGE_W-1:0] head_page;
+  logic [1:0][5:0]        head_length;
+  logic [1:0]             head_last;
+  logic [2:0]             head_index;
+  logic [7:2][PAGE_W-1:0] row_page;
+  logic [7:2][5:0]        row_length;
+  logic [7:0]             row_last;
+  logic [3:2][PAGE_W-1:0] next_page;
+  logic [3:2][5:0]        next_length;
+  logic [3:2]             next_last;
 
   always_comb begin
-    for (int i = 0; i < 2; i++) begin
-      source_page[i]   = queue_page[i];
-      source_length[i] = queue_length[i];
-    end
-    for (int i = 2; i < 8; i++) begin
-      source_page[i]   = ({PAGE_W{rest_queue}} & queue_page[i]) |
-                         ({PAGE_W{rest_sorted[0]}} & kept_sorted_page[0][i]) |
-                         ({PAGE_W{rest_sorted[1]}} & kept_sorted_page[1][i]) |
-                         ({PAGE_W{rest_lead && (i < 4)}} & lead_later_page[i % 2]);
-      source_length[i] = ({6{rest_queue}} & queue_length[i]) |
-                         ({6{rest_sorted[0]}} & kept_sorted_length[0][i]) |
-                         ({6{rest_sorted[1]}} & kept_sorted_length[1][i]) |
-                         ({6{rest_lead && (i < 4)}} & lead_later_row[i % 2]);
+    for (int k = 2; k < 4; k++) begin
+      next_page[k]   = '0;
+      next_length[k] = '0;
+      next_last[k]   = 1'b0;
+      for (int i = 2; i < 8; i++) begin
+        if ({1'b0, head_index} + 4'(k) == 4'(i)) begin
+          next_page[k]   = row_page[i];
+          next_length[k] = row_length[i];
+          next_last[k]   = row_last[i];
+        end
+      end
+      if (fast_first && fast_all) begin
+        next_page[k]   = kept_sorted_page[fast_table][k];
+        next_length[k] = kept_sorted_length[fast_table][k];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 8; i++) begin
-      if (table_all) begin
-        queue_last[i] <= (4'(i) + 4'd1 == start_count);
-      end else if (table_lead_start) begin
-        queue_last[i] <= 1'b0;
-      end else if (queue_popped == 2'd1) begin
-        queue_last[i] <= queue_last[(i + 1) % 8];
-      end else if (queue_popped == 2'd2) begin
-        queue_last[i] <= queue_last[(i + 2) % 8];
+    if (table_all) begin
+      for (int i = 0; i < 8; i++) begin
+        row_last[i] <= (4'(i) + 4'd1 == start_count);
       end
-      if (table_all && (i < 2)) begin
-        queue_page[i]   <= each_sorted_page[chosen][i];
-        queue_length[i] <= each_sorted_length[chosen][i];
-      end else if (table_lead_start && (i < 2)) begin
-        queue_page[i]   <= kept_lead_page[chosen][i];
-        queue_length[i] <= kept_lead_row[chosen][i];
-      end else if (queue_popped == 2'd1) begin
-        queue_page[i]   <= source_page[(i + 1) % 8];
-        queue_length[i] <= source_length[(i + 1) % 8];
-      end else if (queue_popped == 2'd2) begin
-        queue_page[i]   <= source_page[(i + 2) % 8];
-        queue_length[i] <= source_length[(i + 2) % 8];
-      end else begin
-        queue_page[i]   <= source_page[i];
-        queue_length[i] <= source_length[i];
+    end else if (table_lead_start) begin
+      row_last <= '0;
+    end
+  end
+
+  // Store the rows after the head by their index
+  always_ff @(posedge clk) begin
+    if (table_lead_start) begin
+      for (int i = 2; i < 4; i++) begin
+        row_page[i]   <= kept_lead_page[chosen][i];
+        row_length[i] <= kept_lead_row[chosen][i];
       end
+    end else if (fast_first && fast_all) begin
+      for (int i = 2; i < 8; i++) begin
+        row_page[i]   <= kept_sorted_page[fast_table][i];
+        row_length[i] <= kept_sorted_length[fast_table][i];
+      end
+    end
+  end
+
+  // Load the head as the job is taken, and move it on by the rows popped
+  always_ff @(posedge clk) begin
+    if (table_all || table_lead_start) begin
+      head_index <= '0;
+      for (int i = 0; i < 2; i++) begin
+        head_page[i]   <= table_all ? each_sorted_page[chosen][i] : kept_lead_page[chosen][i];
+        head_length[i] <= table_all ? each_sorted_length[chosen][i] : kept_lead_row[chosen][i];
+        head_last[i]   <= table_all && (4'(i) + 4'd1 == start_count);
+      end
+    end else if (queue_popped == 2'd1) begin
+      head_index     <= head_index + 3'd1;
+      head_page[0]   <= head_page[1];
+      head_length[0] <= head_length[1];
+      head_last[0]   <= head_last[1];
+      head_page[1]   <= next_page[2];
+      head_length[1] <= next_length[2];
+      head_last[1]   <= next_last[2];
+    end else if (queue_popped == 2'd2) begin
+      head_index  <= head_index + 3'd2;
+      head_page   <= next_page;
+      head_length <= next_length;
+      head_last   <= next_last;
     end
   end
 
   for (genvar i = 0; i < 2; i++) begin : g_fast
-    assign fast_page[i] = source_page[i];
-    assign fast_end[i]  = {3'd0, source_length[i]};
-    assign fast_last[i] = queue_last[i];
+    assign fast_page[i] = head_page[i];
+    assign fast_end[i]  = {3'd0, head_length[i]};
+    assign fast_last[i] = head_last[i];
   end
 
   always_ff @(posedge clk) begin
