@@ -423,6 +423,12 @@ report_checks -path_delay max -corner ss -fields {fanout} -digits 1
 # pass, on wires extracted anew, frees the paths that still miss and repairs
 # again, up to eco_repair_passes passes.
 set eco_repair_passes 2
+
+# Repair hold to 4 ps at FF, not 5: the base's own repair leaves 4.8 ps there,
+# and the repair undoes a round that takes hold from 5.0 ps to 4.9 ps however
+# much setup it wins. The 2 ps by which sign-off read a path worse than the
+# flow's extraction stay covered.
+set repair_hold_margin 4.0
 for {set pass 1} {$pass <= $eco_repair_passes} {incr pass} {
   if {$pass > 1} {
     extract_parasitics -ext_model_file $extract_rules
