@@ -28,6 +28,7 @@ except = [
   "u_context.u_update.entry_mtu_select[7]$_DFFE_PP_",
   "u_context.u_update.job[8]$_DFFE_PP_",
   "u_context.u_update.overlap_drop$_SDFF_PP0_",
+  "u_context.u_update.update_reject$_DFFE_PP_",
   "u_context.u_update.staged_job[0][8]$_DFFE_PP_",
   "u_context.u_update.staged_job[1][8]$_DFFE_PP_",
   "u_context.u_update.update_mtu_select$_DFFE_PP_",
@@ -48,7 +49,7 @@ except = [
   "u_regs.u_core.mtu_alt_q[9]$_SDFFE_PP0P_",
   "u_regs.u_core.overlap_drop_q$_SDFF_PP0_",
 ]
-reason = "the ECOs add these 33 flops (2 for overlap rejection, 31 for the second MTU), each on an existing clock leaf and chain; no clock tree cell changes"
+reason = "the ECOs add these 34 flops (3 for overlap rejection, 31 for the second MTU), each on an existing clock leaf and chain; no clock tree cell changes"
 
 # Both ECOs together; the ECO stage fails an ECO that adds or resizes more than
 # 300 cells or moves more than 1,000 on its own
