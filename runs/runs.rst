@@ -271,3 +271,43 @@ the final layout from run 13 on.
      - none
      - 0
      - `run25_eco2_select_from_flops.rst`
+   * - 26
+     - 4b294cc
+     - not kept
+     - final
+     - −17.4
+     - −0.3
+     - +5.1
+     - none
+     - 0
+     - `run26_record_tables.rst`
+   * - 27
+     - 64e07d3
+     - not kept
+     - final
+     - −23.4
+     - −1.3
+     - +5.1
+     - none
+     - 0
+     - `run27_offer_queue.rst`
+   * - 28
+     - f011f69
+     - 209,335
+     - final
+     - +2.5
+     - 0.0
+     - +4.8
+     - none
+     - 0
+     - `run28_base.rst`
+   * - 29
+     - a5b8315
+     - 209,335 with 30 and 220 added
+     - ECO 1 and ECO 2 on run 28
+     - +2.5, +3.3
+     - 0.0
+     - +4.8
+     - none
+     - 0
+     - `run29_eco_on_run28.rst`
