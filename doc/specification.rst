@@ -5,8 +5,8 @@ Ustka-RFE rebuilds GTP-U datagrams whose outer IPv4 or IPv6 header was
 fragmented, checks them, and sends them on cut to the egress MTU with new outer
 headers. One copy serves one 200G port group. It sits between the classifier on
 its west side and the egress scheduler on its east side. The block is one flat
-level, ``ustka_rfe``, in ASAP7 at 1.35 GHz, with about 214,000 standard cells in
-its latest layout (run 22) and 43 SRAM macros.
+level, ``ustka_rfe``, in ASAP7 at 1.35 GHz, with about 209,000 standard cells in
+its latest layout (run 28) and 43 SRAM macros.
 
 The ports, stream formats and registers are specified in *Ustka-RFE interface*.
 The connections that the chip must provide are given in *Ustka-RFE integration
@@ -526,12 +526,16 @@ written or named last. At the verdict of every fragment that joins a held
 datagram, the context manager names the fragment's context. The record port then
 reads that context's slots in order, in cycles that record writes and the
 gather's own reads leave free, and stops at the slot that the fragment's own
-record write fills. Slots fill in arrival order, so that write ends the
-datagram's records, and the gather takes the record from the write itself, as it
-takes every record write of a context that a table holds. A context that neither
-table holds replaces the table used less recently. A read of a slot already
-written, or past the last write, was issued before that write and is dropped,
-and a write to slot 0 starts a new datagram. A job of two records or more without
+record write fills. When no other context is being read and the port is free,
+slot 0 is read in the cycle of the naming. Slots fill in arrival order, so that
+write ends the datagram's records, and the gather takes the record from the
+write itself, as it takes every record write of a context that a table holds.
+A context that neither table holds replaces the table used less recently, but
+never a table whose record write lands in that cycle, since the write was
+matched to its table a cycle earlier. When a new write and a read of another
+new context arrive in one cycle, the write takes the table and the read is
+dropped. A read of a slot already written, or past the last write, was issued
+before that write and is dropped, and a write to slot 0 starts a new datagram. A job of two records or more without
 overlap, taken while the read side is idle, whose records are all in a table and
 each hold at most 32 bytes, reads no record, no link and no speculative first
 row. Each of its records is one row at the start of its first page. The table
@@ -542,12 +546,19 @@ Any other such job whose offset-0 record is shorter than 32 bytes is started fro
 the table as well when the records that start in its first 32 bytes are there.
 Their first rows, which hold the first output beat's payload, are offered in the
 same way, since a record's first row (up to 32 bytes) lies at the start of its
-first page and needs no link. The planner reads the job's records as usual, sends
-the rest of the last of these records as a segment that skips its first row, and
-sweeps the other records from that record's end. A job whose context still has
-hinted reads on their way waits for them while the read side is idle, unless its
-offset-0 record is 32 bytes or longer, so that it can still be started from its
-table.
+first page and needs no link. These rows, their count and the rest of the record
+that ends them are worked out a cycle before the job starts, and are used only
+if the table held the job's context then, and only if the record write that
+lands as the job starts neither touches a record of the first 32 bytes nor ends
+the records below one of them. All of them come from that one cycle. The planner
+reads the job's records as usual, sends the rest of the last of these records as
+a segment that skips its first row, and sweeps the other records from that
+record's end. Such a job can send its last segment before the records of its
+first 32 bytes are back, so its entry in the planner is freed only once every
+record that it read has returned. A job whose context still has hinted reads on
+their way waits for them while the read side is idle, unless its offset-0 record
+is 32 bytes or longer, so that it can still be started from its table. The wait
+ends in the cycle in which the table holds every record up to its last write.
 
 A job whose overlap flag is set and whose UDP checksum is nonzero is read twice.
 The first pass sums the rebuilt bytes and the pseudo-header. If that sum fails,
@@ -685,24 +696,47 @@ fragments whose records the gather finds in a record table (see
 job on, and so does one whose first 32 bytes come from its table. The records
 are in a table by the job, or a cycle or two later when the job waits for the
 hinted reads, whatever the order in which the fragments arrived and whatever
-other datagrams came between them. The workload's datagrams of two to eight
-24-byte fragments take 19 cycles, and so does a datagram whose last 24-byte
-fragment arrives alone after another datagram's eight. Such a datagram whose
-records have to be read after its last fragment's verdict takes 20, and so do
-IPv4 datagrams of 24 and 200 bytes or of 24, 8, 64 and 8, whose first rows
-wait a cycle for the record write of the last fragment. One of 24 and 1,456
-bytes takes 19. The workload's 34-byte datagram of 24 and 10 bytes takes 20, and so does an
-IPv4 datagram of six 216-byte fragments and a 1-byte one, because the pages event
-and the state read of a one-beat last fragment come a cycle later. The first link
-read of a job goes ahead of a link write while no more than one waits, so that
-the writes of the update that completed the job do not hold it up.
+other datagrams came between them. The first link read of a job goes ahead of a
+link write while no more than one waits, so that the writes of the update that
+completed the job do not hold it up. The pages event and the state read of a
+one-beat last fragment come a cycle later than those of a longer one.
 
-The workload's ``latency_cycles`` is 20. Its IPv4 datagrams of short in-order
-fragments (8 to 32 bytes), sent as one-beat frames back to back, stay within
-that, because the fragments of one datagram update one a cycle (*Context loop*)
-and the last fragment's update waits only for its key compare, seven cycles
-after its key event, as in two-beat frames. The datagram of eight such fragments
-takes 19 cycles, and the one of 32, 8, 24, 16 and 12 bytes takes 20.
+The workload run holds 38 datagrams to 20 cycles. On the RTL of commit 64e07d3
+it measures them as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Datagram, completing with the egress idle
+     - Cycles
+   * - 34 bytes as fragments of 24 and 10 bytes
+     - 20
+   * - Two to eight fragments of 24 bytes
+     - 19
+   * - Eight fragments of 24 bytes right behind two fragments each of three held
+       datagrams
+     - 19
+   * - The last 24-byte fragment of a datagram whose other records are in no
+       table, alone after another datagram's eight (IPv4 96 and 72 bytes, IPv6
+       96 bytes), and that other datagram
+     - 17 to 19
+   * - 1,297 bytes as six 216-byte fragments and one of a byte, IPv4 and IPv6,
+       and 2,593 bytes as six of 432 and one of a byte
+     - 18 to 20
+   * - IPv4 datagrams of 24, 24, 8 and 8 bytes and of 24, 16, 8, 8 and 8 bytes,
+       as one-beat frames back to back
+     - 20
+   * - The last 8-byte fragment of each of three to six 48-byte datagrams whose
+       fragments of 24, 8 and 8 bytes arrived interleaved round robin
+     - 20
+
+The workload's ``latency_cycles`` is 20. The one-beat fragments of one datagram
+stay within that because they update one a cycle (*Context loop*), and the last
+fragment's update waits only for its key compare, seven cycles after its key
+event, as in two-beat frames. In the interleaved case the records are read after
+the last fragment's verdict: slot 0 is read in the cycle of the naming and the
+job starts in the cycle in which its last record lands.
 *Run 12: overlapped latency chain*, section *Measured chain*, gives the chain of
 an earlier revision cycle by cycle.
 
@@ -877,7 +911,8 @@ The two modes are ``func``, with ``scan_en`` held at 0, and ``shift``, with
 plain ones after synthesis and are stitched by location after placement into 16
 chains, ``scan_in[15:0]`` to ``scan_out[15:0]``. The clock tree stage then
 orders each chain by clock arrival, latest first, to avoid hold buffers on the
-links (run 14). No chain mixes
+links (run 14), and takes each chain's first and last flops from those whose
+clock lies near the clock's mean, since they are port registers. No chain mixes
 the two clocks, and none ends on a synchronizer's first stage. Clock gates take
 their test enable from ``scan_en``.
 
@@ -902,9 +937,9 @@ the repairs add their cells, so run 11's die is 438.264 x 339.120 um and its
 final utilization 61%. Run 15 kept that die and held 153,765 standard cells in
 a design area of 87,716 um2, which is 60%. Run 18 sized its die from 124,018
 synthesized cells to 438.426 x 339.120 um (148,679 um2), and run 20 from
-147,926 to 448.686 x 345.600 um (155,066 um2). Run 22, the latest layout, sizes
-it from 165,033 synthesized cells to 456.948 x 352.080 um (160,882 um2), and
-holds 214,283 standard cells in 96,932 um2, which is 62%.
+147,926 to 448.686 x 345.600 um (155,066 um2). Run 28, the latest layout, sizes
+it from 163,983 synthesized cells to 456.894 x 352.080 um (160,863 um2), and
+holds 209,335 standard cells in 96,689 um2, which is 61%.
 
 Bands
 ~~~~~
@@ -1006,7 +1041,7 @@ mean to within one buffer's delay above 92 ps. In run 15 the macro tree alone
 gave a lead of 84 ps, and one buffer at the register root took it to 105 to
 120 ps, with a mean of 114 ps, on the estimate. In run 20 the macro tree alone
 gave 90.5 to 104.5 ps, with a mean of 97.6 ps, and no buffer was needed. In run
-22 the final means are 309.2 ps for the macros and 412.6 ps for the registers
+28 the final means are 348.6 ps for the macros and 433.2 ps for the registers
 at SS.
 
 The two clocks are balanced to one mean register latency by buffers at the root
@@ -1019,47 +1054,46 @@ tree only 2 ps later (run 11). ``clk`` is therefore aimed 20 ps later than
    :header-rows: 1
    :widths: 28 18 18 18 18
 
-   * - Run 22, final layout
+   * - Run 28, final layout
      - Clock pins
      - Latency at SS (ps)
      - Spread at SS (ps)
      - Latency at FF (ps)
    * - ``clk`` registers
-     - 51,795
-     - 394.2 to 451.6, mean 412.6
-     - 57.4
-     - 247.4 to 295.4, mean 262.3
+     - 52,161
+     - 417.8 to 500.2, mean 433.2
+     - 82.3
+     - 256.3 to 321.8, mean 268.0
    * - ``clk`` macros
      - 43
-     - 285.5 to 345.0, mean 309.2
-     - 59.4
-     - 175.9 to 234.7, mean 197.2
+     - 328.1 to 375.5, mean 348.6
+     - 47.3
+     - 204.1 to 249.7, mean 219.8
    * - ``ctrl_clk`` registers
      - 86
-     - 424.7 to 426.2, mean 425.7
-     - 1.5
-     - 253.3 to 255.0, mean 254.4
+     - 449.9 to 451.2, mean 450.7
+     - 1.3
+     - 268.3 to 269.5, mean 269.0
 
-The means of the two clocks' registers are 13.1 ps apart at SS (``ctrl_clk``
-later) and 7.9 ps at FF (``clk`` later) on run 22's final extraction, where run
-20 had 1.7 ps (``ctrl_clk`` later) and 5.7 ps, run 18 2.8 ps and 12.7 ps (``clk`` later at both), run 15 16.1 ps (``ctrl_clk``
-later) and 4.3 ps, and run 11 25.8 ps and 0.3 ps. Paths between the clocks are timed with the propagated
-trees, so the difference comes out of their slack.
+The means of the two clocks' registers are 17.6 ps apart at SS and 1.0 ps at
+FF (``ctrl_clk`` later at both) on run 28's final extraction. Paths between the
+clocks are timed with the propagated trees, so the difference comes out of
+their slack.
 
 The registers on port paths are balanced with the rest of their clock by the
-skew bound alone. In run 22 the stream and AXI4-Lite ports' registers lie
-within 12.2 ps of their clock's mean at SS and 10.6 ps at FF, against the
-37.0 ps that sign-off allows (run 20: 19.2 ps and 13.9 ps). The scan chains'
-first and last flops are port registers too, since the functional mode times
-``scan_in`` and ``scan_out``. In run 22 they lie up to 37.8 ps from the mean at
-SS, which is over that bound, and 30.9 ps at FF (run 20: 28.8 ps and 29.0 ps).
-No tree stage balances them as a group:
+skew bound alone. The scan chains' first and last flops are port registers too,
+since the functional mode times ``scan_in`` and ``scan_out``. The chain order
+(*Clocks, resets and modes*) puts the latest clocks first and the earliest last,
+so each chain's two ends are taken from the flops whose clock lies within 2 ps of the clock's
+mean on the tree stage's estimate. Routing moves a register's clock by a few
+picoseconds, and in run 28 two of these flops by up to 30 ps. All lie within
+the 37.0 ps that sign-off allows:
 
 .. list-table::
    :header-rows: 1
    :widths: 22 14 16 16 16 16
 
-   * - Port registers, run 22
+   * - Port registers, run 28
      - Count
      - Spread at SS (ps)
      - Furthest from the mean at SS (ps)
@@ -1067,38 +1101,37 @@ No tree stage balances them as a group:
      - Furthest from the mean at FF (ps)
    * - Ingress (``clk``)
      - 601
-     - 6.3
-     - 12.2
-     - 4.7
-     - 10.6
+     - 3.2
+     - 11.5
+     - 3.0
+     - 9.7
    * - Egress (``clk``)
      - 608
-     - 6.7
+     - 18.4
      - 11.4
-     - 7.0
-     - 7.9
+     - 11.3
+     - 6.3
    * - AXI4-Lite (``ctrl_clk``)
      - 81
-     - 1.5
-     - 1.0
-     - 1.7
+     - 1.3
+     - 0.8
      - 1.2
+     - 0.7
    * - Scan chain ends (``clk``)
      - 30
-     - 55.9
-     - 37.8
-     - 45.5
-     - 30.9
+     - 41.1
+     - 29.9
+     - 27.9
+     - 18.9
    * - Scan chain ends (``ctrl_clk``)
      - 2
-     - 0.0
+     - 0.3
+     - 0.7
      - 0.1
-     - 0.1
-     - 0.2
+     - 0.5
 
 The register spread at SS is 24 ps on the clock tree stage's estimate and 47 ps
-after routing in run 15, 53.5 ps after routing in run 18, 51.2 ps in run
-20 and 57.4 ps in run 22. The extracted clock wires differ from the estimate by about 7 ps from one register to another (run 11), which accounts for only part
+after routing in run 15, 57.4 ps in run 22 and 82.3 ps in run 28. The extracted clock wires differ from the estimate by about 7 ps from one register to another (run 11), which accounts for only part
 of that widening.
 
 Pins and layers
@@ -1254,12 +1287,13 @@ the ingress's open bank more often and pages end early after a few rows (run 02)
 ``NUM_BANKS`` therefore stays at 16.
 
 The measured size takes the place of the plan's. At 16 banks the RTL
-synthesizes to 165,033 cells (run 22; 147,926 in run 20 and 124,018 in run 18),
+synthesizes to 163,983 cells (run 28; 147,926 in run 20 and 124,018 in run 18),
 not the 73,000 of the plan, and the excess lies in two units. The context
 manager keeps its 256 tags with their ages and record counts, its completion
-queue and the held offset-0 headers in flip-flops (20,277 of the design's
-51,881), and the gather keeps its record tables, job ring, datagram slots,
-header stages and output stages in 12,660 more.
+queue and the held offset-0 headers in flip-flops, and the gather keeps its
+record tables, job ring, datagram slots, header stages and output stages in
+flip-flops too. Of run 28's 52,247 synthesized flip-flops, 20,271 lie in the
+context manager and 13,032 in the gather.
 
 The flow adds cells on top of synthesis. Of the 168,305 standard cells in run
 13's routed netlist, 119,676 keep their synthesized names, and the rest are:
@@ -1289,6 +1323,7 @@ hold repair to the extracted wires after routing, which saved about 6,500 hold
 buffers on run 13's clock tree database. Runs 14 and 15 then took the hold
 buffers to 4,313 and 7,504, and the standard cells to 151,070 and 153,765. Run
 18, with the gather's change, has 8,289 hold buffers and 154,893 standard cells,
-run 20, with the repaired RTL, 5,531 and 181,355, and run 22 15,245 and 214,283.
-Of run 22's hold buffers, 8,415 stand before scan inputs (570 in run 20), which
-the clock report's wider spread of the ``clk`` registers explains only in part.
+run 20, with the repaired RTL, 5,531 and 181,355, run 22 15,245 and 214,283,
+and run 28 13,184 and 209,335. Of run 28's hold buffers, 5,102 stand before scan
+inputs (8,415 in run 22 and 570 in run 20), which the clock report's wider spread
+of the ``clk`` registers explains only in part.

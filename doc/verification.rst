@@ -387,6 +387,47 @@ all ten datagrams come out wrong:
    [8760] ERROR: output frame 174: 120 bytes, expected 120; first difference at byte 68 (got 00, expected 1f)
    BENCH FAIL 10 errors in run workload
 
+Record tables under interleaving
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These cases hold the block to *Ustka-RFE interface*, section *Output frames*,
+and *Ustka-RFE specification*, sections *Re-fragmentation* and *Latency*, when
+the fragments of several datagrams interleave, so that the gather's two record
+tables change their context between the cycles in which a job's rows are worked
+out and used.
+
+* The ``order`` run ends with five sets of 24-byte fragments sent back to back
+  fragment by fragment, each with the egress idle: three and four IPv4
+  datagrams of 96 bytes, two IPv6 and an IPv4 datagram, an IPv6 datagram among
+  three IPv4 ones, and three IPv4 datagrams of which one has five fragments.
+* The ``random`` run ends with two seeded blocks of 48 groups, each of two to
+  seven IPv4 and IPv6 datagrams of 8- to 32-byte fragments and now and then a
+  longer one, in any order and interleaved. Each block holds an IPv4 datagram
+  of 453 bytes whose fragments of 13, 216, 192 and 32 bytes arrive last to
+  first among the others. After each block the run reads ``FREE_PAGES`` and
+  ``CONTEXTS_IN_USE``.
+* The ``workload`` run holds to 20 cycles the last 8-byte fragment of each of
+  three, four, five and six 48-byte datagrams whose fragments of 24, 8 and 8
+  bytes arrived interleaved round robin, each alone after the datagram before
+  it has left.
+
+On the RTL of commit 0ebeacd all three runs fail:
+
+::
+
+   [16228] ERROR: output frame 1415: 116 bytes, expected 116; first difference at byte 44 (got 08, expected 40)
+   %Error: rfe_gather_planner.sv:1133: Assertion failed in ustka_rfe_tb.dut.u_gather.u_planner: gather record table does not cover the datagram in order
+   [17451] ERROR: output stopped after 288 bytes of output frame 269, expected 473 bytes
+   [11775] ERROR: latency of output frame 196 is 21 cycles, above 20
+
+The simulator stops at the first failed assertion, so the ``random`` run's later
+lines show only with ``+verilator+error+limit+100``. On the RTL of commit
+f011f69 every case passes. Beyond the bench, 14 more seeds of 60 groups each
+were run once on that RTL and passed; they are not kept as cases. The round
+robin burst of one-beat frames of different contexts may cost a cycle each
+(*Ustka-RFE specification*, section *Context loop*), so the ``workload`` run's
+check that ``rx_axis_tready`` never falls is off for that burst alone.
+
 Chain bank check
 ~~~~~~~~~~~~~~~~
 
