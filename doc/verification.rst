@@ -641,6 +641,42 @@ a lead of two records, and datagrams that start with three or four 8-byte fragme
 whole from their table instead. Mutants 94 and 98 change which table rows a hinted read loads and
 have not been analysed further.
 
+On the RTL of commit 42cb72f the draw left mutants 1, 13 and 24 of all modules and 98 of control
+logic. Mutant 98 inverts the condition under which a hinted read loads a record's lead flag
+(``table_lead``) in ``rfe_gather_planner``, for one slot of one record table. The slot then takes
+the lead flag of whatever record the record port read last. A record past the first 32 bytes can so
+join the lead of its datagram, or a record of the lead can drop out of it (*Ustka-RFE
+specification*, section *Re-fragmentation*). The ``workload`` run now ends with four IPv4 datagrams
+of 24, 8, 64 and 8 bytes whose 64-byte record arrives as the second or the third fragment, each sent
+twice so that both tables hold it, and one datagram of 8, 24, 24 and 96 bytes sent in that order.
+Each completes with the egress idle and is held to 20 cycles of latency, and takes 18 to 20 cycles
+on the RTL. The inverted condition was made by hand on a copy of the RTL for every slot of both
+tables. With it at slot 1 of either table or slot 2 of table 0, the run fails at ``ERROR: latency of
+output frame 215 is 27 cycles, above 20`` (frames 214 to 216), because the 64-byte record takes the
+lead's first unit and the datagram is read from the record memory. With it at every slot of both
+tables, the last datagram also fails at ``ERROR: output frame 218: 172 bytes, expected 172; first
+difference at byte 20``. Slot 0 of either table already failed the ``workload`` run before (output
+frames 190 and 191, 25 cycles). Slot 2 of table 1 and slots 3 to 7 of both tables pass every run,
+and the sign-off's report does not say which slot it draws.
+
+Mutant 1 holds bit 1 of the lead count of record table 1 at 1 in ``rfe_gather_planner``. It changes
+only a lead of four records, which needs an offset-0 record of at most 8 bytes. Such a fragment
+cannot hold the UDP and GTP-U lengths, so its datagram fails the length check (*Ustka-RFE
+specification*, section *Completion and checks*) and never reaches the gather, and an overlapped
+datagram never starts from its table. Leads of two and three records have the bit set already, so
+no traffic can show the mutant.
+
+Mutant 13 holds ``hint_issue_q`` at 1 in the hinted-read flag ``hint_pending`` of
+``rfe_alloc_record``, so the flag never falls. A job then waits for hinted reads whenever its
+context is the one that the flag names and its record table is neither complete nor holds its
+first 32 bytes. Once a context's reads end, the name follows the context of the latest fragment at
+the verdict, which is never the context of a completed datagram, so the wait can outlast the
+unmutated one by a few cycles at most. A datagram completed by its offset-0 fragment while thirteen
+whole packets waited behind a held egress, with three new datagrams right behind it whose record
+writes took both tables, was tried and did not catch it. No case catches it.
+
+Mutant 24 is the status queue write pointer described in the table below.
+
 These survivors remain. The run's report names each of them in a note.
 
 .. list-table::
@@ -660,6 +696,22 @@ These survivors remain. The run's report names each of them in a note.
        collision case (*Chain bank check*) sends the same frames in the same
        cycles as on the RTL without it, and only the chain bank check of
        ``make bench`` fails it. The sign-off's bench leaves that check out.
+   * - All modules
+     - Bit 1 of the lead count of record table 1 (``u_gather.u_planner``)
+       held at 1
+     - Only a lead of four records sets the bit differently, and that needs
+       an offset-0 record of at most 8 bytes, whose datagram fails the length
+       check
+   * - All modules
+     - ``hint_pending`` of ``u_alloc.u_record`` never falling
+     - Can keep a job waiting for a few cycles beyond the hinted reads of its
+       context. No case was found in which it does.
+   * - Control logic
+     - Lead flag of one record table slot loaded under the inverted hinted-read
+       condition (``u_gather.u_planner.table_lead``)
+     - The ``workload`` run catches it at slots 0 to 1 of both tables and at
+       slot 2 of table 0. At slot 2 of table 1 and slots 3 to 7 no case
+       catches it.
    * - Control logic
      - Reset of ``push_1`` lost in ``rfe_context_completion``
      - ``push_1`` follows the completion push, which needs a valid entry in the

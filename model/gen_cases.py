@@ -155,6 +155,7 @@ def workload():
     records_after_the_job(case)
     bounded_short_fragments(case)
     interleaved_first_fragments(case)
+    lead_rows_of_late_records(case)
     case.finish()
     return case
 
@@ -284,6 +285,32 @@ def interleaved_first_fragments(case):
             case.mark_latency_bound()
             case.wait_tx(idle=200)
         number += count
+
+
+def lead_rows_of_late_records(case):
+    """IPv4 datagrams of 24, 8, 64 and 8 bytes whose 64-byte record at 32 bytes arrives second or third,
+    each completing with the egress idle and held to the measured latency. The gather takes each from
+    its record table by its lead, which only the records of the first 32 bytes may form. Each is sent
+    twice, so that both record tables hold it. Last, a datagram whose lead records arrive first."""
+    case.tready(TREADY_HIGH)
+    case.wait_tx()
+    number = 0
+    for slot in (1, 2):
+        others = [(0, 24), (24, 8), (96, 8)]
+        pieces = others[:slot] + [(32, 64)] + others[slot:]
+        for _ in range(2):
+            flow = v4(104, 3800 + number, 0x3800 + number, host=170 + number)
+            case.frames(flow.pieces([(start, length, start + length < 104) for start, length in pieces]),
+                        tuser=0x38 + number)
+            case.mark_latency_bound()
+            case.wait_tx()
+            number += 1
+
+    # Send a 24-byte record at 32 bytes after both lead records, and a long last one
+    flow = v4(152, 3800 + number, 0x3800 + number, host=170 + number)
+    case.frames(flow.pieces([(24, 8, True), (0, 24, True), (32, 24, True), (56, 96, False)]), tuser=0x38 + number)
+    case.mark_latency_bound()
+    case.wait_tx()
 
 
 def records_after_the_job(case):
