@@ -657,7 +657,9 @@ lead's first unit and the datagram is read from the record memory. With it at ev
 tables, the last datagram also fails at ``ERROR: output frame 218: 172 bytes, expected 172; first
 difference at byte 20``. Slot 0 of either table already failed the ``workload`` run before (output
 frames 190 and 191, 25 cycles). Slot 2 of table 1 and slots 3 to 7 of both tables pass every run,
-and the sign-off's report does not say which slot it draws.
+and the sign-off's report does not say which slot it draws. With these datagrams, ``signoff run
+signoff/ustka_rfe.toml --only mutants -j 4`` still passes its bar and leaves mutants 1, 13, 24 and
+98, so the drawn slot is one that no case catches yet.
 
 Mutant 1 holds bit 1 of the lead count of record table 1 at 1 in ``rfe_gather_planner``. It changes
 only a lead of four records, which needs an offset-0 record of at most 8 bytes. Such a fragment
