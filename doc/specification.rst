@@ -701,7 +701,7 @@ link write while no more than one waits, so that the writes of the update that
 completed the job do not hold it up. The pages event and the state read of a
 one-beat last fragment come a cycle later than those of a longer one.
 
-The workload run holds 38 datagrams to 20 cycles. On the RTL of commit 64e07d3
+The workload run holds 43 datagrams to 20 cycles. On the RTL of commit f011f69
 it measures them as follows.
 
 .. list-table::
@@ -730,6 +730,9 @@ it measures them as follows.
    * - The last 8-byte fragment of each of three to six 48-byte datagrams whose
        fragments of 24, 8 and 8 bytes arrived interleaved round robin
      - 20
+   * - IPv4 datagrams of 24, 8, 64 and 8 bytes whose 64-byte record arrives
+       second or third, and one of 8, 24, 24 and 96 bytes in that order
+     - 18 to 20
 
 The workload's ``latency_cycles`` is 20. The one-beat fragments of one datagram
 stay within that because they update one a cycle (*Context loop*), and the last
