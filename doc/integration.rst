@@ -3,7 +3,7 @@ Ustka-RFE integration notes
 
 Four copies of ``ustka_rfe`` sit on the chip, one for each 200G port group,
 between the classifier and the egress scheduler. Each copy is one hardened
-block of 456.948 x 352.080 um (run 22) with its ingress stream on the west
+block of 456.894 x 352.080 um (run 28) with its ingress stream on the west
 edge, its egress stream on the east edge, and its AXI4-Lite, clock, reset and
 scan pins on the north edge. These notes give what the chip must provide at
 those pins.
@@ -40,10 +40,8 @@ the 22 ps setup and 8 ps hold uncertainty that the block's constraints already
 take.
 
 The worst slack of those paths, with the sign-off's 5% derates (``make
-crossing-report``), is given below for run 22, the base, on the flow's own
-extraction. No sign-off extraction of run 22 exists yet, and no crossing report
-of the ECO revision on run 22 (runs 24 and 25) has run, so no figures are given
-for it.
+crossing-report``), is given below for run 28, the base, and for run 29, the ECO
+revision, each on the sign-off's own extraction of its final layout.
 
 .. list-table::
    :header-rows: 1
@@ -54,16 +52,26 @@ for it.
      - Hold at SS (ps)
      - Setup at FF (ps)
      - Hold at FF (ps)
-   * - ``clk`` to ``ctrl_clk`` (129 ends)
-     - 178.6
-     - 58.2
-     - 356.6
-     - 34.2
-   * - ``ctrl_clk`` to ``clk`` (74 ends)
-     - 29.0
-     - 118.0
-     - 337.8
-     - 32.7
+   * - Base, ``clk`` to ``ctrl_clk`` (129 ends)
+     - 183.2
+     - 19.8
+     - 381.3
+     - 11.1
+   * - Base, ``ctrl_clk`` to ``clk`` (74 ends)
+     - 64.8
+     - 115.6
+     - 358.2
+     - 33.8
+   * - ECO revision, ``clk`` to ``ctrl_clk`` (129 ends)
+     - 192.1
+     - 20.2
+     - 381.3
+     - 11.3
+   * - ECO revision, ``ctrl_clk`` to ``clk`` (85 ends)
+     - 28.8
+     - 116.0
+     - 358.2
+     - 32.8
 
 A ``ctrl_clk`` edge later than the ``clk`` edge at the pins costs the hold
 slack of the ``clk`` to ``ctrl_clk`` paths and the setup slack of the
@@ -73,18 +81,20 @@ therefore:
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 50
+   :widths: 22 18 18 42
 
    * - ``ctrl_clk`` against ``clk``
-     - Base (run 22)
+     - Base (run 28)
+     - ECO revision (run 29)
      - Bound by
    * - Later
-     - 29.0 ps
-     - Setup of ``ctrl_clk`` to ``clk`` at SS
+     - 11.1 ps
+     - 11.3 ps
+     - Hold of ``clk`` to ``ctrl_clk`` at FF
    * - Earlier
-     - 32.7 ps
+     - 33.8 ps
+     - 32.8 ps
      - Hold of ``ctrl_clk`` to ``clk`` at FF
-
 
 The AXI4-Lite port is timed against ``ctrl_clk``. The master must launch and
 capture on ``ctrl_clk``, or on the phase of ``clk`` that it marks.
