@@ -840,7 +840,9 @@ with the same database, and from a clean checkout of release 1.0 (commit
 passed in 19 to 20 minutes, and the final database equals run 20's byte for
 byte. From a clean checkout of commit b27a92e, beside ECO and scan flush runs,
 all 17 steps passed in 26 minutes, and the final database equals run 22's byte
-for byte. CI does not run the ECO stages, whose
+for byte. From a clean checkout of commit 9f1e942, beside two ``signoff run
+--only`` runs, all 17 steps passed in 23 minutes, and the final DEF equals run
+28's byte for byte. CI does not run the ECO stages, whose
 layout and proofs ``make eco1 eco2`` and the targets beside them run. It does
 not run ``make bench`` with its chain bank check (see *Chain bank check*); the
 sign-off's bench runs, which CI does run, leave that check out.

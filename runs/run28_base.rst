@@ -56,5 +56,23 @@ and the hand-off views are built.
 The setup margin is thin. The register spread grew again, from 57.4 ps to
 82.3 ps, and the worst paths before repair kept running between gather flops
 that the tree clocks 60 to 70 ps apart, which the tree builder's skew bound of
-30 ps at the tree stage does not hold after routing. Setup at sign-off's
-extraction is in *Sign-off* below.
+30 ps at the tree stage does not hold after routing.
+
+Sign-off
+--------
+
+``signoff run signoff/ustka_rfe.toml --only parasitics,slack,electrical,corners
+-j 6`` on run 28 passed every item, in 73 minutes:
+
+::
+
+   PASS  electrical   13 of 13 items passed, 4335 s
+   PASS  parasitics   3 of 3 items passed, 4345 s
+   PASS  slack        36 of 36 items passed, 4354 s
+   PASS  corners      11 of 11 items passed, 4354 s
+   figures: period_ns=0.7407 setup_slack_ns=0.007608 hold_slack_ns=0.000342
+
+Setup reads 5.1 ps better than the flow's extraction, and hold at FF 4.5 ps
+worse, 0.3 ps above the bound. The crossing report on that extraction gives
+the phase error allowed between ``clk`` and ``ctrl_clk`` in *Ustka-RFE
+integration notes*, section *Clocks*. No whole sign-off of run 28 ran.
