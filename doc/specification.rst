@@ -535,10 +535,11 @@ never a table whose record write lands in that cycle, since the write was
 matched to its table a cycle earlier. When a new write and a read of another
 new context arrive in one cycle, the write takes the table and the read is
 dropped. A read of a slot already written, or past the last write, was issued
-before that write and is dropped, and a write to slot 0 starts a new datagram. A job of two records or more without
-overlap, taken while the read side is idle, whose records are all in a table and
-each hold at most 32 bytes, reads no record, no link and no speculative first
-row. Each of its records is one row at the start of its first page. The table
+before that write and is dropped, and a write to slot 0 starts a new datagram.
+
+A job of two records or more without overlap, taken while the read side is
+idle, whose records are all in a table and each hold at most 32 bytes, reads no
+record, no link and no speculative first row. Each of its records is one row at the start of its first page. The table
 ranks them by offset, and these rows are offered to the read crossbar two a cycle
 in offset order, in place of the walker's descriptors.
 
