@@ -76,6 +76,21 @@ extraction.
      - 0, 0
      - 0, 0
 
-ECO 2 leaves 5 of its 300 cells. The ECO revision's sign-off configuration now
+ECO 2 leaves 5 of its 300 cells. Both routed netlists are equivalent to their
+patched RTL (``make eco1-equivalence eco2-equivalence``), the scan flush passes
+after each ECO, and the ECO revision's hand-off views and crossing report are
+built.
+
+``signoff run signoff/ustka_rfe.toml -D variant=eco --only
+frozen,parasitics,slack,electrical,corners -j 4`` passed every item:
+
+::
+
+   PASS  frozen       6 of 6 items passed, 502 s
+           note: clock_tree: frozen.except allows 34 changes
+   PASS  slack        36 of 36 items passed, 4371 s
+   figures: period_ns=0.7407 setup_slack_ns=0.007704 hold_slack_ns=0.000422
+
+No whole sign-off of the ECO revision ran. The ECO revision's sign-off configuration now
 lists ECO 1's registered reject flag among the 34 flops that may join the clock
 tree.
