@@ -893,8 +893,8 @@ module rfe_gather_planner
     assign each_lead_slots[t]    = chosen_loaded & view_lead[t];
   end
 
-  // Register each table's rows: a job uses the rows worked out in the cycle before it starts, with
-  // the record write that lands in that cycle, and offers them in the cycle after
+  // Register each table's rows, with the record write that lands as they are worked out: a lead uses
+  // those of the cycle before its job, a job taken whole those of its own cycle from the next cycle on
   logic [1:0][7:0][PAGE_W-1:0] kept_sorted_page;
   logic [1:0][7:0][5:0]        kept_sorted_length;
   logic [1:0][7:0][4:0]        kept_sorted_offset;
