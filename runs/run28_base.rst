@@ -75,4 +75,22 @@ Sign-off
 Setup reads 5.1 ps better than the flow's extraction, and hold at FF 4.5 ps
 worse, 0.3 ps above the bound. The crossing report on that extraction gives
 the phase error allowed between ``clk`` and ``ctrl_clk`` in *Ustka-RFE
-integration notes*, section *Clocks*. No whole sign-off of run 28 ran.
+integration notes*, section *Clocks*.
+
+A second run, ``--only
+size,structure,equiv,crossings,placement,macros,routing,grid,drc,lvs,clocks,sdc,constrained,exceptions
+-j 8``, passed these before the session's end, and had not finished macros,
+routing, clocks, sdc, constrained and exceptions:
+
+::
+
+   PASS  size         2 of 2 items passed, 83 s
+   PASS  structure    7 of 7 items passed, 115 s
+   PASS  equiv        6 of 6 items passed, 194 s
+   PASS  crossings    5 of 5 items passed, 403 s
+   PASS  grid         7 of 7 items passed, 776 s
+   PASS  lvs          7 of 7 items passed, 939 s
+   PASS  placement    4 of 4 items passed, 1129 s
+   PASS  drc          3 of 3 items passed, 2586 s
+
+No whole sign-off of run 28 ran.
