@@ -91,9 +91,9 @@ frozen,parasitics,slack,electrical,corners -j 4`` passed every item:
    PASS  slack        36 of 36 items passed, 4371 s
    figures: period_ns=0.7407 setup_slack_ns=0.007704 hold_slack_ns=0.000422
 
-Further ``--only`` runs on the ECO revision passed size, structure, equiv,
-placement and grid (5 of 5, 2 to 7 items each), crossings (5 of 5), lvs (7 of
-7), macros (19 of 19) and drc (3 of 3). Its routing check was stopped when the
+Further ``--only`` runs on the ECO revision passed size (2 of 2 items),
+structure (7 of 7), equiv (6 of 6), placement (4 of 4), grid (7 of 7),
+crossings (5 of 5), lvs (7 of 7), macros (19 of 19) and drc (3 of 3). Its routing check was stopped when the
 machine ran out of memory beside the base's sign-off run, and was not run
 again. No whole sign-off of the ECO revision ran. The ECO revision's sign-off configuration now
 lists ECO 1's registered reject flag among the 34 flops that may join the clock
