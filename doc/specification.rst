@@ -530,9 +530,11 @@ record write fills. When no other context is being read and the port is free,
 slot 0 is read in the cycle of the naming. Slots fill in arrival order, so that
 write ends the datagram's records, and the gather takes the record from the
 write itself, as it takes every record write of a context that a table holds.
-A context that neither table holds replaces the table used less recently, but
-never a table whose record write lands in that cycle, since the write was
-matched to its table a cycle earlier. When a new write and a read of another
+A context that neither table holds takes the table that did not take a context
+last, which can be the table whose hinted reads are still returning, but never
+a table whose record write lands in that cycle, since the write was matched to
+its table a cycle earlier. A hinted read that returns for the context whose
+table is taken in that cycle is dropped. When a new write and a read of another
 new context arrive in one cycle, the write takes the table and the read is
 dropped. A read of a slot already written, or past the last write, was issued
 before that write and is dropped, and a write to slot 0 starts a new datagram.

@@ -400,6 +400,12 @@ out and used.
   fragment by fragment, each with the egress idle: three and four IPv4
   datagrams of 96 bytes, two IPv6 and an IPv4 datagram, an IPv6 datagram among
   three IPv4 ones, and three IPv4 datagrams of which one has five fragments.
+  It then holds, sixteen times from a core reset and 20 to 35 idle cycles, the
+  case in which the record write of a new context takes the table whose
+  context's hinted read returns in the same cycle: X (126 bytes) completes at
+  the last beat of its fifth fragment while Y (158), Z (83) and W (146) stay
+  in reassembly, and Y's offset-0 record returns from its hinted read as X's
+  last record write takes Y's table. X must leave with its own first 24 bytes.
 * The ``random`` run ends with two seeded blocks of 48 groups, each of two to
   seven IPv4 and IPv6 datagrams of 8- to 32-byte fragments and now and then a
   longer one, in any order and interleaved. Each block holds an IPv4 datagram
@@ -420,9 +426,21 @@ On the RTL of commit 0ebeacd all three runs fail:
    [17451] ERROR: output stopped after 288 bytes of output frame 269, expected 473 bytes
    [11775] ERROR: latency of output frame 196 is 21 cycles, above 20
 
+On the RTL of commit 26984ab, whose planner is that of f011f69, every one of
+the sixteen reset cases of the ``order`` run sends X with Y's first 24 bytes,
+and the run fails on them alone:
+
+::
+
+   [17037] ERROR: output frame 1432: 146 bytes, expected 146; first difference at byte 25 (got 9e, expected 7e)
+   BENCH FAIL 16 errors in run order
+
+Byte 25 is the low byte of the UDP length: Y's 158 in place of X's 126.
+
 The simulator stops at the first failed assertion, so the ``random`` run's later
-lines show only with ``+verilator+error+limit+100``. On the RTL of commit
-f011f69 every case passes. Beyond the bench, 14 more seeds of 60 groups each
+lines show only with ``+verilator+error+limit+100``. Every case but the
+sixteen reset cases passes on the RTL of commit f011f69, and every case passes
+on the present RTL. Beyond the bench, 14 more seeds of 60 groups each
 were run once on that RTL and passed; they are not kept as cases. The round
 robin burst of one-beat frames of different contexts may cost a cycle each
 (*Ustka-RFE specification*, section *Context loop*), so the ``workload`` run's

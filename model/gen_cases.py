@@ -581,6 +581,7 @@ def order():
     dropped_copies_of_offset_zero(case)
     offset_zero_headers(case)
     interleaved_datagrams(case)
+    hinted_read_at_replacement(case)
     case.finish()
     return case
 
@@ -613,6 +614,35 @@ def interleaved_datagrams(case):
     case.read("FREE_PAGES", NUM_PAGES)
     case.read("CONTEXTS_IN_USE", 0)
     case.axi_wait()
+
+
+def hinted_read_at_replacement(case):
+    """A record write of a new context takes the gather's record table whose context has a hinted read
+    returning in the same cycle. From reset and 20 to 35 idle cycles, with the egress idle: X (126 bytes)
+    completes while Y (158), Z (83) and W (146) stay in reassembly, and X must leave with its own first
+    24 bytes, not Y's offset-0 record, which is read back for Y's table as X's last record is written.
+    A core reset after each X clears the other three."""
+    case.wait_tx()
+    for index, settle in enumerate(range(20, 36)):
+        case.core_reset()
+        case.tready(TREADY_HIGH)
+        case.idle(settle)
+        x, y, z, w = [v4(total, 8400 + 4 * index + number, 0x5200 + 4 * index + number, host=0x0E30)
+                      for number, total in enumerate((126, 158, 83, 146))]
+        tuser = 0x40 + index
+        case.frame(x.piece(24, 24, True), tuser=tuser)
+        case.frame(x.piece(0, 24, True), tuser=tuser)
+        case.frame(x.piece(48, 32, True), tuser=tuser)
+        case.frame(y.piece(56, 8, True), tuser=tuser, idle=2)
+        case.frame(y.piece(120, 16, True), tuser=tuser, idle=14)
+        case.frame(z.piece(56, 8, True), tuser=tuser)
+        case.frame(x.piece(80, 24, True), tuser=tuser)
+        case.frame(y.piece(0, 24, True), tuser=tuser)
+        case.frame(y.piece(24, 32, True), tuser=tuser, idle=1)
+        case.frame(w.piece(48, 8, True), tuser=tuser)
+        case.frame(x.piece(104, 22, False), tuser=tuser, idle=2)
+        case.wait_tx()
+    case.core_reset()
 
 
 def offset_zero_headers(case):

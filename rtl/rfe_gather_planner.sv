@@ -642,7 +642,7 @@ module rfe_gather_planner
     for (int t = 0; t < 2; t++) begin
       fresh[t]          = (write_new || read_new) && (replace == 1'(t));
       take_write[t]     = write_hit[t] || (write_new && (replace == 1'(t)));
-      take_read[t]      = read_hit[t] || (read_new && !write_new && (replace == 1'(t))) ||
+      take_read[t]      = (read_hit[t] && !fresh[t]) || (read_new && !write_new && (replace == 1'(t))) ||
                           (write_new && (replace == 1'(t)) && hint_data_valid && (written_context == hinted_context));
       kept_loaded[t]    = fresh[t] ? 8'd0 : table_loaded[t];
       kept_written[t]   = fresh[t] ? 8'd0 : table_written[t];
