@@ -26,13 +26,13 @@ KIT_FILES := $(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_*VT_SS_*) \
 
 # Layout stages and the flow files that every stage reads; the picture and the
 # hand-off views read the stages' results and feed none
-STAGES      := floorplan place cts route repair final
+STAGES      := floorplan place cts route repair fix final
 STAGE_FILES := $(foreach stage,$(STAGES),flow/$(stage).tcl)
 ECO_FILES   := flow/eco_scan.tcl flow/eco.tcl
 FLOW_COMMON := $(filter-out $(STAGE_FILES) $(ECO_FILES) flow/picture.tcl flow/views.tcl,$(wildcard flow/*))
 
 .DELETE_ON_ERROR:
-.PHONY: all synth cells floorplan place cts route repair final gds views picture bench unit-bench test lint reset-check equivalence equivalence-routed early floorplan-check signoff ci model scan-flush hold-report eco-src eco-lint eco-synth eco-bench eco1 eco2 eco1-equivalence eco2-equivalence eco1-scan-flush eco2-scan-flush crossing-report clean FORCE
+.PHONY: all synth cells floorplan place cts route repair fix final gds views picture bench unit-bench test lint reset-check equivalence equivalence-routed early floorplan-check signoff ci model scan-flush hold-report eco-src eco-lint eco-synth eco-bench eco1 eco2 eco1-equivalence eco2-equivalence eco1-scan-flush eco2-scan-flush crossing-report clean FORCE
 
 all: views
 
@@ -81,7 +81,8 @@ $(eval $(call stage_rules,3,place,$(BUILD)/2_floorplan.odb))
 $(eval $(call stage_rules,4,cts,$(BUILD)/3_place.odb))
 $(eval $(call stage_rules,5,route,$(BUILD)/4_cts.odb))
 $(eval $(call stage_rules,5,repair,$(BUILD)/5_route.odb))
-$(eval $(call stage_rules,6,final,$(BUILD)/5_repair.odb))
+$(eval $(call stage_rules,5,fix,$(BUILD)/5_repair.odb))
+$(eval $(call stage_rules,6,final,$(BUILD)/5_fix.odb))
 
 # GDS, merged from the final DEF and the kit's cell layouts; the fakeram macros have no layout
 GDS_FILES := $(foreach flavour,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)

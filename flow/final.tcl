@@ -1,6 +1,6 @@
 # Ustka-RFE final views
 
-set stage_input [file join $::env(BUILD_DIR) 5_repair.odb]
+set stage_input [file join $::env(BUILD_DIR) 5_fix.odb]
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
 source [file join $flow_dir reports.tcl]
 set block [ord::get_db_block]

@@ -5,7 +5,7 @@ import pathlib
 import re
 import sys
 
-STAGES = ["3_place", "4_cts", "5_route", "5_repair", "6_final"]
+STAGES = ["3_place", "4_cts", "5_route", "5_repair", "5_fix", "6_final"]
 LINE = re.compile(r"^(\w+): (ss|ff), setup WNS (-?[\d.]+) ps TNS (-?[\d.]+) ps \((\d+) endpoints\), "
                   r"hold WNS (-?[\d.]+) ps TNS (-?[\d.]+) ps \((\d+) endpoints\)")
 
@@ -54,9 +54,9 @@ def main():
 
     # Router violations, once the design is routed: the last count of the
     # latest routing stage, the repair after routing or the routing itself
-    if reached in ("5_route", "5_repair", "6_final"):
+    if reached in ("5_route", "5_repair", "5_fix", "6_final"):
         counts = re.findall(r"^\w+: (\d+) router violations left", log_text, re.MULTILINE)
-        for earlier in ("5_repair", "5_route"):
+        for earlier in ("5_fix", "5_repair", "5_route"):
             route_log = build / "logs" / f"{earlier}.log"
             if not counts and route_log.exists() and (build / f"{earlier}.odb").exists():
                 counts = re.findall(r"^\w+: (\d+) router violations left", route_log.read_text(), re.MULTILINE)
