@@ -441,7 +441,13 @@ The simulator stops at the first failed assertion, so the ``random`` run's later
 lines show only with ``+verilator+error+limit+100``. Every case but the
 sixteen reset cases passes on the RTL of commit f011f69, and every case passes
 on the present RTL. Beyond the bench, 14 more seeds of 60 groups each
-were run once on that RTL and passed; they are not kept as cases. The round
+were run once on the RTL of commit f011f69 and passed; they are not kept as
+cases. A further probe, also not kept, ran 4,200 groups of three to five IPv4
+and IPv6 datagrams of 8- to 32-byte fragments, interleaved at random with zero
+to two idle cycles between frames, each group from a core reset and 20 to 35
+idle cycles, in 70 stimulus files of 60 groups. On the RTL of commit 26984ab, 4
+of the 70 files stopped at the planner's assertion that its record table does
+not cover the datagram in order; on the present RTL all 70 passed. The round
 robin burst of one-beat frames of different contexts may cost a cycle each
 (*Ustka-RFE specification*, section *Context loop*), so the ``workload`` run's
 check that ``rx_axis_tready`` never falls is off for that burst alone.
