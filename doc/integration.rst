@@ -3,7 +3,7 @@ Ustka-RFE integration notes
 
 Four copies of ``ustka_rfe`` sit on the chip, one for each 200G port group,
 between the classifier and the egress scheduler. Each copy is one hardened
-block of 456.894 x 352.080 um (run 28) with its ingress stream on the west
+block of 457.164 x 352.080 um (run 30) with its ingress stream on the west
 edge, its egress stream on the east edge, and its AXI4-Lite, clock, reset and
 scan pins on the north edge. These notes give what the chip must provide at
 those pins.
@@ -40,7 +40,7 @@ the 22 ps setup and 8 ps hold uncertainty that the block's constraints already
 take.
 
 The worst slack of those paths, with the sign-off's 5% derates (``make
-crossing-report``), is given below for run 28, the base, and for run 29, the ECO
+crossing-report``), is given below for run 30, the base, and for run 31, the ECO
 revision, each on the sign-off's own extraction of its final layout.
 
 .. list-table::
@@ -53,25 +53,25 @@ revision, each on the sign-off's own extraction of its final layout.
      - Setup at FF (ps)
      - Hold at FF (ps)
    * - Base, ``clk`` to ``ctrl_clk`` (129 ends)
-     - 183.2
-     - 19.8
-     - 381.3
-     - 11.1
+     - 201.0
+     - 49.6
+     - 356.3
+     - 26.8
    * - Base, ``ctrl_clk`` to ``clk`` (74 ends)
-     - 64.8
-     - 115.6
-     - 358.2
-     - 33.8
+     - 86.9
+     - 76.4
+     - 389.8
+     - 4.1
    * - ECO revision, ``clk`` to ``ctrl_clk`` (129 ends)
-     - 192.1
-     - 20.2
-     - 381.3
-     - 11.3
+     - 200.1
+     - 50.0
+     - 356.3
+     - 27.0
    * - ECO revision, ``ctrl_clk`` to ``clk`` (85 ends)
-     - 28.8
-     - 116.0
-     - 358.2
-     - 32.8
+     - 40.8
+     - 76.5
+     - 371.6
+     - 4.2
 
 A ``ctrl_clk`` edge later than the ``clk`` edge at the pins costs the hold
 slack of the ``clk`` to ``ctrl_clk`` paths and the setup slack of the
@@ -84,16 +84,16 @@ therefore:
    :widths: 22 18 18 42
 
    * - ``ctrl_clk`` against ``clk``
-     - Base (run 28)
-     - ECO revision (run 29)
+     - Base (run 30)
+     - ECO revision (run 31)
      - Bound by
    * - Later
-     - 11.1 ps
-     - 11.3 ps
+     - 26.8 ps
+     - 27.0 ps
      - Hold of ``clk`` to ``ctrl_clk`` at FF
    * - Earlier
-     - 33.8 ps
-     - 32.8 ps
+     - 4.1 ps
+     - 4.2 ps
      - Hold of ``ctrl_clk`` to ``clk`` at FF
 
 The AXI4-Lite port is timed against ``ctrl_clk``. The master must launch and

@@ -6,7 +6,7 @@ fragmented, checks them, and sends them on cut to the egress MTU with new outer
 headers. One copy serves one 200G port group. It sits between the classifier on
 its west side and the egress scheduler on its east side. The block is one flat
 level, ``ustka_rfe``, in ASAP7 at 1.35 GHz, with about 209,000 standard cells in
-its latest layout (run 28) and 43 SRAM macros.
+its latest layout (run 30) and 43 SRAM macros.
 
 The ports, stream formats and registers are specified in *Ustka-RFE interface*.
 The connections that the chip must provide are given in *Ustka-RFE integration
@@ -704,8 +704,8 @@ link write while no more than one waits, so that the writes of the update that
 completed the job do not hold it up. The pages event and the state read of a
 one-beat last fragment come a cycle later than those of a longer one.
 
-The workload run holds 43 datagrams to 20 cycles. On the RTL of commit f011f69
-it measures them as follows.
+The workload run holds 43 datagrams to 20 cycles. On the RTL of commit 55bc637
+it measures them as follows, each datagram as on the RTL of commit f011f69.
 
 .. list-table::
    :header-rows: 1
@@ -943,9 +943,9 @@ the repairs add their cells, so run 11's die is 438.264 x 339.120 um and its
 final utilization 61%. Run 15 kept that die and held 153,765 standard cells in
 a design area of 87,716 um2, which is 60%. Run 18 sized its die from 124,018
 synthesized cells to 438.426 x 339.120 um (148,679 um2), and run 20 from
-147,926 to 448.686 x 345.600 um (155,066 um2). Run 28, the latest layout, sizes
-it from 163,983 synthesized cells to 456.894 x 352.080 um (160,863 um2), and
-holds 209,335 standard cells in 96,689 um2, which is 61%.
+147,926 to 448.686 x 345.600 um (155,066 um2). Run 30, the latest layout, sizes
+it from 165,194 synthesized cells to 457.164 x 352.080 um (160,958 um2), and
+holds 209,167 standard cells in 96,719 um2, which is 61%.
 
 Bands
 ~~~~~
@@ -1047,7 +1047,7 @@ mean to within one buffer's delay above 92 ps. In run 15 the macro tree alone
 gave a lead of 84 ps, and one buffer at the register root took it to 105 to
 120 ps, with a mean of 114 ps, on the estimate. In run 20 the macro tree alone
 gave 90.5 to 104.5 ps, with a mean of 97.6 ps, and no buffer was needed. In run
-28 the final means are 348.6 ps for the macros and 433.2 ps for the registers
+30 the final means are 347.7 ps for the macros and 463.9 ps for the registers
 at SS.
 
 The two clocks are balanced to one mean register latency by buffers at the root
@@ -1060,29 +1060,29 @@ tree only 2 ps later (run 11). ``clk`` is therefore aimed 20 ps later than
    :header-rows: 1
    :widths: 28 18 18 18 18
 
-   * - Run 28, final layout
+   * - Run 30, final layout
      - Clock pins
      - Latency at SS (ps)
      - Spread at SS (ps)
      - Latency at FF (ps)
    * - ``clk`` registers
      - 52,161
-     - 417.8 to 500.2, mean 433.2
-     - 82.3
-     - 256.3 to 321.8, mean 268.0
+     - 446.7 to 537.1, mean 463.9
+     - 90.5
+     - 271.3 to 352.0, mean 286.8
    * - ``clk`` macros
      - 43
-     - 328.1 to 375.5, mean 348.6
-     - 47.3
-     - 204.1 to 249.7, mean 219.8
+     - 328.4 to 382.2, mean 347.7
+     - 53.8
+     - 203.5 to 255.7, mean 219.8
    * - ``ctrl_clk`` registers
      - 86
-     - 449.9 to 451.2, mean 450.7
-     - 1.3
-     - 268.3 to 269.5, mean 269.0
+     - 451.1 to 452.2, mean 451.6
+     - 1.1
+     - 268.4 to 269.0, mean 268.8
 
-The means of the two clocks' registers are 17.6 ps apart at SS and 1.0 ps at
-FF (``ctrl_clk`` later at both) on run 28's final extraction. Paths between the
+The means of the two clocks' registers are 12.3 ps apart at SS and 18.0 ps at
+FF (``clk`` later at both) on run 30's final extraction. Paths between the
 clocks are timed with the propagated trees, so the difference comes out of
 their slack.
 
@@ -1092,14 +1092,14 @@ since the functional mode times ``scan_in`` and ``scan_out``. The chain order
 (*Clocks, resets and modes*) puts the latest clocks first and the earliest last,
 so each chain's two ends are taken from the flops whose clock lies within 2 ps of the clock's
 mean on the tree stage's estimate. Routing moves a register's clock by a few
-picoseconds, and in run 28 two of these flops by up to 30 ps. All lie within
+picoseconds, and in run 30 some of these flops by up to 32 ps. All lie within
 the 37.0 ps that sign-off allows:
 
 .. list-table::
    :header-rows: 1
    :widths: 22 14 16 16 16 16
 
-   * - Port registers, run 28
+   * - Port registers, run 30
      - Count
      - Spread at SS (ps)
      - Furthest from the mean at SS (ps)
@@ -1107,37 +1107,37 @@ the 37.0 ps that sign-off allows:
      - Furthest from the mean at FF (ps)
    * - Ingress (``clk``)
      - 601
-     - 3.2
-     - 11.5
-     - 3.0
-     - 9.7
+     - 6.4
+     - 17.2
+     - 6.3
+     - 14.1
    * - Egress (``clk``)
      - 608
-     - 18.4
-     - 11.4
-     - 11.3
-     - 6.3
+     - 7.3
+     - 6.2
+     - 10.9
+     - 6.6
    * - AXI4-Lite (``ctrl_clk``)
      - 81
-     - 1.3
-     - 0.8
-     - 1.2
-     - 0.7
+     - 1.1
+     - 0.6
+     - 0.6
+     - 0.4
    * - Scan chain ends (``clk``)
      - 30
-     - 41.1
-     - 29.9
-     - 27.9
-     - 18.9
+     - 45.1
+     - 31.9
+     - 30.0
+     - 21.3
    * - Scan chain ends (``ctrl_clk``)
      - 2
-     - 0.3
-     - 0.7
      - 0.1
-     - 0.5
+     - 0.2
+     - 0.1
+     - 0.1
 
 The register spread at SS is 24 ps on the clock tree stage's estimate and 47 ps
-after routing in run 15, 57.4 ps in run 22 and 82.3 ps in run 28. The extracted clock wires differ from the estimate by about 7 ps from one register to another (run 11), which accounts for only part
+after routing in run 15, 57.4 ps in run 22, 82.3 ps in run 28 and 90.5 ps in run 30. The extracted clock wires differ from the estimate by about 7 ps from one register to another (run 11), which accounts for only part
 of that widening.
 
 Pins and layers
@@ -1293,12 +1293,12 @@ the ingress's open bank more often and pages end early after a few rows (run 02)
 ``NUM_BANKS`` therefore stays at 16.
 
 The measured size takes the place of the plan's. At 16 banks the RTL
-synthesizes to 163,983 cells (run 28; 147,926 in run 20 and 124,018 in run 18),
+synthesizes to 165,194 cells (run 30; 147,926 in run 20 and 124,018 in run 18),
 not the 73,000 of the plan, and the excess lies in two units. The context
 manager keeps its 256 tags with their ages and record counts, its completion
 queue and the held offset-0 headers in flip-flops, and the gather keeps its
 record tables, job ring, datagram slots, header stages and output stages in
-flip-flops too. Of run 28's 52,247 synthesized flip-flops, 20,271 lie in the
+flip-flops too. Of run 30's 52,247 synthesized flip-flops, 20,271 lie in the
 context manager and 13,032 in the gather.
 
 The flow adds cells on top of synthesis. Of the 168,305 standard cells in run
@@ -1330,6 +1330,7 @@ buffers on run 13's clock tree database. Runs 14 and 15 then took the hold
 buffers to 4,313 and 7,504, and the standard cells to 151,070 and 153,765. Run
 18, with the gather's change, has 8,289 hold buffers and 154,893 standard cells,
 run 20, with the repaired RTL, 5,531 and 181,355, run 22 15,245 and 214,283,
-and run 28 13,184 and 209,335. Of run 28's hold buffers, 5,102 stand before scan
-inputs (8,415 in run 22 and 570 in run 20), which the clock report's wider spread
-of the ``clk`` registers explains only in part.
+run 28 13,184 and 209,335, and run 30 9,791 and 209,167, with 422 pads of the
+hold pad stage besides. Of run 30's hold buffers, 3,873 stand before scan inputs
+(5,102 in run 28, 8,415 in run 22 and 570 in run 20), which the clock report's
+wider spread of the ``clk`` registers explains only in part.

@@ -706,8 +706,8 @@ a lead of two records, and datagrams that start with three or four 8-byte fragme
 whole from their table instead. Mutants 94 and 98 change which table rows a hinted read loads and
 have not been analysed further.
 
-On the RTL of commit f011f69 the draw left mutants 1, 13 and 24 of all modules and 98 of control
-logic. Mutant 98 inverts the condition under which a hinted read loads a record's lead flag
+On the RTL of commit f011f69, and again on that of commit 55bc637 in the whole sign-off of run 30,
+the draw left mutants 1, 13 and 24 of all modules and 98 of control logic. Mutant 98 inverts the condition under which a hinted read loads a record's lead flag
 (``table_lead``) in ``rfe_gather_planner``, for one slot of one record table. The slot then takes
 the lead flag of whatever record the record port read last. A record past the first 32 bytes can so
 join the lead of its datagram, or a record of the lead can drop out of it (*Ustka-RFE

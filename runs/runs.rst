@@ -311,3 +311,23 @@ the final layout from run 13 on.
      - none
      - 0
      - `run29_eco_on_run28.rst`
+   * - 30
+     - e45a599
+     - 209,167
+     - final, after the hold pad stage
+     - +0.5
+     - 0.0
+     - +8.0
+     - none
+     - 0
+     - `run30_hinted_read.rst`
+   * - 31
+     - d3bd13e
+     - 209,167 with 17 and 210 added
+     - ECO 1 and ECO 2 on run 30
+     - +0.5, +0.3
+     - 0.0
+     - +6.6, +8.0
+     - none
+     - 0
+     - `run31_eco_on_run30.rst`

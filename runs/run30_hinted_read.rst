@@ -1,0 +1,82 @@
+Run 30: the base with the dropped hinted read
+=============================================
+
+Run 30 took the RTL of commit 55bc637 through the whole flow, with the hold pad
+stage of commit e45a599. That RTL drops a hinted read whose record table a
+record write of another context takes in the same cycle: the read was matched
+to the table as it stood, so it landed in the new context's table, and a
+datagram started from its table's lead could leave with another datagram's
+first 24 bytes (*Ustka-RFE specification*, section *Re-fragmentation*). It is
+the base that the ECOs of run 31 start from.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 28
+     - Run 30
+   * - Synthesized cells, SLVT share
+     - 163,983, 5.9%
+     - 165,194, 6.3%
+   * - Synthesis's estimate of the miss
+     - 245 ps
+     - 216 ps
+   * - Setup at SS after the tree, after routing, after repair
+     - -54.9 ps, -20.5 ps, +2.5 ps
+     - -10.9 ps, -23.9 ps, +0.5 ps
+   * - Hold at SS and FF after repair, flow's extraction
+     - +15.3 ps, +4.8 ps
+     - +5.3 ps, -0.9 ps
+   * - Hold at SS and FF after the hold pads, flow's extraction
+     - no such stage
+     - +9.9 ps, +8.0 ps
+   * - Router violations
+     - 0
+     - 0
+   * - Standard cells, SLVT share
+     - 209,335, 11.7%
+     - 209,167, 12.9%
+   * - Hold buffers of the repairs, at scan inputs
+     - 13,184, 5,102
+     - 9,791, 3,873, and 422 pads of the hold pad stage
+   * - Die, utilization at the floorplan and final
+     - 456.894 x 352.080 um, 58.5%, 61%
+     - 457.164 x 352.080 um, 58.5%, 61%
+   * - ``clk`` register spread at SS and FF
+     - 82.3 ps, 65.5 ps
+     - 90.5 ps, 80.7 ps
+   * - Scan chain ends of ``clk`` from the mean at SS and FF
+     - 29.9 ps, 18.9 ps
+     - 31.9 ps, 21.3 ps
+
+::
+
+   repair: ss, setup WNS 0.5 ps TNS 0.0 ps (0 endpoints), hold WNS 5.3 ps TNS 0.0 ps (0 endpoints)
+   repair: ff, setup WNS 142.0 ps TNS 0.0 ps (0 endpoints), hold WNS -0.9 ps TNS -0.9 ps (1 endpoints)
+   fix: 422 ends under the hold margins (ss 10.0 ff 8.0) to pad, 0 left for setup
+   fix: 0 router violations left
+   fix: 422 cells added, 6 cells changed or moved
+   final: ss, setup WNS 0.5 ps TNS 0.0 ps (0 endpoints), hold WNS 9.9 ps TNS 0.0 ps (0 endpoints)
+   final: ff, setup WNS 142.0 ps TNS 0.0 ps (0 endpoints), hold WNS 8.0 ps TNS 0.0 ps (0 endpoints)
+   scan      clk       ss           30     450.7     465.8     495.8      45.1      31.9
+
+The repair stage left one end under its hold aim: the scan input of
+``u_pagebuf.g_port[0].g_group[2].group_data_n_q[199]``, fed straight from the
+QN of ``u_pagebuf.g_bank[11].address_n_q[4]``, which the tree clocks 74 ps
+earlier at FF. The repair's rounds put pads on it, and undid them because they
+did not route. The sign-off's extraction of that layout, read into the flow's
+own timing, read hold ends up to 7 ps worse than the flow's at SS (the page
+buffer banks' read data flops: +5.7 ps in the flow, -1.4 ps there) and up to
+5 ps worse at FF (that scan input: -0.9 ps and -2.4 ps). The hold pad stage
+(``flow/fix.tcl``) was written for this: it puts one buffer in front of each
+end under 10 ps of hold at SS or 8 ps at FF on the routed database, where setup
+at SS keeps 40 ps for it, holds every other cell in place, and routes only the
+changed nets. On run 30 it padded 422 ends, left none for setup, moved 6 cells
+and left no router or antenna violation, in 2 minutes.
+
+The routed netlist is equivalent to the RTL (``make equivalence-routed``), the
+scan flush passes through all 16 chains (52,241 flops) and the floorplan checks
+pass.
+
+The setup margin is thinner than run 28's. The ``clk`` register spread grew
+from 82.3 ps to 90.5 ps at SS.
