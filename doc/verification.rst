@@ -849,7 +849,8 @@ stands in ``signoff/pending`` with its figure.
 
 On every push, CI runs the allocator's unit testbench, the ECO revision's lint
 and testbench, ``signoff run --only lock,design,bench,coverage,mutants``, the
-flow at full size through routing, the repair after routing and the final stage,
+flow at full size through routing, the repair after routing, the hold pad stage
+and the final stage,
 the equivalence check of the synthesized netlist and of the routed netlist
 against the RTL, ``signoff run --early`` on the placed layout, the floorplan
 targets check, and a check of the flow's slack and router violations against

@@ -58,6 +58,7 @@ step early make early EARLY_INPUT=build/ustka_rfe/3_place.def
 step floorplan_check make floorplan-check
 step route make route
 step repair make repair
+step fix make fix
 step final make final
 
 # Prove the routed netlist equal to the RTL once the final stage has written it
