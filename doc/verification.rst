@@ -867,7 +867,10 @@ byte. From a clean checkout of commit b27a92e, beside ECO and scan flush runs,
 all 17 steps passed in 26 minutes, and the final database equals run 22's byte
 for byte. From a clean checkout of commit 9f1e942, beside two ``signoff run
 --only`` runs, all 17 steps passed in 23 minutes, and the final DEF equals run
-28's byte for byte. CI does not run the ECO stages, whose
+28's byte for byte. From a clean checkout of commit b2726d8, beside run 30's
+whole sign-off and a ``signoff run --only`` run of the ECO revision, all 18
+steps, the hold pad stage now among them, passed in 36 minutes, and the final
+DEF equals run 30's byte for byte. CI does not run the ECO stages, whose
 layout and proofs ``make eco1 eco2`` and the targets beside them run. It does
 not run ``make bench`` with its chain bank check (see *Chain bank check*); the
 sign-off's bench runs, which CI does run, leave that check out.

@@ -80,3 +80,55 @@ pass.
 
 The setup margin is thinner than run 28's. The ``clk`` register spread grew
 from 82.3 ps to 90.5 ps at SS.
+
+Sign-off
+--------
+
+The whole sign-off of run 30 (``signoff run signoff/ustka_rfe.toml -j 8
+--record``, started at commit d3bd13e) had passed these groups when this record
+was written; parasitics, slack, electrical, corners, macros, routing, clocks,
+sdc, constrained, exceptions and goals had not ended:
+
+::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  size         2 of 2 items passed, 70 s
+   PASS  design       14 of 14 items passed, 76 s
+   PASS  bench        16 of 16 items passed, 111 s
+   PASS  structure    7 of 7 items passed, 133 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  coverage     3 of 3 items passed, 353 s
+   PASS  equiv        6 of 6 items passed, 502 s
+   PASS  placement    4 of 4 items passed, 504 s
+   PASS  mutants      2 of 2 items passed, 1077 s
+   PASS  gatesim      24 of 24 items passed, 1391 s
+   PASS  rtl          7 of 7 items passed, 1626 s
+   PASS  drc          3 of 3 items passed, 2674 s
+   PASS  grid         7 of 7 items passed, 3430 s
+   PASS  power        4 of 4 items passed, 4510 s
+   PASS  crossings    5 of 5 items passed, 4606 s
+   PASS  lvs          7 of 7 items passed, 4794 s
+   PASS  ir           2 of 2 items passed, 6105 s
+
+The mutant draw left mutants 1, 13 and 24 of all modules and 98 of control
+logic, as on the RTL of commit f011f69.
+
+The crossing report on the run's extraction (``make crossing-report
+CROSSING_SPEF=build/signoff/base/parasitics/SS.spef``) gives the phase error
+allowed between ``clk`` and ``ctrl_clk`` in *Ustka-RFE integration notes*,
+section *Clocks*:
+
+::
+
+   from      to        corner    setup ps    hold ps   paths
+   clk       ctrl_clk  ss           201.0       49.6     129
+   clk       ctrl_clk  ff           356.3       26.8     129
+   ctrl_clk  clk       ss            86.9       76.4      74
+   ctrl_clk  clk       ff           389.8        4.1      74
+
+``ctrl_clk`` may so reach the pins up to 4.1 ps earlier than ``clk``, where run
+28 allowed 33.8 ps: the ``clk`` registers' mean latency now lies 12.3 ps after
+that of ``ctrl_clk`` at SS and 18.0 ps at FF, where run 28's lay 17.6 ps and
+1.0 ps before it.

@@ -52,3 +52,36 @@ after each ECO, and the ECO revision's hand-off views are built.
 
 The ECO stage aims hold at 4 ps at FF, below the 8 ps that the base's hold pad
 stage gives, and ECO 1 leaves an end at 6.6 ps there.
+
+Sign-off
+--------
+
+``signoff run signoff/ustka_rfe.toml -D variant=eco --only
+frozen,parasitics,slack,electrical,corners -j 4`` on run 31 passed every item,
+in 70 minutes, beside the base's whole sign-off:
+
+::
+
+   PASS  frozen       6 of 6 items passed, 446 s
+   PASS  electrical   13 of 13 items passed, 4148 s
+   PASS  parasitics   3 of 3 items passed, 4160 s
+   PASS  slack        36 of 36 items passed, 4176 s
+   PASS  corners      11 of 11 items passed, 4178 s
+   figures: period_ns=0.7407 setup_slack_ns=0.005879 hold_slack_ns=0.001867
+
+Setup reads 5.6 ps better than the flow's extraction, and hold 1.9 ps above the
+bound. The crossing report on that extraction (``make crossing-report
+CROSSING_BUILD=build/ustka_rfe_eco2
+CROSSING_SPEF=build/signoff/eco_timing/parasitics/SS.spef``) gives the phase
+error allowed between ``clk`` and ``ctrl_clk`` in *Ustka-RFE integration
+notes*, section *Clocks*:
+
+::
+
+   from      to        corner    setup ps    hold ps   paths
+   clk       ctrl_clk  ss           200.1       50.0     129
+   clk       ctrl_clk  ff           356.3       27.0     129
+   ctrl_clk  clk       ss            40.8       76.5      85
+   ctrl_clk  clk       ff           371.6        4.2      85
+
+No whole sign-off of the ECO revision ran.
