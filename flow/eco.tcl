@@ -424,10 +424,11 @@ report_checks -path_delay max -corner ss -fields {fanout} -digits 1
 # again, up to eco_repair_passes passes.
 set eco_repair_passes 2
 
-# Repair hold to 4 ps at FF, not 5: the base's own repair leaves 4.8 ps there,
-# and the repair undoes a round that takes hold from 5.0 ps to 4.9 ps however
-# much setup it wins. The 2 ps by which sign-off read a path worse than the
-# flow's extraction stay covered.
+# Repair hold to 4 ps at FF, below the 8 ps that the base's hold pad stage
+# leaves: every end that the repair frees costs cells of the ECO's limit, and
+# the repair undoes a round that takes hold below its aim however much setup it
+# wins. An ECO end between the two aims stays, and the sign-off's extraction
+# reads hold a few picoseconds worse than the flow's.
 set repair_hold_margin 4.0
 for {set pass 1} {$pass <= $eco_repair_passes} {incr pass} {
   if {$pass > 1} {
