@@ -84,4 +84,36 @@ notes*, section *Clocks*:
    ctrl_clk  clk       ss            40.8       76.5      85
    ctrl_clk  clk       ff           371.6        4.2      85
 
+``signoff run signoff/ustka_rfe.toml -D variant=eco --only
+lock,design,bench,coverage,mutants -j 2`` passed every item on the ECO
+revision's RTL (both patches on that of commit 55bc637):
+
+::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  design       14 of 14 items passed, 80 s
+   PASS  bench        16 of 16 items passed, 299 s
+   PASS  coverage     3 of 3 items passed, 314 s
+   PASS  mutants      2 of 2 items passed, 1866 s
+   figures: bench_ingress_cycles_1500=47 bench_egress_cycles_1500=47 bench_latency_cycles=20
+
+Its mutant draw, of the patched RTL, left mutants 0, 1, 4 and 13 of all modules
+and 98 and 109 of control logic: 0 inverts bit 12 of the IPv6 address term of
+the gather's header sum (``rfe_gather_header``), 4 holds the reset value of the
+verify pass's ``last_2`` (``rfe_gather_verify``) and 109 inverts the compare of
+the planner's scan cuts (``rfe_gather_planner``); 1, 13 and 98 are those of the
+base's draw. None of 0, 4 and 109 has been analysed yet.
+
+A ``signoff run --only`` run of size, structure, equiv, placement, crossings,
+gatesim, rtl, grid, lvs, drc, power and ir at two jobs passed size, structure,
+equiv and crossings, and was stopped when the machine's free memory fell below
+4 GB beside the base's routing check:
+
+::
+
+   PASS  size         2 of 2 items passed, 92 s
+   PASS  structure    7 of 7 items passed, 148 s
+   PASS  equiv        6 of 6 items passed, 450 s
+   PASS  crossings    5 of 5 items passed, 1162 s
+
 No whole sign-off of the ECO revision ran.
