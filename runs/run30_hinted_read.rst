@@ -130,8 +130,13 @@ passed these groups:
    PASS  parasitics   3 of 3 items passed, 5691 s
    PASS  slack        36 of 36 items passed, 5704 s
    PASS  corners      11 of 11 items passed, 5704 s
+   PASS  macros       19 of 19 items passed, 6573 s
+   PASS  routing      5 of 5 items passed, 7704 s
+   figures: wire_length_um=2.8201e+06 period_ns=0.7407 setup_slack_ns=0.005561 hold_slack_ns=0.002615
 
-Its timing reports give setup +5.6 ps at SS in the ``func`` mode and hold
+Of the groups that apply to the base, only clocks, sdc, constrained and
+exceptions, which follow the timing group's audit of the ports, and goals,
+which only a whole run judges, have not run on run 30. Its timing reports give setup +5.6 ps at SS in the ``func`` mode and hold
 +2.6 ps at SS in both modes (+4.3 ps at FF): setup reads 5.1 ps better than the
 flow's extraction, and hold at FF 3.7 ps worse than the hold pad stage's
 8.0 ps.

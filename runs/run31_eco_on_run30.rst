@@ -116,4 +116,20 @@ equiv and crossings, and was stopped when the machine's free memory fell below
    PASS  equiv        6 of 6 items passed, 450 s
    PASS  crossings    5 of 5 items passed, 1162 s
 
-No whole sign-off of the ECO revision ran.
+A second run, ``--only placement,gatesim,rtl,grid,lvs,drc,power,ir -j 3``,
+passed these groups; drc had not ended when this record was written:
+
+::
+
+   PASS  placement    4 of 4 items passed, 403 s
+   PASS  rtl          7 of 7 items passed, 2344 s
+   PASS  grid         7 of 7 items passed, 2357 s
+   PASS  power        4 of 4 items passed, 2975 s
+   PASS  lvs          7 of 7 items passed, 3103 s
+   PASS  ir           2 of 2 items passed, 4390 s
+   PASS  gatesim      24 of 24 items passed, 4542 s
+
+A third, ``--only macros,routing -j 4``, had not ended either. Clocks, sdc,
+constrained and exceptions, which follow the timing group's audit of the
+ports, have not run on the ECO revision. No whole sign-off of the ECO revision
+ran.
