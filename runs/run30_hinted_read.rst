@@ -85,9 +85,9 @@ Sign-off
 --------
 
 The whole sign-off of run 30 (``signoff run signoff/ustka_rfe.toml -j 8
---record``, started at commit d3bd13e) did not end. After 1 hour 45 minutes a
-CI run was started beside it and a ``signoff run --only`` run of the ECO
-revision, the machine ran out of memory, and the kernel killed the sign-off's own
+--record``, started at commit d3bd13e) did not end. After 1 hour 45 minutes,
+with a CI run just started beside it and a ``signoff run --only`` run of the
+ECO revision going, the machine ran out of memory, and the kernel killed the sign-off's own
 process (exit status 137). It had passed these groups; parasitics, slack,
 electrical, corners, macros, routing, clocks, sdc, constrained, exceptions and
 goals had not ended:
