@@ -129,7 +129,8 @@ passed these groups; drc had not ended when this record was written:
    PASS  ir           2 of 2 items passed, 4390 s
    PASS  gatesim      24 of 24 items passed, 4542 s
 
-A third, ``--only macros,routing -j 4``, had not ended either. Clocks, sdc,
+A third, ``--only macros,routing -j 4``, passed macros (19 of 19 items, in
+1,845 s); routing had not ended when this record was written. Clocks, sdc,
 constrained and exceptions, which follow the timing group's audit of the
 ports, have not run on the ECO revision. No whole sign-off of the ECO revision
 ran.
