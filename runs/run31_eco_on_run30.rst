@@ -117,7 +117,7 @@ equiv and crossings, and was stopped when the machine's free memory fell below
    PASS  crossings    5 of 5 items passed, 1162 s
 
 A second run, ``--only placement,gatesim,rtl,grid,lvs,drc,power,ir -j 3``,
-passed these groups; drc had not ended when this record was written:
+passed every group:
 
 ::
 
@@ -128,9 +128,10 @@ passed these groups; drc had not ended when this record was written:
    PASS  lvs          7 of 7 items passed, 3103 s
    PASS  ir           2 of 2 items passed, 4390 s
    PASS  gatesim      24 of 24 items passed, 4542 s
+   PASS  drc          3 of 3 items passed, 8260 s
 
 A third, ``--only macros,routing -j 4``, passed macros (19 of 19 items, in
-1,845 s); routing had not ended when this record was written. Clocks, sdc,
+1,845 s) and routing (5 of 5 items, in 2,997 s). Clocks, sdc,
 constrained and exceptions, which follow the timing group's audit of the
 ports, have not run on the ECO revision. No whole sign-off of the ECO revision
 ran.
